@@ -1,0 +1,481 @@
+IQC block specification
+=======================
+
+The IQC block removes DC offset and IQ imbalance from four zero-IF receive
+branches of a diversity DVB-T2/ISDB-T demodulator, derotates each branch by its
+own carrier frequency offset, and hands four corrected 14-bit streams to the
+per-branch FFTs. It is one flat hard macro on IHP SG13G2, clocked by ``clk`` at
+137 MHz (7.30 ns), with about 31,000 standard cells and six SRAMs. The ports,
+registers and reset rules are in :doc:`interface`. This document gives the
+arithmetic, the pipeline, the memories, the clocking and the floorplan.
+
+Notation
+--------
+
+All numbers are two's complement. ``sat_W(v)`` clamps ``v`` to the range of a
+signed ``W``-bit number. ``rnd(v, k)`` divides by ``2**k`` and rounds to
+nearest with ties away from zero, so ``rnd(5, 1) = 3`` and ``rnd(-5, 1) = -3``;
+``rnd(v, 0) = v``. ``asr(v, k)`` is the arithmetic right shift (floor). A
+complex value has a real part (I) and an imaginary part (Q), and every
+operation on it acts on both parts. ``conj`` negates Q. ``wrap_W(v)`` keeps the
+low ``W`` bits of ``v`` and reads them as signed.
+
+Every per-branch operation below acts on the valid samples of that branch in
+order. Sample ``n`` of a branch sees the state left by sample ``n - 1`` of the
+same branch. The only state shared by the branches is the tracker integral and
+the configuration.
+
+Data flow
+---------
+
+For each valid sample of branch ``b``:
+
+1. The raw sample ``r`` (12-bit I and Q) loses its DC estimate, giving ``x``.
+2. ``x`` is sent to the symbol memory, which returns older samples of ``x``
+   to the guard-interval correlator.
+3. The widely-linear corrector adds the image taps' products to give ``y``.
+4. ``y`` is derotated by the branch's NCO phase and rounded to 14 bits for the
+   FFT.
+5. The taps, the DC estimate and the moment estimates adapt, unless the branch
+   is held (fade or restore, see below).
+
+Once per symbol the correlator's window gives a new frequency estimate for the
+branch, and the logger writes a record of the branch state.
+
+The configuration fields named in ``SMALL_CAPS`` are register fields of
+:doc:`interface`.
+
+DC removal
+----------
+
+Each branch keeps ``dc`` (I and Q), signed 20 bits with 8 fraction bits, reset
+to 0.
+
+.. code-block:: text
+
+   x  = sat_12(r - rnd(dc, 8))
+   dc = sat_20(dc + rnd(r * 256 - dc, DC_SHIFT))      when DC_EN and not held
+
+Widely-linear corrector
+-----------------------
+
+Each branch keeps ``TAPS`` complex taps ``w[k]`` (18-bit I and Q, value
+``w / 2**17``), the histories ``x[n-k]`` and ``y[n-k]`` for ``k = 1 ..
+TAPS-1``, and ``TAPS`` moment estimates ``mom[k]`` (14-bit I and Q). All reset
+to 0. ``TAPS`` is a parameter of the design, 1 to 3, set to 2 after trial
+synthesis (runs/ has the counts).
+
+.. code-block:: text
+
+   s     = sum over k of  w[k] * conj(x[n-k])        (exact)
+   y[n]  = sat_12(x[n] + rnd(s, 17))
+   m[k]  = y[n] * y[n-k]                             (exact, no conjugate)
+   w[k]  = sat_18(w[k] - rnd(m[k], MU_SHIFT))        when ADAPT_EN and not held
+   mom[k]= mom[k] + rnd(sat_14(rnd(m[k], 10)) - mom[k], 4)   when ADAPT_EN and not held
+
+The product of complex numbers is the usual one, so ``w * conj(x)`` has I part
+``wi*xq + wr*xi`` and Q part ``wi*xi - wr*xq``. The histories move on every
+valid sample, held or not. A tap update from sample ``n`` is in force for
+sample ``n + 1`` of the branch, which can enter the pipeline four cycles
+later. The loop closes in exactly four stages (P2 to P5) with no multicycle
+exception.
+
+Why this update nulls the image: for a proper (circular) signal the
+non-conjugate moment ``E[y[n] y[n-k]]`` is zero, while IQ imbalance makes it
+grow in proportion to the image. Its gradient with respect to ``w[k]`` is
+positive, so the step above drives it to zero. With the default
+``MU_SHIFT = 12`` and an input of 1,000 LSB rms, the loop gain is about
+``2**-7`` a sample.
+
+NCO
+---
+
+Each branch keeps a 24-bit phase ``phi`` (one turn is ``2**24``), reset to 0,
+and a 24-bit frequency estimate ``est`` (see Frequency loop). The block keeps
+one tracker integral ``trk`` (24 bits). The frequency word of branch ``b`` is
+
+.. code-block:: text
+
+   f[b] = wrap_24(BASE_FREQ[b] + est[b] + trk)
+
+Sample ``n`` is derotated by ``phi_n``, and then ``phi_(n+1) = wrap_24(phi_n +
+f[b])``, with ``f[b]`` as it stands in the cycle in which sample ``n`` takes
+its slot (see Pipeline).
+
+The tracker word is presented on ``trk_valid`` with ``trk_good`` and
+``trk_offset`` (signed 20 bits). When ``trk_good`` is set and ``TRK_EN`` is
+set,
+
+.. code-block:: text
+
+   trk = sat_24(trk + rnd(trk_offset, TRK_SHIFT))
+
+and the new value is in force from the second cycle after the cycle in which
+the word was presented. A word without ``trk_good`` is ignored. The tracker is
+common to the branches, so a word is integrated during a fade of any branch
+too.
+
+Derotator
+---------
+
+The derotator multiplies ``y`` by ``C + jS``, a gain-compensated unit vector
+at angle ``-phi_n``. ``C`` and ``S`` come from a rotation-mode CORDIC on the
+phase alone, so they are computed beside the data path and do not depend on
+the sample.
+
+.. code-block:: text
+
+   a  = (-phi_n) mod 2**24
+   q  = ((a + 2**21) >> 22) mod 4                   quadrant
+   z0 = ((a + 2**21) mod 2**22) - 2**21             residual, -45 to +45 degrees
+   x0 = 39797, y0 = 0                               round(2**16 * K15)
+   for i in 0 .. 14:
+       d       = +1 if z_i >= 0 else -1
+       x_(i+1) = x_i - d * asr(y_i, i)
+       y_(i+1) = y_i + d * asr(x_i, i)
+       z_(i+1) = z_i - d * T24[i]
+   c = rnd(x_15, 2), s = rnd(y_15, 2)
+   (C, S) = (c, s), (-s, c), (-c, -s), (s, -c)      for q = 0, 1, 2, 3
+
+``K15`` is the CORDIC gain of 15 micro-rotations, ``prod 1/sqrt(1 + 2**-2i)``
+= 0.6072529, and ``T24[i] = round(2**24 * atan(2**-i) / (2 pi))``:
+
+.. code-block:: text
+
+   T24 = 2097152 1238021 654136 332050 166669 83416 41718 20860
+         10430 5215 2608 1304 652 326 163
+
+``x_i`` and ``y_i`` fit 18 bits signed, ``z_i`` 24 bits, and ``C`` and ``S``
+16 bits. The output is
+
+.. code-block:: text
+
+   fft_i = sat_14(rnd(yi*C - yq*S, 13))
+   fft_q = sat_14(rnd(yi*S + yq*C, 13))
+
+so a full-scale input gives a 14-bit output with one more bit of resolution.
+The angle error after 15 micro-rotations is at most ``atan(2**-14)``, 0.35 LSB
+of the output at full scale.
+
+This replaces the data-path CORDIC of the first plan (design review row DR12):
+micro-rotations on carry-save data cannot shift the carry vector without
+losing the sum's sign extension, and four carry-propagate rotations a stage do
+not fit 5.8 ns. Multiplying by ``C + jS`` is exact, and the CORDIC on the phase
+has seven stages of two or three rotations each.
+
+Guard-interval correlator
+-------------------------
+
+The symbol memory stores the block's own samples ``x`` and returns, for sample
+``n`` of branch ``b``, ``a = x[n-N]``, ``g = x[n-G]`` and ``ag = x[n-N-G]`` of
+that branch. ``N = 2**NLOG2`` and ``G = GUARD`` are the useful symbol and
+guard lengths in samples at the block's rate, and ``L = N + G`` is the symbol
+period. The terms are
+
+.. code-block:: text
+
+   t_add = rnd(x[n] * conj(a), 6)                   19 bits
+   t_rem = rnd(g * conj(ag), 6)
+
+A missing answer counts as ``a = g = ag = 0``. Because the memory returns the
+numbers the block sent it, ``t_rem`` of sample ``n`` equals ``t_add`` of sample
+``n - G`` whenever both answers came.
+
+Symbol timing
+~~~~~~~~~~~~~
+
+Each branch counts its valid samples with a position ``pos`` (0 to ``L-1``)
+and a symbol count. Every valid sample is given the current ``pos``, then
+``pos`` advances and wraps at ``L``. When ``FRAME_SYMS`` is not zero, after
+``FRAME_SYMS`` symbols the next ``FRAME_GAP`` samples are gap samples (the P1
+symbol and any future-extension frame): they take no position, and then
+counting resumes at ``pos = 0`` of symbol 0. The counters restart at ``pos =
+0`` of symbol 0 after a core reset and after any change of ``NLOG2``,
+``GUARD``, ``WINDOW``, ``FRAME_SYMS`` or ``FRAME_GAP`` (a timing change).
+
+Running sum
+~~~~~~~~~~~
+
+Each branch keeps a running sum ``R`` (I and Q, 36 bits, wrap-around). With
+``W = WINDOW`` the window is the 256 positions ``W`` to ``W + 255`` (mod
+``L``), and the add phase is the ``G`` positions before it.
+
+.. code-block:: text
+
+   pos == (W - G) mod L          R = t_add                   (clear)
+   in the add phase, later       R = R + t_add
+   pos in the window             R = R + t_add - t_rem
+
+At window position ``p`` (``pos = W + p``), ``R`` is the sum of
+``x[m] * conj(x[m-N])`` over the last ``G`` samples, scaled by ``2**-6``.
+Outside these phases ``R`` is not used. A configuration must keep ``G + 256 +
+1024 <= L`` (see Frequency loop), which every DVB-T2 and ISDB-T mode meets at
+the block's rate.
+
+A window is eligible when the branch has sent at least ``N + G`` requests
+since the core reset or the last timing change, counted at its clear. A window
+is spoiled by a missing answer, a hold of the branch, or gap samples anywhere
+from its clear to its last position. An eligible window with ``CORR_EN`` set
+updates the correlation SRAM of its branch until it is spoiled, and a spoiled
+window stops updating at that point and is not searched.
+
+Window accumulation
+~~~~~~~~~~~~~~~~~~~
+
+Word ``p`` of the branch's correlation SRAM holds a complex average (24-bit I
+in bits 23:0, Q in bits 47:24). At window position ``p``:
+
+.. code-block:: text
+
+   v       = sat_24(rnd(R, WIN_SCALE))
+   word[p] = v                                      first-window mode
+   word[p] = word[p] + rnd(v - word[p], WIN_LEAK)   otherwise
+
+First-window mode is set by a core reset and by a timing change, and is
+cleared only by the last position of a window that was written completely.
+So power-up contents, or words left by a window that was cut short, are never
+averaged.
+
+Peak search and angle
+~~~~~~~~~~~~~~~~~~~~~
+
+After a complete window the block reads the 256 words and takes the one with
+the largest ``|I| + |Q|``, the lowest position among equals. A vectoring
+CORDIC gives its angle ``theta`` in units of ``2**-16`` turn:
+
+.. code-block:: text
+
+   (x0, y0, z0) = (I, Q, 0) if I >= 0 else (-I, -Q, 2**15)
+   for i in 0 .. 13:
+       if y_i >= 0:  x, y, z = x_i + asr(y_i, i), y_i - asr(x_i, i), z_i + T16[i]
+       else:         x, y, z = x_i - asr(y_i, i), y_i + asr(x_i, i), z_i - T16[i]
+   theta = wrap_16(z_14)
+
+with ``T16[i] = round(2**16 * atan(2**-i) / (2 pi))``:
+
+.. code-block:: text
+
+   T16 = 8192 4836 2555 1297 651 326 163 81 41 20 10 5 3 1
+
+``x_i`` and ``y_i`` fit 27 bits signed.
+
+Frequency loop
+~~~~~~~~~~~~~~
+
+An offset of ``e`` cycles a sample turns the correlation by ``2 pi e N``, so
+the angle measures the branch's whole offset modulo one carrier spacing
+``1/N``. The correlator sees samples before the derotator, so ``est`` is
+smoothed toward the absolute offset, not integrated as a residual. With
+``u = NLOG2 - 8`` (an ``est`` of one LSB turns the correlation by ``2**u``
+angle units):
+
+.. code-block:: text
+
+   diff = wrap_16(theta - (est << u))
+   est  = sat_24(est + rnd(diff, u + FREQ_SHIFT))     when FREQ_EN
+
+The difference is wrapped to half a turn before it is scaled, so an offset
+near half a carrier spacing moves ``est`` smoothly across it, and ``est`` may
+go beyond half a spacing. The new ``est`` is in force from the 1,024th valid
+sample of the branch after the window's last position. The update is dropped
+if the branch is held at that sample or was held since the window ended, or
+if a timing change or core reset came in between. The search and the CORDIC
+take at most 1,100 cycles, and 1,024 samples take at least 4,096.
+
+Fade detection
+--------------
+
+Each branch keeps an amplitude estimate ``amp`` (16 bits, reset 0):
+
+.. code-block:: text
+
+   amp = amp + rnd((|xi| + |xq|) * 8 - amp, AMP_SHIFT)
+
+updated on every valid sample. The detector is armed once ``2**(AMP_SHIFT +
+2)`` valid samples of the branch have passed since the core reset, so the
+estimate has settled before it can flag a fade. With ``FADE_EN`` set and the
+detector armed, a sample that leaves ``amp < FADE_LOW`` starts a fade, and in
+a fade a sample that leaves ``amp >= FADE_HIGH`` ends it. The fade state
+decided at sample ``n`` is in force from sample ``n + 1``.
+
+A branch is held while it is in a fade and for the 8 samples after the sample
+that ended it. A held branch does not adapt its DC estimate, taps or moment
+estimates, spoils its window, drops its frequency update and writes no
+history record. Its samples still pass through the whole pipeline and the
+NCO keeps turning. The first sample after the hold uses the restored state
+below.
+
+History and restore
+-------------------
+
+At every sample with ``pos = 0`` (the first sample of each symbol), with
+``LOG_EN`` set and the branch not held, the logger writes a record of the
+state that this sample uses: ``w[k]`` and ``mom[k]`` as the corrector applies
+them to it, ``dc`` as the DC removal applies it, and ``est``. A record is four
+64-bit words:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits 63:50
+     - Bits 49:36
+     - Bits 35:18
+     - Bits 17:0
+   * - k = 0, 1, 2
+     - ``mom[k]`` Q
+     - ``mom[k]`` I
+     - ``w[k]`` Q
+     - ``w[k]`` I
+
+Word 3 holds ``est`` in bits 63:40, ``dc`` Q in bits 39:20 and ``dc`` I in bits
+19:0. Words for ``k >= TAPS`` are written as zero. Branch ``b`` uses history
+SRAM ``b / 2``, at word address ``128 * (b mod 2) + 4 * record + k``, so each
+branch has 32 records.
+
+Each branch keeps a write pointer ``wp`` (next record, 0 to 31) and a count
+``valid`` of usable records (0 to 32), both reset to 0. A write advances
+``wp`` by one and ``valid`` by one up to 32.
+
+When a fade ends, the branch restores the record ``RESTORE_DIST`` records
+before the fade began, that is record ``(wp - RESTORE_DIST) mod 32``:
+
+- If ``RESTORE_DIST <= valid``, ``w``, ``mom``, ``dc`` and ``est`` are loaded
+  from that record, ``wp`` becomes the record after it, and ``valid`` drops by
+  ``RESTORE_DIST - 1``. The records written after it, which may hold state
+  that was already failing, are never restored later.
+- Otherwise the state takes its reset values (all zero) and ``wp`` and
+  ``valid`` stay.
+
+The load is in force from the first sample after the hold, and the histories
+``x[n-k]`` and ``y[n-k]`` are kept.
+
+Pipeline
+--------
+
+One pipeline serves the four branches in fixed rotation. A two-bit slot
+counter is 0 in the first cycle after the core reset ends (cycle 0, defined in
+:doc:`interface`) and counts up by one every cycle. A sample of branch ``b``
+is captured in its own input register at the end of the cycle in which it is
+presented, and enters the pipeline in the next cycle whose slot is ``b``. If
+a second sample of the branch is captured before the first has entered, the
+first is lost and the branch's overrun flag and count record it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycle
+     - Work
+   * - P0
+     - presented
+     - capture ``dec_*`` into the branch's input register
+   * - P1
+     - slot ``c``
+     - slot select, DC subtraction, NCO phase step, phase into the CORDIC
+   * - P2
+     - ``c + 1``
+     - tap products reduced to carry-save, symbol memory request registered
+   * - P3
+     - ``c + 2``
+     - reduction with ``x[n]``, rounding and saturation to ``y[n]``
+   * - P4
+     - ``c + 3``
+     - moment products, derotator products
+   * - P5
+     - ``c + 4``
+     - step-size shift with rounding, tap subtraction and saturation
+   * - P6 to P8
+     - ``c + 5`` to ``c + 7``
+     - derotator reduction and rounding
+   * - P9
+     - ``c + 8``
+     - saturation to 14 bits, ``fft_*`` output register
+
+``fft_valid[b]`` is presented in cycle ``c + 9``. A sample presented in cycle
+0 just after its slot waits until cycle 4, so the worst latency at the ports
+is 13 cycles, the FFT's limit, and the best is 10. No stage can be added. If
+one is ever needed, the input register must be bypassed in the sample's own
+slot, which brings the worst case to 12.
+
+The phase CORDIC has seven stages. It takes, in every cycle, the next value of
+the phase register of the slot's branch, and gives ``C`` and ``S`` seven cycles
+later, exactly when the sample that uses that phase reaches P4. The phase of
+the slot's branch cannot step again in between, because the branch's next
+slot is four cycles later and its phase register has then already been
+sampled.
+
+The request for sample ``n`` is presented on ``sym_req_*`` in cycle ``c + 2``.
+The answer is expected in cycle ``c + 6``, four cycles after the request. The
+correlator, window, search and logger run beside the main path and add no
+latency.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Macro
+     - Count
+     - Use
+   * - Correlation
+     - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+     - 4, one a branch
+     - 256 window positions, complex average of 2 x 24 bits
+   * - History
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 2, two branches each
+     - 32 records of 4 words a branch
+
+A correlation SRAM is read in its branch's slot and written two cycles later,
+so the window keeps it busy in at most two cycles of four. The peak search and
+APB reads take the free cycles. A history SRAM is written eight times a symbol
+and read four times a restore. Every ``A_DOUT`` bit goes straight into a
+register beside the macro, because the read access takes 5.3 ns of the
+7.30 ns period at the slow corner. ``A_DLY`` is tied to 1, ``A_BM`` to all ones
+and the BIST pins inactive.
+
+Clocks, resets and test
+-----------------------
+
+``clk`` and ``pclk`` are asynchronous. The configuration lives in ``pclk``
+registers and crosses to ``clk`` as one vector held still under a four-phase
+request and acknowledge, with two-flop synchronizers on the request and the
+acknowledge. Status and SRAM reads go the other way on the same handshake.
+The held vector is loaded only while the handshake is idle and has no reset,
+so an APB reset cannot change it while the core captures it. Each domain has a
+reset synchronizer with asynchronous assertion and synchronized release, and
+each domain's reset is synchronized into the other. The handshake is reset as
+a unit when either side resets. The APB outputs come from ``pclk`` registers,
+and the address is decoded in the setup phase. :doc:`interface` gives the
+resulting rules.
+
+Scan uses eight chains, each clocked by one domain. In ``shift`` mode
+``test_mode`` bypasses both reset synchronizers and ``scan_en`` opens every
+clock gate. Clock gates are ``sg13g2_slgcp_1`` behind ``iqc_clock_gate``, on
+the per-branch state registers, the correlator, the logger and the APB
+register banks.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Budget
+   * - Logic per stage
+     - (7.30 - 0.22 uncertainty - 0.35 scan flop setup) / 1.05 derate - 0.45
+       clock-to-output - 0.1 skew = 5.8 ns
+   * - Placed slack before routing
+     - -0.37 ns or better (5% of the period) at the slow corner
+   * - Latency
+     - 13 cycles worst case at the ports
+   * - Throughput
+     - one sample a cycle in aggregate
+   * - Clock insertion delay
+     - 2.7 ns at most to every register and SRAM clock pin
+   * - Static IR drop
+     - 3% of the supply on each rail
