@@ -291,7 +291,7 @@ core reset.
    * - 0x00C
      - ``NLOG2``
      - RW
-     - [3:0] ``NLOG2``, 11 to 16 (14)
+     - [4:0] ``NLOG2``, 11 to 16 (14)
    * - 0x010
      - ``GUARD``
      - RW
@@ -329,8 +329,8 @@ core reset.
    * - 0x040
      - ``SRAM_SEL``
      - RW, local
-     - [7:0] word, [10:8] memory: 0 to 3 correlation of branch 0 to 3, 4 and
-       5 history of branches 0-1 and 2-3 (0)
+     - [7:0] word, [10:8] memory 0 to 5: 0 to 3 correlation of branch 0 to
+       3, 4 and 5 history of branches 0-1 and 2-3 (0)
    * - 0x044
      - ``SRAM_LO``
      - RO

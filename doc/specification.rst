@@ -212,12 +212,15 @@ Outside these phases ``R`` is not used. A configuration must keep ``G + 256 +
 1024 <= L`` (see Frequency loop), which every DVB-T2 and ISDB-T mode meets at
 the block's rate.
 
-A window is eligible when the branch has sent at least ``N + G`` requests
-since the core reset or the last timing change, counted at its clear. A window
+A window is eligible when the branch had sent at least ``N + G`` requests
+since the core reset or the last timing change before the sample at its
+clear. A window
 is spoiled by a missing answer, a hold of the branch, or gap samples anywhere
 from its clear to its last position. An eligible window with ``CORR_EN`` set
-updates the correlation SRAM of its branch until it is spoiled, and a spoiled
-window stops updating at that point and is not searched.
+updates the correlation SRAM of its branch until it is spoiled. A spoiled
+window writes nothing from the spoiling sample on and is not searched. With
+``WINDOW`` at ``L`` or above there is no window and no clear. With ``CORR_EN``
+clear no window is written, so first-window mode stays.
 
 Window accumulation
 ~~~~~~~~~~~~~~~~~~~
@@ -277,7 +280,8 @@ angle units):
 The difference is wrapped to half a turn before it is scaled, so an offset
 near half a carrier spacing moves ``est`` smoothly across it, and ``est`` may
 go beyond half a spacing. The new ``est`` is in force from the 1,024th valid
-sample of the branch after the window's last position. The update is dropped
+sample of the branch after the window's last position, gap samples
+included, so that sample already uses it. The update is dropped
 if the branch is held at that sample or was held since the window ended, or
 if a timing change or core reset came in between. The search and the CORDIC
 take at most 1,100 cycles, and 1,024 samples take at least 4,096.
@@ -296,7 +300,9 @@ updated on every valid sample. The detector is armed once ``2**(AMP_SHIFT +
 estimate has settled before it can flag a fade. With ``FADE_EN`` set and the
 detector armed, a sample that leaves ``amp < FADE_LOW`` starts a fade, and in
 a fade a sample that leaves ``amp >= FADE_HIGH`` ends it. The fade state
-decided at sample ``n`` is in force from sample ``n + 1``.
+decided at sample ``n`` is in force from sample ``n + 1``. The detector is
+armed from the sample with index ``2**(AMP_SHIFT + 2)`` (counting from 0), and
+no fade starts during the 8 samples of the restore hold.
 
 A branch is held while it is in a fade and for the 8 samples after the sample
 that ended it. A held branch does not adapt its DC estimate, taps or moment

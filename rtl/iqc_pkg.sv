@@ -13,7 +13,7 @@ package iqc_pkg;
     logic                      log_en;
     logic                      trk_en;
     logic                      fade_en;
-    logic [3:0]                nlog2;
+    logic [4:0]                nlog2;
     logic [14:0]               guard;
     logic [16:0]               window;
     logic [7:0]                frame_syms;
@@ -39,7 +39,7 @@ package iqc_pkg;
     log_en:       1'b1,
     trk_en:       1'b1,
     fade_en:      1'b1,
-    nlog2:        4'd14,
+    nlog2:        5'd14,
     guard:        15'd4096,
     window:       17'd0,
     frame_syms:   8'd0,
@@ -86,6 +86,61 @@ package iqc_pkg;
     logic [15:0]                  answer_err;
   } iqc_status_t;
 
+  // cycles from the x stage (c + 1) to the window write request of a sample
+  localparam int CORR_LATENCY = 9;
+
+  // configuration register write, by word index of the byte address
+  function automatic iqc_cfg_t cfg_write(iqc_cfg_t cfg, logic [9:0] index, logic [31:0] data);
+    iqc_cfg_t result;
+    result = cfg;
+    case (index)
+      10'h002: begin
+        result.dc_en    = data[0];
+        result.adapt_en = data[1];
+        result.corr_en  = data[2];
+        result.freq_en  = data[3];
+        result.log_en   = data[4];
+        result.trk_en   = data[5];
+        result.fade_en  = data[6];
+      end
+      10'h003: result.nlog2 = data[4:0];
+      10'h004: result.guard = data[14:0];
+      10'h005: result.window = data[16:0];
+      10'h006: result.frame_syms = data[7:0];
+      10'h007: result.frame_gap = data[16:0];
+      10'h008: begin
+        result.dc_shift   = data[3:0];
+        result.mu_shift   = data[12:8];
+        result.win_scale  = data[20:16];
+        result.win_leak   = data[26:24];
+        result.freq_shift = data[30:28];
+      end
+      10'h009: begin
+        result.trk_shift    = data[3:0];
+        result.amp_shift    = data[11:8];
+        result.restore_dist = data[20:16];
+      end
+      10'h00a: begin
+        result.fade_low  = data[15:0];
+        result.fade_high = data[31:16];
+      end
+      10'h00c: result.base_freq[0] = data[23:0];
+      10'h00d: result.base_freq[1] = data[23:0];
+      10'h00e: result.base_freq[2] = data[23:0];
+      10'h00f: result.base_freq[3] = data[23:0];
+      default: result = cfg;
+    endcase
+    return result;
+  endfunction
+
+  // fields whose change restarts symbol timing
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic cfg_timing_differs(iqc_cfg_t a, iqc_cfg_t b);
+    return a.nlog2 != b.nlog2 || a.guard != b.guard || a.window != b.window
+        || a.frame_syms != b.frame_syms || a.frame_gap != b.frame_gap;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
   // derotator CORDIC on the phase
   localparam int PHASE_ROTATIONS = 15;
   localparam logic signed [17:0] PHASE_GAIN_START = 18'sd39797;
@@ -101,5 +156,145 @@ package iqc_pkg;
     16'd1, 16'd3, 16'd5, 16'd10, 16'd20, 16'd41, 16'd81, 16'd163, 16'd326,
     16'd651, 16'd1297, 16'd2555, 16'd4836, 16'd8192
   };
+
+  // Radix-4 Booth digits of a 12-bit multiplier
+  localparam int BOOTH_DIGITS = 6;
+
+  typedef struct packed {
+    logic neg;
+    logic one;
+    logic two;
+  } booth_t;
+
+  typedef booth_t [BOOTH_DIGITS-1:0] booth_word_t;
+
+  function automatic booth_word_t booth_encode(input logic [11:0] value, input logic negate);
+    logic [12:0] bits;
+    bits = {value, 1'b0};
+    for (int j = 0; j < BOOTH_DIGITS; j++) begin
+      booth_encode[j].neg = bits[2*j+2] ^ negate;
+      booth_encode[j].one = bits[2*j+1] ^ bits[2*j];
+      booth_encode[j].two = (bits[2*j+2] & ~bits[2*j+1] & ~bits[2*j]) | (~bits[2*j+2] & bits[2*j+1] & bits[2*j]);
+    end
+  endfunction
+
+  // Sum of the constants that stand for the sign extension of Booth rows
+  // whose multiplicand has the given width, plus a rounding constant
+  function automatic logic [63:0] booth_constant(input int products, input int digits, input int width, input longint rounding);
+    logic [63:0] total;
+    total = 64'(rounding);
+    for (int p = 0; p < products; p++) begin
+      for (int j = 0; j < digits; j++) begin
+        total = total - (64'd1 << (width + 2 * j));
+      end
+    end
+    return total;
+  endfunction
+
+  // Rows left by one level of carry-save adders, and levels down to two rows
+  function automatic int csa_rows_after(input int rows);
+    return (rows / 3) * 2 + rows % 3;
+  endfunction
+
+  function automatic int csa_rows_at(input int rows, input int level);
+    int count;
+    count = rows;
+    for (int l = 0; l < level; l++) begin
+      count = csa_rows_after(count);
+    end
+    return count;
+  endfunction
+
+  function automatic int csa_levels(input int rows);
+    int count;
+    int levels;
+    count = rows;
+    levels = 0;
+    for (int l = 0; l < 16; l++) begin
+      if (count > 2) begin
+        count = csa_rows_after(count);
+        levels++;
+      end
+    end
+    return levels;
+  endfunction
+
+  // Bits of the two rows that a carry-save tree leaves, found by running the
+  // tree on flags. A bit is variable when some input can change it, and
+  // otherwise holds the value given, so a register needs only the variable bits.
+  localparam int CSA_MAX_ROWS = 48;
+  localparam int CSA_MAX_WIDTH = 40;
+
+  typedef logic [CSA_MAX_ROWS-1:0][CSA_MAX_WIDTH-1:0] csa_plane_t;
+
+  typedef struct packed {
+    logic [CSA_MAX_WIDTH-1:0] sum_variable;
+    logic [CSA_MAX_WIDTH-1:0] carry_variable;
+    logic [CSA_MAX_WIDTH-1:0] sum_value;
+    logic [CSA_MAX_WIDTH-1:0] carry_value;
+  } csa_bits_t;
+
+  function automatic csa_bits_t csa_final_bits(input int rows, input csa_plane_t variable, input csa_plane_t value);
+    csa_plane_t               now_variable;
+    csa_plane_t               now_value;
+    csa_plane_t               next_variable;
+    csa_plane_t               next_value;
+    logic [CSA_MAX_WIDTH-1:0] av;
+    logic [CSA_MAX_WIDTH-1:0] bv;
+    logic [CSA_MAX_WIDTH-1:0] cv;
+    logic [CSA_MAX_WIDTH-1:0] a;
+    logic [CSA_MAX_WIDTH-1:0] b;
+    logic [CSA_MAX_WIDTH-1:0] c;
+    logic [CSA_MAX_WIDTH-1:0] carry_variable;
+    int                       count;
+    int                       groups;
+    now_variable = variable;
+    for (int r = 0; r < CSA_MAX_ROWS; r++) begin
+      now_value[r] = value[r] & ~variable[r];
+    end
+    count = rows;
+    for (int l = 0; l < 16; l++) begin
+      if (count > 2) begin
+        groups = count / 3;
+        next_variable = '0;
+        next_value = '0;
+        for (int g = 0; g < CSA_MAX_ROWS / 3; g++) begin
+          if (g < groups) begin
+            av = now_variable[3*g];
+            bv = now_variable[3*g+1];
+            cv = now_variable[3*g+2];
+            a = now_value[3*g];
+            b = now_value[3*g+1];
+            c = now_value[3*g+2];
+            carry_variable = (av & bv) | (av & cv) | (bv & cv) | (av & ~bv & ~cv & (b ^ c)) | (bv & ~av & ~cv & (a ^ c)) | (cv & ~av & ~bv & (a ^ b));
+            next_variable[2*g] = av | bv | cv;
+            next_value[2*g] = (a ^ b ^ c) & ~(av | bv | cv);
+            next_variable[2*g+1] = carry_variable << 1;
+            next_value[2*g+1] = (((a & b) | (a & c) | (b & c)) & ~carry_variable) << 1;
+          end
+        end
+        for (int r = 0; r < CSA_MAX_ROWS; r++) begin
+          if (r >= 3 * groups && r < count) begin
+            next_variable[r-groups] = now_variable[r];
+            next_value[r-groups] = now_value[r];
+          end
+        end
+        now_variable = next_variable;
+        now_value = next_value;
+        count = csa_rows_after(count);
+      end
+    end
+    csa_final_bits.sum_variable = now_variable[0];
+    csa_final_bits.carry_variable = now_variable[1];
+    csa_final_bits.sum_value = now_value[0];
+    csa_final_bits.carry_value = now_value[1];
+  endfunction
+
+  function automatic csa_plane_t csa_constant_plane(input int rows, input logic [CSA_MAX_WIDTH-1:0] constant);
+    csa_plane_t plane;
+    plane = '0;
+    plane[rows-1] = constant;
+    return plane;
+  endfunction
 
 endpackage

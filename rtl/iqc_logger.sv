@@ -1,0 +1,542 @@
+// Fade detection, history records and restore
+//
+// Each branch tracks its amplitude, decides fades and holds, and at the first
+// sample of every symbol copies its state into a staging register that is
+// written to its history SRAM as four words. When a fade ends the record
+// RESTORE_DIST back is read into the same staging register and handed to the
+// data path in the last held sample, so the next sample runs on it.
+module iqc_logger
+  import iqc_pkg::*;
+#(
+  parameter int TAPS = 2
+) (
+  input  logic                                    clk,
+  input  logic                                    rst_n,
+  input  logic                                    scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  iqc_cfg_t                                cfg,
+  input  logic [BRANCHES-1:0][MAX_TAPS-1:0][17:0] tap_i,
+  input  logic [BRANCHES-1:0][MAX_TAPS-1:0][17:0] tap_q,
+  input  logic [BRANCHES-1:0][MAX_TAPS-1:0][13:0] mom_i,
+  input  logic [BRANCHES-1:0][MAX_TAPS-1:0][13:0] mom_q,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                                    x_valid,
+  input  logic [1:0]                              x_branch,
+  input  logic [11:0]                             x_i,
+  input  logic [11:0]                             x_q,
+  input  logic [19:0]                             x_dc_i,
+  input  logic [19:0]                             x_dc_q,
+  input  logic [23:0]                             x_est,
+  input  logic                                    tag_valid,
+  input  logic [1:0]                              tag_branch,
+  input  logic                                    tag_log,
+  input  logic                                    hist_read_req,
+  input  logic                                    hist_read_memory,
+  input  logic [7:0]                              hist_read_address,
+  output logic [BRANCHES-1:0]                     hold,
+  output logic [BRANCHES-1:0]                     fade,
+  output logic [BRANCHES-1:0]                     armed,
+  output logic [BRANCHES-1:0][4:0]                write_pointer,
+  output logic [BRANCHES-1:0][5:0]                valid_records,
+  output logic                                    restore_valid,
+  output logic [1:0]                              restore_branch,
+  output logic [MAX_TAPS-1:0][17:0]               restore_tap_i,
+  output logic [MAX_TAPS-1:0][17:0]               restore_tap_q,
+  output logic [MAX_TAPS-1:0][13:0]               restore_mom_i,
+  output logic [MAX_TAPS-1:0][13:0]               restore_mom_q,
+  output logic [19:0]                             restore_dc_i,
+  output logic [19:0]                             restore_dc_q,
+  output logic [23:0]                             restore_est,
+  output logic                                    hist_read_ack,
+  output logic [63:0]                             hist_read_data
+);
+
+  localparam int WORDS = 4;
+  localparam int TAIL = 8;
+
+  // Configuration of the slot cycle, one and two cycles late
+  logic [3:0]  amp_shift_x;
+  logic        fade_en_x;
+  logic        log_en_x;
+  logic [15:0] fade_low_x;
+  logic [15:0] fade_high_x;
+  logic [4:0]  restore_dist_x;
+  logic [3:0]  amp_shift_y;
+  logic        fade_en_y;
+  logic        log_en_y;
+  logic [15:0] fade_low_y;
+  logic [15:0] fade_high_y;
+  logic [4:0]  restore_dist_y;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      amp_shift_x <= CFG_DEFAULT.amp_shift;
+      fade_en_x <= CFG_DEFAULT.fade_en;
+      log_en_x <= CFG_DEFAULT.log_en;
+      fade_low_x <= CFG_DEFAULT.fade_low;
+      fade_high_x <= CFG_DEFAULT.fade_high;
+      restore_dist_x <= CFG_DEFAULT.restore_dist;
+      amp_shift_y <= CFG_DEFAULT.amp_shift;
+      fade_en_y <= CFG_DEFAULT.fade_en;
+      log_en_y <= CFG_DEFAULT.log_en;
+      fade_low_y <= CFG_DEFAULT.fade_low;
+      fade_high_y <= CFG_DEFAULT.fade_high;
+      restore_dist_y <= CFG_DEFAULT.restore_dist;
+    end else begin
+      amp_shift_x <= cfg.amp_shift;
+      fade_en_x <= cfg.fade_en;
+      log_en_x <= cfg.log_en;
+      fade_low_x <= cfg.fade_low;
+      fade_high_x <= cfg.fade_high;
+      restore_dist_x <= cfg.restore_dist;
+      amp_shift_y <= amp_shift_x;
+      fade_en_y <= fade_en_x;
+      log_en_y <= log_en_x;
+      fade_low_y <= fade_low_x;
+      fade_high_y <= fade_high_x;
+      restore_dist_y <= restore_dist_x;
+    end
+  end
+
+  // X stage: amp + rnd(8 (|xi| + |xq|) - amp, k) is summed as
+  // (amp << k) - amp + target + 2**(k-1) - (target < amp) and shifted in Y.
+  logic [BRANCHES-1:0][15:0] amplitude;
+  logic [11:0]               magnitude_i;
+  logic [11:0]               magnitude_q;
+  logic [15:0]               target;
+  logic [15:0]               amplitude_old;
+  logic                      below;
+  logic [29:0]               half;
+  logic [29:0]               amplitude_sum;
+
+  assign magnitude_i = x_i[11] ? 12'(-x_i) : x_i;
+  assign magnitude_q = x_q[11] ? 12'(-x_q) : x_q;
+  assign target = {16'(magnitude_i) + 16'(magnitude_q)} << 3;
+  assign amplitude_old = amplitude[x_branch];
+  assign below = target < amplitude_old;
+  assign half = (amp_shift_x == 4'd0) ? 30'd0 : 30'd1 << (amp_shift_x - 4'd1);
+  assign amplitude_sum = (30'(amplitude_old) << amp_shift_x) - 30'(amplitude_old) + 30'(target) + half
+                       - ((amp_shift_x == 4'd0) ? 30'd0 : 30'(below));
+
+  logic        y_valid;
+  logic [1:0]  y_branch;
+  logic        y_held;
+  logic [29:0] y_amplitude_sum;
+  logic [63:0] y_state;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      y_valid <= 1'b0;
+      y_branch <= '0;
+      y_held <= 1'b0;
+      y_amplitude_sum <= '0;
+      y_state <= '0;
+    end else begin
+      y_valid <= x_valid;
+      y_branch <= x_branch;
+      y_held <= hold[x_branch];
+      y_amplitude_sum <= amplitude_sum;
+      y_state <= {x_est, x_dc_q, x_dc_i};
+    end
+  end
+
+  // Y stage: amplitude, arming, fade and hold of the sample's branch
+  logic [BRANCHES-1:0][13:0] samples;
+  logic [BRANCHES-1:0][3:0]  tail;
+  logic [15:0]               amplitude_new;
+  logic [13:0]               samples_new;
+  logic [13:0]               arming;
+  logic                      armed_new;
+  logic                      fade_start;
+  logic                      fade_end;
+  logic                      fade_new;
+  logic [3:0]                tail_new;
+  logic                      last_held;
+  logic                      log_here;
+
+  assign amplitude_new = 16'(y_amplitude_sum >> amp_shift_y);
+  assign samples_new = samples[y_branch][13] ? samples[y_branch] : samples[y_branch] + 14'd1;
+  assign arming = 14'd1 << (amp_shift_y + 4'd2);
+  assign armed_new = samples_new >= arming;
+  assign fade_start = fade_en_y & armed_new & ~fade[y_branch] & (amplitude_new < fade_low_y);
+  assign fade_end = fade[y_branch] & (amplitude_new >= fade_high_y);
+  assign fade_new = fade_start | (fade[y_branch] & ~fade_end);
+  assign last_held = ~fade[y_branch] & (tail[y_branch] == 4'd1) & ~fade_start;
+  assign log_here = tag_valid & (tag_branch == y_branch) & tag_log & log_en_y & ~y_held;
+
+  always_comb begin
+    if (fade_end) begin
+      tail_new = 4'(TAIL);
+    end else if (fade_start) begin
+      tail_new = '0;
+    end else if (tail[y_branch] != '0) begin
+      tail_new = tail[y_branch] - 4'd1;
+    end else begin
+      tail_new = '0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      amplitude <= '0;
+      samples <= '0;
+      tail <= '0;
+      fade <= '0;
+      hold <= '0;
+      armed <= '0;
+    end else if (y_valid) begin
+      amplitude[y_branch] <= amplitude_new;
+      samples[y_branch] <= samples_new;
+      tail[y_branch] <= tail_new;
+      fade[y_branch] <= fade_new;
+      hold[y_branch] <= fade_new | (tail_new != '0);
+      armed[y_branch] <= armed_new;
+    end
+  end
+
+  // Record pointers. A restore goes back RESTORE_DIST records and drops the
+  // ones written after the record it takes.
+  logic [4:0] pointer;
+  logic [5:0] count;
+  logic       restore_found;
+  logic [4:0] restore_record;
+
+  assign pointer = write_pointer[y_branch];
+  assign count = valid_records[y_branch];
+  assign restore_found = 6'(restore_dist_y) <= count;
+  assign restore_record = pointer - restore_dist_y;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      valid_records <= '0;
+    end else if (y_valid && log_here) begin
+      write_pointer[y_branch] <= pointer + 5'd1;
+      if (count != 6'd32) begin
+        valid_records[y_branch] <= count + 6'd1;
+      end
+    end else if (y_valid && fade_end && restore_found) begin
+      write_pointer[y_branch] <= restore_record + 5'd1;
+      valid_records[y_branch] <= count - 6'(restore_dist_y) + 6'd1;
+    end
+  end
+
+  // History SRAMs, two branches each
+  logic [1:0]       ram_select;
+  logic [1:0]       ram_write;
+  logic [1:0][7:0]  ram_address;
+  logic [1:0][63:0] ram_write_data;
+  logic [1:0][63:0] ram_read_data;
+  logic [1:0][63:0] captured;
+
+  for (genvar m = 0; m < 2; m++) begin : g_ram
+    iqc_sram_256x64 u_ram (
+      .clk        (clk),
+      .select     (ram_select[m]),
+      .write      (ram_write[m]),
+      .address    (ram_address[m]),
+      .write_data (ram_write_data[m]),
+      .read_data  (ram_read_data[m])
+    );
+
+    // The read access takes most of the period, so the data goes straight
+    // into a register.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        captured[m] <= '0;
+      end else begin
+        captured[m] <= ram_read_data[m];
+      end
+    end
+  end
+
+  // Branch work: words left to write, words left to read, staged restore
+  logic [BRANCHES-1:0][2:0] writes_left;
+  logic [BRANCHES-1:0][4:0] write_record;
+  logic [BRANCHES-1:0]      read_wanted;
+  logic [BRANCHES-1:0][2:0] reads_left;
+  logic [BRANCHES-1:0][4:0] read_record;
+  logic [BRANCHES-1:0]      staged;
+  logic [BRANCHES-1:0]      write_grant;
+  logic [BRANCHES-1:0]      read_grant;
+  logic [1:0]               apb_grant;
+
+  // Per memory: in flight reads, two stages to the captured word
+  logic [1:0]      r1_valid;
+  logic [1:0]      r1_apb;
+  logic [1:0]      r1_odd;
+  logic [1:0][1:0] r1_word;
+  logic [1:0]      r2_valid;
+  logic [1:0]      r2_apb;
+  logic [1:0]      r2_odd;
+  logic [1:0][1:0] r2_word;
+  logic            read_waiting;
+
+  for (genvar m = 0; m < 2; m++) begin : g_grant
+    localparam int EVEN = 2 * m;
+    localparam int ODD = 2 * m + 1;
+
+    logic even_writes;
+    logic odd_writes;
+    logic even_reads;
+    logic odd_reads;
+
+    assign even_writes = writes_left[EVEN] != '0;
+    assign odd_writes = writes_left[ODD] != '0;
+    assign even_reads = read_wanted[EVEN] & ~even_writes & (reads_left[EVEN] != '0);
+    assign odd_reads = read_wanted[ODD] & ~odd_writes & (reads_left[ODD] != '0);
+
+    assign write_grant[EVEN] = even_writes;
+    assign write_grant[ODD] = odd_writes & ~even_writes;
+    assign read_grant[EVEN] = even_reads & ~even_writes & ~odd_writes;
+    assign read_grant[ODD] = odd_reads & ~even_reads & ~even_writes & ~odd_writes;
+    assign apb_grant[m] = hist_read_req & ~read_waiting & (hist_read_memory == 1'(m))
+                        & ~even_writes & ~odd_writes & ~even_reads & ~odd_reads;
+  end
+
+  // Staging registers, one per branch
+  logic [BRANCHES-1:0][WORDS-1:0][63:0] staging;
+  logic                                 restore_valid_next;
+
+  for (genvar b = 0; b < BRANCHES; b++) begin : g_branch
+    localparam int M = b / 2;
+    localparam int ODD = b % 2;
+
+    logic                   sample_here;
+    logic                   log_start;
+    logic                   restore_start;
+    logic                   restore_empty;
+    logic                   read_back;
+    logic                   stage_enable;
+    logic                   stage_clk;
+    logic [WORDS-1:0][63:0] record;
+    logic [WORDS-1:0][63:0] bank;
+
+    assign sample_here = y_valid & (y_branch == 2'(b));
+    assign log_start = sample_here & log_here;
+    assign restore_start = sample_here & fade_end & restore_found;
+    assign restore_empty = sample_here & fade_end & ~restore_found;
+    assign read_back = r2_valid[M] & ~r2_apb[M] & (r2_odd[M] == 1'(ODD));
+
+    // Record of the state this sample used
+    always_comb begin
+      record = '0;
+      for (int k = 0; k < TAPS; k++) begin
+        record[k] = {mom_q[b][k], mom_i[b][k], tap_q[b][k], tap_i[b][k]};
+      end
+      record[WORDS-1] = y_state;
+    end
+
+    assign stage_enable = log_start | restore_empty | read_back;
+
+    iqc_clock_gate u_stage_gate (
+      .clk         (clk),
+      .enable      (stage_enable),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bank <= '0;
+      end else if (log_start) begin
+        for (int k = 0; k < WORDS; k++) begin
+          if (k < TAPS || k == WORDS - 1) begin
+            bank[k] <= record[k];
+          end
+        end
+      end else if (restore_empty) begin
+        bank <= '0;
+      end else begin
+        for (int k = 0; k < WORDS; k++) begin
+          if ((k < TAPS || k == WORDS - 1) && r2_word[M] == 2'(k)) begin
+            bank[k] <= captured[M];
+          end
+        end
+      end
+    end
+
+    assign staging[b] = bank;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        writes_left[b] <= '0;
+        write_record[b] <= '0;
+        read_wanted[b] <= 1'b0;
+        reads_left[b] <= '0;
+        read_record[b] <= '0;
+        staged[b] <= 1'b0;
+      end else begin
+        if (log_start) begin
+          writes_left[b] <= 3'(WORDS);
+          write_record[b] <= pointer;
+        end else if (write_grant[b]) begin
+          writes_left[b] <= writes_left[b] - 3'd1;
+        end
+
+        if (restore_start) begin
+          read_wanted[b] <= 1'b1;
+          reads_left[b] <= 3'(WORDS);
+          read_record[b] <= restore_record;
+          staged[b] <= 1'b0;
+        end else if (restore_empty) begin
+          read_wanted[b] <= 1'b0;
+          reads_left[b] <= '0;
+          staged[b] <= 1'b1;
+        end else begin
+          if (read_grant[b]) begin
+            reads_left[b] <= reads_left[b] - 3'd1;
+          end
+          if (read_back && r2_word[M] == 2'(WORDS - 1)) begin
+            read_wanted[b] <= 1'b0;
+            staged[b] <= 1'b1;
+          end
+          if (restore_valid_next && y_branch == 2'(b)) begin
+            staged[b] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // SRAM ports
+  for (genvar m = 0; m < 2; m++) begin : g_port
+    localparam int EVEN = 2 * m;
+    localparam int ODD = 2 * m + 1;
+
+    logic [1:0] write_word;
+    logic [1:0] read_word;
+    logic       write_odd;
+    logic       read_odd;
+    logic [4:0] record_index;
+
+    assign write_odd = ~write_grant[EVEN];
+    assign read_odd = ~read_grant[EVEN];
+    assign write_word = 2'(3'(WORDS) - writes_left[write_odd ? ODD : EVEN]);
+    assign read_word = 2'(3'(WORDS) - reads_left[read_odd ? ODD : EVEN]);
+
+    always_comb begin
+      ram_select[m] = write_grant[EVEN] | write_grant[ODD] | read_grant[EVEN] | read_grant[ODD] | apb_grant[m];
+      ram_write[m] = write_grant[EVEN] | write_grant[ODD];
+      ram_write_data[m] = '0;
+      record_index = '0;
+      ram_address[m] = hist_read_address;
+      if (ram_write[m]) begin
+        record_index = write_record[write_odd ? ODD : EVEN];
+        ram_address[m] = {write_odd, record_index, write_word};
+        if (write_word == 2'(WORDS - 1) || 32'(write_word) < TAPS) begin
+          ram_write_data[m] = staging[write_odd ? ODD : EVEN][write_word];
+        end
+      end else if (read_grant[EVEN] || read_grant[ODD]) begin
+        record_index = read_record[read_odd ? ODD : EVEN];
+        ram_address[m] = {read_odd, record_index, read_word};
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        r1_valid[m] <= 1'b0;
+        r1_apb[m] <= 1'b0;
+        r1_odd[m] <= 1'b0;
+        r1_word[m] <= '0;
+        r2_valid[m] <= 1'b0;
+        r2_apb[m] <= 1'b0;
+        r2_odd[m] <= 1'b0;
+        r2_word[m] <= '0;
+      end else begin
+        r1_valid[m] <= read_grant[EVEN] | read_grant[ODD] | apb_grant[m];
+        r1_apb[m] <= apb_grant[m];
+        r1_odd[m] <= read_odd;
+        r1_word[m] <= read_word;
+        r2_valid[m] <= r1_valid[m];
+        r2_apb[m] <= r1_apb[m];
+        r2_odd[m] <= r1_odd[m];
+        r2_word[m] <= r1_word[m];
+      end
+    end
+  end
+
+  // APB reads
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_waiting <= 1'b0;
+      hist_read_ack <= 1'b0;
+      hist_read_data <= '0;
+    end else begin
+      if (apb_grant != '0) begin
+        read_waiting <= 1'b1;
+      end else if (hist_read_ack) begin
+        read_waiting <= 1'b0;
+      end
+      hist_read_ack <= 1'b0;
+      for (int m = 0; m < 2; m++) begin
+        if (r2_valid[m] && r2_apb[m]) begin
+          hist_read_ack <= 1'b1;
+          hist_read_data <= captured[m];
+        end
+      end
+    end
+  end
+
+  // Restore bus, in cycle c + 3 of the last held sample
+  logic [WORDS-1:0][63:0] restore_words;
+  logic                   restore_enable;
+  logic                   restore_clk;
+
+  assign restore_valid_next = y_valid & last_held & staged[y_branch];
+  assign restore_words = staging[y_branch];
+  assign restore_enable = restore_valid_next;
+
+  iqc_clock_gate u_restore_gate (
+    .clk         (clk),
+    .enable      (restore_enable),
+    .test_enable (scan_en),
+    .gated_clk   (restore_clk)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restore_valid <= 1'b0;
+    end else begin
+      restore_valid <= restore_valid_next;
+    end
+  end
+
+  always_ff @(posedge restore_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restore_branch <= '0;
+      restore_dc_i <= '0;
+      restore_dc_q <= '0;
+      restore_est <= '0;
+    end else begin
+      restore_branch <= y_branch;
+      restore_dc_i <= restore_words[WORDS-1][19:0];
+      restore_dc_q <= restore_words[WORDS-1][39:20];
+      restore_est <= restore_words[WORDS-1][63:40];
+    end
+  end
+
+  for (genvar k = 0; k < MAX_TAPS; k++) begin : g_restore_tap
+    if (k < TAPS) begin : g_used
+      always_ff @(posedge restore_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          restore_tap_i[k] <= '0;
+          restore_tap_q[k] <= '0;
+          restore_mom_i[k] <= '0;
+          restore_mom_q[k] <= '0;
+        end else begin
+          restore_tap_i[k] <= restore_words[k][17:0];
+          restore_tap_q[k] <= restore_words[k][35:18];
+          restore_mom_i[k] <= restore_words[k][49:36];
+          restore_mom_q[k] <= restore_words[k][63:50];
+        end
+      end
+    end else begin : g_unused
+      assign restore_tap_i[k] = '0;
+      assign restore_tap_q[k] = '0;
+      assign restore_mom_i[k] = '0;
+      assign restore_mom_q[k] = '0;
+    end
+  end
+
+endmodule

@@ -1,0 +1,357 @@
+// Numerically controlled oscillators and the phase CORDIC
+//
+// Each branch has a phase register that steps by its frequency word when a
+// sample of the branch takes its slot. The word is the sum of the base
+// frequency, the branch's estimate and the tracker integral as they stand in
+// that cycle. Every cycle the next phase of the slot's branch enters a
+// rotation-mode CORDIC, which gives C and S seven cycles later, when the next
+// sample of that branch reaches P4 and is derotated by exactly that phase.
+module iqc_nco
+  import iqc_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  iqc_cfg_t                  cfg,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                      trk_valid,
+  input  logic                      trk_good,
+  input  logic [19:0]               trk_offset,
+  input  logic                      p1_valid,
+  input  logic [1:0]                p1_branch,
+  input  logic [BRANCHES-1:0][23:0] est,
+  output logic [15:0]               rot_c,
+  output logic [15:0]               rot_s,
+  output logic [23:0]               x_est,
+  output logic [23:0]               trk_int,
+  output logic [BRANCHES-1:0][23:0] freq
+);
+
+  // CORDIC state after a number of micro-rotations
+  typedef struct packed {
+    logic [17:0] x;
+    logic [17:0] y;
+    logic [23:0] z;
+  } rotation_t;
+
+  function automatic rotation_t rotate(input rotation_t value, input int i);
+    logic [17:0] x_shifted;
+    logic [17:0] y_shifted;
+    x_shifted = 18'($signed(value.x) >>> i);
+    y_shifted = 18'($signed(value.y) >>> i);
+    if (!value.z[23]) begin
+      rotate.x = value.x - y_shifted;
+      rotate.y = value.y + x_shifted;
+      rotate.z = value.z - PHASE_ATAN[i];
+    end else begin
+      rotate.x = value.x + y_shifted;
+      rotate.y = value.y - x_shifted;
+      rotate.z = value.z + PHASE_ATAN[i];
+    end
+  endfunction
+
+  function automatic rotation_t rotate_range(input rotation_t value, input int first, input int count);
+    rotation_t result;
+    result = value;
+    for (int i = first; i < first + count; i++) begin
+      result = rotate(result, i);
+    end
+    return result;
+  endfunction
+
+  function automatic rotation_t start(input logic [23:0] residual);
+    start.x = PHASE_GAIN_START;
+    start.y = '0;
+    start.z = residual;
+  endfunction
+
+  // Three rotations per stage after the first
+  localparam int STAGES = 5;
+  localparam int PER_STAGE = PHASE_ROTATIONS / STAGES;
+
+  // x and y after the first three rotations, for every set of directions
+  function automatic logic [7:0][35:0] first_table();
+    for (int code = 0; code < 8; code++) begin
+      rotation_t value;
+      value = start('0);
+      for (int i = 0; i < PER_STAGE; i++) begin
+        value.z = code[i] ? 24'hffffff : 24'h000000;
+        value = rotate(value, i);
+      end
+      first_table[code] = {value.x, value.y};
+    end
+  endfunction
+
+  localparam logic [7:0][35:0] FIRST_XY = first_table();
+
+  // Reset values: the pipeline as it stands after phase 0 for ever
+  function automatic rotation_t zero_after(input int stage);
+    return rotate_range(start('0), 0, PER_STAGE * stage);
+  endfunction
+
+  function automatic logic [15:0] round_by_4(input logic [17:0] value);
+    logic round_up;
+    round_up = value[1] & (~value[17] | value[0]);
+    return value[17:2] + 16'(round_up);
+  endfunction
+
+  function automatic logic [2:0] zero_directions();
+    rotation_t value;
+    value = start('0);
+    for (int i = 0; i < PER_STAGE; i++) begin
+      zero_directions[i] = value.z[23];
+      value = rotate(value, i);
+    end
+  endfunction
+
+  localparam rotation_t ZERO_LAST = zero_after(STAGES);
+  localparam logic [15:0] ZERO_C = round_by_4(ZERO_LAST.x);
+  localparam logic [15:0] ZERO_S = round_by_4(ZERO_LAST.y);
+
+  // Tracker word, integrated in the cycle after it is presented
+  logic        word_valid;
+  logic [19:0] word_offset;
+  logic [3:0]  word_shift;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_valid <= 1'b0;
+      word_offset <= '0;
+      word_shift <= '0;
+    end else begin
+      word_valid <= trk_valid & trk_good & cfg.trk_en;
+      word_offset <= trk_offset;
+      word_shift <= cfg.trk_shift;
+    end
+  end
+
+  // trk = sat_24(trk + rnd(trk_offset, TRK_SHIFT))
+  logic [20:0] offset_guard;
+  logic [20:0] offset_mask;
+  logic [19:0] offset_shifted;
+  logic        offset_round_up;
+  logic [24:0] tracker_sum;
+
+  assign offset_guard = {word_offset, 1'b0};
+  assign offset_mask = (21'd1 << word_shift) - 21'd1;
+  assign offset_shifted = 20'($signed(word_offset) >>> word_shift);
+  assign offset_round_up = offset_guard[{1'b0, word_shift}] & (~word_offset[19] | ((offset_guard & offset_mask) != '0));
+  assign tracker_sum = 25'($signed(trk_int)) + 25'($signed(offset_shifted)) + 25'(offset_round_up);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trk_int <= '0;
+    end else if (word_valid) begin
+      if ($signed(tracker_sum) > 25'sd8388607) begin
+        trk_int <= 24'h7fffff;
+      end else if ($signed(tracker_sum) < -25'sd8388608) begin
+        trk_int <= 24'h800000;
+      end else begin
+        trk_int <= tracker_sum[23:0];
+      end
+    end
+  end
+
+  // P1: phase step of the slot's branch
+  logic [BRANCHES-1:0][23:0] phase;
+  logic [23:0]               slot_phase;
+  logic [23:0]               slot_freq;
+  logic [23:0]               next_phase;
+
+  assign slot_phase = phase[p1_branch];
+  assign slot_freq = cfg.base_freq[p1_branch] + est[p1_branch] + trk_int;
+  assign next_phase = p1_valid ? slot_phase + slot_freq : slot_phase;
+
+  // Phase registers, and the frequency words kept for the status registers,
+  // each refreshed in the branch's slot
+  for (genvar b = 0; b < BRANCHES; b++) begin : g_branch
+    logic        slot_here;
+    logic        step_here;
+    logic        slot_clk;
+    logic        step_clk;
+    logic [23:0] bank_phase;
+    logic [23:0] bank_freq;
+
+    assign slot_here = p1_branch == 2'(b);
+    assign step_here = p1_valid & slot_here;
+
+    iqc_clock_gate u_freq_gate (
+      .clk         (clk),
+      .enable      (slot_here),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    iqc_clock_gate u_phase_gate (
+      .clk         (clk),
+      .enable      (step_here),
+      .test_enable (scan_en),
+      .gated_clk   (step_clk)
+    );
+
+    always_ff @(posedge slot_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bank_freq <= '0;
+      end else begin
+        bank_freq <= slot_freq;
+      end
+    end
+
+    always_ff @(posedge step_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bank_phase <= '0;
+      end else begin
+        bank_phase <= next_phase;
+      end
+    end
+
+    assign phase[b] = bank_phase;
+    assign freq[b] = bank_freq;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      x_est <= '0;
+    end else begin
+      x_est <= est[p1_branch];
+    end
+  end
+
+  // CORDIC input: the phase that the branch's next sample will use
+  logic [23:0] cordic_phase;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cordic_phase <= '0;
+    end else begin
+      cordic_phase <= next_phase;
+    end
+  end
+
+  // Quadrant and residual of the angle -phi, then the directions of the
+  // first rotations. Their x and y come from a table in the next stage.
+  logic [23:0] angle;
+  logic [23:0] first_residual;
+  logic [2:0]  first_directions;
+
+  assign angle = 24'h200000 - cordic_phase;
+
+  always_comb begin
+    first_residual = {{3{~angle[21]}}, angle[20:0]};
+    for (int i = 0; i < PER_STAGE; i++) begin
+      first_directions[i] = first_residual[23];
+      first_residual = first_residual[23] ? first_residual + PHASE_ATAN[i] : first_residual - PHASE_ATAN[i];
+    end
+  end
+
+  // After r rotations the residual is within T24[r-1], so each stage keeps
+  // only the bits that this bound needs.
+  function automatic int residual_width(input int rotations);
+    return $clog2(int'(PHASE_ATAN[rotations-1]) + 1) + 1;
+  endfunction
+
+  localparam int TABLE_WIDTH = residual_width(PER_STAGE);
+  localparam rotation_t ZERO_TABLE = zero_after(1);
+
+  logic [TABLE_WIDTH-1:0] table_residual;
+  logic [2:0]             table_directions;
+  logic [STAGES-1:0][1:0] stage_quadrant;
+  rotation_t              stage_out [STAGES];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_residual <= ZERO_TABLE.z[TABLE_WIDTH-1:0];
+      table_directions <= zero_directions();
+      stage_quadrant <= '0;
+    end else begin
+      table_residual <= first_residual[TABLE_WIDTH-1:0];
+      table_directions <= first_directions;
+      stage_quadrant[0] <= angle[23:22];
+      for (int n = 1; n < STAGES; n++) begin
+        stage_quadrant[n] <= stage_quadrant[n-1];
+      end
+    end
+  end
+
+  assign stage_out[0].x = FIRST_XY[table_directions][35:18];
+  assign stage_out[0].y = FIRST_XY[table_directions][17:0];
+  assign stage_out[0].z = 24'($signed(table_residual));
+
+  // Three rotations a stage
+  for (genvar n = 1; n < STAGES; n++) begin : g_stage
+    localparam rotation_t ZERO = zero_after(n + 1);
+    /* verilator lint_off UNUSEDSIGNAL */
+    rotation_t   rotated;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [17:0] x;
+    logic [17:0] y;
+
+    assign rotated = rotate_range(stage_out[n-1], PER_STAGE * n, PER_STAGE);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        x <= ZERO.x;
+        y <= ZERO.y;
+      end else begin
+        x <= rotated.x;
+        y <= rotated.y;
+      end
+    end
+
+    assign stage_out[n].x = x;
+    assign stage_out[n].y = y;
+
+    // The last stage needs no residual
+    if (n < STAGES - 1) begin : g_residual
+      localparam int WIDTH = residual_width(PER_STAGE * (n + 1));
+      logic [WIDTH-1:0] z;
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          z <= ZERO.z[WIDTH-1:0];
+        end else begin
+          z <= rotated.z[WIDTH-1:0];
+        end
+      end
+
+      assign stage_out[n].z = 24'($signed(z));
+    end else begin : g_last
+      assign stage_out[n].z = '0;
+    end
+  end
+
+  // c = rnd(x_15, 2), s = rnd(y_15, 2), turned into the quadrant
+  logic [15:0] cosine;
+  logic [15:0] sine;
+
+  assign cosine = round_by_4(stage_out[STAGES-1].x);
+  assign sine = round_by_4(stage_out[STAGES-1].y);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rot_c <= ZERO_C;
+      rot_s <= ZERO_S;
+    end else begin
+      case (stage_quadrant[STAGES-1])
+        2'd0: begin
+          rot_c <= cosine;
+          rot_s <= sine;
+        end
+        2'd1: begin
+          rot_c <= -sine;
+          rot_s <= cosine;
+        end
+        2'd2: begin
+          rot_c <= -cosine;
+          rot_s <= -sine;
+        end
+        default: begin
+          rot_c <= sine;
+          rot_s <= -cosine;
+        end
+      endcase
+    end
+  end
+
+endmodule

@@ -1,0 +1,596 @@
+// Correlation window, peak search and frequency loop
+//
+// Each branch keeps its window average in its own SRAM, read when the
+// correlator hands over a position and written two cycles later. After a
+// complete window one shared engine searches the 256 words in the cycles the
+// window leaves free and one shared vectoring CORDIC takes the angle of the
+// peak. The angle moves the branch's frequency estimate from the 1,024th
+// sample after the window, unless the branch was held or the timing changed.
+module iqc_window
+  import iqc_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  iqc_cfg_t                  cfg,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                      cfg_restart,
+  input  logic                      x_valid,
+  input  logic [1:0]                x_branch,
+  input  logic [BRANCHES-1:0]       hold,
+  input  logic                      win_valid,
+  input  logic [1:0]                win_branch,
+  input  logic [7:0]                win_position,
+  input  logic [23:0]               win_v_i,
+  input  logic [23:0]               win_v_q,
+  input  logic                      win_last,
+  input  logic                      restore_valid,
+  input  logic [1:0]                restore_branch,
+  input  logic [23:0]               restore_est,
+  input  logic                      corr_read_req,
+  input  logic [1:0]                corr_read_memory,
+  input  logic [7:0]                corr_read_address,
+  output logic [BRANCHES-1:0][23:0] est,
+  output logic [BRANCHES-1:0]       first_window,
+  output logic [BRANCHES-1:0][7:0]  peak_position,
+  output logic [BRANCHES-1:0][15:0] peak_angle,
+  output logic                      corr_read_ack,
+  output logic [47:0]               corr_read_data
+);
+
+  // A restart reaches the window items of the samples in its slot cycle
+  // CORR_LATENCY + 1 cycles later, and the leak is applied two cycles after
+  // that, so both are delayed to stay in step with the samples.
+  localparam int LEAK_DELAY = CORR_LATENCY + 3;
+
+  logic [CORR_LATENCY-1:0]           restart_delay;
+  logic [LEAK_DELAY-1:0][2:0]        leak_delay;
+  logic                              restart_here;
+  logic [2:0]                        leak;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restart_delay <= '0;
+      leak_delay <= {LEAK_DELAY{CFG_DEFAULT.win_leak}};
+    end else begin
+      restart_delay <= {restart_delay[CORR_LATENCY-2:0], cfg_restart};
+      leak_delay <= {leak_delay[LEAK_DELAY-2:0], cfg.win_leak};
+    end
+  end
+
+  assign restart_here = restart_delay[CORR_LATENCY-1];
+  assign leak = leak_delay[LEAK_DELAY-1];
+
+  // SRAM ports
+  logic [BRANCHES-1:0]       ram_select;
+  logic [BRANCHES-1:0]       ram_write;
+  logic [BRANCHES-1:0][7:0]  ram_address;
+  logic [BRANCHES-1:0][47:0] ram_write_data;
+  logic [BRANCHES-1:0][47:0] ram_read_data;
+  logic [BRANCHES-1:0][47:0] captured;
+
+  for (genvar b = 0; b < BRANCHES; b++) begin : g_ram
+    iqc_sram_256x48 u_ram (
+      .clk        (clk),
+      .select     (ram_select[b]),
+      .write      (ram_write[b]),
+      .address    (ram_address[b]),
+      .write_data (ram_write_data[b]),
+      .read_data  (ram_read_data[b])
+    );
+
+    // The read access takes most of the period, so the data goes straight
+    // into a register.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        captured[b] <= '0;
+      end else begin
+        captured[b] <= ram_read_data[b];
+      end
+    end
+  end
+
+  // Window items: read in W0, data captured in W1, written in W2
+  logic             w0_read;
+  logic             w1_valid;
+  logic             w1_first;
+  logic [1:0]       w1_branch;
+  logic [7:0]       w1_position;
+  logic [1:0][23:0] w1_v;
+  logic             w2_valid;
+  logic             w2_first;
+  logic [1:0]       w2_branch;
+  logic [7:0]       w2_position;
+  logic [1:0][23:0] w2_v;
+
+  assign w0_read = win_valid & ~first_window[win_branch];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      w1_valid <= 1'b0;
+      w1_first <= 1'b0;
+      w1_branch <= '0;
+      w1_position <= '0;
+      w1_v <= '0;
+      w2_valid <= 1'b0;
+      w2_first <= 1'b0;
+      w2_branch <= '0;
+      w2_position <= '0;
+      w2_v <= '0;
+    end else begin
+      w1_valid <= win_valid;
+      w1_first <= first_window[win_branch];
+      w1_branch <= win_branch;
+      w1_position <= win_position;
+      w1_v <= {win_v_q, win_v_i};
+      w2_valid <= w1_valid;
+      w2_first <= w1_first;
+      w2_branch <= w1_branch;
+      w2_position <= w1_position;
+      w2_v <= w1_v;
+    end
+  end
+
+  // word + rnd(v - word, k), computed as ((word << k) - word + v + 2**(k-1)
+  // - (v < word)) >>> k so that one carry-propagate adder does the work
+  logic [1:0][23:0] updated;
+
+  for (genvar part = 0; part < 2; part++) begin : g_leak
+    logic signed [23:0] word;
+    logic signed [23:0] value;
+    logic signed [33:0] total;
+    logic signed [33:0] half;
+    logic               below;
+    logic [23:0]        shifted;
+
+    assign word = captured[w2_branch][24*part +: 24];
+    assign value = w2_v[part];
+    assign below = value < word;
+    assign half = (leak == 3'd0) ? 34'sd0 : 34'sd1 <<< (leak - 3'd1);
+    assign total = (34'(word) <<< leak) - 34'(word) + 34'(value) + half - ((leak == 3'd0) ? 34'sd0 : 34'(below));
+    assign shifted = 24'(total >>> leak);
+    assign updated[part] = w2_first ? value : shifted;
+  end
+
+  // First-window mode, set by a restart and cleared by a complete window
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_window <= '1;
+    end else if (restart_here) begin
+      first_window <= '1;
+    end else if (win_valid && win_last) begin
+      first_window[win_branch] <= 1'b0;
+    end
+  end
+
+  // Peak search, one branch at a time, in cycles the window leaves free
+  logic [BRANCHES-1:0] search_pending;
+  logic                search_active;
+  logic [1:0]          search_branch;
+  logic [8:0]          search_address;
+  logic                search_read;
+  logic                s1_valid;
+  logic [7:0]          s1_address;
+  logic                s2_valid;
+  logic [7:0]          s2_address;
+  logic [24:0]         best_magnitude;
+  logic [7:0]          best_position;
+  logic [47:0]         best_word;
+  logic                cordic_busy;
+  logic [1:0]          search_next;
+  logic [BRANCHES-1:0] window_busy;
+
+  always_comb begin
+    search_next = '0;
+    for (int b = BRANCHES - 1; b >= 0; b--) begin
+      if (search_pending[b]) begin
+        search_next = 2'(b);
+      end
+    end
+  end
+
+  for (genvar b = 0; b < BRANCHES; b++) begin : g_busy
+    assign window_busy[b] = (w0_read & (win_branch == 2'(b))) | (w2_valid & (w2_branch == 2'(b)));
+  end
+
+  assign search_read = search_active & ~search_address[8] & ~window_busy[search_branch];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      search_pending <= '0;
+    end else begin
+      for (int b = 0; b < BRANCHES; b++) begin
+        if (win_valid && win_last && win_branch == 2'(b)) begin
+          search_pending[b] <= 1'b1;
+        end else if (!search_active && !cordic_busy && search_next == 2'(b)) begin
+          search_pending[b] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      search_active <= 1'b0;
+      search_branch <= '0;
+      search_address <= '0;
+      s1_valid <= 1'b0;
+      s1_address <= '0;
+      s2_valid <= 1'b0;
+      s2_address <= '0;
+    end else begin
+      if (!search_active) begin
+        if (!cordic_busy && search_pending != '0) begin
+          search_active <= 1'b1;
+          search_branch <= search_next;
+          search_address <= '0;
+        end
+      end else if (s2_valid && s2_address == 8'd255) begin
+        search_active <= 1'b0;
+      end else if (search_read) begin
+        search_address <= search_address + 9'd1;
+      end
+      s1_valid <= search_read;
+      s1_address <= search_address[7:0];
+      s2_valid <= s1_valid;
+      s2_address <= s1_address;
+    end
+  end
+
+  // |I| + |Q| of the captured word against the best so far, lowest
+  // position first among equals
+  logic signed [23:0] candidate_i;
+  logic signed [23:0] candidate_q;
+  logic [23:0]        magnitude_i;
+  logic [23:0]        magnitude_q;
+  logic [24:0]        magnitude;
+  logic               better;
+
+  assign candidate_i = captured[search_branch][23:0];
+  assign candidate_q = captured[search_branch][47:24];
+  assign magnitude_i = candidate_i[23] ? 24'(-candidate_i) : candidate_i;
+  assign magnitude_q = candidate_q[23] ? 24'(-candidate_q) : candidate_q;
+  assign magnitude = 25'(magnitude_i) + 25'(magnitude_q);
+  assign better = (s2_address == '0) | (magnitude > best_magnitude);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      best_magnitude <= '0;
+      best_position <= '0;
+      best_word <= '0;
+    end else if (s2_valid && better) begin
+      best_magnitude <= magnitude;
+      best_position <= s2_address;
+      best_word <= captured[search_branch];
+    end
+  end
+
+  // Vectoring CORDIC on the peak, one micro-rotation a cycle
+  logic                cordic_start;
+  logic [1:0]          cordic_branch;
+  logic [7:0]          cordic_position;
+  logic [3:0]          cordic_step;
+  logic signed [26:0]  cordic_x;
+  logic signed [26:0]  cordic_y;
+  logic [15:0]         cordic_z;
+  logic signed [26:0]  start_i;
+  logic signed [26:0]  start_q;
+  logic signed [26:0]  step_x;
+  logic signed [26:0]  step_y;
+  logic                cordic_enable;
+  logic                cordic_clk;
+
+  assign cordic_start = search_active & s2_valid & (s2_address == 8'd255);
+  assign start_i = 27'($signed(better ? captured[search_branch][23:0] : best_word[23:0]));
+  assign start_q = 27'($signed(better ? captured[search_branch][47:24] : best_word[47:24]));
+  assign step_x = cordic_y >>> cordic_step;
+  assign step_y = cordic_x >>> cordic_step;
+  assign cordic_enable = cordic_start | cordic_busy;
+
+  iqc_clock_gate u_cordic_gate (
+    .clk         (clk),
+    .enable      (cordic_enable),
+    .test_enable (scan_en),
+    .gated_clk   (cordic_clk)
+  );
+
+  always_ff @(posedge cordic_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cordic_busy <= 1'b0;
+      cordic_branch <= '0;
+      cordic_position <= '0;
+      cordic_step <= '0;
+      cordic_x <= '0;
+      cordic_y <= '0;
+      cordic_z <= '0;
+    end else if (cordic_start) begin
+      cordic_busy <= 1'b1;
+      cordic_branch <= search_branch;
+      cordic_position <= better ? s2_address : best_position;
+      cordic_step <= '0;
+      if (start_i < 0) begin
+        cordic_x <= -start_i;
+        cordic_y <= -start_q;
+        cordic_z <= 16'h8000;
+      end else begin
+        cordic_x <= start_i;
+        cordic_y <= start_q;
+        cordic_z <= '0;
+      end
+    end else begin
+      if (cordic_y >= 0) begin
+        cordic_x <= cordic_x + step_x;
+        cordic_y <= cordic_y - step_y;
+        cordic_z <= cordic_z + ANGLE_ATAN[cordic_step];
+      end else begin
+        cordic_x <= cordic_x - step_x;
+        cordic_y <= cordic_y + step_y;
+        cordic_z <= cordic_z - ANGLE_ATAN[cordic_step];
+      end
+      cordic_step <= cordic_step + 4'd1;
+      if (cordic_step == 4'(ANGLE_ROTATIONS - 1)) begin
+        cordic_busy <= 1'b0;
+      end
+    end
+  end
+
+  // The angle is taken in the cycle after the last micro-rotation
+  logic cordic_done;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cordic_done <= 1'b0;
+    end else begin
+      cordic_done <= cordic_busy & (cordic_step == 4'(ANGLE_ROTATIONS - 1));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      peak_position <= '0;
+      peak_angle <= '0;
+    end else if (cordic_done) begin
+      peak_position[cordic_branch] <= cordic_position;
+      peak_angle[cordic_branch] <= cordic_z;
+    end
+  end
+
+  // Samples that passed the x stage after the last position of a window
+  // but before its item got here, and whether any of them was held
+  logic [CORR_LATENCY-2:0]      seen_valid;
+  logic [CORR_LATENCY-2:0][1:0] seen_branch;
+  logic [CORR_LATENCY-2:0]      seen_held;
+  logic [1:0]                   in_flight;
+  logic                         held_in_flight;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seen_valid <= '0;
+      seen_branch <= '0;
+      seen_held <= '0;
+    end else begin
+      seen_valid <= {seen_valid[CORR_LATENCY-3:0], x_valid};
+      seen_branch <= {seen_branch[CORR_LATENCY-3:0], x_branch};
+      seen_held <= {seen_held[CORR_LATENCY-3:0], hold[x_branch]};
+    end
+  end
+
+  always_comb begin
+    in_flight = '0;
+    held_in_flight = 1'b0;
+    if (x_valid && x_branch == win_branch) begin
+      in_flight = in_flight + 2'd1;
+      held_in_flight = hold[x_branch];
+    end
+    for (int s = 0; s < CORR_LATENCY - 1; s++) begin
+      if (seen_valid[s] && seen_branch[s] == win_branch) begin
+        in_flight = in_flight + 2'd1;
+        held_in_flight = held_in_flight | seen_held[s];
+      end
+    end
+  end
+
+  // A restart in the last CORR_LATENCY + 1 cycles came after the slot of
+  // the window's last position.
+  logic [3:0] since_restart;
+  logic       restart_recent;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      since_restart <= 4'hf;
+    end else if (cfg_restart) begin
+      since_restart <= '0;
+    end else if (since_restart != 4'hf) begin
+      since_restart <= since_restart + 4'd1;
+    end
+  end
+
+  assign restart_recent = cfg_restart | (since_restart <= 4'(CORR_LATENCY - 1));
+
+  // Count to the 1,023rd sample after the window. Its cycles c + 2 and c + 3
+  // work out the new estimate, which is written at the end of c + 3, when
+  // the hold of the next sample is known, and so is in force from that
+  // sample's slot.
+  logic [BRANCHES-1:0]       counting;
+  logic [BRANCHES-1:0][9:0]  counted;
+  logic [BRANCHES-1:0]       dropped;
+  logic [BRANCHES-1:0]       angle_ready;
+  logic                      apply_start;
+  logic [9:0]                counted_next;
+
+  assign counted_next = counted[x_branch] + 10'd1;
+  assign apply_start = x_valid & counting[x_branch] & (counted_next == 10'd1023);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      counting <= '0;
+      counted <= '0;
+      dropped <= '0;
+      angle_ready <= '0;
+    end else begin
+      for (int b = 0; b < BRANCHES; b++) begin
+        if (win_valid && win_last && win_branch == 2'(b)) begin
+          counting[b] <= 1'b1;
+          counted[b] <= 10'(in_flight);
+          dropped[b] <= held_in_flight | restart_recent;
+          angle_ready[b] <= 1'b0;
+        end else begin
+          if (x_valid && x_branch == 2'(b) && counting[b]) begin
+            counted[b] <= counted_next;
+            dropped[b] <= dropped[b] | hold[b] | cfg_restart;
+            if (counted_next == 10'd1023) begin
+              counting[b] <= 1'b0;
+            end
+          end else if (cfg_restart) begin
+            dropped[b] <= 1'b1;
+          end
+          if (cordic_done && cordic_branch == 2'(b)) begin
+            angle_ready[b] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // c + 2: wrapped difference and its rounded step
+  logic        f1_valid;
+  logic [1:0]  f1_branch;
+  logic [15:0] f1_difference;
+  logic [3:0]  f1_shift;
+  logic [3:0]  offset;
+  logic [15:0] estimate_turned;
+
+  assign offset = 4'(cfg.nlog2 - 5'd8);
+  assign estimate_turned = est[x_branch][15:0] << offset;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      f1_valid <= 1'b0;
+      f1_branch <= '0;
+      f1_difference <= '0;
+      f1_shift <= '0;
+    end else begin
+      f1_valid <= apply_start & angle_ready[x_branch] & ~dropped[x_branch] & ~hold[x_branch] & ~cfg_restart;
+      f1_branch <= x_branch;
+      f1_difference <= peak_angle[x_branch] - estimate_turned;
+      f1_shift <= offset + 4'(cfg.freq_shift);
+    end
+  end
+
+  logic signed [16:0] biased;
+  logic signed [16:0] step;
+  logic               f2_valid;
+  logic [1:0]         f2_branch;
+  logic signed [16:0] f2_step;
+
+  assign biased = 17'($signed(f1_difference)) + (17'sd1 <<< (f1_shift - 4'd1)) - 17'(f1_difference[15]);
+  assign step = biased >>> f1_shift;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      f2_valid <= 1'b0;
+      f2_branch <= '0;
+      f2_step <= '0;
+    end else begin
+      f2_valid <= f1_valid & ~cfg_restart & cfg.freq_en;
+      f2_branch <= f1_branch;
+      f2_step <= step;
+    end
+  end
+
+  // c + 3: est = sat_24(est + step), unless the next sample is held
+  logic signed [24:0] moved;
+  logic [23:0]        est_next;
+  logic               apply;
+
+  assign moved = 25'($signed(est[f2_branch])) + 25'(f2_step);
+  assign apply = f2_valid & ~hold[f2_branch] & ~cfg_restart;
+
+  always_comb begin
+    if (moved > 25'sd8388607) begin
+      est_next = 24'h7fffff;
+    end else if (moved < -25'sd8388608) begin
+      est_next = 24'h800000;
+    end else begin
+      est_next = moved[23:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      est <= '0;
+    end else begin
+      for (int b = 0; b < BRANCHES; b++) begin
+        if (restore_valid && restore_branch == 2'(b)) begin
+          est[b] <= restore_est;
+        end else if (apply && f2_branch == 2'(b)) begin
+          est[b] <= est_next;
+        end
+      end
+    end
+  end
+
+  // APB reads, in cycles that the window and the search leave free
+  logic       read_waiting;
+  logic       read_issue;
+  logic       r1_valid;
+  logic       r2_valid;
+  logic [1:0] read_memory;
+
+  assign read_issue = corr_read_req & ~read_waiting & ~window_busy[corr_read_memory]
+                    & ~(search_read & (search_branch == corr_read_memory));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_waiting <= 1'b0;
+      r1_valid <= 1'b0;
+      r2_valid <= 1'b0;
+      read_memory <= '0;
+      corr_read_ack <= 1'b0;
+      corr_read_data <= '0;
+    end else begin
+      if (read_issue) begin
+        read_waiting <= 1'b1;
+        read_memory <= corr_read_memory;
+      end else if (corr_read_ack) begin
+        read_waiting <= 1'b0;
+      end
+      r1_valid <= read_issue;
+      r2_valid <= r1_valid;
+      corr_read_ack <= r2_valid;
+      if (r2_valid) begin
+        corr_read_data <= captured[read_memory];
+      end
+    end
+  end
+
+  // SRAM port of each branch: window write, window read, search, APB
+  for (genvar b = 0; b < BRANCHES; b++) begin : g_port
+    logic window_write;
+    logic window_read;
+    logic searching;
+    logic reading;
+
+    assign window_write = w2_valid & (w2_branch == 2'(b));
+    assign window_read = w0_read & (win_branch == 2'(b));
+    assign searching = search_read & (search_branch == 2'(b));
+    assign reading = read_issue & (corr_read_memory == 2'(b));
+
+    always_comb begin
+      ram_select[b] = window_write | window_read | searching | reading;
+      ram_write[b] = window_write;
+      ram_write_data[b] = {updated[1], updated[0]};
+      if (window_write) begin
+        ram_address[b] = w2_position;
+      end else if (window_read) begin
+        ram_address[b] = win_position;
+      end else if (searching) begin
+        ram_address[b] = search_address[7:0];
+      end else begin
+        ram_address[b] = corr_read_address;
+      end
+    end
+  end
+
+endmodule
