@@ -213,6 +213,11 @@ Core reset (``rst_n`` alone)
   ``sym_req_valid`` are low, and APB accesses that need the core end at once
   with ``apb_slverr``. An access that needs the core and is in flight when
   ``rst_n`` falls ends with ``apb_slverr`` and is never carried out later.
+  The APB side learns of the core's reset and of its release through a
+  synchronizer. It treats the core as in reset from at most 3 ``pclk`` cycles
+  after ``rst_n`` falls until at most 6 ``pclk`` cycles after ``rst_n`` rises,
+  so an access that needs the core and starts in that time ends with
+  ``apb_slverr`` and changes nothing.
   Cycle 0 is the cycle that ends with the third rising ``clk`` edge at which
   ``rst_n`` is high. A sample presented in cycle 0 is taken, and cycle 0 has
   slot 0. When the core leaves reset it asks for the whole configuration, and

@@ -62,8 +62,9 @@ Widely-linear corrector
 Each branch keeps ``TAPS`` complex taps ``w[k]`` (18-bit I and Q, value
 ``w / 2**17``), the histories ``x[n-k]`` and ``y[n-k]`` for ``k = 1 ..
 TAPS-1``, and ``TAPS`` moment estimates ``mom[k]`` (14-bit I and Q). All reset
-to 0. ``TAPS`` is a parameter of the design, 1 to 3, set to 2 after trial
-synthesis (runs/ has the counts).
+to 0. ``TAPS`` is a parameter of the design, 1 to 3. Trial synthesis gave 49,168
+cells at one tap, 60,723 at two and 72,238 at three (``runs/``), so ``TAPS``
+is 1, the count nearest the planned 31,000.
 
 .. code-block:: text
 
@@ -212,9 +213,9 @@ Outside these phases ``R`` is not used. A configuration must keep ``G + 256 +
 1024 <= L`` (see Frequency loop), which every DVB-T2 and ISDB-T mode meets at
 the block's rate.
 
-A window is eligible when the branch had sent at least ``N + G`` requests
-since the core reset or the last timing change before the sample at its
-clear. A window
+A window is eligible when the branch has sent at least ``N + G`` requests
+since the core reset or the last timing change, the request of the sample at
+its clear included. A window
 is spoiled by a missing answer, a hold of the branch, or gap samples anywhere
 from its clear to its last position. An eligible window with ``CORR_EN`` set
 updates the correlation SRAM of its branch until it is spoiled. A spoiled

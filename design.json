@@ -1,0 +1,57 @@
+{
+  "top": "iqc",
+  "files": [
+    "rtl/iqc_pkg.sv",
+    "rtl/iqc_sync.sv",
+    "rtl/iqc_reset_sync.sv",
+    "rtl/iqc_clock_gate.sv",
+    "rtl/iqc_sram_256x48.sv",
+    "rtl/iqc_sram_256x64.sv",
+    "rtl/iqc_ingress.sv",
+    "rtl/iqc_dc.sv",
+    "rtl/iqc_wlc.sv",
+    "rtl/iqc_nco.sv",
+    "rtl/iqc_derotator.sv",
+    "rtl/iqc_gi_corr.sv",
+    "rtl/iqc_window.sv",
+    "rtl/iqc_logger.sv",
+    "rtl/iqc_cdc.sv",
+    "rtl/iqc_apb.sv",
+    "rtl/iqc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 7.3, "target_ns": 7.3},
+    {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "iqc_tb",
+    "files": ["tb/iqc_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "timescale": "1ns/1ps",
+    "defines": ["FUNCTIONAL"],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=dc_offset",
+      "+test=missing_answer",
+      "+test=core_reset",
+      "+test=guard_change",
+      "+test=freq_loop",
+      "+test=apb_resets",
+      "+test=fade +verilator+rand+reset+2",
+      "+test=window_first",
+      "+test=frame_gap"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/iqc_model.py",
+  "macros": ["RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "Makefile", "sdc": ["constraints/iqc.sdc"]},
+  "goal": {"figure": "bench_samples_per_kcycle", "claimed": 1000},
+  "lineage": {"kind": "own", "documents": ["Fault-Tolerant High-Performance Cordic Processors"]}
+}

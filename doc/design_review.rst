@@ -1,0 +1,166 @@
+Design review
+=============
+
+The plan was reviewed against the statement of work before any design work,
+and again in two later rounds: once when the derotator changed, and once on
+cases worked through the plan by hand. Each row below was shown with a
+failing case. The test or run named in the last column covers it, and a row
+whose test fails is marked open.
+
+Runs named ``+test=NAME`` are runs of the testbench ``tb/iqc_tb.sv``, listed
+in :doc:`verification`. Runs named ``runs/NAME`` are layout runs recorded in
+``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - A sample presented just after its branch's slot waits until cycle 4
+       and leaves P9 in cycle 13, the FFT's limit, while the plan claimed 12.
+       P9 also held gain compensation, a 20-bit add, rounding and saturation,
+       6.1 to 6.8 ns against 5.8 ns.
+     - high
+     - Latency is stated at the ports as 13 and no stage may be added. P9
+       keeps only saturation and the output register. The fallback is to
+       bypass the input register in the sample's own slot.
+     - ``+test=workload`` prints ``FIGURE latency_cycles`` over all four
+       arrival phases (limit 13). Trial synthesis reports the P8 and P9
+       paths.
+   * - DR2
+     - The correlator added the DC-corrected sample but removed raw samples
+       from the symbol memory. With 2% DC offset the error reached 0.23 of
+       the peak after 10 symbols. A missing answer, a core reset or a change
+       of G left a permanent error.
+     - high
+     - The block sends its own corrected 12-bit sample with each request, so
+       every term uses the same stored numbers. The sum is cleared ``G``
+       samples before each window and adds only for those samples. Answers
+       are taken only four cycles after a request, and the arithmetic wraps.
+     - ``+test=dc_offset``, ``+test=missing_answer``, ``+test=core_reset``,
+       ``+test=guard_change``
+   * - DR3
+     - The correlator measures before the derotator, so an integrating loop
+       passed the right word after 16 symbols and was a carrier spacing
+       beyond it after 96.
+     - high
+     - Each branch smooths the angle as an absolute estimate. The tracker's
+       residual is integrated in one common register. The NCO word is the
+       base plus both.
+     - ``+test=freq_loop``
+   * - DR4
+     - A toggle handshake idle after an even number of writes ignored a core
+       reset, and after an odd number reloaded. An APB read in flight during
+       ``rst_n`` completed with a stale value or ran after the reset.
+     - high
+     - Each domain's reset is synchronized into the other and the handshake
+       is reset as a unit. An access in flight ends with ``apb_slverr``, and
+       the core asks for the whole configuration after its reset.
+     - ``+test=apb_resets``, ``+test=core_reset``
+   * - DR5
+     - After ``rst_n`` the power estimate is zero, so a fade is flagged at
+       once, and the logger later restores never-written history.
+     - high
+     - A count of valid records per branch, and reset values when the record
+       asked for is older. The fade detector is armed only once its estimate
+       has settled.
+     - ``+test=fade``
+   * - DR6
+     - During a 20-symbol fade the window kept accumulating noise and the
+       frequency word random-walked about 0.16 carrier spacing.
+     - medium
+     - A fade holds the branch's window, frequency estimate and logging too,
+       and the record holds the frequency estimate.
+     - ``+test=fade``
+   * - DR7
+     - The first window after reset added into words never written. With a
+       constant angle the real part saturated after 4 symbols and the angle
+       drifted from 10 to 45 degrees in 23 symbols.
+     - medium
+     - Each word is a rounded leaky average. The first window after a reset
+       or a timing change writes instead of averaging.
+     - ``+test=window_first``
+   * - DR8
+     - The scan flop ``sg13g2_sdfrbpq_1`` has 0.34 to 0.36 ns setup at the
+       slow corner, not 0.15 ns, so the stage budget is 5.8 ns, not 6.1 ns.
+       P5 lacked the rounding of its step-size shift.
+     - medium
+     - Budget 5.8 ns, rounding in P5, three taps only if P2 and P5 meet
+       timing.
+     - ``runs/`` trial synthesis of the corrector at two and three taps
+   * - DR9
+     - A history SRAM standing on the south row covers 52 of the 266 pins of
+       the correlation SRAM under it.
+     - medium
+     - Each history SRAM starts at least 40 um above the south row.
+     - ``flow/check_floorplan.py`` and the global route of ``runs/``
+   * - DR10
+     - 0.53 mm2 for 31,000 cells leaves room for at most 3,900 scan flops.
+     - low
+     - The first floorplan is sized for 0.62 mm2 of cells.
+     - the area report of the first synthesis in ``runs/``
+   * - DR11
+     - A combinational APB read path had 1.4 ns between 9 ns budgets.
+     - low
+     - APB outputs come from ``pclk`` registers and the address is decoded
+       in the setup phase.
+     - ``pclk`` port paths in the placed timing of ``runs/``
+   * - DR12
+     - Micro-rotations on carry-save data shift the carry vector, whose sign
+       extension is lost whenever the two vectors' sum wraps, and four
+       carry-propagate rotations do not fit one 5.8 ns stage.
+     - high
+     - The derotator multiplies by ``C + jS`` from a seven-stage CORDIC on
+       the phase alone, fed with the phase register's next value so that it
+       is ready at P4. The multiply is exact.
+     - ``+test=workload`` against the bit-exact model, and the placed timing
+       of P4 to P9
+   * - DR13
+     - An offset of +0.49 carrier spacing drifting to +0.51 flips the angle
+       from +176 to -176 degrees, and smoothing toward the raw angle moves
+       the estimate a full spacing through zero.
+     - high
+     - The estimate moves by a fraction of the angle difference wrapped to
+       half a turn, and may go beyond half a spacing.
+     - ``+test=freq_loop``
+   * - DR14
+     - The P1 symbol of each DVB-T2 frame moves every later boundary by 4,096
+       samples, out of the 256-position window.
+     - high
+     - ``FRAME_SYMS`` and ``FRAME_GAP``. Symbol timing pauses over the gap
+       and keeps the average, and a window touched by the gap is not used.
+     - ``+test=frame_gap``
+   * - DR15
+     - A first window cut short by a missing answer leaves words 100 to 255
+       at power-up contents, which the next window averages into.
+     - high
+     - A spoiled window stops its updates and is not searched, and
+       first-window mode stays until one window was written whole.
+     - ``+test=window_first``
+   * - DR16
+     - A second fade soon after the first restores, four records back, a
+       record written while the signal was already failing.
+     - medium
+     - A restore moves the write pointer to just after the restored record
+       and drops the records after it from the valid count.
+     - ``+test=fade``
+   * - DR17
+     - ``presetn`` asserted just before the core captures a configuration
+       word changes some source bits at once, so the core can take a mix of
+       old and reset bits.
+     - medium
+     - The crossing data is held in ``pclk`` registers without reset, loaded
+       only while the handshake is idle.
+     - ``+test=apb_resets``, and the crossing check of sign-off
+   * - DR18
+     - A write of ``GUARD`` that ended with ``apb_slverr`` because of a core
+       reset was sent to the core by the reload after the reset.
+     - medium
+     - The APB register takes a written value only when the core has
+       captured it. A failed write leaves it unchanged.
+     - ``+test=apb_resets``
