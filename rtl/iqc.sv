@@ -2,7 +2,7 @@
 module iqc
   import iqc_pkg::*;
 #(
-  parameter int TAPS = 2
+  parameter int TAPS = 1
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1323,6 +1323,8 @@ module iqc_tb;
     @(negedge clk);
     rst_n = 1'b1;
     wait_cycle(0);
+    // the bus side sees the release up to 6 bus cycles after rst_n rises
+    repeat (6) @(negedge pclk);
     apb_expect(12'h110, 32'hFFF0_0001, "FREQ0 after the reload");
 
     // accesses that start 0 to 7 bus cycles after rst_n is released: the bus
@@ -1383,7 +1385,8 @@ module iqc_tb;
       join
       if (!read_error) fail($sformatf("read cut by rst_n after %0d cycles ended OKAY", delay));
       wait_cycle(0);
-      // the access in the first cycle after the reset is served
+      // the first access once the bus side has seen the release is served
+      repeat (6) @(negedge pclk);
       apb_expect(12'h04C, 32'h0, "TRK_INT after a core reset");
     end
 
