@@ -15,7 +15,9 @@ module iqc_apb
   input  logic        scan_en,
   input  logic [11:0] apb_addr,
   input  logic        apb_sel,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        apb_enable,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        apb_write,
   input  logic [31:0] apb_wdata,
   output logic [31:0] apb_rdata,
@@ -61,7 +63,7 @@ module iqc_apb
   logic        is_branch_status;
   logic        is_core_read;
   logic        in_range;
-  logic        setup;
+  logic        accept;
   logic [31:0] local_data;
 
   assign index = apb_addr[11:2];
@@ -70,7 +72,10 @@ module iqc_apb
   assign is_branch_status = (index[9:8] == 2'b00) && (index[7:5] >= 3'd2) && (index[7:5] <= 3'd5)
                           && (index[4:0] <= 5'd13 || (index[4:0] >= 5'd16 && index[4:0] <= 5'd18));
   assign is_core_read = (index >= INDEX_SRAM_LO && index <= INDEX_ANSWER_ERR) || is_branch_status;
-  assign setup = apb_sel & ~apb_enable & ~apb_ready & ~access_valid;
+  // The synchronized APB reset ends up to two cycles after presetn, so the
+  // setup phase of the first access can pass unseen; an access is therefore
+  // taken in the first cycle in which it is selected and not yet taken
+  assign accept = apb_sel & ~apb_ready & ~access_valid;
 
   always_comb begin
     case (index)
@@ -113,7 +118,7 @@ module iqc_apb
   logic select_write;
 
   assign commit = access_valid & access_done & (access_kind == KIND_CONFIG);
-  assign select_write = setup & aligned & apb_write & (index == INDEX_SRAM_SEL) & in_range;
+  assign select_write = accept & aligned & apb_write & (index == INDEX_SRAM_SEL) & in_range;
 
   always_ff @(posedge pclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -140,7 +145,7 @@ module iqc_apb
           apb_slverr <= 1'b1;
           access_valid <= 1'b0;
         end
-      end else if (setup) begin
+      end else if (accept) begin
         access_index <= index;
         access_wdata <= apb_wdata;
         if (!aligned) begin

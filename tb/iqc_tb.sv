@@ -1342,6 +1342,7 @@ module iqc_tb;
       apb_transfer(1'b1, 12'h038, 32'h100 + delay, data, error, 1'b1);
       if (error && delay >= 6) fail($sformatf("write %0d bus cycles after rst_n rises ended with slverr", delay));
       if (!error) expected = 32'h100 + delay;
+      repeat (6) @(negedge pclk);
       apb_transfer(1'b0, 12'h190 + 12'h080, 0, data, error);
       if (error || data !== expected) begin
         fail($sformatf("FREQ2 %08h (slverr %b) after a write %0d bus cycles after rst_n rises, expected %08h", data, error, delay, expected));
