@@ -105,22 +105,25 @@ set_input_delay {*}$bus_clock -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$bus_clock -max [expr {0.25 * $bus_period}] [get_ports {scan_out[7]}]
 set_output_delay {*}$bus_clock -min 0.0 [get_ports {scan_out[7]}]
 
-# Scan enable in the layout flow, timed as a synchronous input of both clocks
+# Scan enable in the layout flow. It settles over many slow shift cycles, so
+# only its hold paths matter here, and its setup delay is left at zero.
 if {$mode eq "impl"} {
-    set_input_delay {*}$core_clock -max [expr {0.25 * $core_period}] [get_ports scan_en]
+    set_input_delay {*}$core_clock -max 0.0 [get_ports scan_en]
     set_input_delay {*}$core_clock -min 0.0 [get_ports scan_en]
-    set_input_delay {*}$bus_clock -max [expr {0.25 * $bus_period}] -add_delay [get_ports scan_en]
+    set_input_delay {*}$bus_clock -max 0.0 -add_delay [get_ports scan_en]
     set_input_delay {*}$bus_clock -min 0.0 -add_delay [get_ports scan_en]
 }
 
 # Crossings between clk and pclk
 # Configuration words cross held still under a four-phase request and acknowledge
 # handshake with two-flop synchronizers, so each path only needs a bound of one
-# core period and has no hold check.
+# core period.
 set_max_delay 7.30 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# The held words change only while the handshake is idle, so no hold check.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # Status and read data come back the same way, held still under the handshake.
 set_max_delay 7.30 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# Held still under the handshake, so no hold check.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
 # Asynchronous inputs

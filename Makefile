@@ -1,0 +1,2 @@
+# Implementation stages live in tools/flow.mk
+include tools/flow.mk

@@ -1,0 +1,87 @@
+# Power grid: Metal1 rails fed from TopMetal1 straps, which run upright and carry
+# the block's supply pins, with Metal5 straps across. Metal1 and Metal5 both run
+# across, so the rails reach TopMetal1 through stacked vias. TopMetal2 stays free
+# for the chip.
+# The widths and pitches are derived in doc/floorplan_notes.txt.
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD!$}
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+set rail_width 0.44
+# Metal5 straps sit midway between two rails, so that the rails' via stacks up
+# to TopMetal1 pass beside them: pitch and offset are whole rows plus half a
+# row. The grid builder cannot fit those stacks beside a strap wider than 1 um.
+set metal5_width 1.0
+set row_height 3.78
+set metal5_pitch [expr {14 * $row_height}]
+set metal5_offset [expr {3.5 * $row_height - $metal5_width / 2}]
+# TopMetal1 straps: a symmetric pattern whose VDD straps cross both the
+# periphery band (VDD!, the 38.8 um next to the pins) and the array band
+# (VDDARRAY!) of the turned history SRAMs at the west and east edges
+set top1_width 3.0
+set top1_target_pitch 36.0
+set core_box [[ord::get_db_block] getCoreArea]
+set core_width [expr {([$core_box xMax] - [$core_box xMin]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+set side_depth [expr {[[[ord::get_db] findMaster $history_master] getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+set periphery_band 38.825
+set array_band [expr {$side_depth - 45.465}]
+set clearance 2.0
+set best {}
+for {set offset 4.0} {$offset <= $array_band - $top1_width - $clearance} {set offset [expr {$offset + 0.5}]} {
+    set span [expr {$core_width - 2 * $offset - $top1_width}]
+    for {set count 4} {$count <= 100} {incr count} {
+        set pitch [expr {$span / $count}]
+        set second [expr {$offset + $pitch}]
+        if {$second < $side_depth - $periphery_band + $clearance} continue
+        if {$second + $top1_width > $side_depth - $clearance} continue
+        set miss [expr {abs($pitch - $top1_target_pitch)}]
+        if {$best eq "" || $miss < [lindex $best 0]} {
+            set best [list $miss $offset $pitch]
+        }
+    }
+}
+if {$best eq ""} {
+    error "pdn: no TopMetal1 pattern reaches both supply bands of the side SRAMs"
+}
+lassign $best - top1_offset top1_pitch
+set top1_pitch [expr {floor($top1_pitch * 100) / 100.0}]
+puts [format "pdn: TopMetal1 straps %.1f um wide at a pitch of %.3f um, offset %.1f um" $top1_width $top1_pitch $top1_offset]
+
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
+add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer Metal5 -width $metal5_width -pitch $metal5_pitch \
+    -spacing [expr {$metal5_pitch / 2 - $metal5_width}] -offset $metal5_offset
+add_pdn_stripe -grid core -layer TopMetal1 -width $top1_width -pitch $top1_pitch \
+    -spacing [expr {$top1_pitch / 2 - $top1_width}] -offset $top1_offset -starts_with POWER -extend_to_boundary
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
+
+# North and south SRAM rows: their Metal4 supply pins run upright, so Metal5
+# straps cross them. The periphery pins (VDD!) cover only the 39 um next to the
+# signal pins, hence the tight pitch.
+set macro_width 2.0
+set macro_pitch 12.0
+define_pdn_grid -name sram_rows -voltage_domains CORE -macro -cells [list $corr_master] -orient {R0 MX} -halo {2 2 2 2} -grid_over_boundary
+add_pdn_stripe -grid sram_rows -layer Metal5 -width $macro_width -pitch $macro_pitch \
+    -spacing [expr {$macro_pitch / 2 - $macro_width}] -offset 2.0
+add_pdn_connect -grid sram_rows -layers {Metal4 Metal5}
+add_pdn_connect -grid sram_rows -layers {Metal5 TopMetal1}
+
+# West and east SRAMs are turned, so their supply pins lie across and the
+# core's TopMetal1 straps reach them through stacked vias.
+define_pdn_grid -name sram_sides -voltage_domains CORE -macro -cells [list $history_master] -orient {R90 R270} -halo {2 2 2 2} -grid_over_boundary
+add_pdn_connect -grid sram_sides -layers {Metal4 TopMetal1}
+add_pdn_connect -grid sram_sides -layers {Metal5 TopMetal1}
+
+
+pdngen -skip_trim
+
+# Every supply pin, the SRAMs' bands too, must hang on one grid
+check_power_grid -net VDD
+check_power_grid -net VSS

@@ -1,0 +1,59 @@
+# Flow settings, by stage
+
+# Kit views: the layout uses the copies in the flow's IHP SG13G2 platform,
+# which sign-off reads too (its technology LEF names other via rules than the
+# kit's own)
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set sram_masters {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+# Two corners: setup at the slow one, hold at both
+set corners {slow slow_1p08V_125C fast fast_1p32V_m40C}
+set sram_fast_corner fast_1p32V_m55C
+set corner_libs {}
+foreach {name corner} $corners {
+    dict set corner_libs $name [list $platform_dir/lib/sg13g2_stdcell_$corner.lib]
+}
+set sram_lefs {}
+foreach master $sram_masters {
+    dict lappend corner_libs slow $platform_dir/lib/${master}_slow_1p08V_125C.lib
+    dict lappend corner_libs fast $platform_dir/lib/${master}_$sram_fast_corner.lib
+    lappend sram_lefs $platform_dir/lef/$master.lef
+}
+set rc_script $platform_dir/setRC.tcl
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set site CoreSite
+
+# Cells the layout may not add
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate4sd1_1 sg13g2_antennanp}
+
+# Floorplan
+set start_utilization 0.46
+set aspect_limits {1.0 1.4}
+set core_margin 10.0
+set corr_master RM_IHPSG13_1P_256x48_c2_bm_bist
+set history_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set min_center_gap 160.0
+set history_lift 40.0
+set macro_halo 10.0
+set pin_side_keepout 20.0
+
+# Routing layers
+set signal_layers Metal2-Metal5
+set route_adjustment 0.3
+set pin_layer_ew Metal3
+set pin_layer_ns Metal4
+
+# Scan
+set scan_chains 8
+set bus_chain 7
+set scan_masters {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+
+# Placement
+set place_density 0.60
+set hold_margin 0.1
