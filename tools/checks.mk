@@ -1,0 +1,111 @@
+# Own checks: scan shift and four-state runs of the netlists in poppy, and the
+# checks of the placed layout in openroad. Each *-fault target plants a fault
+# in a copy of the input and must see its check fail.
+
+FLOW_BUILD ?= build/flow
+CHECKS_BUILD ?= build/checks
+POPPY ?= poppy
+CHECK_TOOL ?= openroad
+SCAN_NETLIST ?= $(FLOW_BUILD)/place/place.v
+SCAN_CHAINS ?= $(FLOW_BUILD)/place/scan_chains.txt
+FOUR_STATE_NETLIST ?= $(FLOW_BUILD)/synth/iqc.v
+PLACE_DEF ?= $(FLOW_BUILD)/place/place.def
+PLACE_SDC ?= constraints/iqc.sdc
+PLACE_MODES ?= func shift
+
+# Cell models: gatesyn writes them from the slow Liberty, all but the clock
+# gate, whose model is written by hand. The kit's own cell models do not parse.
+CHECK_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECK_CELL_LIB = $(CHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CHECK_SRAM_MODELS = $(addprefix $(CHECK_KIT)/sg13g2_sram/verilog/, \
+	RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+	RM_IHPSG13_1P_256x64_c2_bm_bist.v)
+CHECK_MODELS = $(CHECKS_BUILD)/cells.v checks/clock_gate_cell.v $(CHECK_SRAM_MODELS)
+CHECK_SIM = $(POPPY) sim --threads 2 --build-threads 2 -nospecify --timescale 1ns/1ps --seed 1 --cache $(CHECKS_BUILD)/cache
+
+# Every scan flop must be on a chain, and each chain must shift with the
+# length that the stitching reported
+SCAN_LENGTHS = $$(awk 'NR > 1 {printf "+chain%d_length=%d ", $$1, $$3}' $(SCAN_CHAINS))
+
+.PHONY: check-scan-shift check-scan-shift-fault check-four-state check-four-state-fault \
+	check-place check-place-faults
+
+$(CHECKS_BUILD)/cells.v: $(CHECK_CELL_LIB)
+	mkdir -p $(CHECKS_BUILD)
+	gatesyn models --lib $(CHECK_CELL_LIB) -o $@ > $(CHECKS_BUILD)/models.log 2>&1 \
+	    || (cat $(CHECKS_BUILD)/models.log; exit 1)
+
+check-scan-shift: $(CHECKS_BUILD)/cells.v
+	@flops=$$(grep -cE '^\s*sg13g2_sdf' $(SCAN_NETLIST)); \
+	chained=$$(awk 'NR > 1 {sum += $$3} END {print sum + 0}' $(SCAN_CHAINS)); \
+	echo "scan_shift: $$flops scan flops in $(SCAN_NETLIST), $$chained on the chains"; \
+	test "$$flops" -gt 0 -a "$$flops" -eq "$$chained"
+	$(CHECK_SIM) --top iqc_scan_shift_tb $(CHECK_MODELS) $(SCAN_NETLIST) checks/scan_shift.sv \
+	    $(SCAN_LENGTHS) > $(CHECKS_BUILD)/scan_shift.log 2>&1 \
+	    || (grep -v "timing check" $(CHECKS_BUILD)/scan_shift.log | tail -20; exit 1)
+	grep "^chain\|^scan_shift" $(CHECKS_BUILD)/scan_shift.log
+
+# One scan input of the bus chain tied low breaks that chain
+check-scan-shift-fault: $(CHECKS_BUILD)/cells.v
+	awk 'done != 1 && /\.SCD\(/ && !/scan_in/ {sub(/\.SCD\([^)]*\)/, ".SCD(1'"'"'b0)"); done = 1} {print}' \
+	    $(SCAN_NETLIST) > $(CHECKS_BUILD)/broken_chain.v
+	! cmp -s $(SCAN_NETLIST) $(CHECKS_BUILD)/broken_chain.v
+	if $(CHECK_SIM) --top iqc_scan_shift_tb $(CHECK_MODELS) $(CHECKS_BUILD)/broken_chain.v checks/scan_shift.sv \
+	    $(SCAN_LENGTHS) > $(CHECKS_BUILD)/scan_shift_fault.log 2>&1; \
+	    then echo "scan_shift passed a broken chain"; exit 1; fi
+	grep "chains failed" $(CHECKS_BUILD)/scan_shift_fault.log
+
+check-four-state: $(CHECKS_BUILD)/cells.v
+	$(CHECK_SIM) --top iqc_four_state_tb $(CHECK_MODELS) $(FOUR_STATE_NETLIST) checks/four_state.sv \
+	    > $(CHECKS_BUILD)/four_state.log 2>&1 \
+	    || (grep -v "timing check" $(CHECKS_BUILD)/four_state.log | tail -20; exit 1)
+	grep "^four_state" $(CHECKS_BUILD)/four_state.log
+
+# rst_n left undriven inside the netlist
+check-four-state-fault: $(CHECKS_BUILD)/cells.v
+	sed 's/(rst_n)/(rst_n_open)/g' $(FOUR_STATE_NETLIST) > $(CHECKS_BUILD)/open_reset.v
+	! cmp -s $(FOUR_STATE_NETLIST) $(CHECKS_BUILD)/open_reset.v
+	if $(CHECK_SIM) --top iqc_four_state_tb $(CHECK_MODELS) $(CHECKS_BUILD)/open_reset.v checks/four_state.sv \
+	    > $(CHECKS_BUILD)/four_state_fault.log 2>&1; \
+	    then echo "four_state passed a netlist with an open reset"; exit 1; fi
+	grep "four_state:" $(CHECKS_BUILD)/four_state_fault.log
+
+# The layout checks run once, with the first mode
+check-place:
+	@mkdir -p $(CHECKS_BUILD)
+	@layout=1; status=0; \
+	for mode in $(PLACE_MODES); do \
+	    CHECK_DEF=$(PLACE_DEF) CHECK_SDC=$(PLACE_SDC) CHECK_MODE=$$mode CHECK_LAYOUT=$$layout \
+	        $(CHECK_TOOL) -no_init -exit -threads 1 flow/check_place.tcl > $(CHECKS_BUILD)/check_place_$$mode.log 2>&1 \
+	        || status=1; \
+	    grep -E "^(ok|FAIL) |^check_place:|^  " $(CHECKS_BUILD)/check_place_$$mode.log; \
+	    layout=0; \
+	done; \
+	exit $$status
+
+# Four faults, each of which must fail: a name that matches nothing, outputs
+# without a delay, an SRAM supply pin off the grid, and two SRAMs on one spot
+PLACE_FAULTS = unmatched unconstrained supply macro
+check-place-faults:
+	mkdir -p $(CHECKS_BUILD)/faults
+	cp $(PLACE_SDC) $(CHECKS_BUILD)/faults/unmatched.sdc
+	echo 'set_false_path -hold -from [get_ports dec_valid_missing]' >> $(CHECKS_BUILD)/faults/unmatched.sdc
+	grep -v 'fft_outputs$$' $(PLACE_SDC) > $(CHECKS_BUILD)/faults/unconstrained.sdc
+	sed 's/ ( \* VDDARRAY! )//' $(PLACE_DEF) > $(CHECKS_BUILD)/faults/supply.def
+	awk '/^    - u_window.g_ram\\\[0\\\].u_ram.u_macro / {match($$0, /\( [0-9]+ [0-9]+ \)/); spot = substr($$0, RSTART, RLENGTH)} \
+	    /^    - u_window.g_ram\\\[1\\\].u_ram.u_macro / {sub(/\( [0-9]+ [0-9]+ \)/, spot)} {print}' \
+	    $(PLACE_DEF) > $(CHECKS_BUILD)/faults/macro.def
+	@status=0; \
+	for fault in $(PLACE_FAULTS); do \
+	    def=$(PLACE_DEF); sdc=$(PLACE_SDC); layout=0; \
+	    case $$fault in \
+	        unmatched|unconstrained) sdc=$(CHECKS_BUILD)/faults/$$fault.sdc ;; \
+	        *) def=$(CHECKS_BUILD)/faults/$$fault.def; layout=1 ;; \
+	    esac; \
+	    if CHECK_DEF=$$def CHECK_SDC=$$sdc CHECK_LAYOUT=$$layout \
+	        $(CHECK_TOOL) -no_init -exit -threads 1 flow/check_place.tcl > $(CHECKS_BUILD)/faults/$$fault.log 2>&1; \
+	    then echo "check_place passed the fault $$fault"; status=1; \
+	    else echo "check_place failed on the fault $$fault:"; grep "^FAIL" $(CHECKS_BUILD)/faults/$$fault.log | head -3; fi; \
+	done; \
+	exit $$status

@@ -1,0 +1,45 @@
+# Equivalence of a netlist with scan against the RTL, with eqcheck.
+# make eqcheck EQ_NETLIST=build/flow/place/place.v
+
+FLOW_BUILD ?= build/flow
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+PYTHON ?= python3
+EQ_NETLIST ?= $(FLOW_BUILD)/place/place.v
+EQ_STAGES ?= $(FLOW_BUILD)/synth/stages
+EQ_BUILD ?= build/eqcheck
+EQ_THREADS ?= 4
+EQ_BUDGET_S ?= 1800
+
+EQ_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+EQ_LIBS = $(EQ_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(EQ_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib \
+	$(EQ_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+EQ_SCAN_OUTPUTS = scan_out
+comma = ,
+EQ_LIBERTY_LIST = $(subst ' ','$(comma) ',$(foreach lib,$(EQ_LIBS),'$(lib)'))
+
+.PHONY: eqcheck
+
+# eqcheck refuses paths through a symbolic link and inputs in its working
+# folder, so it runs in the real folder with its inputs in in/ below it.
+# Without the stages of synthesis the products and sums stay open after the
+# whole budget, so their absence ends the run at once.
+eqcheck:
+	@test -f $(EQ_STAGES)/hints.lec || (echo "eqcheck: no synthesis stages in $(EQ_STAGES)"; exit 1)
+	rm -rf $(EQ_BUILD)
+	mkdir -p $(EQ_BUILD)/in
+	gatesyn ref --top iqc $(addprefix --lib ,$(EQ_LIBS)) --remove-port $(EQ_SCAN_OUTPUTS) \
+	    --findings $(EQ_BUILD)/in/ref.findings -o $(EQ_BUILD)/in/ref.v $(RTL_FILES) > $(EQ_BUILD)/ref.log 2>&1 \
+	    || (tail -20 $(EQ_BUILD)/ref.log; exit 1)
+	$(PYTHON) tools/eqcheck/remove_port.py $(EQ_NETLIST) $(EQ_BUILD)/in/netlist.v --port $(EQ_SCAN_OUTPUTS)
+	sed -e "s|@LIBERTY@|$(EQ_LIBERTY_LIST)|" \
+	    -e "s|@THREADS@|$(EQ_THREADS)|" -e "s|@BUDGET@|$(EQ_BUDGET_S)|" \
+	    tools/eqcheck/job.yaml.in > $(EQ_BUILD)/job.yaml
+	cp -r $(EQ_STAGES) $(EQ_BUILD)/in/stages
+	cd "$$(realpath $(EQ_BUILD))" || exit 1; \
+	start=$$(date +%s); \
+	eqcheck --config job.yaml > eqcheck.out 2>&1; \
+	status=$$?; \
+	echo "eqcheck: exit $$status after $$(( $$(date +%s) - start )) s" | tee wall.txt; \
+	grep -E "Verdict|diagnosis" eqcheck.out | cut -c1-400; \
+	exit $$status
