@@ -465,6 +465,113 @@ clock gate. Clock gates are ``sg13g2_slgcp_1`` behind ``iqc_clock_gate``, on
 the per-branch state registers, the correlator, the logger and the APB
 register banks.
 
+Floorplan
+---------
+
+The main path runs from the decimator pins on the west edge to the FFT pins on
+the east edge along the middle of the die, and the corrector's reduction tree
+sits at its centre. The six SRAMs stand along the die's edges with their pin
+edges facing that tree, so the middle of the block is left to logic.
+
+.. code-block:: text
+
+        +--------------+  sym_* pins   +--------------+
+        | corr SRAM 0  |               | corr SRAM 1  |   R0, pins south
+        +--------------+               +--------------+
+     dec_*                                              fft_*
+     pins     correlator under the north row            pins
+      +--+     ingress, DC,      derotator               +--+
+      |h |     corrector    -->  (east of centre)        |h |
+      |i |                                               |i |
+      |s |     APB, logger and NCO steering in the south |s |
+      |t |                                               |t |
+      +--+  40 um above the south row                    +--+
+        +--------------+   trk_*, apb_*  +--------------+
+        | corr SRAM 2  |   clocks, test  | corr SRAM 3  |  MX, pins north
+        +--------------+                 +--------------+
+
+The core is sized from the synthesized cell area at the starting utilization
+of 46%, and the floorplan script computes it again on every run
+(``build/flow/floorplan/floorplan_size.txt``). With one tap:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - Standard cells after synthesis
+     - 720,299 um2
+   * - SRAMs, 4 x 596.48 x 118.78 + 2 x 784.48 x 118.78
+     - 469,761 um2
+   * - Core at 46%
+     - (720,299 + 469,761) / 0.46 = 2,587,085 um2
+   * - Core, square, on the 0.48 um site and 3.78 um row grid
+     - 1608.48 x 1610.28 um (aspect 1.00)
+   * - Die, 10.08 um beside and 11.34 um above and below the core
+     - 1628.64 x 1632.96 um
+
+The SRAM rows also set a floor on the core, which this design is well above.
+The width must hold two correlation SRAMs and a central gap of at least
+120 um for the north and south pins, so 2 x 596.48 + 160 = 1,353 um (the
+160 um gap takes the 125 south pins at two Metal4 tracks each, with the
+macro halos). The height must hold both rows, the 40 um lift of the history
+SRAMs, their 784.48 um length, the pin keep-outs and a stretch for the
+branch pins, so 2 x 118.78 + 40 + 784.48 + 2 x 20 + 120 = 1,222 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Place and orientation
+   * - Correlation SRAMs of branches 0 and 1
+     - north edge, R0 (pins facing south), flush with the core top and the
+       west and east core edges, so the north gap is 1608.48 - 2 x 596.48 =
+       415.5 um
+   * - Correlation SRAMs of branches 2 and 3
+     - south edge, MX (pins facing north), flush with the core bottom
+   * - History SRAM of branches 0 and 1
+     - west edge, R90 (pins facing east), its bottom 40 um above the south
+       row, so the pins of the south SRAM under that corner stay reachable
+   * - History SRAM of branches 2 and 3
+     - east edge, R270 (pins facing west), placed the same way
+   * - Every SRAM
+     - 10 um halo, and a 20 um placement keep-out in front of its pin edge.
+       The registers that take ``A_DOUT`` are placed just outside the
+       keep-out under their pins, because the read access takes 5.6 ns of
+       the 7.30 ns period at the slow corner.
+
+Pins are placed by script. ``dec_*`` (100 pins) use the west edge on Metal3
+between the top of the west history SRAM plus 30 um and the north row, branch
+3 lowest and branch 0 highest, and ``fft_*`` (116 pins) the same stretch of
+the east edge. ``sym_*`` (100 pins) use the north gap on Metal4. The pilot
+tracker, APB, clocks, resets and test ports (125 pins) use the south gap on
+Metal4.
+
+Power grid
+~~~~~~~~~~
+
+Metal1 rails (0.44 um) run along every row. TopMetal1 straps, 3.0 um wide,
+run upright at a pitch of about 36 um and carry the block's ``VDD`` and
+``VSS`` pins over the full height. Metal5 straps, 1.0 um wide, run across
+every 14 rows and tie the TopMetal1 straps together. Over the north and south
+SRAM rows, 2.0 um Metal5 straps meet the SRAMs' Metal4 supply pins
+(``VDD!``, ``VDDARRAY!``, ``VSS!``). The west and east SRAMs are reached by the
+TopMetal1 straps through stacked vias, and the strap pattern is chosen so that
+a ``VDD`` strap crosses both the periphery band (``VDD!``) and the array band
+(``VDDARRAY!``). TopMetal2 is left to the chip.
+
+The limit is 3% of 1.2 V, 36 mV, on each rail. Without a workload the placed
+netlist reads about 0.46 W at the slow corner, taken as an upper bound. At a
+hot spot of three times the average density, 0.6 W/mm2, one rail carries
+1.9 uA/um. Fed from both ends by stacks under two TopMetal1 straps 36 um
+apart, its drop midway is ``j r s**2 / 8``, under 0.1 mV with the rail's
+0.31 ohm/um. The via stack from Metal1 to TopMetal1 under a 3.0 um strap is
+about 12.8 ohm and carries about 70 uA, so about 1 mV. The strap width is set
+by that term: the flow's own drop estimate read 2.8% of the supply with
+2.2 um straps and 2.2% with 3.0 um. Sign-off feeds the block over its
+TopMetal1 pins, which run the full height, so the straps themselves add
+little.
+
 Budgets
 -------
 

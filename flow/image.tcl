@@ -20,5 +20,6 @@ set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {exp
 if {[info exists ::env(IMAGE_AREA)]} {
     set area $::env(IMAGE_AREA)
 }
-save_image -area $area -width 1600 [file normalize $::env(IMAGE_PNG)]
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1600}]
+save_image -area $area -width $width [file normalize $::env(IMAGE_PNG)]
 exit

@@ -1,0 +1,121 @@
+include = "signoff/iqc.limits.toml"
+design = "design.json"
+patience = 2
+
+[files]
+synth = "build/flow/synth/iqc.v"
+def = "build/flow/final/final.def"
+gds = "build/flow/final/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# Both modes read one SDC, which takes its mode from SIGNOFF_MODE
+[[mode]]
+name = "func"
+sdc = ["constraints/iqc.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/iqc.sdc"]
+
+# Scan ports in functional mode, where the last register of a chain still
+# drives its scan output
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 1.8]
+output_ns = [0.0, 1.8]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Clocks, resets and test controls
+[[timing.port]]
+name = "clk"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "pclk"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "rst_n"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "presetn"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "test_mode"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_en"
+driver = "sg13g2_buf_4"
+
+# Shift mode: every port against the 40 ns tester period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Scan is stitched in the layout, so the synthesized netlist has no chains
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan"
+
+[power]
+workload = "test=workload"
+
+# Over 10,000 cells the kit's extra rules are left out, as at a release
+[decks]
+extra_rules = false
+
+# Clock-domain crossings: one four-phase handshake between pclk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.acknowledge", "u_cdc.request"]
+reason = "request and acknowledge of the four-phase handshake, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.held_cfg", "u_cdc.held_index", "u_cdc.held_kind", "u_cdc.held_select"]
+reason = "held still in pclk flops from before the request rises until the acknowledge falls; the core captures them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.response"]
+reason = "held still in clk flops while the acknowledge is high; the bus side takes it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.first", "u_core_reset.second"]
+reason = "core reset pin, asserted asynchronously and released through two flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.first", "u_apb_reset.second"]
+reason = "APB reset pin, asserted asynchronously and released through two flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_apb_reset.second", "u_core_reset.second"]
+reason = "each domain's synchronized reset enters the other domain through a reset synchronizer of its own"
+
+# The slave takes an access in its first selected cycle, which the protocol
+# makes the setup phase, so the enable adds nothing it needs
+[[allow]]
+what = "unread_input"
+names = ["apb_enable"]
+reason = "an access is taken in its first selected cycle, the setup phase; apb_enable carries no further information for this slave"
