@@ -111,8 +111,9 @@ set,
 
    trk = sat_24(trk + rnd(trk_offset, TRK_SHIFT))
 
-and the new value is in force from the second cycle after the cycle in which
-the word was presented. A word without ``trk_good`` is ignored. The tracker is
+with ``TRK_EN`` and ``TRK_SHIFT`` as they stand in the cycle in which the word
+is presented. The new value is in force from the second cycle after that
+cycle. A word without ``trk_good`` is ignored. The tracker is
 common to the branches, so a word is integrated during a fade of any branch
 too.
 
@@ -162,7 +163,7 @@ This replaces the data-path CORDIC of the first plan (design review row DR12):
 micro-rotations on carry-save data cannot shift the carry vector without
 losing the sum's sign extension, and four carry-propagate rotations a stage do
 not fit 5.8 ns. Multiplying by ``C + jS`` is exact, and the CORDIC on the phase
-has seven stages of two or three rotations each.
+has seven short stages.
 
 Guard-interval correlator
 -------------------------
@@ -302,8 +303,11 @@ estimate has settled before it can flag a fade. With ``FADE_EN`` set and the
 detector armed, a sample that leaves ``amp < FADE_LOW`` starts a fade, and in
 a fade a sample that leaves ``amp >= FADE_HIGH`` ends it. The fade state
 decided at sample ``n`` is in force from sample ``n + 1``. The detector is
-armed from the sample with index ``2**(AMP_SHIFT + 2)`` (counting from 0), and
-no fade starts during the 8 samples of the restore hold.
+armed from the sample with index ``2**(AMP_SHIFT + 2)`` (counting from 0). A
+fade may start again during the 8 samples of the restore hold. The branch then
+stays held, the pending restore is dropped, and only the restore at the end of
+the later fade is carried out, from the same write pointer, since nothing was
+logged in between.
 
 A branch is held while it is in a fade and for the 8 samples after the sample
 that ended it. A held branch does not adapt its DC estimate, taps or moment
@@ -388,16 +392,17 @@ first is lost and the branch's overrun flag and count record it.
      - reduction with ``x[n]``, rounding and saturation to ``y[n]``
    * - P4
      - ``c + 3``
-     - moment products, derotator products
+     - moment products and derotator products, each to carry-save
    * - P5
      - ``c + 4``
-     - step-size shift with rounding, tap subtraction and saturation
+     - step-size shift with rounding, tap subtraction and saturation, and
+       the derotator's add, rounding and saturation to 14 bits
    * - P6 to P8
      - ``c + 5`` to ``c + 7``
-     - derotator reduction and rounding
+     - moment estimate update (P6), derotator result held in registers
    * - P9
      - ``c + 8``
-     - saturation to 14 bits, ``fft_*`` output register
+     - ``fft_*`` output register of the branch
 
 ``fft_valid[b]`` is presented in cycle ``c + 9``. A sample presented in cycle
 0 just after its slot waits until cycle 4, so the worst latency at the ports
@@ -405,9 +410,11 @@ is 13 cycles, the FFT's limit, and the best is 10. No stage can be added. If
 one is ever needed, the input register must be bypassed in the sample's own
 slot, which brings the worst case to 12.
 
-The phase CORDIC has seven stages. It takes, in every cycle, the next value of
-the phase register of the slot's branch, and gives ``C`` and ``S`` seven cycles
-later, exactly when the sample that uses that phase reaches P4. The phase of
+The phase CORDIC has seven stages: the phase step itself, the first three
+rotations (whose results come from a table of the eight direction patterns),
+four stages of three rotations each, and the rounding with the quadrant. It
+takes, in every cycle, the next value of the phase register of the slot's
+branch, and gives ``C`` and ``S`` seven cycles later, exactly when the sample that uses that phase reaches P4. The phase of
 the slot's branch cannot step again in between, because the branch's next
 slot is four cycles later and its phase register has then already been
 sampled.

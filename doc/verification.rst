@@ -69,7 +69,9 @@ at the end. The testbench compares every FFT sample and every request with
 the model, and in the cycles between pulses it compares the held values. The
 model places the samples by the slot rule, so overruns, the tracker timing
 and the default configuration after a core reset come out as the block
-should show them.
+should show them. A segment that ends in a core reset gives the cycle of the
+reset and how long ``rst_n`` stays low: a given number of cycles with quiet
+inputs, or by default ten cycles with noise.
 
 The cases use the smallest legal sizes, ``NLOG2 = 11`` and ``GUARD = 64``, with
 ``WINDOW = 1900``, so that the correlation peak of a symbol sits at window
@@ -111,11 +113,14 @@ Runs
        branch 1).
      - DR2
    * - ``core_reset``
-     - Case ``core_reset``: three segments on branch 0. ``rst_n`` pulses in
+     - Case ``core_reset``: four segments on branch 0. ``rst_n`` pulses in
        traffic 100 samples before a symbol boundary, after one write and after
        two writes of ``TRACK``, with noise on every input while it is low.
+       The third reset is two cycles long, right after a request whose answer
+       is withheld.
      - Bit-exact outputs after each reset, including ``BASE_FREQ0`` restored
-       by the reload, status and SRAM words at the end.
+       by the reload, status and SRAM words at the end. A request cut off by
+       the reset is not counted in ``MISSING`` afterwards.
      - DR2, DR4
    * - ``guard_change``
      - Generated, two branches, ``GUARD`` 64 then 32 then 48 written in
@@ -130,6 +135,7 @@ Runs
        spacing with noise and image.
      - Estimates within 3 LSB (24 with noise) from symbol 30, branch 1 only
        between the two offsets after the change, ``TRK_INT`` within 4,096.
+       At the end, 32 valid records and no hold on every branch.
      - DR3, DR13
    * - ``apb_resets``
      - Case ``first_cycle`` (samples from cycle 0 on the default
@@ -138,15 +144,21 @@ Runs
        errors, reserved bits, sign extension. Accesses during and right after
        a core reset, ``rst_n`` 0 to 3 cycles after a write or read starts,
        ``presetn`` 0 to 3 cycles after a write starts, the first access after
-       each release, tracker words with and without ``TRK_EN``.
+       each release, tracker words with and without ``TRK_EN``. With
+       ``test_mode`` set, a ``rst_n`` pulse between two clock edges while a
+       request waits for its withheld answer: ``MISSING`` and ``ANSWER_ERR``
+       stay zero.
      - DR4, DR17, DR18
    * - ``fade``
      - Case ``fade`` with random history contents at start (three fades on
-       branch 0, in symbols 1, 5 and 6), then generated traffic on four
-       branches with a 20-symbol fade on branch 1.
+       branch 0, in symbols 1, 5 and 6, and one on branch 1 in symbol 4 that
+       restores record 1, its restore reads meeting a record write of branch
+       0), then generated traffic on four branches with a 20-symbol fade on
+       branch 1.
      - Bit-exact outputs and history words, ``wp`` and ``valid``. In the
        generated part: branch 1 held, its estimate frozen during the fade and
-       back near its offset afterwards, ``FREQ`` equal to the estimate.
+       back near its offset afterwards, ``FREQ`` equal to the estimate,
+       32 records on the other branches.
      - DR5, DR6, DR16
    * - ``window_first``
      - Case ``window_first``: windows of another signal, a core reset, then a
@@ -154,10 +166,19 @@ Runs
        at the largest level that does not clip, with ``WIN_SCALE = 0``.
      - All 256 words after the reset bit-exact. In the generated part, peak,
        angle within 300 units, magnitude within 20% and no saturated word.
+       At the end, ``presetn`` falls while an SRAM read waits behind the
+       search of its branch: the read is abandoned, and the reload of the
+       defaults sets first-window mode and makes ``FREQ`` equal ``EST`` plus
+       ``TRK_INT`` on every branch.
      - DR7, DR15
    * - ``frame_gap``
-     - Case ``frame_gap``: frames of two symbols with a 700-sample gap.
+     - Case ``frame_gap``: frames of two symbols with a 700-sample gap. Then,
+       after a core reset, case ``search_edge``: branch 2 with ``WINDOW`` at
+       ``L - 1``, so that the largest word of each window is its first, and
+       each search starts as the window's last word is written.
      - Bit-exact outputs, all 256 words, peak and estimate after each gap.
+       In ``search_edge``, bit-exact outputs, ``PEAK`` and the words at both
+       ends of the window.
      - DR14
    * - (all)
      - The slot checker and the APB monitor run in every run.
@@ -190,45 +211,40 @@ Runs in Verilator 5.046 on this machine, one after the other.
      - 0.5
    * - ``dc_offset``
      - pass
-     - 3.8
+     - 4.0
    * - ``missing_answer``
      - pass
-     - 0.7
+     - 1.0
    * - ``core_reset``
      - pass
-     - 0.9
+     - 0.7
    * - ``guard_change``
      - pass
-     - 1.8
+     - 1.5
    * - ``freq_loop``
      - pass
-     - 6.7
+     - 6.6
    * - ``apb_resets``
-     - open
-     - 0.5
+     - pass
+     - 0.1
    * - ``fade``
      - pass
-     - 4.6
+     - 4.5
    * - ``window_first``
      - pass
-     - 6.6
+     - 7.4
    * - ``frame_gap``
      - pass
-     - 0.9
+     - 1.4
 
-The ten runs take about 27 seconds together. The four-state simulator gives
-the same results and takes 2 to 21 seconds a run.
-
-``apb_resets`` is open. An access that needs the core and starts within about
-four ``pclk`` cycles after ``rst_n`` rises ends with ``apb_slverr``, although
-cycle 0 has passed, and a configuration write hangs when it starts right
-after both resets or after a status read that a core reset cut short.
+The ten runs take about 28 seconds together. The four-state simulator gives
+the same results and takes 0.6 to 19 seconds a run.
 
 Not covered
 -----------
 
-- Scan shift and ``test_mode``. The scan ports are only checked to stay at
-  zero in function mode.
+- Scan shift. The scan ports are only checked to stay at zero in function
+  mode, and ``test_mode`` only in the reset pulse of ``apb_resets``.
 - Two and three taps. The testbench keeps ``TAPS`` at its default, and the
   model takes the tap count as an argument.
 - A ``WINDOW`` at ``L`` or above and ``CORR_EN`` cleared in traffic. The model
@@ -239,3 +255,10 @@ Not covered
   left to the sign-off crossing check.
 - The frequency loop over 300 symbols. The run uses 80 symbols to stay within
   the time budget of the runs.
+- Whether the window reads a word in first-window mode, where it does not use
+  it. The extra read only moves an APB read of that SRAM by a free cycle,
+  which the specification leaves open.
+- A fade that starts within the 8 samples of the restore hold. The
+  specification now allows it (the pending restore is dropped and only the
+  later fade's restore is carried out), and the model follows, but no run
+  drives such a fade yet.

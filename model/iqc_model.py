@@ -263,9 +263,11 @@ class Block:
                 state.dc = (0, 0)
                 state.est = 0
             else:
-                state.w, state.mom, state.dc, state.est = record
+                state.w, state.mom, state.dc, state.est, restored, distance = record
                 state.w = list(state.w)
                 state.mom = list(state.mom)
+                state.wp = (restored + 1) % 32
+                state.valid -= distance - 1
 
         held = state.held
         if held:
@@ -343,13 +345,14 @@ class Block:
         armed = state.samples >= 1 << (cfg.amp_shift + 2)
         state.amp = state.amp + rnd(level - state.amp, cfg.amp_shift)
         state.samples += 1
-        restore_hold = state.tail > 0
         if state.tail > 0:
             state.tail -= 1
         if cfg.fade_en and armed:
-            if not state.fade and not restore_hold and state.amp < cfg.fade_low:
+            # a fade in the restore hold drops the pending restore
+            if not state.fade and state.amp < cfg.fade_low:
                 state.fade = True
                 state.tail = 0
+                state.restore = None
             elif state.fade and state.amp >= cfg.fade_high:
                 state.fade = False
                 state.tail = 8
@@ -393,9 +396,7 @@ class Block:
         word = memory[base + 3]
         dc = (wrap(word, 20), wrap(word >> 20, 20))
         est = wrap(word >> 40, 24)
-        state.restore = (w, mom, dc, est)
-        state.wp = (record + 1) % 32
-        state.valid -= distance - 1
+        state.restore = (w, mom, dc, est, record, distance)
 
     def correlate(self, b, x, answer, position, gap, held, n_len, g_len, period):
         cfg = self.config

@@ -110,12 +110,13 @@ class Case:
             self.setup_writes.append((address, data))
 
     def segment(self, samples, start, tracker=(), drops=(), unasked=(), writes=(),
-                reset_cycle=None, end=None):
+                reset_cycle=None, reset_low=0, end=None):
         """Run a segment whose file cycles start start cycles after cycle 0.
 
         writes are (cycle, address, data) of APB writes that the testbench
         starts in traffic. They must not change what the block does until the
-        next core reset.
+        next core reset. reset_low is the number of cycles rst_n stays low
+        after reset_cycle, 0 for the testbench's default pulse with noise.
         """
         assert start % 4 == 0
         apb = []
@@ -133,7 +134,7 @@ class Case:
                                   drops=sorted(drops), unasked=sorted(unasked), apb=apb,
                                   fft=fft, requests=requests,
                                   reset=reset_cycle if reset_cycle is not None else 0,
-                                  end=end if end is not None else last + 16))
+                                  reset_low=reset_low, end=end if end is not None else last + 16))
         return fft
 
     def check_status(self, addresses=None):
@@ -181,7 +182,7 @@ class Case:
             self.write_file(folder, "seg%d_req.hex" % number,
                             [hexline(c << 28 | b << 24 | d, 13) for c, b, d in seg["requests"]])
             header += [seg["start"], len(events), len(seg["apb"]), len(seg["drops"]),
-                       len(seg["fft"]), len(seg["requests"]), seg["reset"], seg["end"]]
+                       len(seg["fft"]), len(seg["requests"]), seg["reset"], seg["end"], seg["reset_low"]]
         header += [len(self.checks)]
         self.write_file(folder, "case.hex", [hexline(value, 8) for value in header])
         self.write_file(folder, "checks.hex",
@@ -312,14 +313,24 @@ def fade():
     count = 7 * period + 300
     cycles = regular_schedule(count, 0, 0, phase_changes=(1000, 5000))
     samples = [(c, 0) + signal.take() for c in cycles]
+    # branch 1 on the same history SRAM, one fade in symbol 4 that restores
+    # record 1, its restore starting one cycle after the slot of the first
+    # sample of symbol 5 of branch 0, which writes a record
+    odd = Signal(410, 2048, 64, level=750, offset=-0.17 / 2048, dc=(-45, 60), image=0.06,
+                 image_angle=-0.5, noise=15)
+    odd.fade = [(9900, 10557, 0.0)]
+    samples += [(c, 1) + odd.take() for c in regular_schedule(count, 1, 0)]
+    samples.sort()
     case.segment(samples, 0)
+    # record 1 restored at wp 5, then records of symbols 6 and 7
+    assert (case.run.block.branch[1].wp, case.run.block.branch[1].valid) == (4, 4)
     case.check_status()
-    case.check_sram(4, range(0, 64))
+    case.check_sram(4, list(range(0, 64)) + list(range(128, 160)))
     return case
 
 
 def core_reset():
-    case = Case("core_reset", "core resets in traffic after odd and even numbers of writes")
+    case = Case("core_reset", "core resets in traffic after odd and even numbers of writes, and a short one")
     case.setup(base_setup(extra=[(0x030, 0x000345)]))
     period = 2112
     signal = Signal(500, 2048, 64, level=900, offset=0.13 / 2048, dc=(-50, 70), image=0.04, noise=20)
@@ -334,6 +345,13 @@ def core_reset():
     case.segment(samples, 96, writes=[(cycles[200], 0x024, 4 | 6 << 8 | 6 << 16),
                                       (cycles[500], 0x024, 4 | 6 << 8 | 4 << 16)],
                  reset_cycle=cycles[-1] + 2, end=cycles[-1] + 2)
+    # A two-cycle pulse right after a request whose answer is withheld: the
+    # request is gone with the reset and is not missing later.
+    short = 400
+    cycles = regular_schedule(short, 0, 0)
+    samples = [(c, 0) + signal.take() for c in cycles]
+    case.segment(samples, 96, drops=[(0, short - 1)], reset_cycle=cycles[-1] + 3, reset_low=2,
+                 end=cycles[-1] + 3)
     third = 3 * period + 400
     cycles = regular_schedule(third, 0, 0)
     samples = [(c, 0) + signal.take() for c in cycles]
@@ -364,6 +382,24 @@ def frame_gap():
     return case
 
 
+def search_edge():
+    case = Case("search_edge", "a window whose largest word is its first, searched as it ends")
+    # WINDOW at L - 1 puts the correlation peak at window position 0
+    case.setup(base_setup(window=2111, extra=[(0x018, 0), (0x01C, 0)]))
+    signal = Signal(800, 2048, 64, level=900, offset=0.23 / 2048, dc=(25, -15), noise=5)
+    # two complete windows, the last ending at sample 3 * 2112 + 254
+    cycles = regular_schedule(3 * 2112 + 320, 2, 0)
+    samples = [(c, 2) + signal.take() for c in cycles]
+    case.segment(samples, 0)
+    block = case.run.block
+    assert block.branch[2].peak_position == 0
+    sizes = [abs(model.wrap(word, 24)) + abs(model.wrap(word >> 24, 24)) for word in block.corr[2]]
+    assert sizes[0] > max(sizes[1:])
+    case.check_status()
+    case.check_sram(2, list(range(0, 8)) + list(range(248, 256)))
+    return case
+
+
 def first_cycle():
     case = Case("first_cycle", "samples from cycle 0 on the default configuration")
     case.setup([])
@@ -380,7 +416,7 @@ def first_cycle():
     return case
 
 
-CASES = [workload, missing_answer, window_first, fade, core_reset, frame_gap, first_cycle]
+CASES = [workload, missing_answer, window_first, fade, core_reset, frame_gap, search_edge, first_cycle]
 
 
 def main():

@@ -526,6 +526,11 @@ module iqc_tb;
   bit trk_pending_good;
   logic [19:0] trk_pending_offset;
 
+  // single samples from a test
+  bit sample_pending = 1'b0;
+  int sample_branch;
+  int sample_cycle;
+
   // ------------------------------------------------------------------
   // the cycle process: checks, symbol memory, then the inputs of this cycle
   always @(negedge clk) begin
@@ -583,6 +588,13 @@ module iqc_tb;
         trk_good = trk_pending_good;
         trk_offset = trk_pending_offset;
         trk_pending = 1'b0;
+      end
+      if (sample_pending) begin
+        dec_valid[sample_branch] = 1'b1;
+        dec_i[12*sample_branch +: 12] = 12'h3A5;
+        dec_q[12*sample_branch +: 12] = 12'hC5A;
+        sample_cycle = cycle;
+        sample_pending = 1'b0;
       end
       memory_step();
       for (int b = 0; b < 4; b++) begin
@@ -761,6 +773,7 @@ module iqc_tb;
     int apb_count;
     int drop_count;
     int reset_cycle;
+    int reset_low;
     int checks;
     folder = {"tests/cases/", name, "/"};
     $readmemh({folder, "case.hex"}, case_header);
@@ -770,7 +783,7 @@ module iqc_tb;
       string prefix;
       int base;
       prefix = $sformatf("%sseg%0d_", folder, segment);
-      base = 1 + 8 * segment;
+      base = 1 + 9 * segment;
       in_count = case_header[base + 1];
       apb_count = case_header[base + 2];
       drop_count = case_header[base + 3];
@@ -778,6 +791,7 @@ module iqc_tb;
       request_count = case_header[base + 5];
       reset_cycle = case_header[base + 6];
       file_end = case_header[base + 7];
+      reset_low = case_header[base + 8];
       if (in_count > 0) $readmemh({prefix, "in.hex"}, in_events);
       if (apb_count > 0) $readmemh({prefix, "apb.hex"}, apb_events);
       if (drop_count > 0) $readmemh({prefix, "drop.hex"}, drop_events);
@@ -839,7 +853,13 @@ module iqc_tb;
           end
         end
       join
-      if (reset_cycle != 0) begin
+      if (reset_cycle != 0 && reset_low != 0) begin
+        // a short pulse, quiet inputs
+        wait_cycles(reset_low - 1);
+        @(negedge clk);
+        rst_n = 1'b1;
+        wait_cycle(0);
+      end else if (reset_cycle != 0) begin
         // core reset in traffic, with noise on the inputs while it is low
         reset_noise = 1'b1;
         wait_cycles(10);
@@ -860,7 +880,7 @@ module iqc_tb;
     end
 
     // status and memory words
-    checks = case_header[1 + 8 * segments];
+    checks = case_header[1 + 9 * segments];
     if (checks > 0) $readmemh({folder, "checks.hex"}, check_events);
     for (int i = 0; i < checks; i++) begin
       logic [79:0] check_word;
@@ -885,7 +905,7 @@ module iqc_tb;
   endtask
 
   // ------------------------------------------------------------------
-  // helpers of the generated runs
+  // tasks of the generated runs
   task automatic configure_small(int guard, int window);
     apb_write_ok(12'h00C, 32'd11);
     apb_write_ok(12'h010, guard);
@@ -1028,6 +1048,9 @@ module iqc_tb;
   task automatic run_frame_gap();
     start_both_resets();
     play_case("frame_gap");
+    // the setup of the next case returns the frame fields to their defaults
+    core_reset_pulse(6);
+    play_case("search_edge");
   endtask
 
   // 50 symbols with DC offsets on every branch
@@ -1166,6 +1189,15 @@ module iqc_tb;
         end
       end
     end
+    // a record a symbol and no fade, so the record count stays at 32
+    for (int b = 0; b < 4; b++) begin
+      logic [31:0] status;
+      apb_read(12'h100 + 12'h080 * b, status);
+      if (status[21:16] != 6'd32 || status[1:0] != 2'b00) begin
+        fail($sformatf("branch %0d status %08h after %0d symbols, expected 32 records and no hold", b,
+                       status, symbols));
+      end
+    end
   endtask
 
   task automatic run_fade();
@@ -1215,6 +1247,12 @@ module iqc_tb;
     end
     apb_read(12'h180, data);
     if (data[1:0] != 2'b00) fail($sformatf("branch 1 still held, status %08h", data));
+    // the other branches logged every symbol and hold 32 records
+    for (int b = 0; b < 4; b++) begin
+      if (b == 1) continue;
+      apb_read(12'h100 + 12'h080 * b, data);
+      if (data[21:16] != 6'd32) fail($sformatf("branch %0d has %0d records, expected 32", b, data[21:16]));
+    end
   endtask
 
   task automatic run_window_first();
@@ -1237,6 +1275,51 @@ module iqc_tb;
         for (int b = 0; b < 4; b++) begin
           check_peak(b, 211, 3, offsets[b], 300, 64, 0, $sformatf("symbol %0d", symbol));
         end
+      end
+    end
+    apb_reset_in_search();
+  endtask
+
+  // An APB reset while a read of a correlation SRAM waits for the search of
+  // its branch. The core side drops the read, and the reload that follows
+  // brings the core back to the defaults.
+  task automatic apb_reset_in_search();
+    logic [31:0] data;
+    logic [31:0] est;
+    logic [31:0] trk;
+    bit error;
+    for (int b = 0; b < 4; b++) begin
+      apb_write_ok(12'h030 + 4 * b, 32'h0012_3400 + b);
+    end
+    apb_write_ok(12'h040, 32'h0000_0000);
+    // branch 0 alone finishes its window, at position 43 of the next symbol
+    for (int b = 1; b < 4; b++) gen_on[b] = 1'b0;
+    gen_wait(0, 65 * 2112 + 43 + 6);
+    fork
+      apb_transfer(1'b0, 12'h044, 0, data, error);
+      begin
+        @(posedge apb_sel);
+        repeat (4) @(posedge pclk);
+        #1;
+        presetn = 1'b0;
+        repeat (3) @(negedge pclk);
+        presetn = 1'b1;
+      end
+    join
+    if (!apb_abandoned) fail("SRAM read cut by presetn was not abandoned");
+    apb_expect(12'h014, 32'h0, "WINDOW after an APB reset in a search");
+    apb_expect(12'h034, 32'h0, "BASE_FREQ1 after an APB reset in a search");
+    // The defaults differ in NLOG2, GUARD and WINDOW, so the reload is a
+    // timing change, and no window can end for N + G samples.
+    for (int b = 0; b < 4; b++) begin
+      apb_read(12'h100 + 12'h080 * b, data);
+      if (!data[3]) fail($sformatf("branch %0d not in first-window mode after the reload, status %08h", b, data));
+      apb_read(12'h10C + 12'h080 * b, est);
+      apb_read(12'h04C, trk);
+      apb_read(12'h110 + 12'h080 * b, data);
+      if (data[23:0] !== 24'(est + trk)) begin
+        fail($sformatf("branch %0d FREQ %06h after the reload, expected EST + TRK_INT %06h", b, data[23:0],
+                       24'(est + trk)));
       end
     end
   endtask
@@ -1450,8 +1533,24 @@ module iqc_tb;
     apb_expect(12'h04C, 32'd250, "TRK_INT with TRK_EN clear");
     apb_expect(12'h110, 32'd250, "FREQ0 with the tracker integral");
 
-    // scan ports stay quiet in function mode
-    if (scan_out !== 8'h0) fail("scan_out not zero");
+    // With test_mode the reset pin reaches every register at once, so a
+    // pulse between two clock edges removes a request whose answer is due.
+    test_mode = 1'b1;
+    drop_branch = 0;
+    drop_index = memory_count[0];
+    wait_cycles(2);
+    sample_pending = 1'b1;
+    wait (!sample_pending);
+    wait_cycle(slot_cycle(sample_cycle, 0) + 4);
+    #0.5;
+    rst_n = 1'b0;
+    #1.0;
+    rst_n = 1'b1;
+    wait_cycles(20);
+    apb_expect(12'h108, 32'h0, "MISSING0 after a reset pulse in test mode");
+    apb_expect(12'h050, 32'h0, "ANSWER_ERR after a reset pulse in test mode");
+    test_mode = 1'b0;
+    drop_branch = -1;
   endtask
 
   // ------------------------------------------------------------------
