@@ -284,6 +284,11 @@ module iqc_window
   assign cordic_start = search_active & s2_valid & (s2_address == 8'd255);
   assign start_i = 27'($signed(better ? captured[search_branch][23:0] : best_word[23:0]));
   assign start_q = 27'($signed(better ? captured[search_branch][47:24] : best_word[47:24]));
+  // The step counts to 15, so the angle table is read with two zero entries
+  // past its end, which keeps every value of the step defined
+  logic [15:0][15:0] angle_table;
+  assign angle_table = {32'd0, ANGLE_ATAN};
+
   assign step_x = cordic_y >>> cordic_step;
   assign step_y = cordic_x >>> cordic_step;
   assign cordic_enable = cordic_start | cordic_busy;
@@ -322,11 +327,11 @@ module iqc_window
       if (cordic_y >= 0) begin
         cordic_x <= cordic_x + step_x;
         cordic_y <= cordic_y - step_y;
-        cordic_z <= cordic_z + ANGLE_ATAN[cordic_step];
+        cordic_z <= cordic_z + angle_table[cordic_step];
       end else begin
         cordic_x <= cordic_x - step_x;
         cordic_y <= cordic_y + step_y;
-        cordic_z <= cordic_z - ANGLE_ATAN[cordic_step];
+        cordic_z <= cordic_z - angle_table[cordic_step];
       end
       cordic_step <= cordic_step + 4'd1;
       if (cordic_step == 4'(ANGLE_ROTATIONS - 1)) begin
