@@ -71,7 +71,7 @@ module iqc_four_state_tb;
     .scan_out       (scan_out)
   );
 
-  // Control outputs, from one cycle after each reset is asserted
+  // Control outputs, from just after the first reset is asserted to the end
   logic core_checked = 1'b0;
   logic bus_checked = 1'b0;
   int   core_unknown = 0;

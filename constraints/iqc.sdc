@@ -105,6 +105,16 @@ set_input_delay {*}$bus_clock -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$bus_clock -max [expr {0.25 * $bus_period}] [get_ports {scan_out[7]}]
 set_output_delay {*}$bus_clock -min 0.0 [get_ports {scan_out[7]}]
 
+# Reset pins in shift mode. The synchronizers are bypassed there, so the pins
+# reach data pins of the other domain's synchronizers and need an arrival.
+if {$mode eq "shift"} {
+    set reset_pins [get_ports {rst_n presetn}]
+    set_input_delay {*}$core_clock -max 1.0 $reset_pins
+    set_input_delay {*}$core_clock -min 0.0 $reset_pins
+    set_input_delay {*}$bus_clock -max 1.0 -add_delay $reset_pins
+    set_input_delay {*}$bus_clock -min 0.0 -add_delay $reset_pins
+}
+
 # Scan enable in the layout flow. It settles over many slow shift cycles, so
 # only its hold paths matter here, and its setup delay is left at zero.
 if {$mode eq "impl"} {

@@ -2,4 +2,7 @@
 # after the layout is saved, so the routes are not kept.
 
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
+set_global_routing_layer_adjustment Metal3-Metal4 $route_adjustment_middle
+# The router writes the report only where there is congestion
+file delete -force $out_dir/$stage.congestion.rpt
 global_route -allow_congestion -congestion_report_file $out_dir/$stage.congestion.rpt -verbose

@@ -12,8 +12,11 @@ source $rc_script
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
+set_global_routing_layer_adjustment Metal3-Metal4 $route_adjustment_middle
 
 # Global routing and repair on its wires
+# The router writes its reports only where there is congestion
+file delete -force $out_dir/route.congestion.rpt $out_dir/route.congestion_after_repair.rpt
 global_route -congestion_report_file $out_dir/route.congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -hold -hold_margin $hold_margin

@@ -41,6 +41,10 @@ set pin_side_keepout 20.0
 # Routing layers
 set signal_layers Metal2-Metal5
 set route_adjustment 0.3
+# Metal3 and Metal4 carry the SRAM read data into the middle of the die, where
+# the first global routes overflowed single gcell edges by one track at 0.3,
+# while detailed routing finished clean
+set route_adjustment_middle 0.2
 set pin_layer_ew Metal3
 set pin_layer_ns Metal4
 
@@ -57,3 +61,13 @@ set scan_masters {
 # Placement
 set place_density 0.60
 set hold_margin 0.1
+
+# Hand-off views: parasitics of the slow corner at max RC and of the fast
+# corner at min RC. The kit's max and min rule sets for magic lie about 11% in
+# capacitance and 17% in resistance from its nominal set, but that set reads
+# over twice the capacitance of the flow's own nominal rules on this layout,
+# so the flow's rules are scaled by the kit's spread instead.
+set view_rc_factors {
+    slow {capacitance 1.11 resistance 1.17}
+    fast {capacitance 0.89 resistance 0.83}
+}

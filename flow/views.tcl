@@ -1,0 +1,111 @@
+# Hand-off views of the routed block. VIEWS_PART chooses one part a session:
+# layout (abstract and parasitics), slow or fast (that corner's timing model),
+# or func or shift (that mode's constraints).
+
+source [file join [file dirname [info script]] settings.tcl]
+set part $::env(VIEWS_PART)
+set out_dir $::env(VIEWS_OUT)
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $sram_lefs {
+    read_lef $lef
+}
+
+# Only one corner's libraries: with several loaded, the fast model takes the
+# slow corner's clock-to-output
+set corner [expr {$part eq "fast" ? "fast" : "slow"}]
+if {$part ne "layout"} {
+    foreach lib [dict get $corner_libs $corner] {
+        read_liberty $lib
+    }
+}
+read_def $::env(VIEWS_DEF)
+
+# Extraction rules of an RC corner. Each table row holds a distance, two
+# capacitances and a resistance; under RESOVER the first two are distances.
+proc write_scaled_rules {from to factors} {
+    set c [dict get $factors capacitance]
+    set r [dict get $factors resistance]
+    set in [open $from]
+    set out [open $to w]
+    set kind ""
+    foreach line [split [string trimright [read $in] \n] \n] {
+        set words [regexp -all -inline {\S+} $line]
+        if {[lindex $words 0] eq "Metal"} {
+            set kind [lindex $words 2]
+        } elseif {[llength $words] == 4 && [string is double -strict [lindex $words 0]]} {
+            lassign $words a b d e
+            if {$kind ne "RESOVER"} {
+                set b [expr {$b * $c}]
+            }
+            set line [format "%s %.6g %.6g %.6g" $a $b [expr {$d * $c}] [expr {$e * $r}]]
+        }
+        puts $out $line
+    }
+    close $in
+    close $out
+}
+
+# Abstract and parasitics
+if {$part eq "layout"} {
+    write_abstract_lef -bloat_occupied_layers $out_dir/abstract.lef
+    # TopMetal1 holds only the supply straps, which are pins. Over them an
+    # obstruction would turn the top's vias onto the straps into shorts.
+    set in [open $out_dir/abstract.lef]
+    set out [open $out_dir/iqc.lef w]
+    set in_obs 0
+    set skip 0
+    foreach line [split [string trimright [read $in] \n] \n] {
+        if {[regexp {^\s*OBS} $line]} {
+            set in_obs 1
+        } elseif {$in_obs && [regexp {^\s*LAYER (\S+)} $line -> layer]} {
+            set skip [expr {$layer eq "TopMetal1"}]
+        } elseif {[regexp {^\s*END} $line]} {
+            set in_obs 0
+            set skip 0
+        }
+        if {!$skip} {
+            puts $out $line
+        }
+    }
+    close $in
+    close $out
+    foreach name {slow fast} {
+        set rules $out_dir/rcx_$name.rules
+        write_scaled_rules $rcx_rules $rules [dict get $view_rc_factors $name]
+        extract_parasitics -ext_model_file $rules
+        write_spef $out_dir/iqc_$name.spef
+    }
+    exit
+}
+
+set ::clock_tree_built 1
+read_spef $out_dir/iqc_$corner.spef
+
+# Constraints of one mode, as the integrator reads them
+if {$part in {func shift}} {
+    set ::SIGNOFF_MODE $part
+    read_sdc $::env(VIEWS_SDC)
+    write_sdc -no_timestamp $out_dir/iqc_$part.sdc
+    exit
+}
+
+# Timing model in functional mode. The ports' driving cell would be counted
+# into every arc of the model, so the constraints are read without it.
+set model_sdc $out_dir/model_$corner.sdc
+set in [open $::env(VIEWS_SDC)]
+set out [open $model_sdc w]
+foreach line [split [read $in] \n] {
+    if {![string match "set_driving_cell *" $line]} {
+        puts $out $line
+    }
+}
+close $in
+close $out
+set ::SIGNOFF_MODE func
+read_sdc $model_sdc
+# An output load set after the parasitics is timed wrongly until they are read again
+read_spef $out_dir/iqc_$corner.spef
+report_checks -path_delay max -format end -group_path_count 1 > $out_dir/model_$corner.setup.rpt
+write_timing_model -library_name iqc_$corner -cell_name iqc $out_dir/iqc_$corner.lib
