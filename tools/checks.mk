@@ -79,7 +79,7 @@ check-place:
 	    CHECK_DEF=$(PLACE_DEF) CHECK_SDC=$(PLACE_SDC) CHECK_MODE=$$mode CHECK_LAYOUT=$$layout \
 	        $(CHECK_TOOL) -no_init -exit -threads 1 flow/check_place.tcl > $(CHECKS_BUILD)/check_place_$$mode.log 2>&1 \
 	        || status=1; \
-	    grep -E "^(ok|FAIL) |^check_place:|^  " $(CHECKS_BUILD)/check_place_$$mode.log; \
+	    grep -E "^(ok|FAIL) |^check_place:|^Warning: There|^  " $(CHECKS_BUILD)/check_place_$$mode.log; \
 	    layout=0; \
 	done; \
 	exit $$status

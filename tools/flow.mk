@@ -18,6 +18,7 @@ FLOORPLAN_DIR = $(FLOW_BUILD)/floorplan
 PLACE_DIR = $(FLOW_BUILD)/place
 CTS_DIR = $(FLOW_BUILD)/cts
 ROUTE_DIR = $(FLOW_BUILD)/route
+ECO_DIR = $(FLOW_BUILD)/eco
 FINAL_DIR = $(FLOW_BUILD)/final
 
 LAYOUT_COMMON = flow/settings.tcl flow/load.tcl tools/layout_hooks.tcl
@@ -27,7 +28,7 @@ PLACE_SCRIPTS = flow/place.tcl flow/macro_registers.tcl flow/scan_stitch.tcl flo
 CTS_SCRIPTS = flow/cts.tcl flow/report.tcl flow/ir_estimate.tcl
 ROUTE_SCRIPTS = flow/route.tcl
 
-.PHONY: synth floorplan place cts route gds check-floorplan check-floorplan-fault
+.PHONY: synth floorplan place cts route eco gds views check-views check-floorplan check-floorplan-fault
 
 synth:
 	$(STAGE) --stage synth --dir $(SYNTH_DIR) \
@@ -79,13 +80,77 @@ GDS_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcel
 GDS_CELLS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
     $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_256x48_c2_bm_bist.gds $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
 
-gds: route
+# ECO round on the routed database: repairs what the extracted wires still
+# miss, and leaves the layout unchanged when nothing misses
+eco: route
+	$(STAGE) --stage eco --dir $(ECO_DIR) \
+	    --inputs $(ROUTE_DIR)/route.odb $(FLOW_SDC) $(LAYOUT_COMMON) flow/eco.tcl /opt/signoff/sdc.tcl \
+	    --outputs $(ECO_DIR)/eco.odb $(ECO_DIR)/eco.def $(ECO_DIR)/eco.v \
+	    --setting "threads=$(FLOW_THREADS)" --setting "tool=$$($(LAYOUT_TOOL) -version)" \
+	    --command "$(LAYOUT_HOOKS) FLOW_IN=$(ROUTE_DIR) FLOW_OUT=$(ECO_DIR) FLOW_SDC=$(FLOW_SDC) \
+	     $(LAYOUT_TOOL) -threads $(FLOW_THREADS) -exit flow/eco.tcl"
+
+gds: eco
 	$(STAGE) --stage gds --dir $(FINAL_DIR) \
-	    --inputs $(ROUTE_DIR)/route.def $(ROUTE_DIR)/route.v flow/gds.py $(GDS_LEFS) $(GDS_CELLS) \
+	    --inputs $(ECO_DIR)/eco.def $(ECO_DIR)/eco.v flow/gds.py $(GDS_LEFS) $(GDS_CELLS) \
 	    --outputs $(FINAL_DIR)/final.def $(FINAL_DIR)/final.v $(FINAL_DIR)/final.gds \
-	    --command "cp $(ROUTE_DIR)/route.def $(FINAL_DIR)/final.def && cp $(ROUTE_DIR)/route.v $(FINAL_DIR)/final.v && \
+	    --command "cp $(ECO_DIR)/eco.def $(FINAL_DIR)/final.def && cp $(ECO_DIR)/eco.v $(FINAL_DIR)/final.v && \
 	     klayout -zz -rd in_def=$(FINAL_DIR)/final.def -rd out_gds=$(FINAL_DIR)/final.gds \
 	     -rd platform=$(PLATFORM_DIR) -rd lefs='$(GDS_LEFS)' -rd gds_files='$(GDS_CELLS)' -r flow/gds.py"
+
+# Hand-off views from the final layout, one laypnr session a part: the
+# abstract with both corners' parasitics, each corner's timing model with only
+# that corner's libraries loaded, and each mode's constraints
+VIEWS_DIR = $(FLOW_BUILD)/views
+VIEWS_SCRIPTS = flow/settings.tcl flow/views.tcl
+VIEWS_LAYOUT = $(FINAL_DIR)/final.def $(GDS_LEFS)
+VIEWS_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+VIEWS_RUN = VIEWS_DEF=$(FINAL_DIR)/final.def VIEWS_OUT=$(VIEWS_DIR) VIEWS_SDC=$(FLOW_SDC) \
+    $(LAYOUT_TOOL) -threads $(FLOW_THREADS) -exit flow/views.tcl
+VIEWS_SETTINGS = --setting "threads=$(FLOW_THREADS)" --setting "tool=$$($(LAYOUT_TOOL) -version)"
+
+views: gds
+	$(STAGE) --stage views_files --dir $(VIEWS_DIR) \
+	    --inputs $(FINAL_DIR)/final.gds $(FINAL_DIR)/final.v \
+	    --outputs $(VIEWS_DIR)/iqc.gds $(VIEWS_DIR)/iqc.v \
+	    --command "cp $(FINAL_DIR)/final.gds $(VIEWS_DIR)/iqc.gds && cp $(FINAL_DIR)/final.v $(VIEWS_DIR)/iqc.v"
+	$(STAGE) --stage views_layout --dir $(VIEWS_DIR) \
+	    --inputs $(VIEWS_LAYOUT) $(VIEWS_SCRIPTS) $(VIEWS_RCX_RULES) \
+	    --outputs $(VIEWS_DIR)/iqc.lef $(VIEWS_DIR)/iqc_slow.spef $(VIEWS_DIR)/iqc_fast.spef $(VIEWS_SETTINGS) \
+	    --command "VIEWS_PART=layout $(VIEWS_RUN)"
+	for corner in slow fast; do \
+	    $(STAGE) --stage views_$$corner --dir $(VIEWS_DIR) \
+	        --inputs $(VIEWS_LAYOUT) $(VIEWS_SCRIPTS) $(VIEWS_DIR)/iqc_$$corner.spef $(FLOW_SDC) /opt/signoff/sdc.tcl \
+	        --outputs $(VIEWS_DIR)/iqc_$$corner.lib $(VIEWS_SETTINGS) \
+	        --command "VIEWS_PART=$$corner $(VIEWS_RUN)" || exit 1; \
+	done
+	for mode in func shift; do \
+	    $(STAGE) --stage views_$$mode --dir $(VIEWS_DIR) \
+	        --inputs $(VIEWS_LAYOUT) $(VIEWS_SCRIPTS) $(VIEWS_DIR)/iqc_slow.spef $(FLOW_SDC) /opt/signoff/sdc.tcl \
+	        --outputs $(VIEWS_DIR)/iqc_$$mode.sdc $(VIEWS_SETTINGS) \
+	        --command "VIEWS_PART=$$mode $(VIEWS_RUN)" || exit 1; \
+	done
+
+# Reads the views back: LEF and Liberty against the netlist's ports, an FFT
+# output's clock-to-output and a decimator input's setup at each corner, and
+# each mode's constraints against the netlist.
+# A fast model written with both corners loaded has the slow clock-to-output.
+check-views:
+	@for corner in slow fast; do \
+	    CHECK_VIEWS=$(VIEWS_DIR) CHECK_CORNER=$$corner \
+	        $(PICTURE_TOOL) -no_init -exit -threads 1 checks/views.tcl > $(VIEWS_DIR)/check_views_$$corner.log 2>&1 \
+	        || { grep -E "^check_views|Error|ERROR" $(VIEWS_DIR)/check_views_$$corner.log; exit 1; }; \
+	    grep "^check_views" $(VIEWS_DIR)/check_views_$$corner.log; \
+	done
+	@CHECK_VIEWS=$(VIEWS_DIR) $(PICTURE_TOOL) -no_init -exit -threads 1 checks/views_sdc.tcl > $(VIEWS_DIR)/check_views_sdc.log 2>&1 \
+	    || { grep -E "^check_views|Error|ERROR" $(VIEWS_DIR)/check_views_sdc.log; exit 1; }
+	@grep "^check_views" $(VIEWS_DIR)/check_views_sdc.log
+	@! grep "WARNING" $(VIEWS_DIR)/check_views_sdc.log
+	@awk '/clock_to_output/ {late[$$2] = $$6} END { \
+	    ok = late["fast"] > 0 && late["fast"] < 0.8 * late["slow"]; \
+	    printf "check_views: clock-to-output fast %.3f ns against slow %.3f ns: %s\n", \
+	        late["fast"], late["slow"], ok ? "PASS" : "FAIL"; exit !ok }' \
+	    $(VIEWS_DIR)/check_views_slow.log $(VIEWS_DIR)/check_views_fast.log
 
 check-floorplan: place
 	CHECK_DEF=$(PLACE_DIR)/place.def CHECK_SIZES=$(FLOORPLAN_DIR)/floorplan_size.txt \

@@ -32,7 +32,8 @@ link_design iqc
 set ::env(SIGNOFF_MODE) impl
 read_sdc -read_dir /opt/signoff constraints/iqc.sdc
 
-synthesize -effort medium
+# The inner stages guide the equivalence check and leave the netlist as it is
+synthesize -effort medium -stages $out_dir/stages
 
 write_netlist $out_dir/iqc.v
 report_results

@@ -1,0 +1,57 @@
+# make signoff: the level rebuilt from a clean build, sign-off, then the
+# project's own checks on the final layout. Every check runs, and the target
+# fails when sign-off does not pass or any own check fails.
+
+SIGNOFF_BUILD = build/signoff
+SIGNOFF_CONFIG ?= signoff/iqc.toml
+SIGNOFF_CHECKS = $(SIGNOFF_BUILD)/checks
+SIGNOFF_LOGS = $(SIGNOFF_BUILD)/logs
+SIGNOFF_SUMMARY = $(SIGNOFF_BUILD)/summary.txt
+SIGNOFF_LAYOUT = CHECK_DEF=$(FINAL_DIR)/final.def CHECK_SPEF=$(VIEWS_DIR)/iqc_slow.spef
+
+SIGNOFF_RUN ?= signoff run
+
+.PHONY: signoff signoff-report signoff-checks
+
+signoff:
+	rm -rf $(FLOW_BUILD)
+	$(MAKE) --no-print-directory gds views
+	$(MAKE) --no-print-directory signoff-report
+
+# Sign-off of the current build, then the own checks
+signoff-report:
+	@mkdir -p $(SIGNOFF_BUILD)
+	@: > $(SIGNOFF_SUMMARY); \
+	start=$$(date +%s); \
+	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) --out $(SIGNOFF_BUILD)/iqc > $(SIGNOFF_BUILD)/iqc.log 2>&1; \
+	code=$$?; \
+	verdict=$$(grep "^SIGNOFF " $(SIGNOFF_BUILD)/iqc.log | tail -1); \
+	case "$$code $$verdict" in "0 SIGNOFF PASS"|"0 SIGNOFF PASS "*) result=pass ;; *) result=FAIL ;; esac; \
+	printf "%-16s %-4s %5d s  %s\n" signoff $$result $$(( $$(date +%s) - start )) "$${verdict:-no verdict}" \
+	    | tee -a $(SIGNOFF_SUMMARY); \
+	$(MAKE) --no-print-directory signoff-checks; checks=$$?; \
+	cat $(SIGNOFF_SUMMARY); \
+	test $$result = pass -a $$checks -eq 0
+
+# Own checks on the final netlist and layout, each with its result line
+signoff-checks:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@status=0; \
+	run() { \
+	    name=$$1; pattern=$$2; shift 2; start=$$(date +%s); \
+	    if "$$@" > $(SIGNOFF_LOGS)/$$name.log 2>&1; then result=pass; else result=FAIL; status=1; fi; \
+	    line=$$(grep -E "$$pattern" $(SIGNOFF_LOGS)/$$name.log | tail -1); \
+	    printf "%-16s %-4s %5d s  %s\n" $$name $$result $$(( $$(date +%s) - start )) "$${line:-no result line}" \
+	        | tee -a $(SIGNOFF_SUMMARY); \
+	}; \
+	run check_floorplan "^check_floorplan:|FAIL" $(MAKE) --no-print-directory check-floorplan; \
+	run scan_shift "^scan_shift:" $(MAKE) --no-print-directory check-scan-shift CHECKS_BUILD=$(SIGNOFF_CHECKS) \
+	    SCAN_NETLIST=$(FINAL_DIR)/final.v SCAN_CHAINS=$(PLACE_DIR)/scan_chains.txt; \
+	run four_state "^four_state" $(MAKE) --no-print-directory check-four-state CHECKS_BUILD=$(SIGNOFF_CHECKS) \
+	    FOUR_STATE_NETLIST=$(FINAL_DIR)/final.v; \
+	run loop_slack "^loop_slack:" env $(SIGNOFF_LAYOUT) \
+	    $(CHECK_TOOL) -no_init -exit -threads 1 checks/loop_slack.tcl; \
+	run insertion_delay "^insertion_delay: (PASS|FAIL)" env $(SIGNOFF_LAYOUT) \
+	    $(CHECK_TOOL) -no_init -exit -threads 1 checks/insertion_delay.tcl; \
+	run views "^check_views: clock-to-output|FAIL" $(MAKE) --no-print-directory check-views; \
+	exit $$status
