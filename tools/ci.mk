@@ -29,7 +29,7 @@ check:
 	echo "check: $$passed passed, 0 failed"
 
 ci-function:
-	signoff run $(CI_CONFIG) -j $(CI_JOBS) --only lock,design,bench,mutants --out $(CI_BUILD)/function
+	signoff run $(CI_CONFIG) -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/function
 
 ci-flow:
 	$(MAKE) --no-print-directory synth floorplan place FLOW_BUILD=$(CI_FLOW)

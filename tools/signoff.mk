@@ -10,6 +10,9 @@ SIGNOFF_SUMMARY = $(SIGNOFF_BUILD)/summary.txt
 SIGNOFF_LAYOUT = CHECK_DEF=$(FINAL_DIR)/final.def CHECK_SPEF=$(VIEWS_DIR)/iqc_slow.spef
 
 SIGNOFF_RUN ?= signoff run
+SIGNOFF_JOBS ?= 8
+# --record renews runs/signoff.csv
+SIGNOFF_ARGS ?=
 
 .PHONY: signoff signoff-report signoff-checks
 
@@ -23,7 +26,7 @@ signoff-report:
 	@mkdir -p $(SIGNOFF_BUILD)
 	@: > $(SIGNOFF_SUMMARY); \
 	start=$$(date +%s); \
-	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) --out $(SIGNOFF_BUILD)/iqc > $(SIGNOFF_BUILD)/iqc.log 2>&1; \
+	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_BUILD)/iqc > $(SIGNOFF_BUILD)/iqc.log 2>&1; \
 	code=$$?; \
 	verdict=$$(grep "^SIGNOFF " $(SIGNOFF_BUILD)/iqc.log | tail -1); \
 	case "$$code $$verdict" in "0 SIGNOFF PASS"|"0 SIGNOFF PASS "*) result=pass ;; *) result=FAIL ;; esac; \
