@@ -105,16 +105,6 @@ set_input_delay {*}$bus_clock -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$bus_clock -max [expr {0.25 * $bus_period}] [get_ports {scan_out[7]}]
 set_output_delay {*}$bus_clock -min 0.0 [get_ports {scan_out[7]}]
 
-# Reset pins in shift mode. The synchronizers are bypassed there, so the pins
-# reach data pins of the other domain's synchronizers and need an arrival.
-if {$mode eq "shift"} {
-    set reset_pins [get_ports {rst_n presetn}]
-    set_input_delay {*}$core_clock -max 1.0 $reset_pins
-    set_input_delay {*}$core_clock -min 0.0 $reset_pins
-    set_input_delay {*}$bus_clock -max 1.0 -add_delay $reset_pins
-    set_input_delay {*}$bus_clock -min 0.0 -add_delay $reset_pins
-}
-
 # Scan enable in the layout flow. It settles over many slow shift cycles, so
 # only its hold paths matter here, and its setup delay is left at zero.
 if {$mode eq "impl"} {
@@ -136,12 +126,22 @@ set_max_delay 7.30 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 # Held still under the handshake, so no hold check.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
-# Asynchronous inputs
-# rst_n and presetn assert asynchronously and are released through a reset
-# synchronizer in each domain, so their paths are bounded, not clocked.
-set_max_delay 7.30 -ignore_clock_latency -from [get_ports {rst_n presetn}]
-# A reset pin has no hold relation to either clock.
-set_false_path -hold -from [get_ports {rst_n presetn}]
+# Reset pins
+set reset_pins [get_ports {rst_n presetn}]
+if {$mode eq "shift"} {
+    # Shift mode bypasses the synchronizers, so the tester drives the reset
+    # pins on the shift clocks and they reach registers of both domains.
+    set_input_delay {*}$core_clock -max 1.0 $reset_pins
+    set_input_delay {*}$core_clock -min 0.0 $reset_pins
+    set_input_delay {*}$bus_clock -max 1.0 -add_delay $reset_pins
+    set_input_delay {*}$bus_clock -min 0.0 -add_delay $reset_pins
+} else {
+    # rst_n and presetn assert asynchronously and are released through a reset
+    # synchronizer in each domain, so their paths are bounded, not clocked.
+    set_max_delay 7.30 -ignore_clock_latency -from $reset_pins
+    # A reset pin has no hold relation to either clock.
+    set_false_path -hold -from $reset_pins
+}
 if {$mode eq "impl"} {
     # test_mode changes only between test sessions, with both clocks stopped.
     set_max_delay 7.30 -ignore_clock_latency -from [get_ports test_mode]
