@@ -52,7 +52,8 @@ in :doc:`verification`. Runs named ``runs/NAME`` are layout runs recorded in
      - Each branch smooths the angle as an absolute estimate. The tracker's
        residual is integrated in one common register. The NCO word is the
        base plus both.
-     - ``+test=freq_loop``
+     - ``+test=freq_loop``, over 80 symbols rather than 300 to keep the
+       runs within their time budget
    * - DR4
      - A toggle handshake idle after an even number of writes ignored a core
        reset, and after an odd number reloaded. An APB read in flight during
@@ -92,24 +93,27 @@ in :doc:`verification`. Runs named ``runs/NAME`` are layout runs recorded in
      - medium
      - Budget 5.8 ns, rounding in P5, three taps only if P2 and P5 meet
        timing.
-     - ``runs/`` trial synthesis of the corrector at two and three taps
+     - ``runs/trial_synthesis.rst``: the corrector at two and three taps,
+       and the tap loop's slack by ``checks/loop_slack.tcl``
    * - DR9
      - A history SRAM standing on the south row covers 52 of the 266 pins of
        the correlation SRAM under it.
      - medium
      - Each history SRAM starts at least 40 um above the south row.
-     - ``flow/check_floorplan.py`` and the global route of ``runs/``
+     - ``flow/check_floorplan.tcl`` and the global route of
+       ``runs/first_layout.rst``
    * - DR10
      - 0.53 mm2 for 31,000 cells leaves room for at most 3,900 scan flops.
      - low
      - The first floorplan is sized for 0.62 mm2 of cells.
-     - the area report of the first synthesis in ``runs/``
+     - ``runs/trial_synthesis.rst``: 720,299 um2 of cells at one tap, and
+       the core sized from it
    * - DR11
      - A combinational APB read path had 1.4 ns between 9 ns budgets.
      - low
      - APB outputs come from ``pclk`` registers and the address is decoded
        in the setup phase.
-     - ``pclk`` port paths in the placed timing of ``runs/``
+     - ``pclk`` port paths in sign-off's timing, ``runs/first_layout.rst``
    * - DR12
      - Micro-rotations on carry-save data shift the carry vector, whose sign
        extension is lost whenever the two vectors' sum wraps, and four

@@ -27,8 +27,12 @@ Clocks
 They are asynchronous, and the block contains its own synchronizers. The
 insertion delay from the ``clk`` pin to every register and SRAM clock pin is
 at most 2.7 ns at the slow corner, so the top-level tree can balance the
-block against the decimators and FFT buffers on the same clock. The Liberty
-views state the measured insertion delay as the clock pin's latency.
+block against the decimators and FFT buffers on the same clock. The routed
+block measures 1.53 ns at most on ``clk`` and 0.86 ns on ``pclk`` at the slow
+corner (``checks/insertion_delay.tcl``). The Liberty views are written with
+the propagated clocks, so their arcs already hold that delay: a
+clock-to-output of 2.1 ns at the slow corner and 0.9 ns at the fast one for
+the FFT outputs.
 
 Port budgets are given from the mean clock arrival at the block's registers:
 3.3 ns for the decimator inputs, 2.9 ns for the FFT outputs, 4.0 ns for the
@@ -71,3 +75,28 @@ Power
 The static IR drop budget of the block is 3% of the supply on each rail,
 measured from the block's TopMetal1 pins. The chip's own grid drop adds to
 it, so the chip budget must leave the block its share.
+
+Hand-off views
+--------------
+
+``make views`` writes them into ``build/flow/views/`` from the final layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``iqc.gds``
+     - the layout, with fill cells
+   * - ``iqc.lef``
+     - the abstract: pins on their layers, Metal1 to Metal5 blocked over
+       the block, ``VDD`` and ``VSS`` as TopMetal1 pins
+   * - ``iqc.v``
+     - the final netlist, with the scan chains
+   * - ``iqc_slow.spef``, ``iqc_fast.spef``
+     - parasitics at the maximum and minimum RC corners
+   * - ``iqc_slow.lib``, ``iqc_fast.lib``
+     - timing models at 1.08 V, 125 C and 1.32 V, -40 C, each written with
+       only its own corner loaded
+   * - ``iqc_func.sdc``, ``iqc_shift.sdc``
+     - the constraints of each mode, as the block is timed

@@ -1,0 +1,83 @@
+Runs
+====
+
+One row for each run that decided something. Figures are at the slow corner
+(1.08 V, 125 C) unless noted, with the limits' uncertainty and 5% derates.
+Hold is at the fast corner once the clock tree is built. Each run has a record
+beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - :doc:`trial_synthesis`, TAPS 1
+     - ``4cce60d``
+     - synthesis
+     - +0.06 (estimate)
+     -
+     -
+     -
+     -
+     - 1,189,840
+   * - :doc:`trial_synthesis`, TAPS 2
+     - ``4cce60d``
+     - synthesis
+     - +0.06 (estimate)
+     -
+     -
+     -
+     -
+     - 1,340,275
+   * - :doc:`trial_synthesis`, TAPS 3
+     - ``4cce60d``
+     - synthesis
+     - +0.12 (estimate)
+     -
+     -
+     -
+     -
+     - 1,490,943
+   * - :doc:`first_layout`, placed
+     - ``7a4de4a``
+     - placement
+     - +0.66
+     - 0
+     - (ideal clocks)
+     - 0
+     -
+     - 855,479 (cells)
+   * - :doc:`first_layout`, ``build/signoff_full1``
+     - ``7a4de4a``
+     - routed, sign-off
+     - +0.725
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 2,659,504 (die)
+   * - :doc:`signoff_pass`, first try
+     - ``2d3c2b0``
+     - sign-off
+     - -0.206 (shift)
+     - -5.02
+     - +0.119
+     - 0
+     - 0
+     - 2,659,504 (die)
+   * - :doc:`signoff_pass`, recorded
+     - ``54b12ba``
+     - sign-off pass
+     - +0.372 (shift), +0.498 (func)
+     - 0
+     - +0.034
+     - 0
+     - 0
+     - 2,659,504 (die)
