@@ -62,16 +62,17 @@ Cases from the model
 ``model/make_cases.py`` writes the cases into ``tests/cases/<case>/`` as
 ``$readmemh`` files. A case has one segment per core reset. For each segment
 it holds the input events by cycle (samples, tracker words and unasked
-answers), the APB writes (before the traffic or at a given cycle), the
-requests whose answers are withheld, and the expected FFT outputs and requests
-with their cycles. ``checks.hex`` lists the registers and SRAM words read back
-at the end. The testbench compares every FFT sample and every request with
-the model, and in the cycles between pulses it compares the held values. The
-model places the samples by the slot rule, so overruns, the tracker timing
-and the default configuration after a core reset come out as the block
-should show them. A segment that ends in a core reset gives the cycle of the
-reset and how long ``rst_n`` stays low: a given number of cycles with quiet
-inputs, or by default ten cycles with noise.
+answers), the APB writes (before the traffic, at a given cycle, or in a pause
+of at least 1,000 cycles in the inputs where they change the configuration),
+the requests whose answers are withheld, and the expected FFT outputs and
+requests with their cycles. ``checks.hex`` lists the registers and SRAM words
+read back at the end. The testbench compares every FFT sample and every
+request with the model, and in the cycles between pulses it compares the held
+values. The model places the samples by the slot rule, so overruns, the
+tracker timing and the default configuration after a core reset come out as
+the block should show them. A segment that ends in a core reset gives the
+cycle of the reset and how long ``rst_n`` stays low: a given number of cycles
+with quiet inputs, or by default ten cycles with noise.
 
 The cases use the smallest legal sizes, ``NLOG2 = 11`` and ``GUARD = 64``, with
 ``WINDOW = 1900``, so that the correlation peak of a symbol sits at window
@@ -153,12 +154,16 @@ Runs
      - Case ``fade`` with random history contents at start (three fades on
        branch 0, in symbols 1, 5 and 6, and one on branch 1 in symbol 4 that
        restores record 1, its restore reads meeting a record write of branch
-       0), then generated traffic on four branches with a 20-symbol fade on
-       branch 1.
-     - Bit-exact outputs and history words, ``wp`` and ``valid``. In the
-       generated part: branch 1 held, its estimate frozen during the fade and
-       back near its offset afterwards, ``FREQ`` equal to the estimate,
-       32 records on the other branches.
+       0). Branch 2 logs eight records, then, after a pause in which
+       ``AMP_SHIFT`` becomes 0 and ``RESTORE_DIST`` 3, three fades end and
+       start again on the first, last and fourth sample of the restore hold,
+       with a record logged between the second and the third. Then generated
+       traffic on four branches with a 20-symbol fade on branch 1.
+     - Bit-exact outputs and history words, ``wp`` and ``valid``, and on
+       branch 2 the restored taps, DC and estimate through the outputs after
+       each hold. In the generated part: branch 1 held, its estimate frozen
+       during the fade and back near its offset afterwards, ``FREQ`` equal to
+       the estimate, 32 records on the other branches.
      - DR5, DR6, DR16
    * - ``window_first``
      - Case ``window_first``: windows of another signal, a core reset, then a
@@ -228,7 +233,7 @@ Runs in Verilator 5.046 on this machine, one after the other.
      - pass
      - 0.1
    * - ``fade``
-     - pass
+     - fail (see below)
      - 4.5
    * - ``window_first``
      - pass
@@ -258,7 +263,12 @@ Not covered
 - Whether the window reads a word in first-window mode, where it does not use
   it. The extra read only moves an APB read of that SRAM by a free cycle,
   which the specification leaves open.
-- A fade that starts within the 8 samples of the restore hold. The
-  specification now allows it (the pending restore is dropped and only the
-  later fade's restore is carried out), and the model follows, but no run
-  drives such a fade yet.
+- A fade that starts within the 8 samples of the restore hold, a listed
+  miss. The ``fade`` run drives it on branch 2 and fails: the block moves
+  ``wp`` and ``valid`` back when the first fade ends and keeps the move when
+  the fade starts again, so the later restore goes ``RESTORE_DIST`` records
+  further back, or to the reset values once ``valid`` is too small. The
+  first sample after the first such hold (its request at case cycle 62948)
+  already runs on the wrong record, and at the end ``STATUS`` of branch 2
+  shows ``wp`` and ``valid`` 1 where the specification gives 3. With
+  ``RESTORE_DIST = 1`` the two agree.

@@ -9,6 +9,10 @@ PHASE_ATAN = [2097152, 1238021, 654136, 332050, 166669, 83416, 41718, 20860,
 ANGLE_ATAN = [8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1]
 PHASE_GAIN_START = 39797
 
+# quiet cycles around a configuration written in traffic
+CHANGE_BEFORE = 32
+CHANGE_AFTER = 1000
+
 # answer of the symbol memory for a sample it never received
 MEMORY_FILL_I = 0x2A7
 MEMORY_FILL_Q = -0x3CB
@@ -568,7 +572,7 @@ class Run:
         self.memory_g = 4096
 
     def segment(self, samples, tracker=(), drops=(), unasked=(), config=None,
-                memory_sizes=None, reset_cycle=None):
+                memory_sizes=None, reset_cycle=None, changes=()):
         """Run one segment.
 
         samples: list of (cycle, branch, i, q) in cycle order.
@@ -576,6 +580,10 @@ class Run:
         drops: (branch, request index in this segment) whose answer is withheld.
         unasked: cycles in which an answer comes with no request.
         reset_cycle: the core reset is asserted after this cycle.
+        changes: (cycle, config) of configurations written in traffic, in
+        force from the first sample after the cycle. Only quiet inputs may
+        surround them, as the block takes a write some cycles after its
+        access ends.
         Returns the FFT events (cycle, branch, i, q) and the request events
         (cycle, branch, data), both in cycle order, and the drops as indices
         of the symbol memory.
@@ -608,9 +616,15 @@ class Run:
         if reset_cycle is not None:
             entries = [entry for entry in entries if entry[0] + 2 <= reset_cycle]
         request_cycles = set(entry[0] + 2 for entry in entries)
+        changes = sorted(changes, key=lambda change: change[0])
+        for change_cycle, _ in changes:
+            assert not any(change_cycle - CHANGE_BEFORE <= entry[0] <= change_cycle + CHANGE_AFTER
+                           for entry in entries), change_cycle
         fft_events = []
         request_events = []
         for cycle, b, raw in entries:
+            while changes and changes[0][0] < cycle:
+                block.set_config(changes.pop(0)[1])
             while tracker_index < len(tracker) and tracker[tracker_index][0] <= cycle - 2:
                 _, good, offset = tracker[tracker_index]
                 block.tracker_word(good, offset)
@@ -622,6 +636,8 @@ class Run:
             out, x = block.sample(b, raw, answer)
             fft_events.append((cycle + 9, b, out[0], out[1]))
             request_events.append((cycle + 2, b, to_unsigned(x[1], 12) << 12 | to_unsigned(x[0], 12)))
+        for _, changed in changes:
+            block.set_config(changed)
         while tracker_index < len(tracker):
             _, good, offset = tracker[tracker_index]
             block.tracker_word(good, offset)

@@ -17,6 +17,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 # testbench limits, must match tb/iqc_tb.sv
 MAX_SEGMENTS = 4
+MAX_EVENTS = 65536
 SETUP_CYCLE = 0xFFFFFF
 
 
@@ -110,13 +111,15 @@ class Case:
             self.setup_writes.append((address, data))
 
     def segment(self, samples, start, tracker=(), drops=(), unasked=(), writes=(),
-                reset_cycle=None, reset_low=0, end=None):
+                reset_cycle=None, reset_low=0, end=None, changes=()):
         """Run a segment whose file cycles start start cycles after cycle 0.
 
         writes are (cycle, address, data) of APB writes that the testbench
         starts in traffic. They must not change what the block does until the
-        next core reset. reset_low is the number of cycles rst_n stays low
-        after reset_cycle, 0 for the testbench's default pulse with noise.
+        next core reset. changes are writes of the same form that do, started
+        in a pause of the inputs. reset_low is the number of cycles rst_n
+        stays low after reset_cycle, 0 for the testbench's default pulse with
+        noise.
         """
         assert start % 4 == 0
         apb = []
@@ -125,10 +128,16 @@ class Case:
         for cycle, address, data in writes:
             assert self.config.write(address, data)
             apb.append((cycle, address, data))
-        n_len = 1 << self.config.nlog2
-        fft, requests, drops = self.run.segment(samples, tracker, drops, unasked, config=self.config,
-                                                memory_sizes=(n_len, self.config.guard),
-                                                reset_cycle=reset_cycle)
+        config = self.config.copy()
+        changed = []
+        for cycle, address, data in changes:
+            assert self.config.write(address, data)
+            apb.append((cycle, address, data))
+            changed.append((cycle, self.config.copy()))
+        n_len = 1 << config.nlog2
+        fft, requests, drops = self.run.segment(samples, tracker, drops, unasked, config=config,
+                                                memory_sizes=(n_len, config.guard),
+                                                reset_cycle=reset_cycle, changes=changed)
         last = max([s[0] for s in samples] + [e[0] for e in fft] + [0])
         self.segments.append(dict(samples=samples, start=start, tracker=list(tracker),
                                   drops=sorted(drops), unasked=sorted(unasked), apb=apb,
@@ -171,6 +180,7 @@ class Case:
             for cycle in seg["unasked"]:
                 events.append((cycle, 3 << 60 | cycle << 36))
             events.sort()
+            assert max(len(events), len(seg["fft"]), len(seg["requests"])) <= MAX_EVENTS
             self.write_file(folder, "seg%d_in.hex" % number, [hexline(e[1], 16) for e in events])
             self.write_file(folder, "seg%d_apb.hex" % number,
                             [hexline(c << 44 | a << 32 | d, 17) for c, a, d in seg["apb"]])
@@ -301,7 +311,8 @@ def window_first():
 
 
 def fade():
-    case = Case("fade", "fades over unwritten history and a second fade soon after the first")
+    case = Case("fade", "fades over unwritten history, a second fade soon after the first, and fades"
+                " that start again in the restore hold")
     case.setup(base_setup(extra=[(0x020, 10 | 16 << 8 | 8 << 16 | 3 << 24 | 2 << 28),
                                  (0x028, 400 | 800 << 16)]))
     period = 2112
@@ -320,12 +331,28 @@ def fade():
                  image_angle=-0.5, noise=15)
     odd.fade = [(9900, 10557, 0.0)]
     samples += [(c, 1) + odd.take() for c in regular_schedule(count, 1, 0)]
+    # Branch 2 logs eight records, then, after a pause in which AMP_SHIFT
+    # becomes 0 and RESTORE_DIST 3, fades that start again in the restore
+    # hold: on the first, last and fourth sample of the hold.
+    third = Signal(420, 2048, 64, level=700, offset=0.12 / 2048, dc=(25, -35), image=0.05,
+                   image_angle=0.3, noise=15)
+    samples += [(c, 2) + third.take() for c in regular_schedule(count, 2, 0)]
+    pause = samples[-1][0] + 40
+    resume = pause + 1200
+    later = 2530
+    edges = [[300, 330, 331, 332], [900, 930, 938, 968], [2400, 2430, 2434, 2464]]
+    for first, end, again, back in edges:
+        third.fade += [(count + first, count + end, 0.0), (count + again, count + back, 0.0)]
+    samples += [(c, 2) + third.take() for c in regular_schedule(later, 2, resume)]
     samples.sort()
-    case.segment(samples, 0)
+    case.segment(samples, 0, changes=[(pause, 0x024, 4 | 0 << 8 | 3 << 16)])
     # record 1 restored at wp 5, then records of symbols 6 and 7
     assert (case.run.block.branch[1].wp, case.run.block.branch[1].valid) == (4, 4)
+    # records 5, 3 and 2 restored, one record logged between
+    assert (case.run.block.branch[2].wp, case.run.block.branch[2].valid) == (3, 3)
     case.check_status()
     case.check_sram(4, list(range(0, 64)) + list(range(128, 160)))
+    case.check_sram(5, range(0, 64))
     return case
 
 

@@ -3,7 +3,7 @@
 
 module iqc_tb;
 
-  localparam int MAX_EVENTS = 40000;
+  localparam int MAX_EVENTS = 65536;
   localparam int MAX_CHECKS = 1024;
   localparam int MEMORY_DEPTH = 1 << 17;
   localparam logic [23:0] MEMORY_FILL = {12'hC35, 12'h2A7};
