@@ -233,7 +233,7 @@ Runs in Verilator 5.046 on this machine, one after the other.
      - pass
      - 0.1
    * - ``fade``
-     - fail (see below)
+     - pass
      - 4.5
    * - ``window_first``
      - pass
@@ -248,8 +248,9 @@ the same results and takes 0.6 to 19 seconds a run.
 Not covered
 -----------
 
-- Scan shift. The scan ports are only checked to stay at zero in function
-  mode, and ``test_mode`` only in the reset pulse of ``apb_resets``.
+- Scan shift. The testbench leaves the scan ports alone, and ``test_mode``
+  is only used in the reset pulse of ``apb_resets``. The chains are shifted by
+  ``checks/scan_shift.sv`` on the placed and final netlists.
 - Two and three taps. The testbench keeps ``TAPS`` at its default, and the
   model takes the tap count as an argument.
 - A ``WINDOW`` at ``L`` or above and ``CORR_EN`` cleared in traffic. The model
@@ -263,12 +264,8 @@ Not covered
 - Whether the window reads a word in first-window mode, where it does not use
   it. The extra read only moves an APB read of that SRAM by a free cycle,
   which the specification leaves open.
-- A fade that starts within the 8 samples of the restore hold, a listed
-  miss. The ``fade`` run drives it on branch 2 and fails: the block moves
-  ``wp`` and ``valid`` back when the first fade ends and keeps the move when
-  the fade starts again, so the later restore goes ``RESTORE_DIST`` records
-  further back, or to the reset values once ``valid`` is too small. The
-  first sample after the first such hold (its request at case cycle 62948)
-  already runs on the wrong record, and at the end ``STATUS`` of branch 2
-  shows ``wp`` and ``valid`` 1 where the specification gives 3. With
-  ``RESTORE_DIST = 1`` the two agree.
+
+The ``fade`` run found that the block moved ``wp`` and ``valid`` back when a
+fade ended and kept the move when a new fade started inside the restore hold,
+so the later restore went ``RESTORE_DIST`` records further back. The logger
+now moves them only with the restore that is carried out.

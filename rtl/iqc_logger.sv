@@ -195,29 +195,41 @@ module iqc_logger
   end
 
   // Record pointers. A restore goes back RESTORE_DIST records and drops the
-  // ones written after the record it takes.
-  logic [4:0] pointer;
-  logic [5:0] count;
-  logic       restore_found;
-  logic [4:0] restore_record;
+  // ones written after the record it takes. The pointers move in the last
+  // held sample, so a restore dropped by a new fade leaves them as they were.
+  // Nothing is logged while held, so they are still those of the fade end.
+  logic [4:0]               pointer;
+  logic [5:0]               count;
+  logic                     restore_found;
+  logic [4:0]               restore_record;
+  logic [BRANCHES-1:0]      restore_move;
+  logic [BRANCHES-1:0][4:0] restore_distance;
+  logic [4:0]               distance;
 
   assign pointer = write_pointer[y_branch];
   assign count = valid_records[y_branch];
   assign restore_found = 6'(restore_dist_y) <= count;
   assign restore_record = pointer - restore_dist_y;
+  assign distance = restore_distance[y_branch];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
       valid_records <= '0;
+      restore_move <= '0;
+      restore_distance <= '0;
     end else if (y_valid && log_here) begin
       write_pointer[y_branch] <= pointer + 5'd1;
       if (count != 6'd32) begin
         valid_records[y_branch] <= count + 6'd1;
       end
-    end else if (y_valid && fade_end && restore_found) begin
-      write_pointer[y_branch] <= restore_record + 5'd1;
-      valid_records[y_branch] <= count - 6'(restore_dist_y) + 6'd1;
+    end else if (y_valid && fade_end) begin
+      restore_move[y_branch] <= restore_found;
+      restore_distance[y_branch] <= restore_dist_y;
+    end else if (y_valid && last_held && restore_move[y_branch]) begin
+      write_pointer[y_branch] <= pointer - distance + 5'd1;
+      valid_records[y_branch] <= count - 6'(distance) + 6'd1;
+      restore_move[y_branch] <= 1'b0;
     end
   end
 
