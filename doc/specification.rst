@@ -498,8 +498,10 @@ edges facing that tree, so the middle of the block is left to logic.
         +--------------+                 +--------------+
 
 The core is sized from the synthesized cell area at the starting utilization
-of 46%, and the floorplan script computes it again on every run
-(``build/flow/floorplan/floorplan_size.txt``). With one tap:
+of 46%. The floorplan script computed it from every synthesis
+(``build/flow/floorplan/floorplan_size.txt``) until the RTL freeze, and keeps
+the frozen outline since (``frozen_core`` in ``flow/settings.tcl``). With one
+tap, at the freeze:
 
 .. list-table::
    :header-rows: 1
@@ -507,15 +509,15 @@ of 46%, and the floorplan script computes it again on every run
    * - Item
      - Size
    * - Standard cells after synthesis
-     - 720,299 um2
+     - 723,913 um2
    * - SRAMs, 4 x 596.48 x 118.78 + 2 x 784.48 x 118.78
      - 469,761 um2
    * - Core at 46%
-     - (720,299 + 469,761) / 0.46 = 2,587,085 um2
+     - (723,913 + 469,761) / 0.46 = 2,594,943 um2
    * - Core, square, on the 0.48 um site and 3.78 um row grid
-     - 1608.48 x 1610.28 um (aspect 1.00)
+     - 1611.36 x 1614.06 um (aspect 1.00)
    * - Die, 10.08 um beside and 11.34 um above and below the core
-     - 1628.64 x 1632.96 um
+     - 1631.52 x 1636.74 um
 
 The SRAM rows also set a floor on the core, which this design is well above.
 The width must hold two correlation SRAMs and a central gap of at least
@@ -532,8 +534,8 @@ branch pins, so 2 x 118.78 + 40 + 784.48 + 2 x 20 + 120 = 1,222 um.
      - Place and orientation
    * - Correlation SRAMs of branches 0 and 1
      - north edge, R0 (pins facing south), flush with the core top and the
-       west and east core edges, so the north gap is 1608.48 - 2 x 596.48 =
-       415.5 um
+       west and east core edges, so the north gap is 1611.36 - 2 x 596.48 =
+       418.4 um
    * - Correlation SRAMs of branches 2 and 3
      - south edge, MX (pins facing north), flush with the core bottom
    * - History SRAM of branches 0 and 1

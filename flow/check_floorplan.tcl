@@ -62,6 +62,15 @@ if {$core_area < 0.999 * $needed} {
 } else {
     pass [format "core %.0f um2 for %.0f um2 at a 46%% start" $core_area $needed]
 }
+if {[info exists frozen_core]} {
+    lassign $frozen_core frozen_width frozen_height
+    if {abs($core_ux - $core_lx - $frozen_width) > 0.01 || abs($core_uy - $core_ly - $frozen_height) > 0.01} {
+        fail [format "core %.2f x %.2f um is not the frozen %.2f x %.2f um" \
+            [expr {$core_ux - $core_lx}] [expr {$core_uy - $core_ly}] $frozen_width $frozen_height]
+    } else {
+        pass [format "core is the frozen %.2f x %.2f um" $frozen_width $frozen_height]
+    }
+}
 set aspect [expr {max($core_ux - $core_lx, $core_uy - $core_ly) / min($core_ux - $core_lx, $core_uy - $core_ly)}]
 if {$aspect < 1.0 || $aspect > 1.4} {
     fail [format "aspect ratio %.2f" $aspect]

@@ -73,6 +73,9 @@ set core_width [expr {max(sqrt($core_area), $min_width)}]
 set core_height [expr {max($core_area / $core_width, $min_height)}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+if {[info exists frozen_core]} {
+    lassign $frozen_core core_width core_height
+}
 set aspect [expr {max($core_width, $core_height) / min($core_width, $core_height)}]
 lassign $aspect_limits least_aspect most_aspect
 if {$aspect > $most_aspect} {

@@ -29,6 +29,9 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate4s
 
 # Floorplan
 set start_utilization 0.46
+# Core outline frozen with the RTL at the 46% start (width and height, um).
+# Later netlists keep it, so a change in area shows as a change in utilization.
+set frozen_core {1611.36 1614.06}
 set aspect_limits {1.0 1.4}
 set core_margin 10.0
 set corr_master RM_IHPSG13_1P_256x48_c2_bm_bist

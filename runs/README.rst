@@ -72,7 +72,7 @@ beside this file.
      - 0
      - 0
      - 2,659,504 (die)
-   * - :doc:`signoff_pass`, recorded
+   * - :doc:`signoff_pass`
      - ``54b12ba``
      - sign-off pass
      - +0.372 (shift), +0.498 (func)
@@ -81,3 +81,12 @@ beside this file.
      - 0
      - 0
      - 2,659,504 (die)
+   * - :doc:`signoff_pass`, after the logger fix, recorded
+     - ``c089b81``
+     - sign-off pass
+     - +0.410 (func), +0.481 (shift)
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 2,670,374 (die)

@@ -4,8 +4,8 @@ Whole sign-off from a clean build
 ``make signoff SIGNOFF_ARGS=--record`` at commit ``54b12ba`` removed
 ``build/flow``, rebuilt the level from RTL to GDS and its views (4 threads,
 about 3 minutes), ran ``signoff run signoff/iqc.toml`` (19 minutes, 8 jobs)
-and then the project's own checks. It is the run recorded in
-``runs/signoff.csv``.
+and then the project's own checks. It was recorded in
+``runs/signoff.csv``, and the run after the logger fix below replaced it.
 
 The run before it, at commit ``2d3c2b0``, failed one item:
 
@@ -89,15 +89,77 @@ mode, which the layout flow does not use, and the wire length (3,280,838 um)
 and cell area are equal to the last digit. The GDS was checked by the kit's DRC deck without its extra rules, as
 sign-off does above 10,000 cells, and the extra rules were not run.
 
+After the logger fix
+--------------------
+
+A new case of the ``fade`` run drove fades that start again inside the
+restore hold, and failed: the logger moved the write pointer and the valid
+count back when a fade ended and kept the move when the restore was dropped
+(branch 2 read ``wp`` and ``valid`` 1 where the model gives 3). Commit
+``c089b81`` moves them only with the restore that is carried out. The whole
+``make signoff SIGNOFF_ARGS=--record`` was then run again from a clean build,
+and this is the run in ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS iqc: 29 passed; not applicable: frozen, rebuilt, levels,
+   faults, record
+   check_floorplan  pass  check_floorplan: all passed
+   scan_shift       pass  scan_shift: all 8 chains shift
+   four_state       pass  four_state: control outputs known in 1500 core and 547 bus cycles
+   loop_slack       pass  loop_slack: taps 0.631 ns, corrector 0.599 ns
+   insertion_delay  pass  clk 5787 pins, largest 1.578 ns; pclk 619 pins, largest 0.870 ns
+   views            pass  check_views: clock-to-output fast 0.944 ns against slow 2.181 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``54b12ba``
+     - ``c089b81``
+   * - Cells after synthesis, registers
+     - 49,004, 6,376
+     - 49,364, 6,400
+   * - Die
+     - 1628.64 x 1632.96 um
+     - 1631.52 x 1636.74 um
+   * - Setup slack, slow corner, func and shift
+     - +0.498, +0.372 ns
+     - +0.410, +0.481 ns
+   * - Hold slack, fast corner, func and shift
+     - +0.119, +0.034 ns
+     - +0.124, +0.041 ns
+   * - Clock latency, skew, port skew (slow)
+     - 1.35, 0.20, 0.10 ns
+     - 1.41, 0.15, 0.08 ns
+   * - Power, static IR drop
+     - 59.5 mW, 0.05%
+     - 59.7 mW, 0.04%
+   * - Wire length, placed cells
+     - 3,280,838 um, 56,707
+     - 3,345,337 um, 57,494
+   * - Lines, branches, mutants (all, control)
+     - 98.4%, 97.7%, 93%, 95%
+     - 98.4%, 97.7%, 93%, 95%
+
+The fix adds 24 registers to the logger, so the core grew by about 3 um on
+each side, as the floorplan sizes it from the synthesized area.
+
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``447cd48``, the last RTL change, with the
-outline of this run: die 1628.64 x 1632.96 um (2.6595 mm2), core 1608.48 x
-1610.28 um. A later RTL change needs a reason from a report, a review or a
-failing test. The last changes and the reports that asked for them:
+The RTL was frozen at commit ``447cd48``. The logger fix of ``c089b81`` came
+after it and answers a failing testbench run. The outline is taken at
+``c089b81`` and kept from now on by ``frozen_core`` in ``flow/settings.tcl``:
+die 1631.52 x 1636.74 um (2.6704 mm2), core 1611.36 x 1614.06 um. The
+floorplan check holds the core to it, and a rebuild with it gave the same
+final DEF, byte for byte. A later RTL change needs a reason from a report, a
+review or a failing test. The changes since the first layout and the
+reports that asked for them:
 
 - ``7a4de4a``: the APB slave lost an access that began right after a bus
   reset (``+test=apb_resets``: "APB access to 034 never ends").
 - ``447cd48``: the angle table of the peak search was read past its end,
   and the equivalence proof needed ``golden_x: dont_care`` to close.
+- ``c089b81``: the history pointers moved with a dropped restore
+  (``+test=fade``, branch 2 ``STATUS`` 00010104 against 00030304).
