@@ -1,6 +1,6 @@
 # Implementation stages and hand-off views live in tools/flow.mk
 include tools/flow.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include tools/checks.mk
 include tools/ci.mk
 include tools/signoff.mk
