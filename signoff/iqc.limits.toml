@@ -92,3 +92,8 @@ min = 1000
 [[goal]]
 figure = "bench_latency_cycles"
 max = 13
+
+# frozen outline at the 46% starting utilization: 1631.52 x 1636.74 um die
+[[goal]]
+figure = "die_area_um2"
+max = 2670375
