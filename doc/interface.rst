@@ -211,13 +211,20 @@ Core reset (``rst_n`` alone)
   committed configuration on the APB side is kept. While the core is in
   reset, ``dec_*``, ``sym_*`` and ``trk_*`` are ignored, ``fft_valid`` and
   ``sym_req_valid`` are low, and APB accesses that need the core end at once
-  with ``apb_slverr``. An access that needs the core and is in flight when
-  ``rst_n`` falls ends with ``apb_slverr`` and is never carried out later.
-  The APB side learns of the core's reset and of its release through a
-  synchronizer. It treats the core as in reset from at most 3 ``pclk`` cycles
-  after ``rst_n`` falls until at most 6 ``pclk`` cycles after ``rst_n`` rises,
-  so an access that needs the core and starts in that time ends with
-  ``apb_slverr`` and changes nothing.
+  with ``apb_slverr``. The APB side learns of the core's reset and of its
+  release through a synchronizer. It treats the core as in reset from at
+  most 3 ``pclk`` cycles after ``rst_n`` falls until at most 6 ``pclk``
+  cycles after ``rst_n`` rises, so an access that needs the core and starts
+  in that time ends with ``apb_slverr`` and changes nothing.
+  An access that needs the core and is in flight when ``rst_n`` falls ends
+  in one of two ways, decided by one ``pclk`` register. If the core's answer
+  reached the APB side before the APB side treats the core as in reset, the
+  access ends with OKAY: a configuration write has updated its register, and
+  the core receives the value with the reload after its reset, and a status
+  or SRAM read returns the word that the core sampled before the reset.
+  Otherwise the access ends with ``apb_slverr``, the register is unchanged
+  and the read data are zero. The core never carries out such an access
+  after its reset, so the response and the register always agree.
   Cycle 0 is the cycle that ends with the third rising ``clk`` edge at which
   ``rst_n`` is high. A sample presented in cycle 0 is taken, and cycle 0 has
   slot 0. When the core leaves reset it asks for the whole configuration, and

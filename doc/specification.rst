@@ -461,8 +461,13 @@ acknowledge. Status and SRAM reads go the other way on the same handshake.
 The held vector is loaded only while the handshake is idle and has no reset,
 so an APB reset cannot change it while the core captures it. Each domain has a
 reset synchronizer with asynchronous assertion and synchronized release, and
-each domain's reset is synchronized into the other. The handshake is reset as
-a unit when either side resets. The APB outputs come from ``pclk`` registers,
+each domain's reset is synchronized into the other. An APB reset clears both
+ends of the handshake at once. A core reset clears the core end at once and
+the bus end one or two ``pclk`` cycles later, synchronously, through the
+synchronized ``core_alive``, so that the bus side always decides an access's
+response and register update from registers that change only on its own
+clock edge. Until the bus end has reloaded the configuration, the core end
+answers no request (DR19). The APB outputs come from ``pclk`` registers,
 and the address is decoded in the setup phase. :doc:`interface` gives the
 resulting rules.
 

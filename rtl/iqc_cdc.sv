@@ -6,7 +6,8 @@
 // arrives: it captures the configuration, samples a status word or reads an
 // SRAM word, holds the answer and raises the acknowledge. Either reset clears
 // both ends of the handshake, and the APB side then sends the whole committed
-// configuration again before it serves an access.
+// configuration again before it serves an access. The core side serves
+// nothing after its reset until that reload has come.
 module iqc_cdc
   import iqc_pkg::*;
 (
@@ -52,10 +53,12 @@ module iqc_cdc
   logic handshake_pclk_rst_n;
   logic handshake_clk_rst_n;
 
+  // No scan bypass here: the output only feeds core_alive, and a core reset
+  // pulse between two bus clock edges must still be seen there in test mode.
   iqc_reset_sync u_core_reset_pclk (
     .clk       (pclk),
     .rst_n_in  (rst_n),
-    .test_mode (test_mode),
+    .test_mode (1'b0),
     .rst_n_out (core_rst_pclk_n)
   );
 
@@ -66,7 +69,11 @@ module iqc_cdc
     .rst_n_out (apb_rst_clk_n)
   );
 
-  assign handshake_pclk_rst_n = apb_rst_n & core_rst_pclk_n;
+  // The core reset reaches the APB side of the handshake only through
+  // core_alive, as a synchronous clear. An asynchronous clear there could
+  // change access_done while the bus side samples it, and the response and
+  // the register update could then disagree.
+  assign handshake_pclk_rst_n = apb_rst_n;
   assign handshake_clk_rst_n = rst_n & apb_rst_clk_n;
 
   // Core reset as a level of the APB side, for the access in flight
@@ -114,7 +121,7 @@ module iqc_cdc
   logic [31:0] response;
 
   assign start_reload = reload_pending;
-  assign start = (send_state == SEND_IDLE) & ~acknowledge_pclk & (reload_pending | access_valid);
+  assign start = core_alive & (send_state == SEND_IDLE) & ~acknowledge_pclk & (reload_pending | access_valid);
 
   always_ff @(posedge pclk or negedge handshake_pclk_rst_n) begin
     if (!handshake_pclk_rst_n) begin
@@ -124,6 +131,12 @@ module iqc_cdc
       request <= 1'b0;
       access_done <= 1'b0;
       access_rdata <= '0;
+    end else if (!core_alive) begin
+      send_state <= SEND_IDLE;
+      reload_pending <= 1'b1;
+      serving_access <= 1'b0;
+      request <= 1'b0;
+      access_done <= 1'b0;
     end else begin
       access_done <= 1'b0;
       case (send_state)
@@ -158,6 +171,7 @@ module iqc_cdc
   // Held vector. It has no reset, so that an APB reset cannot change it
   // under a capture, and it is loaded only while the handshake is idle.
   iqc_cfg_t    held_cfg;
+  logic        held_reload;
   logic [1:0]  held_kind;
   logic [9:0]  held_index;
   logic [10:0] held_select;
@@ -171,6 +185,7 @@ module iqc_cdc
   );
 
   always_ff @(posedge held_clk) begin
+    held_reload <= start_reload;
     held_kind <= start_reload ? KIND_CONFIG : access_kind;
     held_index <= access_index;
     held_select <= sram_select;
@@ -189,14 +204,20 @@ module iqc_cdc
   } serve_state_t;
 
   serve_state_t serve_state;
+  logic         reloaded;
+  logic         serve;
   logic         capture;
   logic         sample_status;
   logic         read_done;
   logic [63:0]  read_word;
   logic [31:0]  status_word;
 
-  assign capture = (serve_state == SERVE_IDLE) & request_clk & (held_kind == KIND_CONFIG);
-  assign sample_status = (serve_state == SERVE_IDLE) & request_clk & (held_kind == KIND_STATUS);
+  // A request still up from before the core's reset is left unanswered, so
+  // that the core never carries out an access that the bus side ends with an
+  // error. The APB side drops it when it sees the reset and reloads first.
+  assign serve = request_clk & (held_reload | reloaded);
+  assign capture = (serve_state == SERVE_IDLE) & serve & (held_kind == KIND_CONFIG);
+  assign sample_status = (serve_state == SERVE_IDLE) & serve & (held_kind == KIND_STATUS);
   assign read_done = (serve_state == SERVE_READ) & (held_select[10] ? hist_read_ack : corr_read_ack);
   assign read_word = held_select[10] ? hist_read_data : {16'd0, corr_read_data};
 
@@ -213,7 +234,7 @@ module iqc_cdc
     end else begin
       case (serve_state)
         SERVE_IDLE: begin
-          if (request_clk) begin
+          if (serve) begin
             if (held_kind == KIND_SRAM) begin
               serve_state <= SERVE_READ;
               corr_read_req <= ~held_select[10];
@@ -282,6 +303,14 @@ module iqc_cdc
       cfg <= CFG_DEFAULT;
     end else begin
       cfg <= held_cfg;
+    end
+  end
+
+  always_ff @(posedge clk or negedge handshake_clk_rst_n) begin
+    if (!handshake_clk_rst_n) begin
+      reloaded <= 1'b0;
+    end else if (capture & held_reload) begin
+      reloaded <= 1'b1;
     end
   end
 
