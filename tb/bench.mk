@@ -10,6 +10,11 @@ BENCH_TESTS = workload dc_offset missing_answer core_reset guard_change freq_loo
 	apb_resets fade window_first frame_gap
 BENCH_PERIOD = +period_ns=7.3
 
+# Long runs, outside CI; make signoff runs them
+BENCH_LONG_TESTS = freq_loop_300
+BENCH_TEST_freq_loop_300 = freq_loop
+BENCH_ARGS_freq_loop_300 = +symbols=300
+
 # The history memories start with random contents in the fade run.
 BENCH_ARGS_fade = +verilator+rand+reset+2
 
@@ -23,7 +28,7 @@ BENCH_MODELS = \
 BENCH_SOURCES = $(shell cat tb/files.f)
 BENCH_BINARY = $(BENCH_BUILD)/verilator/Viqc_tb
 
-.PHONY: bench bench-build bench-cases $(addprefix bench-,$(BENCH_TESTS))
+.PHONY: bench bench-long bench-build bench-cases $(addprefix bench-,$(BENCH_TESTS) $(BENCH_LONG_TESTS))
 
 bench-build: $(BENCH_BINARY)
 
@@ -35,9 +40,9 @@ $(BENCH_BINARY): $(BENCH_SOURCES) tb/files.f
 		> $(BENCH_BUILD)/verilator/build.log 2>&1 || (tail -40 $(BENCH_BUILD)/verilator/build.log; exit 1)
 
 # Each run writes its log; a run passes when its last line is BENCH PASS.
-$(addprefix bench-,$(BENCH_TESTS)): bench-%: $(BENCH_BINARY)
+$(addprefix bench-,$(BENCH_TESTS) $(BENCH_LONG_TESTS)): bench-%: $(BENCH_BINARY)
 	@start=$$(date +%s.%N); \
-	$(BENCH_BINARY) +test=$* $(BENCH_ARGS_$*) $(BENCH_PERIOD) > $(BENCH_BUILD)/$*.log 2>&1; \
+	$(BENCH_BINARY) +test=$(or $(BENCH_TEST_$*),$*) $(BENCH_ARGS_$*) $(BENCH_PERIOD) > $(BENCH_BUILD)/$*.log 2>&1; \
 	end=$$(date +%s.%N); \
 	last=$$(grep -v '^- ' $(BENCH_BUILD)/$*.log | tail -1); \
 	if [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(BENCH_BUILD)/$*.log; then result=pass; else result=FAIL; fi; \
@@ -46,6 +51,10 @@ $(addprefix bench-,$(BENCH_TESTS)): bench-%: $(BENCH_BINARY)
 bench: $(addprefix bench-,$(BENCH_TESTS))
 	@cat $(addprefix $(BENCH_BUILD)/,$(addsuffix .result,$(BENCH_TESTS))) > $(BENCH_BUILD)/summary.txt
 	@! grep -q FAIL $(BENCH_BUILD)/summary.txt
+
+bench-long: $(addprefix bench-,$(BENCH_LONG_TESTS))
+	@cat $(addprefix $(BENCH_BUILD)/,$(addsuffix .result,$(BENCH_LONG_TESTS))) > $(BENCH_BUILD)/summary_long.txt
+	@! grep -q FAIL $(BENCH_BUILD)/summary_long.txt
 
 # The cases are generated files kept in the repository.
 bench-cases:
