@@ -4,3 +4,4 @@ include tools/equivalence.mk
 include tools/checks.mk
 include tools/ci.mk
 include tools/signoff.mk
+include flow/doc.mk

@@ -10,44 +10,182 @@ Placement and pins
 ------------------
 
 The block expects the decimators on its west side, the FFT buffers on its
-east side, the symbol memory to the north and the pilot tracker, the APB
-bridge, clocks, resets and test ports to the south. Branch pins use the upper
-part of the west and east edges. The pin order on each edge follows the
-branch number, so the four streams can be routed without crossing.
+east side, the symbol memory to the north, and the pilot tracker, the APB
+bridge, clocks, resets and test ports to the south. The picture shows the six
+SRAMs by role, the span of the pins on each edge, and where the cells of each
+unit were placed. A cell takes the colour of the unit whose registers it
+feeds, because synthesis names only the registers after the RTL. It is drawn
+from ``build/flow/final/final.def`` by ``make layout-picture``.
 
-Signals use Metal1 to Metal5 inside the block. Its supply pins ``VDD`` and
-``VSS`` are TopMetal1 stripes across the block, and TopMetal2 is free for the
-chip's grid, which should join the block's TopMetal1 stripes with vias along
-their length.
+.. image:: layout.png
+   :width: 480
+
+The branch pins take the stretch of the west and east edges above the history
+SRAMs, one branch after the other with branch 0 highest, so the four streams
+can be routed to the decimators and the FFT buffers without crossing. Signals
+use Metal1 to Metal5 inside the block, and the abstract blocks these layers
+over the whole outline. TopMetal1 carries only the supply pins, which are
+described under Power.
+
+The tables below are written from the abstract ``build/flow/views/iqc.lef``
+by ``flow/pin_table.py`` (``make pin-table``). ``make check-pin-table`` fails
+when they no longer match the abstract, so run both after ``make views``.
+
+.. include:: pins.rst
 
 Clocks
 ------
 
-``clk`` is the 137 MHz core clock and ``pclk`` the APB clock of up to 50 MHz.
-They are asynchronous, and the block contains its own synchronizers. The
-insertion delay from the ``clk`` pin to every register and SRAM clock pin is
-at most 2.7 ns at the slow corner, so the top-level tree can balance the
-block against the decimators and FFT buffers on the same clock. The routed
-block measures 1.53 ns at most on ``clk`` and 0.86 ns on ``pclk`` at the slow
-corner (``checks/insertion_delay.tcl``). The Liberty views are written with
-the propagated clocks, so their arcs already hold that delay: a
-clock-to-output of 2.1 ns at the slow corner and 0.9 ns at the fast one for
-the FFT outputs.
+``clk`` is the 137 MHz core clock (7.30 ns) and ``pclk`` the APB clock of up
+to 50 MHz (20 ns). They are asynchronous to each other, and the block
+synchronizes everything that crosses between them. In shift mode both run at
+25 MHz (40 ns).
 
-Port budgets are given from the mean clock arrival at the block's registers:
-3.3 ns for the decimator inputs, 2.9 ns for the FFT outputs, 4.0 ns for the
-symbol memory and the pilot tracker, and 9.0 ns for APB on ``pclk``. Every
-input is registered at the edge, and every output comes from a register.
+The chip's clock tree should balance each clock pin of the block against the
+registers of the decimators, FFT buffers, symbol memory and tracker on the
+same clock. The insertion delay from the pin to any register or SRAM clock
+pin of the block is at most 2.7 ns at the slow corner. The table gives the
+largest delay of the routed block at both corners, for that balancing.
+
+.. list-table:: Largest clock insertion delay, final layout of commit ``c089b81``
+   :header-rows: 1
+
+   * - Clock
+     - Clock pins reached
+     - Slow (1.08 V, 125 C)
+     - Fast (1.32 V, -40 C)
+   * - ``clk``
+     - 5,787, the six SRAMs among them
+     - 1.578 ns
+     - 0.671 ns
+   * - ``pclk``
+     - 619
+     - 0.870 ns
+     - 0.362 ns
+
+These figures were taken with ``checks/insertion_delay.tcl`` in openroad on
+the final layout (``build/flow/final/final.def``), each
+with the SPEF of its own corner from ``make views``. The check loads the slow
+libraries, and the fast column was measured with the fast libraries and
+``iqc_fast.spef`` in their place.
+
+The Liberty views are written with propagated clocks, so their arcs already
+include this delay. ``make check-views`` reads a clock-to-output of 2.181 ns
+at the slow corner and 0.944 ns at the fast one for ``fft_i[0]``
+(``build/flow/views/check_views_slow.log`` and ``check_views_fast.log``). The
+port budgets of :doc:`interface` count from the mean clock arrival at the
+block's registers. Every input is registered at the edge, and every output
+comes from a register.
 
 Resets
 ------
 
-``rst_n`` and ``presetn`` may be asserted at any time and released
-asynchronously. The block synchronizes both. The core runs on its default
-configuration from the first cycle after ``rst_n`` is released until the APB
-side has sent the programmed values again, at most 64 cycles later. Software
-that needs the programmed values from the first sample should hold the
-decimators off for that time.
+Both resets are active low, asserted asynchronously and released through a
+synchronizer in their own domain, so each clock must run when its reset is
+released. The rules on accesses that meet a reset are in the interface
+document's section on reset and start-up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Alone, it
+   * - ``rst_n``
+     - ``clk``, the core
+     - returns every core register to its reset value and the core's copy of
+       the configuration to the defaults. The committed configuration on the
+       APB side is kept and sent to the core again, in force at most 64
+       ``clk`` cycles after cycle 0 while ``pclk`` runs at 20 ns. Until then
+       the core runs on the defaults.
+   * - ``presetn``
+     - ``pclk``, the APB side
+     - returns every APB register to its reset value, so the committed
+       configuration becomes the defaults, which the APB side sends to the
+       core after the release. The core keeps running and keeps its status.
+
+At power-up the chip should release them in this order:
+
+1. Start both clocks, with both resets low.
+2. Release ``presetn``, so that the APB side runs when the core asks for its
+   configuration.
+3. Release ``rst_n``. The core starts on the defaults, and the APB side sends
+   it the committed values, which are the defaults too.
+4. Write the configuration below. A write that needs the core ends with
+   ``apb_slverr`` until the APB side sees the core out of reset, at most 6
+   ``pclk`` cycles after the release, so software repeats a write that ended
+   with ``apb_slverr``.
+5. Start the decimators.
+
+A later ``rst_n`` alone keeps the programmed configuration, and the core
+receives it with the reload. To avoid samples being processed on the
+defaults, the chip should hold the decimators off for 64 ``clk`` cycles after
+cycle 0. A later ``presetn`` alone puts the defaults into the core at once,
+so the configuration must be written again.
+
+Configuration before traffic
+----------------------------
+
+The defaults set an 8K symbol with guard 1/4 and no frames, with every
+correction and loop on. Before the decimators start, software
+writes the symbol timing of the mode in use and the branches' base
+frequencies. The other fields can keep their defaults. Every write ends only
+when the core has taken the value, so the configuration is in force once the
+last write has ended with OKAY. A change of ``NLOG2``, ``GUARD``, ``WINDOW``,
+``FRAME_SYMS`` or ``FRAME_GAP`` restarts symbol timing, which is why they are
+written before traffic.
+
+The example is DVB-T2 in 8K mode with guard 1/8 and frames of 60 symbols
+(P2 and data). At the block's rate of two samples an elementary period this
+gives ``N = 16384``, ``G = 2048``, ``L = N + G = 18432`` and a P1 symbol of
+4,096 samples.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Field
+     - Default
+     - Example
+     - Value
+   * - ``NLOG2`` (0x00C)
+     - ``NLOG2``
+     - 14
+     - 14
+     - ``N = 2**NLOG2`` samples at the block's rate
+   * - ``GUARD`` (0x010)
+     - ``GUARD``
+     - 4096
+     - 2048
+     - guard length ``G`` in samples, within the limit given in the
+       specification's section on the running sum
+   * - ``WINDOW`` (0x014)
+     - ``WINDOW``
+     - 0
+     - 18304
+     - ``L - 128``, which puts the last sample of a symbol, where the
+       correlation peaks, at window position 127 when the first sample after
+       the configuration starts a symbol
+   * - ``FRAME`` (0x018)
+     - ``FRAME_SYMS``
+     - 0
+     - 60
+     - symbols a frame after the gap, 0 for no frames
+   * - ``FRAME_GAP`` (0x01C)
+     - ``FRAME_GAP``
+     - 0
+     - 4096
+     - samples between frames, the P1 symbol here
+   * - ``BASE_FREQ0`` to ``3`` (0x030 to 0x03C)
+     - base frequency
+     - 0
+     - 0
+     - known frequency offset of each branch, in NCO units
+   * - ``CTRL`` (0x008)
+     - enables
+     - 0x7F
+     - 0x7F
+     - every correction, loop, the logger and fade detection on
 
 Symbol memory
 -------------
@@ -63,11 +201,38 @@ during that time.
 Test
 ----
 
-In ``shift`` mode (``test_mode`` = 1, ``scan_en`` = 1) both clocks run at
-25 MHz and eight scan chains shift from ``scan_in`` to ``scan_out``. Chains
-are clocked by one domain each, so no chain crosses between ``clk`` and
-``pclk``. ``test_mode`` bypasses the reset synchronizers, so ``rst_n`` and
-``presetn`` reset the block directly during test.
+The block has eight scan chains of 6,400 scan flops in all, and each chain is
+clocked by one domain. In shift mode (``test_mode`` = 1, ``scan_en`` = 1)
+both clocks run at 25 MHz and chain ``k`` shifts from ``scan_in[k]`` to
+``scan_out[k]``. ``test_mode`` bypasses both reset synchronizers, so ``rst_n``
+and ``presetn`` reset the block directly, and ``scan_en`` opens every clock
+gate. Both are held at 0 in functional mode. The scan ports are timed on
+their chain's clock, and the reset pins on both shift clocks
+(``iqc_shift.sdc``).
+
+.. list-table:: Scan chains (``build/flow/place/scan_chains.txt``, ``make place``)
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Shift clock
+     - Flops
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - ``clk``
+     - 825
+   * - 1 to 6
+     - ``scan_in[1]`` to ``[6]``, ``scan_out[1]`` to ``[6]``
+     - ``clk``
+     - 826 each
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``pclk``
+     - 619
+
+The longest chain sets the pattern length at 826 shift cycles. The chain
+lengths are written by the scan stitching of ``make place``, and
+``make check-scan-shift`` shifts a pattern through every chain of the netlist.
 
 Power
 -----
@@ -79,24 +244,33 @@ it, so the chip budget must leave the block its share.
 Hand-off views
 --------------
 
-``make views`` writes them into ``build/flow/views/`` from the final layout.
+``make views`` writes them into ``build/flow/views/`` from the final layout,
+and runs every stage before it that is out of date. Each file comes from one
+part of that target, and ``make check-views`` reads them back.
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - Content
+     - Part of ``make views``
    * - ``iqc.gds``
      - the layout, with fill cells
+     - copy of ``final.gds`` from ``make gds``
    * - ``iqc.lef``
      - the abstract: pins on their layers, Metal1 to Metal5 blocked over
        the block, ``VDD`` and ``VSS`` as TopMetal1 pins
+     - layout
    * - ``iqc.v``
      - the final netlist, with the scan chains
+     - copy of ``final.v`` from ``make gds``
    * - ``iqc_slow.spef``, ``iqc_fast.spef``
      - parasitics at the maximum and minimum RC corners
+     - layout
    * - ``iqc_slow.lib``, ``iqc_fast.lib``
      - timing models at 1.08 V, 125 C and 1.32 V, -40 C, each written with
        only its own corner loaded
+     - slow, fast
    * - ``iqc_func.sdc``, ``iqc_shift.sdc``
      - the constraints of each mode, as the block is timed
+     - func, shift
