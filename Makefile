@@ -5,3 +5,4 @@ include tools/checks.mk
 include tools/ci.mk
 include tools/signoff.mk
 include flow/doc.mk
+include flow/power.mk

@@ -564,27 +564,170 @@ Metal4.
 Power grid
 ~~~~~~~~~~
 
-Metal1 rails (0.44 um) run along every row. TopMetal1 straps, 3.0 um wide,
-run upright at a pitch of about 36 um and carry the block's ``VDD`` and
-``VSS`` pins over the full height. Metal5 straps, 1.0 um wide, run across
-every 14 rows and tie the TopMetal1 straps together. Over the north and south
-SRAM rows, 2.0 um Metal5 straps meet the SRAMs' Metal4 supply pins
-(``VDD!``, ``VDDARRAY!``, ``VSS!``). The west and east SRAMs are reached by the
+Each supply net has Metal1 rails along the rows, Metal5 straps across and
+TopMetal1 straps upright. The TopMetal1 straps are the block's ``VDD`` and
+``VSS`` pins and run the full height of the die. The chip joins them with its
+TopMetal2 straps across the block (:doc:`integration`, Power), and every drop
+figure below is fed at those crossings. Over the north and south SRAM rows,
+2.0 um Metal5 straps meet the SRAMs' Metal4 supply pins (``VDD!``,
+``VDDARRAY!``, ``VSS!``). The west and east SRAMs are reached by the
 TopMetal1 straps through stacked vias, and the strap pattern is chosen so that
 a ``VDD`` strap crosses both the periphery band (``VDD!``) and the array band
-(``VDDARRAY!``). TopMetal2 is left to the chip.
+(``VDDARRAY!``). Positions are centres in die coordinates.
 
-The limit is 3% of 1.2 V, 36 mV, on each rail. Without a workload the placed
-netlist reads about 0.46 W at the slow corner, taken as an upper bound. At a
-hot spot of three times the average density, 0.6 W/mm2, one rail carries
-1.9 uA/um. Fed from both ends by stacks under two TopMetal1 straps 36 um
-apart, its drop midway is ``j r s**2 / 8``, under 0.1 mV with the rail's
-0.31 ohm/um. The via stack from Metal1 to TopMetal1 under a 3.0 um strap is
-about 12.8 ohm and carries about 70 uA, so about 1 mV. The strap width is set
-by that term: the flow's own drop estimate read 2.8% of the supply with
-2.2 um straps and 2.2% with 3.0 um. Sign-off feeds the block over its
-TopMetal1 pins, which run the full height, so the straps themselves add
-little.
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch of one net
+     - First strap
+   * - Metal1 rails
+     - across
+     - 0.44 um
+     - 7.56 um (two rows)
+     - on the row edges
+   * - Metal5, core
+     - across
+     - 1.0 um
+     - 52.92 um (14 rows)
+     - ``VSS`` y = 24.07 um, ``VDD`` y = 50.53 um
+   * - Metal5, SRAM rows
+     - across
+     - 2.0 um
+     - 12.0 um
+     - ``VSS`` y = 13.34 um, ``VDD`` y = 19.34 um
+   * - TopMetal1, the pins
+     - upright
+     - 3.0 um
+     - 36.0 um
+     - ``VDD`` x = 58.08 um, ``VSS`` x = 76.08 um
+   * - TopMetal2, the chip's
+     - across
+     - 10.0 um
+     - 100 um
+     - ``VDD`` y = 25 um, ``VSS`` y = 75 um
+
+The limit is 3% of the supply on each rail, 36 mV at 1.2 V. We size the grid
+for the flow's vectorless estimate, 342 mA a net at the slow corner, and a
+hot spot of three times the average density. The current of a cell flows
+along its rail to the nearest via stack, up the stack to TopMetal1 and along
+the strap to the nearest crossing, so three terms add up.
+
+- The core's average density is 342 mA over 2.60 mm2, 0.13 uA/um2. A rail
+  serves 7.56 um of height, so it takes 3.0 uA/um at the hot spot. Fed by
+  stacks 36 um apart, with 0.307 ohm/um, it drops ``j r s**2 / 8`` = 0.15 mV
+  midway.
+- A stack has 7 cuts of each of Via1 to Via4 at 20 ohm and 3 cuts of TopVia1
+  at 4 ohm (the kit's technology LEF), 12.8 ohm in all. It carries 3.0 uA/um
+  over 36 um, 0.11 mA, so it drops 1.4 mV. The via arrays are as wide as the
+  TopMetal1 strap, so this term sets the strap width of 3.0 um.
+- A strap collects a column 36 um wide, 14 uA/um at the hot spot. With
+  0.007 ohm/um between crossings 100 um apart it drops 0.12 mV.
+
+The sum, 1.7 mV, is 0.16% of 1.08 V. The estimate itself reads 13.4 mV
+(1.24%) on both rails, because its activity of 0.2 on every input makes some
+spots far denser than three times the average. On the workload, sign-off
+reads 0.49 mV (0.040%) on ``VSS``. The worst point lies at the west edge
+(x = 14 to 31 um, y = 1198 um), where the rails west of the first ``VSS``
+strap at x = 76.08 um are fed from one end only. The worst point of ``VDD``,
+0.41 mV, sits beside the busiest via stack (x = 1318.08 um, y = 551.88 um),
+whose 0.031 mA through 12.8 ohm makes almost all of it.
+
+.. list-table:: Currents of one net
+   :header-rows: 1
+
+   * - Item
+     - Workload
+     - Vectorless estimate
+   * - Power, corner
+     - 59.7 mW, typical, 1.20 V
+     - 369 mW, slow, 1.08 V
+   * - Current of one net
+     - 49.8 mA
+     - 342 mA
+   * - One TopMetal1 strap, average (43 of ``VSS``, 44 of ``VDD``)
+     - 1.16 mA
+     - 8.0 mA
+   * - One crossing with the chip's TopMetal2, average (688 of ``VSS``)
+     - 0.072 mA
+     - 0.50 mA
+   * - One crossing, worst
+     - 0.21 mA
+     - 4.5 mA
+   * - One chip TopMetal2 strap (16 of ``VSS``)
+     - 3.1 mA
+     - 21 mA
+   * - Static drop, worse rail
+     - 0.49 mV (0.040%)
+     - 13.4 mV (1.24%)
+
+The workload column comes from sign-off's power and IR checks. The estimate
+column comes from the flow's estimate (``flow/ir_estimate.tcl``) repeated in
+openroad on the CTS layout with the chip's feed, as the run record *IR drop at
+the chip grid's crossings* in ``runs/`` gives it. Its power is 8% above the
+0.342 W that the flow's own CTS stage reports for the same settings
+(``make cts``, ``cts.power.rpt``), where the drop reads 1.21% on ``VDD`` and
+1.24% on ``VSS`` when fed along the whole straps.
+
+The electromigration limits are those of the SG13G2 Process Specification
+(section 2.15, Maximum Current Densities, for 11 years at 105 C). We compare
+the worst segment of each layer with the narrowest wire of that layer, and
+the worst via array with its fewest cuts (``checks/power_em.py`` on the
+currents of the IR runs).
+
+.. list-table:: Electromigration, worst segment of both rails
+   :header-rows: 1
+
+   * - Element
+     - Width or cuts
+     - Limit
+     - Workload, margin
+     - Estimate, margin
+   * - Metal1 rail
+     - 0.44 um
+     - 1 mA/um
+     - 0.050 mA, 8.8
+     - 0.88 mA, 0.5
+   * - Metal4, SRAM supply pin
+     - 2.81 um
+     - 2 mA/um
+     - 0.0027 mA, 2100
+     - 0.13 mA, 44
+   * - Metal5 strap
+     - 1.0 um
+     - 2 mA/um
+     - 0.0024 mA, 840
+     - 0.071 mA, 28
+   * - TopMetal1 strap
+     - 3.0 um
+     - 15 mA/um
+     - 0.099 mA, 450
+     - 2.6 mA, 17
+   * - Via1 to Via4 of a stack
+     - 7 cuts
+     - 0.4 mA a cut
+     - 0.031 mA, 91
+     - 0.90 mA, 3.1
+   * - TopVia1 of a stack
+     - 3 cuts
+     - 1.4 mA a cut
+     - 0.031 mA, 137
+     - 0.90 mA, 4.7
+   * - TopVia2, the chip's, one crossing
+     - 5 cuts
+     - 10 mA a cut
+     - 0.21 mA, 238
+     - 4.5 mA, 11
+
+On the workload every element keeps a margin of 8.8 or more. At the estimate,
+40 ``VDD`` and 43 ``VSS`` rail segments within 7 um of a via stack carry more
+than the 0.44 mA that a 0.44 um rail may carry, up to 2.0 mA/um. The limit holds
+for the average current over the product's life, which the workload stands
+for, so we keep the grid. A use that kept the data path toggling at the
+estimate's rate would need Metal2 rails over the Metal1 rails or via stacks
+at half the pitch.
 
 Budgets
 -------

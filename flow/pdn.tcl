@@ -1,8 +1,9 @@
 # Power grid: Metal1 rails fed from TopMetal1 straps, which run upright and carry
 # the block's supply pins, with Metal5 straps across. Metal1 and Metal5 both run
 # across, so the rails reach TopMetal1 through stacked vias. TopMetal2 stays free
-# for the chip.
-# The widths and pitches are derived in doc/floorplan_notes.txt.
+# for the chip, whose straps cross the TopMetal1 straps.
+# The widths and pitches are derived in the block specification, section Power
+# grid under Floorplan.
 
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground

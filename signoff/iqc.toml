@@ -1,4 +1,4 @@
-include = "signoff/iqc.limits.toml"
+include = ["signoff/iqc.limits.toml", "signoff/iqc.sources.toml"]
 design = "design.json"
 patience = 2
 
