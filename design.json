@@ -29,7 +29,7 @@
   "bench": {
     "top": "iqc_tb",
     "files": ["tb/iqc_tb.sv"],
-    "inc": [],
+    "inc": ["tb"],
     "data": ["tests/cases"],
     "timescale": "1ns/1ps",
     "defines": ["FUNCTIONAL"],
@@ -44,7 +44,8 @@
       "+test=apb_resets",
       "+test=fade +verilator+rand+reset+2",
       "+test=window_first",
-      "+test=frame_gap"
+      "+test=frame_gap",
+      "+test=reset_sweep"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2,8 +2,9 @@ Design review
 =============
 
 The plan was reviewed against the statement of work before any design work,
-and again in two later rounds: once when the derotator changed, and once on
-cases worked through the plan by hand. Each row below was shown with a
+and again in three later rounds: when the derotator changed, on cases worked
+through the plan by hand, and on the reset handling of the finished design
+(DR19). Each row below was shown with a
 failing case. The test or run named in the last column covers it, and a row
 whose test fails is marked open.
 
@@ -52,8 +53,8 @@ in :doc:`verification`. Runs named ``runs/NAME`` are layout runs recorded in
      - Each branch smooths the angle as an absolute estimate. The tracker's
        residual is integrated in one common register. The NCO word is the
        base plus both.
-     - ``+test=freq_loop``, over 80 symbols rather than 300 to keep the
-       runs within their time budget
+     - ``+test=freq_loop`` over 80 symbols in CI, and over 300 symbols in
+       the long run ``freq_loop_300``, which ``make signoff`` runs
    * - DR4
      - A toggle handshake idle after an even number of writes ignored a core
        reset, and after an odd number reloaded. An APB read in flight during
@@ -168,3 +169,16 @@ in :doc:`verification`. Runs named ``runs/NAME`` are layout runs recorded in
      - The APB register takes a written value only when the core has
        captured it. A failed write leaves it unchanged.
      - ``+test=apb_resets``
+   * - DR19
+     - ``rst_n`` falling on the ``pclk`` edge that ends a core access
+       cleared the bus side's ``access_done`` and read data asynchronously
+       while the bus side sampled them, so the access could end OKAY without
+       its register update, or with zero read data. A short reset pulse in
+       test mode could also leave a request that the core served after its
+       reset.
+     - high
+     - The core reset reaches the bus side of the handshake only through
+       the synchronized ``core_alive``, as a synchronous clear, so one
+       ``pclk`` register decides the outcome. The core side serves nothing
+       after its reset until the reload of the committed configuration.
+     - ``+test=reset_sweep``

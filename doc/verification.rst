@@ -55,6 +55,8 @@ clock. It contains these parts:
   ``fft_i``, ``fft_q``, ``sym_req_branch`` and ``sym_req_data`` hold between
   pulses, that the FFT data are zero in reset, and it measures the latency of
   every sample.
+- A restore spacing check that runs in every cycle of every run (see Restore
+  spacing below).
 
 Cases from the model
 ~~~~~~~~~~~~~~~~~~~~
@@ -77,6 +79,31 @@ with quiet inputs, or by default ten cycles with noise.
 The cases use the smallest legal sizes, ``NLOG2 = 11`` and ``GUARD = 64``, with
 ``WINDOW = 1900``, so that the correlation peak of a symbol sits at window
 position 211.
+
+Restore spacing
+~~~~~~~~~~~~~~~
+
+A restore is carried out at the end of the 8-sample hold that follows a fade,
+and a fade that starts inside the hold drops it. The next restore of the same
+branch needs a fade that starts on the first restored sample or later, at
+least one sample in that fade and another hold, which makes 10 samples of the
+branch. A branch enters the pipeline at most once every 4 cycles, so two
+restores of one branch are at least 40 cycles apart. The reads of a restore
+start at the fade end, and with ``AMP_SHIFT = 0`` a fade can start on the
+first sample of the hold and end on the second, so two fade ends of one
+branch are at least 2 samples, or 8 cycles, apart.
+
+The claim is checked in every run by assertions in the logger itself
+(``g_spacing`` in ``rtl/iqc_logger.sv``), because the testbench works at the
+ports only. For each branch and each distance below the bound, one assertion
+looks back that many cycles from a restore (``restore_valid`` and
+``restore_branch``) or a fade end (``fade_end`` in the Y stage) and fails if
+the same branch had one there. Only ``fade`` has fades, and two fade ends of
+branch 2 come there exactly 8 cycles apart. The check failed, as it should,
+in a scratch copy with the fade-end bound raised to 9 cycles ("two fade ends
+of branch 2 8 cycles apart", ``+test=fade``), and the testbench's earlier
+form of the same check failed on a scratch logger that carried out every
+restore a second time 8 cycles later.
 
 Runs
 ----
@@ -136,7 +163,9 @@ Runs
        spacing with noise and image.
      - Estimates within 3 LSB (24 with noise) from symbol 30, branch 1 only
        between the two offsets after the change, ``TRK_INT`` within 4,096.
-       At the end, 32 valid records and no hold on every branch.
+       At the end, 32 valid records and no hold on every branch. Prints the
+       estimates and ``TRK_INT`` at each check and the largest error. The
+       long run ``freq_loop_300`` is the same with ``+symbols=300``.
      - DR3, DR13
    * - ``apb_resets``
      - Case ``first_cycle`` (samples from cycle 0 on the default
@@ -185,9 +214,24 @@ Runs
        In ``search_edge``, bit-exact outputs, ``PEAK`` and the words at both
        ends of the window.
      - DR14
+   * - ``reset_sweep``
+     - Both resets before every step, then ``BASE_FREQ0`` at an old value
+       and ``ANSWER_ERR`` at a count of unasked answers. A write of
+       ``BASE_FREQ0`` and a read of ``ANSWER_ERR`` begin at the same phase of
+       both clocks, and ``rst_n`` falls from 70 ns before to 10 ns after the
+       edge on which the same access ends without a reset, in steps of 0.5
+       ns. Each access is swept twice: with ``rst_n`` low for 8 cycles, and
+       low for 1 ns with ``test_mode`` set.
+     - After the reload, an OKAY write reads the new value in ``BASE_FREQ0``
+       and ``FREQ0`` and an ``apb_slverr`` write the old one. An OKAY read
+       returns the count from before the reset, an ``apb_slverr`` read zero,
+       and ``ANSWER_ERR`` reads zero afterwards. Each sweep must show both
+       outcomes, and prints how many steps ended each way.
+     - DR4, DR19
    * - (all)
-     - The slot checker and the APB monitor run in every run.
-     - Outputs in every cycle, protocol in every bus cycle.
+     - The slot checker, the APB monitor and the restore spacing check run
+       in every run.
+     - Outputs in every cycle, protocol in every bus cycle, restore spacing.
      -
 
 The fade run adds ``+verilator+rand+reset+2`` in Verilator, so the history
@@ -199,6 +243,95 @@ shows on the same kind of signal, not from the block's results. A single
 window of 64 terms can put its largest word one to three positions from the
 true boundary and its angle a few degrees off, so the checks of position and
 angle start once a few windows have been averaged.
+
+Runs at full size
+-----------------
+
+The runs above keep ``NLOG2 = 11`` and ``GUARD = 64``, so the position, gap
+and request counters and the running sum never come near their widths. Two
+long runs drive all four branches at the largest sizes and at a broadcast
+mode. They are kept out of CI and run with ``make -f tb/bench.mk
+bench-long``, which ``make signoff`` also runs. In Verilator 5.046 on this
+machine ``largest`` took 23 s and ``broadcast`` 20 s, and both passed (the
+record is *Testbench runs at full size* among the run records).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``NLOG2``, ``GUARD``, L
+     - ``WINDOW``
+     - ``FRAME_SYMS``, ``FRAME_GAP``
+     - Windows (searched, cut by a gap, not eligible)
+   * - ``largest``
+     - 16, 16384, 81920
+     - 81791
+     - 3, 131071
+     - 4 (2, 1, 1)
+   * - ``broadcast``
+     - 14, 4096, 20480
+     - 20351
+     - 6, 4096
+     - 19 (15, 3, 1)
+
+``largest`` is 32K with guard 1/4, every size field at the top of its range,
+and the largest gap that ``FRAME_GAP`` holds. ``broadcast`` is DVB-T2 8K with
+guard 1/4. The range of ``NLOG2`` (11 to 16) is the FFT sizes 1K to 32K at
+twice their rate, as is the 81,920-sample symbol memory of :doc:`integration`,
+so the block takes two samples per elementary period T. For 8K that gives
+N = 2 x 8192 = 16384 and G = N / 4 = 4096, the reset defaults. The P1 symbol
+lasts 2048 T (ETSI EN 302 755, section on the P1 symbol), so the gap is 4,096
+samples. A frame holds six symbols.
+
+``WINDOW`` is L - 129 in both runs, so the last sample of a symbol falls at
+window position 128 and the window ends 127 samples into the next symbol.
+The first window has fewer than N + G requests at its clear and is not
+eligible. The last window of each frame runs into the gap, so it writes words
+0 to 128 and is not searched. The runs have a generator of their own (the
+bench's generator keeps symbols of 2048 points) with the same kind of points,
+offsets of -0.44 to +0.44 carrier spacings, noise, DC on two branches and an
+image on one. Branch 3 of ``largest`` is QPSK at full scale with no offset,
+so its running sum reaches 2**30.97, close to 2**31, the largest sum that G
+terms of at most 2**17 can give. ``broadcast`` sets ``FREQ_SHIFT`` to 4, so
+that every search still moves ``EST`` and a search of a cut window would show.
+
+After each window the runs check:
+
+- Words 0, 128 and 255 of every branch, bit for bit, against the sum of
+  ``t_add`` over the G samples up to that position, computed from the samples
+  the block sent to the symbol memory, then scaled, saturated and averaged
+  into the word read after the previous window. A window cut by the gap must
+  change words 0 and 128 and keep word 255. This ties the running sum and the
+  symbol timing across every gap to the exact sample.
+- After a searched window, ``PEAK`` within 8 positions of 128 (10 for the
+  QPSK branch), its angle within 50 units of the offset, and the peak word
+  within 20% of ``G P / 64 / 2**WIN_SCALE`` and not saturated. ``EST`` must
+  be unchanged once the search is done, and after the 1,024th sample it must
+  equal the update of :doc:`specification` computed from the angle in
+  ``PEAK``. After the first searched window and the first after each gap,
+  all 256 words are read, and ``PEAK`` must hold the largest ``|I| + |Q|``
+  (lowest position among equals) and the angle of its word by the vectoring
+  CORDIC.
+- After a window that is not eligible or is cut by the gap, ``PEAK`` and
+  ``EST`` unchanged, and first-window mode set or still clear.
+- At the end, no overrun and no missing or unasked answer, no hold, ``wp``
+  and ``valid`` equal to the number of symbols started (no record in a gap),
+  and ``FREQ`` equal to ``EST``.
+
+The position tolerance is wider than in the other runs because the checks
+start at the first window, and the spread of a single window does not
+shrink with G: only the few terms that enter and leave between neighbouring
+positions decide it. ``peak_spread()`` in ``model/make_cases.py`` puts the
+largest word more than 3 positions off in about 1% of windows, and more than
+8 in 1 in 4,000 (more than 10 in 1 in 5,000 for QPSK with no offset, whose
+sum lies on an axis, so three of the four products keep ``|I| + |Q|``).
+
+The generator draws its random choices as bits of one ``$urandom`` word.
+Verilator 5.046 merges neighbouring statements whose conditions are each
+``$urandom % 2`` into one draw. The bench's own generator is written that
+way, so in Verilator its points are either (-1, -1) or in the first quadrant,
+which makes them strongly improper (the mean of I times Q was 0.91 in the
+test of the record). The four-state simulator draws them independently.
 
 Results
 -------
@@ -241,16 +374,52 @@ Runs in Verilator 5.046 on this machine, one after the other.
    * - ``frame_gap``
      - pass
      - 1.4
+   * - ``reset_sweep``
+     - pass
+     - 2.8
 
-The ten runs take about 28 seconds together. The four-state simulator gives
-the same results and takes 0.6 to 19 seconds a run.
+The ten runs before ``reset_sweep`` take about 28 seconds together, and
+``reset_sweep`` adds 2.8 s (``make -f tb/bench.mk bench-reset_sweep
+BENCH_BUILD=build/bench_reset``). The four-state simulator gives the same
+results and takes 0.6 to 19 seconds a run.
+
+Long runs are kept outside CI and run with ``make -f tb/bench.mk bench-long``.
+``freq_loop_300`` passes in 20 to 28 s, depending on the load of the machine,
+and the run record "Frequency loop over 300 symbols" gives its figures.
+
+In ``reset_sweep`` each of the four sweeps ends with ``apb_slverr`` when
+``rst_n`` falls 60.5 ns or more before the ending edge, and with OKAY from
+60.0 ns before it on (141 OKAY and 20 ``apb_slverr`` in 161 steps,
+``build/bench_reset/reset_sweep.log``). The register that takes the core's
+acknowledge, one ``pclk`` cycle before the end, decides from ``core_alive``,
+which shows ``rst_n`` as it was two cycles earlier. A reset that falls after
+the edge three cycles before the end therefore lets the access finish.
+
+On the RTL before commit ``f9b9fef`` (its ``iqc_cdc.sv`` in a scratch file
+list), the two 8-cycle sweeps pass, and the outcome changes at 0.0 ns. A
+zero-delay simulation lets the ready register and the register update see
+``access_done`` alike, so the race between them shows only if they see its
+asynchronous clear at different times. With the ready register seeing it 1 ns
+late, both sweeps fail at -1.0 and -0.5 ns:
+
+.. code-block:: text
+
+   write OKAY with rst_n at -1.0 ns: BASE_FREQ0 0001008a and FREQ0 0001008a, expected 0002008a
+   read OKAY with rst_n at -1.0 ns: data 00000000, expected 00000015
+
+The read sweep in test mode fails on that RTL as it stands, in 133 of 161
+steps ("read in test mode OKAY with rst_n at -70.0 ns: data 00000000,
+expected 00000003"). The 1 ns pulse cleared the bus side of the handshake but
+never reached ``core_alive``, so the bus side sent the read again after the
+reload, and the core answered it after its reset.
 
 Not covered
 -----------
 
 - Scan shift. The testbench leaves the scan ports alone, and ``test_mode``
-  is only used in the reset pulse of ``apb_resets``. The chains are shifted by
-  ``checks/scan_shift.sv`` on the placed and final netlists.
+  is only used with the short reset pulses of ``apb_resets`` and
+  ``reset_sweep``. The chains are shifted by ``checks/scan_shift.sv`` on the
+  placed and final netlists.
 - Two and three taps. The testbench keeps ``TAPS`` at its default, and the
   model takes the tap count as an argument.
 - A ``WINDOW`` at ``L`` or above and ``CORR_EN`` cleared in traffic. The model
@@ -259,8 +428,21 @@ Not covered
   configuration. The run checks that both sides return to the defaults and
   that an abandoned write is never carried out, and the crossing itself is
   left to the sign-off crossing check.
-- The frequency loop over 300 symbols. The run uses 80 symbols to stay within
-  the time budget of the runs.
+- A ``rst_n`` edge inside the setup window of a ``pclk`` register. The
+  simulation has no such window, and where ``rst_n`` falls on a clock edge
+  the simulator takes one order. ``reset_sweep`` checks which register
+  decides the outcome, and the timing of the crossing is left to the
+  sign-off crossing check.
+- An SRAM read in ``reset_sweep``. The sweep covers a configuration write and
+  a status read. An SRAM read takes the same path on the bus side, but its
+  acknowledge waits for a free SRAM cycle.
+- Two restore reads of one branch that overlap. In ``fade`` two fade ends of
+  branch 2 come 8 cycles apart, the least the specification allows, but the
+  first read had finished by then. An overlap needs the first read held
+  back, for example by the other branch of the same history SRAM writing its
+  record at that time, and no run arranges it. The surviving mutant of the
+  logger's read grant may need exactly that: the argument that it cannot be
+  reached holds for restores that are carried out, not for their reads.
 - Whether the window reads a word in first-window mode, where it does not use
   it. The extra read only moves an APB read of that SRAM by a free cycle,
   which the specification leaves open.

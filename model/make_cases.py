@@ -221,6 +221,48 @@ def interleave(streams):
     return samples
 
 
+def peak_spread(qpsk=False, spacing=0.17, noise=0.01, trials=20000, reach=24, seed=1):
+    """How far the largest word of a single window lies from the boundary.
+
+    Near the boundary the sums of neighbouring window positions differ only by
+    the terms that enter and leave the sum, so the spread is the same for every
+    N and G. Points are those of Signal (or QPSK alone), noise is relative to
+    the level, and ties go to the lower position as in the search. Returns
+    the share of windows more than t positions off, for t = 0 to reach - 1.
+    """
+    rng = random.Random(seed)
+    turn = cmath.exp(2j * math.pi * spacing)
+
+    def point():
+        if qpsk or rng.random() < 0.5:
+            return complex(rng.choice((-1, 1)), rng.choice((-1, 1)))
+        return complex(rng.choice((-1.36, -0.45, 0.45, 1.36)), rng.choice((-1.36, -0.45, 0.45, 1.36)))
+
+    def term(matched):
+        value = point()
+        older = value if matched else point()
+        value += complex(rng.gauss(0, noise), rng.gauss(0, noise))
+        return value * older.conjugate() * turn
+
+    def size(value):
+        return abs(value.real) + abs(value.imag)
+
+    beyond = [0] * reach
+    for _ in range(trials):
+        peak = 16384 * 2.0 * turn
+        sizes = {0: size(peak)}
+        for side in (-1, 1):
+            total = peak
+            for k in range(1, reach + 1):
+                total += term(False) - term(True)
+                sizes[side * k] = size(total)
+        best = max(sizes.values())
+        error = min(k for k in sizes if sizes[k] == best)
+        for t in range(min(abs(error), reach)):
+            beyond[t] += 1
+    return [count / trials for count in beyond]
+
+
 # cases
 def workload():
     case = Case("workload", "four branches at the full slot rate")

@@ -551,4 +551,25 @@ module iqc_logger
     end
   end
 
+  // Restore spacing
+  // The history read grant relies on two restores of one branch coming at
+  // least 40 cycles apart (a new fade and another 8-sample hold, at one
+  // sample of a branch every 4 cycles at most), and two fade ends at least
+  // 8. Each assertion looks back a fixed distance, for simulation only, and
+  // counts an unknown as no event so that four-state runs start cleanly.
+  for (genvar b = 0; b < 4; b++) begin : g_spacing
+    for (genvar d = 1; d < 40; d++) begin : g_restore
+      assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                       !((restore_valid && restore_branch == b) === 1'b1
+                         && $past((restore_valid && restore_branch == b) === 1'b1, d)))
+        else $error("two restores of branch %0d %0d cycles apart, at least 40 expected", b, d);
+    end
+    for (genvar d = 1; d < 8; d++) begin : g_fade_end
+      assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                       !((y_valid && fade_end && y_branch == b) === 1'b1
+                         && $past((y_valid && fade_end && y_branch == b) === 1'b1, d)))
+        else $error("two fade ends of branch %0d %0d cycles apart, at least 8 expected", b, d);
+    end
+  end
+
 endmodule

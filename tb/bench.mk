@@ -7,11 +7,11 @@ PYTHON ?= python3
 KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 BENCH_TESTS = workload dc_offset missing_answer core_reset guard_change freq_loop \
-	apb_resets fade window_first frame_gap
+	apb_resets fade window_first frame_gap reset_sweep
 BENCH_PERIOD = +period_ns=7.3
 
 # Long runs, outside CI; make signoff runs them
-BENCH_LONG_TESTS = freq_loop_300
+BENCH_LONG_TESTS = freq_loop_300 largest broadcast
 BENCH_TEST_freq_loop_300 = freq_loop
 BENCH_ARGS_freq_loop_300 = +symbols=300
 
@@ -32,10 +32,10 @@ BENCH_BINARY = $(BENCH_BUILD)/verilator/Viqc_tb
 
 bench-build: $(BENCH_BINARY)
 
-$(BENCH_BINARY): $(BENCH_SOURCES) tb/files.f
+$(BENCH_BINARY): $(BENCH_SOURCES) tb/files.f $(wildcard tb/*.svh)
 	mkdir -p $(BENCH_BUILD)/verilator
 	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
-		--timescale 1ns/1ps -DFUNCTIONAL --top-module iqc_tb -j $(BENCH_JOBS) \
+		--timescale 1ns/1ps -DFUNCTIONAL --top-module iqc_tb -Itb -j $(BENCH_JOBS) \
 		-Mdir $(BENCH_BUILD)/verilator -o Viqc_tb $(BENCH_MODELS) -f tb/files.f \
 		> $(BENCH_BUILD)/verilator/build.log 2>&1 || (tail -40 $(BENCH_BUILD)/verilator/build.log; exit 1)
 

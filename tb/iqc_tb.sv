@@ -531,6 +531,9 @@ module iqc_tb;
   int sample_branch;
   int sample_cycle;
 
+  // unasked answers from a test, one a cycle
+  int unasked_pending = 0;
+
   // ------------------------------------------------------------------
   // the cycle process: checks, symbol memory, then the inputs of this cycle
   always @(negedge clk) begin
@@ -588,6 +591,10 @@ module iqc_tb;
         trk_good = trk_pending_good;
         trk_offset = trk_pending_offset;
         trk_pending = 1'b0;
+      end
+      if (unasked_pending > 0) begin
+        unasked_now = 1'b1;
+        unasked_pending--;
       end
       if (sample_pending) begin
         dec_valid[sample_branch] = 1'b1;
@@ -1142,7 +1149,10 @@ module iqc_tb;
   task automatic run_freq_loop();
     real offsets [4] = '{0.2, 0.49, -0.35, 0.2};
     int symbols;
-    int settled [4];
+    int est_now [4];
+    int worst [4] = '{0, 0, 0, 0};
+    int trk_low = 1 << 30;
+    int trk_high = -(1 << 30);
     if (!$value$plusargs("symbols=%d", symbols)) symbols = 80;
     start_both_resets();
     configure_small(64, 1900);
@@ -1169,6 +1179,7 @@ module iqc_tb;
           int tolerance;
           apb_read(12'h10C + 12'h080 * b, data);
           est = $signed(data[23:0]);
+          est_now[b] = est;
 
           // across half a spacing the estimate moves only between the two offsets
           if (b == 1 && symbol >= symbols * 2 / 5 && symbol < symbols) begin
@@ -1179,6 +1190,8 @@ module iqc_tb;
             continue;
           end
           tolerance = b == 3 ? 24 : 3;
+          if (est - est_target(offsets[b]) > worst[b]) worst[b] = est - est_target(offsets[b]);
+          if (est_target(offsets[b]) - est > worst[b]) worst[b] = est_target(offsets[b]) - est;
           if (est - est_target(offsets[b]) > tolerance || est - est_target(offsets[b]) < -tolerance) begin
             fail($sformatf("symbol %0d: branch %0d est %0d, expected %0d", symbol, b, est, est_target(offsets[b])));
           end
@@ -1187,8 +1200,14 @@ module iqc_tb;
         if ($signed(data) > 4096 || $signed(data) < -4096) begin
           fail($sformatf("symbol %0d: tracker integral %0d out of bounds", symbol, $signed(data)));
         end
+        if ($signed(data) < trk_low) trk_low = $signed(data);
+        if ($signed(data) > trk_high) trk_high = $signed(data);
+        $display("freq_loop symbol %0d: EST %0d %0d %0d %0d, TRK_INT %0d", symbol, est_now[0], est_now[1], est_now[2],
+                 est_now[3], $signed(data));
       end
     end
+    $display("freq_loop: %0d symbols, largest EST error from symbol 30 %0d %0d %0d %0d, TRK_INT from %0d to %0d",
+             symbols, worst[0], worst[1], worst[2], worst[3], trk_low, trk_high);
     // a record a symbol and no fade, so the record count stays at 32
     for (int b = 0; b < 4; b++) begin
       logic [31:0] status;
@@ -1554,6 +1573,163 @@ module iqc_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Core reset across the end of an access
+  real clk_rise = 0.0;
+
+  always @(posedge clk) begin
+    clk_rise = $realtime;
+  end
+
+  // The next pclk falling edge at the given clk phase. The two clocks meet
+  // the same phase again every 1,460 ns, so every access of the sweep starts
+  // exactly as the reference access did.
+  task automatic sweep_align(inout int phase_ps);
+    int phase;
+    forever begin
+      @(negedge pclk);
+      phase = $rtoi(($realtime - clk_rise) * 1000.0 + 0.5);
+      if (phase_ps < 0) phase_ps = phase;
+      if (phase == phase_ps) break;
+    end
+  endtask
+
+  // both resets, then BASE_FREQ0 at its old value and ANSWER_ERR at a count
+  task automatic sweep_restart(logic [31:0] base_old, int answer_errors);
+    start_both_resets();
+    apb_write_ok(12'h030, base_old);
+    unasked_pending = answer_errors;
+    wait (unasked_pending == 0);
+    wait_cycles(8);
+    apb_expect(12'h050, answer_errors, "ANSWER_ERR before the access");
+  endtask
+
+  // time from the setup phase to the edge that ends the access, without a reset
+  task automatic sweep_reference(string name, bit write, bit pulse, inout int phase_ps, output real ending);
+    logic [31:0] data;
+    bit error;
+    real start;
+    sweep_restart(32'h0001_0000, 3);
+    test_mode = pulse;
+    sweep_align(phase_ps);
+    start = $realtime;
+    fork
+      apb_transfer(write, write ? 12'h030 : 12'h050, 32'h0002_0000, data, error, 1'b1);
+      begin
+        @(posedge apb_ready);
+        ending = $realtime - start;
+      end
+    join
+    test_mode = 1'b0;
+    if (error) fail({name, ": reference access ended with slverr"});
+    $display("reset_sweep %s: reference access ends %0.1f ns after its setup phase, %0d wait states", name, ending,
+             apb_waits);
+  endtask
+
+  // One access with rst_n falling at offset ns from its reference end, for
+  // 8 cycles, or for 1 ns with test_mode set, which bypasses the reset
+  // synchronizers. The response is judged against what is read back once
+  // the reload is done.
+  task automatic sweep_step(string name, bit write, bit pulse, int step, real offset, real ending, int phase_ps,
+                            output bit error);
+    logic [31:0] base_old;
+    logic [31:0] base_new;
+    logic [31:0] data;
+    logic [31:0] base;
+    logic [31:0] freq;
+    logic [31:0] expected;
+    string outcome;
+    int answer_errors;
+    base_old = 32'h0001_0000 + step;
+    base_new = 32'h0002_0000 + step;
+    answer_errors = 3 + step % 20;
+    sweep_restart(base_old, answer_errors);
+    test_mode = pulse;
+    sweep_align(phase_ps);
+    fork
+      apb_transfer(write, write ? 12'h030 : 12'h050, base_new, data, error, 1'b1);
+      begin
+        #(ending + offset);
+        rst_n = 1'b0;
+        if (pulse) begin
+          #1.0;
+        end else begin
+          wait_cycles(8);
+        end
+        rst_n = 1'b1;
+      end
+    join
+    wait_cycle(0);
+    repeat (6) @(negedge pclk);
+    outcome = error ? "slverr" : "OKAY";
+
+    if (write) begin
+      expected = error ? base_old : base_new;
+      apb_read(12'h030, base);
+      apb_read(12'h110, freq);
+      $display("reset_sweep %s %0.1f ns: %s, BASE_FREQ0 %08h, FREQ0 %08h", name, offset, outcome, base, freq);
+      if (base !== expected || freq !== expected) begin
+        fail($sformatf("%s %s with rst_n at %0.1f ns: BASE_FREQ0 %08h and FREQ0 %08h, expected %08h", name, outcome,
+                       offset, base, freq, expected));
+      end
+    end else begin
+      expected = error ? 32'h0 : answer_errors;
+      $display("reset_sweep %s %0.1f ns: %s, data %08h, ANSWER_ERR before the reset %08h", name, offset, outcome,
+               data, answer_errors);
+      if (data !== expected) begin
+        fail($sformatf("%s %s with rst_n at %0.1f ns: data %08h, expected %08h", name, outcome, offset, data,
+                       expected));
+      end
+      apb_expect(12'h050, 32'h0, "ANSWER_ERR after the core reset");
+    end
+    test_mode = 1'b0;
+  endtask
+
+  task automatic run_reset_sweep();
+    real first_ns;
+    real last_ns;
+    real step_ns;
+    int phase_ps;
+    phase_ps = -1;
+    // The bus side may see the core reset up to 3 pclk cycles late, so the
+    // outcome can change from 60 ns before the ending edge on.
+    if (!$value$plusargs("sweep_first=%f", first_ns)) first_ns = -70.0;
+    if (!$value$plusargs("sweep_last=%f", last_ns)) last_ns = 10.0;
+    if (!$value$plusargs("sweep_step=%f", step_ns)) step_ns = 0.5;
+    for (int kind = 0; kind < 4; kind++) begin
+      bit write;
+      bit pulse;
+      string name;
+      real ending;
+      int okay;
+      int refused;
+      write = kind % 2 == 0;
+      pulse = kind >= 2;
+      name = write ? "write" : "read";
+      if (pulse) name = {name, " in test mode"};
+      okay = 0;
+      refused = 0;
+      sweep_reference(name, write, pulse, phase_ps, ending);
+      if (ending + first_ns <= 0.0) fail("sweep starts before the access");
+      for (int step = 0; first_ns + step * step_ns <= last_ns + 0.001; step++) begin
+        bit error;
+        sweep_step(name, write, pulse, step, first_ns + step * step_ns, ending, phase_ps, error);
+        if (error) begin
+          refused++;
+        end else begin
+          okay++;
+        end
+      end
+      $display("reset_sweep %s: %0d steps from %0.1f to %0.1f ns, %0d OKAY, %0d slverr", name, okay + refused,
+               first_ns, last_ns, okay, refused);
+      if (okay == 0 || refused == 0) begin
+        fail($sformatf("%s sweep shows one outcome only", name));
+      end
+    end
+  endtask
+
+  `include "iqc_sizes.svh"
+
+  // ------------------------------------------------------------------
   initial begin
     int seed;
     $timeformat(-9, 1, " ns", 1);
@@ -1593,6 +1769,9 @@ module iqc_tb;
       "fade": run_fade();
       "window_first": run_window_first();
       "apb_resets": run_apb_resets();
+      "reset_sweep": run_reset_sweep();
+      "largest": run_largest();
+      "broadcast": run_broadcast();
       default: fail({"unknown test ", test_name});
     endcase
     wait_cycles(20);
