@@ -477,6 +477,138 @@ clock gate. Clock gates are ``sg13g2_slgcp_1`` behind ``iqc_clock_gate``, on
 the per-branch state registers, the correlator, the logger and the APB
 register banks.
 
+Clock tree
+~~~~~~~~~~
+
+Both clock pins are on the south edge on Metal4, ``clk`` at x = 700.8 um and
+``pclk`` at x = 758.4 um. The trees use only the ``sg13g2_buf`` family, so
+that every path from a pin to its registers is built of alike cells, and no
+buffer drives more than eight clock pins, the library's fanout limit. The
+tree builder bounds the skew at 0.15 ns. The figures below are those of the
+routed layout, written by ``make route`` (``route.clock.rpt``) and ``make
+views`` (``insertion_delay_slow.rpt`` and ``insertion_delay_fast.rpt``). A
+level is counted in cells from the pin, clock gates included.
+
+The ``clk`` tree starts with a ``sg13g2_buf_16`` next to the pin. Its output
+is the trunk, 0.87 mm of wire north to a second ``sg13g2_buf_16`` near the
+centre of the die (806, 767 um), which drives three more, west (544, 688 um),
+north (865, 1232 um) and south (839, 401 um) of it. From there the levels
+spread over the die down to the leaf buffers of levels 7 and 8.
+
+.. list-table:: ``clk`` tree by level
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Nets they drive, mean and longest wire
+   * - 1
+     - 1 ``sg13g2_buf_16`` (root)
+     - 1, 872 um
+   * - 2
+     - 1 ``sg13g2_buf_16``
+     - 1, 1,217 um
+   * - 3
+     - 3 ``sg13g2_buf_16``
+     - 3, 853 um, 943 um
+   * - 4
+     - 8 ``sg13g2_buf_16``, 2 ``sg13g2_buf_8``
+     - 10, 568 um, 839 um
+   * - 5
+     - 23 buffers (20 ``sg13g2_buf_16``), 15 clock gates
+     - 38, 393 um, 1,167 um
+   * - 6
+     - 137 buffers (76 ``sg13g2_buf_2``, 44 ``sg13g2_buf_4``), 25 clock gates
+     - 162, 199 um, 605 um
+   * - 7
+     - 845 buffers (725 ``sg13g2_buf_2``)
+     - 845, 75 um, 697 um
+   * - 8
+     - 308 buffers (302 ``sg13g2_buf_8``)
+     - 308, 143 um, 393 um
+
+In all, 1,328 buffers and 40 clock gates reach 5,787 clock pins. The 3,532
+registers without a clock gate and the six SRAMs are driven from level 7, and
+the 2,249 registers behind a gate from level 8. Each clock gate is placed
+among its registers and followed by two or three levels of buffers. The 15
+gates at level 5 serve the larger banks (the logger, the correlator's sums
+and timing, the window's CORDIC and the configuration capture, 63 to 230
+registers each), and the 25 at level 6 the per-branch DC, NCO, corrector,
+derotator and response banks (24 to 40 registers each). For example, the four
+derotator gates stand at the east edge (x = 1585 um), each within 70 um of
+its 28 registers. The builder balances a gated branch by reaching its gate
+early, about 0.7 ns before the registers. The stage's skew report
+(``cts.skew.rpt``) includes the paths into the gates' enables and shows that
+difference as skew (0.90 ns for ``clk`` with the uncertainty), although the
+registers themselves lie within the spread given below.
+
+Every SRAM clock pin has a leaf buffer of its own (``sg13g2_buf_1`` to
+``sg13g2_buf_4``, fanout 1) in front of the SRAM's pin edge, at level 7 like
+the ungated registers. The SRAM clocks therefore arrive with the registers
+that feed them, within 0.06 ns before the mean register, and not from an
+earlier point of the tree. The SRAMs' hold time is met on their address, data
+and enable inputs by the hold repair.
+
+The ``pclk`` tree is smaller. The pin's own net (321 um) drives a
+``sg13g2_buf_4`` root and the clock gates of the held configuration vector
+and the APB configuration bank. Three more levels, 103 buffers in all with
+the root, reach the 619 clock pins: the 125 ungated registers from level 3
+and the 494 gated ones from level 4.
+
+The trunk and every other clock net that reaches no register or SRAM clock
+pin (279 nets of ``clk``, 22 of ``pclk``, 81 mm of wire) is routed on Metal3
+to Metal5 under the non-default rule ``clock_trunk``, which doubles the
+spacing there (0.42 um) and so keeps the next track free on each side. Nets
+that reach clock pins use Metal2 to Metal5 with the default rule. The nets of
+levels 1 to 6 average 0.2 to 1.2 mm, and a neighbour that switches against
+one of them moves the clock of every register below it. Under the rule,
+coupling makes up 29% of their capacitance on ``clk`` and 33% on ``pclk``.
+With every coupling capacitance doubled, as if all neighbours switched
+against the clock, the ``clk`` insertion delay at the slow corner is 1.68 ns,
+well inside the limit. Double width was tried and not taken, because it adds
+capacitance and gains nothing at these lengths. The layer range also lets the tree builder price
+the upper levels at the lower resistance of Metal3 to Metal5, which took one
+level and 183 buffers out of the ``clk`` tree. The run record *Clock tree
+routing rule* compares the tree with and without the rule.
+
+.. list-table:: Insertion delay, late arrival of the rising edge with the 5%
+   derate, limit 2.7 ns
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Earliest
+     - Mean
+     - Latest
+     - Spread
+   * - ``clk``
+     - slow (1.08 V, 125 C)
+     - 1.345 ns
+     - 1.429 ns
+     - 1.515 ns
+     - 0.170 ns
+   * - ``clk``
+     - fast (1.32 V, -40 C)
+     - 0.571 ns
+     - 0.613 ns
+     - 0.649 ns
+     - 0.078 ns
+   * - ``pclk``
+     - slow
+     - 0.811 ns
+     - 0.847 ns
+     - 0.870 ns
+     - 0.059 ns
+   * - ``pclk``
+     - fast
+     - 0.317 ns
+     - 0.351 ns
+     - 0.364 ns
+     - 0.047 ns
+
+The parasitics are those of the hand-off views, at max RC for the slow corner
+and at min RC for the fast one. The spread is the latest pin less the
+earliest.
+
 Floorplan
 ---------
 

@@ -9,10 +9,11 @@ set ::env(SIGNOFF_MODE) impl
 read_sdc $::env(FLOW_SDC)
 source $rc_script
 set_dont_use $dont_use_cells
-set_routing_layers -signal $signal_layers -clock $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 
-# The library's fanout limit of 8 binds clock nets too
-clock_tree_synthesis -sink_clustering_size 8 {*}$cts_options
+# The library's fanout limit of 8 binds clock nets too. The tree builder's
+# own rule stays off, because the rule below covers every upper level.
+clock_tree_synthesis -sink_clustering_size 8 -apply_ndr none {*}$cts_options
 set ::clock_tree_built 1
 
 # Port delays now count from the registers' mean clock arrival
@@ -21,6 +22,18 @@ estimate_parasitics -placement
 repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
+
+# Routing rule for the levels above the leaves, where the nets run long
+create_ndr -name clock_trunk -spacing $clock_trunk_spacing
+set sink_nets {}
+foreach pin [all_registers -clock_pins] {
+    dict set sink_nets [[[sta::sta_to_db_pin $pin] getNet] getId] 1
+}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK" && ![dict exists $sink_nets [$net getId]]} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+    }
+}
 
 write_db $out_dir/cts.odb
 write_def $out_dir/cts.def

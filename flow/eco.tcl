@@ -10,7 +10,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source $rc_script
 set_dont_use $dont_use_cells
-set_routing_layers -signal $signal_layers -clock $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 set_global_routing_layer_adjustment Metal3-Metal4 $route_adjustment_middle
 

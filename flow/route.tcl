@@ -10,7 +10,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source $rc_script
 set_dont_use $dont_use_cells
-set_routing_layers -signal $signal_layers -clock $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 set_global_routing_layer_adjustment Metal3-Metal4 $route_adjustment_middle
 
@@ -51,3 +51,6 @@ puts $fp [format "hold_tns_ns %.3f" [sta::total_negative_slack -min]]
 close $fp
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $out_dir/route.setup.rpt
 report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 3 > $out_dir/route.hold.rpt
+
+# Clock tree as routed
+source [file join [file dirname [info script]] clock_report.tcl]

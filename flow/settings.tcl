@@ -50,6 +50,10 @@ set route_adjustment 0.3
 set route_adjustment_middle 0.2
 set pin_layer_ew Metal3
 set pin_layer_ns Metal4
+# Clock nets that reach no register or SRAM clock pin: Metal3 to Metal5 at
+# twice the spacing there, which keeps neighbours one track off the trunk
+set clock_trunk_layers Metal3-Metal5
+set clock_trunk_spacing {Metal1:Metal2 *1 Metal3:Metal5 *2 TopMetal1:TopMetal2 *1}
 
 # Scan
 set scan_chains 8

@@ -90,3 +90,22 @@ beside this file.
      - 0
      - 0
      - 2,670,374 (die)
+   * - :doc:`clock_tree`, before, ``build/clock/so_0``
+     - ``1a75831`` (RTL of ``c089b81``)
+     - sign-off slack, electrical, clocks
+     - +0.410 (func), +0.481 (shift)
+     - 0
+     - +0.041
+     - 1 (Metal4, first global route)
+     - 0 (router)
+     - 2,670,374 (die)
+   * - :doc:`clock_tree`, upper clock levels on Metal3 to Metal5 at double
+       spacing, ``build/clock/so_1``
+     - ``1a75831`` with the rule (RTL of ``c089b81``)
+     - sign-off slack, electrical, clocks
+     - +0.821 (func), +0.311 (shift)
+     - 0
+     - +0.033
+     - 0
+     - 0 (router)
+     - 2,670,374 (die)
