@@ -1,8 +1,4 @@
-# Worst setup slack of the corrector's tap update loop (P2 to P5), at the slow
-# corner in functional mode. openroad -no_init -exit checks/loop_slack.tcl with
-# CHECK_DEF (a layout), optional CHECK_SPEF (its slow-corner parasitics, else
-# placement estimates) and CHECK_PERIOD (a period to try, default the SDC's).
-# Exits 1 on negative slack, or when no loop path is found.
+# Setup slack of the tap update loop (P2 to P5), slow corner, functional mode
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
 read_lef $tech_lef
@@ -25,12 +21,17 @@ if {[info exists ::env(CHECK_PERIOD)]} {
     create_clock -name clk -period $::env(CHECK_PERIOD) [get_ports clk]
     set_clock_uncertainty -setup 0.22 [get_clocks clk]
 }
+if {[info exists ::env(CHECK_EXTRA_SDC)]} {
+    # An exception on the loop is the way to see the one-cycle test fail
+    read_sdc $::env(CHECK_EXTRA_SDC)
+}
 if {[info exists ::env(CHECK_SPEF)]} {
     read_spef $::env(CHECK_SPEF)
 } else {
     source $rc_script
     estimate_parasitics -placement
 }
+set period [get_property [get_clocks clk] period]
 
 # Loop registers: the tap banks and the pipeline registers of P2 to P5
 set tap_pins [get_pins -quiet -hierarchical {u_wlc.*bank_tap*/D}]
@@ -41,6 +42,7 @@ if {[llength $tap_pins] == 0 || [llength $loop_pins] == 0} {
 }
 
 set failures 0
+set lines {}
 foreach {name pins} [list taps $tap_pins corrector $loop_pins] {
     set paths [find_timing_paths -path_delay max -to $pins -group_path_count 1]
     if {[llength $paths] == 0} {
@@ -49,15 +51,49 @@ foreach {name pins} [list taps $tap_pins corrector $loop_pins] {
         continue
     }
     set slack [get_property [lindex $paths 0] slack]
-    puts [format "loop_slack: %s %.3f ns" $name $slack]
+    lappend lines [format "loop_slack: %s %.3f ns" $name $slack]
     if {$slack < 0} {
         incr failures
     }
 }
-report_checks -path_delay max -to $tap_pins -fields {slew cap fanout} -digits 3
 
-if {$failures} {
-    puts "loop_slack: FAIL"
-    exit 1
+# The worst tap path must be a plain clk to clk path captured one period
+# after launch. An exception on the loop would show as another group or a
+# later capture edge.
+sta::with_output_to_variable worst_path [list report_checks -path_delay max -to $tap_pins \
+    -format full_clock_expanded -digits 3]
+set edges [regexp -all -inline -line {^\s+\S+\s+(\S+)\s+clock clk \(rise edge\)$} $worst_path]
+set group ""
+regexp -line {^Path Group: (\S+)} $worst_path -> group
+if {[llength $edges] != 4 || $group ne "clk" || abs([lindex $edges 3] - [lindex $edges 1] - $period) > 1e-6} {
+    lappend lines "loop_slack: FAIL worst tap path is in group '$group' with clock edges {[lmap {line time} $edges {set time}]}"
+    incr failures
+} else {
+    lappend lines [format "loop_slack: taps captured one period (%.2f ns) after launch, path group clk" $period]
 }
-puts "loop_slack: PASS"
+set verdict [expr {$failures ? "loop_slack: FAIL" : "loop_slack: PASS"}]
+
+foreach line $lines {
+    puts $line
+}
+puts $worst_path
+if {[info exists ::env(CHECK_REPORT)]} {
+    set out [open $::env(CHECK_REPORT) w]
+    puts $out "Tap update loop, setup at the slow corner in functional mode"
+    puts $out "layout $::env(CHECK_DEF)"
+    puts $out "parasitics [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : "placement estimates"}]"
+    puts $out "clk period [format %.2f $period] ns, [llength $tap_pins] tap register inputs, [llength $loop_pins] corrector register inputs\n"
+    puts $out [join $lines \n]
+    puts $out "\nWorst tap register endpoints"
+    close $out
+    report_checks -path_delay max -to $tap_pins -group_path_count 10 -endpoint_path_count 1 \
+        -format end -digits 3 >> $::env(CHECK_REPORT)
+    set out [open $::env(CHECK_REPORT) a]
+    puts $out "Worst tap path"
+    puts $out $worst_path
+    puts $out $verdict
+    close $out
+}
+
+puts $verdict
+exit [expr {$failures ? 1 : 0}]

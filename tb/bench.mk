@@ -54,7 +54,8 @@ bench: $(addprefix bench-,$(BENCH_TESTS))
 
 bench-long: $(addprefix bench-,$(BENCH_LONG_TESTS))
 	@cat $(addprefix $(BENCH_BUILD)/,$(addsuffix .result,$(BENCH_LONG_TESTS))) > $(BENCH_BUILD)/summary_long.txt
-	@! grep -q FAIL $(BENCH_BUILD)/summary_long.txt
+	@if grep -q FAIL $(BENCH_BUILD)/summary_long.txt; then echo "bench_long: FAIL"; exit 1; fi
+	@echo "bench_long: PASS, $(words $(BENCH_LONG_TESTS)) runs"
 
 # The cases are generated files kept in the repository.
 bench-cases:
