@@ -29,7 +29,7 @@ CHECK_SIM = $(POPPY) sim --threads 2 --build-threads 2 -nospecify --timescale 1n
 SCAN_LENGTHS = $$(awk 'NR > 1 {printf "+chain%d_length=%d ", $$1, $$3}' $(SCAN_CHAINS))
 
 .PHONY: check-scan-shift check-scan-shift-fault check-four-state check-four-state-fault \
-	check-place check-place-faults
+	check-place check-place-faults check-insertion-delay
 
 $(CHECKS_BUILD)/cells.v: $(CHECK_CELL_LIB)
 	mkdir -p $(CHECKS_BUILD)
@@ -108,4 +108,18 @@ check-place-faults:
 	    then echo "check_place passed the fault $$fault"; status=1; \
 	    else echo "check_place failed on the fault $$fault:"; grep "^FAIL" $(CHECKS_BUILD)/faults/$$fault.log | head -3; fi; \
 	done; \
+	exit $$status
+
+# Clock insertion delay on the final layout at both corners, each in a session
+# of its own with that corner's parasitics from the views
+check-insertion-delay:
+	@mkdir -p $(CHECKS_BUILD)
+	@status=0; \
+	for corner in slow fast; do \
+	    CHECK_DEF=$(FINAL_DIR)/final.def CHECK_CORNER=$$corner CHECK_SPEF=$(VIEWS_DIR)/iqc_$$corner.spef \
+	        $(CHECK_TOOL) -no_init -exit -threads 1 checks/insertion_delay.tcl > $(CHECKS_BUILD)/insertion_delay_$$corner.log 2>&1 \
+	        || status=1; \
+	    grep -E "^insertion_delay:|Error" $(CHECKS_BUILD)/insertion_delay_$$corner.log; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "insertion_delay: PASS at both corners"; else echo "insertion_delay: FAIL"; fi; \
 	exit $$status

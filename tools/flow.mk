@@ -11,6 +11,7 @@ PYTHON ?= python3
 SYNTH_TOOL = gatesyn
 LAYOUT_TOOL = laypnr
 PICTURE_TOOL = openroad
+REPORT_TOOL = openroad
 STAGE = $(PYTHON) tools/run_stage.py
 
 SYNTH_DIR = $(FLOW_BUILD)/synth
@@ -26,9 +27,9 @@ LAYOUT_HOOKS = FLOW_HOOKS=tools/layout_hooks.tcl
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/pins.tcl flow/scan_insert.tcl flow/pdn.tcl
 PLACE_SCRIPTS = flow/place.tcl flow/macro_registers.tcl flow/scan_stitch.tcl flow/report.tcl flow/ir_estimate.tcl flow/congestion.tcl
 CTS_SCRIPTS = flow/cts.tcl flow/report.tcl flow/ir_estimate.tcl
-ROUTE_SCRIPTS = flow/route.tcl
+ROUTE_SCRIPTS = flow/route.tcl flow/clock_report.tcl
 
-.PHONY: synth floorplan place cts route eco gds views check-views check-floorplan check-floorplan-fault
+.PHONY: synth floorplan place cts route eco gds views check-views check-views-fault check-floorplan check-floorplan-fault
 
 synth:
 	$(STAGE) --stage synth --dir $(SYNTH_DIR) \
@@ -109,6 +110,13 @@ VIEWS_RUN = VIEWS_DEF=$(FINAL_DIR)/final.def VIEWS_OUT=$(VIEWS_DIR) VIEWS_SDC=$(
     $(LAYOUT_TOOL) -threads $(FLOW_THREADS) -exit flow/views.tcl
 VIEWS_SETTINGS = --setting "threads=$(FLOW_THREADS)" --setting "tool=$$($(LAYOUT_TOOL) -version)"
 
+# The reports beside the views: the tap loop's setup slack at the slow corner
+# and the clock insertion delay at each corner. A report that ends in FAIL
+# still completes the views; make signoff judges it.
+VIEWS_REPORT_INPUTS = $(VIEWS_LAYOUT) flow/settings.tcl $(FLOW_SDC) /opt/signoff/sdc.tcl
+VIEWS_REPORT_SETTINGS = --setting "tool=$$($(REPORT_TOOL) -version)"
+VIEWS_REPORT_RUN = $(REPORT_TOOL) -no_init -exit -threads 1
+
 views: gds
 	$(STAGE) --stage views_files --dir $(VIEWS_DIR) \
 	    --inputs $(FINAL_DIR)/final.gds $(FINAL_DIR)/final.v \
@@ -130,27 +138,78 @@ views: gds
 	        --outputs $(VIEWS_DIR)/iqc_$$mode.sdc $(VIEWS_SETTINGS) \
 	        --command "VIEWS_PART=$$mode $(VIEWS_RUN)" || exit 1; \
 	done
-
-# Reads the views back: LEF and Liberty against the netlist's ports, an FFT
-# output's clock-to-output and a decimator input's setup at each corner, and
-# each mode's constraints against the netlist.
-# A fast model written with both corners loaded has the slow clock-to-output.
-check-views:
-	@for corner in slow fast; do \
-	    CHECK_VIEWS=$(VIEWS_DIR) CHECK_CORNER=$$corner \
-	        $(PICTURE_TOOL) -no_init -exit -threads 1 checks/views.tcl > $(VIEWS_DIR)/check_views_$$corner.log 2>&1 \
-	        || { grep -E "^check_views|Error|ERROR" $(VIEWS_DIR)/check_views_$$corner.log; exit 1; }; \
-	    grep "^check_views" $(VIEWS_DIR)/check_views_$$corner.log; \
+	$(STAGE) --stage views_loop_slack --dir $(VIEWS_DIR) \
+	    --inputs $(VIEWS_REPORT_INPUTS) $(VIEWS_DIR)/iqc_slow.spef checks/loop_slack.tcl \
+	    --outputs $(VIEWS_DIR)/loop_slack.rpt $(VIEWS_REPORT_SETTINGS) \
+	    --command "rm -f $(VIEWS_DIR)/loop_slack.rpt; \
+	     CHECK_DEF=$(FINAL_DIR)/final.def CHECK_SPEF=$(VIEWS_DIR)/iqc_slow.spef CHECK_REPORT=$(VIEWS_DIR)/loop_slack.rpt \
+	     $(VIEWS_REPORT_RUN) checks/loop_slack.tcl; tail -1 $(VIEWS_DIR)/loop_slack.rpt | grep -qE '^loop_slack: (PASS|FAIL)$$'"
+	for corner in slow fast; do \
+	    report=$(VIEWS_DIR)/insertion_delay_$$corner.rpt; \
+	    $(STAGE) --stage views_insertion_$$corner --dir $(VIEWS_DIR) \
+	        --inputs $(VIEWS_REPORT_INPUTS) $(VIEWS_DIR)/iqc_$$corner.spef checks/insertion_delay.tcl \
+	        --outputs $$report $(VIEWS_REPORT_SETTINGS) \
+	        --command "rm -f $$report; \
+	         CHECK_DEF=$(FINAL_DIR)/final.def CHECK_CORNER=$$corner CHECK_SPEF=$(VIEWS_DIR)/iqc_$$corner.spef CHECK_REPORT=$$report \
+	         $(VIEWS_REPORT_RUN) checks/insertion_delay.tcl; tail -1 $$report | grep -qE '^insertion_delay: (PASS|FAIL) '" || exit 1; \
 	done
-	@CHECK_VIEWS=$(VIEWS_DIR) $(PICTURE_TOOL) -no_init -exit -threads 1 checks/views_sdc.tcl > $(VIEWS_DIR)/check_views_sdc.log 2>&1 \
-	    || { grep -E "^check_views|Error|ERROR" $(VIEWS_DIR)/check_views_sdc.log; exit 1; }
-	@grep "^check_views" $(VIEWS_DIR)/check_views_sdc.log
-	@! grep "WARNING" $(VIEWS_DIR)/check_views_sdc.log
-	@awk '/clock_to_output/ {late[$$2] = $$6} END { \
-	    ok = late["fast"] > 0 && late["fast"] < 0.8 * late["slow"]; \
-	    printf "check_views: clock-to-output fast %.3f ns against slow %.3f ns: %s\n", \
-	        late["fast"], late["slow"], ok ? "PASS" : "FAIL"; exit !ok }' \
-	    $(VIEWS_DIR)/check_views_slow.log $(VIEWS_DIR)/check_views_fast.log
+	@tail -qn1 $(VIEWS_DIR)/loop_slack.rpt $(VIEWS_DIR)/insertion_delay_slow.rpt $(VIEWS_DIR)/insertion_delay_fast.rpt
+
+# Reads the views back. For each corner the netlist is timed with that
+# corner's parasitics, then the abstract, the model and the netlist's ports
+# are read together, the pins are held to the floorplan's edges and the
+# model's port slacks to the netlist's. Each mode's constraints are read on
+# their own. Every part runs, and the target fails if any part fails.
+CHECK_VIEWS_RUN = CHECK_VIEWS=$(VIEWS_DIR) $(REPORT_TOOL) -no_init -exit -threads 1
+check-views:
+	@status=0; \
+	for corner in slow fast; do \
+	    rm -f $(VIEWS_DIR)/check_views_$${corner}_netlist.txt; \
+	    CHECK_CORNER=$$corner $(CHECK_VIEWS_RUN) checks/views_netlist.tcl > $(VIEWS_DIR)/check_views_$${corner}_netlist.log 2>&1 \
+	        || status=1; \
+	    grep -E "^check_views|Error|ERROR" $(VIEWS_DIR)/check_views_$${corner}_netlist.log; \
+	    test -f $(VIEWS_DIR)/check_views_$${corner}_netlist.txt || continue; \
+	    CHECK_CORNER=$$corner $(CHECK_VIEWS_RUN) checks/views.tcl > $(VIEWS_DIR)/check_views_$$corner.log 2>&1 || status=1; \
+	    grep -E "^check_views|Error|ERROR" $(VIEWS_DIR)/check_views_$$corner.log; \
+	done; \
+	for mode in func shift; do \
+	    CHECK_MODE=$$mode $(CHECK_VIEWS_RUN) checks/views_sdc.tcl > $(VIEWS_DIR)/check_views_$$mode.log 2>&1 || status=1; \
+	    grep -E "^check_views|Error|ERROR" $(VIEWS_DIR)/check_views_$$mode.log; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "check_views: PASS"; else echo "check_views: FAIL"; fi; \
+	exit $$status
+
+# The views check must fail on a slow model whose clock-to-output of fft_i[0]
+# is 0.2 ns shorter, and on an abstract whose pin dec_i[0] lies on the east edge
+VIEWS_FAULTS = $(VIEWS_DIR)/faults
+check-views-fault:
+	mkdir -p $(VIEWS_FAULTS)
+	awk '/^    pin\("fft_i\[0\]"\)/ {pin = 1} \
+	    pin && /cell_(rise|fall)\(/ {table = 1} \
+	    table {line = $$0; out = ""; \
+	        while (match(line, /[0-9]+\.[0-9]+/)) {out = out substr(line, 1, RSTART - 1) (substr(line, RSTART, RLENGTH) - 0.2); line = substr(line, RSTART + RLENGTH)} \
+	        $$0 = out line} \
+	    table && /}/ {table = 0} \
+	    pin && /^    }$$/ {pin = 0} {print}' $(VIEWS_DIR)/iqc_slow.lib > $(VIEWS_FAULTS)/fast_output.lib
+	! cmp -s $(VIEWS_DIR)/iqc_slow.lib $(VIEWS_FAULTS)/fast_output.lib
+	awk '/^  SIZE / {width = $$2} /^  PIN dec_i\[0\]$$/ {pin = 1} \
+	    pin && /^ *RECT / {left = $$2; right = $$4; $$2 = width - right; $$4 = width - left} \
+	    /^  END dec_i\[0\]$$/ {pin = 0} {print}' $(VIEWS_DIR)/iqc.lef > $(VIEWS_FAULTS)/moved_pin.lef
+	! cmp -s $(VIEWS_DIR)/iqc.lef $(VIEWS_FAULTS)/moved_pin.lef
+	CHECK_CORNER=slow $(CHECK_VIEWS_RUN) checks/views_netlist.tcl > $(VIEWS_FAULTS)/netlist.log 2>&1
+	@status=0; \
+	for fault in fast_output moved_pin; do \
+	    case $$fault in \
+	        fast_output) file="CHECK_LIB=$(VIEWS_FAULTS)/fast_output.lib"; expect="FAIL fft_i\[0\] " ;; \
+	        moved_pin) file="CHECK_LEF=$(VIEWS_FAULTS)/moved_pin.lef"; expect="FAIL pin dec_i\[0\] " ;; \
+	    esac; \
+	    if env $$file CHECK_CORNER=slow $(CHECK_VIEWS_RUN) checks/views.tcl > $(VIEWS_FAULTS)/$$fault.log 2>&1; \
+	    then echo "check_views passed the fault $$fault"; status=1; \
+	    elif ! grep -q "$$expect" $(VIEWS_FAULTS)/$$fault.log; \
+	    then echo "check_views failed on the fault $$fault, but not at it:"; tail -5 $(VIEWS_FAULTS)/$$fault.log; status=1; \
+	    else echo "check_views failed on the fault $$fault:"; grep "FAIL" $(VIEWS_FAULTS)/$$fault.log | head -4; fi; \
+	done; \
+	exit $$status
 
 check-floorplan: place
 	CHECK_DEF=$(PLACE_DIR)/place.def CHECK_SIZES=$(FLOORPLAN_DIR)/floorplan_size.txt \

@@ -54,7 +54,13 @@ signoff-checks:
 	    FOUR_STATE_NETLIST=$(FINAL_DIR)/final.v; \
 	run loop_slack "^loop_slack:" env $(SIGNOFF_LAYOUT) \
 	    $(CHECK_TOOL) -no_init -exit -threads 1 checks/loop_slack.tcl; \
-	run insertion_delay "^insertion_delay: (PASS|FAIL)" env $(SIGNOFF_LAYOUT) \
-	    $(CHECK_TOOL) -no_init -exit -threads 1 checks/insertion_delay.tcl; \
-	run views "^check_views: clock-to-output|FAIL" $(MAKE) --no-print-directory check-views; \
+	run insertion_delay "^insertion_delay: (PASS|FAIL)" $(MAKE) --no-print-directory check-insertion-delay \
+	    CHECKS_BUILD=$(SIGNOFF_CHECKS); \
+	run views "^check_views: (PASS|FAIL)$$" $(MAKE) --no-print-directory check-views; \
+	run pin_table "^pin_table: (PASS|FAIL)" $(MAKE) --no-print-directory check-pin-table; \
+	run power_sources "^check_power_sources:" $(MAKE) --no-print-directory check-power-sources; \
+	run power_em "^check_power_em: (PASS|FAIL)" $(MAKE) --no-print-directory check-power-em \
+	    POWER_IR=$(SIGNOFF_BUILD)/iqc/ir; \
+	run bench_long "^bench_long:" $(MAKE) --no-print-directory -f tb/bench.mk bench-long \
+	    BENCH_BUILD=$(SIGNOFF_CHECKS)/tb; \
 	exit $$status
