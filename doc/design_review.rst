@@ -182,3 +182,15 @@ in :doc:`verification`. Runs named ``runs/NAME`` are layout runs recorded in
        ``pclk`` register decides the outcome. The core side serves nothing
        after its reset until the reload of the committed configuration.
      - ``+test=reset_sweep``
+   * - DR20
+     - Branch 1's fade ends 3 cycles after branch 0's, so branch 0's restore
+       reads hold back branch 1's, and branch 1's fade ends again 8 cycles
+       later with ``RESTORE_DIST`` changed in between. The last word of the
+       dropped restore comes back after the new fade end, lands in the
+       staging registers and ends the new restore's reads early, so DC and
+       estimate come from the wrong record (or are not zero when no record
+       is old enough).
+     - medium
+     - A fade end drops the branch's history reads still in flight, so only
+       the words of the restore that follows reach its staging registers.
+     - ``+test=fade`` (three double fades on branches 0 and 1)

@@ -99,11 +99,65 @@ ports only. For each branch and each distance below the bound, one assertion
 looks back that many cycles from a restore (``restore_valid`` and
 ``restore_branch``) or a fade end (``fade_end`` in the Y stage) and fails if
 the same branch had one there. Only ``fade`` has fades, and two fade ends of
-branch 2 come there exactly 8 cycles apart. The check failed, as it should,
-in a scratch copy with the fade-end bound raised to 9 cycles ("two fade ends
-of branch 2 8 cycles apart", ``+test=fade``), and the testbench's earlier
-form of the same check failed on a scratch logger that carried out every
-restore a second time 8 cycles later.
+branch 2, and later of branch 1, come there exactly 8 cycles apart. The check
+failed, as it should, in a scratch copy with the fade-end bound raised to 9
+cycles ("two fade ends of branch 2 8 cycles apart", ``+test=fade``), and the
+testbench's earlier form of the same check failed on a scratch logger that
+carried out every restore a second time 8 cycles later.
+
+Two fade ends 8 cycles apart leave the first restore too little time for its
+four reads when other requests on the same history SRAM hold them back, so
+the next fade end can come while a word of the dropped restore is still on
+its way. The end of ``fade`` drives this on branch 1. Branches 0 and 1 fade
+together, branch 1 fades again on the first sample of its hold, and branch
+0's fade ends 3 cycles after branch 1's first. Branch 0's restore reads then
+go first and hold back the last read of branch 1's first restore until the
+cycle of branch 1's second fade end. DC, taps, estimate and logging are
+stopped (``CTRL`` = 0x64), so we can read the restored state from the
+registers and compare it with the record words read over APB. The double fade
+is run three times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``RESTORE_DIST`` at the two fade ends
+     - Required of branch 1
+     - Result
+   * - 3 and 3
+     - record ``wp - 3``
+     - pass
+   * - 3 and 6
+     - record ``wp - 6``, every word
+     - pass (before DR20: taps and moments of record ``wp - 6`` but DC
+       and estimate of record ``wp - 3``)
+   * - 6 and ``valid + 1``
+     - zero state, ``wp`` and ``valid`` kept
+     - pass (before DR20: zero taps but DC and estimate of record
+       ``wp - 6``)
+
+The last two rows failed on the logger before DR20, in Verilator and in the
+four-state simulator alike (``BENCH FAIL 4 errors``). The word that came back
+after the second fade end was written into the staging register and marked
+the restore as staged, so the later restore kept it and stopped reading.
+With one distance at both fade ends the stray word belongs to the same
+record, which is why only a change of ``RESTORE_DIST`` between the two fade
+ends showed the fault. A fade end now drops its branch's history reads that
+are still in flight, and all three rows pass. The fade run starts the write
+of ``RESTORE_DIST`` 3 cycles before the slot of branch 1's first fade end. A
+configuration write takes effect 8 to 10 cycles after the testbench starts
+it, depending on the phase of ``pclk``, so the new distance is in force
+between branch 0's fade end and branch 1's second. The pointers of the two
+branches confirm this at the ports, and the run fails if they do not.
+
+The mutant check left a survivor in the logger's read grant,
+``read_wanted[ODD] & ~odd_writes`` stuck at 1 for history memory 0. It
+differs from the design only while ``reads_left`` is not zero and
+``read_wanted`` is low. Before DR20 a stray word reached that state, and the
+second double fade passed on the mutant where the design failed. Now
+``read_wanted`` falls only with the last word of the branch's own restore,
+when ``reads_left`` is already zero, so the mutant cannot differ from the
+design at the ports and stays a survivor for that reason (``+test=fade``
+passes on a scratch copy of the fixed ``rtl/`` with the mutant).
 
 Runs
 ----
@@ -187,12 +241,16 @@ Runs
        ``AMP_SHIFT`` becomes 0 and ``RESTORE_DIST`` 3, three fades end and
        start again on the first, last and fourth sample of the restore hold,
        with a record logged between the second and the third. Then generated
-       traffic on four branches with a 20-symbol fade on branch 1.
+       traffic on four branches with a 20-symbol fade on branch 1, and at
+       the end three double fades on branches 0 and 1 whose restore reads
+       overlap (see Restore spacing).
      - Bit-exact outputs and history words, ``wp`` and ``valid``, and on
        branch 2 the restored taps, DC and estimate through the outputs after
        each hold. In the generated part: branch 1 held, its estimate frozen
        during the fade and back near its offset afterwards, ``FREQ`` equal to
-       the estimate, 32 records on the other branches.
+       the estimate, 32 records on the other branches. After each double
+       fade, ``wp``, ``valid`` and the restored taps, moments, DC and
+       estimate of both branches against the record words.
      - DR5, DR6, DR16
    * - ``window_first``
      - Case ``window_first``: windows of another signal, a core reset, then a
@@ -367,7 +425,7 @@ Runs in Verilator 5.046 on this machine, one after the other.
      - 0.1
    * - ``fade``
      - pass
-     - 4.5
+     - 5.3
    * - ``window_first``
      - pass
      - 7.4
@@ -436,13 +494,6 @@ Not covered
 - An SRAM read in ``reset_sweep``. The sweep covers a configuration write and
   a status read. An SRAM read takes the same path on the bus side, but its
   acknowledge waits for a free SRAM cycle.
-- Two restore reads of one branch that overlap. In ``fade`` two fade ends of
-  branch 2 come 8 cycles apart, the least the specification allows, but the
-  first read had finished by then. An overlap needs the first read held
-  back, for example by the other branch of the same history SRAM writing its
-  record at that time, and no run arranges it. The surviving mutant of the
-  logger's read grant may need exactly that: the argument that it cannot be
-  reached holds for restores that are carried out, not for their reads.
 - Whether the window reads a word in first-window mode, where it does not use
   it. The extra read only moves an APB read of that SRAM by a free cycle,
   which the specification leaves open.

@@ -421,6 +421,14 @@ module iqc_logger
     logic       write_odd;
     logic       read_odd;
     logic [4:0] record_index;
+    logic       restart;
+    logic       restart_odd;
+
+    // A fade end of a branch of this memory supersedes that branch's
+    // restore, so its reads still in flight are dropped. Their words would
+    // otherwise land in the staging registers of the restore that follows.
+    assign restart = y_valid & fade_end & (y_branch[1] == 1'(m));
+    assign restart_odd = y_branch[0];
 
     assign write_odd = ~write_grant[EVEN];
     assign read_odd = ~read_grant[EVEN];
@@ -456,11 +464,11 @@ module iqc_logger
         r2_odd[m] <= 1'b0;
         r2_word[m] <= '0;
       end else begin
-        r1_valid[m] <= read_grant[EVEN] | read_grant[ODD] | apb_grant[m];
+        r1_valid[m] <= apb_grant[m] | ((read_grant[EVEN] | read_grant[ODD]) & ~(restart & (read_odd == restart_odd)));
         r1_apb[m] <= apb_grant[m];
         r1_odd[m] <= read_odd;
         r1_word[m] <= read_word;
-        r2_valid[m] <= r1_valid[m];
+        r2_valid[m] <= r1_valid[m] & ~(restart & ~r1_apb[m] & (r1_odd[m] == restart_odd));
         r2_apb[m] <= r1_apb[m];
         r2_odd[m] <= r1_odd[m];
         r2_word[m] <= r1_word[m];

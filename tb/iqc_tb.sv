@@ -423,6 +423,10 @@ module iqc_tb;
   real gen_gain [4];
   int gen_pos [4];
   int gen_count [4];
+  int gen_cycle [4];
+  // gain steps at exact sample counts, for fades of a few samples
+  int gen_step_sample [4][$];
+  real gen_step_gain [4][$];
   real symbol_i [4][2048];
   real symbol_q [4][2048];
   real power_sum [4];
@@ -457,6 +461,10 @@ module iqc_tb;
     real angle;
     int period;
     period = gen_n + gen_g;
+    while (gen_step_sample[b].size() > 0 && gen_step_sample[b][0] == gen_count[b]) begin
+      gen_gain[b] = gen_step_gain[b].pop_front();
+      void'(gen_step_sample[b].pop_front());
+    end
     if (gen_pos[b] == 0) begin
       for (int k = 0; k < gen_n; k++) begin
         symbol_i[b][k] = ($urandom % 2) ? 1.0 : -1.0;
@@ -495,6 +503,7 @@ module iqc_tb;
         logic [11:0] value_i;
         logic [11:0] value_q;
         gen_sample(b, value_i, value_q);
+        gen_cycle[b] = cycle;
         dec_valid[b] = 1'b1;
         dec_i[12*b +: 12] = value_i;
         dec_q[12*b +: 12] = value_q;
@@ -935,6 +944,8 @@ module iqc_tb;
     gen_pos[b] = 0;
     gen_turn[b] = 0.0;
     gen_count[b] = 0;
+    gen_step_sample[b].delete();
+    gen_step_gain[b].delete();
     power_sum[b] = 0.0;
     power_count[b] = 0;
   endfunction
@@ -1219,6 +1230,128 @@ module iqc_tb;
     end
   endtask
 
+  // fades of exact length on the generated branches
+  function automatic void gen_fade(int b, int first, int count);
+    gen_step_sample[b].push_back(first);
+    gen_step_gain[b].push_back(0.0);
+    gen_step_sample[b].push_back(first + count);
+    gen_step_gain[b].push_back(1.0);
+  endfunction
+
+  function automatic int gen_slot(int b, int index);
+    return slot_cycle(gen_cycle[b] + 4 * (index - gen_count[b] + 1), b);
+  endfunction
+
+  // The state of branch b from its registers, in the form of record words
+  task automatic read_state(int b, output logic [63:0] taps, output logic [63:0] state);
+    logic [31:0] data;
+    apb_read(12'h120 + 12'h080 * b, data);
+    taps[17:0] = data[17:0];
+    apb_read(12'h124 + 12'h080 * b, data);
+    taps[35:18] = data[17:0];
+    apb_read(12'h140 + 12'h080 * b, data);
+    taps[49:36] = data[13:0];
+    taps[63:50] = data[29:16];
+    apb_read(12'h114 + 12'h080 * b, data);
+    state[19:0] = data[19:0];
+    apb_read(12'h118 + 12'h080 * b, data);
+    state[39:20] = data[19:0];
+    apb_read(12'h10C + 12'h080 * b, data);
+    state[63:40] = data[23:0];
+  endtask
+
+  // Branches 0 and 1 fade together, and branch 1 fades again on the first
+  // sample of its hold, so that its two fade ends come 8 cycles apart. Branch
+  // 0's fade ends 3 cycles after branch 1's first, and its restore reads hold
+  // back the last read of branch 1's first restore until the cycle of branch
+  // 1's second fade end. With new_distance, RESTORE_DIST changes between the
+  // two fade ends of branch 1. DC_EN, ADAPT_EN and FREQ_EN must be clear, so
+  // that the restored state can be read back as it was loaded.
+  task automatic overlap_restore(int distance, int new_distance, string what);
+    logic [31:0] data;
+    logic [63:0] expected_taps;
+    logic [63:0] expected_state;
+    logic [63:0] dropped_state;
+    logic [63:0] taps;
+    logic [63:0] state;
+    int wp [2];
+    int valid [2];
+    int used [2];
+    int record [2];
+    int first;
+    int partner;
+    apb_write_ok(12'h024, 32'(4 | distance << 16));
+    for (int b = 0; b < 2; b++) begin
+      apb_read(12'h100 + 12'h080 * b, data);
+      wp[b] = data[12:8];
+      valid[b] = data[21:16];
+    end
+
+    first = gen_count[1] + 40;
+    partner = -1;
+    for (int n = first - 2; n <= first + 3; n++) begin
+      if (gen_slot(0, n) == gen_slot(1, first) + 3) partner = n;
+    end
+    if (partner < 0) fail($sformatf("%s: no sample of branch 0 three cycles after branch 1's", what));
+    gen_fade(0, partner - 20, 20);
+    gen_fade(1, first - 20, 20);
+    gen_fade(1, first + 1, 1);
+
+    // The new distance is in force 8 to 10 cycles after this call, as the
+    // phase of pclk falls, so from 5 to 7 cycles after the slot of branch 1's
+    // first fade end. That is after branch 0's fade end (3 cycles) and no
+    // later than branch 1's second (8 cycles), and the pointers of the two
+    // branches show where it fell.
+    if (new_distance != distance) begin
+      wait_cycle(gen_slot(1, first) - 3);
+      apb_write_ok(12'h024, 32'(4 | new_distance << 16));
+    end
+    gen_wait(1, first + 16);
+
+    // pointers after the restores
+    used[0] = distance;
+    used[1] = new_distance;
+    for (int b = 0; b < 2; b++) begin
+      int wp_after;
+      int valid_after;
+      record[b] = used[b] <= valid[b] ? (wp[b] - used[b] + 32) % 32 : -1;
+      wp_after = record[b] < 0 ? wp[b] : (record[b] + 1) % 32;
+      valid_after = record[b] < 0 ? valid[b] : valid[b] - used[b] + 1;
+      apb_read(12'h100 + 12'h080 * b, data);
+      if (data[1:0] != 2'b00 || data[12:8] != wp_after || data[21:16] != valid_after) begin
+        fail($sformatf("%s: branch %0d status %08h, expected wp %0d and valid %0d, not held", what, b, data,
+                       wp_after, valid_after));
+      end
+    end
+
+    // restored state against the record, or zero
+    for (int b = 0; b < 2; b++) begin
+      expected_taps = '0;
+      expected_state = '0;
+      if (record[b] >= 0) begin
+        sram_read(4, 128 * b + 4 * record[b], expected_taps);
+        sram_read(4, 128 * b + 4 * record[b] + 3, expected_state);
+      end
+      read_state(b, taps, state);
+      if (taps !== expected_taps || state !== expected_state) begin
+        fail($sformatf("%s: branch %0d restored words %016h %016h, expected %016h %016h (record %0d)", what, b,
+                       taps, state, expected_taps, expected_state, record[b]));
+      end
+    end
+
+    // the record that branch 1's first fade end would have restored
+    if (new_distance != distance) begin
+      sram_read(4, 128 + 4 * ((wp[1] - distance + 32) % 32) + 3, dropped_state);
+      if (dropped_state == expected_state) begin
+        fail($sformatf("%s: the dropped and the restored record both hold %016h", what, dropped_state));
+      end
+      if (state == dropped_state) begin
+        fail($sformatf("%s: branch 1 took DC and estimate from record %0d, which the dropped restore read", what,
+                       (wp[1] - distance + 32) % 32));
+      end
+    end
+  endtask
+
   task automatic run_fade();
     real offsets [4] = '{0.15, -0.22, 0.33, 0.06};
     logic [31:0] data;
@@ -1272,6 +1405,16 @@ module iqc_tb;
       apb_read(12'h100 + 12'h080 * b, data);
       if (data[21:16] != 6'd32) fail($sformatf("branch %0d has %0d records, expected 32", b, data[21:16]));
     end
+
+    // Overlapping restore reads on history memory 0, with DC, taps, estimate
+    // and logging stopped. The DC estimates leave up to about 100 in |I| + |Q|
+    // of a zero sample, so the fade thresholds are raised to 200 and 300.
+    apb_write_ok(12'h008, 32'h64);
+    apb_write_ok(12'h028, 32'(1600 | 2400 << 16));
+    overlap_restore(3, 3, "one record twice");
+    overlap_restore(3, 6, "RESTORE_DIST 3 then 6");
+    apb_read(12'h180, data);
+    overlap_restore(6, data[21:16] + 1, "RESTORE_DIST beyond the records");
   endtask
 
   task automatic run_window_first();
