@@ -460,6 +460,7 @@ module iqc_tb;
     real rotated_q;
     real angle;
     int period;
+    bit [31:0] draw;
     period = gen_n + gen_g;
     while (gen_step_sample[b].size() > 0 && gen_step_sample[b][0] == gen_count[b]) begin
       gen_gain[b] = gen_step_gain[b].pop_front();
@@ -467,11 +468,14 @@ module iqc_tb;
     end
     if (gen_pos[b] == 0) begin
       for (int k = 0; k < gen_n; k++) begin
-        symbol_i[b][k] = ($urandom % 2) ? 1.0 : -1.0;
-        symbol_q[b][k] = ($urandom % 2) ? 1.0 : -1.0;
-        if ($urandom % 2) begin
-          symbol_i[b][k] = symbol_i[b][k] * (($urandom % 2) ? 1.36 : 0.45);
-          symbol_q[b][k] = symbol_q[b][k] * (($urandom % 2) ? 1.36 : 0.45);
+        // One draw for the whole point: the Verilator build merged
+        // neighbouring draws, which tied I to Q
+        draw = $urandom;
+        symbol_i[b][k] = draw[0] ? 1.0 : -1.0;
+        symbol_q[b][k] = draw[1] ? 1.0 : -1.0;
+        if (draw[2]) begin
+          symbol_i[b][k] = symbol_i[b][k] * (draw[3] ? 1.36 : 0.45);
+          symbol_q[b][k] = symbol_q[b][k] * (draw[4] ? 1.36 : 0.45);
         end
       end
     end
