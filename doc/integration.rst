@@ -47,35 +47,40 @@ same clock. The insertion delay from the pin to any register or SRAM clock
 pin of the block is at most 2.7 ns at the slow corner. The table gives the
 largest delay of the routed block at both corners, for that balancing.
 
-.. list-table:: Largest clock insertion delay, final layout of commit ``c089b81``
+.. list-table:: Clock insertion delay, final layout of commit ``c14f521``
    :header-rows: 1
 
    * - Clock
      - Clock pins reached
-     - Slow (1.08 V, 125 C)
-     - Fast (1.32 V, -40 C)
+     - Slow (1.08 V, 125 C), earliest / mean / latest
+     - Fast (1.32 V, -40 C), earliest / mean / latest
    * - ``clk``
-     - 5,787, the six SRAMs among them
-     - 1.578 ns
-     - 0.671 ns
+     - 5,788, the six SRAMs among them
+     - 1.442 / 1.521 / 1.601 ns
+     - 0.624 / 0.657 / 0.691 ns
    * - ``pclk``
-     - 619
-     - 0.870 ns
-     - 0.362 ns
+     - 620
+     - 0.839 / 0.865 / 0.881 ns
+     - 0.332 / 0.356 / 0.366 ns
 
-These figures were taken with ``checks/insertion_delay.tcl`` in openroad on
-the final layout (``build/flow/final/final.def``), each
-with the SPEF of its own corner from ``make views``. The check loads the slow
-libraries, and the fast column was measured with the fast libraries and
-``iqc_fast.spef`` in their place.
+The figures are the late arrival of the rising edge with the 5% derate, from
+the insertion delay reports that ``make views`` writes
+(``build/flow/views/insertion_delay_slow.rpt`` and
+``insertion_delay_fast.rpt``), each timed in a session of its own with the
+SPEF of its corner. The mean is the figure to balance against, because the
+port budgets count from it.
 
 The Liberty views are written with propagated clocks, so their arcs already
-include this delay. ``make check-views`` reads a clock-to-output of 2.181 ns
-at the slow corner and 0.944 ns at the fast one for ``fft_i[0]``
-(``build/flow/views/check_views_slow.log`` and ``check_views_fast.log``). The
-port budgets of :doc:`interface` count from the mean clock arrival at the
-block's registers. Every input is registered at the edge, and every output
-comes from a register.
+include this delay. Their setup and hold arcs carry the 5% cell derate of
+sign-off, but their delay arcs do not, so the chip should time the block
+with the same 5% derate on cells, as sign-off does. Without it an output's
+hold at the top reads about 0.11 ns better than the block's own timing
+(``fft_i[0]`` at the slow corner). ``make check-views`` holds every port's
+setup and hold slack in the models to the final netlist timed with the same
+corner's SPEF (run record *Hand-off views and their read-back* in
+``runs/``). The port budgets of :doc:`interface`
+count from the mean clock arrival at the block's registers. Every input is
+registered at the edge, and every output comes from a register.
 
 Resets
 ------
@@ -201,7 +206,7 @@ during that time.
 Test
 ----
 
-The block has eight scan chains of 6,400 scan flops in all, and each chain is
+The block has eight scan chains of 6,402 scan flops in all, and each chain is
 clocked by one domain. In shift mode (``test_mode`` = 1, ``scan_en`` = 1)
 both clocks run at 25 MHz and chain ``k`` shifts from ``scan_in[k]`` to
 ``scan_out[k]``. ``test_mode`` bypasses both reset synchronizers, so ``rst_n``
@@ -217,18 +222,14 @@ their chain's clock, and the reset pins on both shift clocks
      - Ports
      - Shift clock
      - Flops
-   * - 0
-     - ``scan_in[0]``, ``scan_out[0]``
-     - ``clk``
-     - 825
-   * - 1 to 6
-     - ``scan_in[1]`` to ``[6]``, ``scan_out[1]`` to ``[6]``
+   * - 0 to 6
+     - ``scan_in[0]`` to ``[6]``, ``scan_out[0]`` to ``[6]``
      - ``clk``
      - 826 each
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``pclk``
-     - 619
+     - 620
 
 The longest chain sets the pattern length at 826 shift cycles. The chain
 lengths are written by the scan stitching of ``make place``, and
@@ -282,8 +283,9 @@ so the chip's fill must bring the layer up to its minimum density of 25%
 (TM2.c).
 
 Fed at these crossings, sign-off measures a static drop of 0.41 mV (0.034%)
-on ``VDD`` and 0.49 mV (0.040%) on ``VSS`` at the workload's 59.7 mW at the
-typical corner, against the block's budget of 3% on each rail. The run
+on ``VDD`` and 0.50 mV (0.042%) on ``VSS`` at the workload's 59.9 mW at the
+typical corner, against the block's budget of 3% on each rail (``make
+signoff`` at ``c14f521``). The run
 record *IR drop at the chip grid's crossings* in ``runs/`` gives the runs.
 ``make power-sources`` writes the feed points from the final layout, and
 ``make check-power-sources`` fails when the committed list no longer matches

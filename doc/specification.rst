@@ -485,15 +485,18 @@ Both clock pins are on the south edge on Metal4, ``clk`` at x = 700.8 um and
 that every path from a pin to its registers is built of alike cells, and no
 buffer drives more than eight clock pins, the library's fanout limit. The
 tree builder bounds the skew at 0.15 ns. The figures below are those of the
-routed layout, written by ``make route`` (``route.clock.rpt``) and ``make
-views`` (``insertion_delay_slow.rpt`` and ``insertion_delay_fast.rpt``). A
-level is counted in cells from the pin, clock gates included.
+layout of commit ``c14f521`` as ``make signoff`` built it, taken from
+``route.clock.rpt`` of ``make route``, from ``insertion_delay_slow.rpt`` and
+``insertion_delay_fast.rpt`` of ``make views``, and from ``final.def``. A
+level is counted in cells from the pin, clock gates included, and positions
+are the cells' lower left corners.
 
 The ``clk`` tree starts with a ``sg13g2_buf_16`` next to the pin. Its output
-is the trunk, 0.87 mm of wire north to a second ``sg13g2_buf_16`` near the
-centre of the die (806, 767 um), which drives three more, west (544, 688 um),
-north (865, 1232 um) and south (839, 401 um) of it. From there the levels
-spread over the die down to the leaf buffers of levels 7 and 8.
+is the trunk, 767 um of wire north to a second ``sg13g2_buf_16`` at (868,
+593 um), about 230 um south of the die centre, which drives three more,
+north-west (632, 1036 um), west (678, 597 um) and north-east (1313, 862 um)
+of it. From there the levels spread over the die down to the leaf buffers of
+levels 8 and 9.
 
 .. list-table:: ``clk`` tree by level
    :header-rows: 1
@@ -503,72 +506,80 @@ spread over the die down to the leaf buffers of levels 7 and 8.
      - Nets they drive, mean and longest wire
    * - 1
      - 1 ``sg13g2_buf_16`` (root)
-     - 1, 872 um
+     - 1, 767 um
    * - 2
      - 1 ``sg13g2_buf_16``
-     - 1, 1,217 um
+     - 1, 1,404 um
    * - 3
      - 3 ``sg13g2_buf_16``
-     - 3, 853 um, 943 um
+     - 3, 1,036 um, 1,369 um
    * - 4
-     - 8 ``sg13g2_buf_16``, 2 ``sg13g2_buf_8``
-     - 10, 568 um, 839 um
+     - 5 ``sg13g2_buf_16``, 4 ``sg13g2_buf_8``, 1 ``sg13g2_buf_2``
+     - 10, 407 um, 1,063 um
    * - 5
-     - 23 buffers (20 ``sg13g2_buf_16``), 15 clock gates
-     - 38, 393 um, 1,167 um
+     - 15 buffers (9 ``sg13g2_buf_16``), 15 clock gates
+     - 30, 227 um, 1,079 um
    * - 6
-     - 137 buffers (76 ``sg13g2_buf_2``, 44 ``sg13g2_buf_4``), 25 clock gates
-     - 162, 199 um, 605 um
+     - 46 buffers (30 ``sg13g2_buf_8``, 11 ``sg13g2_buf_16``), 21 clock gates
+     - 67, 239 um, 1,053 um
    * - 7
-     - 845 buffers (725 ``sg13g2_buf_2``)
-     - 845, 75 um, 697 um
+     - 200 buffers (96 ``sg13g2_buf_4``, 57 ``sg13g2_buf_8``), 4 clock gates
+     - 204, 221 um, 629 um
    * - 8
-     - 308 buffers (302 ``sg13g2_buf_8``)
-     - 308, 143 um, 393 um
+     - 1,176 buffers (777 ``sg13g2_buf_2``, 236 ``sg13g2_buf_8``)
+     - 1,176, 72 um, 457 um
+   * - 9
+     - 20 ``sg13g2_buf_8``
+     - 20, 50 um, 71 um
 
-In all, 1,328 buffers and 40 clock gates reach 5,787 clock pins. The 3,532
-registers without a clock gate and the six SRAMs are driven from level 7, and
-the 2,249 registers behind a gate from level 8. Each clock gate is placed
-among its registers and followed by two or three levels of buffers. The 15
-gates at level 5 serve the larger banks (the logger, the correlator's sums
-and timing, the window's CORDIC and the configuration capture, 63 to 230
-registers each), and the 25 at level 6 the per-branch DC, NCO, corrector,
-derotator and response banks (24 to 40 registers each). For example, the four
-derotator gates stand at the east edge (x = 1585 um), each within 70 um of
-its 28 registers. The builder balances a gated branch by reaching its gate
-early, about 0.7 ns before the registers. The stage's skew report
-(``cts.skew.rpt``) includes the paths into the gates' enables and shows that
-difference as skew (0.90 ns for ``clk`` with the uncertainty), although the
-registers themselves lie within the spread given below.
+In all, 1,472 buffers and 40 clock gates reach 5,788 clock pins. The 3,533
+registers without a clock gate and the six SRAMs are driven from level 8, as
+are 2,137 of the 2,249 registers behind a gate. The other 112, the
+derotator's, are driven from level 9. Each clock gate is placed among its
+registers and followed by two or three levels of buffers. The 15 gates at
+level 5 serve the larger banks (the logger, the correlator's sums and timing,
+the window's CORDIC and the configuration capture, 63 to 230 registers each),
+the 21 at level 6 the per-branch DC, NCO, corrector and response banks (24 to
+40 registers each), and the four at level 7 the derotator banks. For example,
+the four derotator gates stand at the east edge (x = 1585 to 1592 um), each
+within 60 um of its 28 registers. The builder balances a gated branch by
+reaching its gate early, about 0.8 ns before the registers. The stage's skew
+report (``cts.skew.rpt``) includes the paths into the gates' enables and
+shows that difference as skew (0.97 ns for ``clk`` with the uncertainty),
+although the registers themselves lie within the spread given below.
 
-Every SRAM clock pin has a leaf buffer of its own (``sg13g2_buf_1`` to
-``sg13g2_buf_4``, fanout 1) in front of the SRAM's pin edge, at level 7 like
+Every SRAM clock pin has a leaf buffer of its own (``sg13g2_buf_1`` or
+``sg13g2_buf_2``, fanout 1) in front of the SRAM's pin edge, at level 8 like
 the ungated registers. The SRAM clocks therefore arrive with the registers
-that feed them, within 0.06 ns before the mean register, and not from an
-earlier point of the tree. The SRAMs' hold time is met on their address, data
-and enable inputs by the hold repair.
+that feed them, from 0.064 ns before to 0.008 ns after the mean register at
+the slow corner, and not from an earlier point of the tree. The SRAMs' hold
+time is met on their address, data and enable inputs by the hold repair.
 
-The ``pclk`` tree is smaller. The pin's own net (321 um) drives a
-``sg13g2_buf_4`` root and the clock gates of the held configuration vector
-and the APB configuration bank. Three more levels, 103 buffers in all with
-the root, reach the 619 clock pins: the 125 ungated registers from level 3
-and the 494 gated ones from level 4.
+The ``pclk`` tree is smaller. The pin's own net (338 um) drives a
+``sg13g2_buf_2`` root and the clock gates of the held configuration vector
+and the APB configuration bank. Three more levels, 111 buffers in all with
+the root, reach the 620 clock pins. The 125 ungated registers and 484 of the
+495 gated ones are driven from level 4. The other 11, the bits of the SRAM
+select register behind ``u_apb.u_select_gate`` at level 3, are driven from
+level 5.
 
 The trunk and every other clock net that reaches no register or SRAM clock
-pin (279 nets of ``clk``, 22 of ``pclk``, 81 mm of wire) is routed on Metal3
+pin (321 nets of ``clk``, 25 of ``pclk``, 83 mm of wire) is routed on Metal3
 to Metal5 under the non-default rule ``clock_trunk``, which doubles the
 spacing there (0.42 um) and so keeps the next track free on each side. Nets
 that reach clock pins use Metal2 to Metal5 with the default rule. The nets of
-levels 1 to 6 average 0.2 to 1.2 mm, and a neighbour that switches against
+levels 1 to 7 average 0.2 to 1.4 mm, and a neighbour that switches against
 one of them moves the clock of every register below it. Under the rule,
-coupling makes up 29% of their capacitance on ``clk`` and 33% on ``pclk``.
-With every coupling capacitance doubled, as if all neighbours switched
-against the clock, the ``clk`` insertion delay at the slow corner is 1.68 ns,
-well inside the limit. Double width was tried and not taken, because it adds
-capacitance and gains nothing at these lengths. The layer range also lets the tree builder price
-the upper levels at the lower resistance of Metal3 to Metal5, which took one
-level and 183 buffers out of the ``clk`` tree. The run record *Clock tree
-routing rule* compares the tree with and without the rule.
+coupling makes up 29% of their capacitance on ``clk`` and 30% on ``pclk`` in
+the views' slow SPEF (``iqc_slow.spef``). With every coupling capacitance of
+a copy of that SPEF doubled, as if all neighbours switched against the clock,
+``checks/insertion_delay.tcl`` puts the latest ``clk`` pin at the slow corner
+at 1.81 ns, well inside the limit. Double width was tried and
+not taken, because it adds capacitance and gains nothing at these lengths.
+The layer range also lets the tree builder price the upper levels at the
+lower resistance of Metal3 to Metal5, which on the RTL of commit ``c089b81``
+took one level and 183 buffers out of the ``clk`` tree. The run record *Clock
+tree routing rule* compares the tree with and without the rule.
 
 .. list-table:: Insertion delay, late arrival of the rising edge with the 5%
    derate, limit 2.7 ns
@@ -582,28 +593,28 @@ routing rule* compares the tree with and without the rule.
      - Spread
    * - ``clk``
      - slow (1.08 V, 125 C)
-     - 1.345 ns
-     - 1.429 ns
-     - 1.515 ns
-     - 0.170 ns
+     - 1.442 ns
+     - 1.521 ns
+     - 1.601 ns
+     - 0.159 ns
    * - ``clk``
      - fast (1.32 V, -40 C)
-     - 0.571 ns
-     - 0.613 ns
-     - 0.649 ns
-     - 0.078 ns
+     - 0.624 ns
+     - 0.657 ns
+     - 0.691 ns
+     - 0.067 ns
    * - ``pclk``
      - slow
-     - 0.811 ns
-     - 0.847 ns
-     - 0.870 ns
-     - 0.059 ns
+     - 0.839 ns
+     - 0.865 ns
+     - 0.881 ns
+     - 0.042 ns
    * - ``pclk``
      - fast
-     - 0.317 ns
-     - 0.351 ns
-     - 0.364 ns
-     - 0.047 ns
+     - 0.332 ns
+     - 0.356 ns
+     - 0.366 ns
+     - 0.034 ns
 
 The parasitics are those of the hand-off views, at max RC for the slow corner
 and at min RC for the fast one. The spread is the latest pin less the

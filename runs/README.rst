@@ -109,3 +109,12 @@ beside this file.
      - 0
      - 0 (router)
      - 2,670,374 (die)
+   * - :doc:`closure`, at the frozen outline, recorded
+     - ``c14f521``
+     - sign-off pass
+     - +0.648 (func setup), +0.391 (shift recovery)
+     - 0
+     - +0.012 (shift removal), +0.123 (func hold)
+     - 0
+     - 0
+     - 2,670,374 (die)

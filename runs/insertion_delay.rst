@@ -11,9 +11,8 @@ folder, and ``make check-insertion-delay`` (run by ``make signoff``) judges
 both corners. The figure is the late arrival of the rising edge, with the
 constraints' 5% derate, so it is the one that setup sees.
 
-Layout of commit ``c089b81``, from ``make views
-FLOW_BUILD=build/views/flow FLOW_THREADS=2`` (the same ``final.def`` as
-``build/flow``). The figures are to be taken again on the release build.
+Layout of commit ``c14f521``, from ``make signoff`` on a clean build, which
+writes both reports with the views (``build/flow/views``).
 
 .. list-table::
    :header-rows: 1
@@ -24,56 +23,58 @@ FLOW_BUILD=build/views/flow FLOW_THREADS=2`` (the same ``final.def`` as
      - Mean (ns)
      - Max (ns)
    * - ``clk``, slow
-     - 5,787
-     - 1.420
-     - 1.493
-     - 1.578
+     - 5,788
+     - 1.442
+     - 1.521
+     - 1.601
    * - ``pclk``, slow
-     - 619
-     - 0.812
+     - 620
      - 0.839
-     - 0.870
+     - 0.865
+     - 0.881
    * - ``clk``, fast
-     - 5,787
-     - 0.602
-     - 0.638
-     - 0.671
+     - 5,788
+     - 0.624
+     - 0.657
+     - 0.691
    * - ``pclk``, fast
-     - 619
-     - 0.315
-     - 0.347
-     - 0.362
+     - 620
+     - 0.332
+     - 0.356
+     - 0.366
 
-The latest pins on ``clk`` are the logger's history banks behind their clock
-gate, and on ``pclk`` the register file (``u_apb.committed``). The six SRAM
-clock pins all hang on ``clk``. From
-``build/views/flow/views/insertion_delay_slow.rpt``:
+The latest pins on ``clk`` are the correlator's answer registers
+(``u_gi_corr.answer_err``, without a clock gate) at the slow corner and the
+configuration capture behind its gate (``u_cdc.cfg``) at the fast one. On
+``pclk`` they are the register file (``u_apb.committed``) and the held
+configuration vector. The six SRAM clock pins all hang on ``clk``. From
+``build/flow/views/insertion_delay_slow.rpt``:
 
 .. code-block:: text
 
-   insertion_delay: slow clk 5787 pins, min 1.420 mean 1.493 max 1.578 ns at u_logger.g_branch[0].bank[10]$_DFFE_PP0P_/CLK
-   insertion_delay: slow pclk 619 pins, min 0.812 mean 0.839 max 0.870 ns at u_apb.committed[176]$_DFFE_PP0P_/CLK
+   insertion_delay: slow clk 5788 pins, min 1.442 mean 1.521 max 1.601 ns at u_gi_corr.answer_err[8]$_DFFE_PP0P_/CLK
+   insertion_delay: slow pclk 620 pins, min 0.839 mean 0.865 max 0.881 ns at u_apb.committed[216]$_DFFE_PP0P_/CLK
    insertion_delay: slow 6 SRAM clock pins
 
    SRAM clock pins
-     clk       1.462 ns  u_logger.g_ram[0].u_ram.u_macro/A_CLK
-     clk       1.426 ns  u_logger.g_ram[1].u_ram.u_macro/A_CLK
-     clk       1.489 ns  u_window.g_ram[0].u_ram.u_macro/A_CLK
-     clk       1.469 ns  u_window.g_ram[1].u_ram.u_macro/A_CLK
-     clk       1.491 ns  u_window.g_ram[2].u_ram.u_macro/A_CLK
-     clk       1.431 ns  u_window.g_ram[3].u_ram.u_macro/A_CLK
+     clk       1.529 ns  u_logger.g_ram[0].u_ram.u_macro/A_CLK
+     clk       1.457 ns  u_logger.g_ram[1].u_ram.u_macro/A_CLK
+     clk       1.472 ns  u_window.g_ram[0].u_ram.u_macro/A_CLK
+     clk       1.529 ns  u_window.g_ram[1].u_ram.u_macro/A_CLK
+     clk       1.519 ns  u_window.g_ram[2].u_ram.u_macro/A_CLK
+     clk       1.499 ns  u_window.g_ram[3].u_ram.u_macro/A_CLK
 
    insertion_delay: PASS slow (limit 2.7 ns)
 
-At the fast corner the SRAM clock pins lie between 0.602 and 0.640 ns
+At the fast corner the SRAM clock pins lie between 0.629 and 0.654 ns
 (``insertion_delay_fast.rpt``).
 
 Fault run
 ---------
 
 With ``CHECK_LIMIT=0.65`` at the fast corner the check fails, since the
-latest ``clk`` pin is at 0.671 ns (``insertion_delay: FAIL fast (limit 0.65
-ns)``, exit 1, ``build/views/checks/insertion_fault.log``).
+latest ``clk`` pin is at 0.691 ns (``insertion_delay: FAIL fast (limit 0.65
+ns)``, exit 1, ``build/refresh/faults/insertion_fault.log``).
 
 Not covered
 -----------

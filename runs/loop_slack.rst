@@ -10,9 +10,8 @@ The script also reads the full report of the worst tap path and fails unless
 that path is in the ``clk`` group with its capture edge exactly one period
 after its launch edge, so an exception on the loop cannot pass unseen.
 
-Layout of commit ``c089b81``, from ``make views
-FLOW_BUILD=build/views/flow FLOW_THREADS=2`` (the same ``final.def`` as
-``build/flow``). The figures are to be taken again on the release build.
+Layout of commit ``c14f521``, from ``make signoff`` on a clean build, which
+writes the report with the views (``build/flow/views/loop_slack.rpt``).
 
 .. list-table::
    :header-rows: 1
@@ -20,37 +19,37 @@ FLOW_BUILD=build/views/flow FLOW_THREADS=2`` (the same ``final.def`` as
    * - Figure
      - Value
    * - Worst setup slack to the tap registers (144 inputs)
-     - +0.631 ns
+     - +0.877 ns
    * - Worst setup slack in the whole corrector (570 inputs)
-     - +0.599 ns
+     - +0.873 ns
    * - Capture edge of the worst tap path
      - 7.30 ns after launch, path group ``clk``
 
-From ``build/views/flow/views/loop_slack.rpt``:
+From ``build/flow/views/loop_slack.rpt``:
 
 .. code-block:: text
 
-   loop_slack: taps 0.631 ns
-   loop_slack: corrector 0.599 ns
+   loop_slack: taps 0.877 ns
+   loop_slack: corrector 0.873 ns
    loop_slack: taps captured one period (7.30 ns) after launch, path group clk
 
    Endpoint                                Delay    Delay    Slack
-   u_wlc.g_branch[1].bank_tap_i[5]$_DFF_PP0_/D (sg13g2_sdfrbpq_1)    8.169    7.539    0.631 (MET)
-   u_wlc.g_branch[1].bank_tap_i[9]$_DFF_PP0_/D (sg13g2_sdfrbpq_1)    8.154    7.519    0.635 (MET)
-   u_wlc.g_branch[1].bank_tap_i[0]$_DFF_PP0_/D (sg13g2_sdfrbpq_1)    8.151    7.514    0.637 (MET)
+   u_wlc.g_branch[2].bank_tap_i[12]$_DFF_PP0_/D (sg13g2_sdfrbpq_1)    8.140    7.263    0.877 (MET)
+   u_wlc.g_branch[3].bank_tap_i[12]$_DFF_PP0_/D (sg13g2_sdfrbpq_1)    8.127    7.249    0.877 (MET)
+   u_wlc.g_branch[1].bank_tap_i[12]$_DFF_PP0_/D (sg13g2_sdfrbpq_1)    8.189    7.268    0.921 (MET)
 
-   Startpoint: u_wlc.p5_mu_shift[1]$_DFF_PP0_
-   Endpoint: u_wlc.g_branch[1].bank_tap_i[5]$_DFF_PP0_
-      1.490 ^ u_wlc.p5_mu_shift[1]$_DFF_PP0_/CLK (sg13g2_sdfrbpq_1)
-      7.539   data arrival time
+   Startpoint: u_wlc.g_p5_tap[0].g_p5_rows[0].g_bit[5].stored$_DFF_PP0_
+   Endpoint: u_wlc.g_branch[2].bank_tap_i[12]$_DFF_PP0_
+      1.514 ^ u_wlc.g_p5_tap[0].g_p5_rows[0].g_bit[5].stored$_DFF_PP0_/CLK (sg13g2_sdfrbpq_1)
+      7.263   data arrival time
       7.300    7.300   clock clk (rise edge)
-      8.643 ^ u_wlc.g_branch[1].bank_tap_i[5]$_DFF_PP0_/CLK (sg13g2_sdfrbpq_1)
-      8.169   data required time
-      0.631   slack (MET)
+      8.686 ^ u_wlc.g_branch[2].bank_tap_i[12]$_DFF_PP0_/CLK (sg13g2_sdfrbpq_1)
+      8.140   data required time
+      0.877   slack (MET)
 
-The worst tap path starts at the step size register of P5 and runs through
-about 30 cells of the update arithmetic into the tap bank, whose clock comes
-through the bank's clock gate (``u_tap_gate``).
+The worst tap path starts at a register of P5 that holds a tap's moment in
+carry-save form, and runs through 28 cells of the update arithmetic into the
+tap bank, whose clock comes through the bank's clock gate (``u_tap_gate``).
 
 Fault runs
 ----------
@@ -62,20 +61,21 @@ Each was run once by hand on the same layout and must fail:
 
    * - Fault
      - Result
-   * - ``CHECK_PERIOD=6.6`` (shorter clock)
-     - ``loop_slack: taps -0.069 ns``, ``corrector -0.101 ns``, FAIL, exit 1
+   * - ``CHECK_PERIOD=6.3`` (shorter clock)
+     - ``loop_slack: taps -0.123 ns``, ``corrector -0.127 ns``, FAIL, exit 1
    * - ``CHECK_EXTRA_SDC`` with ``set_multicycle_path 2 -setup`` to the tap
        registers
      - ``FAIL worst tap path is in group 'clk' with clock edges {0.000
        14.600}``, exit 1
 
-Logs in ``build/views/checks/faults/loop_period.log`` and
-``loop_multicycle.log``.
+The period of the earlier fault run, 6.6 ns, now leaves +0.177 ns on the taps
+and passes, so the run was moved to 6.3 ns. Logs in
+``build/refresh/faults/loop_period.log`` and ``loop_multicycle.log``.
 
 Not covered
 -----------
 
 The slack is taken with the parasitics that ``make views`` extracts, not with
-sign-off's own extraction. At the slow corner the two agree on port paths
-within 45 ps (see :doc:`views`). Hold on the loop is not part of this check.
+sign-off's own extraction. At the slow corner the two agree on output paths
+within 55 ps (see :doc:`views`). Hold on the loop is not part of this check.
 It is covered by sign-off's hold items.

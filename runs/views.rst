@@ -3,11 +3,9 @@ Hand-off views and their read-back
 
 ``make views`` writes the block's hand-off views from the final layout, and
 ``make check-views`` reads them back together with the final netlist. This
-record gives the results on the layout of commit ``c089b81``, rebuilt with
-``make views FLOW_BUILD=build/views/flow FLOW_THREADS=2`` from a copy of the
-RTL of that commit. The rebuilt ``final.def``, ``final.v`` and every view
-came out byte for byte equal to those in ``build/flow``. The figures are to be
-taken again on the release build.
+record gives the results on the layout of commit ``c14f521``, built from a
+clean ``build/flow`` by ``make signoff``, which runs ``make check-views``
+among its own checks and writes its logs into ``build/flow/views``.
 
 What ``make views`` writes
 --------------------------
@@ -78,15 +76,18 @@ The model may read a port up to 50 ps better than the netlist, which is the
 hold uncertainty that the constraints keep on both clocks, and up to 100 ps
 worse, since pessimism only costs the top some margin. Each mode's SDC is
 also read alone against the netlist at the slow corner
-(``checks/views_sdc.tcl``), where ``check_setup`` must be clean and the
-slack not negative.
+(``checks/views_sdc.tcl``), where the slack must not be negative and
+``check_setup`` must report nothing but, in functional mode, the missing
+input delay of ``rst_n`` and ``presetn``, which carry a bound from the pins
+there instead.
 
 Results
 -------
 
-``make check-views FLOW_BUILD=build/views/flow`` passes. Worst model and
-netlist slack of each interface, and the range of model minus netlist, in ns
-(``build/views/flow/views/check_views_slow.log`` and ``check_views_fast.log``):
+``make check-views`` passes within ``make signoff`` (``check_views: PASS``,
+138 s in ``build/signoff/summary.txt``). Worst model and netlist slack of each
+interface, and the range of model minus netlist, in ns
+(``build/flow/views/check_views_slow.log`` and ``check_views_fast.log``):
 
 .. list-table::
    :header-rows: 1
@@ -99,67 +100,78 @@ netlist slack of each interface, and the range of model minus netlist, in ns
      - Hold, fast
    * - Decimators in
      - 100
-     - 2.432 / 2.431 (-0.000 to +0.002)
-     - -0.919 / -0.909 (-0.036 to -0.000)
-     - 3.303 / 3.302 (+0.000 to +0.001)
-     - -0.443 / -0.440 (-0.015 to -0.001)
+     - 2.514 / 2.512 (-0.003 to +0.002)
+     - -0.935 / -0.927 (-0.010 to +0.001)
+     - 3.324 / 3.323 (-0.002 to +0.001)
+     - -0.459 / -0.456 (-0.003 to +0.001)
    * - FFT out
      - 116
-     - 1.824 / 1.827 (-0.004 to -0.003)
-     - 1.909 / 1.907 (+0.002 to +0.002)
-     - 3.198 / 3.199 (-0.002 to -0.001)
-     - 0.781 / 0.780 (+0.001 to +0.001)
+     - 1.850 / 1.854 (-0.004 to -0.003)
+     - 1.922 / 1.920 (+0.002 to +0.002)
+     - 3.193 / 3.194 (-0.002 to -0.001)
+     - 0.794 / 0.793 (+0.001 to +0.001)
    * - Symbol memory in
      - 73
-     - 3.377 / 3.377 (+0.000 to +0.002)
-     - -0.897 / -0.896 (-0.002 to -0.000)
-     - 3.242 / 3.241 (+0.000 to +0.001)
-     - -0.438 / -0.437 (-0.001 to -0.000)
+     - 3.423 / 3.421 (+0.001 to +0.002)
+     - -0.913 / -0.911 (-0.002 to -0.001)
+     - 3.258 / 3.257 (+0.001 to +0.001)
+     - -0.456 / -0.455 (-0.001 to -0.001)
    * - Symbol memory out
      - 27
-     - 0.217 / 0.218 (-0.003 to -0.001)
-     - 1.971 / 1.969 (+0.001 to +0.002)
-     - 1.945 / 1.947 (-0.002 to -0.001)
-     - 0.804 / 0.803 (+0.001 to +0.001)
+     - -0.168 / -0.165 (-0.003 to -0.002)
+     - 1.971 / 1.969 (+0.002 to +0.002)
+     - 1.826 / 1.828 (-0.002 to -0.001)
+     - 0.796 / 0.795 (+0.001 to +0.001)
    * - Tracker in
      - 22
-     - 3.430 / 3.428 (-0.001 to +0.002)
-     - -0.939 / -0.937 (-0.002 to -0.002)
-     - 3.241 / 3.240 (-0.001 to +0.001)
-     - -0.420 / -0.419 (-0.001 to -0.001)
+     - 3.431 / 3.429 (-0.001 to +0.002)
+     - -0.959 / -0.957 (-0.002 to -0.001)
+     - 3.266 / 3.265 (-0.001 to +0.001)
+     - -0.457 / -0.456 (-0.001 to -0.001)
    * - APB in (``pclk``)
      - 47
-     - 6.426 / 6.422 (+0.002 to +0.008)
-     - -0.362 / -0.348 (-0.055 to -0.008)
-     - 8.921 / 8.918 (+0.000 to +0.005)
-     - -0.167 / -0.161 (-0.022 to -0.005)
+     - 6.757 / 6.751 (+0.000 to +0.007)
+     - -0.408 / -0.400 (-0.058 to -0.007)
+     - 9.053 / 9.050 (+0.000 to +0.004)
+     - -0.186 / -0.182 (-0.028 to -0.005)
    * - APB out (``pclk``)
      - 34
-     - 8.765 / 8.776 (-0.010 to -0.010)
-     - 1.287 / 1.279 (+0.008 to +0.008)
-     - 9.765 / 9.770 (-0.006 to -0.006)
-     - 0.475 / 0.470 (+0.004 to +0.004)
+     - 8.699 / 8.708 (-0.010 to -0.009)
+     - 1.365 / 1.358 (+0.007 to +0.008)
+     - 9.735 / 9.740 (-0.005 to -0.005)
+     - 0.506 / 0.502 (+0.004 to +0.004)
    * - Scan in, scan out
      - 8, 8
-     - 5.481 / 5.480, 2.143 / 2.146
-     - -0.877 / -0.876, 1.350 / 1.342
-     - 5.419 / 5.418, 4.046 / 4.047
-     - -0.442 / -0.441, 0.505 / 0.500
+     - 5.579 / 5.578, 1.950 / 1.953
+     - -0.948 / -0.946, 1.418 / 1.410
+     - 5.492 / 5.491, 3.949 / 3.951
+     - -0.451 / -0.450, 0.524 / 0.521
 
 .. code-block:: text
 
    check_views: slow lef pins west 100 east 116 north 100 south 125, 0 off their edge or layer, supplies {VDD 132} {VSS 129}
    check_views: slow lef blocked over the block: Metal1 Metal2 Metal3 Metal4 Metal5
    check_views: slow liberty 441 pins, netlist 441 ports, 0 missing, 0 extra
-   check_views: slow model minus netlist slack -0.055 to +0.008 ns over 868 slacks, allowed -0.100 to +0.050 ns
-   check_views: fast model minus netlist slack -0.022 to +0.005 ns over 868 slacks, allowed -0.100 to +0.050 ns
-   check_views: func slow corner worst setup slack 0.435 ns, hold 0.408 ns
-   check_views: shift slow corner worst setup slack 0.447 ns, hold 0.156 ns
+   check_views: slow model minus netlist slack -0.058 to +0.008 ns over 868 slacks, allowed -0.100 to +0.050 ns
+   check_views: fast model minus netlist slack -0.028 to +0.004 ns over 868 slacks, allowed -0.100 to +0.050 ns
+   check_views: func check_setup clean but for the resets' input delay
+   check_views: func slow corner worst setup slack 0.573 ns, hold 0.382 ns
+   check_views: shift check_setup clean
+   check_views: shift slow corner worst setup slack 0.361 ns, hold 0.138 ns
    check_views: PASS
 
 The model reads no port more than 8 ps better than the netlist. It reads the
-hold of three inputs with a large fanout well below it at the slow corner:
-``apb_write`` by 55 ps, ``apb_sel`` by 40 ps and ``dec_valid[0]`` by 36 ps.
+hold of two inputs with a large fanout well below it at the slow corner,
+``apb_write`` by 58 ps and ``apb_sel`` by 48 ps, and no other port by more
+than 16 ps. These per-port figures come from a session run by hand that
+writes the model's slack at every port (``build/refresh/model_slow.txt``).
+
+The symbol memory outputs read a negative setup slack at the slow corner,
+-0.168 ns in the model and -0.165 ns in the netlist. This is not a miss. The
+check counts each budget from the clock at the port, so the whole insertion
+delay (about 1.5 ns) comes off an output's setup slack. Counted from the mean
+arrival, as sign-off and the mode SDCs count it, the same ports have 1.316 ns
+(``sym_req_branch[0]``, below).
 
 The netlist session against sign-off
 ------------------------------------
@@ -167,10 +179,12 @@ The netlist session against sign-off
 To see how far the views' own parasitics stand from sign-off's extraction,
 the netlist session was run by hand with ``CHECK_MEAN_REFERENCE=1``, which
 reads the constraints as sign-off does, and its slacks at the 185 outputs
-were compared with the endpoint slacks of ``signoff run signoff/iqc.toml
---only slack --out build/views/so_slack -j 2`` (``timing/func/*/sta.tsv``)
-on the same layout. That run passed its 42 items. Inputs are left out of
-this comparison, since sign-off lists only each endpoint's worst start.
+were compared with the endpoint slacks of the sign-off run in ``make
+signoff`` on the same layout (``build/signoff/iqc/timing/func/*/sta.tsv``),
+whose slack step passed its 42 items. The hand runs wrote
+``build/refresh/netlist_mean_slow.txt`` and ``netlist_mean_fast.txt``.
+Inputs are left out of this comparison, since sign-off lists only each
+endpoint's worst start.
 
 .. list-table::
    :header-rows: 1
@@ -180,32 +194,34 @@ this comparison, since sign-off lists only each endpoint's worst start.
      - Sign-off
      - Largest difference
    * - Worst setup, slow
-     - 1.729 ns (``sym_req_branch[1]``)
-     - 1.693 ns
-     - 0.044 ns (``scan_out[3]``)
+     - 1.370 ns (``sym_req_branch[0]``)
+     - 1.316 ns
+     - 0.055 ns (``sym_req_branch[0]``)
    * - Worst hold, slow
-     - 0.534 ns (``apb_rdata[4]``)
-     - 0.518 ns
-     - 0.038 ns (``scan_out[3]``)
+     - 0.532 ns (``fft_i[28]``)
+     - 0.542 ns
+     - 0.045 ns (``sym_req_branch[0]``)
    * - Worst setup, fast
-     - 2.584 ns (``sym_req_branch[1]``)
-     - 2.578 ns
-     - 0.009 ns (``apb_ready``)
+     - 2.493 ns (``sym_req_branch[0]``)
+     - 2.479 ns
+     - 0.017 ns (``sym_req_data[2]``)
    * - Worst hold, fast
-     - 0.160 ns (``apb_rdata[29]``)
-     - 0.154 ns
-     - 0.007 ns (``apb_ready``)
+     - 0.173 ns (``apb_rdata[15]``)
+     - 0.179 ns
+     - 0.015 ns (``scan_out[6]``)
 
-The mode SDCs read at the slow corner give a worst setup slack of 0.435 ns
-(func) and 0.447 ns (shift, recovery included), against sign-off's 0.410 ns
-and 0.481 ns in the same run.
+The mode SDCs read at the slow corner give a worst setup slack of 0.573 ns
+(func) and 0.361 ns (shift, recovery included), against sign-off's 0.648 ns
+and 0.391 ns in the same run (``build/signoff/iqc/report.json``).
 
 Fault runs
 ----------
 
-``make check-views-fault FLOW_BUILD=build/views/flow`` plants two faults in
-copies of the views, and the check fails on each at the planted item
-(``build/views/flow/views/faults/``):
+On the layout of commit ``c089b81``, ``make check-views-fault
+FLOW_BUILD=build/views/flow`` planted two faults in copies of the views, and
+the check failed on each at the planted item
+(``build/views/flow/views/faults/``). They were not run again on
+``c14f521``.
 
 .. code-block:: text
 
@@ -233,23 +249,25 @@ Findings
   2.181 ns late and 2.168 ns early, where the derated netlist has 2.289 and
   2.059 ns, so a top without the derate would see the block's output hold
   about 0.11 ns too good. These four figures come from sessions run by hand
-  on ``build/views/flow/views`` with and without the derates.
-- The hold arcs of the inputs with the largest fanout are up to 55 ps
+  on the views of commit ``c089b81`` with and without the derates, and were
+  not taken again.
+- The hold arcs of the inputs with the largest fanout are up to 58 ps
   pessimistic at the slow corner (above).
 - The views' slow parasitics differ from sign-off's extraction by up to
-  44 ps on output paths, and the netlist session reads the worst output
-  36 ps better than sign-off. The fast corner agrees within 9 ps.
+  55 ps on output paths, and the netlist session reads the worst output
+  54 ps better than sign-off. The fast corner agrees within 17 ps.
 - The mode SDCs give each port budget a ``-reference_pin``, chosen once at
-  the slow corner by the layout tool's copy of the sign-off helper
-  (``u_cdc.corr_read_address[4]`` for ``clk``, ``u_cdc.held_cfg[186]`` for
-  ``pclk``). Sign-off picks its own register at each corner
-  (``u_wlc.g_branch[0].bank_tap_i[1]`` and ``u_cdc.held_select[5]`` at the
-  slow one), so a top reading these SDCs at the fast corner counts the
-  budgets from a register that is not the one nearest the mean there.
+  the slow corner when the layout tool read the constraints, which source
+  sign-off's SDC procedures (``u_gi_corr.g_timing[2].bank[40]`` for ``clk``,
+  ``u_cdc.held_cfg[206]`` for ``pclk``). Sign-off picks its own register at
+  each corner (``u_gi_corr.g_sum[1].bank_q[4]`` and ``u_cdc.held_cfg[148]``
+  at the slow one, ``u_gi_corr.g_sum[2].bank_q[3]`` and
+  ``u_cdc.held_cfg[77]`` at the fast one), so a top reading these SDCs at
+  the fast corner counts the budgets from a register that is not the one
+  nearest the mean there.
 - ``apb_enable`` is not connected in the netlist, and the model has no arc
-  for it, as intended. The timer still gives the netlist's port a slack
-  (-9 ns), so the check counts a port that reaches no pin as one without
-  paths.
+  for it, as intended. The timer still gives the netlist's port a slack, so
+  the check counts a port that reaches no pin as one without paths.
 
 Not checked
 -----------
@@ -262,3 +280,5 @@ Not checked
   mode or of the typical corner, which are not written.
 - The comparison with sign-off's own figures is by hand and not part of
   ``make check-views``.
+- The fault runs and the sessions with and without the derates were not
+  repeated on the layout of ``c14f521``.
