@@ -118,3 +118,12 @@ beside this file.
      - 0
      - 0
      - 2,670,374 (die)
+   * - :doc:`release_1_0`, clean checkout, ``make signoff`` and ``--release``
+     - ``090fe40`` (design of ``c14f521``)
+     - release pass
+     - +0.648 (func setup), +0.391 (shift recovery)
+     - 0
+     - +0.012 (shift removal), +0.123 (func hold)
+     - 0
+     - 0
+     - 2,670,374 (die)
