@@ -3,10 +3,10 @@ Design review
 
 The plan was reviewed against the statement of work before any design work,
 and again in three later rounds: when the derotator changed, on cases worked
-through the plan by hand, and on the reset handling of the finished design
-(DR19). Each row below was shown with a
-failing case. The test or run named in the last column covers it, and a row
-whose test fails is marked open.
+through the plan step by step, and on the finished design's reset handling
+and history reads (DR19, DR20). Each row below was shown with a failing
+case. The test or run named in the last column covers it, and a row whose
+test fails is marked open.
 
 Runs named ``+test=NAME`` are runs of the testbench ``tb/iqc_tb.sv``, listed
 in :doc:`verification`. Runs named ``runs/NAME`` are layout runs recorded in

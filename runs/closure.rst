@@ -22,8 +22,8 @@ The logger also gained simulation assertions on restore spacing
 
    make signoff SIGNOFF_ARGS=--record      # at c14f521, build/ empty
 
-A first whole run on the RTL of ``f9b9fef`` (``build/lead/so_full``, with
-the testbench as it stood then) failed in design, mutants, gatesim, power,
+A first whole run on the RTL of ``f9b9fef`` (in a build folder beside the
+flow's, with the testbench as it stood then) failed in design, mutants, gatesim, power,
 ir and record, all for one cause:
 
 .. code-block:: text

@@ -54,7 +54,7 @@ tap bank, whose clock comes through the bank's clock gate (``u_tap_gate``).
 Fault runs
 ----------
 
-Each was run once by hand on the same layout and must fail:
+Each was run once outside make on the same layout and must fail:
 
 .. list-table::
    :header-rows: 1

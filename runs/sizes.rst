@@ -23,11 +23,13 @@ runs still pass in the same build (``make -f tb/bench.mk bench
 BENCH_BUILD=build/bench_sizes``).
 
 The four-state simulator, one thread, printed ``BENCH PASS`` for both runs in
-41.1 s and 36.7 s, build included (``build/bench_sizes/poppy.sh``, logs
-``poppy_largest.log`` and ``poppy_broadcast.log``). It still exits with 1,
-because the logger's assertions fail 2,576 times in the first cycles, before
-the testbench first lowers ``rst_n``, while the restore signals are unknown.
-The same runs before those assertions existed exited with 0.
+41.1 s and 36.7 s, build included. It exited with 1 all the same, because
+the logger's restore spacing assertions, then new, failed 2,576 times in the
+first cycles, before the testbench first lowers ``rst_n``, while the restore
+signals were unknown. The assertions now count an unknown as no event
+(``efd752a``), and the four-state runs of ``fade`` and ``workload`` pass
+with them. The two long runs were not repeated in the four-state simulator
+after that change.
 
 Configuration
 -------------

@@ -163,7 +163,7 @@ interface, and the range of model minus netlist, in ns
 The model reads no port more than 8 ps better than the netlist. It reads the
 hold of two inputs with a large fanout well below it at the slow corner,
 ``apb_write`` by 58 ps and ``apb_sel`` by 48 ps, and no other port by more
-than 16 ps. These per-port figures come from a session run by hand that
+than 16 ps. These per-port figures come from a session run outside make that
 writes the model's slack at every port (``build/refresh/model_slow.txt``).
 
 The symbol memory outputs read a negative setup slack at the slow corner,
@@ -177,7 +177,7 @@ The netlist session against sign-off
 ------------------------------------
 
 To see how far the views' own parasitics stand from sign-off's extraction,
-the netlist session was run by hand with ``CHECK_MEAN_REFERENCE=1``, which
+the netlist session was run outside make with ``CHECK_MEAN_REFERENCE=1``, which
 reads the constraints as sign-off does, and its slacks at the 185 outputs
 were compared with the endpoint slacks of the sign-off run in ``make
 signoff`` on the same layout (``build/signoff/iqc/timing/func/*/sta.tsv``),
@@ -248,7 +248,7 @@ Findings
   the model's clock-to-output of ``fft_i[0]`` at the slow corner reads
   2.181 ns late and 2.168 ns early, where the derated netlist has 2.289 and
   2.059 ns, so a top without the derate would see the block's output hold
-  about 0.11 ns too good. These four figures come from sessions run by hand
+  about 0.11 ns too good. These four figures come from sessions run outside make
   on the views of commit ``c089b81`` with and without the derates, and were
   not taken again.
 - The hold arcs of the inputs with the largest fanout are up to 58 ps
@@ -278,7 +278,7 @@ Not checked
   ``iqc.gds`` is a byte copy of the GDS that sign-off's DRC and LVS read.
 - The clocks, resets and test controls of the model, and any model of shift
   mode or of the typical corner, which are not written.
-- The comparison with sign-off's own figures is by hand and not part of
+- The comparison with sign-off's own figures is made outside make and is not part of
   ``make check-views``.
 - The fault runs and the sessions with and without the derates were not
   repeated on the layout of ``c14f521``.
