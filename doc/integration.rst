@@ -340,3 +340,14 @@ part of that target, and ``make check-views`` reads them back.
    * - ``iqc_func.sdc``, ``iqc_shift.sdc``
      - the constraints of each mode, as the block is timed
      - func, shift
+   * - ``loop_slack.rpt``
+     - setup slack of the tap update loop at the slow corner, with its worst
+       paths to the tap registers and no exception on the loop
+     - loop slack report
+   * - ``insertion_delay_slow.rpt``, ``insertion_delay_fast.rpt``
+     - clock insertion delay of ``clk`` and ``pclk`` to every register and
+       SRAM clock pin, at each corner
+     - insertion delay reports
+
+Short excerpts of the two reports of the released build are kept in the run
+records *Tap update loop slack* and *Clock insertion delay* in ``runs/``.
