@@ -28,8 +28,9 @@ the logger's restore spacing assertions, then new, failed 2,576 times in the
 first cycles, before the testbench first lowers ``rst_n``, while the restore
 signals were unknown. The assertions now count an unknown as no event
 (``efd752a``), and the four-state runs of ``fade`` and ``workload`` pass
-with them. The two long runs were not repeated in the four-state simulator
-after that change.
+with them. Repeated at ``c14f521``, both long runs end with ``BENCH PASS``
+and exit with 0 in the four-state simulator, as do all eleven short runs
+(``make -f tools/sim.mk sim``).
 
 Configuration
 -------------
