@@ -224,3 +224,23 @@ check-floorplan-fault: place
 	    $(PICTURE_TOOL) -no_init -exit -threads 1 flow/check_floorplan.tcl > $(PLACE_DIR)/check_fault.log 2>&1; \
 	    then echo "check_floorplan passed a turned SRAM"; exit 1; fi
 	grep FAIL $(PLACE_DIR)/check_fault.log
+
+# Area by unit and kind: synthesis again with the units kept as modules, so
+# that every cell belongs to one unit, then the breakdown of that netlist
+AREA_DIR = $(FLOW_BUILD)/area
+AREA_UNITS = iqc_ingress iqc_dc iqc_wlc iqc_nco iqc_derotator iqc_gi_corr iqc_window iqc_logger iqc_apb iqc_cdc
+AREA_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+AREA_LIBS = $(AREA_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(AREA_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib \
+	$(AREA_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+
+.PHONY: area-breakdown
+area-breakdown:
+	rm -rf $(AREA_DIR)
+	mkdir -p $(AREA_DIR)
+	SYNTH_KEEP_UNITS="$(AREA_UNITS)" $(SYNTH_TOOL) tools/synth.tcl $(AREA_DIR) $(FLOW_THREADS) $(RTL_FILES) \
+	    > $(AREA_DIR)/synth.log 2>&1 || (tail -20 $(AREA_DIR)/synth.log; exit 1)
+	grep -E "FLOW-040|FLOW-046" $(AREA_DIR)/synth.log | cut -c1-300 > $(AREA_DIR)/estimate.txt
+	$(PYTHON) flow/area_breakdown.py $(AREA_DIR)/iqc.v --liberty $(AREA_LIBS) \
+	    --label "$$(git describe --always --dirty 2>/dev/null || echo unknown)" > $(AREA_DIR)/breakdown.txt
+	cat $(AREA_DIR)/breakdown.txt $(AREA_DIR)/estimate.txt

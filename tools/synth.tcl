@@ -25,6 +25,11 @@ set_keep_registers
 set_design_rules -same_polarity
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
 
+# The area breakdown keeps the units apart, so that each cell has a unit
+if {[info exists ::env(SYNTH_KEEP_UNITS)]} {
+    set_keep_hierarchy $::env(SYNTH_KEEP_UNITS)
+}
+
 read_slang -top iqc {*}$rtl_files
 link_design iqc
 
