@@ -30,7 +30,13 @@ if {[info exists ::env(SYNTH_KEEP_UNITS)]} {
     set_keep_hierarchy $::env(SYNTH_KEEP_UNITS)
 }
 
-read_slang -top iqc {*}$rtl_files
+# Trial synthesis sets the number of image taps
+set parameters {}
+if {[info exists ::env(SYNTH_TAPS)]} {
+    lappend parameters -G TAPS=$::env(SYNTH_TAPS)
+}
+
+read_slang -top iqc {*}$parameters {*}$rtl_files
 link_design iqc
 
 # Constraints of the layout flow: scan enable and test mode free
