@@ -57,7 +57,6 @@ module iqc_gi_corr
     logic        in_gap;
     phase_t      phase;
     logic [14:0] count;
-    logic [16:0] requests;
     logic        enough;
     logic        eligible;
     logic        spoiled;
@@ -69,7 +68,6 @@ module iqc_gi_corr
     in_gap:   1'b0,
     phase:    PHASE_IDLE,
     count:    '0,
-    requests: '0,
     enough:   1'b0,
     eligible: 1'b0,
     spoiled:  1'b0
@@ -113,6 +111,13 @@ module iqc_gi_corr
   logic        reducing;
   logic [16:0] window_rest;
   logic [16:0] clear_position;
+  logic        rest_below_period;
+  logic [16:0] rest_less_period;
+  logic        rest_below_guard;
+  logic [16:0] rest_less_guard;
+
+  assign {rest_below_period, rest_less_period} = {1'b0, window_rest} - {1'b0, period_slot};
+  assign {rest_below_guard, rest_less_guard} = {1'b0, window_rest} - {2'b0, guard_slot};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -123,14 +128,14 @@ module iqc_gi_corr
       reducing <= 1'b1;
       window_rest <= window_slot;
     end else if (reducing) begin
-      if (window_rest >= period_slot) begin
-        window_rest <= window_rest - period_slot;
+      if (!rest_below_period) begin
+        window_rest <= rest_less_period;
       end else begin
         reducing <= 1'b0;
-        if (window_rest >= 17'(guard_slot)) begin
-          clear_position <= window_rest - 17'(guard_slot);
+        if (!rest_below_guard) begin
+          clear_position <= rest_less_guard;
         end else begin
-          clear_position <= window_rest + period_slot - 17'(guard_slot);
+          clear_position <= rest_less_guard + period_slot;
         end
       end
     end
@@ -143,18 +148,17 @@ module iqc_gi_corr
   logic                   gap_sample;
   logic [16:0]            position_next;
   logic [7:0]             symbol_next;
-  logic [16:0]            requests_next;
   logic                   clear;
   kind_t                  kind;
   logic [7:0]             window_position;
   logic                   write_ok;
   logic                   hold_now;
+  logic [BRANCHES-1:0]    stale;
 
-  assign current = restart_slot ? TIMING_START : timing[x_branch];
+  assign current = (restart_slot | stale[x_branch]) ? TIMING_START : timing[x_branch];
   assign gap_sample = current.in_gap;
   assign position_next = current.position + 17'd1;
   assign symbol_next = current.symbol + 8'd1;
-  assign requests_next = current.requests + 17'd1;
   assign clear = ~gap_sample & ~reducing & (current.position == clear_position);
   assign hold_now = hold[x_branch];
 
@@ -163,13 +167,9 @@ module iqc_gi_corr
     kind = KIND_NONE;
     window_position = current.count[7:0];
 
-    // Requests since the restart, this one included
-    if (!current.enough) begin
-      following.requests = requests_next;
-      following.enough = requests_next == period_slot;
-    end
-
-    // Position, symbol and frame gap
+    // Position, symbol and frame gap. Until the first wrap of the position
+    // after a restart there are no gap samples, and the position counts the
+    // requests since the restart, so the wrap marks the request count L.
     if (gap_sample) begin
       if (position_next == frame_gap_slot) begin
         following.in_gap = 1'b0;
@@ -180,6 +180,7 @@ module iqc_gi_corr
     end else if (position_next == period_slot) begin
       following.position = '0;
       following.symbol = symbol_next;
+      following.enough = 1'b1;
       if (frame_syms_slot != '0 && symbol_next == frame_syms_slot) begin
         following.symbol = '0;
         following.in_gap = frame_gap_slot != '0;
@@ -223,13 +224,29 @@ module iqc_gi_corr
 
   assign write_ok = current.eligible & ~following.spoiled & corr_en_slot;
 
-  // Branch timing registers, clocked on the branch's samples and on a restart
+  // Branch timing registers, clocked on the branch's samples. A restart
+  // marks every bank stale instead of loading it, so a bank is read as the
+  // start state until its branch's next sample writes it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stale <= '0;
+    end else begin
+      for (int b = 0; b < BRANCHES; b++) begin
+        if (x_valid && x_branch == 2'(b)) begin
+          stale[b] <= 1'b0;
+        end else if (restart_slot) begin
+          stale[b] <= 1'b1;
+        end
+      end
+    end
+  end
+
   for (genvar b = 0; b < BRANCHES; b++) begin : g_timing
     logic    enable;
     logic    gated_clk;
     timing_t bank;
 
-    assign enable = restart_slot | (x_valid & (x_branch == 2'(b)));
+    assign enable = x_valid & (x_branch == 2'(b));
 
     iqc_clock_gate u_gate (
       .clk         (clk),
@@ -241,39 +258,50 @@ module iqc_gi_corr
     always_ff @(posedge gated_clk or negedge rst_n) begin
       if (!rst_n) begin
         bank <= TIMING_START;
-      end else if (x_valid && x_branch == 2'(b)) begin
-        bank <= following;
       end else begin
-        bank <= TIMING_START;
+        bank <= following;
       end
     end
 
     assign timing[b] = bank;
   end
 
-  // Symbol memory request and log tag, cycle c + 2
+  // Symbol memory request and log tag, cycle c + 2. The request registers
+  // also start the wait for the answer.
+  kind_t      request_kind;
+  logic [7:0] request_position;
+  logic       request_write_ok;
+  logic [4:0] request_win_scale;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sym_req_valid <= 1'b0;
       sym_req_branch <= '0;
       sym_req_data <= '0;
-      tag_valid <= 1'b0;
-      tag_branch <= '0;
       tag_log <= 1'b0;
+      request_kind <= KIND_NONE;
+      request_position <= '0;
+      request_write_ok <= 1'b0;
+      request_win_scale <= '0;
     end else begin
       sym_req_valid <= x_valid;
-      tag_valid <= x_valid;
       tag_log <= x_valid & ~gap_sample & (current.position == '0);
+      request_kind <= x_valid ? kind : KIND_NONE;
+      request_position <= window_position;
+      request_write_ok <= write_ok;
+      request_win_scale <= win_scale_slot;
       if (x_valid) begin
         sym_req_branch <= x_branch;
         sym_req_data <= {x_q, x_i};
-        tag_branch <= x_branch;
       end
     end
   end
 
-  // Sample wait for the answer, cycles c + 2 to c + 7
-  localparam int WAIT_STAGES = 6;
+  assign tag_valid = sym_req_valid;
+  assign tag_branch = sym_req_branch;
+
+  // Sample wait for the answer, cycles c + 3 to c + 7
+  localparam int WAIT_STAGES = 5;
 
   typedef struct packed {
     logic        valid;
@@ -292,92 +320,114 @@ module iqc_gi_corr
     if (!rst_n) begin
       waiting <= '0;
     end else begin
-      waiting[0].valid <= x_valid;
-      waiting[0].branch <= x_branch;
-      waiting[0].x_i <= x_i;
-      waiting[0].x_q <= x_q;
-      waiting[0].kind <= x_valid ? kind : KIND_NONE;
-      waiting[0].position <= window_position;
-      waiting[0].write_ok <= write_ok;
-      waiting[0].win_scale <= win_scale_slot;
+      waiting[0].valid <= sym_req_valid;
+      waiting[0].branch <= sym_req_branch;
+      waiting[0].x_i <= sym_req_data[11:0];
+      waiting[0].x_q <= sym_req_data[23:12];
+      waiting[0].kind <= request_kind;
+      waiting[0].position <= request_position;
+      waiting[0].write_ok <= request_write_ok;
+      waiting[0].win_scale <= request_win_scale;
       for (int s = 1; s < WAIT_STAGES; s++) begin
         waiting[s] <= waiting[s-1];
       end
     end
   end
 
-  // Answer register
-  logic        answer_valid;
-  logic [71:0] answer_data;
+  // Each complex product u * conj(v) takes three real products:
+  // k1 = vi * (ui + uq), k2 = uq * (vi - vq), k3 = ui * (vi + vq), with
+  // real part k1 - k2 and imaginary part k1 - k3. The sums and differences
+  // of the answer are formed ahead of the answer registers, where the input
+  // delay leaves time for them.
+  typedef struct packed {
+    logic signed [11:0] i;
+    logic signed [11:0] q;
+    logic signed [12:0] sum;
+  } left_t;
+
+  typedef struct packed {
+    logic signed [11:0] i;
+    logic signed [12:0] difference;
+    logic signed [12:0] sum;
+  } right_t;
+
+  function automatic left_t left_operand(logic signed [11:0] i, logic signed [11:0] q);
+    left_t operand;
+    operand.i = i;
+    operand.q = q;
+    operand.sum = 13'(i) + 13'(q);
+    return operand;
+  endfunction
+
+  function automatic right_t right_operand(logic signed [11:0] i, logic signed [11:0] q);
+    right_t operand;
+    operand.i = i;
+    operand.difference = 13'(i) - 13'(q);
+    operand.sum = 13'(i) + 13'(q);
+    return operand;
+  endfunction
+
+  typedef struct packed {
+    logic signed [24:0] re;
+    logic signed [24:0] im;
+  } product_t;
+
+  function automatic product_t conjugate_product(left_t u, right_t v);
+    logic signed [24:0] k1;
+    logic signed [24:0] k2;
+    logic signed [24:0] k3;
+    product_t           product;
+    k1 = v.i * u.sum;
+    k2 = u.q * v.difference;
+    k3 = u.i * v.sum;
+    product.re = k1 - k2;
+    product.im = k1 - k3;
+    return product;
+  endfunction
+
+  // Answer registers: a = x[n-N], g = x[n-G], ag = x[n-N-G]
+  logic   answer_valid;
+  right_t a_operand;
+  left_t  g_operand;
+  right_t ag_operand;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       answer_valid <= 1'b0;
-      answer_data <= '0;
+      a_operand <= '0;
+      g_operand <= '0;
+      ag_operand <= '0;
     end else begin
       answer_valid <= sym_valid;
-      answer_data <= sym_data;
+      a_operand <= right_operand(sym_data[11:0], sym_data[23:12]);
+      g_operand <= left_operand(sym_data[35:24], sym_data[47:36]);
+      ag_operand <= right_operand(sym_data[59:48], sym_data[71:60]);
     end
   end
 
-  // A stage: products, missing answers and the write decision
-  waiting_t                  sample;
-  logic                      answered;
-  logic                      lost;
-  logic signed [11:0]        a_i;
-  logic signed [11:0]        a_q;
-  logic signed [11:0]        g_i;
-  logic signed [11:0]        g_q;
-  logic signed [11:0]        ag_i;
-  logic signed [11:0]        ag_q;
-  logic signed [24:0]        add_i;
-  logic signed [24:0]        add_q;
-  logic signed [24:0]        remove_i;
-  logic signed [24:0]        remove_q;
-  logic [BRANCHES-1:0]       missing_spoiled;
-  logic [BRANCHES-1:0]       complete;
-  logic                      missing_spoiled_next;
-  logic                      write;
-  logic                      complete_next;
+  // A stage: products, missing answers and the write decision. The answer is
+  // used as it is, even when it is missing. Such a term reaches only the
+  // running sum of a window that the missing answer spoils, and the next
+  // clear overwrites that sum.
+  waiting_t            sample;
+  logic                lost;
+  left_t               x_operand;
+  logic [BRANCHES-1:0] missing_spoiled;
+  logic [BRANCHES-1:0] complete;
+  logic                missing_spoiled_next;
+  logic                write;
+  logic                complete_next;
 
   assign sample = waiting[WAIT_STAGES-1];
-  assign answered = sample.valid & answer_valid;
   assign lost = sample.valid & ~answer_valid;
-
-  assign a_i = answered ? answer_data[11:0] : '0;
-  assign a_q = answered ? answer_data[23:12] : '0;
-  assign g_i = answered ? answer_data[35:24] : '0;
-  assign g_q = answered ? answer_data[47:36] : '0;
-  assign ag_i = answered ? answer_data[59:48] : '0;
-  assign ag_q = answered ? answer_data[71:60] : '0;
+  assign x_operand = left_operand(sample.x_i, sample.x_q);
 
   // x * conj(a) and g * conj(ag)
-  logic signed [11:0] s_i;
-  logic signed [11:0] s_q;
-  logic signed [23:0] product_xa_ii;
-  logic signed [23:0] product_xa_qq;
-  logic signed [23:0] product_xa_qi;
-  logic signed [23:0] product_xa_iq;
-  logic signed [23:0] product_ga_ii;
-  logic signed [23:0] product_ga_qq;
-  logic signed [23:0] product_ga_qi;
-  logic signed [23:0] product_ga_iq;
+  product_t add;
+  product_t remove;
 
-  assign s_i = sample.x_i;
-  assign s_q = sample.x_q;
-  assign product_xa_ii = s_i * a_i;
-  assign product_xa_qq = s_q * a_q;
-  assign product_xa_qi = s_q * a_i;
-  assign product_xa_iq = s_i * a_q;
-  assign product_ga_ii = g_i * ag_i;
-  assign product_ga_qq = g_q * ag_q;
-  assign product_ga_qi = g_q * ag_i;
-  assign product_ga_iq = g_i * ag_q;
-
-  assign add_i = 25'(product_xa_ii) + 25'(product_xa_qq);
-  assign add_q = 25'(product_xa_qi) - 25'(product_xa_iq);
-  assign remove_i = 25'(product_ga_ii) + 25'(product_ga_qq);
-  assign remove_q = 25'(product_ga_qi) - 25'(product_ga_iq);
+  assign add = conjugate_product(x_operand, a_operand);
+  assign remove = conjugate_product(g_operand, ag_operand);
 
   assign missing_spoiled_next = (sample.kind == KIND_CLEAR) ? lost : missing_spoiled[sample.branch] | lost;
   assign write = (sample.kind == KIND_WINDOW) & sample.write_ok & ~missing_spoiled_next;
@@ -396,12 +446,20 @@ module iqc_gi_corr
   end
 
   // Missing answers and answers without a request
+  logic [15:0] missing_old;
+  logic        missing_full;
+  logic [15:0] missing_next;
+
+  assign missing_old = missing[sample.branch];
+  assign missing_full = missing_old == 16'hffff;
+  assign missing_next = missing_old + 16'd1;
+
   for (genvar b = 0; b < BRANCHES; b++) begin : g_missing
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         missing[b] <= '0;
-      end else if (lost && sample.branch == 2'(b) && missing[b] != 16'hffff) begin
-        missing[b] <= missing[b] + 16'd1;
+      end else if (lost && sample.branch == 2'(b) && !missing_full) begin
+        missing[b] <= missing_next;
       end
     end
   end
@@ -414,17 +472,33 @@ module iqc_gi_corr
     end
   end
 
-  logic               b_valid;
-  logic [1:0]         b_branch;
-  kind_t              b_kind;
-  logic               b_write;
-  logic               b_last;
-  logic [7:0]         b_position;
-  logic [4:0]         b_win_scale;
-  logic signed [24:0] b_add_i;
-  logic signed [24:0] b_add_q;
-  logic signed [24:0] b_remove_i;
-  logic signed [24:0] b_remove_q;
+  // Each product sum v is kept as v >>> 6, bit 5 and whether bits 4:0 are
+  // zero, which is all that rnd(v, 6) needs.
+  typedef struct packed {
+    logic signed [18:0] upper;
+    logic               half;
+    logic               rest;
+  } term_t;
+
+  function automatic term_t split_term(logic signed [24:0] value);
+    term_t term;
+    term.upper = value[24:6];
+    term.half = value[5];
+    term.rest = value[4:0] != '0;
+    return term;
+  endfunction
+
+  logic       b_valid;
+  logic [1:0] b_branch;
+  kind_t      b_kind;
+  logic       b_write;
+  logic       b_last;
+  logic [7:0] b_position;
+  logic [4:0] b_win_scale;
+  term_t      b_add_i;
+  term_t      b_add_q;
+  term_t      b_remove_i;
+  term_t      b_remove_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -447,52 +521,52 @@ module iqc_gi_corr
       b_last <= write & (sample.position == 8'd255) & complete_next;
       b_position <= sample.position;
       b_win_scale <= sample.win_scale;
-      b_add_i <= add_i;
-      b_add_q <= add_q;
-      b_remove_i <= remove_i;
-      b_remove_q <= remove_q;
+      b_add_i <= split_term(add.re);
+      b_add_q <= split_term(add.im);
+      b_remove_i <= split_term(remove.re);
+      b_remove_q <= split_term(remove.im);
     end
   end
 
-  // B stage: rnd(., 6) of the terms and the running sum
-  logic signed [18:0] term_add_i;
-  logic signed [18:0] term_add_q;
-  logic signed [18:0] term_remove_i;
-  logic signed [18:0] term_remove_q;
-
-  function automatic logic signed [18:0] round_term(logic signed [24:0] value);
-    logic signed [24:0] biased;
-    biased = value + (value[24] ? 25'sd31 : 25'sd32);
-    return 19'(biased >>> 6);
+  // B stage: the running sum, with rnd(v, 6) = (v >>> 6) + carry. The carry
+  // is bit 5, except for a negative tie, which rounds away from zero.
+  function automatic logic round_carry(term_t term);
+    return term.half & (~term.upper[18] | term.rest);
   endfunction
 
-  assign term_add_i = round_term(b_add_i);
-  assign term_add_q = round_term(b_add_q);
-  assign term_remove_i = round_term(b_remove_i);
-  assign term_remove_q = round_term(b_remove_q);
+  // R stays within 34 bits. Between two clears a branch adds at most 32,768
+  // terms of at most 2**17 and 256 differences of less than 2**18, so the
+  // 36-bit wrap of the specification never acts.
+  localparam int SUM_BITS = 34;
 
-  logic [BRANCHES-1:0][35:0] sum_i;
-  logic [BRANCHES-1:0][35:0] sum_q;
-  logic [35:0]               sum_next_i;
-  logic [35:0]               sum_next_q;
+  logic [BRANCHES-1:0][SUM_BITS-1:0] sum_i;
+  logic [BRANCHES-1:0][SUM_BITS-1:0] sum_q;
+  logic [SUM_BITS-1:0]               base_i;
+  logic [SUM_BITS-1:0]               base_q;
+  logic                              removing;
+  logic signed [18:0]                removal_i;
+  logic signed [18:0]                removal_q;
+  logic                              removal_carry_i;
+  logic                              removal_carry_q;
+  logic [SUM_BITS-1:0]               sum_next_i;
+  logic [SUM_BITS-1:0]               sum_next_q;
 
-  always_comb begin
-    sum_next_i = 36'(term_add_i);
-    sum_next_q = 36'(term_add_q);
-    if (b_kind == KIND_ADD) begin
-      sum_next_i = sum_i[b_branch] + 36'(term_add_i);
-      sum_next_q = sum_q[b_branch] + 36'(term_add_q);
-    end else if (b_kind == KIND_WINDOW) begin
-      sum_next_i = sum_i[b_branch] + 36'(term_add_i) - 36'(term_remove_i);
-      sum_next_q = sum_q[b_branch] + 36'(term_add_q) - 36'(term_remove_q);
-    end
-  end
+  assign base_i = (b_kind == KIND_CLEAR) ? '0 : sum_i[b_branch];
+  assign base_q = (b_kind == KIND_CLEAR) ? '0 : sum_q[b_branch];
+  assign removing = b_kind == KIND_WINDOW;
+  assign removal_i = removing ? b_remove_i.upper : '0;
+  assign removal_q = removing ? b_remove_q.upper : '0;
+  assign removal_carry_i = removing & round_carry(b_remove_i);
+  assign removal_carry_q = removing & round_carry(b_remove_q);
+
+  assign sum_next_i = base_i + SUM_BITS'(b_add_i.upper) + SUM_BITS'(round_carry(b_add_i)) - SUM_BITS'(removal_i) - SUM_BITS'(removal_carry_i);
+  assign sum_next_q = base_q + SUM_BITS'(b_add_q.upper) + SUM_BITS'(round_carry(b_add_q)) - SUM_BITS'(removal_q) - SUM_BITS'(removal_carry_q);
 
   for (genvar b = 0; b < BRANCHES; b++) begin : g_sum
-    logic        enable;
-    logic        gated_clk;
-    logic [35:0] bank_i;
-    logic [35:0] bank_q;
+    logic                enable;
+    logic                gated_clk;
+    logic [SUM_BITS-1:0] bank_i;
+    logic [SUM_BITS-1:0] bank_q;
 
     assign enable = b_valid & (b_branch == 2'(b));
 
@@ -541,33 +615,41 @@ module iqc_gi_corr
 
   // C stage: v = sat_24(rnd(R, WIN_SCALE)). R is doubled first, so that
   // rnd(R, k) = (h + 1 - (negative and no sticky bits)) / 2 with
-  // h = 2R >>> k holds for k = 0 too.
-  logic [1:0][23:0] scaled;
+  // h = 2R >>> k holds for k = 0 too. Only the low 25 bits of h are formed.
+  // When h does not fit them, a bit of 2R from 24 + k up differs from the
+  // sign, and v saturates. The one value of h that fits and still
+  // overflows is 2**24 - 1 rounded up.
+  logic [1:0][23:0]  scaled;
+  logic [SUM_BITS:0] sticky_mask;
+  logic [10:0]       upper_mask;
+
+  assign sticky_mask = ~({(SUM_BITS + 1){1'b1}} << c_win_scale);
+  assign upper_mask = 11'h7ff << c_win_scale;
 
   for (genvar part = 0; part < 2; part++) begin : g_scale
-    logic [35:0] sum;
-    logic [36:0] doubled;
-    logic [36:0] shifted;
-    logic [36:0] mask;
-    logic        sticky;
-    logic        round_down;
-    logic [36:0] halved;
-    logic [35:0] rounded;
+    logic [SUM_BITS-1:0] sum;
+    logic                negative;
+    logic [SUM_BITS:0]   doubled;
+    logic [24:0]         shifted;
+    logic [10:0]         upper;
+    logic                fits;
+    logic                sticky;
+    logic                round_down;
+    logic [24:0]         rounded;
 
     assign sum = (part == 0) ? sum_i[c_branch] : sum_q[c_branch];
+    assign negative = sum[SUM_BITS-1];
     assign doubled = {sum, 1'b0};
-    assign shifted = 37'($signed(doubled) >>> c_win_scale);
-    assign mask = ~(37'h1fffffffff << c_win_scale);
-    assign sticky = (doubled & mask) != '0;
-    assign round_down = sum[35] & ~sticky;
-    assign halved = shifted + 37'd1 - 37'(round_down);
-    assign rounded = 36'($signed(halved) >>> 1);
+    assign shifted = 25'($signed(doubled) >>> c_win_scale);
+    assign upper = doubled[SUM_BITS:24] ^ {11{negative}};
+    assign fits = (upper & upper_mask) == '0;
+    assign sticky = (doubled & sticky_mask) != '0;
+    assign round_down = negative & ~sticky;
+    assign rounded = 25'(({shifted[24], shifted} + 26'(!round_down)) >> 1);
 
     always_comb begin
-      if ($signed(rounded) > 36'sd8388607) begin
-        scaled[part] = 24'h7fffff;
-      end else if ($signed(rounded) < -36'sd8388608) begin
-        scaled[part] = 24'h800000;
+      if (!fits || rounded[24:23] == 2'b01) begin
+        scaled[part] = negative ? 24'h800000 : 24'h7fffff;
       end else begin
         scaled[part] = rounded[23:0];
       end
