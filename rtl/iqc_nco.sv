@@ -28,27 +28,33 @@ module iqc_nco
   output logic [BRANCHES-1:0][23:0] freq
 );
 
-  // CORDIC state after a number of micro-rotations
+  // CORDIC state after a number of micro-rotations. Over all phases x stays
+  // between 39797 and 65540 and y within +-47027, so x is held unsigned and
+  // both in 17 bits.
   typedef struct packed {
-    logic [17:0] x;
-    logic [17:0] y;
+    logic [16:0] x;
+    logic [16:0] y;
     logic [23:0] z;
   } rotation_t;
 
+  // A subtraction adds the inverted operand with its carry-in on an extra
+  // low bit, so that each coordinate takes one adder of two rows.
   function automatic rotation_t rotate(input rotation_t value, input int i);
-    logic [17:0] x_shifted;
-    logic [17:0] y_shifted;
-    x_shifted = 18'($signed(value.x) >>> i);
-    y_shifted = 18'($signed(value.y) >>> i);
-    if (!value.z[23]) begin
-      rotate.x = value.x - y_shifted;
-      rotate.y = value.y + x_shifted;
-      rotate.z = value.z - PHASE_ATAN[i];
-    end else begin
-      rotate.x = value.x + y_shifted;
-      rotate.y = value.y - x_shifted;
-      rotate.z = value.z + PHASE_ATAN[i];
-    end
+    logic        positive;
+    logic [16:0] x_shifted;
+    logic [16:0] y_shifted;
+    logic [17:0] x_sum;
+    logic [17:0] y_sum;
+    logic [24:0] z_sum;
+    positive = ~value.z[23];
+    x_shifted = value.x >> i;
+    y_shifted = 17'($signed(value.y) >>> i);
+    x_sum = {value.x, 1'b1} + {y_shifted ^ {17{positive}}, positive};
+    y_sum = {value.y, 1'b1} + {x_shifted ^ {17{~positive}}, ~positive};
+    z_sum = {value.z, 1'b1} + {PHASE_ATAN[i] ^ {24{positive}}, positive};
+    rotate.x = x_sum[17:1];
+    rotate.y = y_sum[17:1];
+    rotate.z = z_sum[24:1];
   endfunction
 
   function automatic rotation_t rotate_range(input rotation_t value, input int first, input int count);
@@ -61,7 +67,7 @@ module iqc_nco
   endfunction
 
   function automatic rotation_t start(input logic [23:0] residual);
-    start.x = PHASE_GAIN_START;
+    start.x = 17'(PHASE_GAIN_START);
     start.y = '0;
     start.z = residual;
   endfunction
@@ -70,12 +76,16 @@ module iqc_nco
   localparam int STAGES = 5;
   localparam int PER_STAGE = PHASE_ROTATIONS / STAGES;
 
-  // x and y after the first three rotations, for every set of directions
-  function automatic logic [7:0][35:0] first_table();
-    for (int code = 0; code < 8; code++) begin
+  // x and y after the first four rotations, for every set of directions.
+  // The fourth direction is the sign of the residual that the first stage
+  // registers, so the table takes one rotation off the second stage.
+  localparam int TABLE_ROTATIONS = PER_STAGE + 1;
+
+  function automatic logic [2**TABLE_ROTATIONS-1:0][33:0] first_table();
+    for (int code = 0; code < 2**TABLE_ROTATIONS; code++) begin
       rotation_t value;
       value = start('0);
-      for (int i = 0; i < PER_STAGE; i++) begin
+      for (int i = 0; i < TABLE_ROTATIONS; i++) begin
         value.z = code[i] ? 24'hffffff : 24'h000000;
         value = rotate(value, i);
       end
@@ -83,7 +93,7 @@ module iqc_nco
     end
   endfunction
 
-  localparam logic [7:0][35:0] FIRST_XY = first_table();
+  localparam logic [2**TABLE_ROTATIONS-1:0][33:0] FIRST_XY = first_table();
 
   // Reset values: the pipeline as it stands after phase 0 for ever
   function automatic rotation_t zero_after(input int stage);
@@ -96,6 +106,14 @@ module iqc_nco
     return value[17:2] + 16'(round_up);
   endfunction
 
+  function automatic logic [17:0] x_wide(input logic [16:0] value);
+    return {1'b0, value};
+  endfunction
+
+  function automatic logic [17:0] y_wide(input logic [16:0] value);
+    return {value[16], value};
+  endfunction
+
   function automatic logic [2:0] zero_directions();
     rotation_t value;
     value = start('0);
@@ -106,8 +124,8 @@ module iqc_nco
   endfunction
 
   localparam rotation_t ZERO_LAST = zero_after(STAGES);
-  localparam logic [15:0] ZERO_C = round_by_4(ZERO_LAST.x);
-  localparam logic [15:0] ZERO_S = round_by_4(ZERO_LAST.y);
+  localparam logic [15:0] ZERO_C = round_by_4(x_wide(ZERO_LAST.x));
+  localparam logic [15:0] ZERO_S = round_by_4(y_wide(ZERO_LAST.y));
 
   // Tracker word, integrated in the cycle after it is presented
   logic        word_valid;
@@ -139,17 +157,24 @@ module iqc_nco
   assign offset_round_up = offset_guard[{1'b0, word_shift}] & (~word_offset[19] | ((offset_guard & offset_mask) != '0));
   assign tracker_sum = 25'($signed(trk_int)) + 25'($signed(offset_shifted)) + 25'(offset_round_up);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic tracker_clk;
+
+  iqc_clock_gate u_tracker_gate (
+    .clk         (clk),
+    .enable      (word_valid),
+    .test_enable (scan_en),
+    .gated_clk   (tracker_clk)
+  );
+
+  always_ff @(posedge tracker_clk or negedge rst_n) begin
     if (!rst_n) begin
       trk_int <= '0;
-    end else if (word_valid) begin
-      if ($signed(tracker_sum) > 25'sd8388607) begin
-        trk_int <= 24'h7fffff;
-      end else if ($signed(tracker_sum) < -25'sd8388608) begin
-        trk_int <= 24'h800000;
-      end else begin
-        trk_int <= tracker_sum[23:0];
-      end
+    end else if ($signed(tracker_sum) > 25'sd8388607) begin
+      trk_int <= 24'h7fffff;
+    end else if ($signed(tracker_sum) < -25'sd8388608) begin
+      trk_int <= 24'h800000;
+    end else begin
+      trk_int <= tracker_sum[23:0];
     end
   end
 
@@ -274,20 +299,29 @@ module iqc_nco
     end
   end
 
-  assign stage_out[0].x = FIRST_XY[table_directions][35:18];
-  assign stage_out[0].y = FIRST_XY[table_directions][17:0];
-  assign stage_out[0].z = 24'($signed(table_residual));
+  // State after the table's rotations
+  /* verilator lint_off UNUSEDSIGNAL */
+  rotation_t                  table_rotated;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [TABLE_ROTATIONS-1:0] table_code;
 
-  // Three rotations a stage
+  assign table_rotated = rotate('{x: '0, y: '0, z: 24'($signed(table_residual))}, PER_STAGE);
+  assign table_code = {table_residual[TABLE_WIDTH-1], table_directions};
+  assign stage_out[0].x = FIRST_XY[table_code][33:17];
+  assign stage_out[0].y = FIRST_XY[table_code][16:0];
+  assign stage_out[0].z = table_rotated.z;
+
+  // Three rotations a stage, two in the first after the table
   for (genvar n = 1; n < STAGES; n++) begin : g_stage
     localparam rotation_t ZERO = zero_after(n + 1);
+    localparam int FIRST = (n == 1) ? TABLE_ROTATIONS : PER_STAGE * n;
     /* verilator lint_off UNUSEDSIGNAL */
     rotation_t   rotated;
     /* verilator lint_on UNUSEDSIGNAL */
-    logic [17:0] x;
-    logic [17:0] y;
+    logic [16:0] x;
+    logic [16:0] y;
 
-    assign rotated = rotate_range(stage_out[n-1], PER_STAGE * n, PER_STAGE);
+    assign rotated = rotate_range(stage_out[n-1], FIRST, PER_STAGE * (n + 1) - FIRST);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -321,36 +355,33 @@ module iqc_nco
     end
   end
 
-  // c = rnd(x_15, 2), s = rnd(y_15, 2), turned into the quadrant
-  logic [15:0] cosine;
-  logic [15:0] sine;
+  // c = rnd(x_15, 2), s = rnd(y_15, 2), turned into the quadrant. The
+  // rounding is symmetric about zero, so -rnd(v, 2) is taken as the
+  // inverted upper bits plus the inverted round-up bit, and one incrementer
+  // serves each output.
+  logic [1:0]  quadrant;
+  logic [17:0] cosine_source;
+  logic [17:0] sine_source;
+  logic        cosine_negate;
+  logic        sine_negate;
+  logic        cosine_round;
+  logic        sine_round;
 
-  assign cosine = round_by_4(stage_out[STAGES-1].x);
-  assign sine = round_by_4(stage_out[STAGES-1].y);
+  assign quadrant = stage_quadrant[STAGES-1];
+  assign cosine_source = quadrant[0] ? y_wide(stage_out[STAGES-1].y) : x_wide(stage_out[STAGES-1].x);
+  assign sine_source = quadrant[0] ? x_wide(stage_out[STAGES-1].x) : y_wide(stage_out[STAGES-1].y);
+  assign cosine_negate = quadrant[1] ^ quadrant[0];
+  assign sine_negate = quadrant[1];
+  assign cosine_round = cosine_source[1] & (~cosine_source[17] | cosine_source[0]);
+  assign sine_round = sine_source[1] & (~sine_source[17] | sine_source[0]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rot_c <= ZERO_C;
       rot_s <= ZERO_S;
     end else begin
-      case (stage_quadrant[STAGES-1])
-        2'd0: begin
-          rot_c <= cosine;
-          rot_s <= sine;
-        end
-        2'd1: begin
-          rot_c <= -sine;
-          rot_s <= cosine;
-        end
-        2'd2: begin
-          rot_c <= -cosine;
-          rot_s <= -sine;
-        end
-        default: begin
-          rot_c <= sine;
-          rot_s <= -cosine;
-        end
-      endcase
+      rot_c <= (cosine_source[17:2] ^ {16{cosine_negate}}) + 16'(cosine_round ^ cosine_negate);
+      rot_s <= (sine_source[17:2] ^ {16{sine_negate}}) + 16'(sine_round ^ sine_negate);
     end
   end
 

@@ -132,25 +132,35 @@ module iqc_window
     end
   end
 
-  // word + rnd(v - word, k), computed as ((word << k) - word + v + 2**(k-1)
-  // - (v < word)) >>> k so that one carry-propagate adder does the work
+  // word + rnd(v - word, k), with rnd rounding half away from zero. Taking
+  // one off a negative difference turns the rounding into a floor, so the
+  // half bit below the shift is the carry into the final sum, and k = 0
+  // gives v itself. Each carry-in rides on an extra low bit of the operands,
+  // so that every sum is one adder of two rows.
   logic [1:0][23:0] updated;
+  logic             keep_value;
+
+  assign keep_value = w2_first | (leak == 3'd0);
 
   for (genvar part = 0; part < 2; part++) begin : g_leak
-    logic signed [23:0] word;
-    logic signed [23:0] value;
-    logic signed [33:0] total;
-    logic signed [33:0] half;
+    logic [23:0]        word;
+    logic [23:0]        value;
     logic               below;
-    logic [23:0]        shifted;
+    logic [25:0]        floored_sum;
+    logic signed [24:0] floored;
+    logic [23:0]        step;
+    logic               half;
+    logic [24:0]        sum;
 
     assign word = captured[w2_branch][24*part +: 24];
     assign value = w2_v[part];
-    assign below = value < word;
-    assign half = (leak == 3'd0) ? 34'sd0 : 34'sd1 <<< (leak - 3'd1);
-    assign total = (34'(word) <<< leak) - 34'(word) + 34'(value) + half - ((leak == 3'd0) ? 34'sd0 : 34'(below));
-    assign shifted = 24'(total >>> leak);
-    assign updated[part] = w2_first ? value : shifted;
+    assign below = $signed(value) < $signed(word);
+    assign floored_sum = {value[23], value, 1'b1} + {~word[23], ~word, ~below};
+    assign floored = floored_sum[25:1];
+    assign step = 24'(floored >>> leak);
+    assign half = floored[leak - 3'd1];
+    assign sum = {word, 1'b1} + {step, half};
+    assign updated[part] = keep_value ? value : sum[24:1];
   end
 
   // First-window mode, set by a restart and cleared by a complete window
@@ -175,8 +185,6 @@ module iqc_window
   logic                s2_valid;
   logic [7:0]          s2_address;
   logic [24:0]         best_magnitude;
-  logic [7:0]          best_position;
-  logic [47:0]         best_word;
   logic                cordic_busy;
   logic [1:0]          search_next;
   logic [BRANCHES-1:0] window_busy;
@@ -246,6 +254,8 @@ module iqc_window
   logic [23:0]        magnitude_q;
   logic [24:0]        magnitude;
   logic               better;
+  logic               best_load;
+  logic               best_clk;
 
   assign candidate_i = captured[search_branch][23:0];
   assign candidate_q = captured[search_branch][47:24];
@@ -253,86 +263,106 @@ module iqc_window
   assign magnitude_q = candidate_q[23] ? 24'(-candidate_q) : candidate_q;
   assign magnitude = 25'(magnitude_i) + 25'(magnitude_q);
   assign better = (s2_address == '0) | (magnitude > best_magnitude);
+  assign best_load = s2_valid & better;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  iqc_clock_gate u_best_gate (
+    .clk         (clk),
+    .enable      (best_load),
+    .test_enable (scan_en),
+    .gated_clk   (best_clk)
+  );
+
+  // The best word goes straight into the CORDIC registers as their start
+  // value, so the search keeps only its magnitude and position. A search
+  // starts only while the CORDIC is idle, and its first load comes three
+  // cycles later, after the peak registers have taken the last angle.
+  logic [7:0] cordic_position;
+
+  always_ff @(posedge best_clk or negedge rst_n) begin
     if (!rst_n) begin
       best_magnitude <= '0;
-      best_position <= '0;
-      best_word <= '0;
-    end else if (s2_valid && better) begin
+      cordic_position <= '0;
+    end else begin
       best_magnitude <= magnitude;
-      best_position <= s2_address;
-      best_word <= captured[search_branch];
+      cordic_position <= s2_address;
     end
   end
 
-  // Vectoring CORDIC on the peak, one micro-rotation a cycle
+  // Vectoring CORDIC on the peak, one micro-rotation a cycle. x starts at
+  // |I| and never falls, and stays below 2**25, while |y| never exceeds
+  // 2**23, so x is held unsigned and both in 25 bits.
   logic                cordic_start;
   logic [1:0]          cordic_branch;
-  logic [7:0]          cordic_position;
   logic [3:0]          cordic_step;
-  logic signed [26:0]  cordic_x;
-  logic signed [26:0]  cordic_y;
+  logic [24:0]         cordic_x;
+  logic signed [24:0]  cordic_y;
   logic [15:0]         cordic_z;
-  logic signed [26:0]  start_i;
-  logic signed [26:0]  start_q;
-  logic signed [26:0]  step_x;
-  logic signed [26:0]  step_y;
-  logic                cordic_enable;
-  logic                cordic_clk;
+  logic signed [24:0]  step_x;
+  logic [24:0]         step_y;
+  logic                y_negative;
+  logic [25:0]         x_sum;
+  logic [25:0]         y_sum;
+  logic [16:0]         z_sum;
+  logic                rotate_enable;
+  logic                rotate_clk;
+  logic                control_enable;
+  logic                control_clk;
 
   assign cordic_start = search_active & s2_valid & (s2_address == 8'd255);
-  assign start_i = 27'($signed(better ? captured[search_branch][23:0] : best_word[23:0]));
-  assign start_q = 27'($signed(better ? captured[search_branch][47:24] : best_word[47:24]));
   // The step counts to 15, so the angle table is read with two zero entries
   // past its end, which keeps every value of the step defined
   logic [15:0][15:0] angle_table;
   assign angle_table = {32'd0, ANGLE_ATAN};
 
   assign step_x = cordic_y >>> cordic_step;
-  assign step_y = cordic_x >>> cordic_step;
-  assign cordic_enable = cordic_start | cordic_busy;
+  assign step_y = cordic_x >> cordic_step;
+  assign y_negative = cordic_y[24];
+  assign x_sum = {cordic_x, 1'b1} + {step_x ^ {25{y_negative}}, y_negative};
+  assign y_sum = {cordic_y, 1'b1} + {step_y ^ {25{~y_negative}}, ~y_negative};
+  assign z_sum = {cordic_z, 1'b1} + {angle_table[cordic_step] ^ {16{y_negative}}, y_negative};
+  assign rotate_enable = best_load | cordic_busy;
+  assign control_enable = cordic_start | cordic_busy;
+
+  iqc_clock_gate u_rotate_gate (
+    .clk         (clk),
+    .enable      (rotate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (rotate_clk)
+  );
 
   iqc_clock_gate u_cordic_gate (
     .clk         (clk),
-    .enable      (cordic_enable),
+    .enable      (control_enable),
     .test_enable (scan_en),
-    .gated_clk   (cordic_clk)
+    .gated_clk   (control_clk)
   );
 
-  always_ff @(posedge cordic_clk or negedge rst_n) begin
+  always_ff @(posedge rotate_clk or negedge rst_n) begin
     if (!rst_n) begin
-      cordic_busy <= 1'b0;
-      cordic_branch <= '0;
-      cordic_position <= '0;
-      cordic_step <= '0;
       cordic_x <= '0;
       cordic_y <= '0;
       cordic_z <= '0;
+    end else if (best_load) begin
+      cordic_x <= 25'(magnitude_i);
+      cordic_y <= candidate_i[23] ? -25'(candidate_q) : 25'(candidate_q);
+      cordic_z <= {candidate_i[23], 15'd0};
+    end else begin
+      cordic_x <= x_sum[25:1];
+      cordic_y <= y_sum[25:1];
+      cordic_z <= z_sum[16:1];
+    end
+  end
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cordic_busy <= 1'b0;
+      cordic_branch <= '0;
+      cordic_step <= '0;
     end else if (cordic_start) begin
       cordic_busy <= 1'b1;
       cordic_branch <= search_branch;
-      cordic_position <= better ? s2_address : best_position;
       cordic_step <= '0;
-      if (start_i < 0) begin
-        cordic_x <= -start_i;
-        cordic_y <= -start_q;
-        cordic_z <= 16'h8000;
-      end else begin
-        cordic_x <= start_i;
-        cordic_y <= start_q;
-        cordic_z <= '0;
-      end
     end else begin
-      if (cordic_y >= 0) begin
-        cordic_x <= cordic_x + step_x;
-        cordic_y <= cordic_y - step_y;
-        cordic_z <= cordic_z + angle_table[cordic_step];
-      end else begin
-        cordic_x <= cordic_x - step_x;
-        cordic_y <= cordic_y + step_y;
-        cordic_z <= cordic_z - angle_table[cordic_step];
-      end
       cordic_step <= cordic_step + 4'd1;
       if (cordic_step == 4'(ANGLE_ROTATIONS - 1)) begin
         cordic_busy <= 1'b0;
@@ -351,45 +381,58 @@ module iqc_window
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      peak_position <= '0;
-      peak_angle <= '0;
-    end else if (cordic_done) begin
-      peak_position[cordic_branch] <= cordic_position;
-      peak_angle[cordic_branch] <= cordic_z;
+  for (genvar b = 0; b < BRANCHES; b++) begin : g_peak
+    logic peak_here;
+    logic peak_clk;
+
+    assign peak_here = cordic_done & (cordic_branch == 2'(b));
+
+    iqc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (peak_here),
+      .test_enable (scan_en),
+      .gated_clk   (peak_clk)
+    );
+
+    always_ff @(posedge peak_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        peak_position[b] <= '0;
+        peak_angle[b] <= '0;
+      end else begin
+        peak_position[b] <= cordic_position;
+        peak_angle[b] <= cordic_z;
+      end
     end
   end
 
   // Samples that passed the x stage after the last position of a window
-  // but before its item got here, and whether any of them was held
-  logic [CORR_LATENCY-2:0]      seen_valid;
-  logic [CORR_LATENCY-2:0][1:0] seen_branch;
-  logic [CORR_LATENCY-2:0]      seen_held;
-  logic [1:0]                   in_flight;
-  logic                         held_in_flight;
+  // but before its item got here, and whether any of them was held. The
+  // slots turn every cycle and the item follows its sample's x stage by
+  // CORR_LATENCY cycles, so only the samples BRANCHES and 2 * BRANCHES
+  // cycles after it can be of the window's branch, and no branch needs to
+  // be compared.
+  localparam int SEEN = CORR_LATENCY - BRANCHES;
+
+  logic [SEEN-1:0] seen_valid;
+  logic [SEEN-1:0] seen_held;
+  logic [1:0]      in_flight;
+  logic            held_in_flight;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       seen_valid <= '0;
-      seen_branch <= '0;
       seen_held <= '0;
     end else begin
-      seen_valid <= {seen_valid[CORR_LATENCY-3:0], x_valid};
-      seen_branch <= {seen_branch[CORR_LATENCY-3:0], x_branch};
-      seen_held <= {seen_held[CORR_LATENCY-3:0], hold[x_branch]};
+      seen_valid <= {seen_valid[SEEN-2:0], x_valid};
+      seen_held <= {seen_held[SEEN-2:0], hold[x_branch]};
     end
   end
 
   always_comb begin
     in_flight = '0;
     held_in_flight = 1'b0;
-    if (x_valid && x_branch == win_branch) begin
-      in_flight = in_flight + 2'd1;
-      held_in_flight = hold[x_branch];
-    end
-    for (int s = 0; s < CORR_LATENCY - 1; s++) begin
-      if (seen_valid[s] && seen_branch[s] == win_branch) begin
+    for (int s = 0; s < SEEN; s++) begin
+      if ((CORR_LATENCY - 1 - s) % BRANCHES == 0 && seen_valid[s]) begin
         in_flight = in_flight + 2'd1;
         held_in_flight = held_in_flight | seen_held[s];
       end
@@ -483,13 +526,17 @@ module iqc_window
     end
   end
 
+  logic [16:0]        half_less_one;
+  logic [17:0]        biased_sum;
   logic signed [16:0] biased;
   logic signed [16:0] step;
   logic               f2_valid;
   logic [1:0]         f2_branch;
   logic signed [16:0] f2_step;
 
-  assign biased = 17'($signed(f1_difference)) + (17'sd1 <<< (f1_shift - 4'd1)) - 17'(f1_difference[15]);
+  assign half_less_one = (17'd1 << (f1_shift - 4'd1)) - 17'd1;
+  assign biased_sum = {f1_difference[15], f1_difference, 1'b1} + {half_less_one, ~f1_difference[15]};
+  assign biased = biased_sum[17:1];
   assign step = biased >>> f1_shift;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -522,16 +569,30 @@ module iqc_window
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      est <= '0;
-    end else begin
-      for (int b = 0; b < BRANCHES; b++) begin
-        if (restore_valid && restore_branch == 2'(b)) begin
-          est[b] <= restore_est;
-        end else if (apply && f2_branch == 2'(b)) begin
-          est[b] <= est_next;
-        end
+  for (genvar b = 0; b < BRANCHES; b++) begin : g_estimate
+    logic restore_here;
+    logic apply_here;
+    logic estimate_enable;
+    logic estimate_clk;
+
+    assign restore_here = restore_valid & (restore_branch == 2'(b));
+    assign apply_here = apply & (f2_branch == 2'(b));
+    assign estimate_enable = restore_here | apply_here;
+
+    iqc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (estimate_enable),
+      .test_enable (scan_en),
+      .gated_clk   (estimate_clk)
+    );
+
+    always_ff @(posedge estimate_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        est[b] <= '0;
+      end else if (restore_here) begin
+        est[b] <= restore_est;
+      end else begin
+        est[b] <= est_next;
       end
     end
   end
@@ -553,7 +614,6 @@ module iqc_window
       r2_valid <= 1'b0;
       read_memory <= '0;
       corr_read_ack <= 1'b0;
-      corr_read_data <= '0;
     end else begin
       if (read_issue) begin
         read_waiting <= 1'b1;
@@ -564,9 +624,23 @@ module iqc_window
       r1_valid <= read_issue;
       r2_valid <= r1_valid;
       corr_read_ack <= r2_valid;
-      if (r2_valid) begin
-        corr_read_data <= captured[read_memory];
-      end
+    end
+  end
+
+  logic read_clk;
+
+  iqc_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (r2_valid),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      corr_read_data <= '0;
+    end else begin
+      corr_read_data <= captured[read_memory];
     end
   end
 
