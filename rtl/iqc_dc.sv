@@ -104,25 +104,17 @@ module iqc_dc
   for (genvar part = 0; part < 2; part++) begin : g_step
     logic [20:0] error;
     logic [21:0] error_guard;
-    logic [20:0] shifted;
+    logic [19:0] shifted;
     logic        round_up;
-    logic [21:0] total;
 
     assign error = {p2_raw[part][11], p2_raw[part], 8'd0} - 21'($signed(p2_dc[part]));
     assign error_guard = {error, 1'b0};
-    assign shifted = 21'($signed(error) >>> p2_shift);
+    assign shifted = 20'($signed(error) >>> p2_shift);
     assign round_up = error_guard[{1'b0, p2_shift}] & (~error[20] | ((error_guard & shift_mask) != '0));
-    assign total = 22'($signed(p2_dc[part])) + 22'($signed(shifted)) + 22'(round_up);
 
-    always_comb begin
-      if ($signed(total) > 22'sd524287) begin
-        p2_next[part] = 20'h7ffff;
-      end else if ($signed(total) < -22'sd524288) begin
-        p2_next[part] = 20'h80000;
-      end else begin
-        p2_next[part] = total[19:0];
-      end
-    end
+    // The rounded step never overshoots r * 256, so the new estimate lies
+    // between the old one and r * 256 and the saturation can be left out.
+    assign p2_next[part] = p2_dc[part] + shifted + 20'(round_up);
   end
 
   // Estimates of the branches, each clocked only when it changes

@@ -24,7 +24,6 @@ module iqc_derotator
   // P4: products in carry-save, I = yi*C - yq*S, Q = yi*S + yq*C
   localparam int V_WIDTH = 29;
   localparam int V_ROWS = 2 * BOOTH_DIGITS + 1;
-  localparam int V_LEVELS = csa_levels(V_ROWS);
   localparam logic [V_WIDTH-1:0] V_CONSTANT = V_WIDTH'(booth_constant(2, BOOTH_DIGITS, 16, 0));
 
   function automatic csa_plane_t v_variable_plane();
@@ -42,7 +41,9 @@ module iqc_derotator
     return plane;
   endfunction
 
-  localparam csa_bits_t V_BITS = csa_final_bits(V_ROWS, v_variable_plane(), csa_constant_plane(V_ROWS, CSA_MAX_WIDTH'(V_CONSTANT)));
+  localparam csa_plan_t V_PLAN = csa_plan(V_ROWS, V_WIDTH, v_variable_plane(), csa_constant_plane(V_ROWS, CSA_MAX_WIDTH'(V_CONSTANT)));
+  localparam csa_bits_t V_BITS = csa_plan_bits(V_PLAN);
+  localparam int V_POOL = V_PLAN.inputs + 1 + 2 * V_PLAN.adders;
 
   booth_word_t booth_i;
   booth_word_t booth_q;
@@ -57,7 +58,7 @@ module iqc_derotator
 
   for (genvar part = 0; part < 2; part++) begin : g_part
     logic [V_WIDTH-1:0] rows [V_ROWS];
-    logic [V_WIDTH-1:0] tree [V_LEVELS+1][V_ROWS] /* verilator split_var */;
+    logic [V_POOL-1:0]  pool /* verilator split_var */;
     booth_word_t [1:0]  multiplier;
     logic [1:0][15:0]   multiplicand;
     logic [1:0]         last_negs;
@@ -95,26 +96,38 @@ module iqc_derotator
       rows[V_ROWS-1] = V_CONSTANT | (V_WIDTH'(last_negs) << (2 * BOOTH_DIGITS - 2));
     end
 
-    // Carry-save adders, three rows into two on every level
-    assign tree[0] = rows;
+    // Column compression to two rows
+    assign pool[0] = 1'b1;
 
-    for (genvar l = 0; l < V_LEVELS; l++) begin : g_level
-      localparam int ROWS_IN = csa_rows_at(V_ROWS, l);
-      localparam int GROUPS = ROWS_IN / 3;
-      for (genvar g = 0; g < GROUPS; g++) begin : g_group
-        assign tree[l+1][2*g] = tree[l][3*g] ^ tree[l][3*g+1] ^ tree[l][3*g+2];
-        assign tree[l+1][2*g+1] = ((tree[l][3*g] & tree[l][3*g+1]) | (tree[l][3*g] & tree[l][3*g+2]) | (tree[l][3*g+1] & tree[l][3*g+2])) << 1;
-      end
-      for (genvar r = 3 * GROUPS; r < ROWS_IN; r++) begin : g_pass
-        assign tree[l+1][r-GROUPS] = tree[l][r];
-      end
-      for (genvar r = csa_rows_after(ROWS_IN); r < V_ROWS; r++) begin : g_unused
-        assign tree[l+1][r] = '0;
+    for (genvar n = 1; n <= V_PLAN.inputs; n++) begin : g_input
+      localparam int ROW = int'(V_PLAN.input_row[n]);
+      localparam int COLUMN = int'(V_PLAN.input_column[n]);
+
+      assign pool[n] = rows[ROW][COLUMN];
+    end
+
+    for (genvar n = 0; n < V_PLAN.adders; n++) begin : g_adder
+      localparam int SUM = V_PLAN.inputs + 1 + 2 * n;
+      localparam int A = int'(V_PLAN.operand[n][0]);
+      localparam int B = int'(V_PLAN.operand[n][1]);
+      localparam int C = int'(V_PLAN.operand[n][2]);
+
+      if (V_PLAN.full[n]) begin : g_full
+        assign pool[SUM] = pool[A] ^ pool[B] ^ pool[C];
+        assign pool[SUM+1] = (pool[A] & pool[B]) | (pool[A] & pool[C]) | (pool[B] & pool[C]);
+      end else begin : g_half
+        assign pool[SUM] = pool[A] ^ pool[B];
+        assign pool[SUM+1] = pool[A] & pool[B];
       end
     end
 
-    assign product_sum[part] = tree[V_LEVELS][0];
-    assign product_carry[part] = tree[V_LEVELS][1];
+    for (genvar i = 0; i < V_WIDTH; i++) begin : g_result
+      localparam int SUM_BIT = int'(V_PLAN.result[0][i]);
+      localparam int CARRY_BIT = int'(V_PLAN.result[1][i]);
+
+      assign product_sum[part][i] = V_PLAN.used[0][i] ? pool[SUM_BIT] : 1'b0;
+      assign product_carry[part][i] = V_PLAN.used[1][i] ? pool[CARRY_BIT] : 1'b0;
+    end
   end
 
   logic                    p5_valid;
@@ -190,28 +203,50 @@ module iqc_derotator
   localparam int WAIT = 4;
 
   logic [WAIT-1:0]             wait_valid;
-  logic [WAIT-1:0][1:0]        wait_branch;
   logic [WAIT-1:0][1:0][13:0]  wait_result;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wait_valid <= '0;
-      wait_branch <= '0;
-      wait_result <= '0;
     end else begin
       wait_valid[0] <= p5_valid;
-      wait_branch[0] <= p5_branch;
-      if (p5_valid) begin
-        wait_result[0] <= p5_result;
-      end
       for (int n = 1; n < WAIT; n++) begin
         wait_valid[n] <= wait_valid[n-1];
-        wait_branch[n] <= wait_branch[n-1];
-        if (wait_valid[n-1]) begin
-          wait_result[n] <= wait_result[n-1];
-        end
       end
     end
+  end
+
+  // Each result stage is clocked only for a valid sample
+  for (genvar n = 0; n < WAIT; n++) begin : g_wait
+    logic             enable;
+    logic             gated_clk;
+    logic [1:0][13:0] data;
+    logic [1:0][13:0] result;
+
+    if (n == 0) begin : g_first
+      assign enable = p5_valid;
+      assign data = p5_result;
+    end else begin : g_next
+      assign enable = wait_valid[n-1];
+      assign data = wait_result[n-1];
+    end
+
+    iqc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (enable),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        result <= '0;
+      end else begin
+        result <= data;
+      end
+    end
+
+    assign wait_result[n] = result;
   end
 
   // P9: output registers, one bank a branch
@@ -219,7 +254,9 @@ module iqc_derotator
   logic [1:0] last_branch;
 
   assign last_valid = wait_valid[WAIT-1];
-  assign last_branch = wait_branch[WAIT-1];
+
+  // The slots repeat every four cycles, so the branch in P9 is the one in P5
+  assign last_branch = p5_branch;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

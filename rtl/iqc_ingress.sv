@@ -10,6 +10,7 @@ module iqc_ingress
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
   input  logic [BRANCHES-1:0]        dec_valid,
   input  logic [BRANCHES*12-1:0]     dec_i,
   input  logic [BRANCHES*12-1:0]     dec_q,
@@ -38,10 +39,16 @@ module iqc_ingress
     end
   end
 
-  // Input registers
+  // Input registers, each clocked only when it captures a sample
   for (genvar b = 0; b < BRANCHES; b++) begin : g_branch
-    logic handed_on;
-    logic captured;
+    logic        handed_on;
+    logic        captured;
+    logic        overrun;
+    logic        counting;
+    logic        capture_clk;
+    logic        count_clk;
+    logic [11:0] bank_i;
+    logic [11:0] bank_q;
 
     assign handed_on = next_slot == 2'(b);
     assign captured = dec_valid[b] & ~handed_on;
@@ -49,48 +56,92 @@ module iqc_ingress
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         waiting[b] <= 1'b0;
-        waiting_i[b] <= '0;
-        waiting_q[b] <= '0;
       end else begin
         waiting[b] <= captured | (waiting[b] & ~handed_on);
-        if (captured) begin
-          waiting_i[b] <= dec_i[12*b +: 12];
-          waiting_q[b] <= dec_q[12*b +: 12];
-        end
       end
     end
 
+    iqc_clock_gate u_capture_gate (
+      .clk         (clk),
+      .enable      (captured),
+      .test_enable (scan_en),
+      .gated_clk   (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bank_i <= '0;
+        bank_q <= '0;
+      end else begin
+        bank_i <= dec_i[12*b +: 12];
+        bank_q <= dec_q[12*b +: 12];
+      end
+    end
+
+    assign waiting_i[b] = bank_i;
+    assign waiting_q[b] = bank_q;
+
     // A new sample replaces one that has not entered yet
+    assign overrun = dec_valid[b] & waiting[b];
+    assign counting = overrun & (overruns[b] != 16'hffff);
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         overrun_seen[b] <= 1'b0;
+      end else begin
+        overrun_seen[b] <= overrun_seen[b] | overrun;
+      end
+    end
+
+    iqc_clock_gate u_count_gate (
+      .clk         (clk),
+      .enable      (counting),
+      .test_enable (scan_en),
+      .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
+      if (!rst_n) begin
         overruns[b] <= '0;
-      end else if (dec_valid[b] & waiting[b]) begin
-        overrun_seen[b] <= 1'b1;
-        if (overruns[b] != 16'hffff) begin
-          overruns[b] <= overruns[b] + 16'd1;
-        end
+      end else begin
+        overruns[b] <= overruns[b] + 16'd1;
       end
     end
   end
 
-  // P1 register
+  // P1 register, clocked only when a sample enters
+  logic entering;
+  logic entry_clk;
+
+  assign entering = dec_valid[next_slot] | waiting[next_slot];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       p1_valid <= 1'b0;
       p1_branch <= '0;
+    end else begin
+      p1_valid <= entering;
+      p1_branch <= next_slot;
+    end
+  end
+
+  iqc_clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (entering),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk or negedge rst_n) begin
+    if (!rst_n) begin
       p1_i <= '0;
       p1_q <= '0;
+    end else if (dec_valid[next_slot]) begin
+      p1_i <= dec_i[12*next_slot +: 12];
+      p1_q <= dec_q[12*next_slot +: 12];
     end else begin
-      p1_valid <= dec_valid[next_slot] | waiting[next_slot];
-      p1_branch <= next_slot;
-      if (dec_valid[next_slot]) begin
-        p1_i <= dec_i[12*next_slot +: 12];
-        p1_q <= dec_q[12*next_slot +: 12];
-      end else if (waiting[next_slot]) begin
-        p1_i <= waiting_i[next_slot];
-        p1_q <= waiting_q[next_slot];
-      end
+      p1_i <= waiting_i[next_slot];
+      p1_q <= waiting_q[next_slot];
     end
   end
 

@@ -191,37 +191,7 @@ package iqc_pkg;
     return total;
   endfunction
 
-  // Rows left by one level of carry-save adders, and levels down to two rows
-  function automatic int csa_rows_after(input int rows);
-    return (rows / 3) * 2 + rows % 3;
-  endfunction
-
-  function automatic int csa_rows_at(input int rows, input int level);
-    int count;
-    count = rows;
-    for (int l = 0; l < level; l++) begin
-      count = csa_rows_after(count);
-    end
-    return count;
-  endfunction
-
-  function automatic int csa_levels(input int rows);
-    int count;
-    int levels;
-    count = rows;
-    levels = 0;
-    for (int l = 0; l < 16; l++) begin
-      if (count > 2) begin
-        count = csa_rows_after(count);
-        levels++;
-      end
-    end
-    return levels;
-  endfunction
-
-  // Bits of the two rows that a carry-save tree leaves, found by running the
-  // tree on flags. A bit is variable when some input can change it, and
-  // otherwise holds the value given, so a register needs only the variable bits.
+  // Partial product rows: which bits can change, and the values of the others
   localparam int CSA_MAX_ROWS = 48;
   localparam int CSA_MAX_WIDTH = 40;
 
@@ -234,67 +204,195 @@ package iqc_pkg;
     logic [CSA_MAX_WIDTH-1:0] carry_value;
   } csa_bits_t;
 
-  function automatic csa_bits_t csa_final_bits(input int rows, input csa_plane_t variable, input csa_plane_t value);
-    csa_plane_t               now_variable;
-    csa_plane_t               now_value;
-    csa_plane_t               next_variable;
-    csa_plane_t               next_value;
-    logic [CSA_MAX_WIDTH-1:0] av;
-    logic [CSA_MAX_WIDTH-1:0] bv;
-    logic [CSA_MAX_WIDTH-1:0] cv;
-    logic [CSA_MAX_WIDTH-1:0] a;
-    logic [CSA_MAX_WIDTH-1:0] b;
-    logic [CSA_MAX_WIDTH-1:0] c;
-    logic [CSA_MAX_WIDTH-1:0] carry_variable;
-    int                       count;
-    int                       groups;
-    now_variable = variable;
-    for (int r = 0; r < CSA_MAX_ROWS; r++) begin
-      now_value[r] = value[r] & ~variable[r];
-    end
-    count = rows;
-    for (int l = 0; l < 16; l++) begin
-      if (count > 2) begin
-        groups = count / 3;
-        next_variable = '0;
-        next_value = '0;
-        for (int g = 0; g < CSA_MAX_ROWS / 3; g++) begin
-          if (g < groups) begin
-            av = now_variable[3*g];
-            bv = now_variable[3*g+1];
-            cv = now_variable[3*g+2];
-            a = now_value[3*g];
-            b = now_value[3*g+1];
-            c = now_value[3*g+2];
-            carry_variable = (av & bv) | (av & cv) | (bv & cv) | (av & ~bv & ~cv & (b ^ c)) | (bv & ~av & ~cv & (a ^ c)) | (cv & ~av & ~bv & (a ^ b));
-            next_variable[2*g] = av | bv | cv;
-            next_value[2*g] = (a ^ b ^ c) & ~(av | bv | cv);
-            next_variable[2*g+1] = carry_variable << 1;
-            next_value[2*g+1] = (((a & b) | (a & c) | (b & c)) & ~carry_variable) << 1;
-          end
-        end
-        for (int r = 0; r < CSA_MAX_ROWS; r++) begin
-          if (r >= 3 * groups && r < count) begin
-            next_variable[r-groups] = now_variable[r];
-            next_value[r-groups] = now_value[r];
-          end
-        end
-        now_variable = next_variable;
-        now_value = next_value;
-        count = csa_rows_after(count);
-      end
-    end
-    csa_final_bits.sum_variable = now_variable[0];
-    csa_final_bits.carry_variable = now_variable[1];
-    csa_final_bits.sum_value = now_value[0];
-    csa_final_bits.carry_value = now_value[1];
-  endfunction
-
   function automatic csa_plane_t csa_constant_plane(input int rows, input logic [CSA_MAX_WIDTH-1:0] constant);
     csa_plane_t plane;
     plane = '0;
     plane[rows-1] = constant;
     return plane;
   endfunction
+
+  // Column compression of partial product rows into two rows (Dadda). A
+  // column is reduced only as far as the next height of the series 2, 3, 4,
+  // 6, 9, 13, 19, 28 needs, so few half adders are spent. A bit is variable
+  // when some input can change it, and a register then needs only the
+  // variable bits of the two rows. The bits are numbered: 0 is a constant
+  // one, 1 to inputs are the variable input bits in row order, and adder n
+  // writes its sum to inputs + 1 + 2n and its carry to the number after.
+  // Constant input bits are summed into one word first.
+  // Sized for the largest tree, the tap products at three taps (37 rows).
+  localparam int PLAN_MAX_INPUTS = 768;
+  localparam int PLAN_MAX_ADDERS = 768;
+  localparam int PLAN_MAX_HEIGHT = 48;
+  localparam int PLAN_ID_BITS = 12;
+
+  typedef struct packed {
+    int                                                 inputs;
+    int                                                 adders;
+    logic [PLAN_MAX_INPUTS:0][5:0]                      input_row;
+    logic [PLAN_MAX_INPUTS:0][5:0]                      input_column;
+    logic [PLAN_MAX_ADDERS-1:0]                         full;
+    logic [PLAN_MAX_ADDERS-1:0][2:0][PLAN_ID_BITS-1:0]  operand;
+    logic [1:0][CSA_MAX_WIDTH-1:0]                      used;
+    logic [1:0][CSA_MAX_WIDTH-1:0]                      constant;
+    logic [1:0][CSA_MAX_WIDTH-1:0][PLAN_ID_BITS-1:0]    result;
+  } csa_plan_t;
+
+  function automatic csa_plan_t csa_plan(input int rows, input int width, input csa_plane_t variable, input csa_plane_t value);
+    csa_plan_t                                          plan;
+    int                                                 inputs;
+    int                                                 adders;
+    logic [PLAN_MAX_INPUTS:0][5:0]                      input_row;
+    logic [PLAN_MAX_INPUTS:0][5:0]                      input_column;
+    logic [PLAN_MAX_ADDERS-1:0]                         full;
+    logic [PLAN_MAX_ADDERS-1:0][2:0][PLAN_ID_BITS-1:0]  operand;
+    logic [1:0][CSA_MAX_WIDTH-1:0]                      used;
+    logic [1:0][CSA_MAX_WIDTH-1:0]                      ones;
+    logic [1:0][CSA_MAX_WIDTH-1:0][PLAN_ID_BITS-1:0]    result;
+    int                                                 count [CSA_MAX_WIDTH];
+    int                                                 bits [CSA_MAX_WIDTH*PLAN_MAX_HEIGHT];
+    int                                                 carry_count [CSA_MAX_WIDTH+1];
+    int                                                 carries [(CSA_MAX_WIDTH+1)*PLAN_MAX_HEIGHT];
+    int                                                 next_count;
+    int                                                 next_bits [PLAN_MAX_HEIGHT];
+    int                                                 merged_count;
+    int                                                 merged [PLAN_MAX_HEIGHT];
+    logic [CSA_MAX_WIDTH-1:0]                           constant;
+    int                                                 heights [8];
+    int                                                 tallest;
+    int                                                 height;
+    int                                                 taken;
+    int                                                 sum;
+
+    inputs = 0;
+    adders = 0;
+    input_row = '0;
+    input_column = '0;
+    full = '0;
+    for (int n = 0; n < PLAN_MAX_ADDERS; n++) begin
+      operand[n] = '0;
+    end
+    used = '0;
+    ones = '0;
+    result = '0;
+    constant = '0;
+    for (int i = 0; i < CSA_MAX_WIDTH; i++) begin
+      count[i] = 0;
+    end
+
+    // Constant ones first, as the earliest bits of their columns
+    for (int r = 0; r < rows; r++) begin
+      constant = constant + (value[r] & ~variable[r]);
+    end
+    for (int i = 0; i < width; i++) begin
+      if (constant[i]) begin
+        bits[i*PLAN_MAX_HEIGHT+count[i]] = 0;
+        count[i]++;
+      end
+    end
+    for (int r = 0; r < rows; r++) begin
+      for (int i = 0; i < width; i++) begin
+        if (variable[r][i]) begin
+          inputs++;
+          input_row[inputs] = 6'(r);
+          input_column[inputs] = 6'(i);
+          bits[i*PLAN_MAX_HEIGHT+count[i]] = inputs;
+          count[i]++;
+        end
+      end
+    end
+
+    // Heights of the stages, the last one 2
+    tallest = 0;
+    for (int i = 0; i < width; i++) begin
+      tallest = (count[i] > tallest) ? count[i] : tallest;
+    end
+    heights[0] = 2;
+    for (int s = 1; s < 8; s++) begin
+      heights[s] = heights[s-1] * 3 / 2;
+    end
+
+    for (int s = 7; s >= 0; s--) begin
+      if (heights[s] < tallest) begin
+        for (int i = 0; i <= width; i++) begin
+          carry_count[i] = 0;
+        end
+        for (int i = 0; i < width; i++) begin
+          height = count[i] + carry_count[i];
+          taken = 0;
+          next_count = 0;
+          while (height > heights[s] && count[i] - taken >= 2) begin
+            sum = inputs + 1 + 2 * adders;
+            operand[adders][0] = PLAN_ID_BITS'(bits[i*PLAN_MAX_HEIGHT+taken]);
+            operand[adders][1] = PLAN_ID_BITS'(bits[i*PLAN_MAX_HEIGHT+taken+1]);
+            if (height - heights[s] >= 2 && count[i] - taken >= 3) begin
+              full[adders] = 1'b1;
+              operand[adders][2] = PLAN_ID_BITS'(bits[i*PLAN_MAX_HEIGHT+taken+2]);
+              taken += 3;
+              height -= 2;
+            end else begin
+              taken += 2;
+              height -= 1;
+            end
+            next_bits[next_count] = sum;
+            next_count++;
+            carries[(i+1)*PLAN_MAX_HEIGHT+carry_count[i+1]] = sum + 1;
+            carry_count[i+1]++;
+            adders++;
+          end
+
+          // Bits left over, then this stage's sums, then the carries from below
+          merged_count = 0;
+          for (int b = taken; b < count[i]; b++) begin
+            merged[merged_count] = bits[i*PLAN_MAX_HEIGHT+b];
+            merged_count++;
+          end
+          for (int b = 0; b < next_count; b++) begin
+            merged[merged_count] = next_bits[b];
+            merged_count++;
+          end
+          for (int b = 0; b < carry_count[i]; b++) begin
+            merged[merged_count] = carries[i*PLAN_MAX_HEIGHT+b];
+            merged_count++;
+          end
+          for (int b = 0; b < merged_count; b++) begin
+            bits[i*PLAN_MAX_HEIGHT+b] = merged[b];
+          end
+          count[i] = merged_count;
+        end
+        tallest = heights[s];
+      end
+    end
+
+    // The two rows left, with the constant ones marked
+    for (int i = 0; i < width; i++) begin
+      for (int r = 0; r < 2; r++) begin
+        if (count[i] > r) begin
+          used[r][i] = 1'b1;
+          ones[r][i] = bits[i*PLAN_MAX_HEIGHT+r] == 0;
+          result[r][i] = PLAN_ID_BITS'(bits[i*PLAN_MAX_HEIGHT+r]);
+        end
+      end
+    end
+    plan.inputs = inputs;
+    plan.adders = adders;
+    plan.input_row = input_row;
+    plan.input_column = input_column;
+    plan.full = full;
+    plan.operand = operand;
+    plan.used = used;
+    plan.constant = ones;
+    plan.result = result;
+    return plan;
+  endfunction
+
+  // Flags of the two rows that a plan leaves
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic csa_bits_t csa_plan_bits(input csa_plan_t plan);
+    csa_plan_bits.sum_variable = plan.used[0] & ~plan.constant[0];
+    csa_plan_bits.carry_variable = plan.used[1] & ~plan.constant[1];
+    csa_plan_bits.sum_value = plan.constant[0];
+    csa_plan_bits.carry_value = plan.constant[1];
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
 endpackage

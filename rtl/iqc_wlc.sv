@@ -101,7 +101,6 @@ module iqc_wlc
   localparam int S_WIDTH = 32;
   localparam int S_PRODUCTS = 2 * TAPS;
   localparam int S_ROWS = S_PRODUCTS * DIGITS + 1;
-  localparam int S_LEVELS = csa_levels(S_ROWS);
   localparam logic [S_WIDTH-1:0] S_CONSTANT = S_WIDTH'(booth_constant(S_PRODUCTS, DIGITS, 18, 1 << 16));
 
   function automatic csa_plane_t s_variable_plane();
@@ -119,7 +118,9 @@ module iqc_wlc
     return plane;
   endfunction
 
-  localparam csa_bits_t S_BITS = csa_final_bits(S_ROWS, s_variable_plane(), csa_constant_plane(S_ROWS, CSA_MAX_WIDTH'(S_CONSTANT)));
+  localparam csa_plan_t S_PLAN = csa_plan(S_ROWS, S_WIDTH, s_variable_plane(), csa_constant_plane(S_ROWS, CSA_MAX_WIDTH'(S_CONSTANT)));
+  localparam csa_bits_t S_BITS = csa_plan_bits(S_PLAN);
+  localparam int S_POOL = S_PLAN.inputs + 1 + 2 * S_PLAN.adders;
 
   booth_word_t [TAPS-1:0] s_booth_i;
   booth_word_t [TAPS-1:0] s_booth_q;
@@ -167,7 +168,7 @@ module iqc_wlc
 
   for (genvar part = 0; part < 2; part++) begin : g_s_part
     logic [S_WIDTH-1:0] rows [S_ROWS];
-    logic [S_WIDTH-1:0] tree [S_LEVELS+1][S_ROWS] /* verilator split_var */;
+    logic [S_POOL-1:0]  pool /* verilator split_var */;
     logic [2:0]         last_negs;
 
     // Partial product rows, each with the negation bit of the row below
@@ -195,26 +196,38 @@ module iqc_wlc
       rows[S_ROWS-1] = S_CONSTANT | (S_WIDTH'(last_negs) << (2 * DIGITS - 2));
     end
 
-    // Carry-save adders, three rows into two on every level
-    assign tree[0] = rows;
+    // Column compression to two rows
+    assign pool[0] = 1'b1;
 
-    for (genvar l = 0; l < S_LEVELS; l++) begin : g_level
-      localparam int ROWS_IN = csa_rows_at(S_ROWS, l);
-      localparam int GROUPS = ROWS_IN / 3;
-      for (genvar g = 0; g < GROUPS; g++) begin : g_group
-        assign tree[l+1][2*g] = tree[l][3*g] ^ tree[l][3*g+1] ^ tree[l][3*g+2];
-        assign tree[l+1][2*g+1] = ((tree[l][3*g] & tree[l][3*g+1]) | (tree[l][3*g] & tree[l][3*g+2]) | (tree[l][3*g+1] & tree[l][3*g+2])) << 1;
-      end
-      for (genvar r = 3 * GROUPS; r < ROWS_IN; r++) begin : g_pass
-        assign tree[l+1][r-GROUPS] = tree[l][r];
-      end
-      for (genvar r = csa_rows_after(ROWS_IN); r < S_ROWS; r++) begin : g_unused
-        assign tree[l+1][r] = '0;
+    for (genvar n = 1; n <= S_PLAN.inputs; n++) begin : g_input
+      localparam int ROW = int'(S_PLAN.input_row[n]);
+      localparam int COLUMN = int'(S_PLAN.input_column[n]);
+
+      assign pool[n] = rows[ROW][COLUMN];
+    end
+
+    for (genvar n = 0; n < S_PLAN.adders; n++) begin : g_adder
+      localparam int SUM = S_PLAN.inputs + 1 + 2 * n;
+      localparam int A = int'(S_PLAN.operand[n][0]);
+      localparam int B = int'(S_PLAN.operand[n][1]);
+      localparam int C = int'(S_PLAN.operand[n][2]);
+
+      if (S_PLAN.full[n]) begin : g_full
+        assign pool[SUM] = pool[A] ^ pool[B] ^ pool[C];
+        assign pool[SUM+1] = (pool[A] & pool[B]) | (pool[A] & pool[C]) | (pool[B] & pool[C]);
+      end else begin : g_half
+        assign pool[SUM] = pool[A] ^ pool[B];
+        assign pool[SUM+1] = pool[A] & pool[B];
       end
     end
 
-    assign s_sum[part] = tree[S_LEVELS][0];
-    assign s_carry[part] = tree[S_LEVELS][1];
+    for (genvar i = 0; i < S_WIDTH; i++) begin : g_result
+      localparam int SUM_BIT = int'(S_PLAN.result[0][i]);
+      localparam int CARRY_BIT = int'(S_PLAN.result[1][i]);
+
+      assign s_sum[part][i] = S_PLAN.used[0][i] ? pool[SUM_BIT] : 1'b0;
+      assign s_carry[part][i] = S_PLAN.used[1][i] ? pool[CARRY_BIT] : 1'b0;
+    end
   end
 
   logic                    p3_valid;
@@ -332,15 +345,12 @@ module iqc_wlc
   // two products instead of four.
   localparam int M_WIDTH = 25;
   localparam int M_ROWS = 2 * DIGITS + 1;
-  localparam int M_LEVELS = csa_levels(M_ROWS);
   localparam logic [M_WIDTH-1:0] M_CONSTANT = M_WIDTH'(booth_constant(2, DIGITS, 12, 0));
   localparam int SQUARE_DIGITS = DIGITS + 1;
   localparam int SQUARE_WIDTH = M_WIDTH + 1;
   localparam int SQUARE_ROWS = SQUARE_DIGITS + 1;
-  localparam int SQUARE_LEVELS = csa_levels(SQUARE_ROWS);
   localparam logic [SQUARE_WIDTH-1:0] SQUARE_CONSTANT = SQUARE_WIDTH'(booth_constant(1, SQUARE_DIGITS, 13, 0));
   localparam int DOUBLE_ROWS = DIGITS + 1;
-  localparam int DOUBLE_LEVELS = csa_levels(DOUBLE_ROWS);
   localparam logic [M_WIDTH-1:0] DOUBLE_CONSTANT = M_WIDTH'(booth_constant(1, DIGITS, 12, 0));
 
   function automatic csa_plane_t m_variable_plane(input int products, input int digits, input int width, input int last_negs);
@@ -358,9 +368,15 @@ module iqc_wlc
     return plane;
   endfunction
 
-  localparam csa_bits_t M_BITS = csa_final_bits(M_ROWS, m_variable_plane(2, DIGITS, 13, 2), csa_constant_plane(M_ROWS, CSA_MAX_WIDTH'(M_CONSTANT)));
-  localparam csa_bits_t SQUARE_BITS = csa_final_bits(SQUARE_ROWS, m_variable_plane(1, SQUARE_DIGITS, 14, 1), csa_constant_plane(SQUARE_ROWS, CSA_MAX_WIDTH'(SQUARE_CONSTANT)));
-  localparam csa_bits_t DOUBLE_BITS = csa_final_bits(DOUBLE_ROWS, m_variable_plane(1, DIGITS, 13, 1), csa_constant_plane(DOUBLE_ROWS, CSA_MAX_WIDTH'(DOUBLE_CONSTANT)));
+  localparam csa_plan_t M_PLAN = csa_plan(M_ROWS, M_WIDTH, m_variable_plane(2, DIGITS, 13, 2), csa_constant_plane(M_ROWS, CSA_MAX_WIDTH'(M_CONSTANT)));
+  localparam csa_plan_t SQUARE_PLAN = csa_plan(SQUARE_ROWS, M_WIDTH, m_variable_plane(1, SQUARE_DIGITS, 14, 1), csa_constant_plane(SQUARE_ROWS, CSA_MAX_WIDTH'(SQUARE_CONSTANT)));
+  localparam csa_plan_t DOUBLE_PLAN = csa_plan(DOUBLE_ROWS, M_WIDTH, m_variable_plane(1, DIGITS, 13, 1), csa_constant_plane(DOUBLE_ROWS, CSA_MAX_WIDTH'(DOUBLE_CONSTANT)));
+  localparam csa_bits_t M_BITS = csa_plan_bits(M_PLAN);
+  localparam csa_bits_t SQUARE_BITS = csa_plan_bits(SQUARE_PLAN);
+  localparam csa_bits_t DOUBLE_BITS = csa_plan_bits(DOUBLE_PLAN);
+  localparam int M_POOL = M_PLAN.inputs + 1 + 2 * M_PLAN.adders;
+  localparam int SQUARE_POOL = SQUARE_PLAN.inputs + 1 + 2 * SQUARE_PLAN.adders;
+  localparam int DOUBLE_POOL = DOUBLE_PLAN.inputs + 1 + 2 * DOUBLE_PLAN.adders;
 
   function automatic logic [3:0][M_WIDTH-1:0] m_bits(input int k, input int part);
     csa_bits_t bits;
@@ -404,7 +420,9 @@ module iqc_wlc
   logic [12:0]             square_difference;
   booth_square_t           square_booth;
   logic [SQUARE_WIDTH-1:0] square_rows [SQUARE_ROWS];
-  logic [SQUARE_WIDTH-1:0] square_tree [SQUARE_LEVELS+1][SQUARE_ROWS] /* verilator split_var */;
+  logic [SQUARE_POOL-1:0]  square_pool /* verilator split_var */;
+  logic [M_WIDTH-1:0]      square_sum_row;
+  logic [M_WIDTH-1:0]      square_carry_row;
 
   assign square_sum = 13'($signed(y_i)) + 13'($signed(y_q));
   assign square_difference = 13'($signed(y_i)) - 13'($signed(y_q));
@@ -431,29 +449,47 @@ module iqc_wlc
     square_rows[SQUARE_ROWS-1][2*SQUARE_DIGITS-2] = square_booth[SQUARE_DIGITS-1].neg;
   end
 
-  assign square_tree[0] = square_rows;
+  // Column compression to two rows
+  assign square_pool[0] = 1'b1;
 
-  for (genvar l = 0; l < SQUARE_LEVELS; l++) begin : g_square_level
-    localparam int ROWS_IN = csa_rows_at(SQUARE_ROWS, l);
-    localparam int GROUPS = ROWS_IN / 3;
-    for (genvar g = 0; g < GROUPS; g++) begin : g_group
-      assign square_tree[l+1][2*g] = square_tree[l][3*g] ^ square_tree[l][3*g+1] ^ square_tree[l][3*g+2];
-      assign square_tree[l+1][2*g+1] = ((square_tree[l][3*g] & square_tree[l][3*g+1]) | (square_tree[l][3*g] & square_tree[l][3*g+2]) | (square_tree[l][3*g+1] & square_tree[l][3*g+2])) << 1;
-    end
-    for (genvar r = 3 * GROUPS; r < ROWS_IN; r++) begin : g_pass
-      assign square_tree[l+1][r-GROUPS] = square_tree[l][r];
-    end
-    for (genvar r = csa_rows_after(ROWS_IN); r < SQUARE_ROWS; r++) begin : g_unused
-      assign square_tree[l+1][r] = '0;
+  for (genvar n = 1; n <= SQUARE_PLAN.inputs; n++) begin : g_square_input
+    localparam int ROW = int'(SQUARE_PLAN.input_row[n]);
+    localparam int COLUMN = int'(SQUARE_PLAN.input_column[n]);
+
+    assign square_pool[n] = square_rows[ROW][COLUMN];
+  end
+
+  for (genvar n = 0; n < SQUARE_PLAN.adders; n++) begin : g_square_adder
+    localparam int SUM = SQUARE_PLAN.inputs + 1 + 2 * n;
+    localparam int A = int'(SQUARE_PLAN.operand[n][0]);
+    localparam int B = int'(SQUARE_PLAN.operand[n][1]);
+    localparam int C = int'(SQUARE_PLAN.operand[n][2]);
+
+    if (SQUARE_PLAN.full[n]) begin : g_full
+      assign square_pool[SUM] = square_pool[A] ^ square_pool[B] ^ square_pool[C];
+      assign square_pool[SUM+1] = (square_pool[A] & square_pool[B]) | (square_pool[A] & square_pool[C]) | (square_pool[B] & square_pool[C]);
+    end else begin : g_half
+      assign square_pool[SUM] = square_pool[A] ^ square_pool[B];
+      assign square_pool[SUM+1] = square_pool[A] & square_pool[B];
     end
   end
 
-  assign m_sum[0][0] = square_tree[SQUARE_LEVELS][0][M_WIDTH-1:0];
-  assign m_carry[0][0] = square_tree[SQUARE_LEVELS][1][M_WIDTH-1:0];
+  for (genvar i = 0; i < M_WIDTH; i++) begin : g_square_result
+    localparam int SUM_BIT = int'(SQUARE_PLAN.result[0][i]);
+    localparam int CARRY_BIT = int'(SQUARE_PLAN.result[1][i]);
+
+    assign square_sum_row[i] = SQUARE_PLAN.used[0][i] ? square_pool[SUM_BIT] : 1'b0;
+    assign square_carry_row[i] = SQUARE_PLAN.used[1][i] ? square_pool[CARRY_BIT] : 1'b0;
+  end
+
+  assign m_sum[0][0] = square_sum_row;
+  assign m_carry[0][0] = square_carry_row;
 
   // k = 0, imaginary part, yi * yq doubled by a shift of both rows
-  logic [M_WIDTH-1:0] double_rows [DOUBLE_ROWS];
-  logic [M_WIDTH-1:0] double_tree [DOUBLE_LEVELS+1][DOUBLE_ROWS] /* verilator split_var */;
+  logic [M_WIDTH-1:0]     double_rows [DOUBLE_ROWS];
+  logic [DOUBLE_POOL-1:0] double_pool /* verilator split_var */;
+  logic [M_WIDTH-1:0]     double_sum_row;
+  logic [M_WIDTH-1:0]     double_carry_row;
 
   always_comb begin
     for (int r = 0; r < DOUBLE_ROWS; r++) begin
@@ -476,25 +512,41 @@ module iqc_wlc
     double_rows[DOUBLE_ROWS-1][2*DIGITS-2] = m_booth_i[DIGITS-1].neg;
   end
 
-  assign double_tree[0] = double_rows;
+  // Column compression to two rows
+  assign double_pool[0] = 1'b1;
 
-  for (genvar l = 0; l < DOUBLE_LEVELS; l++) begin : g_double_level
-    localparam int ROWS_IN = csa_rows_at(DOUBLE_ROWS, l);
-    localparam int GROUPS = ROWS_IN / 3;
-    for (genvar g = 0; g < GROUPS; g++) begin : g_group
-      assign double_tree[l+1][2*g] = double_tree[l][3*g] ^ double_tree[l][3*g+1] ^ double_tree[l][3*g+2];
-      assign double_tree[l+1][2*g+1] = ((double_tree[l][3*g] & double_tree[l][3*g+1]) | (double_tree[l][3*g] & double_tree[l][3*g+2]) | (double_tree[l][3*g+1] & double_tree[l][3*g+2])) << 1;
-    end
-    for (genvar r = 3 * GROUPS; r < ROWS_IN; r++) begin : g_pass
-      assign double_tree[l+1][r-GROUPS] = double_tree[l][r];
-    end
-    for (genvar r = csa_rows_after(ROWS_IN); r < DOUBLE_ROWS; r++) begin : g_unused
-      assign double_tree[l+1][r] = '0;
+  for (genvar n = 1; n <= DOUBLE_PLAN.inputs; n++) begin : g_double_input
+    localparam int ROW = int'(DOUBLE_PLAN.input_row[n]);
+    localparam int COLUMN = int'(DOUBLE_PLAN.input_column[n]);
+
+    assign double_pool[n] = double_rows[ROW][COLUMN];
+  end
+
+  for (genvar n = 0; n < DOUBLE_PLAN.adders; n++) begin : g_double_adder
+    localparam int SUM = DOUBLE_PLAN.inputs + 1 + 2 * n;
+    localparam int A = int'(DOUBLE_PLAN.operand[n][0]);
+    localparam int B = int'(DOUBLE_PLAN.operand[n][1]);
+    localparam int C = int'(DOUBLE_PLAN.operand[n][2]);
+
+    if (DOUBLE_PLAN.full[n]) begin : g_full
+      assign double_pool[SUM] = double_pool[A] ^ double_pool[B] ^ double_pool[C];
+      assign double_pool[SUM+1] = (double_pool[A] & double_pool[B]) | (double_pool[A] & double_pool[C]) | (double_pool[B] & double_pool[C]);
+    end else begin : g_half
+      assign double_pool[SUM] = double_pool[A] ^ double_pool[B];
+      assign double_pool[SUM+1] = double_pool[A] & double_pool[B];
     end
   end
 
-  assign m_sum[0][1] = double_tree[DOUBLE_LEVELS][0] << 1;
-  assign m_carry[0][1] = double_tree[DOUBLE_LEVELS][1] << 1;
+  for (genvar i = 0; i < M_WIDTH; i++) begin : g_double_result
+    localparam int SUM_BIT = int'(DOUBLE_PLAN.result[0][i]);
+    localparam int CARRY_BIT = int'(DOUBLE_PLAN.result[1][i]);
+
+    assign double_sum_row[i] = DOUBLE_PLAN.used[0][i] ? double_pool[SUM_BIT] : 1'b0;
+    assign double_carry_row[i] = DOUBLE_PLAN.used[1][i] ? double_pool[CARRY_BIT] : 1'b0;
+  end
+
+  assign m_sum[0][1] = double_sum_row << 1;
+  assign m_carry[0][1] = double_carry_row << 1;
 
   // k >= 1: I = yi*yki - yq*ykq, Q = yi*ykq + yq*yki, with the y histories
   // of the branch selected in P3
@@ -520,7 +572,7 @@ module iqc_wlc
     for (genvar k = 1; k < TAPS; k++) begin : g_m_tap
       for (genvar part = 0; part < 2; part++) begin : g_m_part
         logic [M_WIDTH-1:0] rows [M_ROWS];
-        logic [M_WIDTH-1:0] tree [M_LEVELS+1][M_ROWS] /* verilator split_var */;
+        logic [M_POOL-1:0]  pool /* verilator split_var */;
         booth_word_t [1:0]  multiplier;
         logic [1:0][11:0]   multiplicand;
         logic [1:0]         last_negs;
@@ -557,25 +609,38 @@ module iqc_wlc
           rows[M_ROWS-1] = M_CONSTANT | (M_WIDTH'(last_negs) << (2 * DIGITS - 2));
         end
 
-        assign tree[0] = rows;
+        // Column compression to two rows
+        assign pool[0] = 1'b1;
 
-        for (genvar l = 0; l < M_LEVELS; l++) begin : g_level
-          localparam int ROWS_IN = csa_rows_at(M_ROWS, l);
-          localparam int GROUPS = ROWS_IN / 3;
-          for (genvar g = 0; g < GROUPS; g++) begin : g_group
-            assign tree[l+1][2*g] = tree[l][3*g] ^ tree[l][3*g+1] ^ tree[l][3*g+2];
-            assign tree[l+1][2*g+1] = ((tree[l][3*g] & tree[l][3*g+1]) | (tree[l][3*g] & tree[l][3*g+2]) | (tree[l][3*g+1] & tree[l][3*g+2])) << 1;
-          end
-          for (genvar r = 3 * GROUPS; r < ROWS_IN; r++) begin : g_pass
-            assign tree[l+1][r-GROUPS] = tree[l][r];
-          end
-          for (genvar r = csa_rows_after(ROWS_IN); r < M_ROWS; r++) begin : g_unused
-            assign tree[l+1][r] = '0;
+        for (genvar n = 1; n <= M_PLAN.inputs; n++) begin : g_input
+          localparam int ROW = int'(M_PLAN.input_row[n]);
+          localparam int COLUMN = int'(M_PLAN.input_column[n]);
+
+          assign pool[n] = rows[ROW][COLUMN];
+        end
+
+        for (genvar n = 0; n < M_PLAN.adders; n++) begin : g_adder
+          localparam int SUM = M_PLAN.inputs + 1 + 2 * n;
+          localparam int A = int'(M_PLAN.operand[n][0]);
+          localparam int B = int'(M_PLAN.operand[n][1]);
+          localparam int C = int'(M_PLAN.operand[n][2]);
+
+          if (M_PLAN.full[n]) begin : g_full
+            assign pool[SUM] = pool[A] ^ pool[B] ^ pool[C];
+            assign pool[SUM+1] = (pool[A] & pool[B]) | (pool[A] & pool[C]) | (pool[B] & pool[C]);
+          end else begin : g_half
+            assign pool[SUM] = pool[A] ^ pool[B];
+            assign pool[SUM+1] = pool[A] & pool[B];
           end
         end
 
-        assign m_sum[k][part] = tree[M_LEVELS][0];
-        assign m_carry[k][part] = tree[M_LEVELS][1];
+        for (genvar i = 0; i < M_WIDTH; i++) begin : g_result
+          localparam int SUM_BIT = int'(M_PLAN.result[0][i]);
+          localparam int CARRY_BIT = int'(M_PLAN.result[1][i]);
+
+          assign m_sum[k][part][i] = M_PLAN.used[0][i] ? pool[SUM_BIT] : 1'b0;
+          assign m_carry[k][part][i] = M_PLAN.used[1][i] ? pool[CARRY_BIT] : 1'b0;
+        end
       end
     end
   end
@@ -645,29 +710,42 @@ module iqc_wlc
       logic [M_WIDTH-1:0] moment;
       logic [25:0]        moment_guard;
       logic               guard;
-      logic [M_WIDTH-1:0] shifted;
+      logic [19:0]        shifted;
       logic               round_up;
       logic [17:0]        tap_old;
       logic               round_keep;
-      logic [25:0]        tap_sum;
+      logic [4:0]         top_same;
+      logic               fits;
+      logic [20:0]        tap_sum;
       logic [14:0]        target_sum;
       logic               target_round_up;
 
       assign moment = p5_sum[k][part] + p5_carry[k][part];
       assign moment_guard = {moment, 1'b0};
-      assign shifted = M_WIDTH'($signed(moment) >>> p5_mu_shift);
+      assign shifted = 20'($signed(moment) >>> p5_mu_shift);
       assign guard = (p5_mu_shift > 5'd25) ? moment[M_WIDTH-1] : moment_guard[p5_mu_shift];
       assign round_up = guard & (~moment[M_WIDTH-1] | ((moment_guard & mu_mask) != '0));
       assign tap_old = (part == 0) ? taps_i[p5_branch][k] : taps_q[p5_branch][k];
 
+      // A step beyond 20 bits saturates the tap whatever its value, so only
+      // the low 20 bits of the shifted moment are added. They hold it when
+      // the moment bits that shift into bits 19 to 24 all equal its sign.
+      for (genvar j = 0; j < 5; j++) begin : g_top
+        assign top_same[j] = moment[19+j] == moment[M_WIDTH-1];
+      end
+
+      assign fits = &(top_same | mu_mask[4:0]);
+
       // w - shifted - round_up, as w + ~shifted + ~round_up
       assign round_keep = ~round_up;
-      assign tap_sum = 26'($signed(tap_old)) + ~26'($signed(shifted)) + 26'(round_keep);
+      assign tap_sum = 21'($signed(tap_old)) + ~21'($signed(shifted)) + 21'(round_keep);
 
       always_comb begin
-        if ($signed(tap_sum) > 26'sd131071) begin
+        if (!fits) begin
+          p5_tap[k][part] = moment[M_WIDTH-1] ? 18'h1ffff : 18'h20000;
+        end else if ($signed(tap_sum) > 21'sd131071) begin
           p5_tap[k][part] = 18'h1ffff;
-        end else if ($signed(tap_sum) < -26'sd131072) begin
+        end else if ($signed(tap_sum) < -21'sd131072) begin
           p5_tap[k][part] = 18'h20000;
         end else begin
           p5_tap[k][part] = tap_sum[17:0];
