@@ -64,6 +64,7 @@ module iqc
   logic        cfg_restart;
   iqc_status_t status;
   iqc_cfg_t    committed;
+  iqc_cfg_t    held_cfg;
   logic [10:0] sram_select;
   logic        access_valid;
   logic [1:0]  access_kind;
@@ -105,7 +106,8 @@ module iqc
     .access_wdata (access_wdata),
     .core_alive   (core_alive),
     .access_done  (access_done),
-    .access_rdata (access_rdata)
+    .access_rdata (access_rdata),
+    .held_cfg     (held_cfg)
   );
 
   iqc_cdc u_cdc (
@@ -124,6 +126,7 @@ module iqc
     .core_alive        (core_alive),
     .access_done       (access_done),
     .access_rdata      (access_rdata),
+    .held_cfg          (held_cfg),
     .cfg               (cfg),
     .cfg_restart       (cfg_restart),
     .status            (status),
@@ -150,6 +153,7 @@ module iqc
   iqc_ingress u_ingress (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .dec_valid    (dec_valid),
     .dec_i        (dec_i),
     .dec_q        (dec_q),

@@ -31,7 +31,8 @@ module iqc_apb
   output logic [31:0] access_wdata,
   input  logic        core_alive,
   input  logic        access_done,
-  input  logic [31:0] access_rdata
+  input  logic [31:0] access_rdata,
+  input  iqc_cfg_t    held_cfg
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4951_4301;
@@ -201,11 +202,13 @@ module iqc_apb
     .gated_clk   (select_clk)
   );
 
+  // The crossing's held vector is the committed configuration with the
+  // access's word written, and it stays so until the access ends.
   always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       committed <= CFG_DEFAULT;
     end else begin
-      committed <= cfg_write(committed, access_index, access_wdata);
+      committed <= held_cfg;
     end
   end
 

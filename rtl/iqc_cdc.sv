@@ -27,6 +27,7 @@ module iqc_cdc
   output logic        core_alive,
   output logic        access_done,
   output logic [31:0] access_rdata,
+  output iqc_cfg_t    held_cfg,
   // core side
   output iqc_cfg_t    cfg,
   output logic        cfg_restart,
@@ -170,7 +171,6 @@ module iqc_cdc
 
   // Held vector. It has no reset, so that an APB reset cannot change it
   // under a capture, and it is loaded only while the handshake is idle.
-  iqc_cfg_t    held_cfg;
   logic        held_reload;
   logic [1:0]  held_kind;
   logic [9:0]  held_index;
@@ -209,6 +209,7 @@ module iqc_cdc
   logic         capture;
   logic         sample_status;
   logic         read_done;
+  logic         hist_answered;
   logic [63:0]  read_word;
   logic [31:0]  status_word;
 
@@ -218,7 +219,7 @@ module iqc_cdc
   assign serve = request_clk & (held_reload | reloaded);
   assign capture = (serve_state == SERVE_IDLE) & serve & (held_kind == KIND_CONFIG);
   assign sample_status = (serve_state == SERVE_IDLE) & serve & (held_kind == KIND_STATUS);
-  assign read_done = (serve_state == SERVE_READ) & (held_select[10] ? hist_read_ack : corr_read_ack);
+  assign read_done = (serve_state == SERVE_READ) & (held_select[10] ? hist_answered : corr_read_ack);
   assign read_word = held_select[10] ? hist_read_data : {16'd0, corr_read_data};
 
   always_ff @(posedge clk or negedge handshake_clk_rst_n) begin
@@ -231,7 +232,9 @@ module iqc_cdc
       hist_read_req <= 1'b0;
       hist_read_memory <= 1'b0;
       hist_read_address <= '0;
+      hist_answered <= 1'b0;
     end else begin
+      hist_answered <= hist_read_ack;
       case (serve_state)
         SERVE_IDLE: begin
           if (serve) begin
@@ -267,11 +270,16 @@ module iqc_cdc
     end
   end
 
-  // Response, held while the acknowledge is high
+  // Response, held while the acknowledge is high. A history word is on
+  // hist_read_data only in the cycle of hist_read_ack, so the response takes
+  // it then, and the read ends one cycle later to keep the answer's timing
+  // at the APB ports.
+  logic read_load;
   logic response_enable;
   logic response_clk;
 
-  assign response_enable = sample_status | read_done;
+  assign read_load = (serve_state == SERVE_READ) & (held_select[10] ? hist_read_ack : corr_read_ack);
+  assign response_enable = sample_status | read_load;
 
   iqc_clock_gate u_response_gate (
     .clk         (clk),
@@ -281,7 +289,7 @@ module iqc_cdc
   );
 
   always_ff @(posedge response_clk) begin
-    if (read_done) begin
+    if (read_load) begin
       response <= held_index[0] ? read_word[31:0] : read_word[63:32];
     end else begin
       response <= status_word;

@@ -1,10 +1,11 @@
 // Fade detection, history records and restore
 //
 // Each branch tracks its amplitude, decides fades and holds, and at the first
-// sample of every symbol copies its state into a staging register that is
-// written to its history SRAM as four words. When a fade ends the record
-// RESTORE_DIST back is read into the same staging register and handed to the
-// data path in the last held sample, so the next sample runs on it.
+// sample of every symbol writes a record of its state to its history SRAM as
+// four words, the first straight from the taps and moments and the others
+// from a staging register. When a fade ends the record RESTORE_DIST back is
+// read into the staging register and handed to the data path in the last
+// held sample, so the next sample runs on it.
 module iqc_logger
   import iqc_pkg::*;
 #(
@@ -98,45 +99,47 @@ module iqc_logger
     end
   end
 
-  // X stage: amp + rnd(8 (|xi| + |xq|) - amp, k) is summed as
-  // (amp << k) - amp + target + 2**(k-1) - (target < amp) and shifted in Y.
+  // X stage: amp + rnd(8 (|xi| + |xq|) - amp, k). For k > 0 the rounding is
+  // floor((d + 2**(k-1) - (d < 0)) / 2**k), an arithmetic shift of the sum.
   logic [BRANCHES-1:0][15:0] amplitude;
   logic [11:0]               magnitude_i;
   logic [11:0]               magnitude_q;
   logic [15:0]               target;
   logic [15:0]               amplitude_old;
-  logic                      below;
-  logic [29:0]               half;
-  logic [29:0]               amplitude_sum;
+  logic [17:0]               difference;
+  logic [17:0]               half;
+  logic                      negative;
+  logic [17:0]               rounded;
+  logic [15:0]               step;
+  logic [15:0]               amplitude_next;
 
   assign magnitude_i = x_i[11] ? 12'(-x_i) : x_i;
   assign magnitude_q = x_q[11] ? 12'(-x_q) : x_q;
   assign target = {16'(magnitude_i) + 16'(magnitude_q)} << 3;
   assign amplitude_old = amplitude[x_branch];
-  assign below = target < amplitude_old;
-  assign half = (amp_shift_x == 4'd0) ? 30'd0 : 30'd1 << (amp_shift_x - 4'd1);
-  assign amplitude_sum = (30'(amplitude_old) << amp_shift_x) - 30'(amplitude_old) + 30'(target) + half
-                       - ((amp_shift_x == 4'd0) ? 30'd0 : 30'(below));
+  assign difference = 18'(target) - 18'(amplitude_old);
+  assign half = (amp_shift_x == 4'd0) ? 18'd0 : 18'd1 << (amp_shift_x - 4'd1);
+  assign negative = (amp_shift_x != 4'd0) & (target < amplitude_old);
+  assign rounded = difference + half - 18'(negative);
+  assign step = 16'($signed(rounded) >>> amp_shift_x);
+  assign amplitude_next = amplitude_old + step;
 
   logic        y_valid;
   logic [1:0]  y_branch;
   logic        y_held;
-  logic [29:0] y_amplitude_sum;
-  logic [63:0] y_state;
+  logic [15:0] y_amplitude;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       y_valid <= 1'b0;
       y_branch <= '0;
       y_held <= 1'b0;
-      y_amplitude_sum <= '0;
-      y_state <= '0;
+      y_amplitude <= '0;
     end else begin
       y_valid <= x_valid;
       y_branch <= x_branch;
       y_held <= hold[x_branch];
-      y_amplitude_sum <= amplitude_sum;
-      y_state <= {x_est, x_dc_q, x_dc_i};
+      y_amplitude <= amplitude_next;
     end
   end
 
@@ -154,7 +157,7 @@ module iqc_logger
   logic                      last_held;
   logic                      log_here;
 
-  assign amplitude_new = 16'(y_amplitude_sum >> amp_shift_y);
+  assign amplitude_new = y_amplitude;
   assign samples_new = samples[y_branch][13] ? samples[y_branch] : samples[y_branch] + 14'd1;
   assign arming = 14'd1 << (amp_shift_y + 4'd2);
   assign armed_new = samples_new >= arming;
@@ -176,62 +179,118 @@ module iqc_logger
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      amplitude <= '0;
-      samples <= '0;
-      tail <= '0;
-      fade <= '0;
-      hold <= '0;
-      armed <= '0;
-    end else if (y_valid) begin
-      amplitude[y_branch] <= amplitude_new;
-      samples[y_branch] <= samples_new;
-      tail[y_branch] <= tail_new;
-      fade[y_branch] <= fade_new;
-      hold[y_branch] <= fade_new | (tail_new != '0);
-      armed[y_branch] <= armed_new;
+  // Branch state, clocked only in the branch's own samples
+  logic [BRANCHES-1:0] state_clk;
+
+  for (genvar b = 0; b < BRANCHES; b++) begin : g_state
+    logic        state_enable;
+    logic [15:0] branch_amplitude;
+    logic [13:0] branch_samples;
+    logic [3:0]  branch_tail;
+    logic        branch_fade;
+    logic        branch_hold;
+    logic        branch_armed;
+
+    assign state_enable = y_valid & (y_branch == 2'(b));
+
+    iqc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (state_enable),
+      .test_enable (scan_en),
+      .gated_clk   (state_clk[b])
+    );
+
+    always_ff @(posedge state_clk[b] or negedge rst_n) begin
+      if (!rst_n) begin
+        branch_amplitude <= '0;
+        branch_samples <= '0;
+        branch_tail <= '0;
+        branch_fade <= 1'b0;
+        branch_hold <= 1'b0;
+        branch_armed <= 1'b0;
+      end else begin
+        branch_amplitude <= amplitude_new;
+        branch_samples <= samples_new;
+        branch_tail <= tail_new;
+        branch_fade <= fade_new;
+        branch_hold <= fade_new | (tail_new != '0);
+        branch_armed <= armed_new;
+      end
     end
+
+    assign amplitude[b] = branch_amplitude;
+    assign samples[b] = branch_samples;
+    assign tail[b] = branch_tail;
+    assign fade[b] = branch_fade;
+    assign hold[b] = branch_hold;
+    assign armed[b] = branch_armed;
   end
 
   // Record pointers. A restore goes back RESTORE_DIST records and drops the
   // ones written after the record it takes. The pointers move in the last
   // held sample, so a restore dropped by a new fade leaves them as they were.
-  // Nothing is logged while held, so they are still those of the fade end.
+  // Nothing is logged while held, so they are still those of the fade end,
+  // and the distance is found again from the record that the restore reads.
+  logic [BRANCHES-1:0][2:0] writes_left;
+  logic [BRANCHES-1:0][4:0] write_record;
+  logic [BRANCHES-1:0]      read_wanted;
+  logic [BRANCHES-1:0][2:0] reads_left;
+  logic [BRANCHES-1:0][4:0] read_record;
+  logic [BRANCHES-1:0]      staged;
   logic [4:0]               pointer;
   logic [5:0]               count;
   logic                     restore_found;
   logic [4:0]               restore_record;
-  logic [BRANCHES-1:0]      restore_move;
-  logic [BRANCHES-1:0][4:0] restore_distance;
+  logic [BRANCHES-1:0]      record_found;
   logic [4:0]               distance;
 
   assign pointer = write_pointer[y_branch];
   assign count = valid_records[y_branch];
   assign restore_found = 6'(restore_dist_y) <= count;
   assign restore_record = pointer - restore_dist_y;
-  assign distance = restore_distance[y_branch];
+  assign distance = pointer - read_record[y_branch];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_pointer <= '0;
-      valid_records <= '0;
-      restore_move <= '0;
-      restore_distance <= '0;
-    end else if (y_valid && log_here) begin
-      write_pointer[y_branch] <= pointer + 5'd1;
-      if (count != 6'd32) begin
-        valid_records[y_branch] <= count + 6'd1;
+  // Every last held sample follows a fade end, which sets record_found, so
+  // the flag is left as it is until the next fade end. The restore bus reads
+  // it in the last held sample.
+  for (genvar b = 0; b < BRANCHES; b++) begin : g_pointer
+    logic [4:0] branch_pointer;
+    logic [5:0] branch_count;
+    logic       branch_found;
+
+    always_ff @(posedge state_clk[b] or negedge rst_n) begin
+      if (!rst_n) begin
+        branch_pointer <= '0;
+        branch_count <= '0;
+        branch_found <= 1'b0;
+      end else if (log_here) begin
+        branch_pointer <= pointer + 5'd1;
+        if (count != 6'd32) begin
+          branch_count <= count + 6'd1;
+        end
+      end else if (fade_end) begin
+        branch_found <= restore_found;
+      end else if (last_held && branch_found) begin
+        branch_pointer <= read_record[b] + 5'd1;
+        branch_count <= count - 6'(distance) + 6'd1;
       end
-    end else if (y_valid && fade_end) begin
-      restore_move[y_branch] <= restore_found;
-      restore_distance[y_branch] <= restore_dist_y;
-    end else if (y_valid && last_held && restore_move[y_branch]) begin
-      write_pointer[y_branch] <= pointer - distance + 5'd1;
-      valid_records[y_branch] <= count - 6'(distance) + 6'd1;
-      restore_move[y_branch] <= 1'b0;
     end
+
+    assign write_pointer[b] = branch_pointer;
+    assign valid_records[b] = branch_count;
+    assign record_found[b] = branch_found;
   end
+
+  // Per memory: in flight reads, two stages to the captured word
+  logic [1:0]      r1_valid;
+  logic [1:0]      r1_apb;
+  logic [1:0]      r1_odd;
+  logic [1:0][1:0] r1_word;
+  logic [1:0]      r2_valid;
+  logic [1:0]      r2_apb;
+  logic [1:0]      r2_odd;
+  logic [1:0][1:0] r2_word;
+  logic            read_waiting;
 
   // History SRAMs, two branches each
   logic [1:0]       ram_select;
@@ -252,37 +311,32 @@ module iqc_logger
     );
 
     // The read access takes most of the period, so the data goes straight
-    // into a register.
-    always_ff @(posedge clk or negedge rst_n) begin
+    // into a register, clocked only after a read.
+    logic        capture_clk;
+    logic [63:0] capture;
+
+    iqc_clock_gate u_capture_gate (
+      .clk         (clk),
+      .enable      (r1_valid[m]),
+      .test_enable (scan_en),
+      .gated_clk   (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk or negedge rst_n) begin
       if (!rst_n) begin
-        captured[m] <= '0;
+        capture <= '0;
       end else begin
-        captured[m] <= ram_read_data[m];
+        capture <= ram_read_data[m];
       end
     end
+
+    assign captured[m] = capture;
   end
 
-  // Branch work: words left to write, words left to read, staged restore
-  logic [BRANCHES-1:0][2:0] writes_left;
-  logic [BRANCHES-1:0][4:0] write_record;
-  logic [BRANCHES-1:0]      read_wanted;
-  logic [BRANCHES-1:0][2:0] reads_left;
-  logic [BRANCHES-1:0][4:0] read_record;
-  logic [BRANCHES-1:0]      staged;
+  // Branch work: grants of the SRAM port
   logic [BRANCHES-1:0]      write_grant;
   logic [BRANCHES-1:0]      read_grant;
   logic [1:0]               apb_grant;
-
-  // Per memory: in flight reads, two stages to the captured word
-  logic [1:0]      r1_valid;
-  logic [1:0]      r1_apb;
-  logic [1:0]      r1_odd;
-  logic [1:0][1:0] r1_word;
-  logic [1:0]      r2_valid;
-  logic [1:0]      r2_apb;
-  logic [1:0]      r2_odd;
-  logic [1:0][1:0] r2_word;
-  logic            read_waiting;
 
   for (genvar m = 0; m < 2; m++) begin : g_grant
     localparam int EVEN = 2 * m;
@@ -290,6 +344,8 @@ module iqc_logger
 
     logic even_writes;
     logic odd_writes;
+    logic even_first;
+    logic odd_first;
     logic even_reads;
     logic odd_reads;
 
@@ -298,77 +354,114 @@ module iqc_logger
     assign even_reads = read_wanted[EVEN] & ~even_writes & (reads_left[EVEN] != '0);
     assign odd_reads = read_wanted[ODD] & ~odd_writes & (reads_left[ODD] != '0);
 
-    assign write_grant[EVEN] = even_writes;
-    assign write_grant[ODD] = odd_writes & ~even_writes;
+    // The first word of a record is written in the cycle after the log,
+    // straight from the taps and moments, which the branch's next sample can
+    // change a cycle later. It goes ahead of the other branch's words, and the
+    // memory is busy in the same cycles as in any other order.
+    assign even_first = writes_left[EVEN] == 3'(WORDS);
+    assign odd_first = writes_left[ODD] == 3'(WORDS);
+    assign write_grant[EVEN] = even_writes & (even_first | ~odd_first);
+    assign write_grant[ODD] = odd_writes & ((odd_first & ~even_first) | ~even_writes);
     assign read_grant[EVEN] = even_reads & ~even_writes & ~odd_writes;
     assign read_grant[ODD] = odd_reads & ~even_reads & ~even_writes & ~odd_writes;
     assign apb_grant[m] = hist_read_req & ~read_waiting & (hist_read_memory == 1'(m))
                         & ~even_writes & ~odd_writes & ~even_reads & ~odd_reads;
   end
 
-  // Staging registers, one per branch
+  // Staging registers, one per branch, a clock gate per word
   logic [BRANCHES-1:0][WORDS-1:0][63:0] staging;
+  logic [BRANCHES-1:0][63:0]            first_word;
   logic                                 restore_valid_next;
 
   for (genvar b = 0; b < BRANCHES; b++) begin : g_branch
     localparam int M = b / 2;
     localparam int ODD = b % 2;
 
-    logic                   sample_here;
-    logic                   log_start;
-    logic                   restore_start;
-    logic                   restore_empty;
-    logic                   read_back;
-    logic                   stage_enable;
-    logic                   stage_clk;
-    logic [WORDS-1:0][63:0] record;
-    logic [WORDS-1:0][63:0] bank;
+    logic sample_here;
+    logic log_start;
+    logic restore_start;
+    logic restore_empty;
+    logic read_back;
+    logic state_load;
 
     assign sample_here = y_valid & (y_branch == 2'(b));
     assign log_start = sample_here & log_here;
     assign restore_start = sample_here & fade_end & restore_found;
     assign restore_empty = sample_here & fade_end & ~restore_found;
     assign read_back = r2_valid[M] & ~r2_apb[M] & (r2_odd[M] == 1'(ODD));
+    assign first_word[b] = {mom_q[b][0], mom_i[b][0], tap_q[b][0], tap_i[b][0]};
 
-    // Record of the state this sample used
-    always_comb begin
-      record = '0;
-      for (int k = 0; k < TAPS; k++) begin
-        record[k] = {mom_q[b][k], mom_i[b][k], tap_q[b][k], tap_i[b][k]};
-      end
-      record[WORDS-1] = y_state;
-    end
+    // The state word is on the X stage's inputs only, so it is taken there in
+    // every sample that could be logged. A branch that is held, or still
+    // writing its last record, keeps the word, and restore reads only come
+    // while the branch is held.
+    assign state_load = x_valid & (x_branch == 2'(b)) & ~hold[b] & (writes_left[b] == '0);
 
-    assign stage_enable = log_start | restore_empty | read_back;
+    for (genvar k = 0; k < WORDS; k++) begin : g_word
+      if (k == 0) begin : g_first
+        logic        word_enable;
+        logic        word_clk;
+        logic [63:0] word;
 
-    iqc_clock_gate u_stage_gate (
-      .clk         (clk),
-      .enable      (stage_enable),
-      .test_enable (scan_en),
-      .gated_clk   (stage_clk)
-    );
+        // The first word is written from the taps and moments themselves, so
+        // its register only takes restores.
+        assign word_enable = read_back & (r2_word[M] == 2'(k));
 
-    always_ff @(posedge stage_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        bank <= '0;
-      end else if (log_start) begin
-        for (int k = 0; k < WORDS; k++) begin
-          if (k < TAPS || k == WORDS - 1) begin
-            bank[k] <= record[k];
+        iqc_clock_gate u_gate (
+          .clk         (clk),
+          .enable      (word_enable),
+          .test_enable (scan_en),
+          .gated_clk   (word_clk)
+        );
+
+        always_ff @(posedge word_clk or negedge rst_n) begin
+          if (!rst_n) begin
+            word <= '0;
+          end else begin
+            word <= captured[M];
           end
         end
-      end else if (restore_empty) begin
-        bank <= '0;
-      end else begin
-        for (int k = 0; k < WORDS; k++) begin
-          if ((k < TAPS || k == WORDS - 1) && r2_word[M] == 2'(k)) begin
-            bank[k] <= captured[M];
+
+        assign staging[b][k] = word;
+      end else if (k < TAPS || k == WORDS - 1) begin : g_loaded
+        logic        load;
+        logic [63:0] source;
+        logic        word_enable;
+        logic        word_clk;
+        logic [63:0] word;
+
+        if (k == WORDS - 1) begin : g_state
+          assign load = state_load;
+          assign source = {x_est, x_dc_q, x_dc_i};
+        end else begin : g_tap
+          assign load = log_start;
+          assign source = {mom_q[b][k], mom_i[b][k], tap_q[b][k], tap_i[b][k]};
+        end
+
+        assign word_enable = load | (read_back & (r2_word[M] == 2'(k)));
+
+        iqc_clock_gate u_gate (
+          .clk         (clk),
+          .enable      (word_enable),
+          .test_enable (scan_en),
+          .gated_clk   (word_clk)
+        );
+
+        always_ff @(posedge word_clk or negedge rst_n) begin
+          if (!rst_n) begin
+            word <= '0;
+          end else if (load) begin
+            word <= source;
+          end else begin
+            word <= captured[M];
           end
         end
+
+        assign staging[b][k] = word;
+      end else begin : g_unused
+        assign staging[b][k] = '0;
       end
     end
-
-    assign staging[b] = bank;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -444,7 +537,9 @@ module iqc_logger
       if (ram_write[m]) begin
         record_index = write_record[write_odd ? ODD : EVEN];
         ram_address[m] = {write_odd, record_index, write_word};
-        if (write_word == 2'(WORDS - 1) || 32'(write_word) < TAPS) begin
+        if (write_word == '0) begin
+          ram_write_data[m] = write_odd ? first_word[ODD] : first_word[EVEN];
+        end else if (write_word == 2'(WORDS - 1) || 32'(write_word) < TAPS) begin
           ram_write_data[m] = staging[write_odd ? ODD : EVEN][write_word];
         end
       end else if (read_grant[EVEN] || read_grant[ODD]) begin
@@ -476,35 +571,35 @@ module iqc_logger
     end
   end
 
-  // APB reads
+  // APB reads. The word is on hist_read_data in the cycle of hist_read_ack.
+  logic read_answered;
+
+  assign hist_read_ack = (r2_valid[0] & r2_apb[0]) | (r2_valid[1] & r2_apb[1]);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_waiting <= 1'b0;
-      hist_read_ack <= 1'b0;
-      hist_read_data <= '0;
+      read_answered <= 1'b0;
     end else begin
       if (apb_grant != '0) begin
         read_waiting <= 1'b1;
-      end else if (hist_read_ack) begin
+      end else if (read_answered) begin
         read_waiting <= 1'b0;
       end
-      hist_read_ack <= 1'b0;
-      for (int m = 0; m < 2; m++) begin
-        if (r2_valid[m] && r2_apb[m]) begin
-          hist_read_ack <= 1'b1;
-          hist_read_data <= captured[m];
-        end
-      end
+      read_answered <= hist_read_ack;
     end
   end
 
-  // Restore bus, in cycle c + 3 of the last held sample
+  assign hist_read_data = captured[hist_read_memory];
+
+  // Restore bus, in cycle c + 3 of the last held sample. A branch with no
+  // record old enough gets zeros.
   logic [WORDS-1:0][63:0] restore_words;
   logic                   restore_enable;
   logic                   restore_clk;
 
   assign restore_valid_next = y_valid & last_held & staged[y_branch];
-  assign restore_words = staging[y_branch];
+  assign restore_words = record_found[y_branch] ? staging[y_branch] : '0;
   assign restore_enable = restore_valid_next;
 
   iqc_clock_gate u_restore_gate (
