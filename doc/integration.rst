@@ -307,6 +307,97 @@ crossing carries 0.21 mA at the workload and 4.5 mA at the estimate,
 well below the 50 mA that five TopVia2 cuts may carry (SG13G2 Process
 Specification, section 2.15).
 
+Spare cells
+-----------
+
+The layout carries spare cells for metal-only ECOs, so that a small logic fix
+changes only the wiring and keeps the base layers. They are added by the
+placement stage (``flow/spares.tcl``) and lie in groups among the registers
+of each unit. :doc:`spares` lists every one of them with its master, kind,
+unit, group and position in the final DEF. It is written by ``make
+spare-table`` from ``build/flow/final/final.def``, and ``make
+check-spare-table`` fails when it no longer matches the layout.
+
+Each group holds the cells below. Every data input is tied low by a tie cell
+of its own group, with at most eight inputs on a tie because of the
+library's fanout limit, and every output is open.
+
+.. list-table:: One group of spare cells
+   :header-rows: 1
+
+   * - Kind
+     - Master
+     - Count
+   * - ``inv``
+     - ``sg13g2_inv_1``
+     - 2
+   * - ``nand2``
+     - ``sg13g2_nand2_1``
+     - 2
+   * - ``nor2``
+     - ``sg13g2_nor2_1``
+     - 2
+   * - ``a21oi``
+     - ``sg13g2_a21oi_1``
+     - 1
+   * - ``a22oi``
+     - ``sg13g2_a22oi_1``
+     - 1
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - 1
+   * - ``flop``
+     - ``sg13g2_dfrbpq_1``
+     - 1
+   * - ``tie``
+     - ``sg13g2_tielo``
+     - 3
+
+The spare cells and their tie cells make up 1% of the instances at the time
+they are added. The groups are dealt out to the units by their register
+counts, and a unit's registers are split into as many parts of equal count,
+cutting across the longer side of the region each time. A group is placed at
+the register nearest the middle of its part, and the spare flop's clock pin
+is joined to that register's clock net. The flop is therefore a sink of the
+clock tree, clocked and gated like its neighbours, with ``D`` and
+``RESET_B`` tied low. The two reset synchronizers hold too few registers to
+get a group. The layout of ``make gds`` holds 420 spare cells and 126 tie
+cells in 42 groups, 546 of its 57,609 instances with fill left out, and
+6,249 um2 or 0.24% of the core area.
+
+The spares never join a scan chain, because they are added after the chains
+are stitched and the flop is a plain ``sg13g2_dfrbpq_1``. They are marked
+``dont_touch`` together with their tie nets, so timing repair never sizes
+or removes them. The flops are marked only once the clock tree is built,
+since the tree builder stops at a sink that it may not change. Their outputs
+drive nothing, so the final netlist stays equal to the RTL, as sign-off's
+``equiv`` and ``rtl`` checks and ``make eqcheck`` on the final netlist show.
+
+The names tell the unit, the group and the kind
+(``spare_<unit>_<group>_<kind>_<n>``). For example,
+``spare_gi_corr_3_nand2_1`` is the second NAND gate of group 3 among the
+registers of ``u_gi_corr``. The tie cells are
+``spare_<unit>_<group>_tie_<n>``, and each drives the net
+``spare_<unit>_<group>_low_<n>``. In the layout database the spares of a
+unit are found by name, for example the NAND gates near ``u_gi_corr`` with
+their positions in um:
+
+.. code-block:: tcl
+
+   set block [ord::get_db_block]
+   set dbu [$block getDbUnitsPerMicron]
+   foreach inst [$block getInsts] {
+       if {![string match spare_gi_corr_*_nand2_* [$inst getName]]} continue
+       set box [$inst getBBox]
+       puts "[$inst getName] [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]"
+   }
+
+To use a spare, an ECO disconnects the inputs it needs from the tie net,
+connects them and the output to the logic to be changed, and reroutes the
+changed nets. ``dont_touch`` must be cleared on the cell and on the tie net
+that it leaves. A spare flop that must run on another clock also needs its
+``CLK`` moved to a leaf net of that clock.
+
 Hand-off views
 --------------
 

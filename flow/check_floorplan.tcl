@@ -306,6 +306,8 @@ set plain_cells [dict keys $scan_masters]
 set all_scan {}
 foreach inst [$block getInsts] {
     set cell [[$inst getMaster] getName]
+    # Spare flops stay plain and out of every chain
+    if {[string match spare_* [$inst getName]]} continue
     if {$cell in $plain_cells} {
         fail "[$inst getName] is still a plain flop"
     }

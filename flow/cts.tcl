@@ -1,11 +1,12 @@
-# Clock tree, then port budgets against the tree's mean arrival, and setup and
-# hold repair on the placed design
+# Clock tree, then port budgets against the tree's mean arrival, setup and hold
+# repair on the placed design, and the reset pins' removal in shift mode
 
 source [file join [file dirname [info script]] load.tcl]
 set out_dir $::env(FLOW_OUT)
 
 read_db $::env(FLOW_IN)/place.odb
 set ::env(SIGNOFF_MODE) impl
+set_mode impl
 read_sdc $::env(FLOW_SDC)
 source $rc_script
 set_dont_use $dont_use_cells
@@ -16,10 +17,38 @@ set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 clock_tree_synthesis -sink_clustering_size 8 -apply_ndr none {*}$cts_options
 set ::clock_tree_built 1
 
+# Spare flops are kept from repair only now, since the tree builder stops at a
+# sink that may not change
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 # Port delays now count from the registers' mean clock arrival
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 repair_timing -setup -hold -hold_margin $hold_margin
+detailed_placement
+
+# Removal of the reset pins in shift mode
+# The layout's mode bounds rst_n and presetn by a maximum delay alone, so the
+# removal check that shift mode makes against the shift clocks is repaired in
+# scenes of its own. The setup margin keeps the hold cells off the pin's path
+# into the reset bypass, whose recovery is the worst setup-type slack there.
+# The shift scenes stay, so the stage's reports below time both modes.
+set ::env(SIGNOFF_MODE) shift
+read_sdc -mode shift $::env(FLOW_SDC)
+set ::env(SIGNOFF_MODE) impl
+dict for {name libs} $corner_libs {
+    define_scene shift_$name -mode shift -liberty $libs
+}
+set_mode impl
+estimate_parasitics -placement
+set shift_paths [find_timing_paths -path_delay max -scenes {shift_slow shift_fast} -group_path_count 1]
+set shift_setup [tcl::mathfunc::min {*}[lmap path $shift_paths {get_property $path slack}]]
+puts [format "cts: worst setup-type slack in shift mode %.3f ns" $shift_setup]
+repair_timing -hold -hold_margin $hold_margin -setup_margin [expr {max(0.0, $shift_setup)}]
 detailed_placement
 check_placement
 

@@ -1,6 +1,7 @@
-# Generated parts of the documents: the pin tables from the abstract and the
-# floorplan picture from the final layout. Both read whatever the flow build
-# holds and never start a flow stage, so run them after make views.
+# Generated parts of the documents: the pin tables from the abstract, the spare
+# cell table and the floorplan picture from the final layout. They read
+# whatever the flow build holds and never start a flow stage, so run them after
+# make views.
 
 FLOW_BUILD ?= build/flow
 DOC_BUILD ?= build/docs
@@ -12,7 +13,8 @@ DOC_CELL_LEFS = $(DOC_PLATFORM)/lef/sg13g2_stdcell.lef \
     $(DOC_PLATFORM)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef $(DOC_PLATFORM)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 PICTURE_WIDTH ?= 1600
 
-.PHONY: pin-table check-pin-table check-pin-table-fault layout-picture
+.PHONY: pin-table check-pin-table check-pin-table-fault layout-picture \
+    spare-table check-spare-table check-spare-table-fault
 
 pin-table:
 	$(PYTHON) flow/pin_table.py $(DOC_LEF) doc/pins.rst
@@ -28,6 +30,22 @@ check-pin-table-fault:
 	! cmp -s $(DOC_LEF) $(DOC_BUILD)/moved_pin.lef
 	if $(PYTHON) flow/pin_table.py --check $(DOC_BUILD)/moved_pin.lef doc/pins.rst; \
 	    then echo "check-pin-table passed a moved pin"; exit 1; fi
+
+spare-table:
+	$(PYTHON) flow/spare_table.py $(addprefix --lef ,$(DOC_CELL_LEFS)) $(DOC_DEF) doc/spares.rst
+
+check-spare-table:
+	$(PYTHON) flow/spare_table.py --check $(addprefix --lef ,$(DOC_CELL_LEFS)) $(DOC_DEF) doc/spares.rst
+
+# One spare cell moved by a site must fail the check
+check-spare-table-fault:
+	mkdir -p $(DOC_BUILD)
+	awk '!moved && /^ *- spare_.* PLACED \( / {match($$0, /PLACED \( [0-9]+/); \
+	    x = substr($$0, RSTART + 9, RLENGTH - 9); sub(/PLACED \( [0-9]+/, "PLACED ( " x + 480); moved = 1} {print}' \
+	    $(DOC_DEF) > $(DOC_BUILD)/moved_spare.def
+	! cmp -s $(DOC_DEF) $(DOC_BUILD)/moved_spare.def
+	if $(PYTHON) flow/spare_table.py --check $(addprefix --lef ,$(DOC_CELL_LEFS)) $(DOC_BUILD)/moved_spare.def doc/spares.rst; \
+	    then echo "check-spare-table passed a moved spare cell"; exit 1; fi
 
 layout-picture:
 	mkdir -p $(DOC_BUILD)

@@ -1,5 +1,6 @@
 # Placement: timing-driven global placement, read registers and scan chains,
-# port buffers, placement again, design repair, setup repair and legal placement
+# port buffers, placement again, spare cells, design repair, setup repair and
+# legal placement
 
 source [file join [file dirname [info script]] load.tcl]
 set out_dir $::env(FLOW_OUT)
@@ -22,6 +23,7 @@ buffer_ports
 
 # Placement again with the chains, then repair on estimated wires
 global_placement -timing_driven -density $place_density -incremental
+source [file join [file dirname [info script]] spares.tcl]
 estimate_parasitics -placement
 repair_design
 detailed_placement
