@@ -12,11 +12,12 @@ NETS = ("VDD", "VSS")
 
 # Narrowest supply wire of each layer: Metal1 rails, the SRAMs' Metal4 pins,
 # the core's Metal5 straps and the TopMetal1 straps
-WIDTH_UM = {"Metal1": 0.44, "Metal4": 2.81, "Metal5": 1.0, "TopMetal1": 3.0}
+WIDTH_UM = {"Metal1": 0.44, "Metal4": 2.81, "Metal5": 1.0, "TopMetal1": 2.1}
 
-# Fewest cuts of any supply via array in the final DEF: 1 x 7 under the rails,
-# 1 x 3 from Metal5 to TopMetal1. TopVia2 is the chip's, 5 cuts a crossing.
-CUTS = {"Via1": 7, "Via2": 7, "Via3": 7, "Via4": 7, "TopVia1": 3, "TopVia2": 5}
+# Fewest cuts of any supply via array in the final DEF: 1 x 2 in every via of
+# a rail's stack, and 1 x 2 from Metal5 to TopMetal1. TopVia2 is the chip's,
+# 5 cuts a crossing.
+CUTS = {"Via1": 2, "Via2": 2, "Via3": 2, "Via4": 2, "TopVia1": 2, "TopVia2": 5}
 VIA_BELOW = {"Metal1": "Via1", "Metal2": "Via2", "Metal3": "Via3", "Metal4": "Via4", "Metal5": "TopVia1"}
 STACK = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 

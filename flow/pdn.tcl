@@ -24,34 +24,60 @@ set metal5_pitch [expr {14 * $row_height}]
 set metal5_offset [expr {3.5 * $row_height - $metal5_width / 2}]
 # TopMetal1 straps: a symmetric pattern whose VDD straps cross both the
 # periphery band (VDD!, the 38.8 um next to the pins) and the array band
-# (VDDARRAY!) of the turned history SRAMs at the west and east edges
-set top1_width 3.0
-set top1_target_pitch 36.0
+# (VDDARRAY!) of the turned history SRAMs at the west and east edges.
+# Every crossing with a rail is a via stack. At the vectorless estimate a
+# single flop draws up to 0.4 mA, near the 0.44 mA that a rail may carry,
+# so the stacks of one net stand 9 um apart and hold two cuts each. A short
+# stack blocks fewer Metal2 and Metal4 tracks, and its higher resistance
+# shares a hot cell's current between the neighbouring stacks. At 2.1 um a
+# strap takes two TopVia1 cuts.
+set top1_width 2.1
+set top1_target_pitch 9.0
 set core_box [[ord::get_db_block] getCoreArea]
 set core_width [expr {([$core_box xMax] - [$core_box xMin]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 set side_depth [expr {[[[ord::get_db] findMaster $history_master] getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 set periphery_band 38.825
 set array_band [expr {$side_depth - 45.465}]
 set clearance 2.0
-set best {}
-for {set offset 4.0} {$offset <= $array_band - $top1_width - $clearance} {set offset [expr {$offset + 0.5}]} {
-    set span [expr {$core_width - 2 * $offset - $top1_width}]
-    for {set count 4} {$count <= 100} {incr count} {
-        set pitch [expr {$span / $count}]
-        set second [expr {$offset + $pitch}]
-        if {$second < $side_depth - $periphery_band + $clearance} continue
-        if {$second + $top1_width > $side_depth - $clearance} continue
-        set miss [expr {abs($pitch - $top1_target_pitch)}]
-        if {$best eq "" || $miss < [lindex $best 0]} {
-            set best [list $miss $offset $pitch]
+# A strap lies in a band when its edges keep the clearance to the band's
+# edges. Bands count from the core's west edge, and the east SRAM mirrors
+# the west one.
+proc strap_in_band {lefts width low high} {
+    global clearance
+    foreach left $lefts {
+        if {$left >= $low + $clearance && $left + $width <= $high - $clearance} {
+            return 1
         }
+    }
+    return 0
+}
+set periphery_low [expr {$side_depth - $periphery_band}]
+set best {}
+set fewest [expr {int($core_width / $top1_target_pitch / 1.5)}]
+set most [expr {int($core_width / $top1_target_pitch * 1.5) + 1}]
+for {set offset 4.0} {$offset <= $array_band - $top1_width - $clearance} {set offset [expr {$offset + 0.5}]} {
+    for {set count $fewest} {$count <= $most} {incr count} {
+        set pitch [expr {floor(($core_width - 2 * $offset - $top1_width) / $count * 100) / 100.0}]
+        set miss [expr {abs($pitch - $top1_target_pitch)}]
+        if {$best ne "" && $miss >= [lindex $best 0]} continue
+        set west {}
+        set east {}
+        for {set index 0} {$index <= $count} {incr index} {
+            set left [expr {$offset + $index * $pitch}]
+            lappend west $left
+            lappend east [expr {$core_width - $left - $top1_width}]
+        }
+        if {![strap_in_band $west $top1_width -$clearance $array_band]} continue
+        if {![strap_in_band $east $top1_width -$clearance $array_band]} continue
+        if {![strap_in_band $west $top1_width $periphery_low $side_depth]} continue
+        if {![strap_in_band $east $top1_width $periphery_low $side_depth]} continue
+        set best [list $miss $offset $pitch]
     }
 }
 if {$best eq ""} {
     error "pdn: no TopMetal1 pattern reaches both supply bands of the side SRAMs"
 }
 lassign $best - top1_offset top1_pitch
-set top1_pitch [expr {floor($top1_pitch * 100) / 100.0}]
 puts [format "pdn: TopMetal1 straps %.1f um wide at a pitch of %.3f um, offset %.1f um" $top1_width $top1_pitch $top1_offset]
 
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
@@ -60,7 +86,8 @@ add_pdn_stripe -grid core -layer Metal5 -width $metal5_width -pitch $metal5_pitc
     -spacing [expr {$metal5_pitch / 2 - $metal5_width}] -offset $metal5_offset
 add_pdn_stripe -grid core -layer TopMetal1 -width $top1_width -pitch $top1_pitch \
     -spacing [expr {$top1_pitch / 2 - $top1_width}] -offset $top1_offset -starts_with POWER -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+set rail_cuts 2
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_cuts
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # North and south SRAM rows: their Metal4 supply pins run upright, so Metal5

@@ -5,7 +5,7 @@ POWER_SOURCES = signoff/iqc.sources.toml
 POWER_BUILD ?= $(FLOW_BUILD)/power
 POWER_IR ?= build/signoff/iqc/ir
 
-.PHONY: power-sources check-power-sources check-power-em check-power-em-fault
+.PHONY: power-sources check-power-sources check-power-em check-power-em-fault power-em-vectorless
 
 power-sources: gds
 	$(PYTHON) flow/power_sources.py $(FINAL_DIR)/final.def $(POWER_SOURCES)
@@ -25,10 +25,30 @@ check-power-em:
 	$(PYTHON) checks/power_em.py $(POWER_IR) --sources $(POWER_SOURCES)
 
 # One more Metal1 segment at 0.5 mA, above the 0.44 mA that a 0.44 um rail may
-# carry, must fail the check
+# carry, must fail the check, and so must one more Via1 array at 0.9 mA, above
+# the 0.8 mA of a rail stack's two cuts
 check-power-em-fault:
-	mkdir -p $(POWER_BUILD)/em_fault
+	mkdir -p $(POWER_BUILD)/em_fault $(POWER_BUILD)/em_fault_via
 	cp $(POWER_IR)/VDD.current.csv $(POWER_IR)/VSS.current.csv $(POWER_BUILD)/em_fault/
 	echo "Metal1,100.0000,100.0000,Metal1,101.0000,100.0000,5.0e-04" >> $(POWER_BUILD)/em_fault/VDD.current.csv
 	if $(PYTHON) checks/power_em.py $(POWER_BUILD)/em_fault --sources $(POWER_SOURCES); then \
 	    echo "check_power_em passed a rail above its limit"; exit 1; fi
+	cp $(POWER_IR)/VDD.current.csv $(POWER_IR)/VSS.current.csv $(POWER_BUILD)/em_fault_via/
+	echo "Metal1,100.0000,100.0000,Metal2,100.0000,100.0000,9.0e-04" >> $(POWER_BUILD)/em_fault_via/VSS.current.csv
+	if $(PYTHON) checks/power_em.py $(POWER_BUILD)/em_fault_via --sources $(POWER_SOURCES); then \
+	    echo "check_power_em passed a via array above its limit"; exit 1; fi
+
+# Segment currents at the flow's vectorless estimate (activity 0.2 on the
+# inputs, slow corner), fed at the crossings, judged by the same check. The
+# estimate is far above the workload, so this run sets the grid's EM margin.
+EM_VECTORLESS_DIR = $(POWER_BUILD)/em_vectorless
+EM_VECTORLESS_DEF ?= $(FINAL_DIR)/final.def
+
+power-em-vectorless: gds
+	rm -rf $(EM_VECTORLESS_DIR)
+	mkdir -p $(EM_VECTORLESS_DIR)
+	EM_DEF=$(EM_VECTORLESS_DEF) EM_SDC=$(FLOW_SDC) EM_SOURCES=$(POWER_SOURCES) EM_OUT=$(EM_VECTORLESS_DIR) \
+	    $(REPORT_TOOL) -no_init -exit -threads $(FLOW_THREADS) flow/power_em_vectorless.tcl > $(EM_VECTORLESS_DIR)/run.log 2>&1 \
+	    || (tail -20 $(EM_VECTORLESS_DIR)/run.log; exit 1)
+	cat $(EM_VECTORLESS_DIR)/vectorless.summary.txt
+	$(PYTHON) checks/power_em.py $(EM_VECTORLESS_DIR) --sources $(POWER_SOURCES)
