@@ -43,8 +43,10 @@ link_design iqc
 set ::env(SIGNOFF_MODE) impl
 read_sdc -read_dir /opt/signoff constraints/iqc.sdc
 
-# The inner stages guide the equivalence check and leave the netlist as it is
-synthesize -effort medium -stages $out_dir/stages
+# High effort also builds at medium and keeps the better, for about 3% fewer
+# cells at this size in five times the time (a minute). The inner stages guide
+# the equivalence check and leave the netlist as it is.
+synthesize -effort high -stages $out_dir/stages
 
 write_netlist $out_dir/iqc.v
 report_results
