@@ -14,13 +14,23 @@ set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 set_global_routing_layer_adjustment Metal3-Metal4 $route_adjustment_middle
 
-# Misses on the extracted layout. The parasitics go through a SPEF file,
-# since the fast corner is timed right only after read_spef.
+# Misses on the extracted layout, each corner at the RC corner that sign-off
+# and the views time it with: maximum RC at the slow corner, minimum at the
+# fast. With the nominal rules for both, a path into an SRAM read 0.22 ns
+# better here than at sign-off. The parasitics go through SPEF files, since
+# the fast corner is timed right only after read_spef.
+source [file join [file dirname [info script]] rc_rules.tcl]
 proc extract {name} {
-    global rcx_rules out_dir
-    extract_parasitics -ext_model_file $rcx_rules
-    write_spef $out_dir/$name.spef
-    read_spef $out_dir/$name.spef
+    global rcx_rules out_dir view_rc_factors
+    foreach corner {slow fast} {
+        set rules $out_dir/rcx_$corner.rules
+        write_scaled_rules $rcx_rules $rules [dict get $view_rc_factors $corner]
+        extract_parasitics -ext_model_file $rules
+        write_spef $out_dir/${name}_$corner.spef
+    }
+    foreach corner {slow fast} {
+        read_spef -corner $corner $out_dir/${name}_$corner.spef
+    }
 }
 
 # The SRAMs' Liberty gives A_DOUT a capacitance limit of zero, which no
