@@ -85,7 +85,7 @@ GDS_CELLS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
 # miss, and leaves the layout unchanged when nothing misses
 eco: route
 	$(STAGE) --stage eco --dir $(ECO_DIR) \
-	    --inputs $(ROUTE_DIR)/route.odb $(FLOW_SDC) $(LAYOUT_COMMON) flow/eco.tcl /opt/signoff/sdc.tcl \
+	    --inputs $(ROUTE_DIR)/route.odb $(FLOW_SDC) $(LAYOUT_COMMON) flow/eco.tcl flow/rc_rules.tcl /opt/signoff/sdc.tcl \
 	    --outputs $(ECO_DIR)/eco.odb $(ECO_DIR)/eco.def $(ECO_DIR)/eco.v \
 	    --setting "threads=$(FLOW_THREADS)" --setting "tool=$$($(LAYOUT_TOOL) -version)" \
 	    --command "$(LAYOUT_HOOKS) FLOW_IN=$(ROUTE_DIR) FLOW_OUT=$(ECO_DIR) FLOW_SDC=$(FLOW_SDC) \
@@ -103,7 +103,7 @@ gds: eco
 # abstract with both corners' parasitics, each corner's timing model with only
 # that corner's libraries loaded, and each mode's constraints
 VIEWS_DIR = $(FLOW_BUILD)/views
-VIEWS_SCRIPTS = flow/settings.tcl flow/views.tcl
+VIEWS_SCRIPTS = flow/settings.tcl flow/views.tcl flow/rc_rules.tcl
 VIEWS_LAYOUT = $(FINAL_DIR)/final.def $(GDS_LEFS)
 VIEWS_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 VIEWS_RUN = VIEWS_DEF=$(FINAL_DIR)/final.def VIEWS_OUT=$(VIEWS_DIR) VIEWS_SDC=$(FLOW_SDC) \
