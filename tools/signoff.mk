@@ -58,9 +58,11 @@ signoff-checks:
 	    CHECKS_BUILD=$(SIGNOFF_CHECKS); \
 	run views "^check_views: (PASS|FAIL)$$" $(MAKE) --no-print-directory check-views; \
 	run pin_table "^pin_table: (PASS|FAIL)" $(MAKE) --no-print-directory check-pin-table; \
+	run spare_table "^spare_table: (PASS|FAIL)" $(MAKE) --no-print-directory check-spare-table; \
 	run power_sources "^check_power_sources:" $(MAKE) --no-print-directory check-power-sources; \
 	run power_em "^check_power_em: (PASS|FAIL)" $(MAKE) --no-print-directory check-power-em \
 	    POWER_IR=$(SIGNOFF_BUILD)/iqc/ir; \
+	run power_em_vectorless "^check_power_em: (PASS|FAIL)" $(MAKE) --no-print-directory power-em-vectorless; \
 	run bench_long "^bench_long:" $(MAKE) --no-print-directory -f tb/bench.mk bench-long \
 	    BENCH_BUILD=$(SIGNOFF_CHECKS)/tb; \
 	exit $$status
