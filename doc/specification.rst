@@ -56,6 +56,10 @@ to 0.
    x  = sat_12(r - rnd(dc, 8))
    dc = sat_20(dc + rnd(r * 256 - dc, DC_SHIFT))      when DC_EN and not held
 
+The rounded step is never larger than the error, so the new estimate always
+lies between ``dc`` and ``r * 256``. ``sat_20`` therefore never acts, and the
+hardware leaves it out.
+
 Widely-linear corrector
 -----------------------
 
@@ -79,7 +83,10 @@ The product of complex numbers is the usual one, so ``w * conj(x)`` has I part
 valid sample, held or not. A tap update from sample ``n`` is in force for
 sample ``n + 1`` of the branch, which can enter the pipeline four cycles
 later. The loop closes in exactly four stages (P2 to P5) with no multicycle
-exception.
+exception. The hardware adds only the low 20 bits of the shifted moment to
+the tap. A step that does not fit them is at least ``2**19`` in size, far
+beyond the 18-bit tap, so the tap saturates whatever its old value and no
+result changes.
 
 Why this update nulls the image: for a proper (circular) signal the
 non-conjugate moment ``E[y[n] y[n-k]]`` is zero, while IQ imbalance makes it
@@ -147,8 +154,9 @@ the sample.
    T24 = 2097152 1238021 654136 332050 166669 83416 41718 20860
          10430 5215 2608 1304 652 326 163
 
-``x_i`` and ``y_i`` fit 18 bits signed, ``z_i`` 24 bits, and ``C`` and ``S``
-16 bits. The output is
+Over all phases ``x_i`` stays between 39,797 and 65,540 and ``y_i`` between
+-47,027 and 47,026, so the hardware holds ``x_i`` unsigned and both in 17
+bits. ``z_i`` fits 24 bits, and ``C`` and ``S`` 16 bits. The output is
 
 .. code-block:: text
 
@@ -179,9 +187,12 @@ period. The terms are
    t_add = rnd(x[n] * conj(a), 6)                   19 bits
    t_rem = rnd(g * conj(ag), 6)
 
-A missing answer counts as ``a = g = ag = 0``. Because the memory returns the
-numbers the block sent it, ``t_rem`` of sample ``n`` equals ``t_add`` of sample
-``n - G`` whenever both answers came.
+A missing answer counts as ``a = g = ag = 0``. The hardware does not zero a
+missing answer. The terms formed from it reach only the running sum of a
+window that the missing answer spoils, and the next clear overwrites that sum,
+so no written word differs. Because the memory returns the numbers the block
+sent it, ``t_rem`` of sample ``n`` equals ``t_add`` of sample ``n - G``
+whenever both answers came.
 
 Symbol timing
 ~~~~~~~~~~~~~
@@ -210,19 +221,24 @@ Each branch keeps a running sum ``R`` (I and Q, 36 bits, wrap-around). With
 
 At window position ``p`` (``pos = W + p``), ``R`` is the sum of
 ``x[m] * conj(x[m-N])`` over the last ``G`` samples, scaled by ``2**-6``.
-Outside these phases ``R`` is not used. A configuration must keep ``G + 256 +
-1024 <= L`` (see Frequency loop), which every DVB-T2 and ISDB-T mode meets at
-the block's rate.
+Outside these phases ``R`` is not used. Between two clears ``R`` takes at most
+32,768 terms of at most ``2**17`` (the clear and the add phase) and 256 window
+differences below ``2**18``, so ``|R| < 2**33``. The hardware keeps 34 bits,
+and neither width ever wraps. A configuration must keep ``G + 256 + 1024 <= L``
+(see Frequency loop), which every DVB-T2 and ISDB-T mode meets at the block's
+rate.
 
 A window is eligible when the branch has sent at least ``N + G`` requests
 since the core reset or the last timing change, the request of the sample at
-its clear included. A window
-is spoiled by a missing answer, a hold of the branch, or gap samples anywhere
-from its clear to its last position. An eligible window with ``CORR_EN`` set
-updates the correlation SRAM of its branch until it is spoiled. A spoiled
-window writes nothing from the spoiling sample on and is not searched. With
-``WINDOW`` at ``L`` or above there is no window and no clear. With ``CORR_EN``
-clear no window is written, so first-window mode stays.
+its clear included. The hardware keeps no request count for this. No gap
+sample comes before the first wrap of ``pos``, so that wrap marks the
+``(N + G)``-th request. A window is spoiled by a missing answer, a hold of
+the branch, or gap samples anywhere from its clear to its last position. An
+eligible window with ``CORR_EN`` set updates the correlation SRAM of its
+branch until it is spoiled. A spoiled window writes nothing from the spoiling
+sample on and is not searched. With ``WINDOW`` at ``L`` or above there is no
+window and no clear. With ``CORR_EN`` clear no window is written, so
+first-window mode stays.
 
 Window accumulation
 ~~~~~~~~~~~~~~~~~~~
@@ -262,7 +278,9 @@ with ``T16[i] = round(2**16 * atan(2**-i) / (2 pi))``:
 
    T16 = 8192 4836 2555 1297 651 326 163 81 41 20 10 5 3 1
 
-``x_i`` and ``y_i`` fit 27 bits signed.
+``x_i`` starts at ``|I|`` and never falls, and it stays below ``2**25``,
+while ``|y_i|`` never exceeds ``2**23``, so the hardware holds ``x_i``
+unsigned and both in 25 bits.
 
 Frequency loop
 ~~~~~~~~~~~~~~
@@ -410,14 +428,17 @@ is 13 cycles, the FFT's limit, and the best is 10. No stage can be added. If
 one is ever needed, the input register must be bypassed in the sample's own
 slot, which brings the worst case to 12.
 
-The phase CORDIC has seven stages: the phase step itself, the first three
-rotations (whose results come from a table of the eight direction patterns),
-four stages of three rotations each, and the rounding with the quadrant. It
-takes, in every cycle, the next value of the phase register of the slot's
-branch, and gives ``C`` and ``S`` seven cycles later, exactly when the sample that uses that phase reaches P4. The phase of
-the slot's branch cannot step again in between, because the branch's next
-slot is four cycles later and its phase register has then already been
-sampled.
+The phase CORDIC has seven stages: the phase step itself, the residual and
+the directions of the first three rotations, the first four rotations from a
+table of the sixteen direction patterns followed by two more rotations, three
+stages of three rotations each, and the rounding with the quadrant. The
+fourth direction of the table is the sign of the residual registered by the
+stage before, so no adder sits in front of the table. The CORDIC takes, in
+every cycle, the next value of the phase register of the slot's branch, and
+gives ``C`` and ``S`` seven cycles later, exactly when the sample that uses
+that phase reaches P4. The phase of the slot's branch cannot step again in
+between, because the branch's next slot is four cycles later and its phase
+register has then already been sampled.
 
 The request for sample ``n`` is presented on ``sym_req_*`` in cycle ``c + 2``.
 The answer is expected in cycle ``c + 6``, four cycles after the request. The
@@ -446,10 +467,18 @@ Memories
 A correlation SRAM is read in its branch's slot and written two cycles later,
 so the window keeps it busy in at most two cycles of four. The peak search and
 APB reads take the free cycles. A history SRAM is written eight times a symbol
-and read four times a restore. Every ``A_DOUT`` bit goes straight into a
-register beside the macro, because the read access takes 5.3 ns of the
-7.30 ns period at the slow corner. ``A_DLY`` is tied to 1, ``A_BM`` to all ones
-and the BIST pins inactive.
+and read four times a restore. The first word of a record is written in the
+cycle after the log, straight from the corrector's tap and moment registers,
+and goes ahead of the other branch's remaining words. The memory takes a
+write in every cycle while any is pending, so this order does not change the
+cycles in which it is busy. The state word, and at more than one tap the
+words of the other taps, wait in the branch's staging register. The staging
+register also takes the words of a restore, until the restore bus registers
+take the record in the last held sample. Every ``A_DOUT`` bit goes straight
+into a register beside the macro, because the read access takes 5.3 ns of the
+7.30 ns period at the slow corner. The history SRAMs' capture registers are
+clocked only in the cycle after a read. ``A_DLY`` is tied to 1, ``A_BM`` to
+all ones and the BIST pins inactive.
 
 Clocks, resets and test
 -----------------------
@@ -457,25 +486,60 @@ Clocks, resets and test
 ``clk`` and ``pclk`` are asynchronous. The configuration lives in ``pclk``
 registers and crosses to ``clk`` as one vector held still under a four-phase
 request and acknowledge, with two-flop synchronizers on the request and the
-acknowledge. Status and SRAM reads go the other way on the same handshake.
-The held vector is loaded only while the handshake is idle and has no reset,
-so an APB reset cannot change it while the core captures it. Each domain has a
-reset synchronizer with asynchronous assertion and synchronized release, and
-each domain's reset is synchronized into the other. An APB reset clears both
-ends of the handshake at once. A core reset clears the core end at once and
-the bus end one or two ``pclk`` cycles later, synchronously, through the
-synchronized ``core_alive``, so that the bus side always decides an access's
-response and register update from registers that change only on its own
-clock edge. Until the bus end has reloaded the configuration, the core end
-answers no request (DR19). The APB outputs come from ``pclk`` registers,
-and the address is decoded in the setup phase. :doc:`interface` gives the
+acknowledge. For a write the held vector is the committed configuration with
+the new word in place, and the APB register bank copies it when the access
+ends without error. Status and SRAM reads go the other way on the same
+handshake. The held vector is loaded only while the handshake is idle and has
+no reset, so an APB reset cannot change it while the core captures it. Each
+domain has a reset synchronizer with asynchronous assertion and synchronized
+release, and each domain's reset is synchronized into the other. An APB reset
+clears both ends of the handshake at once. A core reset clears the core end at
+once and the bus end one or two ``pclk`` cycles later, synchronously, through
+the synchronized ``core_alive``, so that the bus side always decides an
+access's response and register update from registers that change only on its
+own clock edge. Until the bus end has reloaded the configuration, the core end
+answers no request (DR19). The APB outputs come from ``pclk`` registers, and
+the address is decoded in the setup phase. :doc:`interface` gives the
 resulting rules.
 
 Scan uses eight chains, each clocked by one domain. In ``shift`` mode
 ``test_mode`` bypasses both reset synchronizers and ``scan_en`` opens every
 clock gate. Clock gates are ``sg13g2_slgcp_1`` behind ``iqc_clock_gate``, on
-the per-branch state registers, the correlator, the logger and the APB
-register banks.
+these registers:
+
+- the per-branch state: DC estimates, taps, moments and (at more than one
+  tap) histories, NCO phases and frequency words, the correlator's timing and
+  running sums, the window's estimates and peaks, and the logger's branch
+  state and record pointers
+- the input registers, overrun counters and P1 register of the capture
+- the derotator's result stages and output registers
+- the tracker integral
+- the window's best magnitude and position, its CORDIC registers and its APB
+  read word
+- the logger's staging words, history capture registers and restore bus
+- the crossing's held vector, response and core copy of the configuration,
+  and the APB register banks
+
+In ``shift`` mode the tester drives ``rst_n`` and ``presetn`` on the shift
+clocks, and each pin has an input delay of 0 to 1 ns on both clocks, counted
+from the clock's mean arrival. A pin reaches the two flops of its reset
+synchronizer through little more than its port buffer, and their clock leaf
+can arrive after the mean, so the removal check there has little margin of
+its own. The layout flow's mode (``impl``) bounds ``rst_n`` and ``presetn``
+by a maximum delay alone and makes them false paths for hold, so hold repair
+did not see this removal check against the shift clocks, and release 1.0 met
+it by 12 ps at the fast corner. The clock tree stage therefore also reads the
+shift-mode constraints into scenes of their own and repairs hold there with
+the flow's hold margin of 0.1 ns. That pass takes the worst setup-type slack
+of the shift scenes, the recovery through the reset bypass, as its setup
+margin, so that the hold cells go on the branch to the synchronizer flops and
+not on the pin's shared path into the bypass.
+
+The recovery figure of ``rst_n`` in shift mode is not held by the 40 ns shift
+period. The pin's input delay on ``pclk`` makes its path to a core register's
+reset a ``pclk`` to ``clk`` crossing, which carries the 7.30 ns bound of the
+crossings. The same path from the pin's input delay on ``clk`` is timed
+against the 40 ns period and has far more slack.
 
 Clock tree
 ~~~~~~~~~~
@@ -547,6 +611,18 @@ reaching its gate early, about 0.8 ns before the registers. The stage's skew
 report (``cts.skew.rpt``) includes the paths into the gates' enables and
 shows that difference as skew (0.97 ns for ``clk`` with the uncertainty),
 although the registers themselves lie within the spread given below.
+
+The RTL of release 1.1 has ``clk`` gates that this layout does not include:
+
+- the input registers, overrun counters and P1 register of the capture
+- the derotator's result stages
+- the tracker integral
+- the window's estimate and peak registers of each branch, its best magnitude
+  and position, its APB read word, and the CORDIC's x, y and z, which are
+  gated apart from its control registers
+- the logger's branch state and record pointers, its staging words and the
+  capture register of each history SRAM, in place of the gates on its whole
+  staging banks
 
 Every SRAM clock pin has a leaf buffer of its own (``sg13g2_buf_1`` or
 ``sg13g2_buf_2``, fanout 1) in front of the SRAM's pin edge, at level 8 like
