@@ -77,9 +77,6 @@ module iqc_gi_corr
   logic        restart_slot;
   logic [16:0] period_slot;
   logic [14:0] guard_slot;
-  logic [16:0] window_slot;
-  logic [7:0]  frame_syms_slot;
-  logic [16:0] frame_gap_slot;
   logic        corr_en_slot;
   logic [4:0]  win_scale_slot;
 
@@ -88,18 +85,12 @@ module iqc_gi_corr
       restart_slot <= 1'b0;
       period_slot <= (17'd1 << CFG_DEFAULT.nlog2) + 17'(CFG_DEFAULT.guard);
       guard_slot <= CFG_DEFAULT.guard;
-      window_slot <= CFG_DEFAULT.window;
-      frame_syms_slot <= CFG_DEFAULT.frame_syms;
-      frame_gap_slot <= CFG_DEFAULT.frame_gap;
       corr_en_slot <= CFG_DEFAULT.corr_en;
       win_scale_slot <= CFG_DEFAULT.win_scale;
     end else begin
       restart_slot <= cfg_restart;
       period_slot <= (17'd1 << cfg.nlog2) + 17'(cfg.guard);
       guard_slot <= cfg.guard;
-      window_slot <= cfg.window;
-      frame_syms_slot <= cfg.frame_syms;
-      frame_gap_slot <= cfg.frame_gap;
       corr_en_slot <= cfg.corr_en;
       win_scale_slot <= cfg.win_scale;
     end
@@ -107,7 +98,10 @@ module iqc_gi_corr
 
   // Clear position (W - G) mod L, reduced by repeated subtraction after a
   // restart. No window can be eligible in the first symbol, so clears that
-  // fall in the few cycles of the reduction are not needed.
+  // fall in the few cycles of the reduction are not needed. W is read from
+  // cfg in the restart cycle itself. W changes only together with a
+  // restart, so a change one cycle later is followed by another restart
+  // that loads W again.
   logic        reducing;
   logic [16:0] window_rest;
   logic [16:0] clear_position;
@@ -126,7 +120,7 @@ module iqc_gi_corr
       clear_position <= '0;
     end else if (restart_slot) begin
       reducing <= 1'b1;
-      window_rest <= window_slot;
+      window_rest <= cfg.window;
     end else if (reducing) begin
       if (!rest_below_period) begin
         window_rest <= rest_less_period;
@@ -170,8 +164,12 @@ module iqc_gi_corr
     // Position, symbol and frame gap. Until the first wrap of the position
     // after a restart there are no gap samples, and the position counts the
     // requests since the restart, so the wrap marks the request count L.
+    // The frame fields are read from cfg, one cycle ahead of the other
+    // fields. They change only with a restart, and the bank that is written
+    // in that cycle is never read again, because the restart in the next
+    // cycle has every bank read as the start state until it is rewritten.
     if (gap_sample) begin
-      if (position_next == frame_gap_slot) begin
+      if (position_next == cfg.frame_gap) begin
         following.in_gap = 1'b0;
         following.position = '0;
       end else begin
@@ -181,9 +179,9 @@ module iqc_gi_corr
       following.position = '0;
       following.symbol = symbol_next;
       following.enough = 1'b1;
-      if (frame_syms_slot != '0 && symbol_next == frame_syms_slot) begin
+      if (cfg.frame_syms != '0 && symbol_next == cfg.frame_syms) begin
         following.symbol = '0;
-        following.in_gap = frame_gap_slot != '0;
+        following.in_gap = cfg.frame_gap != '0;
       end
     end else begin
       following.position = position_next;
@@ -345,10 +343,12 @@ module iqc_gi_corr
     logic signed [12:0] sum;
   } left_t;
 
+  // The sum and the difference have the same low bit, so only the
+  // difference keeps it.
   typedef struct packed {
     logic signed [11:0] i;
     logic signed [12:0] difference;
-    logic signed [12:0] sum;
+    logic [12:1]        sum_high;
   } right_t;
 
   function automatic left_t left_operand(logic signed [11:0] i, logic signed [11:0] q);
@@ -360,10 +360,14 @@ module iqc_gi_corr
   endfunction
 
   function automatic right_t right_operand(logic signed [11:0] i, logic signed [11:0] q);
-    right_t operand;
+    right_t      operand;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [12:0] sum;
+    /* verilator lint_on UNUSEDSIGNAL */
+    sum = 13'(i) + 13'(q);
     operand.i = i;
     operand.difference = 13'(i) - 13'(q);
-    operand.sum = 13'(i) + 13'(q);
+    operand.sum_high = sum[12:1];
     return operand;
   endfunction
 
@@ -376,10 +380,12 @@ module iqc_gi_corr
     logic signed [24:0] k1;
     logic signed [24:0] k2;
     logic signed [24:0] k3;
+    logic signed [12:0] v_sum;
     product_t           product;
+    v_sum = {v.sum_high, v.difference[0]};
     k1 = v.i * u.sum;
     k2 = u.q * v.difference;
-    k3 = u.i * v.sum;
+    k3 = u.i * v_sum;
     product.re = k1 - k2;
     product.im = k1 - k3;
     return product;
@@ -613,6 +619,32 @@ module iqc_gi_corr
     end
   end
 
+  // The C stage takes the new sum from a register of its own, loaded only
+  // for a write, instead of selecting it from the branch banks.
+  logic                c_sum_enable;
+  logic                c_sum_clk;
+  logic [SUM_BITS-1:0] c_sum_i;
+  logic [SUM_BITS-1:0] c_sum_q;
+
+  assign c_sum_enable = b_valid & b_write;
+
+  iqc_clock_gate u_c_sum_gate (
+    .clk         (clk),
+    .enable      (c_sum_enable),
+    .test_enable (scan_en),
+    .gated_clk   (c_sum_clk)
+  );
+
+  always_ff @(posedge c_sum_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      c_sum_i <= '0;
+      c_sum_q <= '0;
+    end else begin
+      c_sum_i <= sum_next_i;
+      c_sum_q <= sum_next_q;
+    end
+  end
+
   // C stage: v = sat_24(rnd(R, WIN_SCALE)). R is doubled first, so that
   // rnd(R, k) = (h + 1 - (negative and no sticky bits)) / 2 with
   // h = 2R >>> k holds for k = 0 too. Only the low 25 bits of h are formed.
@@ -637,7 +669,7 @@ module iqc_gi_corr
     logic                round_down;
     logic [24:0]         rounded;
 
-    assign sum = (part == 0) ? sum_i[c_branch] : sum_q[c_branch];
+    assign sum = (part == 0) ? c_sum_i : c_sum_q;
     assign negative = sum[SUM_BITS-1];
     assign doubled = {sum, 1'b0};
     assign shifted = 25'($signed(doubled) >>> c_win_scale);

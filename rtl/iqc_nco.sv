@@ -258,13 +258,19 @@ module iqc_nco
   // first rotations. Their x and y come from a table in the next stage.
   logic [23:0] angle;
   logic [23:0] first_residual;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [2:0]  first_directions;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign angle = 24'h200000 - cordic_phase;
 
+  // The first rotation, by 45 degrees, always turns the sign of the
+  // residual, so the second direction is the inverse of the first and is
+  // not registered.
   always_comb begin
-    first_residual = {{3{~angle[21]}}, angle[20:0]};
-    for (int i = 0; i < PER_STAGE; i++) begin
+    first_directions[0] = ~angle[21];
+    first_residual = {{3{angle[21]}}, angle[20:0]};
+    for (int i = 1; i < PER_STAGE; i++) begin
       first_directions[i] = first_residual[23];
       first_residual = first_residual[23] ? first_residual + PHASE_ATAN[i] : first_residual - PHASE_ATAN[i];
     end
@@ -278,20 +284,21 @@ module iqc_nco
 
   localparam int TABLE_WIDTH = residual_width(PER_STAGE);
   localparam rotation_t ZERO_TABLE = zero_after(1);
+  localparam logic [2:0] ZERO_DIRECTIONS = zero_directions();
 
   logic [TABLE_WIDTH-1:0] table_residual;
-  logic [2:0]             table_directions;
+  logic [1:0]             table_directions;
   logic [STAGES-1:0][1:0] stage_quadrant;
   rotation_t              stage_out [STAGES];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       table_residual <= ZERO_TABLE.z[TABLE_WIDTH-1:0];
-      table_directions <= zero_directions();
+      table_directions <= {ZERO_DIRECTIONS[2], ZERO_DIRECTIONS[0]};
       stage_quadrant <= '0;
     end else begin
       table_residual <= first_residual[TABLE_WIDTH-1:0];
-      table_directions <= first_directions;
+      table_directions <= {first_directions[2], first_directions[0]};
       stage_quadrant[0] <= angle[23:22];
       for (int n = 1; n < STAGES; n++) begin
         stage_quadrant[n] <= stage_quadrant[n-1];
@@ -306,7 +313,7 @@ module iqc_nco
   logic [TABLE_ROTATIONS-1:0] table_code;
 
   assign table_rotated = rotate('{x: '0, y: '0, z: 24'($signed(table_residual))}, PER_STAGE);
-  assign table_code = {table_residual[TABLE_WIDTH-1], table_directions};
+  assign table_code = {table_residual[TABLE_WIDTH-1], table_directions[1], ~table_directions[0], table_directions[0]};
   assign stage_out[0].x = FIRST_XY[table_code][33:17];
   assign stage_out[0].y = FIRST_XY[table_code][16:0];
   assign stage_out[0].z = table_rotated.z;
@@ -318,23 +325,48 @@ module iqc_nco
     /* verilator lint_off UNUSEDSIGNAL */
     rotation_t   rotated;
     /* verilator lint_on UNUSEDSIGNAL */
-    logic [16:0] x;
     logic [16:0] y;
 
     assign rotated = rotate_range(stage_out[n-1], FIRST, PER_STAGE * (n + 1) - FIRST);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        x <= ZERO.x;
         y <= ZERO.y;
       end else begin
-        x <= rotated.x;
         y <= rotated.y;
       end
     end
 
-    assign stage_out[n].x = x;
     assign stage_out[n].y = y;
+
+    // After six rotations x lies between 46363 and 65518 for every set of
+    // directions in which the second is the inverse of the first, so its
+    // two top bits are 01 and are not registered.
+    if (n == 1) begin : g_x_narrow
+      logic [14:0] x;
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          x <= ZERO.x[14:0];
+        end else begin
+          x <= rotated.x[14:0];
+        end
+      end
+
+      assign stage_out[n].x = {2'b01, x};
+    end else begin : g_x
+      logic [16:0] x;
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          x <= ZERO.x;
+        end else begin
+          x <= rotated.x;
+        end
+      end
+
+      assign stage_out[n].x = x;
+    end
 
     // The last stage needs no residual
     if (n < STAGES - 1) begin : g_residual

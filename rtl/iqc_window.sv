@@ -247,11 +247,14 @@ module iqc_window
   end
 
   // |I| + |Q| of the captured word against the best so far, lowest
-  // position first among equals
+  // position first among equals. |Q| is taken as the inverted Q plus a
+  // carry-in on an extra low bit, so it needs no adder of its own.
   logic signed [23:0] candidate_i;
   logic signed [23:0] candidate_q;
   logic [23:0]        magnitude_i;
-  logic [23:0]        magnitude_q;
+  logic               i_negative;
+  logic               q_negative;
+  logic [25:0]        magnitude_sum;
   logic [24:0]        magnitude;
   logic               better;
   logic               best_load;
@@ -259,9 +262,11 @@ module iqc_window
 
   assign candidate_i = captured[search_branch][23:0];
   assign candidate_q = captured[search_branch][47:24];
-  assign magnitude_i = candidate_i[23] ? 24'(-candidate_i) : candidate_i;
-  assign magnitude_q = candidate_q[23] ? 24'(-candidate_q) : candidate_q;
-  assign magnitude = 25'(magnitude_i) + 25'(magnitude_q);
+  assign i_negative = candidate_i[23];
+  assign magnitude_i = (candidate_i ^ {24{i_negative}}) + 24'(i_negative);
+  assign q_negative = candidate_q[23];
+  assign magnitude_sum = {1'b0, magnitude_i, 1'b1} + {1'b0, candidate_q ^ {24{q_negative}}, q_negative};
+  assign magnitude = magnitude_sum[25:1];
   assign better = (s2_address == '0) | (magnitude > best_magnitude);
   assign best_load = s2_valid & better;
 
@@ -344,8 +349,8 @@ module iqc_window
       cordic_z <= '0;
     end else if (best_load) begin
       cordic_x <= 25'(magnitude_i);
-      cordic_y <= candidate_i[23] ? -25'(candidate_q) : 25'(candidate_q);
-      cordic_z <= {candidate_i[23], 15'd0};
+      cordic_y <= (25'(candidate_q) ^ {25{i_negative}}) + 25'(i_negative);
+      cordic_z <= {i_negative, 15'd0};
     end else begin
       cordic_x <= x_sum[25:1];
       cordic_y <= y_sum[25:1];
