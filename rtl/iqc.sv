@@ -62,6 +62,7 @@ module iqc
   // Configuration and status crossing
   iqc_cfg_t    cfg;
   logic        cfg_restart;
+  logic        cfg_captured;
   iqc_status_t status;
   iqc_cfg_t    committed;
   iqc_cfg_t    held_cfg;
@@ -129,6 +130,7 @@ module iqc
     .held_cfg          (held_cfg),
     .cfg               (cfg),
     .cfg_restart       (cfg_restart),
+    .cfg_captured      (cfg_captured),
     .status            (status),
     .corr_read_req     (corr_read_req),
     .corr_read_memory  (corr_read_memory),
@@ -378,6 +380,7 @@ module iqc
     .clk               (clk),
     .rst_n             (core_rst_n),
     .scan_en           (scan_en),
+    .cfg_captured      (cfg_captured),
     .cfg               (cfg),
     .tap_i             (tap_i),
     .tap_q             (tap_q),

@@ -31,6 +31,7 @@ module iqc_cdc
   // core side
   output iqc_cfg_t    cfg,
   output logic        cfg_restart,
+  output logic        cfg_captured,
   input  iqc_status_t status,
   output logic        corr_read_req,
   output logic [1:0]  corr_read_memory,
@@ -222,15 +223,17 @@ module iqc_cdc
   assign read_done = (serve_state == SERVE_READ) & (held_select[10] ? hist_answered : corr_read_ack);
   assign read_word = held_select[10] ? hist_read_data : {16'd0, corr_read_data};
 
+  // Both memories' reads take the same address register
+  assign corr_read_address = hist_read_address;
+  assign hist_read_memory = corr_read_memory[0];
+
   always_ff @(posedge clk or negedge handshake_clk_rst_n) begin
     if (!handshake_clk_rst_n) begin
       serve_state <= SERVE_IDLE;
       acknowledge <= 1'b0;
       corr_read_req <= 1'b0;
       corr_read_memory <= '0;
-      corr_read_address <= '0;
       hist_read_req <= 1'b0;
-      hist_read_memory <= 1'b0;
       hist_read_address <= '0;
       hist_answered <= 1'b0;
     end else begin
@@ -242,9 +245,7 @@ module iqc_cdc
               serve_state <= SERVE_READ;
               corr_read_req <= ~held_select[10];
               corr_read_memory <= held_select[9:8];
-              corr_read_address <= held_select[7:0];
               hist_read_req <= held_select[10];
-              hist_read_memory <= held_select[8];
               hist_read_address <= held_select[7:0];
             end else begin
               serve_state <= SERVE_ACKNOWLEDGE;
@@ -325,8 +326,10 @@ module iqc_cdc
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_restart <= 1'b0;
+      cfg_captured <= 1'b0;
     end else begin
       cfg_restart <= capture & cfg_timing_differs(held_cfg, cfg);
+      cfg_captured <= capture;
     end
   end
 

@@ -115,13 +115,14 @@ module iqc_ingress
 
   assign entering = dec_valid[next_slot] | waiting[next_slot];
 
+  // The slot counter also loads next_slot in every cycle, so it is the P1 branch
+  assign p1_branch = slot;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       p1_valid <= 1'b0;
-      p1_branch <= '0;
     end else begin
       p1_valid <= entering;
-      p1_branch <= next_slot;
     end
   end
 

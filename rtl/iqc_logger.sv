@@ -14,6 +14,7 @@ module iqc_logger
   input  logic                                    clk,
   input  logic                                    rst_n,
   input  logic                                    scan_en,
+  input  logic                                    cfg_captured,
   /* verilator lint_off UNUSEDSIGNAL */
   input  iqc_cfg_t                                cfg,
   input  logic [BRANCHES-1:0][MAX_TAPS-1:0][17:0] tap_i,
@@ -55,13 +56,14 @@ module iqc_logger
   localparam int WORDS = 4;
   localparam int TAIL = 8;
 
-  // Configuration of the slot cycle, one and two cycles late
+  // Configuration of the slot cycle, one and two cycles late. A new cfg
+  // appears together with cfg_captured and stays for many cycles, so each
+  // copy is loaded through a clock gate, the late one straight from cfg a
+  // cycle after the early one.
+  logic        captured_x;
+  logic        early_clk;
+  logic        late_clk;
   logic [3:0]  amp_shift_x;
-  logic        fade_en_x;
-  logic        log_en_x;
-  logic [15:0] fade_low_x;
-  logic [15:0] fade_high_x;
-  logic [4:0]  restore_dist_x;
   logic [3:0]  amp_shift_y;
   logic        fade_en_y;
   logic        log_en_y;
@@ -71,12 +73,36 @@ module iqc_logger
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      captured_x <= 1'b0;
+    end else begin
+      captured_x <= cfg_captured;
+    end
+  end
+
+  iqc_clock_gate u_early_gate (
+    .clk         (clk),
+    .enable      (cfg_captured),
+    .test_enable (scan_en),
+    .gated_clk   (early_clk)
+  );
+
+  iqc_clock_gate u_late_gate (
+    .clk         (clk),
+    .enable      (captured_x),
+    .test_enable (scan_en),
+    .gated_clk   (late_clk)
+  );
+
+  always_ff @(posedge early_clk or negedge rst_n) begin
+    if (!rst_n) begin
       amp_shift_x <= CFG_DEFAULT.amp_shift;
-      fade_en_x <= CFG_DEFAULT.fade_en;
-      log_en_x <= CFG_DEFAULT.log_en;
-      fade_low_x <= CFG_DEFAULT.fade_low;
-      fade_high_x <= CFG_DEFAULT.fade_high;
-      restore_dist_x <= CFG_DEFAULT.restore_dist;
+    end else begin
+      amp_shift_x <= cfg.amp_shift;
+    end
+  end
+
+  always_ff @(posedge late_clk or negedge rst_n) begin
+    if (!rst_n) begin
       amp_shift_y <= CFG_DEFAULT.amp_shift;
       fade_en_y <= CFG_DEFAULT.fade_en;
       log_en_y <= CFG_DEFAULT.log_en;
@@ -84,18 +110,12 @@ module iqc_logger
       fade_high_y <= CFG_DEFAULT.fade_high;
       restore_dist_y <= CFG_DEFAULT.restore_dist;
     end else begin
-      amp_shift_x <= cfg.amp_shift;
-      fade_en_x <= cfg.fade_en;
-      log_en_x <= cfg.log_en;
-      fade_low_x <= cfg.fade_low;
-      fade_high_x <= cfg.fade_high;
-      restore_dist_x <= cfg.restore_dist;
-      amp_shift_y <= amp_shift_x;
-      fade_en_y <= fade_en_x;
-      log_en_y <= log_en_x;
-      fade_low_y <= fade_low_x;
-      fade_high_y <= fade_high_x;
-      restore_dist_y <= restore_dist_x;
+      amp_shift_y <= cfg.amp_shift;
+      fade_en_y <= cfg.fade_en;
+      log_en_y <= cfg.log_en;
+      fade_low_y <= cfg.fade_low;
+      fade_high_y <= cfg.fade_high;
+      restore_dist_y <= cfg.restore_dist;
     end
   end
 
@@ -233,7 +253,6 @@ module iqc_logger
   // and the distance is found again from the record that the restore reads.
   logic [BRANCHES-1:0][2:0] writes_left;
   logic [BRANCHES-1:0][4:0] write_record;
-  logic [BRANCHES-1:0]      read_wanted;
   logic [BRANCHES-1:0][2:0] reads_left;
   logic [BRANCHES-1:0][4:0] read_record;
   logic [BRANCHES-1:0]      staged;
@@ -351,8 +370,8 @@ module iqc_logger
 
     assign even_writes = writes_left[EVEN] != '0;
     assign odd_writes = writes_left[ODD] != '0;
-    assign even_reads = read_wanted[EVEN] & ~even_writes & (reads_left[EVEN] != '0);
-    assign odd_reads = read_wanted[ODD] & ~odd_writes & (reads_left[ODD] != '0);
+    assign even_reads = reads_left[EVEN] != '0;
+    assign odd_reads = reads_left[ODD] != '0;
 
     // The first word of a record is written in the cycle after the log,
     // straight from the taps and moments, which the branch's next sample can
@@ -467,7 +486,6 @@ module iqc_logger
       if (!rst_n) begin
         writes_left[b] <= '0;
         write_record[b] <= '0;
-        read_wanted[b] <= 1'b0;
         reads_left[b] <= '0;
         read_record[b] <= '0;
         staged[b] <= 1'b0;
@@ -480,12 +498,10 @@ module iqc_logger
         end
 
         if (restore_start) begin
-          read_wanted[b] <= 1'b1;
           reads_left[b] <= 3'(WORDS);
           read_record[b] <= restore_record;
           staged[b] <= 1'b0;
         end else if (restore_empty) begin
-          read_wanted[b] <= 1'b0;
           reads_left[b] <= '0;
           staged[b] <= 1'b1;
         end else begin
@@ -493,7 +509,6 @@ module iqc_logger
             reads_left[b] <= reads_left[b] - 3'd1;
           end
           if (read_back && r2_word[M] == 2'(WORDS - 1)) begin
-            read_wanted[b] <= 1'b0;
             staged[b] <= 1'b1;
           end
           if (restore_valid_next && y_branch == 2'(b)) begin
