@@ -43,10 +43,11 @@ link_design iqc
 set ::env(SIGNOFF_MODE) impl
 read_sdc -read_dir /opt/signoff constraints/iqc.sdc
 
-# High effort also builds at medium and keeps the better, for about 3% fewer
-# cells at this size in five times the time (a minute). The inner stages guide
-# the equivalence check and leave the netlist as it is.
-synthesize -effort high -stages $out_dir/stages
+# Maximum effort also builds at high and medium and keeps the best: about 4%
+# fewer cells than medium at this size, for five minutes instead of a quarter
+# of one. The inner stages guide the equivalence check and leave the netlist
+# as it is.
+synthesize -effort max -stages $out_dir/stages
 
 write_netlist $out_dir/iqc.v
 report_results
