@@ -52,8 +52,9 @@ proc capacitance_misses {} {
 }
 
 proc misses {} {
+    global eco_setup_margin
     set counts [list \
-        [expr {[sta::worst_slack -max] < 0}] \
+        [expr {[sta::worst_slack -max] < $eco_setup_margin}] \
         [expr {[sta::worst_slack -min] < 0}] \
         [sta::max_slew_violation_count] \
         [capacitance_misses] \
@@ -74,7 +75,7 @@ if {[tcl::mathop::+ {*}$before] > 0} {
     remove_fillers
     global_route -start_incremental
     repair_design
-    repair_timing -setup -hold -hold_margin $hold_margin
+    repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $hold_margin
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $out_dir/eco.drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5

@@ -29,9 +29,10 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate4s
 
 # Floorplan
 set start_utilization 0.46
-# Core outline frozen with the RTL at the 46% start (width and height, um).
-# Later netlists keep it, so a change in area shows as a change in utilization.
-set frozen_core {1611.36 1614.06}
+# Core outline frozen with the RTL of release 1.1 at the 46% start (width
+# and height, um); release 1.0 had 1611.36 x 1614.06. Later netlists keep it,
+# so a change in area shows as a change in utilization.
+set frozen_core {1542.24 1542.24}
 set aspect_limits {1.0 1.4}
 set core_margin 10.0
 set corr_master RM_IHPSG13_1P_256x48_c2_bm_bist
@@ -68,6 +69,10 @@ set scan_masters {
 # Placement
 set place_density 0.60
 set hold_margin 0.1
+# ECO: the views' timing of the final layout read setup 0.05 ns worse
+# than the ECO's own after its repair, so the ECO repairs setup to a
+# margin too
+set eco_setup_margin 0.1
 
 # Hand-off views: parasitics of the slow corner at max RC and of the fast
 # corner at min RC. The kit's max and min rule sets for magic lie about 11% in
