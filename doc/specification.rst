@@ -430,10 +430,12 @@ slot, which brings the worst case to 12.
 
 The phase CORDIC has seven stages: the phase step itself, the residual and
 the directions of the first three rotations, the first four rotations from a
-table of the sixteen direction patterns followed by two more rotations, three
-stages of three rotations each, and the rounding with the quadrant. The
-fourth direction of the table is the sign of the residual registered by the
-stage before, so no adder sits in front of the table. The CORDIC takes, in
+table followed by two more rotations, three stages of three rotations each,
+and the rounding with the quadrant. The 45 degree first rotation always
+changes the sign of the residual, so the second direction is the inverse of
+the first and only eight of the sixteen direction patterns occur. The fourth
+direction of the table is the sign of the residual registered by the stage
+before, so no adder sits in front of the table. The CORDIC takes, in
 every cycle, the next value of the phase register of the slot's branch, and
 gives ``C`` and ``S`` seven cycles later, exactly when the sample that uses
 that phase reaches P4. The phase of the slot's branch cannot step again in
