@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against the statement of work before any design work,
 and again in three later rounds: when the derotator changed, on cases worked
 through the plan step by step, and on the finished design's reset handling
-and history reads (DR19, DR20). Each row below was shown with a failing
-case. The test or run named in the last column covers it, and a row whose
+and history reads (DR19, DR20). Rows DR21 to DR24 were found while the area
+of release 1.1 was recovered and its outline laid out. Each row below was
+shown with a failing case. The test or run named in the last column covers it, and a row whose
 test fails is marked open.
 
 Runs named ``+test=NAME`` are runs of the testbench ``tb/iqc_tb.sv``, listed
@@ -194,3 +195,36 @@ in :doc:`verification`. Runs named ``runs/NAME`` are layout runs recorded in
      - A fade end drops the branch's history reads still in flight, so only
        the words of the restore that follows reach its staging registers.
      - ``+test=fade`` (three double fades on branches 0 and 1)
+   * - DR21
+     - The reset pins' removal check in shift mode, against the shift clocks,
+       read +12 ps at the fast corner on the 1.0 layout. The layout's own mode
+       bounds ``rst_n`` and ``presetn`` by a maximum delay only, so hold repair
+       never saw the check.
+     - medium
+     - The clock-tree stage repairs hold in shift-mode scenes with the flow's
+       0.1 ns margin, without taking setup-type slack below the worst there.
+     - sign-off's slack check (removal items); ``runs/reset_removal_and_spares``
+   * - DR22
+     - A write path from a correlation SRAM's capture register back into the
+       SRAM read +0.19 ns in the ECO stage and -0.03 ns at sign-off, because
+       the ECO extracted both corners with the nominal rules.
+     - medium
+     - The ECO extracts each corner at its RC corner, as the views do, and
+       repairs setup to a 0.1 ns margin.
+     - sign-off's slack check; ``make check-views``
+   * - DR23
+     - At the flow's vectorless estimate a flop beside a via stack sent about
+       70% of its 0.4 mA into one Metal1 rail segment, up to 1.15 mA against
+       the 0.44 mA a 0.44 um rail may carry.
+     - medium
+     - TopMetal1 straps every 9 um a net with two-cut rail stacks, so the
+       current spreads over the stacks on both sides.
+     - ``make power-em-vectorless``; ``runs/grid_em``
+   * - DR24
+     - With two or three image taps, the carry-save tree plan of the package
+       was sized for one tap, and synthesis built a wrong corrector without a
+       warning (found by a unit equivalence run at two taps).
+     - low (one tap is built)
+     - The plan's limits are sized for up to three taps.
+     - open: no run of the project checks the corrector at two or three taps
+

@@ -239,9 +239,9 @@ Power
 -----
 
 The block has one supply, ``VDD`` and ``VSS`` at 1.2 V. Its pins are the
-TopMetal1 straps of its own grid, 3.0 um wide and running the full height of
-the die: 44 ``VDD`` straps centred at x = 58.08 + 36 k um and 43 ``VSS``
-straps at x = 76.08 + 36 k um, for k = 0, 1, 2 and so on.
+TopMetal1 straps of its own grid, 2.1 um wide and running the full height of
+the die: 171 ``VDD`` straps centred at x = 14.58 + 9 k um and 171 ``VSS``
+straps at x = 19.08 + 9 k um, for k = 0 to 170.
 
 The chip feeds these straps from TopMetal2 straps that run across the block.
 The block's IR figure assumes the grid below, and sign-off feeds each net only
@@ -273,37 +273,38 @@ are strap centres above the die's bottom edge.
      - TopVia2, 5 cuts, where it crosses a ``VSS`` TopMetal1 strap
      - ``VSS``
 
-This gives 17 ``VDD`` and 16 ``VSS`` straps over the block, with 748 and 688
-crossings. The straps keep to TM2.a and TM2.bR of the SG13G2 Layout Rules
+This gives 16 ``VDD`` and 15 ``VSS`` straps over the block, with 2,736 and
+2,565 crossings. The straps keep to TM2.a and TM2.bR of the SG13G2 Layout Rules
 (section 5.25, TopMetal2), since straps wider than 5 um need 5 um between
 them and the two nets are 40 um apart. One column of five TopVia2 cuts fits
 in each crossing (section 5.24, TopVia2: 0.9 um cuts, 1.06 um apart, 0.5 um
-enclosure on both metals). The straps cover 20% of TopMetal2 over the block,
+enclosure on both metals, 1.9 um of the 2.1 um strap). The straps cover 20% of TopMetal2 over the block,
 so the chip's fill must bring the layer up to its minimum density of 25%
 (TM2.c).
 
-Fed at these crossings, sign-off measures a static drop of 0.41 mV (0.034%)
-on ``VDD`` and 0.50 mV (0.042%) on ``VSS`` at the workload's 59.9 mW at the
+Fed at these crossings, sign-off measures a static drop of 0.31 mV (0.026%)
+on ``VDD`` and 0.34 mV (0.028%) on ``VSS`` at the workload's 48.3 mW at the
 typical corner, against the block's budget of 3% on each rail (``make
-signoff`` at ``c14f521``). The run
+signoff`` at ``cad047c``). The run
 record *IR drop at the chip grid's crossings* in ``runs/`` gives the runs.
 ``make power-sources`` writes the feed points from the final layout, and
 ``make check-power-sources`` fails when the committed list no longer matches
 it.
 
 The drop along the chip's own TopMetal2 straps is not in that figure and
-belongs to the chip's share. A ``VSS`` strap carries 3.1 mA across the block
-at the workload and 21 mA at the flow's vectorless estimate. Fed from both
-the west and the east edge, with 2.37 ohm from edge to edge (14.5 mohm per
+belongs to the chip's share. A ``VSS`` strap carries 2.7 mA across the block
+at the workload and 20 mA at the flow's vectorless estimate. Fed from both
+the west and the east edge, with 2.27 ohm from edge to edge (14.5 mohm per
 square in the kit's technology LEF), it drops ``I R / 8`` midway, which is
-0.9 mV at the workload and 6.3 mV at the estimate. Fed from one edge only,
+0.8 mV at the workload and 5.7 mV at the estimate. Fed from one edge only,
 the drop is four times as large.
 
 The chip may move this grid up or down, or make it finer, without changing
 the block's figure much, because feeding at the crossings instead of along
-the whole TopMetal1 straps adds only 0.01 mV at the workload and 0.2 mV at
-the estimate. That term grows with the square of the pitch. The worst
-crossing carries 0.21 mA at the workload and 4.5 mA at the estimate,
+the whole TopMetal1 straps added only 0.01 mV at the workload and 0.2 mV at
+the estimate on the 1.0 grid, whose straps stood four times as far apart.
+That term grows with the square of the pitch. The worst crossing carries
+0.050 mA at the workload and 2.5 mA at the estimate,
 well below the 50 mA that five TopVia2 cuts may carry (SG13G2 Process
 Specification, section 2.15).
 

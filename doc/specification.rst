@@ -551,18 +551,15 @@ Both clock pins are on the south edge on Metal4, ``clk`` at x = 700.8 um and
 that every path from a pin to its registers is built of alike cells, and no
 buffer drives more than eight clock pins, the library's fanout limit. The
 tree builder bounds the skew at 0.15 ns. The figures below are those of the
-layout of commit ``c14f521`` as ``make signoff`` built it, taken from
-``route.clock.rpt`` of ``make route``, from ``insertion_delay_slow.rpt`` and
-``insertion_delay_fast.rpt`` of ``make views``, and from ``final.def``. A
-level is counted in cells from the pin, clock gates included, and positions
-are the cells' lower left corners.
+1.1 layout of commit ``cad047c`` as ``make signoff`` built it, taken from
+``route.clock.rpt`` of ``make route`` and from ``insertion_delay_slow.rpt``
+and ``insertion_delay_fast.rpt`` of ``make views``. A level is counted in
+cells from the pin, clock gates included.
 
 The ``clk`` tree starts with a ``sg13g2_buf_16`` next to the pin. Its output
-is the trunk, 767 um of wire north to a second ``sg13g2_buf_16`` at (868,
-593 um), about 230 um south of the die centre, which drives three more,
-north-west (632, 1036 um), west (678, 597 um) and north-east (1313, 862 um)
-of it. From there the levels spread over the die down to the leaf buffers of
-levels 8 and 9.
+is the trunk, 935 um of wire north to a second ``sg13g2_buf_16``, which drives
+three more. From there the levels spread over the die down to the leaf
+buffers of level 8 and the few of level 9.
 
 .. list-table:: ``clk`` tree by level
    :header-rows: 1
@@ -572,87 +569,70 @@ levels 8 and 9.
      - Nets they drive, mean and longest wire
    * - 1
      - 1 ``sg13g2_buf_16`` (root)
-     - 1, 767 um
+     - 1, 935 um
    * - 2
      - 1 ``sg13g2_buf_16``
-     - 1, 1,404 um
+     - 1, 1,470 um
    * - 3
-     - 3 ``sg13g2_buf_16``
-     - 3, 1,036 um, 1,369 um
+     - 2 ``sg13g2_buf_16``, 1 ``sg13g2_buf_8``
+     - 3, 839 um, 1,502 um
    * - 4
-     - 5 ``sg13g2_buf_16``, 4 ``sg13g2_buf_8``, 1 ``sg13g2_buf_2``
-     - 10, 407 um, 1,063 um
+     - 7 ``sg13g2_buf_16``, 1 ``sg13g2_buf_8``
+     - 8, 673 um, 1,450 um
    * - 5
-     - 15 buffers (9 ``sg13g2_buf_16``), 15 clock gates
-     - 30, 227 um, 1,079 um
+     - 17 buffers (13 ``sg13g2_buf_16``), 19 clock gates
+     - 36, 327 um, 1,437 um
    * - 6
-     - 46 buffers (30 ``sg13g2_buf_8``, 11 ``sg13g2_buf_16``), 21 clock gates
-     - 67, 239 um, 1,053 um
+     - 61 buffers (34 ``sg13g2_buf_8``, 18 ``sg13g2_buf_1``), 57 clock gates
+     - 118, 75 um, 619 um
    * - 7
-     - 200 buffers (96 ``sg13g2_buf_4``, 57 ``sg13g2_buf_8``), 4 clock gates
-     - 204, 221 um, 629 um
+     - 150 buffers (114 ``sg13g2_buf_8``), 2 clock gates
+     - 152, 317 um, 870 um
    * - 8
-     - 1,176 buffers (777 ``sg13g2_buf_2``, 236 ``sg13g2_buf_8``)
-     - 1,176, 72 um, 457 um
+     - 748 buffers (377 ``sg13g2_buf_4``, 297 ``sg13g2_buf_8``)
+     - 748, 133 um, 469 um
    * - 9
-     - 20 ``sg13g2_buf_8``
-     - 20, 50 um, 71 um
+     - 7 ``sg13g2_buf_4``
+     - 7, 88 um, 139 um
 
-In all, 1,472 buffers and 40 clock gates reach 5,788 clock pins. The 3,533
-registers without a clock gate and the six SRAMs are driven from level 8, as
-are 2,137 of the 2,249 registers behind a gate. The other 112, the
-derotator's, are driven from level 9. Each clock gate is placed among its
-registers and followed by two or three levels of buffers. The 15 gates at
-level 5 serve the larger banks (the logger, the correlator's sums and timing,
-the window's CORDIC and the configuration capture, 63 to 230 registers each),
-the 21 at level 6 the per-branch DC, NCO, corrector and response banks (24 to
-40 registers each), and the four at level 7 the derotator banks. For example,
-the four derotator gates stand at the east edge (x = 1585 to 1592 um), each
-within 60 um of its 28 registers. The builder balances a gated branch by
-reaching its gate early, about 0.8 ns before the registers. The stage's skew
-report (``cts.skew.rpt``) includes the paths into the gates' enables and
-shows that difference as skew (0.97 ns for ``clk`` with the uncertainty),
+In all, 996 buffers and 78 clock gates reach 5,456 clock pins: 5,384 from
+level 8, 56 from level 9 and 16 straight from level 7. Release 1.0 had 1,472
+buffers and 40 gates for 5,788 pins. The area recovery gated more state
+(per-branch estimates and peaks, the capture registers, the derotator's
+result stages, the logger's branch state, staging words and history capture
+registers, the tracker integral), so fewer registers are clocked in every
+cycle. Each clock gate is placed among its registers and followed by two or
+three levels of buffers. The 19 gates at level 5 serve the larger banks (for
+example the configuration capture, 230 registers, and the logger's capture
+of each history SRAM, 64), the 57 at level 6 the per-branch banks of 24 to
+47 registers. The builder balances a gated branch by reaching its gate early,
+so the stage's skew report (``cts.skew.rpt``) shows that difference as skew,
 although the registers themselves lie within the spread given below.
 
-The RTL of release 1.1 has ``clk`` gates that this layout does not include:
+Every SRAM clock pin is driven from level 8, like the ungated registers. The
+SRAM clocks therefore arrive with the registers that feed them, from 0.102 ns
+before to 0.019 ns before the mean register at the slow corner, and not from
+an earlier point of the tree. The SRAMs' hold time is met on their address,
+data and enable inputs by the hold repair.
 
-- the input registers, overrun counters and P1 register of the capture
-- the derotator's result stages
-- the tracker integral
-- the window's estimate and peak registers of each branch, its best magnitude
-  and position, its APB read word, and the CORDIC's x, y and z, which are
-  gated apart from its control registers
-- the logger's branch state and record pointers, its staging words and the
-  capture register of each history SRAM, in place of the gates on its whole
-  staging banks
-
-Every SRAM clock pin has a leaf buffer of its own (``sg13g2_buf_1`` or
-``sg13g2_buf_2``, fanout 1) in front of the SRAM's pin edge, at level 8 like
-the ungated registers. The SRAM clocks therefore arrive with the registers
-that feed them, from 0.064 ns before to 0.008 ns after the mean register at
-the slow corner, and not from an earlier point of the tree. The SRAMs' hold
-time is met on their address, data and enable inputs by the hold repair.
-
-The ``pclk`` tree is smaller. The pin's own net (338 um) drives a
-``sg13g2_buf_2`` root and the clock gates of the held configuration vector
-and the APB configuration bank. Three more levels, 111 buffers in all with
-the root, reach the 620 clock pins. The 125 ungated registers and 484 of the
-495 gated ones are driven from level 4. The other 11, the bits of the SRAM
-select register behind ``u_apb.u_select_gate`` at level 3, are driven from
-level 5.
+The ``pclk`` tree is smaller. The pin's own net (282 um) drives a
+``sg13g2_buf_4`` root and two clock gates, the held configuration vector's and
+the APB configuration bank's. Three more levels, 101 buffers in all with the
+root, reach the 625 clock pins from level 4.
 
 The trunk and every other clock net that reaches no register or SRAM clock
-pin (321 nets of ``clk``, 25 of ``pclk``, 83 mm of wire) is routed on Metal3
+pin (319 nets of ``clk``, 25 of ``pclk``, 85 mm of wire) is routed on Metal3
 to Metal5 under the non-default rule ``clock_trunk``, which doubles the
 spacing there (0.42 um) and so keeps the next track free on each side. Nets
 that reach clock pins use Metal2 to Metal5 with the default rule. The nets of
 levels 1 to 7 average 0.2 to 1.4 mm, and a neighbour that switches against
-one of them moves the clock of every register below it. Under the rule,
-coupling makes up 29% of their capacitance on ``clk`` and 30% on ``pclk`` in
-the views' slow SPEF (``iqc_slow.spef``). With every coupling capacitance of
-a copy of that SPEF doubled, as if all neighbours switched against the clock,
-``checks/insertion_delay.tcl`` puts the latest ``clk`` pin at the slow corner
-at 1.81 ns, well inside the limit. Double width was tried and
+one of them moves the clock of every register below it. On the 1.0 layout,
+under the rule, coupling made up 29% of their capacitance on ``clk`` and 30%
+on ``pclk`` in the views' slow SPEF (``iqc_slow.spef``). With every coupling
+capacitance of a copy of that SPEF doubled, as if all neighbours switched
+against the clock, ``checks/insertion_delay.tcl`` put the latest ``clk`` pin
+at the slow corner at 1.81 ns, against 1.60 ns without. That estimate was not
+repeated on the 1.1 layout, whose latest pin reads 1.724 ns. Double width was tried and
 not taken, because it adds capacitance and gains nothing at these lengths.
 The layer range also lets the tree builder price the upper levels at the
 lower resistance of Metal3 to Metal5, which on the RTL of commit ``c089b81``
@@ -671,28 +651,28 @@ tree routing rule* compares the tree with and without the rule.
      - Spread
    * - ``clk``
      - slow (1.08 V, 125 C)
-     - 1.442 ns
-     - 1.521 ns
-     - 1.601 ns
-     - 0.159 ns
+     - 1.533 ns
+     - 1.635 ns
+     - 1.724 ns
+     - 0.191 ns
    * - ``clk``
      - fast (1.32 V, -40 C)
-     - 0.624 ns
-     - 0.657 ns
-     - 0.691 ns
-     - 0.067 ns
+     - 0.662 ns
+     - 0.721 ns
+     - 0.768 ns
+     - 0.106 ns
    * - ``pclk``
      - slow
+     - 0.798 ns
+     - 0.822 ns
      - 0.839 ns
-     - 0.865 ns
-     - 0.881 ns
-     - 0.042 ns
+     - 0.041 ns
    * - ``pclk``
      - fast
-     - 0.332 ns
-     - 0.356 ns
-     - 0.366 ns
-     - 0.034 ns
+     - 0.321 ns
+     - 0.344 ns
+     - 0.358 ns
+     - 0.037 ns
 
 The parasitics are those of the hand-off views, at max RC for the slow corner
 and at min RC for the fast one. The spread is the latest pin less the
@@ -724,28 +704,36 @@ edges facing that tree, so the middle of the block is left to logic.
         +--------------+                 +--------------+
 
 The core is sized from the synthesized cell area at the starting utilization
-of 46%. The floorplan script computed it from every synthesis
-(``build/flow/floorplan/floorplan_size.txt``) until the RTL freeze, and keeps
-the frozen outline since (``frozen_core`` in ``flow/settings.tcl``). With one
-tap, at the freeze:
+of 46%. The floorplan script computes it from every synthesis
+(``build/flow/floorplan/floorplan_size.txt``) until the outline is frozen,
+and keeps the frozen outline since (``frozen_core`` in ``flow/settings.tcl``).
+Release 1.0 froze a core of 1611.36 x 1614.06 um from 723,913 um2 of cells.
+Release 1.1 recovered area in the RTL (run record *Area recovery for release
+1.1*) and froze the outline again from its own netlist:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Size
-   * - Standard cells after synthesis
-     - 723,913 um2
+   * - Standard cells after synthesis (39,774 cells)
+     - 623,780 um2
    * - SRAMs, 4 x 596.48 x 118.78 + 2 x 784.48 x 118.78
      - 469,761 um2
    * - Core at 46%
-     - (723,913 + 469,761) / 0.46 = 2,594,943 um2
+     - (623,780 + 469,761) / 0.46 = 2,377,262 um2
    * - Core, square, on the 0.48 um site and 3.78 um row grid
-     - 1611.36 x 1614.06 um (aspect 1.00)
+     - 1542.24 x 1542.24 um (aspect 1.00)
    * - Die, 10.08 um beside and 11.34 um above and below the core
-     - 1631.52 x 1636.74 um
+     - 1562.40 x 1564.92 um (2,445,031 um2, 8.4% below 1.0)
 
-The SRAM rows also set a floor on the core, which this design is well above.
+The spare cells for metal-only ECOs (about 1% of the instances, integration
+notes, Spare cells) come on top and raise the utilization by about a quarter
+of a point.
+
+The SRAM rows also set a floor on the core, which the 1.1 core is still
+above by 189 um in width and 320 um in height, so the smaller die keeps the
+1.0 arrangement of the macros, edges and pin layers.
 The width must hold two correlation SRAMs and a central gap of at least
 120 um for the north and south pins, so 2 x 596.48 + 160 = 1,353 um (the
 160 um gap takes the 125 south pins at two Metal4 tracks each, with the
@@ -760,8 +748,8 @@ branch pins, so 2 x 118.78 + 40 + 784.48 + 2 x 20 + 120 = 1,222 um.
      - Place and orientation
    * - Correlation SRAMs of branches 0 and 1
      - north edge, R0 (pins facing south), flush with the core top and the
-       west and east core edges, so the north gap is 1611.36 - 2 x 596.48 =
-       418.4 um
+       west and east core edges, so the north gap is 1542.24 - 2 x 596.48 =
+       349.3 um
    * - Correlation SRAMs of branches 2 and 3
      - south edge, MX (pins facing north), flush with the core bottom
    * - History SRAM of branches 0 and 1
@@ -821,40 +809,59 @@ a ``VDD`` strap crosses both the periphery band (``VDD!``) and the array band
      - ``VSS`` y = 13.34 um, ``VDD`` y = 19.34 um
    * - TopMetal1, the pins
      - upright
-     - 3.0 um
-     - 36.0 um
-     - ``VDD`` x = 58.08 um, ``VSS`` x = 76.08 um
+     - 2.1 um
+     - 9.0 um
+     - ``VDD`` x = 14.58 um, ``VSS`` x = 19.08 um
    * - TopMetal2, the chip's
      - across
      - 10.0 um
      - 100 um
      - ``VDD`` y = 25 um, ``VSS`` y = 75 um
 
-The limit is 3% of the supply on each rail, 36 mV at 1.2 V. We size the grid
-for the flow's vectorless estimate, 342 mA a net at the slow corner, and a
+Each rail meets a TopMetal1 strap of its own net every 9.0 um, and a stack of
+vias joins them there: two cuts in each of Via1 to Via4 and two TopVia1 cuts,
+side by side along the rail. Release 1.0 had 3.0 um straps 36 um apart with
+seven cuts a layer. The spacing and the cut count are set by electromigration
+at the flow's vectorless estimate, and the drop then follows.
+
+At that estimate the arithmetic of the correlator, the oscillator and the tap
+update gives single flops up to 0.54 mW, 0.50 mA at 1.08 V. A 0.44 um rail may
+carry 0.44 mA (1 mA/um), so a rail must not bring the whole current of such a
+cell to one stack. A stack has four via layers of two cuts at 20 ohm and two
+TopVia1 cuts at 4 ohm, 42 ohm in all, and the rail between two stacks of one
+net is 9.0 um at 0.307 ohm/um, 2.8 ohm. Seen from a cell beside a stack, the
+rail and the stacks beyond it form a ladder of about 12 ohm on either side,
+far below the 42 ohm of the stack itself, so a hot cell's current spreads over
+the stacks on both sides and the rail beside it carries about half of it. In
+1.0 the rail between two stacks (36 um, 11 ohm) was as resistive as a stack
+of seven cuts (12.8 ohm), which sent about 70% of such a cell's current into
+the rail at the stack, and every cell over 18 um added to it. Two cuts also
+keep a stack's pads on Metal2 to Metal4 0.61 um wide, where seven needed
+2.66 um, so the denser stacks cost few routing tracks. TopMetal1 carries no
+signals, and at 2.1 um a strap holds two TopVia1 cuts over a rail and one
+column of the chip's TopVia2 cuts. The straps of the two nets stand 2.4 um
+apart, and a finer pitch buys little: with straps 8 um apart the worst rail
+segment below fell only from 0.467 to 0.455 mA.
+
+The limit is 3% of the supply on each rail, 36 mV at 1.2 V. We check the drop
+for the flow's vectorless estimate, 303 mA a net at the slow corner, and a
 hot spot of three times the average density. The current of a cell flows
-along its rail to the nearest via stack, up the stack to TopMetal1 and along
+along its rail to the nearest stacks, up the stacks to TopMetal1 and along
 the strap to the nearest crossing, so three terms add up.
 
-- The core's average density is 342 mA over 2.60 mm2, 0.13 uA/um2. A rail
+- The core's average density is 303 mA over 2.38 mm2, 0.13 uA/um2. A rail
   serves 7.56 um of height, so it takes 3.0 uA/um at the hot spot. Fed by
-  stacks 36 um apart, with 0.307 ohm/um, it drops ``j r s**2 / 8`` = 0.15 mV
-  midway.
-- A stack has 7 cuts of each of Via1 to Via4 at 20 ohm and 3 cuts of TopVia1
-  at 4 ohm (the kit's technology LEF), 12.8 ohm in all. It carries 3.0 uA/um
-  over 36 um, 0.11 mA, so it drops 1.4 mV. The via arrays are as wide as the
-  TopMetal1 strap, so this term sets the strap width of 3.0 um.
-- A strap collects a column 36 um wide, 14 uA/um at the hot spot. With
-  0.007 ohm/um between crossings 100 um apart it drops 0.12 mV.
+  stacks 9.0 um apart, it drops ``j r s**2 / 8`` = 0.01 mV midway.
+- A stack carries 3.0 uA/um over 9.0 um, 27 uA, and drops 1.1 mV through its
+  42 ohm.
+- A strap collects a column 9.0 um wide, 3.5 uA/um at the hot spot. With
+  0.010 ohm/um between crossings 100 um apart it drops 0.04 mV.
 
-The sum, 1.7 mV, is 0.16% of 1.08 V. The estimate itself reads 13.4 mV
-(1.24%) on both rails, because its activity of 0.2 on every input makes some
+The sum, 1.2 mV, is 0.11% of 1.08 V. The estimate itself reads 0.34% on
+``VDD`` and 0.81% on ``VSS`` when fed at the crossings (``make
+power-em-vectorless``), because its activity of 0.2 on every input makes some
 spots far denser than three times the average. On the workload, sign-off
-reads 0.49 mV (0.040%) on ``VSS``. The worst point lies at the west edge
-(x = 14 to 31 um, y = 1198 um), where the rails west of the first ``VSS``
-strap at x = 76.08 um are fed from one end only. The worst point of ``VDD``,
-0.41 mV, sits beside the busiest via stack (x = 1318.08 um, y = 551.88 um),
-whose 0.031 mA through 12.8 ohm makes almost all of it.
+reads 0.31 mV (0.026%) on ``VDD`` and 0.34 mV (0.028%) on ``VSS``.
 
 .. list-table:: Currents of one net
    :header-rows: 1
@@ -863,40 +870,34 @@ whose 0.031 mA through 12.8 ohm makes almost all of it.
      - Workload
      - Vectorless estimate
    * - Power, corner
-     - 59.7 mW, typical, 1.20 V
-     - 369 mW, slow, 1.08 V
+     - 48.3 mW, typical, 1.20 V
+     - 328 mW, slow, 1.08 V
    * - Current of one net
-     - 49.8 mA
-     - 342 mA
-   * - One TopMetal1 strap, average (43 of ``VSS``, 44 of ``VDD``)
-     - 1.16 mA
-     - 8.0 mA
-   * - One crossing with the chip's TopMetal2, average (688 of ``VSS``)
-     - 0.072 mA
-     - 0.50 mA
+     - 40.2 mA
+     - 303 mA
+   * - One TopMetal1 strap, average (171 of each net)
+     - 0.24 mA
+     - 1.8 mA
+   * - One crossing with the chip's TopMetal2, average (2,565 of ``VSS``)
+     - 0.016 mA
+     - 0.12 mA
    * - One crossing, worst
-     - 0.21 mA
-     - 4.5 mA
-   * - One chip TopMetal2 strap (16 of ``VSS``)
-     - 3.1 mA
-     - 21 mA
+     - 0.050 mA
+     - 2.5 mA
    * - Static drop, worse rail
-     - 0.49 mV (0.040%)
-     - 13.4 mV (1.24%)
+     - 0.34 mV (0.028%)
+     - 8.7 mV (0.81%)
 
-The workload column comes from sign-off's power and IR checks. The estimate
-column comes from the flow's estimate (``flow/ir_estimate.tcl``) repeated in
-openroad on the CTS layout with the chip's feed, as the run record *IR drop at
-the chip grid's crossings* in ``runs/`` gives it. Its power is 8% above the
-0.342 W that the flow's own CTS stage reports for the same settings
-(``make cts``, ``cts.power.rpt``), where the drop reads 1.21% on ``VDD`` and
-1.24% on ``VSS`` when fed along the whole straps.
+The workload column comes from sign-off's power and IR checks, the estimate
+column from ``make power-em-vectorless``, which repeats the flow's estimate in
+openroad on the final layout, fed at the chip grid's crossings, and writes the
+solver's currents (``make signoff`` at ``cad047c`` for both).
 
 The electromigration limits are those of the SG13G2 Process Specification
 (section 2.15, Maximum Current Densities, for 11 years at 105 C). We compare
 the worst segment of each layer with the narrowest wire of that layer, and
 the worst via array with its fewest cuts (``checks/power_em.py`` on the
-currents of the IR runs).
+currents of both runs).
 
 .. list-table:: Electromigration, worst segment of both rails
    :header-rows: 1
@@ -909,46 +910,47 @@ currents of the IR runs).
    * - Metal1 rail
      - 0.44 um
      - 1 mA/um
-     - 0.050 mA, 8.8
-     - 0.88 mA, 0.5
+     - 0.037 mA, 11.8
+     - 0.467 mA, 0.94
    * - Metal4, SRAM supply pin
      - 2.81 um
      - 2 mA/um
-     - 0.0027 mA, 2100
-     - 0.13 mA, 44
+     - 0.0024 mA, 2,400
+     - 0.089 mA, 63
    * - Metal5 strap
      - 1.0 um
      - 2 mA/um
-     - 0.0024 mA, 840
-     - 0.071 mA, 28
+     - 0.0010 mA, 1,900
+     - 0.052 mA, 39
    * - TopMetal1 strap
-     - 3.0 um
+     - 2.1 um
      - 15 mA/um
-     - 0.099 mA, 450
-     - 2.6 mA, 17
+     - 0.035 mA, 890
+     - 1.6 mA, 19
    * - Via1 to Via4 of a stack
-     - 7 cuts
+     - 2 cuts
      - 0.4 mA a cut
-     - 0.031 mA, 91
-     - 0.90 mA, 3.1
+     - 0.0080 mA, 100
+     - 0.52 mA, 1.5
    * - TopVia1 of a stack
-     - 3 cuts
+     - 2 cuts
      - 1.4 mA a cut
-     - 0.031 mA, 137
-     - 0.90 mA, 4.7
+     - 0.0080 mA, 350
+     - 0.52 mA, 5.4
    * - TopVia2, the chip's, one crossing
      - 5 cuts
      - 10 mA a cut
-     - 0.21 mA, 238
-     - 4.5 mA, 11
+     - 0.050 mA, 1,000
+     - 2.5 mA, 20
 
-On the workload every element keeps a margin of 8.8 or more. At the estimate,
-40 ``VDD`` and 43 ``VSS`` rail segments within 7 um of a via stack carry more
-than the 0.44 mA that a 0.44 um rail may carry, up to 2.0 mA/um. The limit holds
-for the average current over the product's life, which the workload stands
-for, so we keep the grid. A use that kept the data path toggling at the
-estimate's rate would need Metal2 rails over the Metal1 rails or via stacks
-at half the pitch.
+On the workload every element keeps a margin of 11.8 or more. At the estimate
+every element holds the limit but one ``VSS`` rail segment, beside the stack
+at (748.08, 1273.86) um, which carries 0.467 mA (1.06 mA/um). The estimate
+gives each of the correlator's product registers there (``u_gi_corr.b_add_*``)
+0.37 to 0.50 mA, more than a 0.44 um rail may carry from a single cell, so no
+spacing of the stacks that TopMetal1 allows brings that segment under the
+limit. It stands as a listed miss. Release 1.0 had 83 rail segments over the
+limit, up to 2.0 mA/um.
 
 Budgets
 -------

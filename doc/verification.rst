@@ -149,15 +149,38 @@ it, depending on the phase of ``pclk``, so the new distance is in force
 between branch 0's fade end and branch 1's second. The pointers of the two
 branches confirm this at the ports, and the run fails if they do not.
 
-The mutant check left a survivor in the logger's read grant,
-``read_wanted[ODD] & ~odd_writes`` stuck at 1 for history memory 0. It
-differs from the design only while ``reads_left`` is not zero and
-``read_wanted`` is low. Before DR20 a stray word reached that state, and the
-second double fade passed on the mutant where the design failed. Now
-``read_wanted`` falls only with the last word of the branch's own restore,
-when ``reads_left`` is already zero, so the mutant cannot differ from the
-design at the ports and stays a survivor for that reason (``+test=fade``
-passes on a scratch copy of the fixed ``rtl/`` with the mutant).
+In release 1.0 the mutant check left a survivor in the logger's read grant
+(``read_wanted`` stuck at 1), which could not differ from the design at the
+ports once DR20 was fixed. Release 1.1 removed ``read_wanted``, because
+``reads_left`` is never non-zero without it.
+
+The testbench is locked for release 1.1, so a survivor cannot get a better
+test here. Sign-off's mutant check on the 1.1 RTL (``make signoff`` at
+``cad047c``) caught 27 of 30 mutants and 17 of 20 in control logic (90% and
+85%, against bars of 85% and 70%). One survivor, the saturation compare
+against 2047 turned into 2046, cannot change an output, since 2047 still
+saturates to itself. The other five each need a run that the locked
+testbench lacks, and stand in ``tb/pending`` with that run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why it survives
+   * - ``u_gi_corr.stale[2]`` stuck at 0
+     - no run restarts the symbol timing while branch 2's bank is still
+       marked stale
+   * - ``u_gi_corr.waiting`` never reset
+     - the wait line flushes itself in a reset of five cycles or more, and
+       no run gives a shorter core reset with samples in flight
+   * - restart of history memory 0 for branch 1 stuck off (logger)
+     - the drop of in-flight reads at a fade end (DR20) is not shown needed
+       by ``+test=fade`` once ``read_wanted`` is gone
+   * - ``~first_window`` stuck at 1 in the window's slot read
+     - the extra read in first-window mode delays a search or APB read of the
+       same memory by one cycle, and no run makes them meet
+   * - ``u_window.r1_valid`` never reset
+     - no run reads the correlation SRAMs over APB across a core reset
 
 Runs
 ----

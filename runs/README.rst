@@ -127,3 +127,44 @@ beside this file.
      - 0
      - 0
      - 2,670,374 (die)
+   * - :doc:`area_recovery`, first 1.1 layout (RTL of ``558a268``, outline
+       not frozen), ``build/so11/slack``
+     - ``8759dfc``
+     - sign-off slack, electrical
+     - -0.031 (func setup, SRAM write path)
+     - -0.065
+     - +0.051
+     - 0
+     - 0 (router)
+     - 2,477,881 (die)
+   * - :doc:`area_recovery`, the ECO timed at each corner's RC corner,
+       ``build/so11/slack2``
+     - ``d6c785a``
+     - sign-off slack, electrical
+     - +0.093 (func setup)
+     - 0
+     - +0.112
+     - 0
+     - 0 (router)
+     - 2,477,881 (die)
+   * - :doc:`area_recovery`, trial ``make signoff-report`` on that layout
+     - ``c31aab8`` with ``94d6592``'s checks
+     - sign-off fail (record only); own check views fail (-0.001 ns in the
+       views' func timing), so the ECO repairs to a 0.1 ns margin
+     - +0.093 (func setup)
+     - 0
+     - +0.112
+     - 0
+     - 0
+     - 2,477,881 (die)
+   * - :doc:`release_1_1`, ``make signoff --record`` at the frozen 1.1
+       outline
+     - ``cad047c``
+     - sign-off pass; own checks pass but the grid at the vectorless
+       estimate
+     - +0.276 (func setup), +0.538 (shift recovery)
+     - 0
+     - +0.097 (shift removal), +0.101 (func hold)
+     - 0
+     - 0
+     - 2,445,031 (die)

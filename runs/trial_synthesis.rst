@@ -53,3 +53,39 @@ on area. A separate synthesis of the corrector alone at 7.00 and 6.50 ns met
 both with under 1% more cells, so the tap loop has at least 0.8 ns in hand at
 7.30 ns before scan. The same runs at three taps met 7.00 ns, so design
 review row DR8 would also allow three taps on timing.
+
+Release 1.1
+-----------
+
+After the area recovery (run record *Area recovery for release 1.1*) the
+rule was applied again on the 1.1 RTL (``cad047c``) with the 1.1 synthesis
+(``tools/synth.tcl`` at maximum effort, ``SYNTH_TAPS`` set for two and three
+taps, 2 threads; one tap is the flow's own synthesis at 4 threads).
+
+.. list-table::
+   :header-rows: 1
+
+   * - TAPS
+     - Cells
+     - Registers
+     - Area (um2, SRAMs included)
+     - Estimated slack at 7.30 ns
+   * - 1
+     - 39,774
+     - 6,041
+     - 1,093,344
+     - +0.03 ns
+   * - 2
+     - 51,767
+     - 6,997
+     - 1,248,489
+     - +0.04 ns
+   * - 3
+     - 61,788
+     - 7,949
+     - 1,386,636
+     - +0.006 ns
+
+One tap is still the nearest to the planned 31,000 cells (8,774 above it,
+against 20,767 at two taps), so ``TAPS`` stays 1. Each tap now adds about
+11,000 cells.
