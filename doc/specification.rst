@@ -5,9 +5,10 @@ The IQC block removes DC offset and IQ imbalance from four zero-IF receive
 branches of a diversity DVB-T2/ISDB-T demodulator, derotates each branch by its
 own carrier frequency offset, and hands four corrected 14-bit streams to the
 per-branch FFTs. It is one flat hard macro on IHP SG13G2, clocked by ``clk`` at
-137 MHz (7.30 ns), with about 31,000 standard cells and six SRAMs. The ports,
-registers and reset rules are in :doc:`interface`. This document gives the
-arithmetic, the pipeline, the memories, the clocking and the floorplan.
+137 MHz (7.30 ns), with about 40,000 standard cells (31,000 planned) and six
+SRAMs. The ports, registers and reset rules are in :doc:`interface`. This
+document gives the arithmetic, the pipeline, the memories, the clocking and
+the floorplan.
 
 Notation
 --------
@@ -66,9 +67,10 @@ Widely-linear corrector
 Each branch keeps ``TAPS`` complex taps ``w[k]`` (18-bit I and Q, value
 ``w / 2**17``), the histories ``x[n-k]`` and ``y[n-k]`` for ``k = 1 ..
 TAPS-1``, and ``TAPS`` moment estimates ``mom[k]`` (14-bit I and Q). All reset
-to 0. ``TAPS`` is a parameter of the design, 1 to 3. Trial synthesis gave 49,168
-cells at one tap, 60,723 at two and 72,238 at three (``runs/``), so ``TAPS``
-is 1, the count nearest the planned 31,000.
+to 0. ``TAPS`` is a parameter of the design, 1 to 3. Trial synthesis of the
+release 1.1 RTL gave 39,774 cells at one tap, 51,767 at two and 61,788 at
+three (1.0: 49,168, 60,723 and 72,238; run record *Trial synthesis*), so
+``TAPS`` is 1, the count nearest the planned 31,000.
 
 .. code-block:: text
 
