@@ -155,8 +155,8 @@ signoff/iqc.toml --only power``; 3 threads).
      - synthesis at maximum effort
      - 39,774
      - 6,041
-     - 48,595 (final)
-     - 796,716 (final)
+     - 46,157
+     - 762,883
      - +0.542
      - 48.26
 
@@ -169,9 +169,9 @@ layout (``make signoff-report``, 49.525 mW). The second-round rows were
 measured at synthesis only, on the flow's netlist at high effort, in the
 worktrees that made them. The last row is the release: synthesis at maximum
 effort, which also builds at high and medium effort and keeps the best, on
-the RTL of ``606e295``; its placement, cell area and power are those of
-``make signoff`` at ``cad047c`` (cells and area placed at the final layout,
-setup at the placement stage).
+the RTL of ``606e295``; its figures are those of ``make signoff`` at
+``cad047c``, at the placement stage like the rows above (the final layout
+has 48,595 cells and 796,716 um2 with the tree, hold buffers and ECO).
 
 Three attempts
 --------------
