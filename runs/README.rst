@@ -168,3 +168,12 @@ beside this file.
      - 0
      - 0
      - 2,445,031 (die)
+   * - :doc:`release_1_1`, clean checkout, ``make signoff`` and ``--release``
+     - ``1a50736`` (design of ``cad047c``)
+     - release pass; own checks pass but the grid at the vectorless estimate
+     - +0.276 (func setup), +0.538 (shift recovery)
+     - 0
+     - +0.097 (shift removal), +0.101 (func hold)
+     - 0
+     - 0
+     - 2,445,031 (die)

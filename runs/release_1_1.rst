@@ -48,6 +48,46 @@ than a 0.44 um rail may carry from one cell. A trial with TopMetal1 straps
 a finer grid does not cure it. It stands in ``tb/pending``. At the workload
 every grid element keeps a margin of 11.8 or more.
 
+Release from a clean checkout
+-----------------------------
+
+The release was repeated from a clean checkout of ``1a50736``, which differs
+from ``cad047c`` only in documents, records and ``tb/pending``, with an empty
+``build/``:
+
+.. code-block:: text
+
+   git clone ... && cd main
+   make signoff
+   signoff run signoff/iqc.toml --release -j 8 --out build/release
+
+``make signoff`` gave the same sign-off verdict, now with the record check
+against the committed ``runs/signoff.csv``, and the same own checks, with the
+same failure of the grid check at the vectorless estimate (so the target
+ends with an error):
+
+.. code-block:: text
+
+   signoff          pass  1039 s  SIGNOFF PASS iqc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   power_em_vectorless FAIL   142 s  check_power_em: FAIL
+   bench_long       pass   232 s  bench_long: PASS, 3 runs
+
+The release run then judged the same build against the release bars:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  mutants      2 of 2 items passed, 1071 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: ... synth_cells=39768 die_area_um2=2.445e+06 ... power_mw=48.264 period_ns=7.3
+            setup_slack_ns=0.27559 hold_slack_ns=0.097479 ...
+   SIGNOFF PASS iqc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Sign-off's release verdict does not judge the rows of ``tb/pending``, whose
+keys are the project's own: the five mutants that survive the locked
+testbench and the rail segment above. Both runs gave the figures of the
+recorded run exactly, so the flow repeats from a clean checkout.
+
 Figures of the release
 ----------------------
 
