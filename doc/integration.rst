@@ -372,7 +372,8 @@ are stitched and the flop is a plain ``sg13g2_dfrbpq_1``. They are marked
 or removes them. The flops are marked only once the clock tree is built,
 since the tree builder stops at a sink that it may not change. Their outputs
 drive nothing, so the final netlist stays equal to the RTL, as sign-off's
-``equiv`` and ``rtl`` checks and ``make eqcheck`` on the final netlist show.
+``equiv`` and ``rtl`` checks and the equivalence run of CI on the placed
+netlist, spares included, show.
 
 The names tell the unit, the group and the kind
 (``spare_<unit>_<group>_<kind>_<n>``). For example,
