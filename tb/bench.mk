@@ -25,8 +25,15 @@ BENCH_MODELS = \
 	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
 	$(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-BENCH_SOURCES = $(shell cat tb/files.f)
+# The bench runs on the copy of the RTL with release 1.2's change. With
+# BENCH_RTL_DIR=rtl it runs on the frozen RTL of release 1.1.
+include eco/eco.mk
+BENCH_RTL_DIR ?= $(ECO_RTL_DIR)
+BENCH_SOURCES = $(patsubst $(ECO_RTL_DIR)/%,$(BENCH_RTL_DIR)/%,$(shell cat tb/files.f))
 BENCH_BINARY = $(BENCH_BUILD)/verilator/Viqc_tb
+
+$(ECO_RTL_FILES) &: eco/rtl_1_2.patch $(wildcard rtl/*.sv)
+	$(MAKE) --no-print-directory -f eco/eco.mk eco-rtl
 
 .PHONY: bench bench-long bench-build bench-cases $(addprefix bench-,$(BENCH_TESTS) $(BENCH_LONG_TESTS))
 
@@ -36,7 +43,7 @@ $(BENCH_BINARY): $(BENCH_SOURCES) tb/files.f $(wildcard tb/*.svh)
 	mkdir -p $(BENCH_BUILD)/verilator
 	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
 		--timescale 1ns/1ps -DFUNCTIONAL --top-module iqc_tb -Itb -j $(BENCH_JOBS) \
-		-Mdir $(BENCH_BUILD)/verilator -o Viqc_tb $(BENCH_MODELS) -f tb/files.f \
+		-Mdir $(BENCH_BUILD)/verilator -o Viqc_tb $(BENCH_MODELS) $(BENCH_SOURCES) \
 		> $(BENCH_BUILD)/verilator/build.log 2>&1 || (tail -40 $(BENCH_BUILD)/verilator/build.log; exit 1)
 
 # Each run writes its log; a run passes when its last line is BENCH PASS.
