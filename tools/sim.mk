@@ -15,7 +15,7 @@ $(addprefix sim-,$(BENCH_TESTS)): sim-%:
 	@mkdir -p $(SIM_CACHE)
 	@start=$$(date +%s.%N); \
 	$(POPPY) sim --cache $(SIM_CACHE) --timescale 1ns/1ps +define+FUNCTIONAL --top iqc_tb --seed $(SIM_SEED) \
-		$(BENCH_MODELS) -f tb/files.f +test=$* $(SIM_ARGS_$*) $(BENCH_PERIOD) > $(BENCH_BUILD)/sim_$*.log 2>&1; \
+		$(BENCH_MODELS) $(BENCH_SOURCES) +test=$* $(SIM_ARGS_$*) $(BENCH_PERIOD) > $(BENCH_BUILD)/sim_$*.log 2>&1; \
 	status=$$?; end=$$(date +%s.%N); \
 	last=$$(grep "^BENCH" $(BENCH_BUILD)/sim_$*.log | tail -1); \
 	if [ $$status = 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(BENCH_BUILD)/sim_$*.log; \
