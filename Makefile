@@ -4,6 +4,7 @@ include tools/equivalence.mk
 include tools/checks.mk
 include tools/ci.mk
 include tools/signoff.mk
+include eco/eco.mk
+include tools/eco.mk
 include flow/doc.mk
 include flow/power.mk
-include eco/eco.mk

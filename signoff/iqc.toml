@@ -2,10 +2,17 @@ include = ["signoff/iqc.limits.toml", "signoff/iqc.sources.toml"]
 design = "design.json"
 patience = 2
 
+# Release 1.2: the metal-only ECO on release 1.1's final layout, which the
+# flow rebuilds in build/flow from the frozen RTL and scripts
 [files]
-synth = "build/flow/synth/iqc.v"
-def = "build/flow/final/final.def"
-gds = "build/flow/final/final.gds"
+synth = "build/eco12/flow/synth/iqc.v"
+def = "build/eco12/final/final.def"
+gds = "build/eco12/final/final.gds"
+
+[frozen]
+start = "build/flow/final/final.def"
+keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
+reason = "release 1.2 changes connections in metal only, on spare and freed cells of release 1.1"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
