@@ -29,6 +29,7 @@ check:
 	echo "check: $$passed passed, 0 failed"
 
 ci-function:
+	$(MAKE) --no-print-directory eco-rtl
 	signoff run $(CI_CONFIG) -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/function
 
 ci-flow:

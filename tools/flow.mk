@@ -118,6 +118,12 @@ VIEWS_REPORT_SETTINGS = --setting "tool=$$($(REPORT_TOOL) -version)"
 VIEWS_REPORT_RUN = $(REPORT_TOOL) -no_init -exit -threads 1
 
 views: gds
+	$(MAKE) --no-print-directory views-files
+
+# The views of whatever layout FINAL_DIR holds; the release 1.2 ECO calls it
+# with its own folders
+.PHONY: views-files
+views-files:
 	$(STAGE) --stage views_files --dir $(VIEWS_DIR) \
 	    --inputs $(FINAL_DIR)/final.gds $(FINAL_DIR)/final.v \
 	    --outputs $(VIEWS_DIR)/iqc.gds $(VIEWS_DIR)/iqc.v \
