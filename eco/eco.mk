@@ -19,3 +19,24 @@ eco-rtl:
 	    test -f $(ECO_BUILD)/patched/rtl/$$(basename $$file) || rm $$file; \
 	done
 	rm -rf $(ECO_BUILD)/patched
+
+# Record of the ECO: spares used, cells and nets changed, wire added. It
+# reads what the ECO stage wrote, so run it after make eco-gds.
+ECO_RECORD = doc/eco_1_2.rst
+ECO_RECORD_INPUTS = $(ECO_BUILD)/layout/changes.txt $(ECO_BUILD)/layout/nets.txt $(ECO_BUILD)/final/final.def
+PYTHON ?= python3
+
+.PHONY: eco-record check-eco-record check-eco-record-fault
+
+eco-record:
+	$(PYTHON) eco/eco_record.py $(ECO_RECORD_INPUTS) $(ECO_RECORD)
+
+check-eco-record:
+	$(PYTHON) eco/eco_record.py --check $(ECO_RECORD_INPUTS) $(ECO_RECORD)
+
+# A pin move left out of the list must fail the check
+check-eco-record-fault:
+	mkdir -p $(ECO_BUILD)/faults
+	sed '1d' $(ECO_BUILD)/layout/changes.txt > $(ECO_BUILD)/faults/changes.txt
+	if $(PYTHON) eco/eco_record.py --check $(ECO_BUILD)/faults/changes.txt $(wordlist 2,3,$(ECO_RECORD_INPUTS)) \
+	    $(ECO_RECORD); then echo "check-eco-record passed a record with a pin move left out"; exit 1; fi

@@ -1,5 +1,5 @@
 # Floorplan picture of a DEF: SRAMs by role, cells coloured by unit, and the pin edges
-# klayout -zz -rd in_def=D -rd lefs="L1 L2" -rd out_png=P [-rd width=W] -r flow/layout_picture.py
+# klayout -zz -rd in_def=D -rd lefs="L1 L2" -rd out_png=P [-rd width=W] [-rd marks=CHANGES] -r flow/layout_picture.py
 
 import re
 import sys
@@ -210,6 +210,21 @@ def ring(layout, box, width):
     return outer - inner
 
 
+# Cells that an ECO changed, from its list of pin moves and spares
+def read_marks(path):
+    names = set()
+    with open(path) as changes:
+        for line in changes:
+            words = line.split()
+            if words and words[0] == "pin":
+                names.add(words[1].rsplit("/", 1)[0])
+            elif words and words[0] == "spare":
+                names.add(words[1])
+    if not names:
+        fail(f"no changed cell in {path}")
+    return names
+
+
 def main():
     sizes, directions = read_lefs(lefs.split())
     (die_width, die_height), components, pins, nets = read_def(in_def)
@@ -234,6 +249,8 @@ def main():
     colours[outline] = 0x606060
     colours[sram_fill] = 0xE8E8E8
     colours[ink] = 0x000000
+    marked = layout.layer(53, 0)
+    colours[marked] = 0x000000
 
     # Cell area of each unit in each bin. A bin that holds enough logic is
     # drawn in the unit with the most area around it, which keeps single
@@ -280,6 +297,17 @@ def main():
         top.shapes(ink).insert(text_region(layout, label, SRAM_TEXT, box.center().x, box.center().y,
                                            90 if upright else 0))
 
+    # ECO cells: a ring around each, drawn over the units
+    marks = read_marks(globals()["marks"]) if "marks" in globals() and globals()["marks"] else set()
+    found = 0
+    for name, (master, x, y, orientation) in components.items():
+        if name.replace("\\", "") in marks:
+            centre = placed_box(master, x, y, orientation, sizes).center()
+            top.shapes(marked).insert(ring(layout, pya.DBox(centre.x - 20, centre.y - 20, centre.x + 20, centre.y + 20), 9.0))
+            found += 1
+    if found != len(marks):
+        fail(f"{len(marks) - found} of the ECO's cells are not in {in_def}")
+
     # Pin edges: a bar over the span of each edge's pins, named by its interfaces
     edges = defaultdict(list)
     for name, (x, y) in pins.items():
@@ -317,6 +345,8 @@ def main():
 
     # Legend in two columns under the die
     legend = [(layers[prefix], label) for prefix, label, _ in UNITS + [OTHER]] + [(sram_fill, "SRAM")]
+    if marks:
+        legend.append((marked, "ECO cell"))
     rows = (len(legend) + 1) // 2
     pitch = TEXT * 1.5
     swatch = TEXT
@@ -338,7 +368,7 @@ def main():
     view.show_layout(layout, False)
     view.clear_layers()
     # Later layers are drawn over earlier ones, so the ink comes last
-    for layer in [layers[prefix] for prefix, _, _ in UNITS + [OTHER]] + [sram_fill, outline, ink]:
+    for layer in [layers[prefix] for prefix, _, _ in UNITS + [OTHER]] + [sram_fill, outline, ink, marked]:
         info = layout.get_info(layer)
         node = pya.LayerPropertiesNode()
         node.source = f"{info.layer}/{info.datatype}@1"
@@ -356,7 +386,8 @@ def main():
 
     shares = ", ".join(f"{prefix} {counts[prefix]}" for prefix, _, _ in UNITS + [OTHER])
     print(f"layout_picture: {sum(counts.values())} cells ({shares}), {len(srams)} SRAMs, "
-          f"{sum(len(entries) for entries in edges.values())} pins, {pixels} x {height} px to {out_png}")
+          f"{sum(len(entries) for entries in edges.values())} pins, {found} ECO cells marked, "
+          f"{pixels} x {height} px to {out_png}")
 
 
 main()

@@ -7,14 +7,17 @@ POWER_IR ?= build/signoff/iqc/ir
 
 .PHONY: power-sources check-power-sources check-power-em check-power-em-fault power-em-vectorless
 
-power-sources: gds
-	$(PYTHON) flow/power_sources.py $(FINAL_DIR)/final.def $(POWER_SOURCES)
+# The feed points of the released layout, release 1.2's ECO
+POWER_DEF ?= $(ECO_BUILD)/final/final.def
+
+power-sources:
+	$(PYTHON) flow/power_sources.py $(POWER_DEF) $(POWER_SOURCES)
 
 # The committed list must be what the final layout gives. Its first line names
 # the DEF it was read from, which moves with FLOW_BUILD, so it is left out.
-check-power-sources: gds
+check-power-sources:
 	mkdir -p $(POWER_BUILD)
-	$(PYTHON) flow/power_sources.py $(FINAL_DIR)/final.def $(POWER_BUILD)/iqc.sources.toml
+	$(PYTHON) flow/power_sources.py $(POWER_DEF) $(POWER_BUILD)/iqc.sources.toml
 	tail -n +2 $(POWER_SOURCES) > $(POWER_BUILD)/committed.toml
 	tail -n +2 $(POWER_BUILD)/iqc.sources.toml > $(POWER_BUILD)/generated.toml
 	diff $(POWER_BUILD)/committed.toml $(POWER_BUILD)/generated.toml \
@@ -42,9 +45,9 @@ check-power-em-fault:
 # inputs, slow corner), fed at the crossings, judged by the same check. The
 # estimate is far above the workload, so this run sets the grid's EM margin.
 EM_VECTORLESS_DIR = $(POWER_BUILD)/em_vectorless
-EM_VECTORLESS_DEF ?= $(FINAL_DIR)/final.def
+EM_VECTORLESS_DEF ?= $(POWER_DEF)
 
-power-em-vectorless: gds
+power-em-vectorless:
 	rm -rf $(EM_VECTORLESS_DIR)
 	mkdir -p $(EM_VECTORLESS_DIR)
 	EM_DEF=$(EM_VECTORLESS_DEF) EM_SDC=$(FLOW_SDC) EM_SOURCES=$(POWER_SOURCES) EM_OUT=$(EM_VECTORLESS_DIR) \
