@@ -1,13 +1,16 @@
-# make signoff: the level rebuilt from a clean build, sign-off, then the
-# project's own checks on the final layout. Every check runs, and the target
-# fails when sign-off does not pass or any own check fails.
+# make signoff: release 1.1's layout rebuilt from a clean build, the 1.2 ECO
+# on it, sign-off, then the project's own checks on the ECO's final layout.
+# Every check runs, and the target fails when sign-off does not pass or any
+# own check fails.
 
 SIGNOFF_BUILD = build/signoff
 SIGNOFF_CONFIG ?= signoff/iqc.toml
 SIGNOFF_CHECKS = $(SIGNOFF_BUILD)/checks
 SIGNOFF_LOGS = $(SIGNOFF_BUILD)/logs
 SIGNOFF_SUMMARY = $(SIGNOFF_BUILD)/summary.txt
-SIGNOFF_LAYOUT = CHECK_DEF=$(FINAL_DIR)/final.def CHECK_SPEF=$(VIEWS_DIR)/iqc_slow.spef
+SIGNOFF_FINAL ?= $(ECO_FINAL_DIR)
+SIGNOFF_VIEWS ?= $(ECO_VIEWS_DIR)
+SIGNOFF_LAYOUT = CHECK_DEF=$(SIGNOFF_FINAL)/final.def CHECK_SPEF=$(SIGNOFF_VIEWS)/iqc_slow.spef
 
 SIGNOFF_RUN ?= signoff run
 SIGNOFF_JOBS ?= 8
@@ -17,8 +20,9 @@ SIGNOFF_ARGS ?=
 .PHONY: signoff signoff-report signoff-checks
 
 signoff:
-	rm -rf $(FLOW_BUILD)
-	$(MAKE) --no-print-directory gds views
+	rm -rf $(FLOW_BUILD) $(ECO_BUILD)
+	$(MAKE) --no-print-directory gds
+	$(MAKE) --no-print-directory eco12
 	$(MAKE) --no-print-directory signoff-report
 
 # Sign-off of the current build, then the own checks
@@ -49,20 +53,24 @@ signoff-checks:
 	}; \
 	run check_floorplan "^check_floorplan:|FAIL" $(MAKE) --no-print-directory check-floorplan; \
 	run scan_shift "^scan_shift:" $(MAKE) --no-print-directory check-scan-shift CHECKS_BUILD=$(SIGNOFF_CHECKS) \
-	    SCAN_NETLIST=$(FINAL_DIR)/final.v SCAN_CHAINS=$(PLACE_DIR)/scan_chains.txt; \
+	    SCAN_NETLIST=$(SIGNOFF_FINAL)/final.v SCAN_CHAINS=$(PLACE_DIR)/scan_chains.txt; \
 	run four_state "^four_state" $(MAKE) --no-print-directory check-four-state CHECKS_BUILD=$(SIGNOFF_CHECKS) \
-	    FOUR_STATE_NETLIST=$(FINAL_DIR)/final.v; \
+	    FOUR_STATE_NETLIST=$(SIGNOFF_FINAL)/final.v; \
 	run loop_slack "^loop_slack:" env $(SIGNOFF_LAYOUT) \
 	    $(CHECK_TOOL) -no_init -exit -threads 1 checks/loop_slack.tcl; \
 	run insertion_delay "^insertion_delay: (PASS|FAIL)" $(MAKE) --no-print-directory check-insertion-delay \
-	    CHECKS_BUILD=$(SIGNOFF_CHECKS); \
-	run views "^check_views: (PASS|FAIL)$$" $(MAKE) --no-print-directory check-views; \
-	run pin_table "^pin_table: (PASS|FAIL)" $(MAKE) --no-print-directory check-pin-table; \
-	run spare_table "^spare_table: (PASS|FAIL)" $(MAKE) --no-print-directory check-spare-table; \
-	run power_sources "^check_power_sources:" $(MAKE) --no-print-directory check-power-sources; \
+	    CHECKS_BUILD=$(SIGNOFF_CHECKS) FINAL_DIR=$(SIGNOFF_FINAL) VIEWS_DIR=$(SIGNOFF_VIEWS); \
+	run views "^check_views: (PASS|FAIL)$$" $(MAKE) --no-print-directory check-views VIEWS_DIR=$(SIGNOFF_VIEWS); \
+	run pin_table "^pin_table: (PASS|FAIL)" $(MAKE) --no-print-directory check-pin-table DOC_LEF=$(SIGNOFF_VIEWS)/iqc.lef; \
+	run spare_table "^spare_table: (PASS|FAIL)" $(MAKE) --no-print-directory check-spare-table \
+	    DOC_DEF=$(SIGNOFF_FINAL)/final.def; \
+	run eco_record "^eco_record: (PASS|FAIL)" $(MAKE) --no-print-directory check-eco-record; \
+	run power_sources "^check_power_sources:" $(MAKE) --no-print-directory check-power-sources \
+	    POWER_DEF=$(SIGNOFF_FINAL)/final.def; \
 	run power_em "^check_power_em: (PASS|FAIL)" $(MAKE) --no-print-directory check-power-em \
 	    POWER_IR=$(SIGNOFF_BUILD)/iqc/ir; \
-	run power_em_vectorless "^check_power_em: (PASS|FAIL)" $(MAKE) --no-print-directory power-em-vectorless; \
+	run power_em_vectorless "^check_power_em: (PASS|FAIL)" $(MAKE) --no-print-directory power-em-vectorless \
+	    EM_VECTORLESS_DEF=$(SIGNOFF_FINAL)/final.def; \
 	run bench_long "^bench_long:" $(MAKE) --no-print-directory -f tb/bench.mk bench-long \
 	    BENCH_BUILD=$(SIGNOFF_CHECKS)/tb; \
 	exit $$status
