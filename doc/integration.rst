@@ -6,6 +6,26 @@ parasitics, Liberty timing views at the slow and fast corners, and the SDC of
 both modes. This note lists what the chip top must provide and what it can
 rely on. Port functions and the register map are in :doc:`interface`.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's layout with a metal-only ECO, so its outline,
+pins, abstract, clock tree and scan chains are those of 1.1, and a chip top
+placed around 1.1 takes 1.2 as it is. Two things change for software:
+
+- ``ADAPT_EN`` (``CTRL`` bit 1) is 0 after a reset of either domain, so the
+  corrector keeps its taps until firmware sets it. Firmware must write
+  ``CTRL`` = 0x7F (or its own enables with bit 1 set) once the tuners' gain
+  control has settled, after every power-up and after every APB reset. A
+  core reset alone keeps the written value, which the reload brings back.
+- ``ID`` reads 0x49514302. Its low byte is the hardware revision (1 in
+  release 1.1), so firmware can tell the releases apart and set
+  ``ADAPT_EN`` where the revision is 2 or more.
+
+The spare cells that the ECO used and every cell and net it changed are
+listed in :doc:`eco_1_2`. The hand-off views of 1.2 come from the ECO's
+final layout (``make eco12``, below).
+
 Placement and pins
 ------------------
 
@@ -15,7 +35,8 @@ bridge, clocks, resets and test ports to the south. The picture shows the six
 SRAMs by role, the span of the pins on each edge, and where the cells of each
 unit were placed. A cell takes the colour of the unit whose registers it
 feeds, because synthesis names only the registers after the RTL. It is drawn
-from ``build/flow/final/final.def`` by ``make layout-picture``.
+from ``build/eco12/final/final.def`` by ``make layout-picture``, with the
+cells that release 1.2's ECO changed ringed in black.
 
 .. image:: layout.png
    :width: 480
@@ -27,7 +48,7 @@ use Metal1 to Metal5 inside the block, and the abstract blocks these layers
 over the whole outline. TopMetal1 carries only the supply pins, which are
 described under Power.
 
-The tables below are written from the abstract ``build/flow/views/iqc.lef``
+The tables below are written from the abstract ``build/eco12/views/iqc.lef``
 by ``flow/pin_table.py`` (``make pin-table``). ``make check-pin-table`` fails
 when they no longer match the abstract, so run both after ``make views``.
 
@@ -65,7 +86,7 @@ largest delay of the routed block at both corners, for that balancing.
 
 The figures are the late arrival of the rising edge with the 5% derate, from
 the insertion delay reports that ``make views`` writes
-(``build/flow/views/insertion_delay_slow.rpt`` and
+(``build/eco12/views/insertion_delay_slow.rpt`` and
 ``insertion_delay_fast.rpt``), each timed in a session of its own with the
 SPEF of its corner. The mean is the figure to balance against, because the
 port budgets count from it.
@@ -132,9 +153,13 @@ Configuration before traffic
 ----------------------------
 
 The defaults set an 8K symbol with guard 1/4 and no frames, with every
-correction and loop on. Before the decimators start, software
-writes the symbol timing of the mode in use and the branches' base
-frequencies. The other fields can keep their defaults. Every write ends only
+correction and loop on but the corrector's adaptation. Before the decimators
+start, software writes the symbol timing of the mode in use and the branches'
+base frequencies. Once the tuners' gain control has settled, software sets
+``ADAPT_EN`` (``CTRL`` 0x7F), and the corrector starts to adapt its image
+taps. Until then, and after every reset of either domain that software has
+not followed with that write, the taps stay as they are. The other fields
+can keep their defaults. Every write ends only
 when the core has taken the value, so the configuration is in force once the
 last write has ended with OKAY. A change of ``NLOG2``, ``GUARD``, ``WINDOW``,
 ``FRAME_SYMS`` or ``FRAME_GAP`` restarts symbol timing, which is why they are
@@ -188,9 +213,10 @@ gives ``N = 16384``, ``G = 2048``, ``L = N + G = 18432`` and a P1 symbol of
      - known frequency offset of each branch, in NCO units
    * - ``CTRL`` (0x008)
      - enables
+     - 0x7D
      - 0x7F
-     - 0x7F
-     - every correction, loop, the logger and fade detection on
+     - every correction, loop, the logger and fade detection on; ``ADAPT_EN``
+       (bit 1) is written once the gain control has settled
 
 Symbol memory
 -------------
@@ -315,9 +341,10 @@ The layout carries spare cells for metal-only ECOs, so that a small logic fix
 changes only the wiring and keeps the base layers. They are added by the
 placement stage (``flow/spares.tcl``) and lie in groups among the registers
 of each unit. :doc:`spares` lists every one of them with its master, kind,
-unit, group and position in the final DEF. It is written by ``make
-spare-table`` from ``build/flow/final/final.def``, and ``make
-check-spare-table`` fails when it no longer matches the layout.
+unit, group and position in the final DEF, and marks those that release
+1.2's ECO used. It is written by ``make spare-table`` from
+``build/eco12/final/final.def``, and ``make check-spare-table`` fails when it
+no longer matches the layout.
 
 Each group holds the cells below. Every data input is tied low by a tie cell
 of its own group, with at most eight inputs on a tie because of the
@@ -403,9 +430,11 @@ that it leaves. A spare flop that must run on another clock also needs its
 Hand-off views
 --------------
 
-``make views`` writes them into ``build/flow/views/`` from the final layout,
-and runs every stage before it that is out of date. Each file comes from one
-part of that target, and ``make check-views`` reads them back.
+``make eco12`` writes release 1.2's views into ``build/eco12/views/`` from
+the ECO's final layout, and runs every stage before it that is out of date,
+release 1.1's layout included. ``make views`` writes release 1.1's into
+``build/flow/views/``. Each file comes from one part of the views target, and
+``make check-views VIEWS_DIR=build/eco12/views`` reads them back.
 
 .. list-table::
    :header-rows: 1
@@ -415,14 +444,14 @@ part of that target, and ``make check-views`` reads them back.
      - Part of ``make views``
    * - ``iqc.gds``
      - the layout, with fill cells
-     - copy of ``final.gds`` from ``make gds``
+     - copy of ``final.gds`` from ``make gds`` (``make eco-gds`` for 1.2)
    * - ``iqc.lef``
      - the abstract: pins on their layers, Metal1 to Metal5 blocked over
        the block, ``VDD`` and ``VSS`` as TopMetal1 pins
      - layout
    * - ``iqc.v``
      - the final netlist, with the scan chains
-     - copy of ``final.v`` from ``make gds``
+     - copy of ``final.v`` from ``make gds`` (``make eco-gds`` for 1.2)
    * - ``iqc_slow.spef``, ``iqc_fast.spef``
      - parasitics at the maximum and minimum RC corners
      - layout

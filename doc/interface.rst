@@ -290,7 +290,7 @@ core reset.
    * - 0x000
      - ``ID``
      - RO, local
-     - 0x49514301
+     - [31:8] 0x495143 ("IQC"), [7:0] hardware revision (0x49514302)
    * - 0x004
      - ``PARAM``
      - RO, local
@@ -299,7 +299,8 @@ core reset.
      - ``CTRL``
      - RW
      - [0] ``DC_EN``, [1] ``ADAPT_EN``, [2] ``CORR_EN``, [3] ``FREQ_EN``,
-       [4] ``LOG_EN``, [5] ``TRK_EN``, [6] ``FADE_EN`` (all 1)
+       [4] ``LOG_EN``, [5] ``TRK_EN``, [6] ``FADE_EN`` (all 1 but
+       ``ADAPT_EN``, which is 0, so the register reads 0x7D)
    * - 0x00C
      - ``NLOG2``
      - RW
@@ -404,6 +405,16 @@ core reset.
 
 An address is "local" when the APB side answers it alone. The other readable
 addresses are sampled by the core in the cycle in which it sees the request.
+
+``ADAPT_EN`` is 0 after either reset, so the corrector keeps its taps (zero
+after a core reset, restored ones after a fade) and does not adapt until
+software sets the bit. This lets the tuners' gain control settle before
+blind adaptation starts. A value written to ``CTRL`` is kept by the APB
+register through a core reset and reaches the core with the reload, as for
+every other field, while an APB reset returns it to 0x7D and sends that to
+the core. The low byte of ``ID`` is the hardware revision. It is 2 in
+release 1.2 and grows with every release that changes function. Release 1.1
+read 0x49514301 and had ``ADAPT_EN`` set after reset (``CTRL`` 0x7F).
 
 Where requests meet
 -------------------

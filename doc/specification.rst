@@ -97,6 +97,13 @@ positive, so the step above drives it to zero. With the default
 ``MU_SHIFT = 12`` and an input of 1,000 LSB rms, the loop gain is about
 ``2**-7`` a sample.
 
+``ADAPT_EN`` is 0 after a reset of either domain (since release 1.2), so the
+taps stay as they are until software sets it. The tuners' gain control moves
+the input level for some time after power-up, and blind adaptation during
+that time only walks the taps away. The corrector itself is unchanged, and
+with ``ADAPT_EN`` 0 its output is ``x[n]`` plus the image term of the held
+taps.
+
 NCO
 ---
 
@@ -953,6 +960,38 @@ gives each of the correlator's product registers there (``u_gi_corr.b_add_*``)
 spacing of the stacks that TopMetal1 allows brings that segment under the
 limit. It stands as a listed miss. Release 1.0 had 83 rail segments over the
 limit, up to 2.0 mA/um.
+
+Metal-only change of release 1.2
+--------------------------------
+
+Release 1.2 changes the reset value of ``ADAPT_EN`` and the revision byte of
+``ID`` on release 1.1's routed layout, in metal and via layers only. The
+frozen RTL and scripts rebuild 1.1's layout, and ``eco/metal_eco.tcl`` edits
+its connections. :doc:`eco_1_2` lists every change it makes.
+
+The library's flops reset only to 0, so 1.1 kept each of the three
+``ADAPT_EN`` registers (the committed bit on the bus side, the core's copy
+and the corrector's slot copy) as the complement of the enable. The committed
+bit and the core's copy loaded the held vector's bit through one inverter,
+and their readers took the complement. In 1.2 each of them keeps the enable
+itself, so its reset gives 0. Their data inputs move to the true value. The
+inverter that this frees sits beside the committed bit and now gives that
+bit's readers the complement they had. The slot copy's only reader, the tap
+update's gate, takes the complement from a spare inverter. The scan inputs
+stay on the flops' outputs, so every chain shifts the same bits as in 1.1.
+
+``ID`` is a constant of the local read multiplexer. Bit 0 of the read data
+register loads ``(local read & local bit 0) | (core read & core bit 0)``
+through an ``a22oi`` and an inverter, and bit 1 the same. A spare
+multiplexer on each local bit, selected by the existing decode of index 0
+(``apb_addr[11:2]`` all zero), forces bit 0 to its tied 0 and bit 1 to the
+decode itself, which is 1 there.
+
+Three spare cells of the placement stage's groups are used, eight cells of
+1.1 are reconnected, and 13 nets are routed again, 702 um of wire in all.
+Sign-off's frozen check holds the base layers, placement, ports, pins,
+outline and clock tree to 1.1's final DEF, and its equivalence checks
+compare the final netlist with a synthesis of the 1.2 RTL and with the RTL.
 
 Budgets
 -------
