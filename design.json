@@ -45,7 +45,8 @@
       "+test=fade +verilator+rand+reset+2",
       "+test=window_first",
       "+test=frame_gap",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=adapt_default"
     ]
   },
   "spec": "doc/specification.rst",

@@ -80,6 +80,16 @@ The cases use the smallest legal sizes, ``NLOG2 = 11`` and ``GUARD = 64``, with
 ``WINDOW = 1900``, so that the correlation peak of a symbol sits at window
 position 211.
 
+From release 1.2 on ``ADAPT_EN`` resets to 0, so every case whose traffic
+runs the corrector writes ``CTRL`` = 0x7F before its traffic. ``workload``
+writes it last, after the rest of the configuration, as the firmware does.
+With the bit set the model gives the same outputs and requests as in release
+1.1, and only the APB writes and the read-back lists of these cases changed.
+``first_cycle`` stays on the defaults, so its taps and moments now stay at
+zero. Every case reads ``ID`` back at the end. The generated runs write
+``CTRL`` = 0x7F with their sizes, and ``largest`` and ``broadcast`` with
+their configuration.
+
 Restore spacing
 ~~~~~~~~~~~~~~~
 
@@ -196,7 +206,8 @@ Runs
    * - ``workload``
      - Case ``workload``: four branches at one sample every four cycles for
        7,500 samples each, every branch at all four arrival phases, DC, image,
-       frequency offsets, base frequencies and tracker words.
+       frequency offsets, base frequencies and tracker words. ``CTRL`` is
+       written last, with ``ADAPT_EN`` set.
      - Bit-exact outputs and requests, all status registers, correlation and
        history words. Prints ``FIGURE samples_per_kcycle`` and ``FIGURE
        latency_cycles`` and checks that every branch shows latencies 10 to 13.
@@ -246,12 +257,15 @@ Runs
      - DR3, DR13
    * - ``apb_resets``
      - Case ``first_cycle`` (samples from cycle 0 on the default
-       configuration), then register accesses and resets of either side.
-     - ``ID``, ``PARAM``, defaults, range, alignment, read-only and unmapped
-       errors, reserved bits, sign extension. Accesses during and right after
-       a core reset, ``rst_n`` 0 to 3 cycles after a write or read starts,
-       ``presetn`` 0 to 3 cycles after a write starts, the first access after
-       each release, tracker words with and without ``TRK_EN``. With
+       configuration, ``ADAPT_EN`` clear), then register accesses and resets
+       of either side.
+     - In ``first_cycle``, taps and moments at zero. ``ID`` (0x49514302),
+       ``PARAM``, defaults (``CTRL`` 0x7D), range, alignment, read-only and
+       unmapped errors, reserved bits, sign extension. Accesses during and
+       right after a core reset, ``rst_n`` 0 to 3 cycles after a write or
+       read starts, ``presetn`` 0 to 3 cycles after a write starts, the first
+       access after each release, tracker words with and without
+       ``TRK_EN``. With
        ``test_mode`` set, a ``rst_n`` pulse between two clock edges while a
        request waits for its withheld answer: ``MISSING`` and ``ANSWER_ERR``
        stay zero.
@@ -309,6 +323,21 @@ Runs
        and ``ANSWER_ERR`` reads zero afterwards. Each sweep must show both
        outcomes, and prints how many steps ended each way.
      - DR4, DR19
+   * - ``adapt_default``
+     - Four generated branches with an image, on the default sizes. Both
+       resets released in one bus cycle, ``CTRL`` written with ``ADAPT_EN``
+       set, ``presetn`` alone in traffic, ``CTRL`` written again, then
+       ``rst_n`` alone. After each reset a ``CTRL`` read starts in the first
+       bus cycle, and after both resets and after ``rst_n`` a sample of branch
+       0 comes in cycle 0.
+     - ``CTRL`` 0x7D and ``ID`` 0x49514302 after both resets and after
+       ``presetn``, the written 0x7F after ``rst_n``. The sample of cycle 0
+       gives its output. ``w[0]`` and ``mom[0]`` of every branch stay at zero
+       under traffic until ``ADAPT_EN`` is set and move after it. After
+       ``presetn`` they keep the values of the first read, which waits for the
+       reload of the defaults, for 500 samples. After ``rst_n`` they adapt
+       from zero with no new write.
+     - DR25
    * - (all)
      - The slot checker, the APB monitor and the restore spacing check run
        in every run.
@@ -324,6 +353,72 @@ shows on the same kind of signal, not from the block's results. A single
 window of 64 terms can put its largest word one to three positions from the
 true boundary and its angle a few degrees off, so the checks of position and
 angle start once a few windows have been averaged.
+
+Checks of release 1.2
+~~~~~~~~~~~~~~~~~~~~~
+
+The checks of the change were run on the frozen 1.1 RTL (``make -f
+tb/bench.mk bench BENCH_RTL_DIR=rtl BENCH_BUILD=build/tb11``). The checks
+that 1.1 passes, because its defaults or its reload already give the
+expected value, were each seen to fail on a scratch copy of the 1.2 RTL with
+one fault, built with ``BENCH_RTL_DIR`` pointing at the copy. The copies are
+not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 48
+
+   * - Check
+     - Run
+     - Seen to fail on
+   * - ``CTRL`` 0x7D and ``ID`` 0x49514302 after both resets and after
+       ``presetn``, ``ID`` after ``rst_n``
+     - ``adapt_default``, ``apb_resets``
+     - 1.1: "CTRL in the first bus cycle after both resets: read 008 gave
+       0000007f, expected 0000007d", "ID after both resets: read 000 gave
+       49514301, expected 49514302"
+   * - ``ID`` at the end of every case
+     - every case run
+     - 1.1, the only failure of ``workload``, ``missing_answer``,
+       ``core_reset``, ``fade``, ``window_first`` and ``frame_gap``
+   * - Outputs, taps and moments of ``first_cycle`` on the defaults
+     - ``apb_resets``
+     - 1.1: 2,183 mismatching cycles from case cycle 17, and "read 120 gave
+       fffffd39, expected 00000000"
+   * - Taps and moments at zero in traffic after both resets
+     - ``adapt_default``
+     - 1.1: "branch 0 taps and moment moved from 0000000000000000 to
+       0303fc0f9567ef4b"
+   * - Taps and moments kept after ``presetn`` in traffic
+     - ``adapt_default``
+     - 1.1: "ADAPT_EN clear by presetn, 500 samples later: branch 0 taps and
+       moment moved from 0183f660014be381 to 009c02b0195bdf77"
+   * - Taps and moments move once ``ADAPT_EN`` is set
+     - ``adapt_default``
+     - a corrector whose copy of ``ADAPT_EN`` keeps its reset value: "ADAPT_EN
+       set: branch 0 taps and moment 0000000000000000, ..."
+   * - ``CTRL`` keeps the written 0x7F across ``rst_n``
+     - ``adapt_default``
+     - a ``CTRL`` read that returns the reset value of ``ADAPT_EN``: "CTRL in
+       the first bus cycle after rst_n: read 008 gave 0000007d, expected
+       0000007f"
+   * - Taps adapt after ``rst_n`` with no new write
+     - ``adapt_default``
+     - a reload after a core reset that sends the defaults: "reload after
+       rst_n: branch 0 taps and moment 0000000000000000, ..."
+   * - A sample in cycle 0 after both resets and after ``rst_n`` gives its
+       output
+     - ``adapt_default``
+     - reset synchronizers with a third stage: "both resets: the sample of
+       cycle 0 gave 0 outputs"
+
+On the 1.1 RTL ``dc_offset``, ``guard_change``, ``freq_loop`` and
+``reset_sweep`` pass, and ``freq_loop`` prints the same estimates as on the
+1.2 RTL. The access in the first bus cycle after a reset was covered before
+for ``presetn`` alone and for both resets in ``apb_resets``, and the sample
+in cycle 0 after both resets by ``first_cycle``. ``adapt_default`` adds the
+access after ``rst_n`` alone and the sample in cycle 0 after ``rst_n``
+alone.
 
 Runs at full size
 -----------------
@@ -427,42 +522,55 @@ Runs in Verilator 5.046 on this machine, one after the other.
      - Time (s)
    * - ``workload``
      - pass
-     - 0.5
+     - 1.2
    * - ``dc_offset``
      - pass
-     - 4.0
+     - 6.0
    * - ``missing_answer``
      - pass
-     - 1.0
+     - 1.6
    * - ``core_reset``
      - pass
-     - 0.7
+     - 0.9
    * - ``guard_change``
      - pass
-     - 1.5
+     - 2.5
    * - ``freq_loop``
      - pass
-     - 6.6
+     - 8.7
    * - ``apb_resets``
      - pass
-     - 0.1
+     - 0.2
    * - ``fade``
      - pass
-     - 5.3
+     - 6.2
    * - ``window_first``
      - pass
-     - 7.4
+     - 9.0
    * - ``frame_gap``
      - pass
-     - 1.4
+     - 1.5
    * - ``reset_sweep``
      - pass
-     - 2.8
+     - 3.2
+   * - ``adapt_default``
+     - pass
+     - 0.4
 
-The ten runs before ``reset_sweep`` take about 28 seconds together, and
-``reset_sweep`` adds 2.8 s (``make -f tb/bench.mk bench-reset_sweep
-BENCH_BUILD=build/bench_reset``). The four-state simulator gives the same
-results and takes 0.6 to 19 seconds a run.
+The times are those of ``make -f tb/bench.mk bench BENCH_BUILD=build/tb12``
+on the release 1.2 RTL, 41.5 s for the twelve runs one after the other.
+Sign-off's bench check ran the same twelve runs with ``-j 4`` and recorded
+37.5 s of simulation against its budget of 40 s (``signoff run
+signoff/iqc.toml --only design,bench -j 4 --out build/so_bench``), so the
+bench has little room left for more runs.
+
+In the four-state simulator (``make -f tools/sim.mk sim-NAME
+BENCH_BUILD=build/sim12``) ``adapt_default``, ``apb_resets``, ``workload``
+and ``core_reset`` pass on the 1.2 RTL, in 1.2 to 2.5 s each. The other runs
+last ran there on release 1.1, with the same results as in Verilator, in 0.6
+to 19 seconds a run. The long runs pass on the 1.2 RTL, ``freq_loop_300`` in
+44.9 s, ``largest`` in 37.7 s and ``broadcast`` in 33.7 s (``make -f
+tb/bench.mk bench-long BENCH_BUILD=build/tb12``, beside other runs).
 
 Long runs are kept outside CI and run with ``make -f tb/bench.mk bench-long``.
 ``freq_loop_300`` passes in 20 to 28 s, depending on the load of the machine,
@@ -517,6 +625,10 @@ Not covered
 - An SRAM read in ``reset_sweep``. The sweep covers a configuration write and
   a status read. An SRAM read takes the same path on the bus side, but its
   acknowledge waits for a free SRAM cycle.
+- The samples between cycle 0 of a core reset and the capture of the
+  reload, which run with ``ADAPT_EN`` clear. The capture is bounded (64
+  cycles) but not fixed, so the cases start their traffic after it, and
+  ``adapt_default`` checks only that the taps adapt once it is done.
 - Whether the window reads a word in first-window mode, where it does not use
   it. The extra read only moves an APB read of that SRAM by a free cycle,
   which the specification leaves open.

@@ -4,6 +4,9 @@ TAPS_DEFAULT = 1
 MAX_TAPS = 3
 BRANCHES = 4
 
+# ID register, low byte the hardware revision (release 1.2)
+ID = 0x49514302
+
 PHASE_ATAN = [2097152, 1238021, 654136, 332050, 166669, 83416, 41718, 20860,
               10430, 5215, 2608, 1304, 652, 326, 163]
 ANGLE_ATAN = [8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1]
@@ -114,7 +117,7 @@ TIMING_FIELDS = ("nlog2", "guard", "window", "frame_syms", "frame_gap")
 class Config:
     def __init__(self):
         self.dc_en = 1
-        self.adapt_en = 1
+        self.adapt_en = 0
         self.corr_en = 1
         self.freq_en = 1
         self.log_en = 1

@@ -152,6 +152,7 @@ class Case:
             self.checks.append((0, address, block.read(address)))
         for address in list(model.REGISTER_FIELDS) + [0x030, 0x034, 0x038, 0x03C]:
             self.checks.append((0, address, self.config.read(address)))
+        self.checks.append((0, 0x000, model.ID))
 
     def check_sram(self, memory, words):
         block = self.run.block
@@ -206,9 +207,16 @@ class Case:
             handle.writelines(lines)
 
 
-def base_setup(guard=64, window=1900, extra=()):
-    writes = [(0x00C, 11), (0x010, guard), (0x014, window)]
-    return writes + list(extra)
+# ADAPT_EN resets to 0 from release 1.2 on, so every case that runs the
+# corrector sets it before its traffic
+CTRL_RUN = 0x7F
+
+
+def base_setup(guard=64, window=1900, extra=(), ctrl_last=False):
+    writes = [(0x00C, 11), (0x010, guard), (0x014, window)] + list(extra)
+    if ctrl_last:
+        return writes + [(0x008, CTRL_RUN)]
+    return [(0x008, CTRL_RUN)] + writes
 
 
 def interleave(streams):
@@ -266,8 +274,10 @@ def peak_spread(qpsk=False, spacing=0.17, noise=0.01, trials=20000, reach=24, se
 # cases
 def workload():
     case = Case("workload", "four branches at the full slot rate")
+    # configuration first, then CTRL, in the order of the firmware
     case.setup(base_setup(extra=[(0x020, 10 | 14 << 8 | 8 << 16 | 3 << 24 | 2 << 28),
-                                 (0x030, 0x000123), (0x034, 0xFFF800), (0x038, 0), (0x03C, 0x00A000)]))
+                                 (0x030, 0x000123), (0x034, 0xFFF800), (0x038, 0), (0x03C, 0x00A000)],
+                          ctrl_last=True))
     count = 7500
     streams = []
     offsets = [0.11, -0.23, 0.37, 0.02]

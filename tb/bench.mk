@@ -7,7 +7,7 @@ PYTHON ?= python3
 KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 BENCH_TESTS = workload dc_offset missing_answer core_reset guard_change freq_loop \
-	apb_resets fade window_first frame_gap reset_sweep
+	apb_resets fade window_first frame_gap reset_sweep adapt_default
 BENCH_PERIOD = +period_ns=7.3
 
 # Long runs, outside CI; make signoff runs them

@@ -460,6 +460,7 @@
     frame = frame_syms * period + frame_gap;
 
     start_both_resets();
+    apb_write_ok(12'h008, 32'h7F);
     apb_write_ok(12'h00C, nlog2);
     apb_write_ok(12'h010, guard);
     apb_write_ok(12'h014, sizes_window);

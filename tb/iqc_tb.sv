@@ -8,6 +8,8 @@ module iqc_tb;
   localparam int MEMORY_DEPTH = 1 << 17;
   localparam logic [23:0] MEMORY_FILL = {12'hC35, 12'h2A7};
   localparam logic [23:0] SETUP_CYCLE = 24'hFFFFFF;
+  localparam logic [31:0] HARDWARE_ID = 32'h4951_4302;
+  localparam logic [31:0] CTRL_DEFAULT = 32'h7D;
 
   // clocks and ports
   real period_ns;
@@ -927,6 +929,8 @@ module iqc_tb;
   // ------------------------------------------------------------------
   // tasks of the generated runs
   task automatic configure_small(int guard, int window);
+    // ADAPT_EN resets to 0 from release 1.2 on
+    apb_write_ok(12'h008, 32'h7F);
     apb_write_ok(12'h00C, 32'd11);
     apb_write_ok(12'h010, guard);
     apb_write_ok(12'h014, window);
@@ -1503,9 +1507,9 @@ module iqc_tb;
     play_case("first_cycle", 1'b1);
 
     // local registers
-    apb_expect(12'h000, 32'h49514301, "ID");
+    apb_expect(12'h000, HARDWARE_ID, "ID");
     apb_expect(12'h004, 32'd1, "PARAM");
-    apb_expect(12'h008, 32'h7F, "CTRL default");
+    apb_expect(12'h008, CTRL_DEFAULT, "CTRL default");
     apb_expect(12'h00C, 32'd14, "NLOG2 default");
     apb_expect(12'h010, 32'd4096, "GUARD default");
     apb_expect(12'h020, 32'h2308_0C0A, "LOOP default");
@@ -1567,7 +1571,7 @@ module iqc_tb;
     if (!error) fail("status read in core reset accepted");
     apb_transfer(1'b1, 12'h030, 32'h000777, data, error);
     if (!error) fail("configuration write in core reset accepted");
-    apb_expect(12'h000, 32'h49514301, "ID in core reset");
+    apb_expect(12'h000, HARDWARE_ID, "ID in core reset");
     apb_expect(12'h030, 32'hFFF0_0001, "BASE_FREQ0 kept in core reset");
     @(negedge clk);
     rst_n = 1'b1;
@@ -1874,6 +1878,136 @@ module iqc_tb;
     end
   endtask
 
+  // ------------------------------------------------------------------
+  // ADAPT_EN after each kind of reset
+
+  // w[0] and mom[0] of every branch, packed as in a history record
+  task automatic adapt_read_taps(output logic [3:0][63:0] taps);
+    logic [31:0] data;
+    for (int b = 0; b < 4; b++) begin
+      apb_read(12'h120 + 12'h080 * b, data);
+      taps[b][17:0] = data[17:0];
+      apb_read(12'h124 + 12'h080 * b, data);
+      taps[b][35:18] = data[17:0];
+      apb_read(12'h140 + 12'h080 * b, data);
+      taps[b][49:36] = data[13:0];
+      taps[b][63:50] = data[29:16];
+    end
+  endtask
+
+  task automatic adapt_expect_kept(logic [3:0][63:0] expected, string what);
+    logic [3:0][63:0] taps;
+    adapt_read_taps(taps);
+    for (int b = 0; b < 4; b++) begin
+      if (taps[b] !== expected[b]) begin
+        fail($sformatf("%s: branch %0d taps and moment moved from %016h to %016h", what, b, expected[b], taps[b]));
+      end
+    end
+    $display("adapt_default %s: taps %016h %016h %016h %016h", what, taps[0], taps[1], taps[2], taps[3]);
+  endtask
+
+  task automatic adapt_expect_moving(inout logic [3:0][63:0] taps, input string what);
+    logic [3:0][63:0] previous;
+    previous = taps;
+    adapt_read_taps(taps);
+    for (int b = 0; b < 4; b++) begin
+      if (taps[b] === previous[b] || taps[b][35:0] === 36'h0) begin
+        fail($sformatf("%s: branch %0d taps and moment %016h, before %016h, expected them to adapt", what, b,
+                       taps[b], previous[b]));
+      end
+    end
+    $display("adapt_default %s: taps %016h %016h %016h %016h", what, taps[0], taps[1], taps[2], taps[3]);
+  endtask
+
+  // The sample of cycle 0 on branch 0, and its output. The count of outputs
+  // is taken while the core is in reset.
+  task automatic adapt_first_sample(int outputs, string what);
+    wait (!sample_pending);
+    if (sample_cycle != 0) fail($sformatf("%s: sample sent in cycle %0d, not 0", what, sample_cycle));
+    wait_cycle(20);
+    if (samples_out[0] != outputs + 1) begin
+      fail($sformatf("%s: the sample of cycle 0 gave %0d outputs", what, samples_out[0] - outputs));
+    end
+  endtask
+
+  // Release 1.2 resets ADAPT_EN to 0 on both sides. Traffic runs on four
+  // branches with an image, so the taps move whenever adaptation is on.
+  task automatic run_adapt_default();
+    logic [3:0][63:0] taps;
+    int outputs;
+    for (int b = 0; b < 4; b++) begin
+      gen_setup(b, 700.0, 0.1 * (b + 1), 0.0, 0.0, 0.05, 10.0);
+    end
+
+    // both resets released in one bus cycle, then an access and a sample
+    // in the first cycle of each side
+    sample_branch = 0;
+    sample_pending = 1'b1;
+    outputs = samples_out[0];
+    repeat (5) @(negedge pclk);
+    presetn = 1'b1;
+    rst_n = 1'b1;
+    apb_expect(12'h008, CTRL_DEFAULT, "CTRL in the first bus cycle after both resets", 1'b1);
+    apb_expect(12'h000, HARDWARE_ID, "ID after both resets");
+    adapt_first_sample(outputs, "both resets");
+
+    // adaptation off: the taps stay at zero under traffic
+    gen_start(4'hF);
+    gen_wait(0, 500);
+    taps = '0;
+    adapt_expect_kept(taps, "ADAPT_EN clear after both resets");
+    gen_wait(0, 1000);
+    adapt_expect_kept(taps, "ADAPT_EN clear 500 samples later");
+
+    // software sets ADAPT_EN
+    apb_write_ok(12'h008, 32'h7F);
+    apb_expect(12'h008, 32'h7F, "CTRL written");
+    gen_wait(0, 1500);
+    adapt_expect_moving(taps, "ADAPT_EN set");
+    gen_wait(0, 2000);
+    adapt_expect_moving(taps, "ADAPT_EN set 500 samples later");
+
+    // presetn alone in traffic: the reload of the defaults stops the
+    // adaptation, and the core keeps its taps
+    @(negedge pclk);
+    presetn = 1'b0;
+    repeat (3) @(negedge pclk);
+    presetn = 1'b1;
+    apb_expect(12'h008, CTRL_DEFAULT, "CTRL in the first bus cycle after presetn", 1'b1);
+    apb_expect(12'h000, HARDWARE_ID, "ID after presetn");
+    adapt_read_taps(taps);
+    for (int b = 0; b < 4; b++) begin
+      if (taps[b][35:0] === 36'h0) fail($sformatf("branch %0d taps zero after presetn", b));
+    end
+    $display("adapt_default after presetn: taps %016h %016h %016h %016h", taps[0], taps[1], taps[2], taps[3]);
+    gen_wait(0, gen_count[0] + 500);
+    adapt_expect_kept(taps, "ADAPT_EN clear by presetn, 500 samples later");
+    apb_write_ok(12'h008, 32'h7F);
+    gen_wait(0, gen_count[0] + 500);
+    adapt_expect_moving(taps, "ADAPT_EN set again after presetn");
+
+    // rst_n alone: CTRL keeps the written value, the reload brings ADAPT_EN
+    // back to the core, and the taps adapt from zero with no new write
+    source = 0;
+    wait_cycles(16);
+    @(negedge clk);
+    rst_n = 1'b0;
+    sample_pending = 1'b1;
+    outputs = samples_out[0];
+    repeat (3) @(negedge pclk);
+    rst_n = 1'b1;
+    apb_expect(12'h008, 32'h7F, "CTRL in the first bus cycle after rst_n", 1'b1);
+    apb_expect(12'h000, HARDWARE_ID, "ID after rst_n");
+    adapt_first_sample(outputs, "rst_n");
+    gen_start(4'hF);
+    gen_wait(0, gen_count[0] + 500);
+    taps = '0;
+    adapt_expect_moving(taps, "reload after rst_n");
+    gen_wait(0, gen_count[0] + 500);
+    adapt_expect_moving(taps, "reload after rst_n, 500 samples later");
+    apb_expect(12'h008, 32'h7F, "CTRL after rst_n in traffic");
+  endtask
+
   `include "iqc_sizes.svh"
 
   // ------------------------------------------------------------------
@@ -1917,6 +2051,7 @@ module iqc_tb;
       "window_first": run_window_first();
       "apb_resets": run_apb_resets();
       "reset_sweep": run_reset_sweep();
+      "adapt_default": run_adapt_default();
       "largest": run_largest();
       "broadcast": run_broadcast();
       default: fail({"unknown test ", test_name});
