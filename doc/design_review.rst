@@ -5,7 +5,8 @@ The plan was reviewed against the statement of work before any design work,
 and again in three later rounds: when the derotator changed, on cases worked
 through the plan step by step, and on the finished design's reset handling
 and history reads (DR19, DR20). Rows DR21 to DR24 were found while the area
-of release 1.1 was recovered and its outline laid out. Each row below was
+of release 1.1 was recovered and its outline laid out, and DR25 in the
+review of release 1.2's change of the ``ADAPT_EN`` default. Each row below was
 shown with a failing case. The test or run named in the last column covers it, and a row whose
 test fails is marked open.
 
@@ -227,4 +228,24 @@ in :doc:`verification`. Runs named ``runs/NAME`` are layout runs recorded in
      - low (one tap is built)
      - The plan's limits are sized for up to three taps.
      - open: no run of the project checks the corrector at two or three taps
-
+   * - DR25
+     - Release 1.2 resets ``ADAPT_EN`` to 0. The generated cases assumed
+       adaptation on from reset, and on the 1.2 RTL seven of the eleven runs
+       failed from case cycle 17 to 73. The change can also break the reload
+       after a core reset (a written 1 must come back), the first samples
+       after a reset (they run with adaptation off until the reload, at most
+       64 cycles after cycle 0), an APB reset alone (its default
+       configuration now stops adaptation in traffic), and the power
+       workload, which measures a corrector that never adapts unless it
+       writes the bit.
+     - medium
+     - Every case and generated run writes ``CTRL`` = 0x7F before its
+       traffic, and ``workload`` writes it last as firmware does. The
+       interface and integration notes give the new default and what
+       firmware must do.
+     - ``+test=adapt_default`` (both resets, ``presetn`` alone, ``rst_n``
+       alone with the reload, an access in the first bus cycle and a sample
+       in cycle 0 after each), ``+test=apb_resets`` (``first_cycle`` on the
+       defaults), the ``ID`` read of every case; power by sign-off's power
+       check on ``+test=workload``. The samples between cycle 0 and the
+       reload's capture are not compared exactly.
