@@ -227,7 +227,9 @@ in :doc:`verification`. Runs named ``runs/NAME`` are layout runs recorded in
        warning (found by a unit equivalence run at two taps).
      - low (one tap is built)
      - The plan's limits are sized for up to three taps.
-     - open: no run of the project checks the corrector at two or three taps
+     - ``make -f tb/bench.mk bench-taps`` runs case ``image_taps`` bit-exact
+       at two and three taps, outside CI and sign-off (simulation of the
+       RTL; no synthesis at two or three taps is checked)
    * - DR25
      - Release 1.2 resets ``ADAPT_EN`` to 0. The generated cases assumed
        adaptation on from reset, and on the 1.2 RTL seven of the eleven runs

@@ -509,6 +509,37 @@ way, so in Verilator its points are either (-1, -1) or in the first quadrant,
 which makes them strongly improper (the mean of I times Q was 0.91 in the
 test of the record). The four-state simulator draws them independently.
 
+Two and three taps
+------------------
+
+The block is built with one image tap, so the runs above never reach the tap
+history or the larger product tree of the corrector (DR24). ``make -f
+tb/bench.mk bench-taps`` (or ``bench-taps2`` and ``bench-taps3``) covers
+them, outside CI and sign-off. For each tap count it copies the bench's RTL
+into the build folder with the default of ``TAPS`` changed, builds the
+testbench on the copy, and has ``model/make_cases.py --taps N --out FOLDER``
+write case ``image_taps`` there (3 MB, not kept in the repository), which
+``+test=taps +cases=FOLDER`` plays. The case writes ``CTRL`` with
+``ADAPT_EN`` set and gives each branch images of its sample and of the two
+before it, so every tap adapts to a value of its own. A fade on branch 0
+restores a record of all taps, and a core reset starts a second segment. The
+generator writes no case unless leaving out any one tap's product changes y
+in more than half of each branch's samples (96% to 100% at three taps) and
+the outputs differ from those at one tap fewer (69,264 of 69,974 at three
+taps, ``build/tb/taps3/cases.log``). Both runs pass in 1.6 to 3.2 s on the
+1.2 copy (``build/tb/taps2`` and ``taps3``) and on the 1.1 RTL
+(``BENCH_RTL_DIR=rtl BENCH_BUILD=build/tb11``), and the target takes 4.6 to
+4.8 minutes from a clean build folder, most of it in the two builds.
+
+The check was seen to fail twice. The three-tap build fails against the case
+written for two taps from the first sample whose taps have moved (285,221
+errors). ``TAPS_FAULT=tests/faults/taps_plan_height.patch`` brings back the
+fault of DR24 in the copies, a plan sized for the 13 rows of one tap.
+Verilator builds it with no warning beyond those of the correct RTL, the case
+at one tap still passes, and the runs at two and three taps fail from the
+first sample (``case cycle 13 branch 0: fft valid 1 I -3938 Q 3034, expected
+valid 1 I -1800 Q 1552`` at three taps, ``BENCH_BUILD=build/taps_fault``).
+
 Results
 -------
 
@@ -609,8 +640,6 @@ Not covered
   is only used with the short reset pulses of ``apb_resets`` and
   ``reset_sweep``. The chains are shifted by ``checks/scan_shift.sv`` on the
   placed and final netlists.
-- Two and three taps. The testbench keeps ``TAPS`` at its default, and the
-  model takes the tap count as an argument.
 - A ``WINDOW`` at ``L`` or above and ``CORR_EN`` cleared in traffic. The model
   follows the specification for both, but no case drives them.
 - The exact crossing behaviour of ``presetn`` against a capture of the

@@ -25,7 +25,7 @@ class Signal:
     """Cyclic-prefix symbols with DC offset, IQ imbalance and frequency offset."""
 
     def __init__(self, seed, n_len, g_len, level=700.0, offset=0.0, dc=(0, 0),
-                 image=0.0, image_angle=0.0, noise=0.0):
+                 image=0.0, image_angle=0.0, noise=0.0, image_delays=()):
         self.random = random.Random(seed)
         self.n_len = n_len
         self.g_len = g_len
@@ -34,6 +34,8 @@ class Signal:
         self.dc = dc
         self.image = image * cmath.exp(1j * image_angle)
         self.noise = noise
+        self.image_delays = list(image_delays)
+        self.clean = []
         self.index = 0
         self.buffer = []
         self.fade = []
@@ -59,7 +61,14 @@ class Signal:
         if self.noise:
             value += complex(self.random.gauss(0, self.noise), self.random.gauss(0, self.noise))
         value *= cmath.exp(2j * math.pi * self.offset * self.index)
+        clean = value
         value = value + self.image * value.conjugate()
+        # image of earlier samples, as from I and Q filters that differ
+        for delay, image in enumerate(self.image_delays, 1):
+            if len(self.clean) >= delay:
+                value += image * self.clean[-delay].conjugate()
+        if self.image_delays:
+            self.clean = (self.clean + [clean])[-len(self.image_delays):]
         gain = 1.0
         for start, end, depth in self.fade:
             if start <= self.index < end:
@@ -95,10 +104,13 @@ def hexline(value, digits):
 
 
 class Case:
+    taps = model.TAPS_DEFAULT
+    folder = os.path.join(ROOT, "tests", "cases")
+
     def __init__(self, name, description):
         self.name = name
         self.description = description
-        self.run = model.Run()
+        self.run = model.Run(self.taps)
         self.config = model.Config()
         self.segments = []
         self.checks = []
@@ -166,7 +178,7 @@ class Case:
             self.checks.append((1, memory << 8 | word, value))
 
     def write(self):
-        folder = os.path.join(ROOT, "tests", "cases", self.name)
+        folder = os.path.join(self.folder, self.name)
         os.makedirs(folder, exist_ok=True)
         for old in os.listdir(folder):
             os.remove(os.path.join(folder, old))
@@ -495,17 +507,141 @@ def first_cycle():
     return case
 
 
+class TapCount(model.Block):
+    """The model, counting the samples whose y changes without each tap's product."""
+
+    def __init__(self, taps):
+        super().__init__(taps)
+        self.counted = [0] * model.BRANCHES
+        self.changed = [[0] * taps for _ in range(model.BRANCHES)]
+
+    def sample(self, b, raw, memory):
+        state = self.branch[b]
+        # a sample that takes a restored state uses taps not known here
+        restoring = state.restore is not None and not state.held
+        weights = list(state.w)
+        history = list(state.x_history)
+        out, x = super().sample(b, raw, memory)
+        if restoring:
+            return out, x
+        terms = [x] + history[1:]
+        products = [model.cmul_conj(weights[k], terms[k]) for k in range(self.taps)]
+        total = (sum(p[0] for p in products), sum(p[1] for p in products))
+
+        def corrected(offset):
+            offset = model.crnd(offset, 17)
+            return (model.sat(x[0] + offset[0], 12), model.sat(x[1] + offset[1], 12))
+
+        y = corrected(total)
+        self.counted[b] += 1
+        for k, product in enumerate(products):
+            if corrected((total[0] - product[0], total[1] - product[1])) != y:
+                self.changed[b][k] += 1
+        return out, x
+
+
+def image_taps():
+    case = Case("image_taps", "images of the sample and of the two before it, on four branches, "
+                "TAPS = %d" % Case.taps)
+    case.run.block = TapCount(Case.taps)
+    # ADAPT_EN written, whatever its reset value
+    case.setup([(0x008, 0x7F)] + base_setup(extra=[(0x020, 10 | 14 << 8 | 8 << 16 | 3 << 24 | 2 << 28),
+                                                   (0x028, 400 | 800 << 16), (0x030, 0x000123),
+                                                   (0x034, 0xFFF800)]))
+    period = 2112
+    offsets = [0.11, -0.23, 0.37, 0.02]
+    images = [(0.08, 0.4, (0.06 * cmath.exp(-1.0j), 0.05 * cmath.exp(2.0j))),
+              (0.05, -1.2, (0.07 * cmath.exp(0.5j), 0.04 * cmath.exp(-2.5j))),
+              (0.10, 2.0, (0.05 * cmath.exp(1.5j), 0.06 * cmath.exp(0.3j))),
+              (0.06, -0.3, (0.08 * cmath.exp(-2.0j), 0.07 * cmath.exp(1.0j)))]
+    signals = []
+    for b in range(4):
+        image, angle, delays = images[b]
+        signals.append(Signal(900 + b, 2048, 64, level=650, offset=offsets[b] / 2048, dc=(30 * b, -20),
+                              image=image, image_angle=angle, image_delays=delays, noise=20))
+    # branch 0 fades in symbol 5 and restores the record of symbol 2
+    signals[0].fade = [(5 * period + 400, 5 * period + 1000, 0.0)]
+
+    count = 6 * period + 300
+    streams = []
+    for b in range(4):
+        cycles = regular_schedule(count, b, 0, phase_changes=(200 + 50 * b, 400 + 50 * b, 600 + 50 * b))
+        streams.append((b, cycles, signals[b]))
+    samples = interleave(streams)
+    case.segment(samples, 0, reset_cycle=samples[-1][0] + 3, end=samples[-1][0] + 3)
+    block = case.run.block
+    # records 0 to 5, record 2 restored, then the record of symbol 6
+    assert (block.branch[0].wp, block.branch[0].valid) == (4, 4)
+    first = set(block.written)
+
+    # after a core reset the histories start from zero again
+    count = 2 * period + 300
+    streams = [(b, regular_schedule(count, b, 0), signals[b]) for b in range(4)]
+    case.segment(interleave(streams), 96)
+    block.written |= first
+    case.check_status()
+    for memory in range(2):
+        case.check_sram(4 + memory, list(range(0, 32)) + list(range(128, 160)))
+
+    # every tap's product must reach y in most samples of every branch
+    for b in range(4):
+        assert min(block.changed[b]) > block.counted[b] // 2, "a tap barely reaches the outputs"
+    return case
+
+
 CASES = [workload, missing_answer, window_first, fade, core_reset, frame_gap, search_edge, first_cycle]
+OTHER_CASES = [image_taps]
+
+
+def differing_outputs(case, other):
+    """FFT samples of two runs of one stimulus that differ, and the samples compared."""
+    differing = 0
+    compared = 0
+    for seg, other_seg in zip(case.segments, other.segments):
+        assert [e[:2] for e in seg["fft"]] == [e[:2] for e in other_seg["fft"]]
+        differing += sum(e != o for e, o in zip(seg["fft"], other_seg["fft"]))
+        compared += len(seg["fft"])
+    return differing, compared
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("names", nargs="*", help="cases to write (default: all)")
+    parser.add_argument("names", nargs="*",
+                        help="cases to write (default: all but %s)" % ", ".join(m.__name__ for m in OTHER_CASES))
+    parser.add_argument("--taps", type=int, default=model.TAPS_DEFAULT, choices=range(1, model.MAX_TAPS + 1),
+                        help="image taps of the design (default: %(default)s)")
+    parser.add_argument("--out", help="folder of the case folders (default: tests/cases)")
     arguments = parser.parse_args()
-    for make in CASES:
-        if arguments.names and make.__name__ not in arguments.names:
+    known = [make.__name__ for make in CASES + OTHER_CASES]
+    for name in arguments.names:
+        if name not in known:
+            parser.error("no case %s" % name)
+    # the committed cases are those of the built tap count
+    if arguments.taps != model.TAPS_DEFAULT and not arguments.out:
+        parser.error("cases at %d taps need --out" % arguments.taps)
+    Case.taps = arguments.taps
+    if arguments.out:
+        Case.folder = os.path.abspath(arguments.out)
+    for make in CASES + OTHER_CASES:
+        if make.__name__ not in arguments.names and (arguments.names or make in OTHER_CASES):
             continue
         case = make()
+        if isinstance(case.run.block, TapCount):
+            block = case.run.block
+            for b in range(4):
+                print("%-15s branch %d, y changed by the product of tap %s in %s of %d samples" % (
+                    case.name, b, ", ".join(str(k) for k in range(Case.taps)),
+                    ", ".join(str(changed) for changed in block.changed[b]), block.counted[b]))
+
+        # the last tap must change the outputs of the same stimulus
+        if make in OTHER_CASES and Case.taps > 1:
+            Case.taps -= 1
+            differing, compared = differing_outputs(case, make())
+            Case.taps += 1
+            print("%-15s %d of %d outputs differ between %d and %d taps" % (
+                case.name, differing, compared, Case.taps, Case.taps - 1))
+            assert differing > compared // 2, "the last tap hardly changes the outputs"
+
         case.write()
         seg = case.segments
         print("%-15s %d segments, %d samples, %d checks" % (

@@ -67,3 +67,70 @@ bench-long: $(addprefix bench-,$(BENCH_LONG_TESTS))
 # The cases are generated files kept in the repository.
 bench-cases:
 	$(PYTHON) model/make_cases.py
+
+# Runs at two and three image taps, outside CI and sign-off. Each builds the
+# bench on its own copy of the bench's RTL with another TAPS default, and
+# writes its case from the model at that tap count into its build folder.
+TAPS_COUNTS = 2 3
+TAPS_RTL = $(filter-out tb/%,$(BENCH_SOURCES))
+TAPS_COPIES = $(foreach count,$(TAPS_COUNTS),$(BENCH_BUILD)/taps$(count)/rtl/iqc.sv)
+TAPS_BINARIES = $(foreach count,$(TAPS_COUNTS),$(BENCH_BUILD)/taps$(count)/verilator/Viqc_tb)
+TAPS_CASES = $(foreach count,$(TAPS_COUNTS),$(BENCH_BUILD)/taps$(count)/cases/image_taps/case.hex)
+
+.PHONY: bench-taps $(addprefix bench-taps,$(TAPS_COUNTS)) taps-fault-name
+
+# TAPS_FAULT=tests/faults/taps_NAME.patch plants a fault in the copies. The
+# name of the fault is kept beside each copy, so that a change of it makes
+# the copy again.
+TAPS_FAULT ?=
+TAPS_FAULT_NAMES = $(foreach count,$(TAPS_COUNTS),$(BENCH_BUILD)/taps$(count)/fault.txt)
+
+$(TAPS_FAULT_NAMES): taps-fault-name
+	@mkdir -p $(@D)
+	@echo "$(TAPS_FAULT)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TAPS_COPIES): $(BENCH_BUILD)/taps%/rtl/iqc.sv: $(TAPS_RTL) $(BENCH_BUILD)/taps%/fault.txt $(TAPS_FAULT)
+	rm -rf $(@D) $(@D).new
+	mkdir -p $(@D).new
+	cp $(TAPS_RTL) $(@D).new/
+	sed -i 's/^  parameter int TAPS = 1$$/  parameter int TAPS = $*/' $(@D).new/iqc.sv
+	@test "$$(grep -c '^  parameter int TAPS = $*$$' $(@D).new/iqc.sv)" = 1 \
+		|| (echo "bench-taps$*: no default of TAPS set to $* in $(@D).new/iqc.sv"; exit 1)
+	$(if $(TAPS_FAULT),patch -p2 -s -d $(@D).new < $(TAPS_FAULT))
+	mv $(@D).new $(@D)
+
+$(TAPS_BINARIES): $(BENCH_BUILD)/taps%/verilator/Viqc_tb: $(BENCH_BUILD)/taps%/rtl/iqc.sv tb/iqc_tb.sv tb/files.f $(wildcard tb/*.svh)
+	mkdir -p $(@D)
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+		--timescale 1ns/1ps -DFUNCTIONAL --top-module iqc_tb -Itb -j $(BENCH_JOBS) \
+		-Mdir $(@D) -o Viqc_tb $(BENCH_MODELS) \
+		$(patsubst $(BENCH_RTL_DIR)/%,$(BENCH_BUILD)/taps$*/rtl/%,$(BENCH_SOURCES)) \
+		> $(@D)/build.log 2>&1 || (tail -40 $(@D)/build.log; exit 1)
+
+# The generator checks that every tap changes the outputs, and writes nothing
+# if one does not.
+$(TAPS_CASES): $(BENCH_BUILD)/taps%/cases/image_taps/case.hex: model/make_cases.py model/iqc_model.py
+	rm -rf $(BENCH_BUILD)/taps$*/cases
+	mkdir -p $(BENCH_BUILD)/taps$*/cases
+	$(PYTHON) model/make_cases.py --taps $* --out $(BENCH_BUILD)/taps$*/cases image_taps \
+		> $(BENCH_BUILD)/taps$*/cases.log 2>&1 || (cat $(BENCH_BUILD)/taps$*/cases.log; exit 1)
+	@cat $(BENCH_BUILD)/taps$*/cases.log
+
+# A run passes when its last line is BENCH PASS and every segment of the case
+# and its checks were read.
+$(addprefix bench-taps,$(TAPS_COUNTS)): bench-taps%: $(BENCH_BUILD)/taps%/verilator/Viqc_tb $(BENCH_BUILD)/taps%/cases/image_taps/case.hex
+	@log=$(BENCH_BUILD)/taps$*/taps.log; \
+	segments=$$(grep -v '^//' $(BENCH_BUILD)/taps$*/cases/image_taps/case.hex | head -1); \
+	start=$$(date +%s.%N); \
+	$< +test=taps +cases=$(BENCH_BUILD)/taps$*/cases/ $(BENCH_PERIOD) > $$log 2>&1; \
+	end=$$(date +%s.%N); \
+	last=$$(grep -v '^- ' $$log | tail -1); \
+	read=$$(grep -c '^case image_taps segment [0-9]*: [1-9][0-9]* FFT samples' $$log); \
+	if [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log && [ "$$read" -eq $$((0x$$segments)) ] \
+	    && grep -q '^case image_taps: [1-9][0-9]* register and memory checks' $$log; then result=pass; else result=FAIL; fi; \
+	printf "%-16s %-5s %6.1f s\n" taps$* $$result $$(echo "$$end - $$start" | bc) | tee $(BENCH_BUILD)/taps$*/result; \
+	[ $$result = pass ]
+
+bench-taps: $(addprefix bench-taps,$(TAPS_COUNTS))
+	@echo "bench_taps: PASS, $(words $(TAPS_COUNTS)) runs"

@@ -797,7 +797,9 @@ module iqc_tb;
     int reset_cycle;
     int reset_low;
     int checks;
-    folder = {"tests/cases/", name, "/"};
+    string cases;
+    if (!$value$plusargs("cases=%s", cases)) cases = "tests/cases/";
+    folder = {cases, name, "/"};
     $readmemh({folder, "case.hex"}, case_header);
     segments = case_header[0];
     memory_clear();
@@ -1069,6 +1071,13 @@ module iqc_tb;
   task automatic run_core_reset();
     start_both_resets();
     play_case("core_reset");
+  endtask
+
+  // A case written for a build at two or three taps, read from +cases
+  task automatic run_taps();
+    start_both_resets();
+    play_case("image_taps");
+    if (file_fft_seen == 0) fail("no FFT sample of case image_taps in +cases");
   endtask
 
   task automatic run_frame_gap();
@@ -2054,6 +2063,7 @@ module iqc_tb;
       "adapt_default": run_adapt_default();
       "largest": run_largest();
       "broadcast": run_broadcast();
+      "taps": run_taps();
       default: fail({"unknown test ", test_name});
     endcase
     wait_cycles(20);
