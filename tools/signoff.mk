@@ -73,4 +73,6 @@ signoff-checks:
 	    EM_VECTORLESS_DEF=$(SIGNOFF_FINAL)/final.def; \
 	run bench_long "^bench_long:" $(MAKE) --no-print-directory -f tb/bench.mk bench-long \
 	    BENCH_BUILD=$(SIGNOFF_CHECKS)/tb; \
+	run bench_taps "^bench_taps:" $(MAKE) --no-print-directory -f tb/bench.mk bench-taps \
+	    BENCH_BUILD=$(SIGNOFF_CHECKS)/tb BENCH_JOBS=3; \
 	exit $$status
