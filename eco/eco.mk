@@ -40,3 +40,21 @@ check-eco-record-fault:
 	sed '1d' $(ECO_BUILD)/layout/changes.txt > $(ECO_BUILD)/faults/changes.txt
 	if $(PYTHON) eco/eco_record.py --check $(ECO_BUILD)/faults/changes.txt $(wordlist 2,3,$(ECO_RECORD_INPUTS)) \
 	    $(ECO_RECORD); then echo "check-eco-record passed a record with a pin move left out"; exit 1; fi
+
+# Grid ECO of release 1.2 on a routed DEF, and the GDS of the result, for the
+# checks that read files (power-em-vectorless with EM_VECTORLESS_DEF, and
+# sign-off with its [files] on both outputs)
+GRID_EM_DIR ?= $(ECO_BUILD)/grid_em
+GRID_EM_DEF_IN ?= $(FINAL_DIR)/final.def
+GRID_EM_DEF_OUT ?= $(GRID_EM_DIR)/grid_em.def
+GRID_EM_GDS_OUT ?= $(GRID_EM_DIR)/grid_em.gds
+
+.PHONY: grid-em-def
+grid-em-def:
+	mkdir -p $(GRID_EM_DIR) $(dir $(GRID_EM_DEF_OUT)) $(dir $(GRID_EM_GDS_OUT))
+	GRID_EM_DEF_IN=$(GRID_EM_DEF_IN) GRID_EM_DEF_OUT=$(GRID_EM_DEF_OUT) \
+	    $(REPORT_TOOL) -no_init -exit -threads $(FLOW_THREADS) eco/grid_em_def.tcl > $(GRID_EM_DIR)/grid_em.log 2>&1 \
+	    || (tail -20 $(GRID_EM_DIR)/grid_em.log; exit 1)
+	grep "^grid_em:" $(GRID_EM_DIR)/grid_em.log
+	klayout -zz -rd in_def=$(GRID_EM_DEF_OUT) -rd out_gds=$(GRID_EM_GDS_OUT) \
+	    -rd platform=$(PLATFORM_DIR) -rd lefs='$(GDS_LEFS)' -rd gds_files='$(GDS_CELLS)' -r flow/gds.py

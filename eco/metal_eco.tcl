@@ -264,12 +264,51 @@ move_pin $bit1_gate A1 eco_id_bit1 "read data bit 1 takes the changed local data
 foreach spare [list $slot_spare $bit0_spare $bit1_spare] {
     puts $changes [format "spare %s %s" $spare [[[find_inst $spare] getMaster] getName]]
 }
-close $changes
-
-# Power grid addition in metal, where a script for it is given
-if {[info exists ::env(ECO_GRID_SCRIPT)] && $::env(ECO_GRID_SCRIPT) ne ""} {
-    source $::env(ECO_GRID_SCRIPT)
+# Power grid addition in metal, where a script for it is given. Its new
+# shapes go into the record by net, layer and kind.
+set length [dict create]
+proc supply_shapes {} {
+    global block
+    set shapes {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach shape [$swire getWires] {
+                lappend shapes $shape
+            }
+        }
+    }
+    return $shapes
 }
+if {[info exists ::env(ECO_GRID_SCRIPT)] && $::env(ECO_GRID_SCRIPT) ne ""} {
+    array set old_shape {}
+    foreach shape [supply_shapes] {
+        set old_shape($shape) 1
+    }
+    source $::env(ECO_GRID_SCRIPT)
+    set added [dict create]
+    set dbu [$block getDefUnits]
+    foreach shape [supply_shapes] {
+        if {[info exists old_shape($shape)]} continue
+        set net [[[$shape getSWire] getNet] getName]
+        if {[$shape isVia]} {
+            set via [$shape getBlockVia]
+            if {$via eq "NULL"} {
+                set via [$shape getTechVia]
+            }
+            dict incr added "$net [[$via getBottomLayer] getName]-[[$via getTopLayer] getName] via"
+            continue
+        }
+        set key "$net [[$shape getTechLayer] getName] [string tolower [$shape getWireShapeType]]"
+        dict incr added $key
+        dict incr length $key [expr {max([$shape getDX], [$shape getDY])}]
+    }
+    dict for {key count} $added {
+        set um [expr {[dict exists $length $key] ? double([dict get $length $key]) / $dbu : 0}]
+        puts $changes [format "supply %s %d %.2f" $key $count $um]
+    }
+}
+close $changes
 
 # Reroute the touched nets only
 set touched_nets [lsort -unique $touched_nets]

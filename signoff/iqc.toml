@@ -126,3 +126,10 @@ reason = "each domain's synchronized reset enters the other domain through a res
 what = "unread_input"
 names = ["apb_enable"]
 reason = "an access is taken in its first selected cycle, the setup phase; apb_enable carries no further information for this slave"
+
+# The bench of release 1.2 on the frozen 1.1 RTL, whose ADAPT_EN is set from
+# reset and whose ID has revision 1, must fail
+[[fault]]
+name = "rtl_1_1"
+build = "make eco-rtl && cp rtl/iqc_pkg.sv rtl/iqc_apb.sv build/eco12/rtl/"
+fails = "bench"
