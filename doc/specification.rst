@@ -952,14 +952,24 @@ currents of both runs).
      - 0.050 mA, 1,000
      - 2.5 mA, 20
 
-On the workload every element keeps a margin of 11.8 or more. At the estimate
-every element holds the limit but one ``VSS`` rail segment, beside the stack
-at (748.08, 1273.86) um, which carries 0.467 mA (1.06 mA/um). The estimate
-gives each of the correlator's product registers there (``u_gi_corr.b_add_*``)
-0.37 to 0.50 mA, more than a 0.44 um rail may carry from a single cell, so no
-spacing of the stacks that TopMetal1 allows brings that segment under the
-limit. It stands as a listed miss. Release 1.0 had 83 rail segments over the
-limit, up to 2.0 mA/um.
+On the workload every element keeps a margin of 11.8 or more. In release 1.1,
+at the estimate, every element held the limit but one ``VSS`` rail segment,
+beside the stack at (748.08, 1273.86) um, which carried 0.467 mA (1.06
+mA/um). Two of the correlator's product registers (``u_gi_corr.b_add_q[14]``
+and ``[15]``, 0.435 and 0.413 mA at the estimate) face each other across
+that rail, and the current of both gathers at the pin finger nearest the
+stack, so no spacing of the stacks that TopMetal1 allows brought that
+segment under the limit. Release 1.0 had 83 rail segments over the limit, up
+to 2.0 mA/um.
+
+Release 1.2 adds, in metal only, two stacks from that rail up to Metal5
+between the registers and a 1.0 um Metal5 strap over the rail that joins
+them to the full stacks on either side (``eco/grid_em.tcl``, run record
+*Rail stacks under the product registers for release 1.2*). The stacks stand
+where every layer keeps its spacing to the routed signal wires, so none of
+them moves. At the estimate the segment then carries 0.247 mA, and the worst
+Metal1 segment of the block is 0.425 mA (margin 1.03), on the same rail
+west of the registers, where signal wires leave no room for a stack.
 
 Metal-only change of release 1.2
 --------------------------------
