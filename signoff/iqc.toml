@@ -12,6 +12,7 @@ gds = "build/eco12/final/final.gds"
 [frozen]
 start = "build/flow/final/final.def"
 keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "release 1.2 changes connections in metal only, on spare and freed cells of release 1.1"
 
 [[macro]]
