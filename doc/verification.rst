@@ -45,6 +45,8 @@ clock. It contains these parts:
   cycle of an access and that ``apb_slverr`` goes with zero data.
 - A tracker driver that presents one-cycle words with and without
   ``trk_good``.
+- A plan of samples and tracker words at given cycles, which the cycle
+  process presents, for runs that need a sample in an exact slot.
 - A signal generator with cyclic-prefix symbols of random QPSK and 16-QAM-like
   points, noise, DC offset, amplitude imbalance (an image), a carrier frequency
   offset and fades, one per branch.
@@ -164,33 +166,148 @@ In release 1.0 the mutant check left a survivor in the logger's read grant
 ports once DR20 was fixed. Release 1.1 removed ``read_wanted``, because
 ``reads_left`` is never non-zero without it.
 
-The testbench is locked for release 1.1, so a survivor cannot get a better
-test here. Sign-off's mutant check on the 1.1 RTL (``make signoff`` at
-``cad047c``) caught 27 of 30 mutants and 17 of 20 in control logic (90% and
-85%, against bars of 85% and 70%). One survivor, the saturation compare
-against 2047 turned into 2046, cannot change an output, since 2047 still
-saturates to itself. The other five each need a run that the locked
-testbench lacks, and stand in ``tb/pending`` with that run:
+Fade settings in traffic
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The logger keeps its own copies of the fade settings, each loaded through a
+clock gate one or two cycles after the core captures a configuration, so
+that the stage that uses it sees the value of the sample's slot cycle
+(:doc:`interface`, Where requests meet). The end of ``fade`` writes ``FADE``
+so that the capture falls among the slots of four deciding samples, one of
+each branch, in four consecutive cycles. With ``AMP_SHIFT = 0`` the
+amplitude is ``8 (|I| + |Q|)`` of the last sample alone, so one sample
+between the old and the new threshold decides. The first write raises
+``FADE_LOW`` from 200 to 1000 under samples of amplitude 600. The second,
+with every branch in a fade, lowers ``FADE_HIGH`` from 4000 to 2000 under
+samples of amplitude 3000.
+
+The ports do not show in which cycle the core captures a write, so the run
+finds that first. It starts a write of ``CTRL`` that clears ``TRK_EN`` at a
+falling ``pclk`` edge and presents tracker words in the 16 cycles from the
+second cycle on, with offsets 1, 2, 4 and so on and ``TRK_SHIFT = 0``. A
+word is integrated only while ``TRK_EN`` is still in force, so ``TRK_INT``
+gives the first cycle of the new value. The ``FADE`` write then starts at a
+falling ``pclk`` edge at the same phase of ``clk``, and the crossing takes
+the same number of cycles (7 for both writes in ``make -f tb/bench.mk
+bench-fade``). A copy that loads one cycle early makes the sample whose slot
+is one cycle before the capture decide with the new value, and one that
+loads a cycle late makes the sample in the capture cycle decide with the old
+one. Both fail the run.
+
+Mutants
+~~~~~~~
+
+Sign-off's mutant check on the 1.1 RTL (``make signoff`` at ``cad047c``)
+caught 27 of 30 mutants and 17 of 20 in control logic (90% and 85%, against
+bars of 85% and 70%), with the testbench of release 1.0. Five survivors
+called for runs that the testbench lacked, and release 1.2 adds a run for
+each. Two of them are now caught. The other three reach the changed logic
+but cannot change an output, or change only what the interface leaves open,
+and stay in ``tb/pending`` with the reason. The sixth survivor, the
+saturation compare against 2047 turned into 2046, cannot change an output,
+since 2047 still saturates to itself.
 
 .. list-table::
    :header-rows: 1
+   :widths: 30 30 40
 
    * - Mutant
-     - Why it survives
-   * - ``u_gi_corr.stale[2]`` stuck at 0
-     - no run restarts the symbol timing while branch 2's bank is still
-       marked stale
-   * - ``u_gi_corr.waiting`` never reset
-     - the wait line flushes itself in a reset of five cycles or more, and
-       no run gives a shorter core reset with samples in flight
-   * - restart of history memory 0 for branch 1 stuck off (logger)
-     - the drop of in-flight reads at a fade end (DR20) is not shown needed
-       by ``+test=fade`` once ``read_wanted`` is gone
-   * - ``~first_window`` stuck at 1 in the window's slot read
-     - the extra read in first-window mode delays a search or APB read of the
-       same memory by one cycle, and no run makes them meet
-   * - ``u_window.r1_valid`` never reset
-     - no run reads the correlation SRAMs over APB across a core reset
+     - Run
+     - Result
+   * - 20, ``u_gi_corr.stale[2]`` stuck at 0: a timing change marks branch
+       2's bank stale for one cycle only
+     - ``guard_change``, ``WINDOW`` changed between two samples
+     - caught: branch 2's next sample goes on from position 10 and logs no
+       record
+   * - 90, ``u_gi_corr.waiting`` never reset (the mutant check takes the
+       valid bit of wait stage 2)
+     - ``apb_resets``, a pulse in test mode in each cycle of a request's
+       wait
+     - caught: after the pulse 3 cycles after the request, ``MISSING0``
+       reads 1
+   * - 103, restart of history memory 0 stuck off (logger)
+     - ``fade``, the three double fades
+     - survives, no output differs
+   * - 23, ``~first_window`` stuck at 1 in the window's slot read
+     - none
+     - survives, only the wait states of an APB read can differ
+   * - 107, ``u_window.r1_valid`` never reset
+     - ``window_first``, core reset in an SRAM read
+     - survives, no output differs
+
+Mutant 103 takes away the drop of a branch's history reads at its fade end
+(DR20). In the double fades a word of branch 1's dropped restore then still
+reaches the staging register, one or two cycles after the second fade end. The
+restore that this fade end starts reads all four words of its record after
+that word, and it is carried out in the last held sample, 8 samples or at
+least 32 cycles later. The other branch cannot keep the memory busy for that
+long, since its fade ends are at least 8 cycles apart, each with four reads,
+and it logs no record while held. So the stray word is always overwritten
+before it is used. Release 1.0 stopped reading once a restore was staged
+(``read_wanted``), and there the stray word stayed, which is what DR20 found.
+
+Mutant 23 makes the window read its word in first-window mode too. A search
+never meets such a read of its own memory, because a search follows a
+complete window, which clears first-window mode, and the branch's next
+window begins at least a symbol later. So the extra read can only hold back
+an APB read of that SRAM by one ``clk`` cycle, from the window's read to the
+cycle after it. The window writes the word two cycles after its read, so
+the APB read returns the same word either way, and the interface leaves the
+number of wait states open. No check that accepts every allowed outcome can
+catch it.
+
+Mutant 107 can leave ``r1_valid`` set only in a core reset without a clock
+edge, that is a pulse with ``test_mode`` set, since any clock edge in reset
+loads it from the cleared read request. The SRAM reads of ``window_first``
+give such pulses in every cycle of a read. The stray acknowledge that
+follows comes two cycles after the pulse, when the crossing's core side,
+cleared by the same pulse, serves nothing until the reload, so it is
+ignored.
+
+Each of these mutants, and the two one-cycle slips of the logger's
+configuration copies, is kept as a patch of ``rtl/`` in ``tests/faults/``,
+whose first lines name the fault and the run that fails, if any. A patch is
+tried in a scratch copy of the repository:
+
+.. code-block:: text
+
+   patch -p1 < tests/faults/mutant_gi_stale.patch
+   make -f tb/bench.mk bench BENCH_RTL_DIR=rtl
+
+.. list-table:: Each patch in a scratch copy, ``make -f tb/bench.mk bench BENCH_RTL_DIR=rtl``
+   :header-rows: 1
+   :widths: 24 14 62
+
+   * - Patch
+     - Run that fails
+     - First message
+   * - ``mutant_gi_stale``
+     - ``guard_change``
+     - branch 2 status 00010108 after a WINDOW change between two samples,
+       00010108 before: expected first-window mode, wp 2, valid 2
+   * - ``mutant_gi_waiting``
+     - ``apb_resets``
+     - MISSING after a reset pulse 3 cycles after the request of branch 3:
+       read 108 gave 00000001, expected 00000000
+   * - ``logger_copy_early``
+     - ``fade``
+     - FADE_LOW from 200 to 1000: branch 2 with its slot -1 cycles from the
+       capture, fade 1, expected 0
+   * - ``logger_copy_late``
+     - ``fade``
+     - FADE_LOW from 200 to 1000: branch 3 with its slot 0 cycles from the
+       capture, fade 0, expected 1
+   * - ``mutant_logger_restart``, ``mutant_window_first``,
+       ``mutant_window_r1``
+     - none
+     - every run passes
+
+The four patches that fail give the same messages on the 1.2 copy. Sign-off's
+mutant check with this testbench, run on the 1.1 RTL put in the place of the
+1.2 copy (``signoff run signoff/iqc.toml --only mutants -j 4``), draws the
+same mutants and catches 28 of 30 and 18 of 20 in control logic (93% and 90%).
+Mutant 20 is caught by ``guard_change`` and 90 by ``apb_resets``, and 23, 30,
+103 and 107 survive.
 
 Runs
 ----
@@ -240,10 +357,13 @@ Runs
      - DR2, DR4
    * - ``guard_change``
      - Generated, two branches, ``GUARD`` 64 then 32 then 48 written in
-       traffic.
+       traffic. Then ten samples on each branch and a ``WINDOW`` change
+       between two samples of every branch.
      - First-window mode set by the change and cleared by the next complete
        window, peak, angle and magnitude for the new length, no missing
-       answers.
+       answers. After the ``WINDOW`` change, first-window mode, and the next
+       sample of each branch at position 0, so it logs a record (``wp`` and
+       ``valid`` one up). This catches mutant 20.
      - DR2
    * - ``freq_loop``
      - Generated, four branches for 80 symbols: 0.2 spacing, 0.49 then 0.51
@@ -268,7 +388,9 @@ Runs
        ``TRK_EN``. With
        ``test_mode`` set, a ``rst_n`` pulse between two clock edges while a
        request waits for its withheld answer: ``MISSING`` and ``ANSWER_ERR``
-       stay zero.
+       stay zero. The same with the pulse, and then with a reset of one
+       cycle, in each of the seven cycles from the request to the end of its
+       wait. This catches mutant 90.
      - DR4, DR17, DR18
    * - ``fade``
      - Case ``fade`` with random history contents at start (three fades on
@@ -280,14 +402,19 @@ Runs
        with a record logged between the second and the third. Then generated
        traffic on four branches with a 20-symbol fade on branch 1, and at
        the end three double fades on branches 0 and 1 whose restore reads
-       overlap (see Restore spacing).
+       overlap (see Restore spacing). Last, after a core reset, with
+       ``AMP_SHIFT = 0``, two writes of ``FADE`` that the core captures two
+       cycles and one cycle after, in, and one cycle before the slots of four
+       deciding samples, one of each branch (see Fade settings in traffic).
      - Bit-exact outputs and history words, ``wp`` and ``valid``, and on
        branch 2 the restored taps, DC and estimate through the outputs after
        each hold. In the generated part: branch 1 held, its estimate frozen
        during the fade and back near its offset afterwards, ``FREQ`` equal to
        the estimate, 32 records on the other branches. After each double
        fade, ``wp``, ``valid`` and the restored taps, moments, DC and
-       estimate of both branches against the record words.
+       estimate of both branches against the record words. A deciding
+       sample starts (``FADE_LOW`` raised) or ends (``FADE_HIGH`` lowered) a
+       fade exactly when its slot is the capture cycle or later.
      - DR5, DR6, DR16
    * - ``window_first``
      - Case ``window_first``: windows of another signal, a core reset, then a
@@ -298,7 +425,11 @@ Runs
        At the end, ``presetn`` falls while an SRAM read waits behind the
        search of its branch: the read is abandoned, and the reload of the
        defaults sets first-window mode and makes ``FREQ`` equal ``EST`` plus
-       ``TRK_INT`` on every branch.
+       ``TRK_INT`` on every branch. Then the core is reset 0 to 15 cycles
+       after the start of a correlation SRAM read, by a 1 ns pulse with
+       ``test_mode`` set and by 8 cycles of ``rst_n``: each read ends with
+       OKAY and the stored word or with ``apb_slverr``, each sweep shows
+       both, and the next read returns the word.
      - DR7, DR15
    * - ``frame_gap``
      - Case ``frame_gap``: frames of two symbols with a 700-sample gap. Then,
@@ -603,6 +734,13 @@ to 19 seconds a run. The long runs pass on the 1.2 RTL, ``freq_loop_300`` in
 44.9 s, ``largest`` in 37.7 s and ``broadcast`` in 33.7 s (``make -f
 tb/bench.mk bench-long BENCH_BUILD=build/tb12``, beside other runs).
 
+The runs added to ``guard_change``, ``apb_resets``, ``fade`` and
+``window_first`` in release 1.2 simulate less than 0.1 ms in all. We ran the
+binary of ``make -f tb/bench.mk bench-build BENCH_RTL_DIR=rtl`` five times
+before and five times after them, on a machine shared with other jobs: the
+lowest CPU time of the eleven runs together was 38.3 s before and 36.4 s
+after, so the cost is within the spread between repeated runs.
+
 Long runs are kept outside CI and run with ``make -f tb/bench.mk bench-long``.
 ``freq_loop_300`` passes in 20 to 28 s, depending on the load of the machine,
 and the run record "Frequency loop over 300 symbols" gives its figures.
@@ -637,8 +775,8 @@ Not covered
 -----------
 
 - Scan shift. The testbench leaves the scan ports alone, and ``test_mode``
-  is only used with the short reset pulses of ``apb_resets`` and
-  ``reset_sweep``. The chains are shifted by ``checks/scan_shift.sv`` on the
+  is only used with the short reset pulses of ``apb_resets``,
+  ``window_first`` and ``reset_sweep``. The chains are shifted by ``checks/scan_shift.sv`` on the
   placed and final netlists.
 - A ``WINDOW`` at ``L`` or above and ``CORR_EN`` cleared in traffic. The model
   follows the specification for both, but no case drives them.
@@ -652,15 +790,15 @@ Not covered
   decides the outcome, and the timing of the crossing is left to the
   sign-off crossing check.
 - An SRAM read in ``reset_sweep``. The sweep covers a configuration write and
-  a status read. An SRAM read takes the same path on the bus side, but its
-  acknowledge waits for a free SRAM cycle.
+  a status read in steps of 0.5 ns. ``window_first`` resets the core across
+  an SRAM read in steps of one ``clk`` cycle only.
 - The samples between cycle 0 of a core reset and the capture of the
   reload, which run with ``ADAPT_EN`` clear. The capture is bounded (64
   cycles) but not fixed, so the cases start their traffic after it, and
   ``adapt_default`` checks only that the taps adapt once it is done.
 - Whether the window reads a word in first-window mode, where it does not use
   it. The extra read only moves an APB read of that SRAM by a free cycle,
-  which the specification leaves open.
+  which the specification leaves open (mutant 23).
 
 The ``fade`` run found that the block moved ``wp`` and ``valid`` back when a
 fade ended and kept the move when a new fade started inside the restore hold,

@@ -618,6 +618,7 @@ module iqc_tb;
         sample_cycle = cycle;
         sample_pending = 1'b0;
       end
+      plan_drive(cycle);
       memory_step();
       for (int b = 0; b < 4; b++) begin
         if (dec_valid[b]) begin
@@ -1171,6 +1172,7 @@ module iqc_tb;
     end
     apb_expect(12'h108, 0, "no missing answer");
     apb_expect(12'h050, 0, "no unasked answer");
+    restart_between_samples();
   endtask
 
   // frequency loop: 0.2, 0.49 then 0.51, -0.35 with tracker words, 0.2 with noise
@@ -1432,6 +1434,7 @@ module iqc_tb;
     overlap_restore(3, 6, "RESTORE_DIST 3 then 6");
     apb_read(12'h180, data);
     overlap_restore(6, data[21:16] + 1, "RESTORE_DIST beyond the records");
+    fade_setting_capture();
   endtask
 
   task automatic run_window_first();
@@ -1457,6 +1460,7 @@ module iqc_tb;
       end
     end
     apb_reset_in_search();
+    sram_read_across_reset();
   endtask
 
   // An APB reset while a read of a correlation SRAM waits for the search of
@@ -1730,6 +1734,7 @@ module iqc_tb;
     apb_expect(12'h050, 32'h0, "ANSWER_ERR after a reset pulse in test mode");
     test_mode = 1'b0;
     drop_branch = -1;
+    reset_in_wait();
   endtask
 
   // ------------------------------------------------------------------
@@ -2015,6 +2020,316 @@ module iqc_tb;
     gen_wait(0, gen_count[0] + 500);
     adapt_expect_moving(taps, "reload after rst_n, 500 samples later");
     apb_expect(12'h008, 32'h7F, "CTRL after rst_n in traffic");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Inputs at exact cycles, driven by the cycle process
+  typedef struct {
+    int          cycle;
+    bit          tracker;
+    int          branch;
+    logic [11:0] value_i;
+    logic [11:0] value_q;
+    logic [19:0] offset;
+  } planned_t;
+
+  planned_t plan [$];
+
+  function automatic void plan_push(planned_t item);
+    if (plan.size() > 0 && plan[plan.size() - 1].cycle > item.cycle) begin
+      fail($sformatf("input for cycle %0d planned after one for cycle %0d", item.cycle,
+                     plan[plan.size() - 1].cycle));
+    end
+    plan.push_back(item);
+  endfunction
+
+  // the first cycle from this one with slot b
+  function automatic int slot_at(int cycle, int b);
+    return cycle + ((b - cycle) % 4 + 4) % 4;
+  endfunction
+
+  // a sample of branch slot % 4, presented so that it takes its slot in that cycle
+  function automatic void plan_sample(int slot, logic [11:0] value_i, logic [11:0] value_q);
+    planned_t item;
+    item.cycle = slot - 1;
+    item.tracker = 1'b0;
+    item.branch = slot % 4;
+    item.value_i = value_i;
+    item.value_q = value_q;
+    item.offset = '0;
+    plan_push(item);
+  endfunction
+
+  function automatic void plan_tracker(int cycle, logic [19:0] offset);
+    planned_t item;
+    item.cycle = cycle;
+    item.tracker = 1'b1;
+    item.branch = 0;
+    item.value_i = '0;
+    item.value_q = '0;
+    item.offset = offset;
+    plan_push(item);
+  endfunction
+
+  function automatic void plan_drive(int cycle);
+    while (plan.size() > 0 && plan[0].cycle <= cycle) begin
+      planned_t item;
+      item = plan.pop_front();
+      if (item.cycle < cycle) begin
+        fail($sformatf("input planned for cycle %0d presented in cycle %0d", item.cycle, cycle));
+      end else if (item.tracker) begin
+        trk_valid = 1'b1;
+        trk_good = 1'b1;
+        trk_offset = item.offset;
+      end else begin
+        dec_valid[item.branch] = 1'b1;
+        dec_i[12*item.branch +: 12] = item.value_i;
+        dec_q[12*item.branch +: 12] = item.value_q;
+      end
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Timing change between two samples of each branch (guard_change)
+  // The next sample of every branch is at position 0 of symbol 0, so it
+  // logs a record, whatever position the branch had reached.
+  task automatic restart_between_samples();
+    logic [31:0] status_old [4];
+    logic [31:0] data;
+    int first;
+    source = 0;
+    for (int b = 0; b < 4; b++) gen_on[b] = 1'b0;
+    first = slot_at(cycle_now() + 8, 0);
+    for (int n = 0; n < 10; n++) begin
+      for (int b = 0; b < 4; b++) begin
+        plan_sample(first + 4 * n + b, 12'h3A5, 12'hC5A);
+      end
+    end
+    wait_cycle(first + 50);
+    for (int b = 0; b < 4; b++) begin
+      apb_read(12'h100 + 12'h080 * b, status_old[b]);
+    end
+
+    apb_write_ok(12'h014, 32'd1901);
+    first = slot_at(cycle_now() + 8, 0);
+    for (int b = 0; b < 4; b++) begin
+      plan_sample(first + b, 12'h3A5, 12'hC5A);
+    end
+    wait_cycle(first + 20);
+    for (int b = 0; b < 4; b++) begin
+      int wp;
+      int valid;
+      wp = (status_old[b][12:8] + 1) % 32;
+      valid = status_old[b][21:16] == 6'd32 ? 32 : status_old[b][21:16] + 1;
+      apb_read(12'h100 + 12'h080 * b, data);
+      if (data[12:8] != wp || data[21:16] != valid || !data[3]) begin
+        fail($sformatf("branch %0d status %08h after a WINDOW change between two samples, %08h before: %s %0d, %s %0d",
+                       b, data, status_old[b], "expected first-window mode, wp", wp, "valid", valid));
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Core reset while a request waits for its answer (apb_resets)
+  // The answer is withheld, and the reset comes in a different cycle of the
+  // wait each time: a 1 ns pulse between two clock edges in test mode, which
+  // no register sees as a clock cycle, and a reset of one cycle.
+  task automatic reset_in_wait();
+    for (int pulse = 1; pulse >= 0; pulse--) begin
+      for (int delay = 0; delay < 7; delay++) begin
+        string kind;
+        string what;
+        int b;
+        int slot;
+        b = delay % 4;
+        kind = pulse ? "reset pulse" : "one-cycle reset";
+        what = $sformatf("%s %0d cycles after the request of branch %0d", kind, delay, b);
+        core_reset_pulse(4);
+        drop_branch = b;
+        drop_index = memory_count[b];
+        slot = slot_at(cycle_now() + 8, b);
+        plan_sample(slot, 12'h3A5, 12'hC5A);
+
+        // the request is presented in cycle slot + 2
+        wait_cycle(slot + 2 + delay);
+        #0.5;
+        test_mode = pulse;
+        rst_n = 1'b0;
+        if (pulse) begin
+          #1.0;
+        end else begin
+          @(negedge clk);
+        end
+        rst_n = 1'b1;
+        wait_cycles(20);
+        test_mode = 1'b0;
+        for (int other = 0; other < 4; other++) begin
+          apb_expect(12'h108 + 12'h080 * other, 32'h0, {"MISSING after a ", what});
+        end
+        apb_expect(12'h050, 32'h0, {"ANSWER_ERR after a ", what});
+      end
+    end
+    drop_branch = -1;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Core reset while a correlation SRAM read is in flight (window_first)
+  // The read ends with OKAY and the word, or with slverr, and the next read
+  // returns the word. The reset comes 0 to 15 cycles after the setup phase,
+  // as a 1 ns pulse in test mode between two clock edges and as a reset of
+  // 8 cycles.
+  task automatic sram_read_across_reset();
+    logic [63:0] word;
+    logic [31:0] data;
+    bit error;
+    source = 0;
+    for (int b = 0; b < 4; b++) gen_on[b] = 1'b0;
+    wait_cycles(2000);
+    sram_read(1, 211, word);
+    for (int pulse = 1; pulse >= 0; pulse--) begin
+      string kind;
+      int okay;
+      int refused;
+      kind = pulse ? "reset pulse" : "core reset";
+      okay = 0;
+      refused = 0;
+      for (int delay = 0; delay < 16; delay++) begin
+        string what;
+        what = $sformatf("%s %0d cycles into an SRAM read", kind, delay);
+        fork
+          apb_transfer(1'b0, 12'h044, 32'h0, data, error);
+          begin
+            @(posedge apb_sel);
+            repeat (delay) @(posedge clk);
+            #1.0;
+            test_mode = pulse;
+            rst_n = 1'b0;
+            if (pulse) begin
+              #1.0;
+            end else begin
+              wait_cycles(8);
+            end
+            rst_n = 1'b1;
+          end
+        join
+        wait_cycles(20);
+        test_mode = 1'b0;
+        wait_cycle(0);
+        repeat (6) @(negedge pclk);
+        if (error) begin
+          refused++;
+        end else begin
+          okay++;
+          if (data !== word[31:0]) fail($sformatf("%s: OKAY with %08h, expected %08h", what, data, word[31:0]));
+        end
+        apb_expect(12'h044, word[31:0], {"SRAM_LO after a ", what});
+      end
+      $display("window_first: %0d SRAM reads across a %s, %0d OKAY, %0d slverr", okay + refused, kind, okay, refused);
+      if (okay == 0 || refused == 0) fail($sformatf("SRAM reads across a %s show one outcome only", kind));
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Fade settings captured next to the slot of a sample (fade)
+  // The capture cycle of a write started at one phase of the two clocks is
+  // found with tracker words in the cycles around it while TRK_EN is
+  // cleared. A word is integrated only while TRK_EN is still set.
+  task automatic capture_cycle(inout int phase_ps, output int offset);
+    logic [31:0] trk_old;
+    logic [31:0] trk_new;
+    logic [31:0] data;
+    logic [23:0] integrated;
+    bit error;
+    int start;
+    int count;
+    apb_write_ok(12'h008, 32'h7F);
+    apb_read(12'h04C, trk_old);
+    sweep_align(phase_ps);
+    start = cycle_now();
+    for (int i = 0; i < 16; i++) begin
+      plan_tracker(start + 2 + i, 20'(1 << i));
+    end
+    apb_transfer(1'b1, 12'h008, 32'h5F, data, error, 1'b1);
+    if (error) fail("CTRL write with tracker words ended with slverr");
+    wait_cycle(start + 24);
+    apb_read(12'h04C, trk_new);
+    integrated = 24'(trk_new - trk_old);
+    count = 0;
+    while (count < 16 && integrated[count]) count++;
+    offset = 2 + count;
+    if (integrated != (24'd1 << count) - 24'd1 || count == 0 || count == 16) begin
+      fail($sformatf("tracker words around the capture of a CTRL write: %06h integrated", integrated));
+      offset = -1;
+    end
+    apb_write_ok(12'h008, 32'h7F);
+  endtask
+
+  // A write of FADE captured two cycles after, one cycle after, in and one
+  // cycle before the slots of four deciding samples, one of each branch.
+  // Each sample must use the setting in force in its slot cycle.
+  task automatic fade_write_at_slots(logic [31:0] fade_word, int amplitude, bit ending, string what);
+    logic [31:0] data;
+    bit error;
+    int phase_ps;
+    int offset;
+    int capture;
+    phase_ps = -1;
+    capture_cycle(phase_ps, offset);
+    if (offset < 0) return;
+    sweep_align(phase_ps);
+    capture = cycle_now() + offset;
+    $display("%s: the core captures a write %0d cycles after its setup phase starts", what, offset);
+    for (int slot = capture - 2; slot <= capture + 1; slot++) begin
+      plan_sample(slot, 12'(amplitude / 8), 12'h0);
+    end
+    apb_transfer(1'b1, 12'h028, fade_word, data, error, 1'b1);
+    if (error) fail({what, ": FADE write ended with slverr"});
+    wait_cycle(capture + 16);
+    for (int slot = capture - 2; slot <= capture + 1; slot++) begin
+      bit expected;
+      expected = ending ? slot < capture : slot >= capture;
+      apb_read(12'h100 + 12'h080 * (slot % 4), data);
+      if (data[1] !== expected) begin
+        fail($sformatf("%s: branch %0d with its slot %0d cycles from the capture, fade %b, expected %b", what,
+                       slot % 4, slot - capture, data[1], expected));
+      end
+    end
+  endtask
+
+  task automatic fade_state(bit expected, string what);
+    logic [31:0] data;
+    for (int b = 0; b < 4; b++) begin
+      apb_read(12'h100 + 12'h080 * b, data);
+      if (data[1] !== expected) fail($sformatf("%s: branch %0d status %08h", what, b, data));
+    end
+  endtask
+
+  // With AMP_SHIFT 0 the amplitude is 8 (|I| + |Q|) of the last sample.
+  task automatic fade_setting_capture();
+    int first;
+    source = 0;
+    for (int b = 0; b < 4; b++) gen_on[b] = 1'b0;
+    core_reset_pulse(6);
+    apb_write_ok(12'h024, 32'h0004_0000);
+    apb_write_ok(12'h028, 32'(200 | 4000 << 16));
+    first = slot_at(cycle_now() + 8, 0);
+    for (int n = 0; n < 8; n++) begin
+      for (int b = 0; b < 4; b++) begin
+        plan_sample(first + 4 * n + b, 12'd1000, 12'h0);
+      end
+    end
+    wait_cycle(first + 40);
+    fade_state(1'b0, "no fade before FADE_LOW is raised");
+    fade_write_at_slots(32'(1000 | 4000 << 16), 600, 1'b0, "FADE_LOW from 200 to 1000");
+
+    // every branch in a fade
+    first = slot_at(cycle_now() + 8, 0);
+    for (int b = 0; b < 4; b++) begin
+      plan_sample(first + b, 12'd10, 12'h0);
+    end
+    wait_cycle(first + 10);
+    fade_state(1'b1, "every branch in a fade before FADE_HIGH is lowered");
+    fade_write_at_slots(32'(1000 | 2000 << 16), 3000, 1'b1, "FADE_HIGH from 4000 to 2000");
   endtask
 
   `include "iqc_sizes.svh"
