@@ -134,3 +134,29 @@ reason = "an access is taken in its first selected cycle, the setup phase; apb_e
 name = "rtl_1_1"
 build = "make eco-rtl && cp rtl/iqc_pkg.sv rtl/iqc_apb.sv build/eco12/rtl/"
 fails = "bench"
+
+# Mutants that survived release 1.1's bench and the one-cycle slips of the
+# logger's gated configuration copies, each of which the 1.2 bench must catch
+[[fault]]
+name = "mutant_gi_stale"
+patch = "tests/faults/mutant_gi_stale.patch"
+build = "make eco-rtl"
+fails = "bench"
+
+[[fault]]
+name = "mutant_gi_waiting"
+patch = "tests/faults/mutant_gi_waiting.patch"
+build = "make eco-rtl"
+fails = "bench"
+
+[[fault]]
+name = "logger_copy_early"
+patch = "tests/faults/logger_copy_early.patch"
+build = "make eco-rtl"
+fails = "bench"
+
+[[fault]]
+name = "logger_copy_late"
+patch = "tests/faults/logger_copy_late.patch"
+build = "make eco-rtl"
+fails = "bench"
