@@ -264,10 +264,10 @@ follows comes two cycles after the pulse, when the crossing's core side,
 cleared by the same pulse, serves nothing until the reload, so it is
 ignored.
 
-Each of these mutants, and the two one-cycle slips of the logger's
-configuration copies, is kept as a patch of ``rtl/`` in ``tests/faults/``,
-whose first lines name the fault and the run that fails, if any. A patch is
-tried in a scratch copy of the repository:
+Each of these mutants, the two one-cycle slips of the logger's configuration
+copies and a window whose read wait is never reset are kept as patches of
+``rtl/`` in ``tests/faults/``, whose first lines name the fault and the run
+that fails, if any. A patch is tried in a scratch copy of the repository:
 
 .. code-block:: text
 
@@ -297,12 +297,16 @@ tried in a scratch copy of the repository:
      - ``fade``
      - FADE_LOW from 200 to 1000: branch 3 with its slot 0 cycles from the
        capture, fade 0, expected 1
+   * - ``window_read_waiting``
+     - ``window_first``
+     - APB access to 044 never ends (then: SRAM_LO after a reset pulse 8
+       cycles into an SRAM read: read 044 gave 00000000, expected 57e3811e)
    * - ``mutant_logger_restart``, ``mutant_window_first``,
        ``mutant_window_r1``
      - none
      - every run passes
 
-The four patches that fail give the same messages on the 1.2 copy. Sign-off's
+The five patches that fail give the same messages on the 1.2 copy. Sign-off's
 mutant check with this testbench, run on the 1.1 RTL put in the place of the
 1.2 copy (``signoff run signoff/iqc.toml --only mutants -j 4``), draws the
 same mutants and catches 28 of 30 and 18 of 20 in control logic (93% and 90%).
