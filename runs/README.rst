@@ -177,3 +177,33 @@ beside this file.
      - 0
      - 0
      - 2,445,031 (die)
+   * - :doc:`release_1_2`, first ECO on 1.1's layout, ``build/so12_timing``
+       and ``build/so12_equiv`` (frozen, slack, electrical, equiv, rtl)
+     - ``9c64b52``
+     - sign-off partial, all passed
+     - +0.275 (func setup)
+     - 0
+     - +0.097 (shift removal)
+     - 0 (13 nets rerouted)
+     - 0 (router)
+     - 2,445,031 (die)
+   * - :doc:`release_1_2`, whole sign-off of the ECO before the grid change,
+       ``build/so12_full``
+     - ``d81cc15``
+     - sign-off pass (31 passed)
+     - +0.275 (func setup), +0.537 (shift recovery)
+     - 0
+     - +0.097 (shift removal), +0.101 (func hold)
+     - 0
+     - 0
+     - 2,445,031 (die)
+   * - :doc:`grid_em_1_2`, the ECO with the grid change, ``build/so12_grid``
+     - ``d1587c5``
+     - sign-off partial (frozen, slack, electrical, grid, ir, routing,
+       antenna, drc, lvs all pass); vectorless grid check passes
+     - +0.275 (func setup)
+     - 0
+     - +0.097 (shift removal)
+     - 0
+     - 0
+     - 2,445,031 (die)
