@@ -257,7 +257,8 @@ lockstep run of the logger group under every bench run. The correlator's
 configuration reads at a restart and the logger's gated configuration copies
 are exact by argument: a copy that loads one cycle early passed the bench and
 the lockstep, since no run writes a fade setting within a cycle of a sample
-that it decides.
+that it decides. (Release 1.2's ``fade`` run does, and fails with such a
+copy, early or late; run record *Release 1.2*.)
 
 Ideas that did not pay
 ----------------------
