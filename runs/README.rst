@@ -207,3 +207,21 @@ beside this file.
      - 0
      - 0
      - 2,445,031 (die)
+   * - :doc:`release_1_2`, ``make signoff --record``
+     - ``23b6656``
+     - sign-off pass (31 passed); every own check passes
+     - +0.275 (func setup), +0.537 (shift recovery)
+     - 0
+     - +0.097 (shift removal), +0.101 (func hold)
+     - 0
+     - 0
+     - 2,445,031 (die)
+   * - :doc:`release_1_2`, clean checkout, ``make signoff`` and ``--release``
+     - ``00479d9`` (design of ``23b6656``)
+     - release pass (32 passed); every own check passes
+     - +0.275 (func setup), +0.537 (shift recovery)
+     - 0
+     - +0.097 (shift removal), +0.101 (func hold)
+     - 0
+     - 0
+     - 2,445,031 (die)

@@ -161,6 +161,42 @@ the ECO does not touch; the cause of that last digit was not looked into.
 Power is 0.02 mW lower, since the workload now starts adaptation when it
 writes ``CTRL`` after its configuration, where 1.1 adapted from reset.
 
+Release from a clean checkout
+-----------------------------
+
+The release was repeated from a clean checkout of ``00479d9``, which differs
+from ``23b6656`` only in records, with an empty ``build/``:
+
+.. code-block:: text
+
+   make signoff
+   signoff          pass  1370 s  SIGNOFF PASS iqc: 32 passed; not applicable: rebuilt, levels
+   check_floorplan  pass     9 s  check_floorplan: all passed
+   scan_shift       pass     1 s  scan_shift: all 8 chains shift
+   four_state       pass     1 s  four_state: control outputs known in 1500 core and 547 bus cycles (1375 with output samples, 9 APB transfers ended)
+   loop_slack       pass    32 s  loop_slack: PASS
+   insertion_delay  pass    71 s  insertion_delay: PASS at both corners
+   views            pass   128 s  check_views: PASS
+   pin_table        pass     0 s  pin_table: PASS doc/pins.rst matches build/eco12/views/iqc.lef (443 pins)
+   spare_table      pass     3 s  spare_table: PASS doc/spares.rst matches build/eco12/final/final.def (442 cells)
+   eco_record       pass     1 s  eco_record: PASS doc/eco_1_2.rst matches the ECO
+   power_sources    pass     3 s  check_power_sources: PASS
+   power_em         pass     3 s  check_power_em: PASS
+   power_em_vectorless pass   194 s  check_power_em: PASS
+   bench_long       pass   507 s  bench_long: PASS, 3 runs
+   bench_taps       pass   707 s  bench_taps: PASS, 2 runs
+
+   signoff run signoff/iqc.toml --release -j 8
+   SIGNOFF PASS iqc: 32 passed; not applicable: rebuilt, levels
+   release: true
+
+Every figure equals that of the record run, and its record check passed 17
+of 17. sign-off refuses ``--release`` together with ``--record`` ("write it
+in a run of your own"), so the record comes from the run above. CI (``make
+check``) in a fresh clone of ``00479d9`` with an empty ``HOME`` passed its
+8 steps in about 23 minutes, the ECO step (the base routed, the ECO on it,
+eqcheck of its netlist against the 1.2 RTL) among them.
+
 Not run: synthesis or timing at two or three taps (the block has one), the
 kit's extra DRC rules and density (``decks.extra_rules`` false above 10,000
 cells, as in 1.1), and any crosstalk analysis.
