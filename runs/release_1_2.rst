@@ -45,7 +45,7 @@ The first runs on that layout (``9c64b52``, without the grid change):
 The frozen check reported 0 cells added, removed, resized or moved, and 13
 nets rerouted. ``equiv`` compares the ECO's netlist with a fresh synthesis
 of the 1.2 RTL (40,342 cells at maximum effort, against 39,768 for the 1.1
-RTL; the layout keeps 1.1's netlist). eqcheck proved the ECO's netlist equal
+RTL; the layout keeps 1.1's netlist). The equivalence checker proved the ECO's netlist equal
 to the 1.2 RTL in 72 s (``make eqcheck`` with the base's synthesis stages),
 and CI now repeats that proof on every landing.
 
@@ -195,7 +195,7 @@ of 17. sign-off refuses ``--release`` together with ``--record`` ("write it
 in a run of your own"), so the record comes from the run above. CI (``make
 check``) in a fresh clone of ``00479d9`` with an empty ``HOME`` passed its
 8 steps in about 23 minutes, the ECO step (the base routed, the ECO on it,
-eqcheck of its netlist against the 1.2 RTL) among them.
+the equivalence proof of its netlist against the 1.2 RTL) among them.
 
 Not run: synthesis or timing at two or three taps (the block has one), the
 kit's extra DRC rules and density (``decks.extra_rules`` false above 10,000
