@@ -4,7 +4,5 @@ include tools/equivalence.mk
 include tools/checks.mk
 include tools/ci.mk
 include tools/signoff.mk
-include eco/eco.mk
-include tools/eco.mk
 include flow/doc.mk
 include flow/power.mk

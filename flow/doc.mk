@@ -1,19 +1,19 @@
 # Generated parts of the documents: the pin tables from the abstract, the spare
-# cell table and the floorplan picture from the released layout (1.2's ECO). They read
+# cell table and the floorplan picture from the final layout. They read
 # whatever the flow build holds and never start a flow stage, so run them after
 # make views.
 
 FLOW_BUILD ?= build/flow
 DOC_BUILD ?= build/docs
 PYTHON ?= python3
-DOC_LEF ?= $(ECO_BUILD)/views/iqc.lef
-DOC_DEF ?= $(ECO_BUILD)/final/final.def
+DOC_LEF ?= $(FLOW_BUILD)/views/iqc.lef
+DOC_DEF ?= $(FLOW_BUILD)/final/final.def
 DOC_PLATFORM ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 DOC_CELL_LEFS = $(DOC_PLATFORM)/lef/sg13g2_stdcell.lef \
     $(DOC_PLATFORM)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef $(DOC_PLATFORM)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 PICTURE_WIDTH ?= 1600
-# The cells that release 1.2's ECO changed are marked in the picture
-DOC_MARKS ?= $(ECO_BUILD)/layout/changes.txt
+# A list of cells to mark in the picture, one name a line (none by default)
+DOC_MARKS ?=
 
 .PHONY: pin-table check-pin-table check-pin-table-fault layout-picture \
     spare-table check-spare-table check-spare-table-fault
@@ -52,7 +52,7 @@ check-spare-table-fault:
 layout-picture:
 	mkdir -p $(DOC_BUILD)
 	klayout -zz -rd in_def=$(DOC_DEF) -rd lefs='$(DOC_CELL_LEFS)' -rd out_png=doc/layout.png -rd width=$(PICTURE_WIDTH) \
-	    -rd marks=$(DOC_MARKS) \
+	    $(if $(DOC_MARKS),-rd marks=$(DOC_MARKS)) \
 	    -r flow/layout_picture.py > $(DOC_BUILD)/layout_picture.log 2>&1 \
 	    || (cat $(DOC_BUILD)/layout_picture.log; exit 1)
 	cat $(DOC_BUILD)/layout_picture.log

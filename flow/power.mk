@@ -7,8 +7,8 @@ POWER_IR ?= build/signoff/iqc/ir
 
 .PHONY: power-sources check-power-sources check-power-em check-power-em-fault power-em-vectorless
 
-# The feed points of the released layout, release 1.2's ECO
-POWER_DEF ?= $(ECO_BUILD)/final/final.def
+# The feed points of the final layout
+POWER_DEF ?= $(FLOW_BUILD)/final/final.def
 
 power-sources:
 	$(PYTHON) flow/power_sources.py $(POWER_DEF) $(POWER_SOURCES)

@@ -35,7 +35,7 @@ module iqc_apb
   input  iqc_cfg_t    held_cfg
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4951_4301;
+  localparam logic [31:0] ID_VALUE = 32'h4951_4302;
 
   localparam logic [9:0] INDEX_ID = 10'h000;
   localparam logic [9:0] INDEX_PARAM = 10'h001;

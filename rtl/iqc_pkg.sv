@@ -33,7 +33,7 @@ package iqc_pkg;
 
   localparam iqc_cfg_t CFG_DEFAULT = '{
     dc_en:        1'b1,
-    adapt_en:     1'b1,
+    adapt_en:     1'b0,
     corr_en:      1'b1,
     freq_en:      1'b1,
     log_en:       1'b1,

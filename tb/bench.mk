@@ -8,7 +8,8 @@ KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 BENCH_TESTS = workload dc_offset missing_answer core_reset guard_change freq_loop \
 	apb_resets fade window_first frame_gap reset_sweep adapt_default
-BENCH_PERIOD = +period_ns=7.3
+# Release 2.0 runs the core clock at 150 MHz
+BENCH_PERIOD = +period_ns=6.667
 
 # Long runs, outside CI; make signoff runs them
 BENCH_LONG_TESTS = freq_loop_300 largest broadcast
@@ -25,15 +26,9 @@ BENCH_MODELS = \
 	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
 	$(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-# The bench runs on the copy of the RTL with release 1.2's change. With
-# BENCH_RTL_DIR=rtl it runs on the frozen RTL of release 1.1.
-include eco/eco.mk
-BENCH_RTL_DIR ?= $(ECO_RTL_DIR)
-BENCH_SOURCES = $(patsubst $(ECO_RTL_DIR)/%,$(BENCH_RTL_DIR)/%,$(shell cat tb/files.f))
+BENCH_SOURCES = $(shell cat tb/files.f)
+BENCH_RTL_DIR = rtl
 BENCH_BINARY = $(BENCH_BUILD)/verilator/Viqc_tb
-
-$(ECO_RTL_FILES) &: eco/rtl_1_2.patch $(wildcard rtl/*.sv)
-	$(MAKE) --no-print-directory -f eco/eco.mk eco-rtl
 
 .PHONY: bench bench-long bench-build bench-cases $(addprefix bench-,$(BENCH_TESTS) $(BENCH_LONG_TESTS))
 
