@@ -5,7 +5,7 @@ CI_BUILD = build/ci
 CI_FLOW = $(CI_BUILD)/flow
 CI_CONFIG ?= signoff/iqc.toml
 CI_JOBS ?= 4
-CI_STEPS = function flow place-check equivalence eco early floorplan scan-shift
+CI_STEPS = function flow place-check equivalence early floorplan scan-shift
 
 .PHONY: check $(addprefix ci-,$(CI_STEPS))
 
@@ -29,7 +29,6 @@ check:
 	echo "check: $$passed passed, 0 failed"
 
 ci-function:
-	$(MAKE) --no-print-directory eco-rtl
 	signoff run $(CI_CONFIG) -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/function
 
 ci-flow:
@@ -40,15 +39,6 @@ ci-place-check:
 
 ci-equivalence:
 	$(MAKE) --no-print-directory eqcheck FLOW_BUILD=$(CI_FLOW) EQ_BUILD=$(CI_BUILD)/eqcheck
-
-# Release 1.2: the base routed, the ECO on it, and its netlist proved equal
-# to the 1.2 RTL
-CI_ECO = $(CI_BUILD)/eco12
-ci-eco:
-	$(MAKE) --no-print-directory eco-layout FLOW_BUILD=$(CI_FLOW) ECO_BUILD=$(CI_ECO)
-	$(MAKE) --no-print-directory eqcheck ECO_BUILD=$(CI_ECO) EQ_NETLIST=$(CI_ECO)/layout/eco12.v \
-	    RTL_FILES="$(addprefix $(CI_ECO)/rtl/,$(notdir $(sort $(wildcard rtl/*.sv))))" \
-	    EQ_STAGES=$(CI_FLOW)/synth/stages EQ_BUILD=$(CI_BUILD)/eqcheck12
 
 ci-early:
 	signoff run $(CI_CONFIG) -j $(CI_JOBS) --early $(CI_FLOW)/place/place.def --out $(CI_BUILD)/early

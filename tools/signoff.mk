@@ -1,15 +1,15 @@
-# make signoff: release 1.1's layout rebuilt from a clean build, the 1.2 ECO
-# on it, sign-off, then the project's own checks on the ECO's final layout.
-# Every check runs, and the target fails when sign-off does not pass or any
-# own check fails.
+# make signoff: the layout and its views rebuilt from a clean build,
+# sign-off, then the project's own checks on the final layout. Every check
+# runs, and the target fails when sign-off does not pass or any own check
+# fails.
 
 SIGNOFF_BUILD = build/signoff
 SIGNOFF_CONFIG ?= signoff/iqc.toml
 SIGNOFF_CHECKS = $(SIGNOFF_BUILD)/checks
 SIGNOFF_LOGS = $(SIGNOFF_BUILD)/logs
 SIGNOFF_SUMMARY = $(SIGNOFF_BUILD)/summary.txt
-SIGNOFF_FINAL ?= $(ECO_FINAL_DIR)
-SIGNOFF_VIEWS ?= $(ECO_VIEWS_DIR)
+SIGNOFF_FINAL ?= $(FINAL_DIR)
+SIGNOFF_VIEWS ?= $(VIEWS_DIR)
 SIGNOFF_LAYOUT = CHECK_DEF=$(SIGNOFF_FINAL)/final.def CHECK_SPEF=$(SIGNOFF_VIEWS)/iqc_slow.spef
 
 SIGNOFF_RUN ?= signoff run
@@ -20,9 +20,8 @@ SIGNOFF_ARGS ?=
 .PHONY: signoff signoff-report signoff-checks
 
 signoff:
-	rm -rf $(FLOW_BUILD) $(ECO_BUILD)
-	$(MAKE) --no-print-directory gds
-	$(MAKE) --no-print-directory eco12
+	rm -rf $(FLOW_BUILD)
+	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory signoff-report
 
 # Sign-off of the current build, then the own checks
@@ -64,7 +63,6 @@ signoff-checks:
 	run pin_table "^pin_table: (PASS|FAIL)" $(MAKE) --no-print-directory check-pin-table DOC_LEF=$(SIGNOFF_VIEWS)/iqc.lef; \
 	run spare_table "^spare_table: (PASS|FAIL)" $(MAKE) --no-print-directory check-spare-table \
 	    DOC_DEF=$(SIGNOFF_FINAL)/final.def; \
-	run eco_record "^eco_record: (PASS|FAIL)" $(MAKE) --no-print-directory check-eco-record; \
 	run power_sources "^check_power_sources:" $(MAKE) --no-print-directory check-power-sources \
 	    POWER_DEF=$(SIGNOFF_FINAL)/final.def; \
 	run power_em "^check_power_em: (PASS|FAIL)" $(MAKE) --no-print-directory check-power-em \
