@@ -1,27 +1,27 @@
 {
   "top": "iqc",
   "files": [
-    "build/eco12/rtl/iqc_pkg.sv",
-    "build/eco12/rtl/iqc_sync.sv",
-    "build/eco12/rtl/iqc_reset_sync.sv",
-    "build/eco12/rtl/iqc_clock_gate.sv",
-    "build/eco12/rtl/iqc_sram_256x48.sv",
-    "build/eco12/rtl/iqc_sram_256x64.sv",
-    "build/eco12/rtl/iqc_ingress.sv",
-    "build/eco12/rtl/iqc_dc.sv",
-    "build/eco12/rtl/iqc_wlc.sv",
-    "build/eco12/rtl/iqc_nco.sv",
-    "build/eco12/rtl/iqc_derotator.sv",
-    "build/eco12/rtl/iqc_gi_corr.sv",
-    "build/eco12/rtl/iqc_window.sv",
-    "build/eco12/rtl/iqc_logger.sv",
-    "build/eco12/rtl/iqc_cdc.sv",
-    "build/eco12/rtl/iqc_apb.sv",
-    "build/eco12/rtl/iqc.sv"
+    "rtl/iqc_pkg.sv",
+    "rtl/iqc_sync.sv",
+    "rtl/iqc_reset_sync.sv",
+    "rtl/iqc_clock_gate.sv",
+    "rtl/iqc_sram_256x48.sv",
+    "rtl/iqc_sram_256x64.sv",
+    "rtl/iqc_ingress.sv",
+    "rtl/iqc_dc.sv",
+    "rtl/iqc_wlc.sv",
+    "rtl/iqc_nco.sv",
+    "rtl/iqc_derotator.sv",
+    "rtl/iqc_gi_corr.sv",
+    "rtl/iqc_window.sv",
+    "rtl/iqc_logger.sv",
+    "rtl/iqc_cdc.sv",
+    "rtl/iqc_apb.sv",
+    "rtl/iqc.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.3, "target_ns": 7.3},
+    {"port": "clk", "period_ns": 6.667, "target_ns": 6.667},
     {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
@@ -35,18 +35,18 @@
     "defines": ["FUNCTIONAL"],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=dc_offset",
-      "+test=missing_answer",
-      "+test=core_reset",
-      "+test=guard_change",
-      "+test=freq_loop",
-      "+test=apb_resets",
-      "+test=fade +verilator+rand+reset+2",
-      "+test=window_first",
-      "+test=frame_gap",
-      "+test=reset_sweep",
-      "+test=adapt_default"
+      "+test=workload +period_ns=6.667",
+      "+test=dc_offset +period_ns=6.667",
+      "+test=missing_answer +period_ns=6.667",
+      "+test=core_reset +period_ns=6.667",
+      "+test=guard_change +period_ns=6.667",
+      "+test=freq_loop +period_ns=6.667",
+      "+test=apb_resets +period_ns=6.667",
+      "+test=fade +period_ns=6.667 +verilator+rand+reset+2",
+      "+test=window_first +period_ns=6.667",
+      "+test=frame_gap +period_ns=6.667",
+      "+test=reset_sweep +period_ns=6.667",
+      "+test=adapt_default +period_ns=6.667"
     ]
   },
   "spec": "doc/specification.rst",

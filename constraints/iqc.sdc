@@ -18,7 +18,7 @@ if {$mode eq "shift"} {
     set core_period 40.0
     set bus_period 40.0
 } else {
-    set core_period 7.30
+    set core_period 6.667
     set bus_period 20.0
 }
 create_clock -name clk -period $core_period [get_ports clk]
@@ -118,11 +118,11 @@ if {$mode eq "impl"} {
 # Configuration words cross held still under a four-phase request and acknowledge
 # handshake with two-flop synchronizers, so each path only needs a bound of one
 # core period.
-set_max_delay 7.30 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 6.667 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # The held words change only while the handshake is idle, so no hold check.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # Status and read data come back the same way, held still under the handshake.
-set_max_delay 7.30 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay 6.667 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # Held still under the handshake, so no hold check.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
@@ -138,13 +138,13 @@ if {$mode eq "shift"} {
 } else {
     # rst_n and presetn assert asynchronously and are released through a reset
     # synchronizer in each domain, so their paths are bounded, not clocked.
-    set_max_delay 7.30 -ignore_clock_latency -from $reset_pins
+    set_max_delay 6.667 -ignore_clock_latency -from $reset_pins
     # A reset pin has no hold relation to either clock.
     set_false_path -hold -from $reset_pins
 }
 if {$mode eq "impl"} {
     # test_mode changes only between test sessions, with both clocks stopped.
-    set_max_delay 7.30 -ignore_clock_latency -from [get_ports test_mode]
+    set_max_delay 6.667 -ignore_clock_latency -from [get_ports test_mode]
     # test_mode has no hold relation to either clock.
     set_false_path -hold -from [get_ports test_mode]
 }

@@ -2,18 +2,17 @@ include = ["signoff/iqc.limits.toml", "signoff/iqc.sources.toml"]
 design = "design.json"
 patience = 2
 
-# Release 1.2: the metal-only ECO on release 1.1's final layout, which the
-# flow rebuilds in build/flow from the frozen RTL and scripts
+# Release 2.0: the block at 150 MHz on its own layout, which the flow builds
+# in build/flow
 [files]
-synth = "build/eco12/flow/synth/iqc.v"
-def = "build/eco12/final/final.def"
-gds = "build/eco12/final/final.gds"
+synth = "build/flow/synth/iqc.v"
+def = "build/flow/final/final.def"
+gds = "build/flow/final/final.gds"
 
-[frozen]
-start = "build/flow/final/final.def"
-keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "release 1.2 changes connections in metal only, on spare and freed cells of release 1.1"
+# The speed grade of release 2.0: the core clock at 150 MHz
+[[goal]]
+figure = "period_ns"
+max = 6.667
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
@@ -128,35 +127,31 @@ what = "unread_input"
 names = ["apb_enable"]
 reason = "an access is taken in its first selected cycle, the setup phase; apb_enable carries no further information for this slave"
 
-# The bench of release 1.2 on the frozen 1.1 RTL, whose ADAPT_EN is set from
-# reset and whose ID has revision 1, must fail
+# The bench on the RTL of release 1.1, whose ADAPT_EN is set from reset and
+# whose ID has revision 1, must fail
 [[fault]]
 name = "rtl_1_1"
-build = "make eco-rtl && cp rtl/iqc_pkg.sv rtl/iqc_apb.sv build/eco12/rtl/"
+patch = "tests/faults/rtl_1_1.patch"
 fails = "bench"
 
 # Mutants that survived release 1.1's bench and the one-cycle slips of the
-# logger's gated configuration copies, each of which the 1.2 bench must catch
+# logger's gated configuration copies, each of which the bench must catch
 [[fault]]
 name = "mutant_gi_stale"
 patch = "tests/faults/mutant_gi_stale.patch"
-build = "make eco-rtl"
 fails = "bench"
 
 [[fault]]
 name = "mutant_gi_waiting"
 patch = "tests/faults/mutant_gi_waiting.patch"
-build = "make eco-rtl"
 fails = "bench"
 
 [[fault]]
 name = "logger_copy_early"
 patch = "tests/faults/logger_copy_early.patch"
-build = "make eco-rtl"
 fails = "bench"
 
 [[fault]]
 name = "logger_copy_late"
 patch = "tests/faults/logger_copy_late.patch"
-build = "make eco-rtl"
 fails = "bench"
