@@ -6,3 +6,4 @@ include tools/ci.mk
 include tools/signoff.mk
 include flow/doc.mk
 include flow/power.mk
+include flow/grade.mk
