@@ -60,7 +60,7 @@ def main():
     if period is None:
         raise SystemExit("grade_timing: no period line")
     count = sum(len(items) for items in groups.values())
-    print(f"period {period} ns: {count} of {total} endpoints read below {args.below:+.3f} ns")
+    print(f"period {period} ns: {count} endpoints read below {args.below:+.3f} ns, of {total} listed within 1 ns")
     print(f"{'clocks':12} {'from':12} {'to':12} {'kind':16} {'ends':>5} {'worst':>7}  worst path")
     for key, items in sorted(groups.items(), key=lambda kv: min(kv[1])[0]):
         worst = min(items)
