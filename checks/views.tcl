@@ -9,8 +9,10 @@ if {[info exists ::env(CHECK_LEF)]} {
     set lef_file $::env(CHECK_LEF)
 }
 set lib_file $views/iqc_$corner.lib
+set model_figures $views/check_views_${corner}_model.txt
 if {[info exists ::env(CHECK_LIB)]} {
     set lib_file $::env(CHECK_LIB)
+    set model_figures [file rootname $lib_file].figures.txt
 }
 
 # A model that reads a port better than the netlist can hide a miss at the
@@ -19,6 +21,11 @@ if {[info exists ::env(CHECK_LIB)]} {
 # and the hold arcs of inputs with a large fanout do so by tens of ps.
 set margin_above 0.050
 set margin_below 0.100
+# The model's clock-to-output, late and early, may differ from the netlist's
+# by 15 ps either way. That is about half the derate on the shortest arc (the
+# early arrival of an APB output at the fast corner, 0.53 ns, carries 28 ps),
+# so a delay arc without its derate fails.
+set delay_tolerance 0.015
 
 set failures 0
 proc fail {text} {
@@ -157,74 +164,103 @@ foreach {view bits} [list lef $lef_bits liberty $lib_bits] {
     }
 }
 
-# Port timing: the model's slacks against the netlist's under the same
-# constraints, which include the derates, as a top applies them
+# Port timing: the model's slacks and clock-to-output against the netlist's
+# under the same constraints and derates. The model carries the block's
+# derate in its own arcs, so its instance is timed without one, as the chip
+# will time it.
 source [file join [file dirname [info script]] views_ports.tcl]
+set_timing_derate -early 1.0 -cell_delay [get_cells u_iqc]
+set_timing_derate -late 1.0 -cell_delay [get_cells u_iqc]
 set model [port_slacks]
+set out [open $model_figures w]
+dict for {name values} $model {
+    puts $out "$name [join $values { }]"
+}
+close $out
 set netlist_figures $views/check_views_${corner}_netlist.txt
 set netlist {}
 set in [open $netlist_figures]
 foreach line [split [string trim [read $in]] \n] {
-    dict set netlist [lindex $line 0] [lrange $line 1 2]
+    dict set netlist [lindex $line 0] [lrange $line 1 4]
 }
 close $in
 if {[dict size $netlist] == 0 || [dict size $netlist] != [dict size $model]} {
     fail "netlist figures for [dict size $netlist] ports in $netlist_figures, model [dict size $model]"
 }
 
-# Each port's two slacks side by side, grouped by interface and direction
+# Each port's figures side by side, grouped by interface and direction
 set rows {}
-dict for {name pair} $model {
+dict for {name figures} $model {
     if {![dict exists $netlist $name]} {
         fail "no netlist figure for $name"
         continue
     }
     set direction [expr {[get_property [get_ports $name] direction] eq "input" ? "in" : "out"}]
-    dict lappend rows "[lindex [split $name _] 0] $direction" [list $name {*}$pair {*}[dict get $netlist $name]]
+    dict lappend rows "[lindex [split $name _] 0] $direction" [list $name {*}$figures {*}[dict get $netlist $name]]
 }
 
-set highest 0.0
-set lowest 0.0
-set compared 0
+# Slacks: setup and hold. Delays: an output's latest and earliest arrival.
+set all_differences [dict create slack {} delay {}]
+set netlist_delays {}
 dict for {group entries} $rows {
     set line [format "check_views: %s timing %-9s %3d ports" $corner $group [llength $entries]]
-    foreach side {setup hold} model_index {1 2} netlist_index {3 4} {
-        set model_slacks {}
-        set netlist_slacks {}
+    foreach side {setup hold late early} kind {slack slack delay delay} model_index {1 2 3 4} netlist_index {5 6 7 8} {
+        set model_values {}
+        set netlist_values {}
         set differences {}
         foreach entry $entries {
             set name [lindex $entry 0]
-            set model_slack [lindex $entry $model_index]
-            set netlist_slack [lindex $entry $netlist_index]
-            if {"INF" in [list $model_slack $netlist_slack]} {
-                if {$model_slack ne $netlist_slack} {
-                    fail "$name $side slack model $model_slack, netlist $netlist_slack"
+            set model_figure [lindex $entry $model_index]
+            set netlist_figure [lindex $entry $netlist_index]
+            if {"-" in [list $model_figure $netlist_figure]} {
+                if {$model_figure ne $netlist_figure} {
+                    fail "$name $side model $model_figure, netlist $netlist_figure"
                 }
                 continue
             }
-            set difference [expr {$model_slack - $netlist_slack}]
-            if {$difference > $margin_above || $difference < -$margin_below} {
-                fail [format "%s %s slack model %.3f, netlist %.3f ns" $name $side $model_slack $netlist_slack]
+            if {"INF" in [list $model_figure $netlist_figure]} {
+                if {$model_figure ne $netlist_figure} {
+                    fail "$name $side $kind model $model_figure, netlist $netlist_figure"
+                }
+                continue
             }
-            set highest [expr {max($highest, $difference)}]
-            set lowest [expr {min($lowest, $difference)}]
-            lappend model_slacks $model_slack
-            lappend netlist_slacks $netlist_slack
+            set difference [expr {$model_figure - $netlist_figure}]
+            if {$kind eq "slack"} {
+                set bad [expr {$difference > $margin_above || $difference < -$margin_below}]
+            } else {
+                set bad [expr {abs($difference) > $delay_tolerance}]
+                lappend netlist_delays $netlist_figure
+            }
+            if {$bad} {
+                fail [format "%s %s %s model %.3f, netlist %.3f ns" $name $side $kind $model_figure $netlist_figure]
+            }
+            dict lappend all_differences $kind $difference
+            lappend model_values $model_figure
+            lappend netlist_values $netlist_figure
             lappend differences $difference
-            incr compared
         }
         if {[llength $differences]} {
+            set worst [expr {$side eq "late" ? "max" : "min"}]
             append line [format ", %s %.3f / %.3f (%+.3f to %+.3f)" $side \
-                [tcl::mathfunc::min {*}$model_slacks] [tcl::mathfunc::min {*}$netlist_slacks] \
+                [tcl::mathfunc::$worst {*}$model_values] [tcl::mathfunc::$worst {*}$netlist_values] \
                 [tcl::mathfunc::min {*}$differences] [tcl::mathfunc::max {*}$differences]]
         }
     }
     puts $line
 }
-puts [format "check_views: %s model minus netlist slack %+.3f to %+.3f ns over %d slacks, allowed %+.3f to %+.3f ns" \
-    $corner $lowest $highest $compared -$margin_below $margin_above]
-if {$compared == 0} {
-    fail "no port slack to compare"
+foreach kind {slack delay} what {"slack" "clock-to-output"} low [list -$margin_below -$delay_tolerance] high [list $margin_above $delay_tolerance] {
+    set differences [dict get $all_differences $kind]
+    if {[llength $differences] == 0} {
+        fail "no $what to compare"
+        continue
+    }
+    puts [format "check_views: %s model minus netlist %s %+.3f to %+.3f ns over %d figures, allowed %+.3f to %+.3f ns" \
+        $corner $what [tcl::mathfunc::min {*}$differences] [tcl::mathfunc::max {*}$differences] \
+        [llength $differences] $low $high]
+}
+if {[llength $netlist_delays]} {
+    puts [format "check_views: %s shortest clock-to-output in the netlist %.3f ns" \
+        $corner [tcl::mathfunc::min {*}$netlist_delays]]
 }
 
 if {$failures} {

@@ -26,9 +26,9 @@ read_spef $views/iqc_$corner.spef
 
 set slacks [port_slacks]
 set out [open $figures w]
-dict for {name pair} $slacks {
-    puts $out "$name [join $pair { }]"
+dict for {name values} $slacks {
+    puts $out "$name [join $values { }]"
 }
 close $out
-set timed [llength [lmap {name pair} $slacks {expr {"INF" in $pair ? [continue] : $name}}]]
+set timed [llength [lmap {name values} $slacks {expr {"INF" in $values ? [continue] : $name}}]]
 puts "check_views: $corner netlist [dict size $slacks] ports, $timed timed, in $figures"

@@ -13,9 +13,11 @@ set_propagated_clock [all_clocks]
 # resets, whose bound ignores the clock latency that the model's arcs hold
 set unmatched_ports {clk pclk scan_en test_mode rst_n presetn}
 
-# {port {setup hold}}: worst slack of the paths through each port, INF where
-# none. A port that the netlist leaves unconnected (apb_enable) still gets a
-# slack from the timer, so it is counted as one without paths.
+# {port {setup hold late early}}: worst slack of the paths through each port,
+# and at an output the latest and earliest arrival, which is the block's
+# clock-to-output. INF where there is no path, and - in place of an input's
+# arrivals. A port that the netlist leaves unconnected (apb_enable) still gets
+# a slack from the timer, so it is counted as one without paths.
 proc port_slacks {} {
     global unmatched_ports
     set slacks {}
@@ -24,16 +26,28 @@ proc port_slacks {} {
         if {$name in $unmatched_ports} {
             continue
         }
-        if {[get_property $port direction] eq "input"} {
+        set input [expr {[get_property $port direction] eq "input"}]
+        if {$input} {
             set reached [get_fanout -from $port -endpoints_only]
         } else {
             set reached [get_fanin -to $port -startpoints_only]
         }
         if {[llength $reached] == 0} {
-            dict set slacks $name {INF INF}
-        } else {
-            dict set slacks $name [list [get_property $port slack_max] [get_property $port slack_min]]
+            dict set slacks $name [expr {$input ? {INF INF - -} : {INF INF INF INF}}]
+            continue
         }
+        set figures [list [get_property $port slack_max] [get_property $port slack_min]]
+        if {$input} {
+            lappend figures - -
+        } else {
+            foreach delay {max min} {
+                set arrivals [lmap end [find_timing_paths -to $port -path_delay $delay] {
+                    sta::time_sta_ui [$end data_arrival_time]
+                }]
+                lappend figures [expr {[llength $arrivals] ? [tcl::mathfunc::$delay {*}$arrivals] : "INF"}]
+            }
+        }
+        dict set slacks $name $figures
     }
     return $slacks
 }

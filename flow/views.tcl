@@ -85,4 +85,10 @@ read_sdc $model_sdc
 # An output load set after the parasitics is timed wrongly until they are read again
 read_spef $out_dir/iqc_$corner.spef
 report_checks -path_delay max -format end -group_path_count 1 > $out_dir/model_$corner.setup.rpt
-write_timing_model -library_name iqc_$corner -cell_name iqc $out_dir/iqc_$corner.lib
+
+# The model writer puts the derates into the check arcs only, so the delay
+# arcs are scaled after it. A model that fails to scale is not left behind.
+file delete $out_dir/iqc_$corner.lib
+write_timing_model -library_name iqc_$corner -cell_name iqc $out_dir/model_$corner.lib
+exec python3 [file join [file dirname [info script]] derate_model.py] --sdc $model_sdc \
+    $out_dir/model_$corner.lib $out_dir/iqc_$corner.lib >@ stdout 2>@ stderr
