@@ -101,9 +101,11 @@ gds: eco
 
 # Hand-off views from the final layout, one laypnr session a part: the
 # abstract with both corners' parasitics, each corner's timing model with only
-# that corner's libraries loaded, and each mode's constraints
+# that corner's libraries loaded and its delay arcs scaled by the derates
+# (flow/derate_model.py, since laypnr's writer derates only the check arcs),
+# and each mode's constraints
 VIEWS_DIR = $(FLOW_BUILD)/views
-VIEWS_SCRIPTS = flow/settings.tcl flow/views.tcl flow/rc_rules.tcl
+VIEWS_SCRIPTS = flow/settings.tcl flow/views.tcl flow/rc_rules.tcl flow/derate_model.py
 VIEWS_LAYOUT = $(FINAL_DIR)/final.def $(GDS_LEFS)
 VIEWS_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 VIEWS_RUN = VIEWS_DEF=$(FINAL_DIR)/final.def VIEWS_OUT=$(VIEWS_DIR) VIEWS_SDC=$(FLOW_SDC) \
@@ -186,7 +188,10 @@ check-views:
 	exit $$status
 
 # The views check must fail on a slow model whose clock-to-output of fft_i[0]
-# is 0.2 ns shorter, and on an abstract whose pin dec_i[0] lies on the east edge
+# is 0.2 ns shorter, on a fast model whose fft_q[0] is left as the writer gave
+# it, without the derate in its delay arcs, and on an abstract whose pin
+# dec_i[0] lies on the east edge. The script that scales the delay arcs must
+# fail on a table with one value missing.
 VIEWS_FAULTS = $(VIEWS_DIR)/faults
 check-views-fault:
 	mkdir -p $(VIEWS_FAULTS)
@@ -198,23 +203,40 @@ check-views-fault:
 	    table && /}/ {table = 0} \
 	    pin && /^    }$$/ {pin = 0} {print}' $(VIEWS_DIR)/iqc_slow.lib > $(VIEWS_FAULTS)/fast_output.lib
 	! cmp -s $(VIEWS_DIR)/iqc_slow.lib $(VIEWS_FAULTS)/fast_output.lib
+	awk 'FNR == NR {if ($$0 == "    pin(\"fft_q[0]\") {") keep = 1; if (keep) raw = raw $$0 "\n"; if (keep && $$0 == "    }") keep = 0; next} \
+	    $$0 == "    pin(\"fft_q[0]\") {" {skip = 1; printf "%s", raw} \
+	    !skip {print} \
+	    skip && $$0 == "    }" {skip = 0}' $(VIEWS_DIR)/model_fast.lib $(VIEWS_DIR)/iqc_fast.lib > $(VIEWS_FAULTS)/plain_output.lib
+	! cmp -s $(VIEWS_DIR)/iqc_fast.lib $(VIEWS_FAULTS)/plain_output.lib
 	awk '/^  SIZE / {width = $$2} /^  PIN dec_i\[0\]$$/ {pin = 1} \
 	    pin && /^ *RECT / {left = $$2; right = $$4; $$2 = width - right; $$4 = width - left} \
 	    /^  END dec_i\[0\]$$/ {pin = 0} {print}' $(VIEWS_DIR)/iqc.lef > $(VIEWS_FAULTS)/moved_pin.lef
 	! cmp -s $(VIEWS_DIR)/iqc.lef $(VIEWS_FAULTS)/moved_pin.lef
-	CHECK_CORNER=slow $(CHECK_VIEWS_RUN) checks/views_netlist.tcl > $(VIEWS_FAULTS)/netlist.log 2>&1
+	awk '/timing_type : rising_edge/ {arc = 1} \
+	    arc && !done && /values\(/ {sub(/[-0-9.]+,/, ""); done = 1} {print}' $(VIEWS_DIR)/model_slow.lib > $(VIEWS_FAULTS)/short_table.lib
+	! cmp -s $(VIEWS_DIR)/model_slow.lib $(VIEWS_FAULTS)/short_table.lib
+	for corner in slow fast; do \
+	    CHECK_CORNER=$$corner $(CHECK_VIEWS_RUN) checks/views_netlist.tcl > $(VIEWS_FAULTS)/netlist_$$corner.log 2>&1 || exit 1; \
+	done
 	@status=0; \
-	for fault in fast_output moved_pin; do \
+	for fault in fast_output plain_output moved_pin; do \
 	    case $$fault in \
-	        fast_output) file="CHECK_LIB=$(VIEWS_FAULTS)/fast_output.lib"; expect="FAIL fft_i\[0\] " ;; \
-	        moved_pin) file="CHECK_LEF=$(VIEWS_FAULTS)/moved_pin.lef"; expect="FAIL pin dec_i\[0\] " ;; \
+	        fast_output) file="CHECK_LIB=$(VIEWS_FAULTS)/fast_output.lib"; corner=slow; expect="FAIL fft_i\[0\] " ;; \
+	        plain_output) file="CHECK_LIB=$(VIEWS_FAULTS)/plain_output.lib"; corner=fast; expect="FAIL fft_q\[0\] early delay" ;; \
+	        moved_pin) file="CHECK_LEF=$(VIEWS_FAULTS)/moved_pin.lef"; corner=slow; expect="FAIL pin dec_i\[0\] " ;; \
 	    esac; \
-	    if env $$file CHECK_CORNER=slow $(CHECK_VIEWS_RUN) checks/views.tcl > $(VIEWS_FAULTS)/$$fault.log 2>&1; \
+	    if env $$file CHECK_CORNER=$$corner $(CHECK_VIEWS_RUN) checks/views.tcl > $(VIEWS_FAULTS)/$$fault.log 2>&1; \
 	    then echo "check_views passed the fault $$fault"; status=1; \
 	    elif ! grep -q "$$expect" $(VIEWS_FAULTS)/$$fault.log; \
 	    then echo "check_views failed on the fault $$fault, but not at it:"; tail -5 $(VIEWS_FAULTS)/$$fault.log; status=1; \
 	    else echo "check_views failed on the fault $$fault:"; grep "FAIL" $(VIEWS_FAULTS)/$$fault.log | head -4; fi; \
 	done; \
+	if $(PYTHON) flow/derate_model.py --sdc $(VIEWS_DIR)/model_slow.sdc $(VIEWS_FAULTS)/short_table.lib \
+	    $(VIEWS_FAULTS)/short_table_scaled.lib > $(VIEWS_FAULTS)/short_table.log 2>&1; \
+	then echo "derate_model passed the fault short_table"; status=1; \
+	elif ! grep -q "FAIL .*cell_rise holds" $(VIEWS_FAULTS)/short_table.log; \
+	then echo "derate_model failed on the fault short_table, but not at it:"; cat $(VIEWS_FAULTS)/short_table.log; status=1; \
+	else echo "derate_model failed on the fault short_table:"; cat $(VIEWS_FAULTS)/short_table.log; fi; \
 	exit $$status
 
 check-floorplan: place
