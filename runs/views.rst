@@ -2,10 +2,177 @@ Hand-off views and their read-back
 ==================================
 
 ``make views`` writes the block's hand-off views from the final layout, and
-``make check-views`` reads them back together with the final netlist. This
-record gives the results on the layout of commit ``c14f521``, built from a
-clean ``build/flow`` by ``make signoff``, which runs ``make check-views``
-among its own checks and writes its logs into ``build/flow/views``.
+``make check-views`` reads them back together with the final netlist. The
+first section records release 2.0's change to the timing models. The
+sections after it give the results of release 1.2 on the layout of commit
+``c14f521``, built from a clean ``build/flow`` by ``make signoff``, which
+runs ``make check-views`` among its own checks and writes its logs into
+``build/flow/views``.
+
+Release 2.0: the derate in the delay arcs
+-----------------------------------------
+
+In release 1.2 the timing models carried the constraints' 5% derate in their
+setup and hold arcs but not in their delay arcs, so the chip had to put the
+same derate on the block's cell. In 2.0 the delay arcs of both models carry
+it too, and the chip times the block's instance without a derate of its own.
+Every figure below is from one final layout, built by the flow scripts of
+commit ``b127191`` (``make views`` at the later commits reported every
+layout stage up to date).
+
+We first looked at what the model writer does with the derate. The model
+part of ``flow/views.tcl`` was run outside make once a corner from the SDC
+with its four ``set_timing_derate`` lines, and once without them. At the
+slow corner a third run set the same factors on every library cell and
+instance instead. The models and their comparisons (``*_compare.txt``) are
+in ``build/flow/views/derate_experiment/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arcs
+     - Slow, with minus without the derate
+     - Fast, with minus without the derate
+   * - Clock-to-output, 185 outputs, an early and a late group each
+     - 0 of 20,608 values differ
+     - 0 of 20,636 values differ
+   * - Setup and hold
+     - +0.044 to +0.294 ns
+     - +0.019 to +0.120 ns
+   * - Minimum period of ``clk``
+     - 6.603 against 6.162 ns
+     - 2.829 against 2.651 ns
+   * - Clock tree (insertion delay)
+     - 0 values differ
+     - 0 values differ
+
+The factors set on cells and instances left the delay arcs unchanged as
+well. There is no input-to-output arc, since every port is registered. The
+writer puts the early times in the group with an ``sdf_cond`` and the late
+times in the other.
+
+The chip times setup with the slow view, from its late arcs, and hold with
+the fast view, from its early arcs, so the slow view's late arcs need 1.05
+and the fast view's early arcs 0.95. We scale both groups in both views,
+because the block's own sign-off also checks hold at the slow corner and the
+check arcs of both views already carry both factors.
+
+Each model session now writes the writer's output as ``model_<corner>.lib``
+and runs ``flow/derate_model.py`` on it. The script multiplies the
+``cell_rise`` and ``cell_fall`` tables of every delay arc by the early or
+late factor of the SDC that the session read, and writes
+``iqc_<corner>.lib`` with the factors in the library comment. Transition
+tables, check arcs and clock tree arcs stay as written. The script stops,
+and leaves no ``iqc_<corner>.lib``, on a derate other than one design-wide
+factor for cells and nets, on a timing type it does not know, on a table
+whose number of values differs from its template, on an early group above
+its late one, and on a model whose comment is not empty (scaled already).
+
+``checks/views.tcl`` now sets a derate of 1.0 on the model's instance, as
+the chip will, and compares each output's latest and earliest arrival (the
+block's clock-to-output, clock tree included) with the netlist timed with
+the same corner's SPEF and the derates on. They may differ by 15 ps either
+way, about half the derate on the shortest arc. The slack comparison keeps
+its limits of -100 and +50 ps.
+
+Clock-to-output in ns, late / early, with the constraints' output load:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Corner
+     - Writer's model
+     - 2.0 model
+     - Netlist, derated
+   * - ``fft_i[0]``
+     - slow
+     - 2.226 / 2.210
+     - 2.336 / 2.101
+     - 2.331 / 2.098
+   * - ``sym_req_branch[0]``
+     - slow
+     - 2.834 / 2.755
+     - 2.974 / 2.619
+     - 2.971 / 2.616
+   * - ``apb_rdata[0]``
+     - slow
+     - 1.389 / 1.374
+     - 1.455 / 1.308
+     - 1.447 / 1.301
+   * - ``fft_q[0]``
+     - fast
+     - 0.898 / 0.894
+     - 0.943 / 0.850
+     - 0.941 / 0.849
+   * - ``apb_rdata[0]``
+     - fast
+     - 0.561 / 0.556
+     - 0.588 / 0.530
+     - 0.583 / 0.526
+
+The 2.0 model and the netlist figures are from ``make check-views`` at
+commit ``9775fb0`` (``build/flow/views/check_views_<corner>_model.txt`` and
+``check_views_<corner>_netlist.txt``). The writer's model figures are from
+``checks/views.tcl`` run outside make with ``CHECK_LIB`` set to
+``model_<corner>.lib`` (``model_<corner>.figures.txt``). The summary lines
+of the two runs:
+
+.. code-block:: text
+
+   make check-views, 2.0 models:
+   check_views: slow model minus netlist slack -0.035 to +0.006 ns over 868 figures, allowed -0.100 to +0.050 ns
+   check_views: slow model minus netlist clock-to-output +0.002 to +0.008 ns over 370 figures, allowed -0.015 to +0.015 ns
+   check_views: slow shortest clock-to-output in the netlist 1.298 ns
+   check_views: fast model minus netlist slack -0.014 to +0.004 ns over 868 figures, allowed -0.100 to +0.050 ns
+   check_views: fast model minus netlist clock-to-output +0.001 to +0.005 ns over 370 figures, allowed -0.015 to +0.015 ns
+   check_views: fast shortest clock-to-output in the netlist 0.526 ns
+   check_views: PASS
+
+   checks/views.tcl on the writer's models (check_views_writer_slow.log, _fast.log):
+   check_views: slow model minus netlist slack -0.035 to +0.153 ns over 868 figures, allowed -0.100 to +0.050 ns
+   check_views: slow model minus netlist clock-to-output -0.153 to +0.152 ns over 370 figures, allowed -0.015 to +0.015 ns
+   check_views: slow FAIL (740)
+   check_views: fast model minus netlist slack -0.014 to +0.059 ns over 868 figures, allowed -0.100 to +0.050 ns
+   check_views: fast model minus netlist clock-to-output -0.059 to +0.058 ns over 370 figures, allowed -0.015 to +0.015 ns
+   check_views: fast FAIL (390)
+
+With the writer's models a chip without a derate on the block would read
+the outputs' setup and hold up to 0.153 ns better than the block's own
+timing at the slow corner and 0.059 ns at the fast one. At the fast corner
+the slack comparison alone fails on only 12 of the 185 outputs, which is why
+the clock-to-output comparison was added. The input slacks, which come from
+the check arcs, are the same with both models.
+
+``make check-views-fault`` at commit ``9775fb0`` failed on each of its four
+faults at the planted item (``build/flow/views/faults/``):
+
+.. code-block:: text
+
+   check_views failed on the fault fast_output:
+   check_views: slow FAIL fft_i[0] setup slack model 1.411, netlist 1.216 ns
+   check_views: slow FAIL fft_i[0] late delay model 2.136, netlist 2.331 ns
+   check_views failed on the fault plain_output:
+   check_views: fast FAIL fft_q[0] late delay model 0.898, netlist 0.941 ns
+   check_views: fast FAIL fft_q[0] early delay model 0.894, netlist 0.849 ns
+   check_views failed on the fault moved_pin:
+   check_views: slow FAIL pin dec_i[0] is on the edge {east} on {Metal3}, not west on Metal3
+   derate_model failed on the fault short_table:
+   derate_model: FAIL build/flow/views/faults/short_table.lib: pin apb_ready, line 4596: cell_rise holds 27 values, its template template_1 28
+
+``plain_output`` puts the writer's ``fft_q[0]`` into the fast model, and
+only the clock-to-output comparison fails on it. ``short_table`` takes one
+value out of the first delay table of the writer's slow model.
+
+Not checked in this change:
+
+- The clock tree arcs stay without the derate, and no check compares them
+  with the netlist. The insertion delay reports carry the derated figures.
+- The tolerance of 15 ps only tells a missing derate on arcs longer than
+  about 0.3 ns, and the check prints the shortest arc but does not fail on
+  a shorter one.
+- Sign-off was not run again, since the layout is unchanged, and the
+  sections below were not redone on this layout.
 
 What ``make views`` writes
 --------------------------
@@ -243,7 +410,7 @@ Findings
 --------
 
 - The models carry the 5% derate in their setup and hold arcs but not in
-  their delay arcs. A top that applies the constraints' derates to the
+  their delay arcs (fixed in release 2.0, first section). A top that applies the constraints' derates to the
   block's cell, as the check does, times it as the netlist. Without them,
   the model's clock-to-output of ``fft_i[0]`` at the slow corner reads
   2.181 ns late and 2.168 ns early, where the derated netlist has 2.289 and
