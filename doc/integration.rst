@@ -6,25 +6,22 @@ parasitics, Liberty timing views at the slow and fast corners, and the SDC of
 both modes. This note lists what the chip top must provide and what it can
 rely on. Port functions and the register map are in :doc:`interface`.
 
-Release 1.2
+Release 2.0
 -----------
 
-Release 1.2 is release 1.1's layout with a metal-only ECO, so its outline,
-pins, abstract, clock tree and scan chains are those of 1.1, and a chip top
-placed around 1.1 takes 1.2 as it is. Two things change for software:
+Release 2.0 is the block's 150 MHz speed grade, a drop-in for release 1.2.
+Its outline (1562.40 x 1564.92 um), every pin with its layer and position
+(:doc:`pins`, unchanged), the function, the register map, ``ID``
+(0x49514302) and the behaviour at the ports in each cycle are those of 1.2,
+so the chip's floorplan and firmware take it unchanged. The layout inside
+the outline is new: synthesis, placement, clock tree, grid and routing were
+redone for ``clk`` at 6.667 ns. The Liberty views describe the block at
+150 MHz.
 
-- ``ADAPT_EN`` (``CTRL`` bit 1) is 0 after a reset of either domain, so the
-  corrector keeps its taps until firmware sets it. Firmware must write
-  ``CTRL`` = 0x7F (or its own enables with bit 1 set) once the tuners' gain
-  control has settled, after every power-up and after every APB reset. A
-  core reset alone keeps the written value, which the reload brings back.
-- ``ID`` reads 0x49514302. Its low byte is the hardware revision (1 in
-  release 1.1), so firmware can tell the releases apart and set
-  ``ADAPT_EN`` where the revision is 2 or more.
-
-The spare cells that the ECO used and every cell and net it changed are
-listed in :doc:`eco_1_2`. The hand-off views of 1.2 come from the ECO's
-final layout (``make eco12``, below).
+Firmware still writes ``CTRL`` = 0x7F (or its own enables with bit 1 set)
+once the tuners' gain control has settled, after every power-up and after
+every APB reset, because ``ADAPT_EN`` is 0 after a reset of either domain as
+in 1.2.
 
 Placement and pins
 ------------------
@@ -35,8 +32,7 @@ bridge, clocks, resets and test ports to the south. The picture shows the six
 SRAMs by role, the span of the pins on each edge, and where the cells of each
 unit were placed. A cell takes the colour of the unit whose registers it
 feeds, because synthesis names only the registers after the RTL. It is drawn
-from ``build/eco12/final/final.def`` by ``make layout-picture``, with the
-cells that release 1.2's ECO changed ringed in black.
+from ``build/flow/final/final.def`` by ``make layout-picture``.
 
 .. image:: layout.png
    :width: 480
@@ -48,7 +44,7 @@ use Metal1 to Metal5 inside the block, and the abstract blocks these layers
 over the whole outline. TopMetal1 carries only the supply pins, which are
 described under Power.
 
-The tables below are written from the abstract ``build/eco12/views/iqc.lef``
+The tables below are written from the abstract ``build/flow/views/iqc.lef``
 by ``flow/pin_table.py`` (``make pin-table``). ``make check-pin-table`` fails
 when they no longer match the abstract, so run both after ``make views``.
 
@@ -57,7 +53,7 @@ when they no longer match the abstract, so run both after ``make views``.
 Clocks
 ------
 
-``clk`` is the 137 MHz core clock (7.30 ns) and ``pclk`` the APB clock of up
+``clk`` is the 150 MHz core clock (6.667 ns) and ``pclk`` the APB clock of up
 to 50 MHz (20 ns). They are asynchronous to each other, and the block
 synchronizes everything that crosses between them. In shift mode both run at
 25 MHz (40 ns).
@@ -86,20 +82,30 @@ largest delay of the routed block at both corners, for that balancing.
 
 The figures are the late arrival of the rising edge with the 5% derate, from
 the insertion delay reports that ``make views`` writes
-(``build/eco12/views/insertion_delay_slow.rpt`` and
+(``build/flow/views/insertion_delay_slow.rpt`` and
 ``insertion_delay_fast.rpt``), each timed in a session of its own with the
 SPEF of its corner. The mean is the figure to balance against, because the
 port budgets count from it.
 
-The Liberty views are written with propagated clocks, so their arcs already
-include this delay. Their setup and hold arcs carry the 5% cell derate of
-sign-off, but their delay arcs do not, so the chip should time the block
-with the same 5% derate on cells, as sign-off does. Without it an output's
-hold at the top reads about 0.11 ns better than the block's own timing
-(``fft_i[0]`` at the slow corner). ``make check-views`` holds every port's
-setup and hold slack in the models to the final netlist timed with the same
-corner's SPEF (run record *Hand-off views and their read-back* in
-``runs/``). The port budgets of :doc:`interface`
+The timing models ``iqc_slow.lib`` (1.08 V, 125 C) and ``iqc_fast.lib``
+(1.32 V, -40 C) describe the block at ``clk`` 6.667 ns and ``pclk`` 20 ns
+with propagated clocks, so every arc counts from the block's clock pin and
+includes its insertion delay. Every arc carries the block's own 5% on-chip
+variation derate. The setup and hold arcs of the inputs have it as the model
+writer gives them, and the clock-to-output arcs are scaled by 1.05 (late)
+and 0.95 (early) in both views, which the library comment states. The chip
+should therefore time the block's instance without a derate of its own. A
+chip that sets a design-wide ``set_timing_derate`` should set the cell derate
+to 1.0 on the block's instance, or the block is derated twice (about 0.11 ns
+on a 2.2 ns output at the slow corner). Wires outside the block keep the
+chip's derate. The ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
+give the insertion delay without the derate, for balancing the chip's clock
+tree. ``make check-views`` holds the clock-to-output of every output and the
+setup and hold slack of every port in the models to the final netlist timed
+with the same corner's SPEF and the derate (run record *Hand-off views and
+their read-back* in ``runs/``). The models have no input-to-output arcs, and
+the arcs of the clocks, resets, ``scan_en`` and ``test_mode`` are not
+compared with the netlist. The port budgets of :doc:`interface`
 count from the mean clock arrival at the block's registers. Every input is
 registered at the edge, and every output comes from a register.
 
@@ -341,9 +347,9 @@ The layout carries spare cells for metal-only ECOs, so that a small logic fix
 changes only the wiring and keeps the base layers. They are added by the
 placement stage (``flow/spares.tcl``) and lie in groups among the registers
 of each unit. :doc:`spares` lists every one of them with its master, kind,
-unit, group and position in the final DEF, and marks those that release
-1.2's ECO used. It is written by ``make spare-table`` from
-``build/eco12/final/final.def``, and ``make check-spare-table`` fails when it
+unit, group and position in the final DEF, and marks those that an ECO has
+used. It is written by ``make spare-table`` from
+``build/flow/final/final.def``, and ``make check-spare-table`` fails when it
 no longer matches the layout.
 
 Each group holds the cells below. Every data input is tied low by a tie cell
@@ -430,11 +436,9 @@ that it leaves. A spare flop that must run on another clock also needs its
 Hand-off views
 --------------
 
-``make eco12`` writes release 1.2's views into ``build/eco12/views/`` from
-the ECO's final layout, and runs every stage before it that is out of date,
-release 1.1's layout included. ``make views`` writes release 1.1's into
-``build/flow/views/``. Each file comes from one part of the views target, and
-``make check-views VIEWS_DIR=build/eco12/views`` reads them back.
+``make views`` writes the views into ``build/flow/views/`` from the final
+layout, and runs every stage before it that is out of date. Each file comes
+from one part of the views target, and ``make check-views`` reads them back.
 
 .. list-table::
    :header-rows: 1
@@ -444,20 +448,21 @@ release 1.1's layout included. ``make views`` writes release 1.1's into
      - Part of ``make views``
    * - ``iqc.gds``
      - the layout, with fill cells
-     - copy of ``final.gds`` from ``make gds`` (``make eco-gds`` for 1.2)
+     - copy of ``final.gds`` from ``make gds``
    * - ``iqc.lef``
      - the abstract: pins on their layers, Metal1 to Metal5 blocked over
        the block, ``VDD`` and ``VSS`` as TopMetal1 pins
      - layout
    * - ``iqc.v``
      - the final netlist, with the scan chains
-     - copy of ``final.v`` from ``make gds`` (``make eco-gds`` for 1.2)
+     - copy of ``final.v`` from ``make gds``
    * - ``iqc_slow.spef``, ``iqc_fast.spef``
      - parasitics at the maximum and minimum RC corners
      - layout
    * - ``iqc_slow.lib``, ``iqc_fast.lib``
      - timing models at 1.08 V, 125 C and 1.32 V, -40 C, each written with
-       only its own corner loaded
+       only its own corner loaded, the delay arcs scaled by the 5% derate
+       (``flow/derate_model.py``)
      - slow, fast
    * - ``iqc_func.sdc``, ``iqc_shift.sdc``
      - the constraints of each mode, as the block is timed

@@ -29,7 +29,7 @@ loaded with 10 fF.
      - south
      -
      -
-     - core clock, 7.30 ns
+     - core clock, 6.667 ns (150 MHz)
    * - ``rst_n``
      - in
      - 1

@@ -26,8 +26,14 @@ settings.
 Testbench
 ---------
 
-``clk`` runs at ``+period_ns`` (7.3 ns) and ``pclk`` at 20 ns, started 3.1 ns
-off the core clock so that the two never line up. Both resets start released
+``clk`` runs at ``+period_ns`` and ``pclk`` at 20 ns, started 3.1 ns off
+the core clock. Sign-off, CI and the long runs give ``+period_ns=6.667``,
+the period of release 2.0. The simulator rounds the half period to its 1 ps
+precision, so ``clk`` runs at 6.668 ns there (edge 3,000 at 20,000.666 ns in
+a check of the same clock process). Three core cycles then last 20.004 ns,
+so each ``pclk`` edge comes 4 ps earlier against the core's rising edges
+every bus cycle and meets one about every 1,670 bus cycles (33 us). Every
+run passes at this ratio. Both resets start released
 and fall after five ``pclk`` cycles, so that the synchronized resets also see
 a falling edge in a simulator that starts every register at zero.
 
