@@ -5,8 +5,8 @@ The IQC block removes DC offset and IQ imbalance from four zero-IF receive
 branches of a diversity DVB-T2/ISDB-T demodulator, derotates each branch by its
 own carrier frequency offset, and hands four corrected 14-bit streams to the
 per-branch FFTs. It is one flat hard macro on IHP SG13G2, clocked by ``clk`` at
-137 MHz (7.30 ns), with about 40,000 standard cells (31,000 planned) and six
-SRAMs. The ports, registers and reset rules are in :doc:`interface`. This
+150 MHz (6.667 ns) since release 2.0 (137 MHz, 7.30 ns, before), with about
+41,000 standard cells (31,000 planned) and six SRAMs. The ports, registers and reset rules are in :doc:`interface`. This
 document gives the arithmetic, the pipeline, the memories, the clocking and
 the floorplan.
 
@@ -487,7 +487,7 @@ words of the other taps, wait in the branch's staging register. The staging
 register also takes the words of a restore, until the restore bus registers
 take the record in the last held sample. Every ``A_DOUT`` bit goes straight
 into a register beside the macro, because the read access takes 5.3 ns of the
-7.30 ns period at the slow corner. The history SRAMs' capture registers are
+6.667 ns period at the slow corner. The history SRAMs' capture registers are
 clocked only in the cycle after a read. ``A_DLY`` is tied to 1, ``A_BM`` to
 all ones and the BIST pins inactive.
 
@@ -548,8 +548,8 @@ not on the pin's shared path into the bypass.
 
 The recovery figure of ``rst_n`` in shift mode is not held by the 40 ns shift
 period. The pin's input delay on ``pclk`` makes its path to a core register's
-reset a ``pclk`` to ``clk`` crossing, which carries the 7.30 ns bound of the
-crossings. The same path from the pin's input delay on ``clk`` is timed
+reset a ``pclk`` to ``clk`` crossing, which carries the 6.667 ns bound of
+the crossings. The same path from the pin's input delay on ``clk`` is timed
 against the 40 ns period and has far more slack.
 
 Clock tree
@@ -770,7 +770,7 @@ branch pins, so 2 x 118.78 + 40 + 784.48 + 2 x 20 + 120 = 1,222 um.
      - 10 um halo, and a 20 um placement keep-out in front of its pin edge.
        The registers that take ``A_DOUT`` are placed just outside the
        keep-out under their pins, because the read access takes 5.6 ns of
-       the 7.30 ns period at the slow corner.
+       the 6.667 ns period at the slow corner.
 
 Pins are placed by script. ``dec_*`` (100 pins) use the west edge on Metal3
 between the top of the west history SRAM plus 30 um and the north row, branch
@@ -1012,10 +1012,10 @@ Budgets
    * - Figure
      - Budget
    * - Logic per stage
-     - (7.30 - 0.22 uncertainty - 0.35 scan flop setup) / 1.05 derate - 0.45
-       clock-to-output - 0.1 skew = 5.8 ns
+     - (6.667 - 0.22 uncertainty - 0.35 scan flop setup) / 1.05 derate -
+       0.45 clock-to-output - 0.1 skew = 5.26 ns (5.8 ns at 7.30 ns)
    * - Placed slack before routing
-     - -0.37 ns or better (5% of the period) at the slow corner
+     - -0.33 ns or better (5% of the period) at the slow corner
    * - Latency
      - 13 cycles worst case at the ports
    * - Throughput
