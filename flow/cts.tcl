@@ -1,5 +1,6 @@
-# Clock tree, then port budgets against the tree's mean arrival, setup and hold
-# repair on the placed design, and the reset pins' removal in shift mode
+# Clock tree, then port budgets against the tree's mean arrival, the later
+# clocks around the correlation SRAMs, setup and hold repair on the placed
+# design, and the reset pins' removal in shift mode
 
 source [file join [file dirname [info script]] load.tcl]
 set out_dir $::env(FLOW_OUT)
@@ -28,6 +29,127 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Port delays now count from the registers' mean clock arrival
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
+
+# Later clocks around the correlation SRAMs
+# The SRAMs of each master in sram_clock_delay, and the registers of
+# late_registers, take their clock later by about the delay given. The SRAM
+# clock pins and the late registers on each leaf net get a chain of buffers
+# from the tree's own family. At each link every cell of clock_delay_buffers
+# is tried in its place, the one that brings the added delay at the slow
+# corner closest to the target stays, and another link follows while more
+# than half of the last link is missing. Repair would size these buffers for
+# speed or remove them, so they are kept from repair.
+proc mean_arrival {pins} {
+    set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+set delayed {}
+dict for {master target} $sram_clock_delay {
+    foreach sram [get_cells -hierarchical -filter "ref_name == $master" *] {
+        set pins [get_pins -of_objects $sram -filter "is_register_clock == 1"]
+        dict set delayed [get_full_name $sram] [list pins $pins target $target start [mean_arrival $pins] added 0.0 buffers {}]
+    }
+}
+set leaves {}
+foreach pattern $late_registers {
+    foreach pin [get_pins -of_objects [get_cells -hierarchical $pattern] -filter "is_register_clock == 1"] {
+        dict lappend leaves [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+    }
+}
+dict for {net pins} $leaves {
+    dict set delayed $net [list pins $pins target $late_register_delay start [mean_arrival $pins] added 0.0 buffers {}]
+}
+
+set unfinished [dict keys $delayed]
+while {[llength $unfinished] > 0} {
+    set links {}
+    foreach name $unfinished {
+        set pins [dict get $delayed $name pins]
+        dict set links $name [insert_buffer -buffer_cell [lindex $clock_delay_buffers 0] -load_pins $pins \
+            -buffer_name clock_delay -net_name clock_delay]
+        [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+    }
+    detailed_placement
+
+    set added {}
+    foreach cell $clock_delay_buffers {
+        dict for {name buffer} $links {
+            replace_cell $buffer $cell
+        }
+        estimate_parasitics -placement
+        foreach name $unfinished {
+            set item [dict get $delayed $name]
+            dict set added $name $cell [expr {[mean_arrival [dict get $item pins]] - [dict get $item start]}]
+        }
+    }
+    set next {}
+    dict for {name buffer} $links {
+        set item [dict get $delayed $name]
+        set target [dict get $item target]
+        set choice [lindex $clock_delay_buffers 0]
+        foreach cell $clock_delay_buffers {
+            if {abs([dict get $added $name $cell] - $target) < abs([dict get $added $name $choice] - $target)} {
+                set choice $cell
+            }
+        }
+        replace_cell $buffer $choice
+        [sta::sta_to_db_inst $buffer] setDoNotTouch 1
+        set total [dict get $added $name $choice]
+        set link_delay [expr {$total - [dict get $item added]}]
+        dict set delayed $name added $total
+        dict set delayed $name buffers [concat [dict get $item buffers] [list $buffer]]
+        if {$target - $total > 0.5 * $link_delay} {
+            lappend next $name
+        }
+    }
+    set unfinished $next
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Clock arrival at each SRAM and at the registers that write and read it,
+# late at the slow corner and early at the fast one, and the delays added
+proc arrival_range {pins} {
+    set late [lmap pin $pins {get_property $pin arrival_max_rise}]
+    set early [lmap pin $pins {get_property $pin arrival_min_rise}]
+    return [format "slow %.3f to %.3f, fast %.3f to %.3f ns" \
+        [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] \
+        [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early]]
+}
+set fp [open $out_dir/cts.sram_clock.txt w]
+foreach master $sram_masters {
+    foreach sram [get_cells -hierarchical -filter "ref_name == $master" *] {
+        set name [get_full_name $sram]
+        set pin [get_pins -of_objects $sram -filter "is_register_clock == 1"]
+        set writers {}
+        set inputs [get_pins -of_objects $sram -filter "direction == input && is_register_clock == 0"]
+        foreach start [get_fanin -to $inputs -flat -startpoints_only] {
+            if {[get_property $start is_register_clock]} {
+                lappend writers $start
+            }
+        }
+        set readers [get_pins -of_objects [get_fanout -from [get_pins -of_objects $sram -filter "direction == output"] \
+            -flat -endpoints_only -only_cells] -filter "is_register_clock == 1"]
+        foreach line [list \
+            [format "%s clock pin: slow %.3f, fast %.3f ns" $name \
+                [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]] \
+            [format "%s %d registers that write it: %s" $name [llength $writers] [arrival_range $writers]] \
+            [format "%s %d registers that read it: %s" $name [llength $readers] [arrival_range $readers]]] {
+            puts "cts: $line"
+            puts $fp $line
+        }
+    }
+}
+dict for {name item} $delayed {
+    set pins [dict get $item pins]
+    set line [format "%s: %s adds %.3f ns to %d clock pins, now %s" $name \
+        [join [lmap buffer [dict get $item buffers] {get_property $buffer ref_name}] " "] \
+        [expr {[mean_arrival $pins] - [dict get $item start]}] [llength $pins] [arrival_range $pins]]
+    puts "cts: $line"
+    puts $fp $line
+}
+close $fp
+
 repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement
 

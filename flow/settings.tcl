@@ -74,6 +74,20 @@ set hold_margin 0.1
 # margin too
 set eco_setup_margin 0.1
 
+# Clock tree
+# Later clocks (ns at the slow corner) and the buffers that may give them. The
+# correlation SRAMs take their clock later, because their write data leaves
+# the read-modify-write late in the period while their read data reaches its
+# register early. The incoming sample, the first-window flag and the leak
+# setting reach the same write data through its last multiplexer alone, and
+# their paths through the adder have time to spare, so their clock comes
+# later still. The SRAMs' hold is then met without delay cells on the part of
+# the write path that the late data shares.
+set sram_clock_delay [dict create $corr_master 0.13]
+set late_registers {u_window.w2_v\[* u_window.w2_first* u_window.leak_delay*}
+set late_register_delay 0.40
+set clock_delay_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+
 # Hand-off views: parasitics of the slow corner at max RC and of the fast
 # corner at min RC. The kit's max and min rule sets for magic lie about 11% in
 # capacitance and 17% in resistance from its nominal set, but that set reads
