@@ -150,15 +150,12 @@ dict for {name item} $delayed {
 }
 close $fp
 
-repair_timing -setup -hold -hold_margin $hold_margin
-detailed_placement
-
-# Removal of the reset pins in shift mode
-# The layout's mode bounds rst_n and presetn by a maximum delay alone, so the
-# removal check that shift mode makes against the shift clocks is repaired in
-# scenes of its own. The setup margin keeps the hold cells off the pin's path
-# into the reset bypass, whose recovery is the worst setup-type slack there.
-# The shift scenes stay, so the stage's reports below time both modes.
+# Shift mode
+# The layout's mode bounds rst_n and presetn from the pins alone, while shift
+# mode counts them from the tester's bus clock, 1.8 ns later, and checks their
+# removal against the shift clocks. Shift mode gets scenes of its own ahead of
+# the repair, so that the reset net is built for its recovery too. The scenes
+# stay, so the stage's reports below time both modes.
 set ::env(SIGNOFF_MODE) shift
 read_sdc -mode shift $::env(FLOW_SDC)
 set ::env(SIGNOFF_MODE) impl
@@ -166,6 +163,14 @@ dict for {name libs} $corner_libs {
     define_scene shift_$name -mode shift -liberty $libs
 }
 set_mode impl
+estimate_parasitics -placement
+
+repair_timing -setup -hold -hold_margin $hold_margin
+detailed_placement
+
+# Removal of the reset pins in shift mode
+# The setup margin keeps the hold cells off the pin's path into the reset
+# bypass, whose recovery is the worst setup-type slack there.
 estimate_parasitics -placement
 set shift_paths [find_timing_paths -path_delay max -scenes {shift_slow shift_fast} -group_path_count 1]
 set shift_setup [tcl::mathfunc::min {*}[lmap path $shift_paths {get_property $path slack}]]
