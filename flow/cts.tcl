@@ -35,7 +35,8 @@ estimate_parasitics -placement
 # late_registers, take their clock later by about the delay given. The SRAM
 # clock pins and the late registers on each leaf net get a chain of buffers
 # from the tree's own family. At each link every cell of clock_delay_buffers
-# is tried in its place, the one that brings the added delay at the slow
+# is tried in its place. Of those that leave no slower edge at the clock pins
+# than the tree has anywhere, the one that brings the added delay at the slow
 # corner closest to the target stays, and another link follows while more
 # than half of the last link is missing. Repair would size these buffers for
 # speed or remove them, so they are kept from repair.
@@ -43,6 +44,10 @@ proc mean_arrival {pins} {
     set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
     return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
+proc worst_slew {pins} {
+    return [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+}
+set tree_slew [worst_slew [all_registers -clock_pins]]
 set delayed {}
 dict for {master target} $sram_clock_delay {
     foreach sram [get_cells -hierarchical -filter "ref_name == $master" *] {
@@ -72,6 +77,7 @@ while {[llength $unfinished] > 0} {
     detailed_placement
 
     set added {}
+    set slews {}
     foreach cell $clock_delay_buffers {
         dict for {name buffer} $links {
             replace_cell $buffer $cell
@@ -80,15 +86,19 @@ while {[llength $unfinished] > 0} {
         foreach name $unfinished {
             set item [dict get $delayed $name]
             dict set added $name $cell [expr {[mean_arrival [dict get $item pins]] - [dict get $item start]}]
+            dict set slews $name $cell [worst_slew [dict get $item pins]]
         }
     }
     set next {}
     dict for {name buffer} $links {
         set item [dict get $delayed $name]
         set target [dict get $item target]
-        set choice [lindex $clock_delay_buffers 0]
+        set sharpest [lsort -real -index 1 [lmap cell $clock_delay_buffers {list $cell [dict get $slews $name $cell]}]]
+        set choice [lindex $sharpest 0 0]
         foreach cell $clock_delay_buffers {
-            if {abs([dict get $added $name $cell] - $target) < abs([dict get $added $name $choice] - $target)} {
+            if {[dict get $slews $name $cell] > $tree_slew} continue
+            if {[dict get $slews $name $choice] > $tree_slew
+                || abs([dict get $added $name $cell] - $target) < abs([dict get $added $name $choice] - $target)} {
                 set choice $cell
             }
         }
