@@ -225,3 +225,13 @@ beside this file.
      - 0
      - 0
      - 2,445,031 (die)
+   * - :doc:`clock_schedule_2_0`, 6.667 ns, ``build/so_clk7`` and
+       ``build/so_clk7_clocks``
+     - ``ef95632``
+     - sign-off partial (slack, electrical, clocks pass)
+     - +0.249 (func setup), +1.586 (shift recovery)
+     - 0
+     - +0.112 (shift removal), +0.113 (func hold)
+     - 0
+     - 0 (router)
+     - 2,445,031 (die)
