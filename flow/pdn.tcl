@@ -17,8 +17,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 set rail_width 0.44
 # Metal5 straps sit midway between two rails, so that the rails' via stacks up
 # to TopMetal1 pass beside them: pitch and offset are whole rows plus half a
-# row. The grid builder cannot fit those stacks beside a strap wider than 1 um.
-set metal5_width 1.0
+# row.
 set row_height 3.78
 set metal5_pitch [expr {14 * $row_height}]
 set metal5_offset [expr {3.5 * $row_height - $metal5_width / 2}]

@@ -1,6 +1,6 @@
 # Placement: timing-driven global placement, read registers and scan chains,
-# port buffers, placement again, spare cells, design repair, setup repair and
-# legal placement
+# port buffers, placement again, spare cells, design repair, setup repair,
+# legal placement and rail stacks beside the hottest cells
 
 source [file join [file dirname [info script]] load.tcl]
 set out_dir $::env(FLOW_OUT)
@@ -33,6 +33,168 @@ detailed_placement
 check_placement
 foreach flop $pinned {
     $flop setPlacementStatus PLACED
+}
+
+# Rail stacks beside the hottest cells
+# The grid gives each rail a stack of its net every 4.5 um. Where the cells
+# between two of them draw more than hot_stretch_ma at the flow's vectorless
+# estimate, one more stack up to Metal5 goes midway, with a Metal5 bridge over
+# the rail to the full stack beside it. The cells are placed and the router
+# has not run, so no wire is in the way.
+set_power_activity -input -activity 0.2
+set_power_activity -input_port clk -activity 2
+set_power_activity -input_port pclk -activity 2
+set supply 1.08
+set cell_currents {}
+foreach cell [get_cells *] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[[$inst getMaster] isBlock]} continue
+    lappend cell_currents [list $inst [expr {[lindex [sta::instance_power $cell slow] 3] / $supply * 1e3}]]
+}
+
+proc via_of {shape} {
+    set via [$shape getBlockVia]
+    if {$via eq "NULL" || $via eq ""} {
+        set via [$shape getTechVia]
+    }
+    return $via
+}
+
+proc add_hot_stacks {net_name cell_currents threshold_ma stretch bridge_width} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set grid [$tech getManufacturingGrid]
+    set net [$block findNet $net_name]
+
+    # The net's vias and fill by point
+    set vias_at {}
+    set fill_at {}
+    foreach swire [$net getSWires] {
+        foreach shape [$swire getWires] {
+            if {[$shape isVia]} {
+                dict lappend vias_at [$shape getViaXY] [via_of $shape]
+            } elseif {[$shape getWireShapeType] eq "DRCFILL"} {
+                set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+                set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+                dict lappend fill_at "$x $y" [list [$shape getTechLayer] [expr {[$shape xMin] - $x}] [expr {[$shape yMin] - $y}] \
+                    [expr {[$shape xMax] - $x}] [expr {[$shape yMax] - $y}]]
+            }
+        }
+    }
+
+    # Rail stacks by rail: whether they reach TopMetal1, and the reach of
+    # their Metal5 pad, which is the TopVia1 pad of a full stack and the Via4
+    # pad of one that stops at Metal5
+    set stacks {}
+    set template ""
+    dict for {point vias} $vias_at {
+        set bottoms [lmap via $vias {[$via getBottomLayer] getName}]
+        if {"Metal1" ni $bottoms} continue
+        lassign $point x y
+        set full [expr {"Metal5" in $bottoms}]
+        set pad_via [expr {$full ? "Metal5" : "Metal4"}]
+        set pad ""
+        foreach via $vias {
+            if {[[$via getBottomLayer] getName] ne $pad_via} continue
+            foreach box [$via getBoxes] {
+                if {[[$box getTechLayer] getName] eq "Metal5"} {
+                    set pad [list [$box xMin] [$box xMax]]
+                }
+            }
+        }
+        dict lappend stacks $y [list $x $full $pad]
+        if {$full && $template eq ""} {
+            set template $point
+        }
+    }
+    if {$template eq ""} {
+        error "place: $net_name has no rail stack up to TopMetal1"
+    }
+    set template_vias {}
+    set new_pad ""
+    foreach via [dict get $vias_at $template] {
+        set bottom [[$via getBottomLayer] getName]
+        if {$bottom eq "Metal5"} continue
+        lappend template_vias $via
+        if {$bottom ne "Metal4"} continue
+        foreach box [$via getBoxes] {
+            if {[[$box getTechLayer] getName] eq "Metal5"} {
+                set new_pad [list [$box xMin] [$box xMax]]
+            }
+        }
+    }
+    set template_fill {}
+    if {[dict exists $fill_at $template]} {
+        set template_fill [dict get $fill_at $template]
+    }
+    dict for {y row} $stacks {
+        dict set stacks $y [lsort -integer -index 0 $row]
+    }
+
+    # Current of each stretch between two stacks at most one stretch apart,
+    # from the cells whose rail it is, spread over their width
+    set load {}
+    foreach item $cell_currents {
+        lassign $item inst current
+        set box [$inst getBBox]
+        set upright [expr {[$inst getOrient] in {R0 MY}}]
+        set top_rail [expr {$net_name eq "VDD" ? $upright : !$upright}]
+        set y [expr {$top_rail ? [$box yMax] : [$box yMin]}]
+        if {![dict exists $stacks $y]} continue
+        set row [dict get $stacks $y]
+        set xs [lmap stack $row {lindex $stack 0}]
+        set first [expr {max(0, [lsearch -integer -sorted -bisect $xs [$box xMin]])}]
+        set last [lsearch -integer -sorted -bisect $xs [$box xMax]]
+        set width [expr {double([$box xMax] - [$box xMin])}]
+        for {set index $first} {$index <= $last && $index < [llength $xs] - 1} {incr index} {
+            set left [lindex $xs $index]
+            set right [lindex $xs [expr {$index + 1}]]
+            if {$right - $left > $stretch} continue
+            set overlap [expr {min($right, [$box xMax]) - max($left, [$box xMin])}]
+            if {$overlap <= 0} continue
+            set key "$y $index"
+            set sum [expr {[dict exists $load $key] ? [dict get $load $key] : 0.0}]
+            dict set load $key [expr {$sum + $current * $overlap / $width}]
+        }
+    }
+
+    # A stack midway in each hot stretch, bridged to the full stack
+    set half_width [expr {$bridge_width / 2}]
+    set metal5 [$tech findLayer Metal5]
+    set swire [odb::dbSWire_create $net ROUTED]
+    set added 0
+    dict for {key current} $load {
+        if {$current <= $threshold_ma} continue
+        lassign $key y index
+        lassign [lindex [dict get $stacks $y] $index] left left_full left_pad
+        lassign [lindex [dict get $stacks $y] [expr {$index + 1}]] right right_full right_pad
+        set x [expr {round(($left + $right) / 2.0 / $grid) * $grid}]
+        foreach via $template_vias {
+            odb::dbSBox_create $swire $via $x $y STRIPE
+        }
+        foreach fill $template_fill {
+            lassign $fill layer x0 y0 x1 y1
+            odb::dbSBox_create $swire $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}] DRCFILL
+        }
+        if {$right_full && !$left_full} {
+            set low [expr {$x + [lindex $new_pad 0]}]
+            set high [expr {$right + [lindex $right_pad 1]}]
+        } else {
+            set low [expr {$left + [lindex $left_pad 0]}]
+            set high [expr {$x + [lindex $new_pad 1]}]
+        }
+        odb::dbSBox_create $swire $metal5 $low [expr {$y - $half_width}] $high [expr {$y + $half_width}] STRIPE
+        incr added
+    }
+    puts "place: $added stacks beside hot cells on the $net_name rails"
+}
+
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set hot_stretch [expr {round($hot_stretch_um * $dbu) + 1}]
+set bridge_width [expr {round($metal5_width * $dbu)}]
+foreach net_name {VDD VSS} {
+    add_hot_stacks $net_name $cell_currents $hot_stretch_ma $hot_stretch $bridge_width
+    check_power_grid -net $net_name
 }
 
 write_db $out_dir/place.odb

@@ -66,6 +66,16 @@ set scan_masters {
     sg13g2_dfrbp_2 sg13g2_sdfrbp_2
 }
 
+# Power grid
+# Core Metal5 straps and the bridges over the rails; the grid builder cannot
+# fit the rails' stacks beside a Metal5 strap wider than 1 um
+set metal5_width 1.0
+# After placement, a stretch of rail between two stacks of its net that draws
+# more than 0.2 mA at the vectorless estimate gets a stack midway. Stacks of
+# one net stand 4.5 um apart along a rail, except in keep-outs.
+set hot_stretch_um 4.5
+set hot_stretch_ma 0.2
+
 # Placement
 set place_density 0.60
 set hold_margin 0.1
