@@ -81,7 +81,7 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,period_ns=6.667"
 
 # Over 10,000 cells the kit's extra rules are left out, as at a release
 [decks]
