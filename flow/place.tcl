@@ -60,7 +60,7 @@ proc via_of {shape} {
     return $via
 }
 
-proc add_hot_stacks {net_name cell_currents threshold_ma stretch bridge_width} {
+proc add_hot_stacks {net_name cell_currents threshold_ma stretch bridge_width report} {
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
     set grid [$tech getManufacturingGrid]
@@ -161,13 +161,16 @@ proc add_hot_stacks {net_name cell_currents threshold_ma stretch bridge_width} {
     # A stack midway in each hot stretch, bridged to the full stack
     set half_width [expr {$bridge_width / 2}]
     set metal5 [$tech findLayer Metal5]
+    set dbu [$block getDbUnitsPerMicron]
     set swire [odb::dbSWire_create $net ROUTED]
     set added 0
+    set hot {}
     dict for {key current} $load {
         if {$current <= $threshold_ma} continue
         lassign $key y index
         lassign [lindex [dict get $stacks $y] $index] left left_full left_pad
         lassign [lindex [dict get $stacks $y] [expr {$index + 1}]] right right_full right_pad
+        lappend hot [list [expr {$y / double($dbu)}] [expr {$left / double($dbu)}] [expr {$right / double($dbu)}] $current]
         set x [expr {round(($left + $right) / 2.0 / $grid) * $grid}]
         foreach via $template_vias {
             odb::dbSBox_create $swire $via $x $y STRIPE
@@ -186,16 +189,22 @@ proc add_hot_stacks {net_name cell_currents threshold_ma stretch bridge_width} {
         odb::dbSBox_create $swire $metal5 $low [expr {$y - $half_width}] $high [expr {$y + $half_width}] STRIPE
         incr added
     }
+    foreach item [lsort -real -decreasing -index 3 $hot] {
+        puts $report [format "%s %.2f %.2f %.2f %.3f" $net_name {*}$item]
+    }
     puts "place: $added stacks beside hot cells on the $net_name rails"
 }
 
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set hot_stretch [expr {round($hot_stretch_um * $dbu) + 1}]
 set bridge_width [expr {round($metal5_width * $dbu)}]
+set report [open $out_dir/place.hot_stretches.rpt w]
+puts $report "net rail_y_um from_x_um to_x_um current_mA"
 foreach net_name {VDD VSS} {
-    add_hot_stacks $net_name $cell_currents $hot_stretch_ma $hot_stretch $bridge_width
+    add_hot_stacks $net_name $cell_currents $hot_stretch_ma $hot_stretch $bridge_width $report
     check_power_grid -net $net_name
 }
+close $report
 
 write_db $out_dir/place.odb
 write_def $out_dir/place.def

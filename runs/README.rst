@@ -235,3 +235,14 @@ beside this file.
      - 0
      - 0 (router)
      - 2,445,031 (die)
+   * - :doc:`grid_em_2_0`, rail stacks of release 2.0 at 150 MHz,
+       ``build/so_grid``, ``build/so_grid_slack`` and ``build/so_grid_drc``
+     - ``e5d638a``
+     - sign-off partial (grid, routing, power, ir, slack, electrical, drc
+       pass); vectorless grid check passes
+     - +0.080 (func setup)
+     - 0
+     - +0.115 (shift removal), +0.120 (func hold)
+     - 0
+     - 0
+     - 2,445,031 (die)
