@@ -24,12 +24,12 @@ set metal5_offset [expr {3.5 * $row_height - $metal5_width / 2}]
 # TopMetal1 straps: a symmetric pattern whose VDD straps cross both the
 # periphery band (VDD!, the 38.8 um next to the pins) and the array band
 # (VDDARRAY!) of the turned history SRAMs at the west and east edges.
-# Every crossing with a rail is a via stack. At the vectorless estimate a
-# single flop draws up to 0.4 mA, near the 0.44 mA that a rail may carry,
-# so the stacks of one net stand 9 um apart and hold two cuts each. A short
-# stack blocks fewer Metal2 and Metal4 tracks, and its higher resistance
-# shares a hot cell's current between the neighbouring stacks. At 2.1 um a
-# strap takes two TopVia1 cuts.
+# Every crossing with a rail of the strap's net is a via stack. At the
+# vectorless estimate a single flop draws up to 0.7 mA, more than the
+# 0.44 mA that a rail may carry, so the straps of one net stand 9 um apart
+# and the rails of the other net get stacks under them too (below). Each
+# stack holds two cuts a layer: a short stack blocks fewer Metal2 and Metal4
+# tracks. At 2.1 um a strap takes two TopVia1 cuts.
 set top1_width 2.1
 set top1_target_pitch 9.0
 set core_box [[ord::get_db_block] getCoreArea]
