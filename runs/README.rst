@@ -227,7 +227,7 @@ beside this file.
      - 2,445,031 (die)
    * - :doc:`clock_schedule_2_0`, 6.667 ns, ``build/so_clk7`` and
        ``build/so_clk7_clocks``
-     - ``ef95632``
+     - ``7342166``
      - sign-off partial (slack, electrical, clocks pass)
      - +0.249 (func setup), +1.586 (shift recovery)
      - 0
@@ -237,7 +237,7 @@ beside this file.
      - 2,445,031 (die)
    * - :doc:`grid_em_2_0`, rail stacks of release 2.0 at 150 MHz,
        ``build/so_grid``, ``build/so_grid_slack`` and ``build/so_grid_drc``
-     - ``e5d638a``
+     - ``c6a3de3``
      - sign-off partial (grid, routing, power, ir, slack, electrical, drc
        pass); vectorless grid check passes
      - +0.080 (func setup)

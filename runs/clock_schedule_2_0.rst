@@ -13,8 +13,9 @@ form they do.
 Runs
 ----
 
-All runs use the RTL and synthesis of commit ``b127191``. Each variant
-changed ``flow/cts.tcl`` and ``flow/settings.tcl`` only, ran ``make views
+All runs use the RTL and synthesis of commit ``b127191``, without the grid
+change of ``1f3fff5`` and ``c6a3de3``. Each variant changed
+``flow/cts.tcl`` and ``flow/settings.tcl`` only, ran ``make views
 FLOW_THREADS=4``, then ``signoff run signoff/iqc.toml --only
 slack,electrical -j 4`` into the folder named below and ``make
 grade-timing``. Write and read figures per SRAM come from a timing session
@@ -47,7 +48,7 @@ sign-off's on these paths.
      - +0.108, +0.209
      - +0.152, +0.114
      - -0.084
-   * - ``so_clk3``, commit ``42ea60f``
+   * - ``so_clk3``, commit ``672e585``
      - SRAMs 0.13 ns, late registers 0.40 ns later
      - +0.487, +0.211
      - +0.213, +0.109
@@ -57,12 +58,12 @@ sign-off's on these paths.
      - +0.076, +0.329
      - +0.127, +0.109
      - +0.315
-   * - ``so_clk6``, commit ``4364715``
+   * - ``so_clk6``, commit ``6361d32``
      - as ``so_clk3``, shift scenes ahead of the repair
      - +0.092, +0.192
      - +0.161, +0.113
      - +1.619
-   * - ``so_clk7``, commit ``ef95632``
+   * - ``so_clk7``, commit ``7342166``
      - as ``so_clk6``, delay buffers bounded in slew
      - +0.192, +0.258
      - +0.249, +0.112
@@ -202,7 +203,7 @@ Before and after
 
 Before is ``so_base`` and ``so_base_clocks`` (the layout of ``b127191``,
 kept in ``build/base``), after is ``so_clk7`` and ``so_clk7_clocks`` (commit
-``ef95632``). The clock figures come from ``signoff run --only clocks``,
+``7342166``). The clock figures come from ``signoff run --only clocks``,
 insertion delay and loop slack from the views' reports of each layout.
 
 .. list-table::

@@ -10,10 +10,12 @@ The TopMetal1 straps, which are the block's supply pins, stay where they
 were.
 
 Every figure below comes from the flow rebuilt with ``make views
-FLOW_THREADS=4`` at each commit named, and the runs named beside it. The
+FLOW_THREADS=4`` with the grid commits named on top of ``b127191``, before
+the clock schedule of ``672e585`` to ``7342166`` joined them, and the runs
+named beside it. The layout of both together is timed in the release runs. The
 layout before the change is the flow at ``b127191``. The commit of this
 record only adds the list of hot stretches to the place stage, and its
-final DEF is the same byte for byte as that of ``e5d638a``.
+final DEF is the same byte for byte as that of ``c6a3de3``.
 
 Cause
 -----
@@ -50,7 +52,7 @@ from such a rail up to Metal5, with a 1.0 um Metal5 bridge over the rail to
 the net's own full stack 4.5 um away, halves the stretch between two stacks
 of a net to 4.5 um for the whole block. The new stacks stand in the columns
 that the full stacks already take from Metal2 and Metal4, and the bridges
-cover half of each rail's length on Metal5. This is ``ecab21c``: 26,738
+cover half of each rail's length on Metal5. This is ``1f3fff5``: 26,738
 stacks on ``VDD`` and 26,753 on ``VSS``, 108,086 rail stacks in all where
 there were 54,595.
 
@@ -89,7 +91,7 @@ Results
 
 .. code-block:: text
 
-   make power-em-vectorless FLOW_THREADS=4        # on e5d638a
+   make power-em-vectorless FLOW_THREADS=4        # on c6a3de3
    check_power_em: VDD Metal1       0.2609 mA    0.5930 mA/um  limit  1.00 margin      1.7 at (905.2100, 1338.1200) pass
    check_power_em: VDD Via1         0.3001 mA    0.1500 mA/cut limit  0.40 margin      2.7 at (684.6000, 1292.7600) pass
    check_power_em: VSS Metal1       0.2528 mA    0.5745 mA/um  limit  1.00 margin      1.7 at (686.7050, 1288.9800) pass
@@ -100,8 +102,8 @@ Results
 
    * - Figure
      - ``b127191``
-     - ``ecab21c``
-     - ``e5d638a``
+     - ``1f3fff5``
+     - ``c6a3de3``
    * - Estimate, worst Metal1 segment (margin)
      - 0.535 mA ``VDD`` (0.82), fails
      - 0.465 mA ``VDD`` (0.95), fails
@@ -209,7 +211,7 @@ Checks seen to fail
 -------------------
 
 ``make power-em-vectorless`` fails on the layouts of ``b127191`` and
-``ecab21c``, above, and passes on ``e5d638a``.
+``1f3fff5``, above, and passes on ``c6a3de3``.
 
 Not run or not checked
 ----------------------
@@ -218,7 +220,7 @@ Not run or not checked
   with congestion allowed, ends with one track over on one Metal4 edge at
   (1015.2, 676.8) um, in the window unit and away from the new stacks. The
   route stage's own global routing reports none.
-- The workload, slack and DRC runs of ``ecab21c``, and the timing of the two
+- The workload, slack and DRC runs of ``1f3fff5``, and the timing of the two
   trial grids, which were not kept.
 - The whole sign-off, LVS, antennas, and the kit's extra DRC rules and
   density.

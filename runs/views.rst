@@ -112,7 +112,7 @@ Clock-to-output in ns, late / early, with the constraints' output load:
      - 0.583 / 0.526
 
 The 2.0 model and the netlist figures are from ``make check-views`` at
-commit ``9775fb0`` (``build/flow/views/check_views_<corner>_model.txt`` and
+commit ``5f1dbbd`` (``build/flow/views/check_views_<corner>_model.txt`` and
 ``check_views_<corner>_netlist.txt``). The writer's model figures are from
 ``checks/views.tcl`` run outside make with ``CHECK_LIB`` set to
 ``model_<corner>.lib`` (``model_<corner>.figures.txt``). The summary lines
@@ -144,7 +144,7 @@ the slack comparison alone fails on only 12 of the 185 outputs, which is why
 the clock-to-output comparison was added. The input slacks, which come from
 the check arcs, are the same with both models.
 
-``make check-views-fault`` at commit ``9775fb0`` failed on each of its four
+``make check-views-fault`` at commit ``5f1dbbd`` failed on each of its four
 faults at the planted item (``build/flow/views/faults/``):
 
 .. code-block:: text
