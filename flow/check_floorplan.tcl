@@ -55,12 +55,35 @@ foreach line [split [read $handle] "\n"] {
 close $handle
 set core_area [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}]
 set needed [expr {([dict get $sizes cell_area_um2] + [dict get $sizes macro_area_um2]) / $start_utilization}]
-if {$core_area < 0.999 * $needed} {
-    fail [format "core %.0f um2 is under the %.0f um2 of a 46%% start" $core_area $needed]
-} elseif {$core_area > 1.25 * $needed} {
-    fail [format "core %.0f um2 is over 1.25 times the %.0f um2 of a 46%% start" $core_area $needed]
+set start [expr {([dict get $sizes cell_area_um2] + [dict get $sizes macro_area_um2]) / $core_area}]
+if {![info exists frozen_core]} {
+    if {$core_area < 0.999 * $needed} {
+        fail [format "core %.0f um2 is under the %.0f um2 of a 46%% start" $core_area $needed]
+    } elseif {$core_area > 1.25 * $needed} {
+        fail [format "core %.0f um2 is over 1.25 times the %.0f um2 of a 46%% start" $core_area $needed]
+    } else {
+        pass [format "core %.0f um2 for %.0f um2 at a 46%% start" $core_area $needed]
+    }
 } else {
-    pass [format "core %.0f um2 for %.0f um2 at a 46%% start" $core_area $needed]
+    # The frozen core was sized at a 46% start from the netlist that froze
+    # it. A later netlist fills it further, up to the growth in cells that
+    # the targets allow.
+    lassign $frozen_netlist frozen_cell_area frozen_macro_area
+    set frozen_needed [expr {($frozen_cell_area + $frozen_macro_area) / $start_utilization}]
+    if {$core_area < 0.999 * $frozen_needed} {
+        fail [format "frozen core %.0f um2 is under the %.0f um2 of a 46%% start of the netlist that froze it" \
+            $core_area $frozen_needed]
+    } else {
+        pass [format "frozen core %.0f um2 for %.0f um2 at a 46%% start of the netlist that froze it" \
+            $core_area $frozen_needed]
+    }
+    if {$start > $start_utilization * $frozen_growth} {
+        fail [format "this netlist starts at %.1f%% in the frozen core, over %.1f%%" \
+            [expr {100.0 * $start}] [expr {100.0 * $start_utilization * $frozen_growth}]]
+    } else {
+        pass [format "this netlist starts at %.1f%% in the frozen core (at most %.1f%%)" \
+            [expr {100.0 * $start}] [expr {100.0 * $start_utilization * $frozen_growth}]]
+    }
 }
 if {[info exists frozen_core]} {
     lassign $frozen_core frozen_width frozen_height

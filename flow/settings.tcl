@@ -33,6 +33,11 @@ set start_utilization 0.46
 # and height, um); release 1.0 had 1611.36 x 1614.06. Later netlists keep it,
 # so a change in area shows as a change in utilization.
 set frozen_core {1542.24 1542.24}
+# Cell and SRAM area (um2) of the netlist that froze it, and how far a later
+# netlist may fill it: release 2.0 allows 42,000 cells after synthesis
+# against the 40,000 of 1.1, 5% more
+set frozen_netlist {623780 469761}
+set frozen_growth 1.05
 set aspect_limits {1.0 1.4}
 set core_margin 10.0
 set corr_master RM_IHPSG13_1P_256x48_c2_bm_bist

@@ -30,12 +30,12 @@ name = "shift"
 sdc = ["constraints/iqc.sdc"]
 
 # Scan ports in functional mode, where the last register of a chain still
-# drives its scan output
+# drives its scan output: a quarter of the core period
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 1.8]
-output_ns = [0.0, 1.8]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
