@@ -245,13 +245,19 @@ check-floorplan: place
 	    || (grep FAIL $(PLACE_DIR)/check_floorplan.log; exit 1)
 	grep "check_floorplan:" $(PLACE_DIR)/check_floorplan.log
 
-# The check must fail on a layout whose west history SRAM is turned the wrong way
+# The check must fail on a layout whose west history SRAM is turned the wrong
+# way, and on a netlist of 720,000 um2 of cells in the frozen core
 check-floorplan-fault: place
 	sed 's/^\(    - [^ ]* RM_IHPSG13_1P_256x64[^)]*)\) W ;/\1 E ;/' $(PLACE_DIR)/place.def > $(PLACE_DIR)/fault_orient.def
 	if CHECK_DEF=$(PLACE_DIR)/fault_orient.def CHECK_SIZES=$(FLOORPLAN_DIR)/floorplan_size.txt \
 	    $(PICTURE_TOOL) -no_init -exit -threads 1 flow/check_floorplan.tcl > $(PLACE_DIR)/check_fault.log 2>&1; \
 	    then echo "check_floorplan passed a turned SRAM"; exit 1; fi
 	grep FAIL $(PLACE_DIR)/check_fault.log
+	sed 's/^cell_area_um2 .*/cell_area_um2 720000.0/' $(FLOORPLAN_DIR)/floorplan_size.txt > $(PLACE_DIR)/fault_sizes.txt
+	if CHECK_DEF=$(PLACE_DIR)/place.def CHECK_SIZES=$(PLACE_DIR)/fault_sizes.txt \
+	    $(PICTURE_TOOL) -no_init -exit -threads 1 flow/check_floorplan.tcl > $(PLACE_DIR)/check_fault_sizes.log 2>&1; \
+	    then echo "check_floorplan passed a netlist that overfills the frozen core"; exit 1; fi
+	grep FAIL $(PLACE_DIR)/check_fault_sizes.log
 
 # Area by unit and kind: synthesis again with the units kept as modules, so
 # that every cell belongs to one unit, then the breakdown of that netlist
