@@ -971,37 +971,108 @@ them moves. At the estimate the segment then carries 0.247 mA, and the worst
 Metal1 segment of the block is 0.425 mA (margin 1.03), on the same rail
 west of the registers, where signal wires leave no room for a stack.
 
-Metal-only change of release 1.2
---------------------------------
+Speed grade of release 2.0
+--------------------------
 
-Release 1.2 changes the reset value of ``ADAPT_EN`` and the revision byte of
-``ID`` on release 1.1's routed layout, in metal and via layers only. The
-frozen RTL and scripts rebuild 1.1's layout, and ``eco/metal_eco.tcl`` edits
-its connections. :doc:`eco_1_2` lists every change it makes.
+Release 2.0 runs ``clk`` at 150 MHz (6.667 ns) at the slow corner, so that
+the block shares the clock of the chip's decimators and FFT buffers. It is a
+drop-in for release 1.2: the outline, every pin, the function and the port
+behaviour in each cycle stay as they are, and so do the outside budgets in
+nanoseconds (branch inputs 3.3 ns, outputs 2.9 ns, symbol memory and tracker
+4.0 ns, APB 9.0 ns), ``pclk``, the shift clock and the 13-cycle latency. The
+crossings are bounded by one core period, 6.667 ns. At the shorter period a
+stage has (6.667 - 0.22 - 0.35) / 1.05 - 0.45 - 0.1 = 5.26 ns of logic,
+against 5.8 ns at 7.30 ns, and the symbol memory inputs keep 6.667 - 0.22 -
+4.0 = 2.45 ns for the buffer, the wire and the logic ahead of their register.
 
-The library's flops reset only to 0, so 1.1 kept each of the three
-``ADAPT_EN`` registers (the committed bit on the bus side, the core's copy
-and the corrector's slot copy) as the complement of the enable. The committed
-bit and the core's copy loaded the held vector's bit through one inverter,
-and their readers took the complement. In 1.2 each of them keeps the enable
-itself, so its reset gives 0. Their data inputs move to the true value. The
-inverter that this frees sits beside the committed bit and now gives that
-bit's readers the complement they had. The slot copy's only reader, the tap
-update's gate, takes the complement from a spare inverter. The scan inputs
-stay on the flops' outputs, so every chain shifts the same bits as in 1.1.
+What limits release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~
 
-``ID`` is a constant of the local read multiplexer. Bit 0 of the read data
-register loads ``(local read & local bit 0) | (core read & core bit 0)``
-through an ``a22oi`` and an inverter, and bit 1 the same. A spare
-multiplexer on each local bit, selected by the existing decode of index 0
-(``apb_addr[11:2]`` all zero), forces bit 0 to its tied 0 and bit 1 to the
-decode itself, which is 1 there.
+Release 1.2's routed layout (commit ``ed509ed``, ``make signoff``) was timed
+with the clock at 6.667 ns and its own slow-corner parasitics (``make
+grade-timing``). It misses at 172 endpoints. Every miss is a path of one
+cycle, and none needs more logic than the 5.26 ns above: the worst, the
+window's update into the correlation SRAMs, is a 4:1 word select, a 25-bit
+subtract, a shift, a 25-bit add and the wire to four macros at the die's
+corners.
 
-Three spare cells of the placement stage's groups are used, eight cells of
-1.1 are reconnected, and 13 nets are routed again, 702 um of wire in all.
-Sign-off's frozen check holds the base layers, placement, ports, pins,
-outline and clock tree to 1.1's final DEF, and its equivalence checks
-compare the final netlist with a synthesis of the 1.2 RTL and with the RTL.
+.. list-table:: Release 1.2 at 6.667 ns, slow corner, by unit and kind of path
+   :header-rows: 1
+
+   * - From
+     - To
+     - Kind
+     - Endpoints
+     - Worst slack
+   * - ``u_window`` capture registers
+     - correlation SRAM ``A_DIN``
+     - read, update, write
+     - 66
+     - -0.460 ns
+   * - ``sym_data``
+     - ``u_gi_corr`` answer registers
+     - input, operand sums
+     - 19
+     - -0.418 ns
+   * - ``u_window``
+     - ``u_window`` angle CORDIC
+     - register
+     - 7
+     - -0.267 ns
+   * - ``u_nco``
+     - ``u_nco`` phase CORDIC
+     - register
+     - 22
+     - -0.211 ns
+   * - ``u_dc``
+     - ``u_logger`` amplitude
+     - register
+     - 9
+     - -0.169 ns
+   * - ``u_wlc``
+     - ``u_wlc`` tap banks (the tap loop)
+     - register
+     - 10
+     - -0.123 ns
+   * - ``u_gi_corr`` answer registers
+     - ``u_gi_corr`` products
+     - register
+     - 10
+     - -0.112 ns
+   * - ``u_ingress`` slot
+     - ``u_nco``, ``u_dc``
+     - register
+     - 22
+     - -0.087 ns
+   * - others (``u_window`` to ``u_cdc``, ``u_wlc`` to ``u_derotator``,
+       ``u_dc`` to ``u_wlc``)
+     -
+     - register
+     - 7
+     - -0.086 ns
+
+Release 1.2's netlist was synthesized for 7.30 ns, and the layout's repair
+stops once a path meets the period, so each of these paths was built only as
+fast as 7.30 ns asked. The plan therefore changes, in this order, only what
+the paths ask for:
+
+1. Synthesis and layout at the grade, on the unchanged RTL. Synthesis maps
+   the adders and the selects of each group for 6.667 ns, and placement,
+   tree and repair work to the new period.
+2. The clock schedule of the correlation SRAMs, if their update path still
+   binds. The write and the read of one macro share its clock pin, so a
+   later clock there moves slack from the read (``A_DOUT`` into the capture
+   registers) to the write.
+3. A pipeline change only for a group that still misses after routing. The
+   candidates, with their cost, are the operand sums of the symbol memory
+   answers moved behind the answer registers (an adder more in the product
+   stage), the window's write one cycle later (another SRAM busy pattern and
+   other APB read wait states) and a stage more in either CORDIC, which the
+   phase alignment at P4 forbids. The tap loop has no stage to add, since it
+   closes in exactly four.
+
+The grid is designed again for the current at the grade (Power grid), and
+the hand-off views carry the derate in every arc (:doc:`integration`).
 
 Budgets
 -------
