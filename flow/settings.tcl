@@ -84,10 +84,10 @@ set hot_stretch_ma 0.2
 # Placement
 set place_density 0.60
 set hold_margin 0.1
-# ECO: the views' timing of the final layout read setup 0.05 ns worse
-# than the ECO's own after its repair, so the ECO repairs setup to a
-# margin too
-set eco_setup_margin 0.1
+# ECO: sign-off read the window's SRAM write 0.04 ns below the ECO's own
+# timing at 6.667 ns (0.077 against 0.114 ns), and that path moves by up to
+# 0.4 ns between layouts, so the ECO repairs setup to a wider margin
+set eco_setup_margin 0.25
 
 # Clock tree
 # Later clocks (ns at the slow corner) and the buffers that may give them. The
