@@ -5,8 +5,10 @@ The plan was reviewed against the statement of work before any design work,
 and again in three later rounds: when the derotator changed, on cases worked
 through the plan step by step, and on the finished design's reset handling
 and history reads (DR19, DR20). Rows DR21 to DR24 were found while the area
-of release 1.1 was recovered and its outline laid out, and DR25 in the
-review of release 1.2's change of the ``ADAPT_EN`` default. Each row below was
+of release 1.1 was recovered and its outline laid out, DR25 in the
+review of release 1.2's change of the ``ADAPT_EN`` default, and DR26 to
+DR31 in the review of release 2.0's speed grade (clock schedule, grid,
+views and budgets at 6.667 ns). Each row below was
 shown with a failing case. The test or run named in the last column covers it, and a row whose
 test fails is marked open.
 
@@ -251,3 +253,68 @@ in :doc:`verification`. Runs named ``runs/NAME`` are layout runs recorded in
        defaults), the ``ID`` read of every case; power by sign-off's power
        check on ``+test=workload``. The samples between cycle 0 and the
        reload's capture are not compared exactly.
+   * - DR26
+     - The timing models scale only the clock-to-output arcs by the 5%
+       derate, so the setup arc of ``sym_data`` (about 2.0 ns of data path
+       against 1.5 ns of capture clock) would miss 0.17 ns of derate at the
+       chip.
+     - none (not a fault)
+     - The model writer already derates the setup and hold arcs of every
+       input (0.044 to 0.294 ns at the slow corner); only the delay arcs
+       lacked it. The clock-tree arcs stay underated on purpose, as the
+       insertion delay that the chip balances to.
+     - ``make check-views`` (every port's setup and hold slack and every
+       output's clock-to-output against the derated netlist),
+       ``make check-views-fault``; run record *Hand-off views and their
+       read-back*
+   * - DR27
+     - At 150 MHz the vectorless estimate grows by 7.30/6.667, so release
+       1.2's worst rail segment (0.425 mA) becomes about 0.465 mA against the
+       0.44 mA limit, and halving the stack pitch alone leaves about 45% of
+       a hot pin finger's current in the next segment.
+     - medium
+     - Every rail meets a stack of its net every 4.5 um, and each 4.5 um
+       stretch whose cells draw over 0.2 mA at the estimate gets one more
+       stack at its middle, joined by a Metal5 bridge to the full stacks
+       (specification, Power grid).
+     - ``make power-em-vectorless`` at 6.667 ns (run record *Rail stacks of
+       release 2.0 at the vectorless estimate*, release run)
+   * - DR28
+     - The 150 MHz netlist has 635,882 um2 of cells, which starts at 46.5% in
+       the frozen core instead of 46%.
+     - low
+     - No change: the outline is frozen and is the drop-in target of the
+       grade. The floorplan check holds the frozen core to a 46% start of
+       the netlist that froze it and lets a later one fill it by up to the
+       5% growth in cells that the grade allows (48.3%).
+     - ``make check-floorplan`` (fails at 50% in
+       ``check-floorplan-fault``), global-route overflow 0 at the route
+       stage
+   * - DR29
+     - The plan gave the symbol memory inputs 2.45 ns (6.667 - 0.22 - 4.0)
+       for the logic ahead of their register, leaving out the flop's setup
+       and the derate, which leave 2.0 ns.
+     - low (a figure of the plan)
+     - The plan gives (6.667 - 0.22 - 4.0 - 0.35) / 1.05 = 2.0 ns. The
+       operand sums stay ahead of the answer registers, since the group
+       meets it after synthesis at the grade.
+     - sign-off slack (``sym_data`` inputs), ``make grade-timing``
+   * - DR30
+     - Scan chain 4 ends on ``u_window.leak_delay[1]``, one of the
+       registers clocked about 0.40 ns late, so the functional-mode
+       ``scan_out[4]`` budget, counted from the mean clock arrival, loses
+       0.41 ns and the port skew reaches 0.41 ns.
+     - low
+     - No change in 2.0: the scan output keeps its quarter-period budget
+       with the late launch, and the port skew stays under sign-off's
+       limit. Restricting the late clock to the last ``leak_delay`` stage,
+       or ending the chain elsewhere, is left open.
+     - sign-off slack and clocks (port skew), ``checks/scan_shift.sv``
+   * - DR31
+     - The plan gave the SRAM read access as 5.3 ns in one place and 5.6 ns
+       in another, and 5.6 ns with the derate on top would leave the read
+       path no room at 6.667 ns.
+     - low (a figure of the plan)
+     - The plan gives the model's 5.3 ns at the slow corner and 5.6 ns with
+       the 5% derate, in both places.
+     - sign-off slack (``A_DOUT`` paths), ``make grade-timing``

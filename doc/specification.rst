@@ -487,7 +487,7 @@ words of the other taps, wait in the branch's staging register. The staging
 register also takes the words of a restore, until the restore bus registers
 take the record in the last held sample. Every ``A_DOUT`` bit goes straight
 into a register beside the macro, because the read access takes 5.3 ns of the
-6.667 ns period at the slow corner. The history SRAMs' capture registers are
+6.667 ns period at the slow corner (5.6 ns with the 5% derate). The history SRAMs' capture registers are
 clocked only in the cycle after a read. ``A_DLY`` is tied to 1, ``A_BM`` to
 all ones and the BIST pins inactive.
 
@@ -769,8 +769,8 @@ branch pins, so 2 x 118.78 + 40 + 784.48 + 2 x 20 + 120 = 1,222 um.
    * - Every SRAM
      - 10 um halo, and a 20 um placement keep-out in front of its pin edge.
        The registers that take ``A_DOUT`` are placed just outside the
-       keep-out under their pins, because the read access takes 5.6 ns of
-       the 6.667 ns period at the slow corner.
+       keep-out under their pins, because the read access takes 5.3 ns of
+       the 6.667 ns period at the slow corner, 5.6 ns with the derate.
 
 Pins are placed by script. ``dec_*`` (100 pins) use the west edge on Metal3
 between the top of the west history SRAM plus 30 um and the north row, branch
@@ -982,8 +982,9 @@ nanoseconds (branch inputs 3.3 ns, outputs 2.9 ns, symbol memory and tracker
 4.0 ns, APB 9.0 ns), ``pclk``, the shift clock and the 13-cycle latency. The
 crossings are bounded by one core period, 6.667 ns. At the shorter period a
 stage has (6.667 - 0.22 - 0.35) / 1.05 - 0.45 - 0.1 = 5.26 ns of logic,
-against 5.8 ns at 7.30 ns, and the symbol memory inputs keep 6.667 - 0.22 -
-4.0 = 2.45 ns for the buffer, the wire and the logic ahead of their register.
+against 5.8 ns at 7.30 ns, and the symbol memory inputs keep (6.667 - 0.22 -
+4.0 - 0.35) / 1.05 = 2.0 ns for the buffer, the wire and the logic ahead of
+their register (DR29).
 
 What limits release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~
