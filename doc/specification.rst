@@ -560,15 +560,16 @@ Both clock pins are on the south edge on Metal4, ``clk`` at x = 700.8 um and
 that every path from a pin to its registers is built of alike cells, and no
 buffer drives more than eight clock pins, the library's fanout limit. The
 tree builder bounds the skew at 0.15 ns. The figures below are those of the
-1.1 layout of commit ``cad047c`` as ``make signoff`` built it, taken from
-``route.clock.rpt`` of ``make route`` and from ``insertion_delay_slow.rpt``
-and ``insertion_delay_fast.rpt`` of ``make views``. A level is counted in
-cells from the pin, clock gates included.
+2.0 layout as ``make signoff`` built it at commit ``a6c62e3``, taken from
+``route.clock.rpt`` of ``make route``, ``cts.sram_clock.txt`` of ``make
+cts`` and the insertion delay reports of ``make views``. A level is counted
+in cells from the pin, clock gates included.
 
-The ``clk`` tree starts with a ``sg13g2_buf_16`` next to the pin. Its output
-is the trunk, 935 um of wire north to a second ``sg13g2_buf_16``, which drives
-three more. From there the levels spread over the die down to the leaf
-buffers of level 8 and the few of level 9.
+The ``clk`` tree starts with a ``sg13g2_buf_8`` next to the pin. Its output
+is the trunk, 882 um of wire north to a ``sg13g2_buf_16``, which drives the
+four buffers of level 3. From there the levels spread over the die down to
+the leaf buffers of levels 7 and 8. Levels 9 to 11 are the clock delays of
+the correlation SRAMs and the window's late registers, described below.
 
 .. list-table:: ``clk`` tree by level
    :header-rows: 1
@@ -577,60 +578,69 @@ buffers of level 8 and the few of level 9.
      - Cells
      - Nets they drive, mean and longest wire
    * - 1
-     - 1 ``sg13g2_buf_16`` (root)
-     - 1, 935 um
+     - 1 ``sg13g2_buf_8`` (root)
+     - 1, 882 um
    * - 2
      - 1 ``sg13g2_buf_16``
-     - 1, 1,470 um
+     - 1, 1,533 um
    * - 3
-     - 2 ``sg13g2_buf_16``, 1 ``sg13g2_buf_8``
-     - 3, 839 um, 1,502 um
+     - 3 ``sg13g2_buf_16``, 1 ``sg13g2_buf_2``
+     - 4, 955 um, 1,487 um
    * - 4
-     - 7 ``sg13g2_buf_16``, 1 ``sg13g2_buf_8``
-     - 8, 673 um, 1,450 um
+     - 12 buffers (7 ``sg13g2_buf_16``), 2 clock gates
+     - 14, 350 um, 1,244 um
    * - 5
-     - 17 buffers (13 ``sg13g2_buf_16``), 19 clock gates
-     - 36, 327 um, 1,437 um
+     - 27 buffers (21 ``sg13g2_buf_8``), 21 clock gates
+     - 48, 211 um, 796 um
    * - 6
-     - 61 buffers (34 ``sg13g2_buf_8``, 18 ``sg13g2_buf_1``), 57 clock gates
-     - 118, 75 um, 619 um
+     - 70 buffers (61 ``sg13g2_buf_8``), 55 clock gates
+     - 125, 190 um, 773 um
    * - 7
-     - 150 buffers (114 ``sg13g2_buf_8``), 2 clock gates
-     - 152, 317 um, 870 um
+     - 431 buffers (305 ``sg13g2_buf_4``, 109 ``sg13g2_buf_8``)
+     - 431, 144 um, 701 um
    * - 8
-     - 748 buffers (377 ``sg13g2_buf_4``, 297 ``sg13g2_buf_8``)
-     - 748, 133 um, 469 um
-   * - 9
-     - 7 ``sg13g2_buf_4``
-     - 7, 88 um, 139 um
+     - 493 buffers (275 ``sg13g2_buf_8``, 129 ``sg13g2_buf_4``)
+     - 493, 114 um, 408 um
+   * - 9 to 11
+     - 52 buffers of the SRAM and late-register delays
+     - 52, 7 to 44 um
 
-In all, 996 buffers and 78 clock gates reach 5,456 clock pins: 5,384 from
-level 8, 56 from level 9 and 16 straight from level 7. Release 1.0 had 1,472
-buffers and 40 gates for 5,788 pins. The area recovery gated more state
-(per-branch estimates and peaks, the capture registers, the derotator's
-result stages, the logger's branch state, staging words and history capture
-registers, the tracker integral), so fewer registers are clocked in every
-cycle. Each clock gate is placed among its registers and followed by two or
-three levels of buffers. The 19 gates at level 5 serve the larger banks (for
-example the configuration capture, 230 registers, and the logger's capture
-of each history SRAM, 64), the 57 at level 6 the per-branch banks of 24 to
-47 registers. The builder balances a gated branch by reaching its gate early,
+In all, 1,091 buffers and 78 clock gates reach 5,458 clock pins: 2,299 from
+level 7, 3,072 from level 8 and 87 from levels 9 to 11. Release 1.1 had 996
+buffers and 78 gates for 5,456 pins, all but 72 of them at level 8. Each
+clock gate is placed among its registers and followed by two or three levels
+of buffers. The builder balances a gated branch by reaching its gate early,
 so the stage's skew report (``cts.skew.rpt``) shows that difference as skew,
-although the registers themselves lie within the spread given below.
+although the ungated registers themselves lie within the spread given below.
 
-Every SRAM clock pin is driven from level 8, like the ungated registers. The
-SRAM clocks therefore arrive with the registers that feed them, from 0.102 ns
-before to 0.019 ns before the mean register at the slow corner, and not from
-an earlier point of the tree. The SRAMs' hold time is met on their address,
-data and enable inputs by the hold repair.
+The clock schedule follows the window's read-modify-write of the four
+correlation SRAMs (run record *Clock schedule of release 2.0*). At 6.667 ns
+the write (``u_window.captured`` through the update ``word + rnd(v - word,
+k)`` to ``A_DIN``) had +0.065 ns on the first layout, and the read of the
+same macros into ``u_window.captured`` +0.32 ns. The correlation SRAMs
+therefore take their clock about 0.13 ns after the ungated registers at the
+slow corner, through one ``sg13g2_buf`` ahead of each clock pin (1.611 to
+1.622 ns, against a register mean of 1.615 ns). A later SRAM clock alone was
+spent by the hold repair, which padded the SRAMs' 0.33 to 0.40 ns hold at
+``A_DIN`` on the part of the write path that the result shares with the
+incoming sample. So the registers that reach the write data through its last
+multiplexer alone (``u_window.w2_v``, ``w2_first`` and the ``leak_delay``
+line) take their clock about 0.40 ns later still, through short buffer
+chains on their leaf nets (1.90 to 2.05 ns). The history SRAMs stay at the
+tree's own depth (1.487 and 1.494 ns), because their read already has the
+smaller slack, and an earlier clock would cost address hold. The clock tree
+stage adds these buffers after the tree is built and before the timing
+repair, keeps them from repair, and takes only cells that leave no slower
+clock edge than the tree's own. This replaces the plan's SRAM clock taken
+earlier than the registers, which none of the paths asked for.
 
 The ``pclk`` tree is smaller. The pin's own net (282 um) drives a
 ``sg13g2_buf_4`` root and two clock gates, the held configuration vector's and
-the APB configuration bank's. Three more levels, 101 buffers in all with the
-root, reach the 625 clock pins from level 4.
+the APB configuration bank's. Three more levels, 100 buffers in all with the
+root, reach the 624 clock pins from level 4.
 
 The trunk and every other clock net that reaches no register or SRAM clock
-pin (319 nets of ``clk``, 25 of ``pclk``, 85 mm of wire) is routed on Metal3
+pin (347 nets of ``clk``, 23 of ``pclk``, 79 mm of wire) is routed on Metal3
 to Metal5 under the non-default rule ``clock_trunk``, which doubles the
 spacing there (0.42 um) and so keeps the next track free on each side. Nets
 that reach clock pins use Metal2 to Metal5 with the default rule. The nets of
@@ -641,8 +651,8 @@ on ``pclk`` in the views' slow SPEF (``iqc_slow.spef``). With every coupling
 capacitance of a copy of that SPEF doubled, as if all neighbours switched
 against the clock, ``checks/insertion_delay.tcl`` put the latest ``clk`` pin
 at the slow corner at 1.81 ns, against 1.60 ns without. That estimate was not
-repeated on the 1.1 layout, whose latest pin reads 1.724 ns. Double width was tried and
-not taken, because it adds capacitance and gains nothing at these lengths.
+repeated on the 1.1 and 2.0 layouts, whose latest pins read 1.724 and
+2.045 ns. Double width was tried and not taken, because it adds capacitance and gains nothing at these lengths.
 The layer range also lets the tree builder price the upper levels at the
 lower resistance of Metal3 to Metal5, which on the RTL of commit ``c089b81``
 took one level and 183 buffers out of the ``clk`` tree. The run record *Clock
@@ -660,28 +670,28 @@ tree routing rule* compares the tree with and without the rule.
      - Spread
    * - ``clk``
      - slow (1.08 V, 125 C)
-     - 1.533 ns
-     - 1.635 ns
-     - 1.724 ns
-     - 0.191 ns
+     - 1.530 ns
+     - 1.615 ns
+     - 2.045 ns
+     - 0.515 ns
    * - ``clk``
      - fast (1.32 V, -40 C)
-     - 0.662 ns
-     - 0.721 ns
-     - 0.768 ns
-     - 0.106 ns
+     - 0.635 ns
+     - 0.687 ns
+     - 0.847 ns
+     - 0.212 ns
    * - ``pclk``
      - slow
-     - 0.798 ns
-     - 0.822 ns
-     - 0.839 ns
-     - 0.041 ns
+     - 0.792 ns
+     - 0.818 ns
+     - 0.836 ns
+     - 0.044 ns
    * - ``pclk``
      - fast
      - 0.321 ns
      - 0.344 ns
-     - 0.358 ns
-     - 0.037 ns
+     - 0.359 ns
+     - 0.038 ns
 
 The parasitics are those of the hand-off views, at max RC for the slow corner
 and at min RC for the fast one. The spread is the latest pin less the
