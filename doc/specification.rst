@@ -840,47 +840,58 @@ a ``VDD`` strap crosses both the periphery band (``VDD!``) and the array band
 Each rail meets a TopMetal1 strap of its own net every 9.0 um, and a stack of
 vias joins them there: two cuts in each of Via1 to Via4 and two TopVia1 cuts,
 side by side along the rail. Release 1.0 had 3.0 um straps 36 um apart with
-seven cuts a layer. The spacing and the cut count are set by electromigration
-at the flow's vectorless estimate, and the drop then follows.
+seven cuts a layer. Since release 2.0 each rail also meets a stack of its own
+net every 4.5 um: under each strap of the other net, the rail gets a stack of
+two cuts a layer up to Metal5, and a 1.0 um Metal5 bridge over the rail joins
+it to its net's full stack 4.5 um away (``flow/pdn.tcl``). After legal
+placement, each 4.5 um stretch of a rail whose cells draw more than 0.2 mA
+at the vectorless estimate gets one more stack at its middle, bridged the
+same way (``flow/place.tcl``, ``place.hot_stretches.rpt``). In the 2.0 layout
+the floorplan gives 26,738 such stacks on ``VDD`` and 26,753 on ``VSS``, and
+placement adds 83 and 78, all around the correlator. The spacing and the cut
+count are set by electromigration at the flow's vectorless estimate, and
+the drop then follows.
 
-At that estimate the arithmetic of the correlator, the oscillator and the tap
-update gives single flops up to 0.54 mW, 0.50 mA at 1.08 V. A 0.44 um rail may
-carry 0.44 mA (1 mA/um), so a rail must not bring the whole current of such a
-cell to one stack. A stack has four via layers of two cuts at 20 ohm and two
-TopVia1 cuts at 4 ohm, 42 ohm in all, and the rail between two stacks of one
-net is 9.0 um at 0.307 ohm/um, 2.8 ohm. Seen from a cell beside a stack, the
-rail and the stacks beyond it form a ladder of about 12 ohm on either side,
-far below the 42 ohm of the stack itself, so a hot cell's current spreads over
-the stacks on both sides and the rail beside it carries about half of it. In
-1.0 the rail between two stacks (36 um, 11 ohm) was as resistive as a stack
-of seven cuts (12.8 ohm), which sent about 70% of such a cell's current into
-the rail at the stack, and every cell over 18 um added to it. Two cuts also
-keep a stack's pads on Metal2 to Metal4 0.61 um wide, where seven needed
-2.66 um, so the denser stacks cost few routing tracks. TopMetal1 carries no
-signals, and at 2.1 um a strap holds two TopVia1 cuts over a rail and one
-column of the chip's TopVia2 cuts. The straps of the two nets stand 2.4 um
-apart, and a finer pitch buys little: with straps 8 um apart the worst rail
-segment below fell only from 0.467 to 0.455 mA.
+At 150 MHz that estimate gives the correlator's product registers up to
+0.71 mA each at 1.08 V, more than the 0.44 mA (1 mA/um) that a 0.44 um rail
+may carry, so a rail must not bring the whole current of such a cell to one
+stack. A stack has four via layers of two cuts at 20 ohm and two TopVia1
+cuts at 4 ohm, 42 ohm in all, and 4.5 um of rail is 1.4 ohm. Seen from a
+cell between two stacks, the rail and the stacks beyond form a ladder on
+either side, so a hot cell's current spreads over the stacks on both sides,
+and the shorter the stretch, the more of it goes up the nearest stacks
+rather than along the rail. In 1.0 the rail between two stacks (36 um, 11
+ohm) was as resistive as a stack of seven cuts (12.8 ohm), which sent about
+70% of such a cell's current into the rail at the stack. Two cuts keep a
+stack's pads on Metal2 to Metal4 0.61 um wide, where seven needed 2.66 um.
+The new stacks stand in the columns under the straps, where Metal2 and
+Metal4 wires already pass the full stacks, and a stack in every gap between
+straps overflowed global routing in a trial, which is why the extra ones go
+only where placement puts hot cells (run record *Rail stacks of release 2.0
+at the vectorless estimate*). TopMetal1 carries no signals, and at 2.1 um a
+strap holds two TopVia1 cuts over a rail and one column of the chip's
+TopVia2 cuts. The straps of the two nets stand 2.4 um apart.
 
-The limit is 3% of the supply on each rail, 36 mV at 1.2 V. We check the drop
-for the flow's vectorless estimate, 303 mA a net at the slow corner, and a
-hot spot of three times the average density. The current of a cell flows
+The limit is 3% of the supply on each rail, 32.4 mV at the slow corner's
+1.08 V. We check the drop for the flow's vectorless estimate at 150 MHz, 360
+mA a net at the slow corner, and a hot spot of three times the average
+density. The current of a cell flows
 along its rail to the nearest stacks, up the stacks to TopMetal1 and along
 the strap to the nearest crossing, so three terms add up.
 
-- The core's average density is 303 mA over 2.38 mm2, 0.13 uA/um2. A rail
-  serves 7.56 um of height, so it takes 3.0 uA/um at the hot spot. Fed by
-  stacks 9.0 um apart, it drops ``j r s**2 / 8`` = 0.01 mV midway.
-- A stack carries 3.0 uA/um over 9.0 um, 27 uA, and drops 1.1 mV through its
-  42 ohm.
-- A strap collects a column 9.0 um wide, 3.5 uA/um at the hot spot. With
-  0.010 ohm/um between crossings 100 um apart it drops 0.04 mV.
+- The core's average density is 360 mA over 2.38 mm2, 0.15 uA/um2. A rail
+  serves 7.56 um of height, so it takes 3.4 uA/um at the hot spot. Fed by
+  stacks 4.5 um apart, it drops ``j r s**2 / 8`` under 0.01 mV midway.
+- A stack carries 3.4 uA/um over 4.5 um, 15 uA, and drops 0.64 mV through
+  its 42 ohm.
+- A strap collects a column 9.0 um wide, 4.1 uA/um at the hot spot. With
+  0.010 ohm/um between crossings 100 um apart it drops 0.05 mV.
 
-The sum, 1.2 mV, is 0.11% of 1.08 V. The estimate itself reads 0.34% on
-``VDD`` and 0.81% on ``VSS`` when fed at the crossings (``make
+The sum, 0.7 mV, is 0.07% of 1.08 V. The estimate itself reads 0.19% on
+``VDD`` and 0.26% on ``VSS`` when fed at the crossings (``make
 power-em-vectorless``), because its activity of 0.2 on every input makes some
 spots far denser than three times the average. On the workload, sign-off
-reads 0.31 mV (0.026%) on ``VDD`` and 0.34 mV (0.028%) on ``VSS``.
+reads 0.222 mV (0.019%) on ``VDD`` and 0.202 mV (0.017%) on ``VSS``.
 
 .. list-table:: Currents of one net
    :header-rows: 1
@@ -889,28 +900,28 @@ reads 0.31 mV (0.026%) on ``VDD`` and 0.34 mV (0.028%) on ``VSS``.
      - Workload
      - Vectorless estimate
    * - Power, corner
-     - 48.3 mW, typical, 1.20 V
-     - 328 mW, slow, 1.08 V
+     - 53.7 mW, typical, 1.20 V
+     - 389 mW, slow, 1.08 V
    * - Current of one net
-     - 40.2 mA
-     - 303 mA
+     - 44.7 mA
+     - 360 mA
    * - One TopMetal1 strap, average (171 of each net)
-     - 0.24 mA
-     - 1.8 mA
+     - 0.26 mA
+     - 2.1 mA
    * - One crossing with the chip's TopMetal2, average (2,565 of ``VSS``)
-     - 0.016 mA
-     - 0.12 mA
+     - 0.017 mA
+     - 0.14 mA
    * - One crossing, worst
-     - 0.050 mA
-     - 2.5 mA
+     - 0.057 mA
+     - 3.5 mA
    * - Static drop, worse rail
-     - 0.34 mV (0.028%)
-     - 8.7 mV (0.81%)
+     - 0.22 mV (0.019%)
+     - 2.8 mV (0.26%)
 
 The workload column comes from sign-off's power and IR checks, the estimate
 column from ``make power-em-vectorless``, which repeats the flow's estimate in
 openroad on the final layout, fed at the chip grid's crossings, and writes the
-solver's currents (``make signoff`` at ``cad047c`` for both).
+solver's currents (``make signoff`` at ``a6c62e3`` for both).
 
 The electromigration limits are those of the SG13G2 Process Specification
 (section 2.15, Maximum Current Densities, for 11 years at 105 C). We compare
@@ -929,57 +940,46 @@ currents of both runs).
    * - Metal1 rail
      - 0.44 um
      - 1 mA/um
-     - 0.037 mA, 11.8
-     - 0.467 mA, 0.94
+     - 0.040 mA, 11.0
+     - 0.301 mA, 1.46
    * - Metal4, SRAM supply pin
      - 2.81 um
      - 2 mA/um
-     - 0.0024 mA, 2,400
-     - 0.089 mA, 63
-   * - Metal5 strap
+     - 0.0025 mA, 2,200
+     - 0.13 mA, 45
+   * - Metal5 strap or bridge
      - 1.0 um
      - 2 mA/um
-     - 0.0010 mA, 1,900
-     - 0.052 mA, 39
+     - 0.0049 mA, 410
+     - 0.38 mA, 5.2
    * - TopMetal1 strap
      - 2.1 um
      - 15 mA/um
-     - 0.035 mA, 890
-     - 1.6 mA, 19
+     - 0.039 mA, 800
+     - 2.7 mA, 11.8
    * - Via1 to Via4 of a stack
      - 2 cuts
      - 0.4 mA a cut
-     - 0.0080 mA, 100
-     - 0.52 mA, 1.5
+     - 0.0049 mA, 160
+     - 0.29 mA, 2.7
    * - TopVia1 of a stack
      - 2 cuts
      - 1.4 mA a cut
-     - 0.0080 mA, 350
-     - 0.52 mA, 5.4
+     - 0.0098 mA, 290
+     - 0.77 mA, 3.6
    * - TopVia2, the chip's, one crossing
      - 5 cuts
      - 10 mA a cut
-     - 0.050 mA, 1,000
-     - 2.5 mA, 20
+     - 0.057 mA, 880
+     - 3.5 mA, 14.3
 
-On the workload every element keeps a margin of 11.8 or more. In release 1.1,
-at the estimate, every element held the limit but one ``VSS`` rail segment,
-beside the stack at (748.08, 1273.86) um, which carried 0.467 mA (1.06
-mA/um). Two of the correlator's product registers (``u_gi_corr.b_add_q[14]``
-and ``[15]``, 0.435 and 0.413 mA at the estimate) face each other across
-that rail, and the current of both gathers at the pin finger nearest the
-stack, so no spacing of the stacks that TopMetal1 allows brought that
-segment under the limit. Release 1.0 had 83 rail segments over the limit, up
-to 2.0 mA/um.
-
-Release 1.2 adds, in metal only, two stacks from that rail up to Metal5
-between the registers and a 1.0 um Metal5 strap over the rail that joins
-them to the full stacks on either side (``eco/grid_em.tcl``, run record
-*Rail stacks under the product registers for release 1.2*). The stacks stand
-where every layer keeps its spacing to the routed signal wires, so none of
-them moves. At the estimate the segment then carries 0.247 mA, and the worst
-Metal1 segment of the block is 0.425 mA (margin 1.03), on the same rail
-west of the registers, where signal wires leave no room for a stack.
+On the workload every element keeps a margin of 11.0 or more. At the
+estimate the worst element is a ``VSS`` rail segment at (702.25, 1281.42)
+um beside the correlator's product registers, with a margin of 1.46. The
+first 2.0 layout, on release 1.1's grid design, put 13 rail segments over
+the limit at 150 MHz (up to 0.535 mA). Release 1.2 held 0.425 mA at 137 MHz only after its
+metal-only grid change, release 1.1 had one segment over the limit, and 1.0
+had 83, up to 2.0 mA/um.
 
 Speed grade of release 2.0
 --------------------------
@@ -1083,7 +1083,49 @@ the paths ask for:
    closes in exactly four.
 
 The grid is designed again for the current at the grade (Power grid), and
-the hand-off views carry the derate in every arc (:doc:`integration`).
+the delay arcs of the hand-off views carry the derate (:doc:`integration`).
+
+What the grade took
+~~~~~~~~~~~~~~~~~~~
+
+The first step sufficed for every group of paths. Synthesized and laid out
+at 6.667 ns, the unchanged RTL met the grade at sign-off with setup +0.132
+ns and hold +0.116 ns, and by ``make grade-timing`` only the window's update
+into the correlation SRAMs stayed under +0.2 ns (+0.065 ns, against +0.324
+ns on their reads). The symbol memory inputs came to +0.203 ns, the window's
+CORDIC to +0.294 ns, and the tap loop to +0.452 ns. So the second step, the
+clock schedule of the correlation SRAMs, was taken (Clock tree), and no
+pipeline change was needed: ``rtl/`` is release 1.2's RTL, unit for unit,
+and the testbench of 1.2 passes on it unchanged. The equivalence checker
+proves the placed netlist equal to that RTL in CI, and sign-off proves the
+final netlist equal to the synthesized one and to the RTL.
+
+.. list-table:: Release 2.0 at 6.667 ns, ``make signoff`` at ``a6c62e3``
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup, slow corner, functional mode
+     - +0.265 ns, a correlation SRAM's read into ``u_window.captured``
+   * - Hold, fast corner
+     - +0.106 ns, ``sym_data[47]`` into its answer register
+   * - Removal, fast corner
+     - +0.111 ns (``presetn`` in shift mode), +0.390 ns (functional mode)
+   * - Tap loop
+     - +0.463 ns to the tap registers, +0.281 ns in the corrector
+   * - Insertion delay, slow / fast
+     - 2.045 / 0.847 ns
+   * - Cells after synthesis
+     - 41,044
+   * - Start utilization in the frozen core
+     - 46.5% (DR28)
+   * - Workload power, typical corner
+     - 53.7 mW
+
+The ECO stage on the routed database repairs setup to a margin of 0.25 ns,
+because sign-off read the window's update 0.04 ns below the stage's own
+timing (``flow/settings.tcl``). On the layout of ``a6c62e3`` it took the
+worst path from +0.114 to +0.243 ns by its own timing in one round.
 
 Budgets
 -------
