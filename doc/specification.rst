@@ -1112,7 +1112,7 @@ final netlist equal to the synthesized one and to the RTL.
    * - Removal, fast corner
      - +0.111 ns (``presetn`` in shift mode), +0.390 ns (functional mode)
    * - Tap loop
-     - +0.463 ns to the tap registers, +0.281 ns in the corrector
+     - +0.463 ns to the tap registers, +0.273 ns in the corrector
    * - Insertion delay, slow / fast
      - 2.045 / 0.847 ns
    * - Cells after synthesis
