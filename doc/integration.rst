@@ -64,7 +64,7 @@ same clock. The insertion delay from the pin to any register or SRAM clock
 pin of the block is at most 2.7 ns at the slow corner. The table gives the
 largest delay of the routed block at both corners, for that balancing.
 
-.. list-table:: Clock insertion delay, final layout of commit ``c14f521``
+.. list-table:: Clock insertion delay, final layout of commit ``a6c62e3``
    :header-rows: 1
 
    * - Clock
@@ -72,13 +72,18 @@ largest delay of the routed block at both corners, for that balancing.
      - Slow (1.08 V, 125 C), earliest / mean / latest
      - Fast (1.32 V, -40 C), earliest / mean / latest
    * - ``clk``
-     - 5,788, the six SRAMs among them
-     - 1.442 / 1.521 / 1.601 ns
-     - 0.624 / 0.657 / 0.691 ns
+     - 5,458, the six SRAMs among them
+     - 1.530 / 1.615 / 2.045 ns
+     - 0.635 / 0.687 / 0.847 ns
    * - ``pclk``
-     - 620
-     - 0.839 / 0.865 / 0.881 ns
-     - 0.332 / 0.356 / 0.366 ns
+     - 624
+     - 0.792 / 0.818 / 0.836 ns
+     - 0.321 / 0.344 / 0.359 ns
+
+The latest ``clk`` pins are the window registers that the block's clock
+schedule delays on purpose (specification, Clock tree). The mean, which the
+chip balances against, is 0.02 ns below release 1.2's 1.635 ns at the slow
+corner, so a chip tree balanced for 1.2 stays within 0.1 ns.
 
 The figures are the late arrival of the rising edge with the 5% derate, from
 the insertion delay reports that ``make views`` writes

@@ -619,15 +619,15 @@ the write (``u_window.captured`` through the update ``word + rnd(v - word,
 k)`` to ``A_DIN``) had +0.065 ns on the first layout, and the read of the
 same macros into ``u_window.captured`` +0.32 ns. The correlation SRAMs
 therefore take their clock about 0.13 ns after the ungated registers at the
-slow corner, through one ``sg13g2_buf`` ahead of each clock pin (1.611 to
-1.622 ns, against a register mean of 1.615 ns). A later SRAM clock alone was
+slow corner, through one ``sg13g2_buf`` ahead of each clock pin (1.672 to
+1.726 ns on the routed layout, against a register mean of 1.615 ns). A later SRAM clock alone was
 spent by the hold repair, which padded the SRAMs' 0.33 to 0.40 ns hold at
 ``A_DIN`` on the part of the write path that the result shares with the
 incoming sample. So the registers that reach the write data through its last
 multiplexer alone (``u_window.w2_v``, ``w2_first`` and the ``leak_delay``
 line) take their clock about 0.40 ns later still, through short buffer
-chains on their leaf nets (1.90 to 2.05 ns). The history SRAMs stay at the
-tree's own depth (1.487 and 1.494 ns), because their read already has the
+chains on their leaf nets (up to 2.045 ns). The history SRAMs stay at the
+tree's own depth (1.550 and 1.590 ns), because their read already has the
 smaller slack, and an earlier clock would cost address hold. The clock tree
 stage adds these buffers after the tree is built and before the timing
 repair, keeps them from repair, and takes only cells that leave no slower

@@ -82,3 +82,27 @@ Not covered
 The figures use the parasitics that ``make views`` extracts, not sign-off's.
 The clock gates' own clock pins are not among the pins, since they are not
 registers, and only the late arrival is reported.
+
+Release 2.0
+-----------
+
+Layout of commit ``a6c62e3``, from ``make signoff SIGNOFF_ARGS=--record`` on
+a clean build (``build/flow/views/insertion_delay_slow.rpt`` and
+``insertion_delay_fast.rpt``). The latest ``clk`` pins are now the window's
+registers that the clock schedule delays by about 0.40 ns (specification,
+Clock tree), and the correlation SRAMs' clock pins lie after the register
+mean. Both corners stay within 2.7 ns.
+
+.. code-block:: text
+
+   insertion_delay: slow clk 5458 pins, min 1.530 mean 1.615 max 2.045 ns at u_window.w2_v[7]$_DFF_PP0_/CLK
+   insertion_delay: slow pclk 624 pins, min 0.792 mean 0.818 max 0.836 ns at u_cdc.held_cfg[146]$_DFF_P_/CLK
+     clk       1.590 ns  u_logger.g_ram[0].u_ram.u_macro/A_CLK
+     clk       1.550 ns  u_logger.g_ram[1].u_ram.u_macro/A_CLK
+     clk       1.672 ns  u_window.g_ram[0].u_ram.u_macro/A_CLK
+     clk       1.726 ns  u_window.g_ram[1].u_ram.u_macro/A_CLK
+     clk       1.706 ns  u_window.g_ram[2].u_ram.u_macro/A_CLK
+     clk       1.686 ns  u_window.g_ram[3].u_ram.u_macro/A_CLK
+   insertion_delay: fast clk 5458 pins, min 0.635 mean 0.687 max 0.847 ns at u_window.w2_v[7]$_DFF_PP0_/CLK
+   insertion_delay: fast pclk 624 pins, min 0.321 mean 0.344 max 0.359 ns at u_cdc.held_cfg[146]$_DFF_P_/CLK
+   insertion_delay: PASS at both corners
