@@ -225,6 +225,26 @@ beside this file.
      - 0
      - 0
      - 2,445,031 (die)
+   * - :doc:`grade_2_0`, release 1.2's layout timed at 6.667 ns
+       (``make grade-timing``)
+     - ``ed509ed``
+     - routed (timing only)
+     - -0.460 (views' parasitics)
+     - 172 endpoints below zero
+     -
+     - 0
+     - 0
+     - 2,445,031 (die)
+   * - :doc:`grade_2_0`, first layout of 2.0: 1.2's RTL synthesized and
+       laid out at 6.667 ns, ``build/so_g20a``
+     - ``c619b91``
+     - sign-off partial (slack, electrical pass)
+     - +0.132 (func setup)
+     - 0
+     - +0.116
+     - 0
+     - 0 (router)
+     - 2,445,031 (die)
    * - :doc:`clock_schedule_2_0`, 6.667 ns, ``build/so_clk7`` and
        ``build/so_clk7_clocks``
      - ``7342166``
@@ -243,6 +263,25 @@ beside this file.
      - +0.080 (func setup)
      - 0
      - +0.115 (shift removal), +0.120 (func hold)
+     - 0
+     - 0
+     - 2,445,031 (die)
+   * - :doc:`release_2_0`, clock schedule and grid together, ECO margin
+       0.1 ns, ``build/so_main1``
+     - ``dce0d22``
+     - sign-off partial (slack, electrical, clocks pass)
+     - +0.077 (func setup)
+     - 0
+     - +0.106
+     - 0
+     - 0 (router)
+     - 2,445,031 (die)
+   * - :doc:`release_2_0`, ``make signoff SIGNOFF_ARGS=--record``
+     - ``a6c62e3``
+     - sign-off pass (30 passed); every own check passes
+     - +0.265 (func setup), +0.419 (shift setup)
+     - 0
+     - +0.106 (func hold), +0.111 (shift removal)
      - 0
      - 0
      - 2,445,031 (die)
