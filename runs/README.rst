@@ -285,3 +285,12 @@ beside this file.
      - 0
      - 0
      - 2,445,031 (die)
+   * - :doc:`release_2_0`, clean checkout, ``make signoff`` and ``--release``
+     - ``586e7c8`` (design of ``a6c62e3``)
+     - release pass (31 passed); every own check passes
+     - +0.265 (func setup), +0.419 (shift setup)
+     - 0
+     - +0.106 (func hold), +0.111 (shift removal)
+     - 0
+     - 0
+     - 2,445,031 (die)

@@ -72,3 +72,29 @@ late registers (DR30). The goal ``period_ns`` at most 6.667 passes.
 
 Not run in this record: the kit's extra DRC rules and density (as in every
 release, over 10,000 cells), and a crosstalk analysis.
+
+Release run
+-----------
+
+A clean checkout of ``586e7c8`` (the design of ``a6c62e3``; the commits
+between change documents and records only), with an empty build folder,
+ran ``make signoff`` and then ``signoff run signoff/iqc.toml --release -j 8
+--out build/release``.
+
+.. code-block:: text
+
+   make signoff:      SIGNOFF PASS iqc: 31 passed; not applicable: frozen, rebuilt, levels
+   own checks:        13 of 13 pass (bench_long 354 s, bench_taps 616 s)
+   signoff --release: SIGNOFF PASS iqc: 31 passed; not applicable: frozen, rebuilt, levels
+                      release true, nothing left unrun
+   figures: synth_cells=41044 cell_area_um2=8.1065e+05 wire_length_um=2.9373e+06
+     power_mw=53.696 period_ns=6.667 setup_slack_ns=0.26488 hold_slack_ns=0.10613
+
+Every figure equals the record run's, which the record check confirms. The
+three mutant rows of ``tb/pending`` are project keys, which the lock's
+pending row allows; no locked check is open.
+
+CI (``make check``) in a fresh clone of ``a6c62e3`` with an empty home
+folder passed its seven steps in 1,273 s: function 734 s, flow 372 s, place
+check 74 s, equivalence 16 s, early sign-off 62 s, floorplan 13 s, scan shift
+2 s.
