@@ -298,8 +298,13 @@ module iqc_gi_corr
   assign tag_valid = sym_req_valid;
   assign tag_branch = sym_req_branch;
 
-  // Sample wait for the answer, cycles c + 3 to c + 7
+  // Sample wait for the answer, cycles c + 3 to c + 7. The request is
+  // written in place into one of four entries in turn and read into the
+  // sample register when its entry's turn comes round again, so only one
+  // entry is clocked in a cycle. The sample stays a register because it
+  // starts the product paths.
   localparam int WAIT_STAGES = 5;
+  localparam int WAIT_ENTRIES = WAIT_STAGES - 1;
 
   typedef struct packed {
     logic        valid;
@@ -312,23 +317,60 @@ module iqc_gi_corr
     logic [4:0]  win_scale;
   } waiting_t;
 
-  waiting_t [WAIT_STAGES-1:0] waiting;
+  waiting_t                        request;
+  logic [$clog2(WAIT_ENTRIES)-1:0] turn;
+  waiting_t [WAIT_ENTRIES-1:0]     entries;
+  waiting_t                        sample;
+
+  assign request.valid = sym_req_valid;
+  assign request.branch = sym_req_branch;
+  assign request.x_i = sym_req_data[11:0];
+  assign request.x_q = sym_req_data[23:12];
+  assign request.kind = request_kind;
+  assign request.position = request_position;
+  assign request.write_ok = request_write_ok;
+  assign request.win_scale = request_win_scale;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      waiting <= '0;
+      turn <= '0;
+    end else if (turn == WAIT_ENTRIES - 1) begin
+      turn <= '0;
     end else begin
-      waiting[0].valid <= sym_req_valid;
-      waiting[0].branch <= sym_req_branch;
-      waiting[0].x_i <= sym_req_data[11:0];
-      waiting[0].x_q <= sym_req_data[23:12];
-      waiting[0].kind <= request_kind;
-      waiting[0].position <= request_position;
-      waiting[0].write_ok <= request_write_ok;
-      waiting[0].win_scale <= request_win_scale;
-      for (int s = 1; s < WAIT_STAGES; s++) begin
-        waiting[s] <= waiting[s-1];
+      turn <= turn + 1'b1;
+    end
+  end
+
+  for (genvar e = 0; e < WAIT_ENTRIES; e++) begin : g_waiting
+    logic     enable;
+    logic     gated_clk;
+    waiting_t entry;
+
+    assign enable = turn == e;
+
+    iqc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (enable),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry <= '0;
+      end else begin
+        entry <= request;
       end
+    end
+
+    assign entries[e] = entry;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample <= '0;
+    end else begin
+      sample <= entries[turn];
     end
   end
 
@@ -415,7 +457,6 @@ module iqc_gi_corr
   // used as it is, even when it is missing. Such a term reaches only the
   // running sum of a window that the missing answer spoils, and the next
   // clear overwrites that sum.
-  waiting_t            sample;
   logic                lost;
   left_t               x_operand;
   logic [BRANCHES-1:0] missing_spoiled;
@@ -424,7 +465,6 @@ module iqc_gi_corr
   logic                write;
   logic                complete_next;
 
-  assign sample = waiting[WAIT_STAGES-1];
   assign lost = sample.valid & ~answer_valid;
   assign x_operand = left_operand(sample.x_i, sample.x_q);
 
