@@ -2,8 +2,8 @@
 //
 // The corrected sample is multiplied by C + jS of its phase. P4 reduces the
 // Booth partial products to carry-save, P5 adds them, rounds by 2**13 and
-// saturates to 14 bits, and the result then waits until P9, where it is loaded
-// into the output register of its branch.
+// saturates to 14 bits, and the result then waits in its branch's entry until
+// P9, where it is loaded into the output register of its branch.
 module iqc_derotator
   import iqc_pkg::*;
 (
@@ -202,8 +202,7 @@ module iqc_derotator
   // P6 to P8: the result waits for the fixed latency
   localparam int WAIT = 4;
 
-  logic [WAIT-1:0]             wait_valid;
-  logic [WAIT-1:0][1:0][13:0]  wait_result;
+  logic [WAIT-1:0] wait_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -216,20 +215,18 @@ module iqc_derotator
     end
   end
 
-  // Each result stage is clocked only for a valid sample
-  for (genvar n = 0; n < WAIT; n++) begin : g_wait
+  // Each branch's result waits in an entry of its own, written in its P5
+  // slot and read in its P9 slot. The slots repeat every four cycles, which
+  // is WAIT, so the next result of the branch replaces the entry only after
+  // it has been read.
+  logic [BRANCHES-1:0][1:0][13:0] wait_result;
+
+  for (genvar b = 0; b < BRANCHES; b++) begin : g_wait
     logic             enable;
     logic             gated_clk;
-    logic [1:0][13:0] data;
     logic [1:0][13:0] result;
 
-    if (n == 0) begin : g_first
-      assign enable = p5_valid;
-      assign data = p5_result;
-    end else begin : g_next
-      assign enable = wait_valid[n-1];
-      assign data = wait_result[n-1];
-    end
+    assign enable = p5_valid & (p5_branch == 2'(b));
 
     iqc_clock_gate u_gate (
       .clk         (clk),
@@ -242,11 +239,11 @@ module iqc_derotator
       if (!rst_n) begin
         result <= '0;
       end else begin
-        result <= data;
+        result <= p5_result;
       end
     end
 
-    assign wait_result[n] = result;
+    assign wait_result[b] = result;
   end
 
   // P9: output registers, one bank a branch
@@ -288,8 +285,8 @@ module iqc_derotator
         bank_i <= '0;
         bank_q <= '0;
       end else begin
-        bank_i <= wait_result[WAIT-1][0];
-        bank_q <= wait_result[WAIT-1][1];
+        bank_i <= wait_result[b][0];
+        bank_q <= wait_result[b][1];
       end
     end
 
