@@ -81,8 +81,27 @@ module iqc_window
     );
 
     // The read access takes most of the period, so the data goes straight
-    // into a register.
+    // into a register. The register loads only in the cycle after a read,
+    // because every user of it follows a read of its SRAM.
+    logic read_done;
+    logic capture_clk;
+
     always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_done <= 1'b0;
+      end else begin
+        read_done <= ram_select[b] & ~ram_write[b];
+      end
+    end
+
+    iqc_clock_gate u_capture_gate (
+      .clk         (clk),
+      .enable      (read_done),
+      .test_enable (scan_en),
+      .gated_clk   (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk or negedge rst_n) begin
       if (!rst_n) begin
         captured[b] <= '0;
       end else begin
