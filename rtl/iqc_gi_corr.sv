@@ -79,17 +79,37 @@ module iqc_gi_corr
   logic [14:0] guard_slot;
   logic        corr_en_slot;
   logic [4:0]  win_scale_slot;
+  logic        slot_enable;
+  logic        slot_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       restart_slot <= 1'b0;
       period_slot <= (17'd1 << CFG_DEFAULT.nlog2) + 17'(CFG_DEFAULT.guard);
+    end else begin
+      restart_slot <= cfg_restart;
+      period_slot <= (17'd1 << cfg.nlog2) + 17'(cfg.guard);
+    end
+  end
+
+  // A new guard comes with cfg_restart, in the cycle that cfg first holds
+  // it, so only the other two fields are compared. The period is left on
+  // the free clock because its adder has too little slack for a gate.
+  assign slot_enable = cfg_restart | (cfg.corr_en != corr_en_slot) | (cfg.win_scale != win_scale_slot);
+
+  iqc_clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (slot_enable),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk or negedge rst_n) begin
+    if (!rst_n) begin
       guard_slot <= CFG_DEFAULT.guard;
       corr_en_slot <= CFG_DEFAULT.corr_en;
       win_scale_slot <= CFG_DEFAULT.win_scale;
     end else begin
-      restart_slot <= cfg_restart;
-      period_slot <= (17'd1 << cfg.nlog2) + 17'(cfg.guard);
       guard_slot <= cfg.guard;
       corr_en_slot <= cfg.corr_en;
       win_scale_slot <= cfg.win_scale;
@@ -225,7 +245,19 @@ module iqc_gi_corr
   // Branch timing registers, clocked on the branch's samples. A restart
   // marks every bank stale instead of loading it, so a bank is read as the
   // start state until its branch's next sample writes it.
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic stale_enable;
+  logic stale_clk;
+
+  assign stale_enable = restart_slot | (stale != '0);
+
+  iqc_clock_gate u_stale_gate (
+    .clk         (clk),
+    .enable      (stale_enable),
+    .test_enable (scan_en),
+    .gated_clk   (stale_clk)
+  );
+
+  always_ff @(posedge stale_clk or negedge rst_n) begin
     if (!rst_n) begin
       stale <= '0;
     end else begin
@@ -270,6 +302,8 @@ module iqc_gi_corr
   logic [7:0] request_position;
   logic       request_write_ok;
   logic [4:0] request_win_scale;
+  logic       request_enable;
+  logic       request_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -278,20 +312,36 @@ module iqc_gi_corr
       sym_req_data <= '0;
       tag_log <= 1'b0;
       request_kind <= KIND_NONE;
-      request_position <= '0;
       request_write_ok <= 1'b0;
-      request_win_scale <= '0;
     end else begin
       sym_req_valid <= x_valid;
       tag_log <= x_valid & ~gap_sample & (current.position == '0);
       request_kind <= x_valid ? kind : KIND_NONE;
-      request_position <= window_position;
       request_write_ok <= write_ok;
-      request_win_scale <= win_scale_slot;
       if (x_valid) begin
         sym_req_branch <= x_branch;
         sym_req_data <= {x_q, x_i};
       end
+    end
+  end
+
+  // Position and scale of the request, clocked when they change
+  assign request_enable = (window_position != request_position) | (win_scale_slot != request_win_scale);
+
+  iqc_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (request_enable),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_position <= '0;
+      request_win_scale <= '0;
+    end else begin
+      request_position <= window_position;
+      request_win_scale <= win_scale_slot;
     end
   end
 
@@ -479,11 +529,23 @@ module iqc_gi_corr
   assign write = (sample.kind == KIND_WINDOW) & sample.write_ok & ~missing_spoiled_next;
   assign complete_next = (sample.position == '0) ? write : complete[sample.branch] & write;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic spoiled_enable;
+  logic spoiled_clk;
+
+  assign spoiled_enable = sample.valid & (sample.kind != KIND_NONE);
+
+  iqc_clock_gate u_spoiled_gate (
+    .clk         (clk),
+    .enable      (spoiled_enable),
+    .test_enable (scan_en),
+    .gated_clk   (spoiled_clk)
+  );
+
+  always_ff @(posedge spoiled_clk or negedge rst_n) begin
     if (!rst_n) begin
       missing_spoiled <= '0;
       complete <= '0;
-    end else if (sample.valid && sample.kind != KIND_NONE) begin
+    end else begin
       missing_spoiled[sample.branch] <= missing_spoiled_next;
       if (sample.kind == KIND_WINDOW) begin
         complete[sample.branch] <= complete_next;
@@ -510,10 +572,22 @@ module iqc_gi_corr
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic answer_err_enable;
+  logic answer_err_clk;
+
+  assign answer_err_enable = answer_valid & ~sample.valid;
+
+  iqc_clock_gate u_answer_err_gate (
+    .clk         (clk),
+    .enable      (answer_err_enable),
+    .test_enable (scan_en),
+    .gated_clk   (answer_err_clk)
+  );
+
+  always_ff @(posedge answer_err_clk or negedge rst_n) begin
     if (!rst_n) begin
       answer_err <= '0;
-    end else if (answer_valid && !sample.valid && answer_err != 16'hffff) begin
+    end else if (answer_err != 16'hffff) begin
       answer_err <= answer_err + 16'd1;
     end
   end
@@ -545,6 +619,8 @@ module iqc_gi_corr
   term_t      b_add_q;
   term_t      b_remove_i;
   term_t      b_remove_q;
+  logic       b_enable;
+  logic       b_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -553,8 +629,6 @@ module iqc_gi_corr
       b_kind <= KIND_NONE;
       b_write <= 1'b0;
       b_last <= 1'b0;
-      b_position <= '0;
-      b_win_scale <= '0;
       b_add_i <= '0;
       b_add_q <= '0;
       b_remove_i <= '0;
@@ -565,12 +639,30 @@ module iqc_gi_corr
       b_kind <= sample.kind;
       b_write <= write;
       b_last <= write & (sample.position == 8'd255) & complete_next;
-      b_position <= sample.position;
-      b_win_scale <= sample.win_scale;
       b_add_i <= split_term(add.re);
       b_add_q <= split_term(add.im);
       b_remove_i <= split_term(remove.re);
       b_remove_q <= split_term(remove.im);
+    end
+  end
+
+  // Position and scale of the B stage, clocked when they change
+  assign b_enable = (sample.position != b_position) | (sample.win_scale != b_win_scale);
+
+  iqc_clock_gate u_b_gate (
+    .clk         (clk),
+    .enable      (b_enable),
+    .test_enable (scan_en),
+    .gated_clk   (b_clk)
+  );
+
+  always_ff @(posedge b_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      b_position <= '0;
+      b_win_scale <= '0;
+    end else begin
+      b_position <= sample.position;
+      b_win_scale <= sample.win_scale;
     end
   end
 
@@ -642,18 +734,36 @@ module iqc_gi_corr
   logic [1:0] c_branch;
   logic [7:0] c_position;
   logic [4:0] c_win_scale;
+  logic       c_enable;
+  logic       c_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       c_write <= 1'b0;
       c_last <= 1'b0;
       c_branch <= '0;
-      c_position <= '0;
-      c_win_scale <= '0;
     end else begin
       c_write <= b_valid & b_write;
       c_last <= b_valid & b_last;
       c_branch <= b_branch;
+    end
+  end
+
+  // Position and scale of the C stage, clocked when they change
+  assign c_enable = (b_position != c_position) | (b_win_scale != c_win_scale);
+
+  iqc_clock_gate u_c_gate (
+    .clk         (clk),
+    .enable      (c_enable),
+    .test_enable (scan_en),
+    .gated_clk   (c_clk)
+  );
+
+  always_ff @(posedge c_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      c_position <= '0;
+      c_win_scale <= '0;
+    end else begin
       c_position <= b_position;
       c_win_scale <= b_win_scale;
     end
@@ -728,11 +838,20 @@ module iqc_gi_corr
     end
   end
 
+  // Window output. The values stay on the free clock with their hold,
+  // because the scaling leaves them too little slack for a gate.
+  logic win_clk;
+
+  iqc_clock_gate u_win_gate (
+    .clk         (clk),
+    .enable      (c_write),
+    .test_enable (scan_en),
+    .gated_clk   (win_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       win_valid <= 1'b0;
-      win_branch <= '0;
-      win_position <= '0;
       win_v_i <= '0;
       win_v_q <= '0;
       win_last <= 1'b0;
@@ -740,11 +859,19 @@ module iqc_gi_corr
       win_valid <= c_write;
       win_last <= c_last;
       if (c_write) begin
-        win_branch <= c_branch;
-        win_position <= c_position;
         win_v_i <= scaled[0];
         win_v_q <= scaled[1];
       end
+    end
+  end
+
+  always_ff @(posedge win_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      win_branch <= '0;
+      win_position <= '0;
+    end else begin
+      win_branch <= c_branch;
+      win_position <= c_position;
     end
   end
 
