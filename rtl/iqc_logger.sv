@@ -387,6 +387,20 @@ module iqc_logger
                         & ~even_writes & ~odd_writes & ~even_reads & ~odd_reads;
   end
 
+  // Record writes of every branch under one clock gate, open from a log
+  // until the branch's last word is written
+  logic write_enable;
+  logic write_clk;
+
+  assign write_enable = (y_valid & log_here) | (writes_left != '0);
+
+  iqc_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
   // Staging registers, one per branch, a clock gate per word
   logic [BRANCHES-1:0][WORDS-1:0][63:0] staging;
   logic [BRANCHES-1:0][63:0]            first_word;
@@ -482,13 +496,10 @@ module iqc_logger
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge write_clk or negedge rst_n) begin
       if (!rst_n) begin
         writes_left[b] <= '0;
         write_record[b] <= '0;
-        reads_left[b] <= '0;
-        read_record[b] <= '0;
-        staged[b] <= 1'b0;
       end else begin
         if (log_start) begin
           writes_left[b] <= 3'(WORDS);
@@ -496,7 +507,15 @@ module iqc_logger
         end else if (write_grant[b]) begin
           writes_left[b] <= writes_left[b] - 3'd1;
         end
+      end
+    end
 
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        reads_left[b] <= '0;
+        read_record[b] <= '0;
+        staged[b] <= 1'b0;
+      end else begin
         if (restore_start) begin
           reads_left[b] <= 3'(WORDS);
           read_record[b] <= restore_record;
@@ -518,6 +537,21 @@ module iqc_logger
       end
     end
   end
+
+  // Word numbers of the reads in flight. With no branch reading, read_word
+  // is zero, so the registers can only change while a read is left or a
+  // nonzero word is still in them.
+  logic word_enable;
+  logic word_clk;
+
+  assign word_enable = (reads_left != '0) | (r1_word != '0) | (r2_word != '0);
+
+  iqc_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (word_enable),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
 
   // SRAM ports
   for (genvar m = 0; m < 2; m++) begin : g_port
@@ -568,19 +602,25 @@ module iqc_logger
         r1_valid[m] <= 1'b0;
         r1_apb[m] <= 1'b0;
         r1_odd[m] <= 1'b0;
-        r1_word[m] <= '0;
         r2_valid[m] <= 1'b0;
         r2_apb[m] <= 1'b0;
         r2_odd[m] <= 1'b0;
-        r2_word[m] <= '0;
       end else begin
         r1_valid[m] <= apb_grant[m] | ((read_grant[EVEN] | read_grant[ODD]) & ~(restart & (read_odd == restart_odd)));
         r1_apb[m] <= apb_grant[m];
         r1_odd[m] <= read_odd;
-        r1_word[m] <= read_word;
         r2_valid[m] <= r1_valid[m] & ~(restart & ~r1_apb[m] & (r1_odd[m] == restart_odd));
         r2_apb[m] <= r1_apb[m];
         r2_odd[m] <= r1_odd[m];
+      end
+    end
+
+    always_ff @(posedge word_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        r1_word[m] <= '0;
+        r2_word[m] <= '0;
+      end else begin
+        r1_word[m] <= read_word;
         r2_word[m] <= r1_word[m];
       end
     end
