@@ -224,17 +224,36 @@ module iqc_cdc
   assign read_word = held_select[10] ? hist_read_data : {16'd0, corr_read_data};
 
   // Both memories' reads take the same address register
+  logic read_start;
+  logic read_clk;
+
   assign corr_read_address = hist_read_address;
   assign hist_read_memory = corr_read_memory[0];
+  assign read_start = (serve_state == SERVE_IDLE) & serve & (held_kind == KIND_SRAM);
+
+  iqc_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_start),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge handshake_clk_rst_n) begin
+    if (!handshake_clk_rst_n) begin
+      corr_read_memory <= '0;
+      hist_read_address <= '0;
+    end else begin
+      corr_read_memory <= held_select[9:8];
+      hist_read_address <= held_select[7:0];
+    end
+  end
 
   always_ff @(posedge clk or negedge handshake_clk_rst_n) begin
     if (!handshake_clk_rst_n) begin
       serve_state <= SERVE_IDLE;
       acknowledge <= 1'b0;
       corr_read_req <= 1'b0;
-      corr_read_memory <= '0;
       hist_read_req <= 1'b0;
-      hist_read_address <= '0;
       hist_answered <= 1'b0;
     end else begin
       hist_answered <= hist_read_ack;
@@ -244,9 +263,7 @@ module iqc_cdc
             if (held_kind == KIND_SRAM) begin
               serve_state <= SERVE_READ;
               corr_read_req <= ~held_select[10];
-              corr_read_memory <= held_select[9:8];
               hist_read_req <= held_select[10];
-              hist_read_address <= held_select[7:0];
             end else begin
               serve_state <= SERVE_ACKNOWLEDGE;
               acknowledge <= 1'b1;
