@@ -45,17 +45,62 @@ module iqc_window
   localparam int LEAK_DELAY = CORR_LATENCY + 3;
 
   logic [CORR_LATENCY-1:0]           restart_delay;
+  logic [3:0]                        since_restart;
+  logic                              restart_enable;
+  logic                              restart_clk;
   logic [LEAK_DELAY-1:0][2:0]        leak_delay;
+  logic [LEAK_DELAY-1:0][2:0]        leak_next;
+  logic                              leak_enable;
+  logic                              leak_clk;
   logic                              restart_here;
   logic [2:0]                        leak;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Both restart registers move only in the 16 cycles from a restart, and
+  // the delay line is empty again after CORR_LATENCY of them, so the count
+  // clocks the pair. CORR_LATENCY must stay below 16 for this.
+  assign restart_enable = cfg_restart | (since_restart != 4'hf);
+
+  iqc_clock_gate u_restart_gate (
+    .clk         (clk),
+    .enable      (restart_enable),
+    .test_enable (scan_en),
+    .gated_clk   (restart_clk)
+  );
+
+  always_ff @(posedge restart_clk or negedge rst_n) begin
     if (!rst_n) begin
       restart_delay <= '0;
-      leak_delay <= {LEAK_DELAY{CFG_DEFAULT.win_leak}};
     end else begin
       restart_delay <= {restart_delay[CORR_LATENCY-2:0], cfg_restart};
-      leak_delay <= {leak_delay[LEAK_DELAY-2:0], cfg.win_leak};
+    end
+  end
+
+  always_ff @(posedge restart_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      since_restart <= 4'hf;
+    end else if (cfg_restart) begin
+      since_restart <= '0;
+    end else if (since_restart != 4'hf) begin
+      since_restart <= since_restart + 4'd1;
+    end
+  end
+
+  // Leak delay, clocked only when a stage differs from the one before
+  assign leak_next = {leak_delay[LEAK_DELAY-2:0], cfg.win_leak};
+  assign leak_enable = leak_next != leak_delay;
+
+  iqc_clock_gate u_leak_gate (
+    .clk         (clk),
+    .enable      (leak_enable),
+    .test_enable (scan_en),
+    .gated_clk   (leak_clk)
+  );
+
+  always_ff @(posedge leak_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      leak_delay <= {LEAK_DELAY{CFG_DEFAULT.win_leak}};
+    end else begin
+      leak_delay <= leak_next;
     end
   end
 
@@ -129,22 +174,53 @@ module iqc_window
     if (!rst_n) begin
       w1_valid <= 1'b0;
       w1_first <= 1'b0;
+      w2_valid <= 1'b0;
+      w2_first <= 1'b0;
+    end else begin
+      w1_valid <= win_valid;
+      w1_first <= first_window[win_branch];
+      w2_valid <= w1_valid;
+      w2_first <= w1_first;
+    end
+  end
+
+  // The correlator changes its window item only at the edge that raises
+  // win_valid, so each item stage is clocked by the valid before it.
+  logic w1_clk;
+  logic w2_clk;
+
+  iqc_clock_gate u_w1_gate (
+    .clk         (clk),
+    .enable      (win_valid),
+    .test_enable (scan_en),
+    .gated_clk   (w1_clk)
+  );
+
+  iqc_clock_gate u_w2_gate (
+    .clk         (clk),
+    .enable      (w1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (w2_clk)
+  );
+
+  always_ff @(posedge w1_clk or negedge rst_n) begin
+    if (!rst_n) begin
       w1_branch <= '0;
       w1_position <= '0;
       w1_v <= '0;
-      w2_valid <= 1'b0;
-      w2_first <= 1'b0;
+    end else begin
+      w1_branch <= win_branch;
+      w1_position <= win_position;
+      w1_v <= {win_v_q, win_v_i};
+    end
+  end
+
+  always_ff @(posedge w2_clk or negedge rst_n) begin
+    if (!rst_n) begin
       w2_branch <= '0;
       w2_position <= '0;
       w2_v <= '0;
     end else begin
-      w1_valid <= win_valid;
-      w1_first <= first_window[win_branch];
-      w1_branch <= win_branch;
-      w1_position <= win_position;
-      w1_v <= {win_v_q, win_v_i};
-      w2_valid <= w1_valid;
-      w2_first <= w1_first;
       w2_branch <= w1_branch;
       w2_position <= w1_position;
       w2_v <= w1_v;
@@ -182,17 +258,6 @@ module iqc_window
     assign updated[part] = keep_value ? value : sum[24:1];
   end
 
-  // First-window mode, set by a restart and cleared by a complete window
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      first_window <= '1;
-    end else if (restart_here) begin
-      first_window <= '1;
-    end else if (win_valid && win_last) begin
-      first_window[win_branch] <= 1'b0;
-    end
-  end
-
   // Peak search, one branch at a time, in cycles the window leaves free
   logic [BRANCHES-1:0] search_pending;
   logic                search_active;
@@ -207,6 +272,9 @@ module iqc_window
   logic                cordic_busy;
   logic [1:0]          search_next;
   logic [BRANCHES-1:0] window_busy;
+  logic                search_start;
+  logic                search_enable;
+  logic                search_clk;
 
   always_comb begin
     search_next = '0;
@@ -222,8 +290,21 @@ module iqc_window
   end
 
   assign search_read = search_active & ~search_address[8] & ~window_busy[search_branch];
+  assign search_start = ~search_active & ~cordic_busy & (search_pending != '0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The search ends two cycles after its address stops, so s1 and s2 have
+  // settled when search_active falls. Between searches only a complete
+  // window or the start of a search changes these registers.
+  assign search_enable = (win_valid & win_last) | search_start | search_active;
+
+  iqc_clock_gate u_search_gate (
+    .clk         (clk),
+    .enable      (search_enable),
+    .test_enable (scan_en),
+    .gated_clk   (search_clk)
+  );
+
+  always_ff @(posedge search_clk or negedge rst_n) begin
     if (!rst_n) begin
       search_pending <= '0;
     end else begin
@@ -237,7 +318,7 @@ module iqc_window
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge search_clk or negedge rst_n) begin
     if (!rst_n) begin
       search_active <= 1'b0;
       search_branch <= '0;
@@ -439,16 +520,32 @@ module iqc_window
 
   logic [SEEN-1:0] seen_valid;
   logic [SEEN-1:0] seen_held;
+  logic [SEEN-1:0] seen_valid_next;
+  logic [SEEN-1:0] seen_held_next;
+  logic            seen_enable;
+  logic            seen_clk;
   logic [1:0]      in_flight;
   logic            held_in_flight;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Samples come in long runs, so the lines are clocked only when they change
+  assign seen_valid_next = {seen_valid[SEEN-2:0], x_valid};
+  assign seen_held_next = {seen_held[SEEN-2:0], hold[x_branch]};
+  assign seen_enable = (seen_valid_next != seen_valid) | (seen_held_next != seen_held);
+
+  iqc_clock_gate u_seen_gate (
+    .clk         (clk),
+    .enable      (seen_enable),
+    .test_enable (scan_en),
+    .gated_clk   (seen_clk)
+  );
+
+  always_ff @(posedge seen_clk or negedge rst_n) begin
     if (!rst_n) begin
       seen_valid <= '0;
       seen_held <= '0;
     end else begin
-      seen_valid <= {seen_valid[SEEN-2:0], x_valid};
-      seen_held <= {seen_held[SEEN-2:0], hold[x_branch]};
+      seen_valid <= seen_valid_next;
+      seen_held <= seen_held_next;
     end
   end
 
@@ -465,18 +562,7 @@ module iqc_window
 
   // A restart in the last CORR_LATENCY + 1 cycles came after the slot of
   // the window's last position.
-  logic [3:0] since_restart;
-  logic       restart_recent;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      since_restart <= 4'hf;
-    end else if (cfg_restart) begin
-      since_restart <= '0;
-    end else if (since_restart != 4'hf) begin
-      since_restart <= since_restart + 4'd1;
-    end
-  end
+  logic restart_recent;
 
   assign restart_recent = cfg_restart | (since_restart <= 4'(CORR_LATENCY - 1));
 
@@ -490,26 +576,63 @@ module iqc_window
   logic [BRANCHES-1:0]       angle_ready;
   logic                      apply_start;
   logic [9:0]                counted_next;
+  logic                      state_enable;
+  logic                      state_clk;
 
   assign counted_next = counted[x_branch] + 10'd1;
   assign apply_start = x_valid & counting[x_branch] & (counted_next == 10'd1023);
 
+  // The counts have too little setup slack for a gate and stay on clk. The
+  // rest of the branch state changes only on a complete window, a restart,
+  // the angle, or a sample while some branch counts.
+  assign state_enable = (win_valid & win_last) | cfg_restart | restart_here | cordic_done
+                      | (x_valid & (counting != '0));
+
+  iqc_clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (state_enable),
+    .test_enable (scan_en),
+    .gated_clk   (state_clk)
+  );
+
+  // First-window mode, set by a restart and cleared by a complete window
+  always_ff @(posedge state_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_window <= '1;
+    end else if (restart_here) begin
+      first_window <= '1;
+    end else if (win_valid && win_last) begin
+      first_window[win_branch] <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      counting <= '0;
       counted <= '0;
+    end else begin
+      for (int b = 0; b < BRANCHES; b++) begin
+        if (win_valid && win_last && win_branch == 2'(b)) begin
+          counted[b] <= 10'(in_flight);
+        end else if (x_valid && x_branch == 2'(b) && counting[b]) begin
+          counted[b] <= counted_next;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge state_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      counting <= '0;
       dropped <= '0;
       angle_ready <= '0;
     end else begin
       for (int b = 0; b < BRANCHES; b++) begin
         if (win_valid && win_last && win_branch == 2'(b)) begin
           counting[b] <= 1'b1;
-          counted[b] <= 10'(in_flight);
           dropped[b] <= held_in_flight | restart_recent;
           angle_ready[b] <= 1'b0;
         end else begin
           if (x_valid && x_branch == 2'(b) && counting[b]) begin
-            counted[b] <= counted_next;
             dropped[b] <= dropped[b] | hold[b] | cfg_restart;
             if (counted_next == 10'd1023) begin
               counting[b] <= 1'b0;
@@ -532,21 +655,40 @@ module iqc_window
   logic [3:0]  f1_shift;
   logic [3:0]  offset;
   logic [15:0] estimate_turned;
+  logic [3:0]  shift_next;
+  logic        shift_enable;
+  logic        shift_clk;
 
   assign offset = 4'(cfg.nlog2 - 5'd8);
   assign estimate_turned = est[x_branch][15:0] << offset;
+  assign shift_next = offset + 4'(cfg.freq_shift);
+  assign shift_enable = shift_next != f1_shift;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       f1_valid <= 1'b0;
       f1_branch <= '0;
       f1_difference <= '0;
-      f1_shift <= '0;
     end else begin
       f1_valid <= apply_start & angle_ready[x_branch] & ~dropped[x_branch] & ~hold[x_branch] & ~cfg_restart;
       f1_branch <= x_branch;
       f1_difference <= peak_angle[x_branch] - estimate_turned;
-      f1_shift <= offset + 4'(cfg.freq_shift);
+    end
+  end
+
+  // The shift follows the configuration, so it is clocked only when it changes
+  iqc_clock_gate u_shift_gate (
+    .clk         (clk),
+    .enable      (shift_enable),
+    .test_enable (scan_en),
+    .gated_clk   (shift_clk)
+  );
+
+  always_ff @(posedge shift_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      f1_shift <= '0;
+    end else begin
+      f1_shift <= shift_next;
     end
   end
 
