@@ -131,15 +131,35 @@ module iqc_nco
   logic        word_valid;
   logic [19:0] word_offset;
   logic [3:0]  word_shift;
+  logic        shift_enable;
+  logic        shift_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_valid <= 1'b0;
       word_offset <= '0;
-      word_shift <= '0;
     end else begin
       word_valid <= trk_valid & trk_good & cfg.trk_en;
       word_offset <= trk_offset;
+    end
+  end
+
+  // The shift follows the configuration, so it is clocked only when it
+  // changes. The offset comes from a port with too little setup slack for a
+  // gate and stays on clk.
+  assign shift_enable = cfg.trk_shift != word_shift;
+
+  iqc_clock_gate u_shift_gate (
+    .clk         (clk),
+    .enable      (shift_enable),
+    .test_enable (scan_en),
+    .gated_clk   (shift_clk)
+  );
+
+  always_ff @(posedge shift_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_shift <= '0;
+    end else begin
       word_shift <= cfg.trk_shift;
     end
   end
