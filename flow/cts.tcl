@@ -32,7 +32,7 @@ estimate_parasitics -placement
 
 # Later clocks around the correlation SRAMs
 # The SRAMs of each master in sram_clock_delay, and the registers of
-# late_registers, take their clock later by about the delay given. The SRAM
+# late_registers that reach the write data, take their clock later by about the delay given. The SRAM
 # clock pins and the late registers on each leaf net get a chain of buffers
 # from the tree's own family. At each link every cell of clock_delay_buffers
 # is tried in its place. Of those that leave no slower edge at the clock pins
@@ -55,11 +55,10 @@ dict for {master target} $sram_clock_delay {
         dict set delayed [get_full_name $sram] [list pins $pins target $target start [mean_arrival $pins] added 0.0 buffers {}]
     }
 }
+source [file join [file dirname [info script]] write_path.tcl]
 set leaves {}
-foreach pattern $late_registers {
-    foreach pin [get_pins -of_objects [get_cells -hierarchical $pattern] -filter "is_register_clock == 1"] {
-        dict lappend leaves [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
-    }
+foreach pin [get_pins -of_objects [late_clock_registers] -filter "is_register_clock == 1"] {
+    dict lappend leaves [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
 }
 dict for {net pins} $leaves {
     dict set delayed $net [list pins $pins target $late_register_delay start [mean_arrival $pins] added 0.0 buffers {}]

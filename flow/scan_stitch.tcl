@@ -132,13 +132,19 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 }
 dict set chains $bus_chain [u_order [dict get $by_clock pclk] $band]
 
-# A chain that would end on a first stage ends on its last ordinary register instead
+# A chain that would end on a first stage, or on a register of the late clock
+# (late_ends), ends on its last ordinary register instead. A late register
+# there would launch scan_out later than the port's budget counts from.
+if {![info exists late_ends]} {
+    error "scan: late_ends is not set"
+}
 dict for {chain members} $chains {
     for {set index [expr {[llength $members] - 1}]} {$index >= 0} {incr index -1} {
-        if {[[lindex $members $index] getName] ni $first_stages} break
+        set name [[lindex $members $index] getName]
+        if {$name ni $first_stages && $name ni $late_ends} break
     }
     if {$index < 0} {
-        error "scan: chain $chain holds only synchronizer first stages"
+        error "scan: chain $chain holds only synchronizer first stages and late registers"
     }
     set tail [lindex $members $index]
     dict set chains $chain [concat [lreplace $members $index $index] [list $tail]]
@@ -185,4 +191,4 @@ dict for {chain members} $chains {
     puts $report "$chain $clock [llength $members] [[lindex $members 0] getName] [[lindex $members end] getName]"
 }
 close $report
-puts "scan: [dict size $chains] chains stitched, [llength $first_stages] synchronizer first stages kept off the chain ends"
+puts "scan: [dict size $chains] chains stitched, [llength $first_stages] synchronizer first stages and [llength $late_ends] late registers kept off the chain ends"

@@ -83,6 +83,9 @@ set hot_stretch_ma 0.2
 
 # Placement
 set place_density 0.60
+# Fill of the window's write path region (place.tcl), low enough for the
+# buffers and hold cells that repair adds on its nets
+set write_path_density 0.5
 set hold_margin 0.1
 # ECO: sign-off read the window's SRAM write 0.04 ns below the ECO's own
 # timing at 6.667 ns (0.077 against 0.114 ns), and that path moves by up to
@@ -99,6 +102,9 @@ set eco_setup_margin 0.25
 # later still. The SRAMs' hold is then met without delay cells on the part of
 # the write path that the late data shares.
 set sram_clock_delay [dict create $corr_master 0.13]
+# Of these patterns only the registers that reach the write data are delayed
+# (flow/write_path.tcl), which leaves the leak setting's delay line with its
+# last stage alone.
 set late_registers {u_window.w2_v\[* u_window.w2_first* u_window.leak_delay*}
 set late_register_delay 0.40
 set clock_delay_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
