@@ -25,8 +25,8 @@ FINAL_DIR = $(FLOW_BUILD)/final
 LAYOUT_COMMON = flow/settings.tcl flow/load.tcl tools/layout_hooks.tcl
 LAYOUT_HOOKS = FLOW_HOOKS=tools/layout_hooks.tcl
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/pins.tcl flow/scan_insert.tcl flow/pdn.tcl
-PLACE_SCRIPTS = flow/place.tcl flow/macro_registers.tcl flow/scan_stitch.tcl flow/spares.tcl flow/report.tcl flow/ir_estimate.tcl flow/congestion.tcl
-CTS_SCRIPTS = flow/cts.tcl flow/report.tcl flow/ir_estimate.tcl
+PLACE_SCRIPTS = flow/place.tcl flow/write_path.tcl flow/macro_registers.tcl flow/scan_stitch.tcl flow/spares.tcl flow/report.tcl flow/ir_estimate.tcl flow/congestion.tcl
+CTS_SCRIPTS = flow/cts.tcl flow/write_path.tcl flow/report.tcl flow/ir_estimate.tcl
 ROUTE_SCRIPTS = flow/route.tcl flow/clock_report.tcl
 
 .PHONY: synth floorplan place cts route eco gds views check-views check-views-fault check-floorplan check-floorplan-fault
