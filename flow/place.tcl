@@ -12,38 +12,7 @@ source $rc_script
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
-# Write path region
-# A square at the middle of the bounding box of the four SRAMs' write data
-# pins, filled to write_path_density by the update logic, so that other cells
-# and the buffers that repair adds still fit in it
 source [file join [file dirname [info script]] write_path.tcl]
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set write_cells [write_path_cells]
-set write_area 0.0
-foreach cell $write_cells {
-    set master [[sta::sta_to_db_inst $cell] getMaster]
-    set write_area [expr {$write_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
-}
-set xs {}
-set ys {}
-foreach pin [write_data_pins] {
-    set box [[sta::sta_to_db_pin $pin] getBBox]
-    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-set center_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-set center_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-set half [expr {round(sqrt($write_area / $write_path_density) * $dbu / 2)}]
-set region [odb::dbRegion_create $block write_path]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {$center_x - $half}] [expr {$center_y - $half}] [expr {$center_x + $half}] [expr {$center_y + $half}]
-set group [odb::dbGroup_create $region write_path]
-foreach cell $write_cells {
-    $group addInst [sta::sta_to_db_inst $cell]
-}
-puts [format "place: %d write path cells, %.0f um2, in a %.1f um square at (%.1f, %.1f)" \
-    [llength $write_cells] $write_area [expr {2.0 * $half / $dbu}] [expr {double($center_x) / $dbu}] [expr {double($center_y) / $dbu}]]
 
 # Registers on the late clock do not end a scan chain
 set late_ends [lmap cell [late_clock_registers] {[sta::sta_to_db_inst $cell] getName}]

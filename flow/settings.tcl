@@ -83,9 +83,6 @@ set hot_stretch_ma 0.2
 
 # Placement
 set place_density 0.60
-# Fill of the window's write path region (place.tcl), low enough for the
-# buffers and hold cells that repair adds on its nets
-set write_path_density 0.5
 set hold_margin 0.1
 # ECO: sign-off read the window's SRAM write 0.04 ns below the ECO's own
 # timing at 6.667 ns (0.077 against 0.114 ns), and that path moves by up to

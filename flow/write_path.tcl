@@ -3,9 +3,8 @@
 
 # The window computes one write word for all four SRAMs from the read register
 # of the branch in turn, so every bit of it starts at one corner of the die and
-# ends at all four. The cells of that update, found here as the fan-in of the
-# SRAMs' A_DIN pins, are placed in a region at the middle of the four pin rows
-# (place.tcl), which holds every bit's wire to the same length in every layout.
+# ends at all four. The cells of that update are found as the fan-in of the
+# SRAMs' A_DIN pins.
 
 proc write_data_pins {} {
     global corr_master
