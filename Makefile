@@ -7,3 +7,4 @@ include tools/signoff.mk
 include flow/doc.mk
 include flow/power.mk
 include flow/grade.mk
+include tools/power.mk
