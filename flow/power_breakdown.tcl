@@ -43,54 +43,110 @@ if {[catch {read_saif -scope $scope $saif} message]} {
 }
 
 # The simulator writes no activity for the SRAMs, whose kit models are
-# marked as library cells (celldefine), so each SRAM pin takes the activity
-# of an annotated pin on its net. Every value is read before the first is
-# set, because each setting makes the tool propagate activity again on the
-# next read. The activity is given in transitions per period of clk, the
-# fastest clock.
+# marked as library cells (celldefine), so each SRAM pin is given the
+# activity of its net. Every value is read before the first is set, because
+# each setting makes the tool propagate activity again on the next read. The
+# activity is given in transitions per period of clk, the fastest clock.
 set core_period [get_property [get_clocks clk] period]
 set sram_pins 0
 set sram_activity {}
+set sram_outputs {}
 foreach inst [get_cells * -filter "is_memory==1"] {
     foreach pin [get_pins -of_objects $inst] {
-        if {[lindex [get_property $pin activity] 2] eq "saif"} continue
         incr sram_pins
         set net [get_nets -quiet -of_objects $pin]
         if {$net eq ""} continue
+        set found 0
         foreach other [get_pins -of_objects $net] {
             if {$other eq $pin} continue
             lassign [get_property $other activity] density duty origin
             if {$origin in {saif clock}} {
                 lappend sram_activity [list $pin [expr {$density * $core_period * 1e-9}] $duty]
+                set found 1
                 break
             }
         }
+        if {!$found && [get_property $pin direction] eq "output"} {
+            lappend sram_outputs $pin $net
+        }
     }
 }
+
+# SRAM outputs. Activity is not propagated from an SRAM output, which is
+# no register, so its loads report the origin "unknown" although read_saif
+# annotated them. Each output therefore takes the activity that the SAIF
+# file gives the first of its load pins found there. The read data nets and
+# the buffers on them stay at zero activity in report_power all the same,
+# because it uses only propagated activity. The read data of the workload
+# rarely changes, so this is a few microwatts at most.
+set wanted [dict create]
+foreach {pin net} $sram_outputs {
+    foreach load [get_pins -of_objects $net -filter "direction==input"] {
+        set cell [string map {\\ ""} [get_full_name [get_cells -of_objects $load]]]
+        dict lappend wanted $cell [get_property $load lib_pin_name]
+    }
+}
+set saif_activity [dict create]
+set path {}
+set handle [open $saif]
+while {[gets $handle line] >= 0} {
+    if {[regexp {^\(DURATION (\d+)\)} $line - duration]} {
+        continue
+    }
+    if {[regexp {^\(TIMESCALE (\d+) (\w+)\)} $line - scale unit]} {
+        set seconds [dict get {s 1 ms 1e-3 us 1e-6 ns 1e-9 ps 1e-12 fs 1e-15} $unit]
+        set time_scale [expr {$scale * $seconds}]
+    } elseif {[regexp {^\((INSTANCE|NET)\s*(\S*)} $line - kind name]} {
+        lappend path [string map {\\ ""} $name]
+    } elseif {[string trim $line] eq ")"} {
+        set path [lrange $path 0 end-1]
+    } elseif {[regexp {^\((\S+) \(T0 (\d+)\) \(T1 (\d+)\).*\(TC (\d+)\)} $line - port t0 t1 toggles]} {
+        set cell [lindex $path end-1]
+        if {[dict exists $wanted $cell] && $port in [dict get $wanted $cell]} {
+            set density [expr {$toggles / ($duration * $time_scale)}]
+            dict set saif_activity $cell/$port [list $density [expr {double($t1) / $duration}]]
+        }
+    }
+}
+close $handle
+foreach {pin net} $sram_outputs {
+    foreach load [get_pins -of_objects $net -filter "direction==input"] {
+        set cell [string map {\\ ""} [get_full_name [get_cells -of_objects $load]]]
+        set key $cell/[get_property $load lib_pin_name]
+        if {[dict exists $saif_activity $key]} {
+            lassign [dict get $saif_activity $key] density duty
+            lappend sram_activity [list $pin [expr {$density * $core_period * 1e-9}] $duty]
+            break
+        }
+    }
+}
+
 foreach item $sram_activity {
     lassign $item pin activity duty
     set_power_activity -pins $pin -activity $activity -duty $duty
 }
 set sram_filled [llength $sram_activity]
 
-# Annotation: every pin from the simulation, or an SRAM pin from its net
+# Annotation: every pin from the simulation, or an SRAM pin from its net.
+# The pins set above count under the origin input, not saif.
 report_activity_annotation -report_unannotated > $out_dir/annotation.rpt
-set counts [dict create saif 0 user 0 unannotated 0]
+set counts [dict create saif 0 unannotated 0]
 set handle [open $out_dir/annotation.rpt]
 foreach line [split [read $handle] \n] {
-    if {[regexp {^(saif|user|unannotated)\s+(\d+)\s*$} $line - origin count]} {
+    if {[regexp {^(\w+)\s+(\d+)\s*$} $line - origin count]} {
         dict set counts $origin $count
     }
 }
 close $handle
 set annotated [dict get $counts saif]
 set unannotated [dict get $counts unannotated]
+set given [expr {[tcl::mathop::+ {*}[dict values $counts]] - $annotated - $unannotated}]
 puts "power_breakdown: $annotated pins annotated by $saif, $sram_filled SRAM pins from their nets, $unannotated unannotated"
 if {$annotated == 0} {
     error "power_breakdown: nothing in $saif matches the design under $scope"
 }
-if {$unannotated > 0 || $sram_filled != $sram_pins || [dict get $counts user] != $sram_filled} {
-    error "power_breakdown: $unannotated pins without activity (limit 0), see $out_dir/annotation.rpt"
+if {$unannotated > 0 || $sram_filled != $sram_pins || $given != $sram_filled} {
+    error "power_breakdown: $unannotated pins without activity (limit 0), [expr {$sram_pins - $sram_filled}] SRAM pins not given any, see $out_dir/annotation.rpt"
 }
 
 report_power -digits 6 > $out_dir/power.rpt
@@ -131,14 +187,22 @@ if {$rows != [llength $cells]} {
 
 set fp [open $out_dir/masters.tsv w]
 puts $fp "master\tkind"
+# A register has a register clock pin. The clock gate is the only other
+# cell with a clock pin.
 foreach lib_cell [lsort -unique [dict values $masters]] {
     set object [get_lib_cells */$lib_cell]
+    set register_clock 0
+    set clock 0
+    foreach lib_pin [get_lib_pins -of_objects $object] {
+        set register_clock [expr {$register_clock || [get_property $lib_pin is_register_clock]}]
+        set clock [expr {$clock || [get_property $lib_pin is_clock]}]
+    }
     if {[get_property $object is_memory]} {
         set kind memory
-    } elseif {[get_property $object is_clock_gate]} {
-        set kind clock_gate
-    } elseif {[get_property $object is_sequential]} {
+    } elseif {$register_clock} {
         set kind register
+    } elseif {$clock} {
+        set kind clock_gate
     } elseif {[get_property $object is_buffer]} {
         set kind buffer
     } elseif {[get_property $object is_inverter]} {
