@@ -1,5 +1,5 @@
 # Workload power by class, unit and register: the sign-off workload on the
-# final netlist in poppy, then instance power at the typical corner in laypnr
+# final netlist in poppy, then instance power at the typical corner in openroad
 
 POWER_NETLIST ?= $(FLOW_BUILD)/final/final.v
 POWER_BREAKDOWN_DEF ?= $(FLOW_BUILD)/final/final.def
@@ -31,13 +31,21 @@ $(POWER_SAIF): $(POWER_NETLIST) $(CHECK_MODELS) tb/iqc_tb.sv tb/iqc_sizes.svh si
 power-activity: $(POWER_SAIF)
 
 # POWER_RUN runs the power step and the breakdown on the activity file $(1)
-# into the folder $(2)
-POWER_RUN = mkdir -p $(2) && \
-	POWER_OUT=$(2) POWER_SAIF=$(1) POWER_SCOPE=$(POWER_SCOPE) POWER_DEF=$(POWER_BREAKDOWN_DEF) POWER_SDC=$(FLOW_SDC) \
-	    $(LAYOUT_TOOL) -threads $(FLOW_THREADS) -exit flow/power_breakdown.tcl > $(2)/run.log 2>&1 \
-	    || (grep -E "^Error|ERROR|^power_breakdown" $(2)/run.log; exit 1) && \
+# into the folder $(2). The power step runs in openroad, because laypnr's
+# power engine books half the clock-pin internal power of a register
+# (u_window.leak_delay[21]$$_DFF_PP1_: 3.196 uW against 6.446 uW).
+#
+# openroad's read_saif keeps the backslash of an escaped '.' or '$$' in a
+# name, so those cells would match nothing. The names go unescaped into a
+# copy in $(2), with '\[' and '\]' left as they are. A missing file stays
+# missing, for the power step to report.
+POWER_RUN = rm -rf $(2) && mkdir -p $(2) && \
+	(test ! -e $(1) || sed -e 's/\\\././g' -e 's/\\\$$/$$/g' $(1) > $(2)/activity.saif) && \
+	POWER_OUT=$(2) POWER_SAIF=$(2)/activity.saif POWER_SCOPE=$(POWER_SCOPE) POWER_DEF=$(POWER_BREAKDOWN_DEF) \
+	    POWER_SDC=$(FLOW_SDC) $(CHECK_TOOL) -no_init -threads $(FLOW_THREADS) -exit flow/power_breakdown.tcl \
+	    > $(2)/run.log 2>&1 || (grep -E "^Error|ERROR|^power_breakdown" $(2)/run.log; exit 1) && \
 	grep "^power_breakdown" $(2)/run.log && \
-	$(PYTHON) flow/power_breakdown.py $(2) --saif $(1) --scope $(POWER_SCOPE) --period-ns $(POWER_PERIOD) \
+	$(PYTHON) flow/power_breakdown.py $(2) --saif $(2)/activity.saif --scope $(POWER_SCOPE) --period-ns $(POWER_PERIOD) \
 	    --out $(2)/breakdown.txt
 
 power-breakdown: $(POWER_SAIF)
