@@ -66,6 +66,8 @@ module iqc_dc
   logic             p2_enable;
   logic [3:0]       p2_shift;
   logic [1:0][11:0] p2_raw;
+  logic             shift_enable;
+  logic             shift_clk;
 
   // The branch register resets to the slot before slot 0, so that x_branch
   // plus one is always the branch of the next slot.
@@ -78,7 +80,6 @@ module iqc_dc
       x_dc_i <= '0;
       x_dc_q <= '0;
       p2_enable <= 1'b0;
-      p2_shift <= '0;
       p2_raw <= '0;
     end else begin
       x_valid <= p1_valid;
@@ -88,8 +89,25 @@ module iqc_dc
       x_dc_i <= slot_dc[0];
       x_dc_q <= slot_dc[1];
       p2_enable <= p1_valid & cfg.dc_en;
-      p2_shift <= cfg.dc_shift;
       p2_raw <= slot_raw;
+    end
+  end
+
+  // Step shift, clocked when it changes
+  assign shift_enable = cfg.dc_shift != p2_shift;
+
+  iqc_clock_gate u_shift_gate (
+    .clk         (clk),
+    .enable      (shift_enable),
+    .test_enable (scan_en),
+    .gated_clk   (shift_clk)
+  );
+
+  always_ff @(posedge shift_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      p2_shift <= '0;
+    end else begin
+      p2_shift <= cfg.dc_shift;
     end
   end
 
