@@ -43,17 +43,48 @@ module iqc_wlc
   localparam int DIGITS = BOOTH_DIGITS;
   localparam int HISTORY = (TAPS > 1) ? TAPS - 1 : 1;
 
-  // Configuration of the slot cycle, one cycle late as the sample is
+  // Configuration of the slot cycle, one cycle late as the sample is, and
+  // the step size as it moves with the sample to P5
   logic       adapt_en_slot;
   logic [4:0] mu_shift_slot;
+  logic [4:0] p3_mu_shift;
+  logic [4:0] p4_mu_shift;
+  logic [4:0] p5_mu_shift;
+  logic       setting_enable;
+  logic       setting_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The settings seldom change, so the chain is clocked only when a stage
+  // differs from its source
+  assign setting_enable = (cfg.adapt_en != adapt_en_slot) | (cfg.mu_shift != mu_shift_slot)
+                        | (mu_shift_slot != p3_mu_shift) | (p3_mu_shift != p4_mu_shift)
+                        | (p4_mu_shift != p5_mu_shift);
+
+  iqc_clock_gate u_setting_gate (
+    .clk         (clk),
+    .enable      (setting_enable),
+    .test_enable (scan_en),
+    .gated_clk   (setting_clk)
+  );
+
+  always_ff @(posedge setting_clk or negedge rst_n) begin
     if (!rst_n) begin
       adapt_en_slot <= CFG_DEFAULT.adapt_en;
       mu_shift_slot <= CFG_DEFAULT.mu_shift;
     end else begin
       adapt_en_slot <= cfg.adapt_en;
       mu_shift_slot <= cfg.mu_shift;
+    end
+  end
+
+  always_ff @(posedge setting_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      p3_mu_shift <= '0;
+      p4_mu_shift <= '0;
+      p5_mu_shift <= '0;
+    end else begin
+      p3_mu_shift <= mu_shift_slot;
+      p4_mu_shift <= p3_mu_shift;
+      p5_mu_shift <= p4_mu_shift;
     end
   end
 
@@ -233,7 +264,6 @@ module iqc_wlc
   logic                    p3_valid;
   logic [1:0]              p3_branch;
   logic                    p3_update;
-  logic [4:0]              p3_mu_shift;
   logic [1:0][11:0]        p3_x;
   logic [1:0][S_WIDTH-1:0] p3_sum;
   logic [1:0][S_WIDTH-1:0] p3_carry;
@@ -243,13 +273,11 @@ module iqc_wlc
       p3_valid <= 1'b0;
       p3_branch <= '0;
       p3_update <= 1'b0;
-      p3_mu_shift <= '0;
       p3_x <= '0;
     end else begin
       p3_valid <= x_valid;
       p3_branch <= x_branch;
       p3_update <= x_valid & adapt_en_slot & ~hold[x_branch];
-      p3_mu_shift <= mu_shift_slot;
       p3_x <= {x_q, x_i};
     end
   end
@@ -320,7 +348,6 @@ module iqc_wlc
 
   // y histories of the branch in P3, for its moments in P4
   logic                    p4_update;
-  logic [4:0]              p4_mu_shift;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -329,14 +356,12 @@ module iqc_wlc
       y_i <= '0;
       y_q <= '0;
       p4_update <= 1'b0;
-      p4_mu_shift <= '0;
     end else begin
       y_valid <= p3_valid;
       y_branch <= p3_branch;
       y_i <= p3_y[0];
       y_q <= p3_y[1];
       p4_update <= p3_update;
-      p4_mu_shift <= p3_mu_shift;
     end
   end
 
@@ -647,7 +672,6 @@ module iqc_wlc
 
   logic [1:0]                        p5_branch;
   logic                              p5_update;
-  logic [4:0]                        p5_mu_shift;
   logic [TAPS-1:0][1:0][M_WIDTH-1:0] p5_sum;
   logic [TAPS-1:0][1:0][M_WIDTH-1:0] p5_carry;
 
@@ -655,11 +679,9 @@ module iqc_wlc
     if (!rst_n) begin
       p5_branch <= '0;
       p5_update <= 1'b0;
-      p5_mu_shift <= '0;
     end else begin
       p5_branch <= y_branch;
       p5_update <= p4_update;
-      p5_mu_shift <= p4_mu_shift;
     end
   end
 
