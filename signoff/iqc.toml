@@ -14,6 +14,11 @@ gds = "build/flow/final/final.gds"
 figure = "period_ns"
 max = 6.667
 
+# Release 2.1: the power of release 1.2 at 137 MHz, now at 150 MHz
+[[goal]]
+figure = "power_mw"
+max = 48.25
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
@@ -154,4 +159,17 @@ fails = "bench"
 [[fault]]
 name = "logger_copy_late"
 patch = "tests/faults/logger_copy_late.patch"
+fails = "bench"
+
+# The sample wait of the correlator and the result wait of the derotator are
+# written in place since release 2.1, and only the testbench stands behind
+# them: a slip in either must fail it
+[[fault]]
+name = "waiting_turn"
+patch = "tests/faults/waiting_turn.patch"
+fails = "bench"
+
+[[fault]]
+name = "derotator_wait_branch"
+patch = "tests/faults/derotator_wait_branch.patch"
 fails = "bench"
