@@ -85,16 +85,13 @@ module iqc_gi_corr
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       restart_slot <= 1'b0;
-      period_slot <= (17'd1 << CFG_DEFAULT.nlog2) + 17'(CFG_DEFAULT.guard);
     end else begin
       restart_slot <= cfg_restart;
-      period_slot <= (17'd1 << cfg.nlog2) + 17'(cfg.guard);
     end
   end
 
-  // A new guard comes with cfg_restart, in the cycle that cfg first holds
-  // it, so only the other two fields are compared. The period is left on
-  // the free clock because its adder has too little slack for a gate.
+  // A new guard or nlog2 comes with cfg_restart, in the cycle that cfg
+  // first holds it, so only corr_en and win_scale are compared.
   assign slot_enable = cfg_restart | (cfg.corr_en != corr_en_slot) | (cfg.win_scale != win_scale_slot);
 
   iqc_clock_gate u_slot_gate (
@@ -106,10 +103,12 @@ module iqc_gi_corr
 
   always_ff @(posedge slot_clk or negedge rst_n) begin
     if (!rst_n) begin
+      period_slot <= (17'd1 << CFG_DEFAULT.nlog2) + 17'(CFG_DEFAULT.guard);
       guard_slot <= CFG_DEFAULT.guard;
       corr_en_slot <= CFG_DEFAULT.corr_en;
       win_scale_slot <= CFG_DEFAULT.win_scale;
     end else begin
+      period_slot <= (17'd1 << cfg.nlog2) + 17'(cfg.guard);
       guard_slot <= cfg.guard;
       corr_en_slot <= cfg.corr_en;
       win_scale_slot <= cfg.win_scale;
@@ -129,11 +128,21 @@ module iqc_gi_corr
   logic [16:0] rest_less_period;
   logic        rest_below_guard;
   logic [16:0] rest_less_guard;
+  logic        rest_enable;
+  logic        rest_clk;
 
   assign {rest_below_period, rest_less_period} = {1'b0, window_rest} - {1'b0, period_slot};
   assign {rest_below_guard, rest_less_guard} = {1'b0, window_rest} - {2'b0, guard_slot};
+  assign rest_enable = restart_slot | reducing;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  iqc_clock_gate u_rest_gate (
+    .clk         (clk),
+    .enable      (rest_enable),
+    .test_enable (scan_en),
+    .gated_clk   (rest_clk)
+  );
+
+  always_ff @(posedge rest_clk or negedge rst_n) begin
     if (!rst_n) begin
       reducing <= 1'b1;
       window_rest <= CFG_DEFAULT.window;
@@ -562,11 +571,20 @@ module iqc_gi_corr
   assign missing_full = missing_old == 16'hffff;
   assign missing_next = missing_old + 16'd1;
 
+  logic missing_clk;
+
+  iqc_clock_gate u_missing_gate (
+    .clk         (clk),
+    .enable      (lost),
+    .test_enable (scan_en),
+    .gated_clk   (missing_clk)
+  );
+
   for (genvar b = 0; b < BRANCHES; b++) begin : g_missing
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge missing_clk or negedge rst_n) begin
       if (!rst_n) begin
         missing[b] <= '0;
-      end else if (lost && sample.branch == 2'(b) && !missing_full) begin
+      end else if (sample.branch == 2'(b) && !missing_full) begin
         missing[b] <= missing_next;
       end
     end
@@ -838,8 +856,7 @@ module iqc_gi_corr
     end
   end
 
-  // Window output. The values stay on the free clock with their hold,
-  // because the scaling leaves them too little slack for a gate.
+  // Window output
   logic win_clk;
 
   iqc_clock_gate u_win_gate (
@@ -852,16 +869,10 @@ module iqc_gi_corr
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       win_valid <= 1'b0;
-      win_v_i <= '0;
-      win_v_q <= '0;
       win_last <= 1'b0;
     end else begin
       win_valid <= c_write;
       win_last <= c_last;
-      if (c_write) begin
-        win_v_i <= scaled[0];
-        win_v_q <= scaled[1];
-      end
     end
   end
 
@@ -869,9 +880,13 @@ module iqc_gi_corr
     if (!rst_n) begin
       win_branch <= '0;
       win_position <= '0;
+      win_v_i <= '0;
+      win_v_q <= '0;
     end else begin
       win_branch <= c_branch;
       win_position <= c_position;
+      win_v_i <= scaled[0];
+      win_v_q <= scaled[1];
     end
   end
 
