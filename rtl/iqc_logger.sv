@@ -401,6 +401,24 @@ module iqc_logger
     .gated_clk   (write_clk)
   );
 
+  // Restore reads of every branch and the word numbers in flight under one
+  // clock gate. A restore starts only in a sample of a faded branch and its
+  // staged flag clears only in a sample of a staged branch. With no read
+  // left read_word is zero, so the word registers can only change while a
+  // read is left or a nonzero word is still in them.
+  logic read_enable;
+  logic read_clk;
+
+  assign read_enable = (y_valid & (fade[y_branch] | staged[y_branch]))
+                     | (reads_left != '0) | (r1_word != '0) | (r2_word != '0);
+
+  iqc_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
   // Staging registers, one per branch, a clock gate per word
   logic [BRANCHES-1:0][WORDS-1:0][63:0] staging;
   logic [BRANCHES-1:0][63:0]            first_word;
@@ -510,7 +528,7 @@ module iqc_logger
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge read_clk or negedge rst_n) begin
       if (!rst_n) begin
         reads_left[b] <= '0;
         read_record[b] <= '0;
@@ -537,21 +555,6 @@ module iqc_logger
       end
     end
   end
-
-  // Word numbers of the reads in flight. With no branch reading, read_word
-  // is zero, so the registers can only change while a read is left or a
-  // nonzero word is still in them.
-  logic word_enable;
-  logic word_clk;
-
-  assign word_enable = (reads_left != '0) | (r1_word != '0) | (r2_word != '0);
-
-  iqc_clock_gate u_word_gate (
-    .clk         (clk),
-    .enable      (word_enable),
-    .test_enable (scan_en),
-    .gated_clk   (word_clk)
-  );
 
   // SRAM ports
   for (genvar m = 0; m < 2; m++) begin : g_port
@@ -615,7 +618,7 @@ module iqc_logger
       end
     end
 
-    always_ff @(posedge word_clk or negedge rst_n) begin
+    always_ff @(posedge read_clk or negedge rst_n) begin
       if (!rst_n) begin
         r1_word[m] <= '0;
         r2_word[m] <= '0;
