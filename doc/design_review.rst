@@ -8,7 +8,10 @@ and history reads (DR19, DR20). Rows DR21 to DR24 were found while the area
 of release 1.1 was recovered and its outline laid out, DR25 in the
 review of release 1.2's change of the ``ADAPT_EN`` default, and DR26 to
 DR31 in the review of release 2.0's speed grade (clock schedule, grid,
-views and budgets at 6.667 ns). Each row below was
+views and budgets at 6.667 ns), and DR32 to DR35 in the review of release
+2.1's storage changes (the correlator's sample wait written in place, the
+derotator's result wait held in one entry a branch, the window's capture
+registers loaded only after a read). Each row below was
 shown with a failing case. The test or run named in the last column covers it, and a row whose
 test fails is marked open.
 
@@ -318,3 +321,47 @@ in :doc:`verification`. Runs named ``runs/NAME`` are layout runs recorded in
      - The plan gives the model's 5.3 ns at the slow corner and 5.6 ns with
        the 5% derate, in both places.
      - sign-off slack (``A_DOUT`` paths), ``make grade-timing``
+   * - DR32
+     - Nothing compares the ports of release 2.0 and 2.1 cycle by cycle. The
+       locked bench checks specified behaviour, and the equivalence check
+       compares the netlist with the new RTL only, so a difference on
+       ``fft_i`` while ``fft_valid`` is low, or after a short reset pulse in
+       test mode, would pass both.
+     - medium
+     - A lockstep run of the 2.0 RTL against the current RTL on the same
+       random inputs (random valid bubbles, answers, APB accesses to the
+       registers and memory windows, resets of both pins at random, short
+       reset pulses in test mode), comparing every output before each clock
+       edge (verification plan, Lockstep against release 2.0).
+     - ``make lockstep``, ``make lockstep-fault``
+   * - DR33
+     - The estimate for the window's capture registers took 1.1 uW a bit for
+       a running clock, while the same group reads 5.7 uW a bit with data
+       that moves in under 6% of cycles, and the derotator's estimate took a
+       valid sample in every cycle where the workload has one in about half
+       of a branch's slots.
+     - low (estimates only)
+     - The specification gives each change's estimate as it was made and
+       the saving measured on the 2.1 layout by register group
+       (specification, Power of release 2.1).
+     - ``make power-breakdown`` on the 2.0 and 2.1 layouts
+   * - DR34
+     - The specification still described release 2.0's derotator wait
+       (P6 to P8 in registers), the capture registers and the clock gate
+       list.
+     - low
+     - Pipeline, Memories and the clock gates in the specification describe
+       2.1.
+     - this review
+   * - DR35
+     - ``u_window.captured`` ends the SRAM read path and starts the write
+       path around which the clock schedule was set, and it now sits behind
+       clock gates, while ``p5_result`` and the correlator's request now
+       drive four entries. No 2.1 timing figure was given with the change.
+     - low (open until the layout is timed)
+     - None in the RTL. The clock tree balances the gated leaves, and the
+       ECO stage repairs what the layout leaves.
+     - sign-off slack and clocks on the 2.1 layout,
+       ``flow/write_path_report.tcl`` (run record *Write path and late
+       clock of release 2.1*)
+

@@ -426,7 +426,8 @@ first is lost and the branch's overrun flag and count record it.
        the derotator's add, rounding and saturation to 14 bits
    * - P6 to P8
      - ``c + 5`` to ``c + 7``
-     - moment estimate update (P6), derotator result held in registers
+     - moment estimate update (P6), derotator result held in its branch's
+       wait entry (written at P5, read into the output bank at P9)
    * - P9
      - ``c + 8``
      - ``fft_*`` output register of the branch
@@ -487,8 +488,12 @@ words of the other taps, wait in the branch's staging register. The staging
 register also takes the words of a restore, until the restore bus registers
 take the record in the last held sample. Every ``A_DOUT`` bit goes straight
 into a register beside the macro, because the read access takes 5.3 ns of the
-6.667 ns period at the slow corner (5.6 ns with the 5% derate). The history SRAMs' capture registers are
-clocked only in the cycle after a read. ``A_DLY`` is tied to 1, ``A_BM`` to
+6.667 ns period at the slow corner (5.6 ns with the 5% derate). The capture
+registers of every SRAM are clocked only in the cycle after a read of their
+SRAM (the correlation SRAMs' since release 2.1). A write leaves ``A_DOUT`` as
+it was, and every reader of a capture register (the window's update in W2,
+the peak search in S2, an APB read in R2) takes it two cycles after its own
+read. ``A_DLY`` is tied to 1, ``A_BM`` to
 all ones and the BIST pins inactive.
 
 Clocks, resets and test
@@ -523,13 +528,26 @@ these registers:
   running sums, the window's estimates and peaks, and the logger's branch
   state and record pointers
 - the input registers, overrun counters and P1 register of the capture
-- the derotator's result stages and output registers
-- the tracker integral
+- the derotator's result wait entries (one a branch) and output registers
+- the tracker integral and shift
 - the window's best magnitude and position, its CORDIC registers and its APB
   read word
 - the logger's staging words, history capture registers and restore bus
 - the crossing's held vector, response and core copy of the configuration,
   and the APB register banks
+
+Release 2.1 adds gates for registers whose data seldom changes (Power of
+release 2.1). Each is enabled by an event that covers every change of its
+registers, or, where none exists, by the change itself (next value differs
+from the value), so no register holds a value that release 2.0 did not hold:
+
+- the correlator's sample wait entries (one written a cycle, in turn), slot
+  copies of the configuration, request and pipeline positions, missing
+  answer counts, window values and answer error
+- the window's item pipeline (W1, W2), search addresses, restart and leak
+  delay lines, branch state, correlation SRAM capture registers
+- the logger's record words and read counters, the crossing's core read
+  address, the DC step shift, the corrector's step size settings
 
 In ``shift`` mode the tester drives ``rst_n`` and ``presetn`` on the shift
 clocks, and each pin has an input delay of 0 to 1 ns on both clocks, counted
