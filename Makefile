@@ -8,3 +8,4 @@ include flow/doc.mk
 include flow/power.mk
 include flow/grade.mk
 include tools/power.mk
+include tools/lockstep.mk
