@@ -43,3 +43,43 @@ eqcheck:
 	echo "eqcheck: exit $$status after $$(( $$(date +%s) - start )) s" | tee wall.txt; \
 	grep -E "Verdict|diagnosis" eqcheck.out | cut -c1-400; \
 	exit $$status
+
+# Equivalence of one unit with the same unit at an earlier revision, with
+# eqcheck. The reference is the unit's RTL at BASE, taken by git archive, and
+# the implementation is the unit synthesized alone from the working tree.
+# make eqcheck-unit UNIT=iqc_dc BASE=c4c64c2
+UNIT ?= iqc_dc
+BASE ?= c4c64c2
+EQ_UNIT_CLAIM ?= paired
+EQ_UNIT_EFFORT ?= medium
+EQ_UNIT_BUDGET_S ?= 1200
+EQ_UNIT_BUILD ?= build/eqcheck_unit/$(UNIT)
+EQ_UNIT_PATCH ?=
+EQ_UNIT_FAULT = tests/faults/unit_gate_enable.patch
+EQ_UNIT_EXACT = tests/faults/unit_gate_exact.patch
+EQ_UNIT_RUN = tools/eqcheck/unit.sh
+
+.PHONY: eqcheck-unit eqcheck-unit-fault eqcheck-unit-exact
+
+# paired proves register by register in every state; replace proves the
+# outputs alike from reset, for units whose registers changed. EQ_UNIT_PATCH
+# tries a change on a copy of rtl/ before it is made.
+eqcheck-unit:
+	$(EQ_UNIT_RUN) $(UNIT) $(BASE) $(EQ_UNIT_BUILD) $(EQ_UNIT_CLAIM) $(EQ_UNIT_EFFORT) $(EQ_THREADS) $(EQ_UNIT_BUDGET_S) $(EQ_UNIT_PATCH)
+
+# A clock gate on x_i and x_q of iqc_dc whose enable misses a change of the
+# sign bit of x_i alone. Only a counterexample counts as caught, not a run
+# that ends without an answer or without its inputs.
+eqcheck-unit-fault:
+	$(EQ_UNIT_RUN) iqc_dc $(BASE) build/eqcheck_unit/fault $(EQ_UNIT_CLAIM) $(EQ_UNIT_EFFORT) $(EQ_THREADS) $(EQ_UNIT_BUDGET_S) $(EQ_UNIT_FAULT); \
+	status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "verdict NOT-EQUIVALENT" build/eqcheck_unit/fault/summary.txt; then \
+	    echo "eqcheck-unit-fault: caught"; \
+	else \
+	    echo "eqcheck-unit-fault: not caught (exit $$status)"; \
+	    exit 1; \
+	fi
+
+# The same gate with the exact enable, which must pass
+eqcheck-unit-exact:
+	$(EQ_UNIT_RUN) iqc_dc $(BASE) build/eqcheck_unit/exact $(EQ_UNIT_CLAIM) $(EQ_UNIT_EFFORT) $(EQ_THREADS) $(EQ_UNIT_BUDGET_S) $(EQ_UNIT_EXACT)
