@@ -294,3 +294,13 @@ beside this file.
      - 0
      - 0
      - 2,445,031 (die)
+   * - :doc:`write_path_2_1`, late clock on the 52 registers that reach the
+       SRAMs' write data, ``build/so_late``
+     - ``a4dba38``
+     - sign-off partial (slack, electrical, clocks pass)
+     - +0.209 (func setup); write path +0.065 before the ECO stage
+     - 0
+     - +0.111
+     - 0
+     - 0 (router)
+     - 2,445,031 (die)
