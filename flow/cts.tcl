@@ -33,7 +33,7 @@ estimate_parasitics -placement
 # Later clocks around the correlation SRAMs
 # The SRAMs of each master in sram_clock_delay, and the registers of
 # late_registers that reach the write data, take their clock later by about the delay given. The SRAM
-# clock pins and the late registers of one delay on each leaf net get a chain of buffers
+# clock pins and the late registers on each leaf net get a chain of buffers
 # from the tree's own family. At each link every cell of clock_delay_buffers
 # is tried in its place. Of those that leave no slower edge at the clock pins
 # than the tree has anywhere, the one that brings the added delay at the slow
@@ -57,14 +57,11 @@ dict for {master target} $sram_clock_delay {
 }
 source [file join [file dirname [info script]] write_path.tcl]
 set leaves {}
-foreach cell [late_clock_registers] {
-    set pin [get_pins -of_objects $cell -filter "is_register_clock == 1"]
-    set net [[[sta::sta_to_db_pin $pin] getNet] getName]
-    dict lappend leaves [list $net [late_clock_delay $cell]] $pin
+foreach pin [get_pins -of_objects [late_clock_registers] -filter "is_register_clock == 1"] {
+    dict lappend leaves [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
 }
-dict for {leaf pins} $leaves {
-    lassign $leaf net target
-    dict set delayed "$net $target" [list pins $pins target $target start [mean_arrival $pins] added 0.0 buffers {}]
+dict for {net pins} $leaves {
+    dict set delayed $net [list pins $pins target $late_register_delay start [mean_arrival $pins] added 0.0 buffers {}]
 }
 
 set unfinished [dict keys $delayed]

@@ -101,18 +101,9 @@ set eco_setup_margin 0.25
 set sram_clock_delay [dict create $corr_master 0.13]
 # Of these patterns only the registers that reach the write data are delayed
 # (flow/write_path.tcl), which leaves the leak setting's delay line with its
-# last stage alone. The first matching pattern gives the delay.
-# The sample and the first-window flag take 0.75 ns. At 0.40 their hold into
-# A_DIN kept 0.12 ns at the fast corner on the placement estimate, and the
-# routing stage's estimate takes about that much away, mostly as later SRAM
-# clock pins, so the routing stage padded it with hold cells on the write
-# path itself. Their setup through the adder keeps over 0.3 ns at 0.75. The
-# leak setting's setup has no room for more.
-set late_registers {
-    u_window.w2_v\[* 0.75
-    u_window.w2_first* 0.75
-    u_window.leak_delay* 0.40
-}
+# last stage alone.
+set late_registers {u_window.w2_v\[* u_window.w2_first* u_window.leak_delay*}
+set late_register_delay 0.40
 set clock_delay_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 
 # Hand-off views: parasitics of the slow corner at max RC and of the fast

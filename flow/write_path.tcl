@@ -47,7 +47,7 @@ proc write_path_cells {} {
 proc late_clock_registers {} {
     global late_registers
     set named {}
-    foreach pattern [dict keys $late_registers] {
+    foreach pattern $late_registers {
         foreach cell [get_cells -hierarchical $pattern] {
             dict set named [get_full_name $cell] 1
         }
@@ -59,18 +59,4 @@ proc late_clock_registers {} {
         }
     }
     return $found
-}
-
-# Late clock delay of one register (ns at the slow corner)
-proc late_clock_delay {cell} {
-    global late_registers
-    set name [get_full_name $cell]
-    dict for {pattern delay} $late_registers {
-        foreach match [get_cells -hierarchical $pattern] {
-            if {[get_full_name $match] eq $name} {
-                return $delay
-            }
-        }
-    }
-    error "write path: no late clock delay for $name"
 }
