@@ -203,8 +203,191 @@ functional port skew falls to 0.061 ns because no chain ends on a late
 register. In shift mode every scan register counts as a port register, so
 the late ``w2_v`` still sets the skew at 0.41 ns, within the 1.2 ns limit.
 
+Hold padding of the write logic
+-------------------------------
+
+The hold cells in the write logic were measured on ``so_late`` and two more
+layouts of commit ``a4dba38`` at ``place_density`` 0.58 and 0.62. The 0.62
+layout packs the update logic tighter, the opposite way from 0.58. Hold is
+timed at the fast corner alone in functional mode, on the clock tree stage's
+database with its placement estimate and with a global route of the same
+database (the estimate that the routing stage repairs on), and on the routed
+and ECO databases with the ECO stage's min-RC extraction. A hold cell counts
+as on the shared stretch when it reaches all four SRAMs and lies on a path
+from ``u_window.captured``, so it also delays the write's setup. A branch
+cell reaches one SRAM, and a start cell lies on no path from
+``captured`` (between ``w2_v`` and the last multiplexer).
+
+On ``so_late`` the hold paths into ``A_DIN`` that need repair all start at
+``w2_v`` (44 below the 0.1 ns margin) and one at ``w2_first``. The clock
+tree stage leaves them at +0.121 ns (``w2_v[6]`` into ``g_ram[1]``), with
+one corner loaded or both alike, so the -0.009 ns read earlier in openroad
+came from that tool's own estimate and not from the corners. The global
+route takes the same path to +0.004 ns:
+
+.. list-table:: ``w2_v[2]`` into ``g_ram[3]`` ``A_DIN[2]``, fast corner,
+   ``so_late`` clock tree stage database
+   :header-rows: 1
+
+   * - Estimate
+     - Launch clock (ns)
+     - Data (ns)
+     - SRAM clock (ns)
+     - Hold slack (ns)
+   * - placement
+     - 0.778
+     - 0.512
+     - 0.669
+     - +0.160
+   * - global route
+     - 0.802
+     - 0.464
+     - 0.768
+     - +0.004
+
+The SRAM clock pins move from 0.666 to 0.672 ns to 0.690 to 0.768 ns, and
+the data gets faster on its long nets. The routing stage then pads these
+ends where one cell serves many of them: 119 hold cells in the write logic
+after routing, 15 on the shared stretch (mostly ``sg13g2_buf_1`` near the
+multiplexer outputs), 83 on branches and 10 at the start. On the extracted
+layout the SRAM clock pins read only 0.576 to 0.593 ns, so the global-route
+estimate is pessimistic for this hold at the fast corner.
+
+The sample's setup through the adder has room: from ``w2_v`` it reads +0.685
+ns on the routed ``so_late`` and +0.948 ns at the clock tree stage. The late
+clock therefore serves hold, not setup, and taking it away would cost about
+0.15 ns of fast-corner hold at every ``A_DIN``. Commit ``c7b182d`` gives
+``w2_v`` and ``w2_first`` 0.75 ns instead of 0.40 ns (six buffers per leaf
+chain), and keeps 0.40 ns on the last ``leak_delay`` stage, whose setup
+into ``A_DIN`` reads +0.196 ns. The 0.35 ns more was sized to add about
+0.13 ns at the fast corner, over the 0.117 ns that the global route took.
+
+The layouts of commit ``a4dba38`` are ``so_late``, ``old_d58`` and
+``old_d62``, and those of commit ``c7b182d`` at the same three densities are
+``new_d60``, ``new_d58`` and ``new_d62``. The hold cells are counted on the
+stage's own database, which gives 119 after routing on ``so_late`` where the
+count from ``route.def`` above gave 132. The queries that count them were
+run by hand and are not part of the flow.
+
+.. list-table:: Write path and hold cells by layout. Write slack is at the
+   slow corner (``flow/write_path_report.tcl``). Hold cells are those in the
+   fan-in of ``A_DIN``, after the clock tree, routing and ECO stages, with
+   the shared-stretch cells in parentheses. The hold column is ``w2_v`` into
+   ``A_DIN`` at the fast corner on the clock tree stage's database.
+   :header-rows: 1
+
+   * - Layout
+     - Late clock of ``w2_v``
+     - ``place_density``
+     - Write before / after ECO (ns)
+     - Block setup before / after ECO (ns)
+     - Hold cells, clock tree / route / ECO
+     - ``w2_v`` hold, placement / global route (ns)
+     - Late clock buffers
+   * - ``so_late``
+     - 0.40
+     - 0.60
+     - +0.065 / +0.229
+     - +0.065 / +0.202
+     - 1 / 119 (15) / 160 (17)
+     - +0.121 / +0.004
+     - 48
+   * - ``old_d58``
+     - 0.40
+     - 0.58
+     - +0.100 / +0.369
+     - +0.099 / +0.213
+     - 0 / 143 (12) / 180 (18)
+     - +0.124 / +0.000
+     - 53
+   * - ``old_d62``
+     - 0.40
+     - 0.62
+     - +0.137 / +0.226
+     - +0.100 / +0.100
+     - 4 (1) / 99 (10) / 148 (19)
+     - +0.142 / +0.079
+     - 50
+   * - ``new_d60``
+     - 0.75
+     - 0.60
+     - +0.254 / +0.255
+     - +0.004 / +0.197
+     - 0 / 16 (0) / 23 (0)
+     - +0.265 / +0.105
+     - 92
+   * - ``new_d58``
+     - 0.75
+     - 0.58
+     - +0.642 / +0.641
+     - +0.233 / +0.233
+     - 0 / 25 (1) / 34 (2)
+     - +0.240 / +0.096
+     - 101
+   * - ``new_d62``
+     - 0.75
+     - 0.62
+     - -0.141 / +0.183
+     - -0.141 / +0.095
+     - 3 (1) / 5 (1) / 13 (1)
+     - +0.289 / +0.219
+     - 99
+
+The later clock did what it was meant to do. The write logic takes 5 to 25
+hold cells at routing instead of 99 to 143, and at most one of them on the
+shared stretch. It did not narrow the spread. Before the ECO stage the write
+reads between -0.141 and +0.642 ns, where the three layouts at 0.40 ns lay
+between +0.065 and +0.137 ns. The worst write of ``new_d62`` has no hold
+cell at all. It loses its time in weak drivers of the long nets, for example
+an ``sg13g2_inv_1`` that takes 0.53 ns to drive the wire from (962, 161) to
+the south-west SRAM, and another that takes 0.76 ns at the north-west read
+register. So the hold padding was one loss on this path, but the sizing of
+the long nets on estimates moves it more. The worst path of ``new_d60``
+before the ECO stage is not the write but ``captured[101]`` into
+``u_window.cordic_y[17]`` (+0.004 ns), a read-side path that the ECO stage
+mends with 28 resized cells.
+
+The hold cells of the whole design hardly change: 962 after the ECO
+stage in ``so_late`` against 977 in ``new_d60``. The cells left the write
+logic for other paths, such as those into the later registers. The late
+chains nearly double, from 48 to 92 buffers, and they switch every cycle,
+which works against the power target of release 2.1.
+
+``new_d60`` was built again from commit ``c7b182d`` (the same
+``eco.summary.txt``) and signed off into ``so_hold75``. It passes, and the
+shift-mode port skew grows with the later ``w2_v`` from 0.412 to 0.751 ns:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 106 s
+   PASS  slack        42 of 42 items passed, 106 s
+   PASS  clocks       16 of 16 items passed, 198 s
+   figures: period_ns=6.667 setup_slack_ns=0.19694 hold_slack_ns=0.11113
+   port_skew/func/slow_1p08V_125C/clk: 0.064595 ns (at most 0.5)
+   port_skew/shift/slow_1p08V_125C/clk: 0.75074 ns (at most 1.2), u_window.w2_v[6]$_DFF_PP0_/CLK at 2.272, mean 1.521
+
+Commit ``3c847c9`` takes ``c7b182d`` back. Its layout, built again, gives
+the ``eco.summary.txt`` of ``so_late`` (setup +0.065 ns before the ECO stage
+and +0.202 ns after) and passes ``make check-floorplan`` (``check_floorplan:
+all passed``), ``make check-place`` (0 failures) and ``make
+check-scan-shift`` (``scan_shift: all 8 chains shift``). It was not signed
+off again. ``eco_setup_margin`` stays
+at 0.25 ns, since the write still moves by up to 0.78 ns before the ECO
+stage with the later clock and by 0.07 ns without it, on too few layouts to
+trust either.
+
 Not run, and weaknesses
 -----------------------
+
+- The global-route estimate that the routing stage repairs hold on puts the
+  correlation SRAMs' clock pins 0.1 to 0.2 ns later at the fast corner than
+  the extracted layout does, so part of that stage's hold padding is not
+  needed. Repairing hold there on the extracted wires alone was not tried.
+- The sizing of the write's long nets on estimates (``sg13g2_inv_1`` on
+  500 um nets) moved the write by 0.78 ns between the layouts of commit
+  ``c7b182d``. No change was made for it.
+- ``old_d58`` and ``old_d62`` and the ``new_*`` layouts were not signed off,
+  except ``new_d60`` (``so_hold75``).
 
 - The spread of 0.049 ns comes from three layouts, two of which share their
   placement density. The 0.4 ns of release 2.0 were grade figures after the
