@@ -50,7 +50,6 @@ eqcheck:
 # make eqcheck-unit UNIT=iqc_dc BASE=c4c64c2
 UNIT ?= iqc_dc
 BASE ?= c4c64c2
-EQ_UNIT_CLAIM ?= paired
 EQ_UNIT_EFFORT ?= medium
 EQ_UNIT_BUDGET_S ?= 1200
 EQ_UNIT_BUILD ?= build/eqcheck_unit/$(UNIT)
@@ -59,19 +58,59 @@ EQ_UNIT_FAULT = tests/faults/unit_gate_enable.patch
 EQ_UNIT_EXACT = tests/faults/unit_gate_exact.patch
 EQ_UNIT_RUN = tools/eqcheck/unit.sh
 
-.PHONY: eqcheck-unit eqcheck-unit-fault eqcheck-unit-exact
+# Claim and control rule of each unit that release 2.1 changed
+#
+# The control rule is off where the unit gained clock gates: they are
+# sg13g2_slgcp_1 behind iqc_clock_gate, whose latch makes them glitch-free,
+# and the rule would otherwise stop at every reader of a gate enable.
+#
+# replace where registers cannot pair by name. In iqc_nco synthesis drops
+# two constant register bits that the reference keeps, and in iqc_cdc the
+# handshake clear is rst_n AND a synchronizer, which the paired claim
+# refuses; both hold at c4c64c2 against itself too. iqc_gi_corr and
+# iqc_derotator have rebuilt wait storage, and iqc_window new capture
+# registers.
+EQ_UNITS_CHANGED = iqc_dc iqc_cdc iqc_nco iqc_wlc iqc_logger iqc_window iqc_derotator iqc_gi_corr
+
+EQ_CLAIM.iqc_cdc = replace
+EQ_CLAIM.iqc_nco = replace
+EQ_CLAIM.iqc_window = replace
+EQ_CLAIM.iqc_derotator = replace
+EQ_CLAIM.iqc_gi_corr = replace
+
+EQ_RULE.iqc_dc = off
+EQ_RULE.iqc_nco = off
+EQ_RULE.iqc_wlc = off
+EQ_RULE.iqc_logger = off
+EQ_RULE.iqc_window = off
+EQ_RULE.iqc_gi_corr = off
+
+EQ_UNIT_CLAIM ?= $(or $(EQ_CLAIM.$(UNIT)),paired)
+EQ_UNIT_CONTROL_RULE ?= $(or $(EQ_RULE.$(UNIT)),on)
+
+.PHONY: eqcheck-unit eqcheck-units eqcheck-unit-fault eqcheck-unit-exact
 
 # paired proves register by register in every state; replace proves the
-# outputs alike from reset, for units whose registers changed. EQ_UNIT_PATCH
-# tries a change on a copy of rtl/ before it is made.
+# outputs alike from reset. EQ_UNIT_PATCH tries a change on a copy of rtl/
+# before it is made.
 eqcheck-unit:
-	$(EQ_UNIT_RUN) $(UNIT) $(BASE) $(EQ_UNIT_BUILD) $(EQ_UNIT_CLAIM) $(EQ_UNIT_EFFORT) $(EQ_THREADS) $(EQ_UNIT_BUDGET_S) $(EQ_UNIT_PATCH)
+	$(EQ_UNIT_RUN) $(UNIT) $(BASE) $(EQ_UNIT_BUILD) $(EQ_UNIT_CLAIM) $(EQ_UNIT_CONTROL_RULE) $(EQ_UNIT_EFFORT) $(EQ_THREADS) $(EQ_UNIT_BUDGET_S) $(EQ_UNIT_PATCH)
+
+# Every changed unit in turn, each with its own settings. All of them run,
+# and the target fails unless every one passes.
+eqcheck-units:
+	@failed=""; \
+	for unit in $(EQ_UNITS_CHANGED); do \
+	    $(MAKE) --no-print-directory eqcheck-unit UNIT=$$unit > /dev/null 2>&1 || failed="$$failed $$unit"; \
+	done; \
+	cat $(foreach unit,$(EQ_UNITS_CHANGED),build/eqcheck_unit/$(unit)/summary.txt) | tee build/eqcheck_unit/summary.txt; \
+	if [ -n "$$failed" ]; then echo "eqcheck-units: failed:$$failed"; exit 1; fi
 
 # A clock gate on x_i and x_q of iqc_dc whose enable misses a change of the
 # sign bit of x_i alone. Only a counterexample counts as caught, not a run
 # that ends without an answer or without its inputs.
 eqcheck-unit-fault:
-	$(EQ_UNIT_RUN) iqc_dc $(BASE) build/eqcheck_unit/fault $(EQ_UNIT_CLAIM) $(EQ_UNIT_EFFORT) $(EQ_THREADS) $(EQ_UNIT_BUDGET_S) $(EQ_UNIT_FAULT); \
+	$(EQ_UNIT_RUN) iqc_dc $(BASE) build/eqcheck_unit/fault paired off $(EQ_UNIT_EFFORT) $(EQ_THREADS) $(EQ_UNIT_BUDGET_S) $(EQ_UNIT_FAULT); \
 	status=$$?; \
 	if [ $$status -eq 1 ] && grep -q "verdict NOT-EQUIVALENT" build/eqcheck_unit/fault/summary.txt; then \
 	    echo "eqcheck-unit-fault: caught"; \
@@ -82,4 +121,4 @@ eqcheck-unit-fault:
 
 # The same gate with the exact enable, which must pass
 eqcheck-unit-exact:
-	$(EQ_UNIT_RUN) iqc_dc $(BASE) build/eqcheck_unit/exact $(EQ_UNIT_CLAIM) $(EQ_UNIT_EFFORT) $(EQ_THREADS) $(EQ_UNIT_BUDGET_S) $(EQ_UNIT_EXACT)
+	$(EQ_UNIT_RUN) iqc_dc $(BASE) build/eqcheck_unit/exact paired off $(EQ_UNIT_EFFORT) $(EQ_THREADS) $(EQ_UNIT_BUDGET_S) $(EQ_UNIT_EXACT)

@@ -1,17 +1,23 @@
 #!/usr/bin/env bash
 # Equivalence of one unit of the working tree's RTL with the same unit at BASE
-# Usage: tools/eqcheck/unit.sh UNIT BASE BUILD_DIR CLAIM EFFORT THREADS BUDGET_S [PATCH]
+# Usage: tools/eqcheck/unit.sh UNIT BASE BUILD_DIR CLAIM CONTROL_RULE EFFORT THREADS BUDGET_S [PATCH]
 # Exit as eqcheck's, 124 on the time-out, and 10 where an input is missing
 set -u -o pipefail
+
+if [ $# -lt 8 ]; then
+    echo "usage: $0 UNIT BASE BUILD_DIR CLAIM CONTROL_RULE EFFORT THREADS BUDGET_S [PATCH]" >&2
+    exit 10
+fi
 
 unit=$1
 base=$2
 build=$3
 claim=$4
-effort=$5
-threads=$6
-budget=$7
-patch=${8:-}
+control_rule=$5
+effort=$6
+threads=$7
+budget=$8
+patch=${9:-}
 
 here=$(pwd)
 kit=${PDK_ROOT:-}/ihp-sg13g2/libs.ref
@@ -32,6 +38,10 @@ fail() {
 case $claim in
     paired|replace) ;;
     *) fail "EQ_UNIT_CLAIM is '$claim', not paired or replace" ;;
+esac
+case $control_rule in
+    on|off) ;;
+    *) fail "EQ_UNIT_CONTROL_RULE is '$control_rule', not on or off" ;;
 esac
 for lib in "${libs[@]}"; do
     test -f "$lib" || fail "no library $lib"
@@ -74,6 +84,7 @@ test -f "$build/synth/stages/hints.lec" || fail "synthesis wrote no stages"
 cp "$build/synth/$unit.v" "$build/run/in/netlist.v"
 cp -r "$build/synth/stages" "$build/run/in/stages"
 python3 "$here/tools/eqcheck/unit_job.py" "$build/base/ports.json" --top "$unit" --claim "$claim" \
+    --control-rule "$control_rule" \
     $(printf -- "--lib %s " "${libs[@]}") --threads "$threads" --budget "$budget" > "$build/run/job.yaml" \
     || fail "no job file"
 
@@ -95,8 +106,8 @@ esac
 revision=$(git -C "$here" rev-parse --short HEAD)
 git -C "$here" diff --quiet HEAD -- rtl || revision="$revision+changes"
 test -z "$patch" || revision="$revision+$(basename "$patch")"
-printf "%s %s..%s %s: %s, verdict %s, exit %d, synthesis %d.%d s, check %d.%d s\n" \
-    "$unit" "$base" "$revision" "$claim" "$result" "${verdict:-none}" "$status" \
+printf "%s %s..%s %s, control rule %s: %s, verdict %s, exit %d, synthesis %d.%d s, check %d.%d s\n" \
+    "$unit" "$base" "$revision" "$claim" "$control_rule" "$result" "${verdict:-none}" "$status" \
     $(( synth_ms / 1000 )) $(( synth_ms % 1000 / 100 )) $(( check_ms / 1000 )) $(( check_ms % 1000 / 100 )) \
     | tee "$build/summary.txt"
 grep -E "Verdict|diagnosis" eqcheck.out | cut -c1-400

@@ -6,7 +6,7 @@ import json
 import sys
 
 CLOCKS = ("clk", "pclk")
-RESETS = ("rst_n", "presetn")
+RESETS = ("rst_n", "apb_rst_n", "presetn")
 HELD = {"scan_en": 0, "test_mode": 0}
 
 
@@ -15,6 +15,7 @@ def main():
     parser.add_argument("ports", help="output of gatesyn ports for the unit at the base revision")
     parser.add_argument("--top", required=True)
     parser.add_argument("--claim", choices=("paired", "replace"), required=True)
+    parser.add_argument("--control-rule", choices=("on", "off"), default="on")
     parser.add_argument("--lib", action="append", required=True)
     parser.add_argument("--threads", type=int, required=True)
     parser.add_argument("--budget", type=int, required=True)
@@ -46,6 +47,7 @@ def main():
         "liberty_files: [" + ", ".join(f"'{lib}'" for lib in args.lib) + "]",
         "report_json: 'report.json'",
         "log_file: 'eqcheck.log'",
+        "trace_vcd: 'trace.vcd'",
         "",
     ]
 
@@ -71,7 +73,11 @@ def main():
         "golden_x: free",
         "clock: [" + ", ".join(f"'{name}'" for name in clocks) + "]",
     ]
-    if len(clocks) > 1:
+    # The rule is off with two clocks, since their crossings would trip it.
+    # With one clock it is off only where asked: the unit's new clock gates
+    # are sg13g2_slgcp_1, whose latch holds the enable while the clock is
+    # high, so an enable that settles within the cycle gives no pulse.
+    if len(clocks) > 1 or args.control_rule == "off":
         lines.append("control_rule: off")
     if held:
         lines.append(f"constants: {mapping(held)}")
