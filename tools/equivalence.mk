@@ -78,6 +78,7 @@ EQ_CLAIM.iqc_window = replace
 EQ_CLAIM.iqc_derotator = replace
 EQ_CLAIM.iqc_gi_corr = replace
 
+EQ_RULE.iqc_cdc = off
 EQ_RULE.iqc_dc = off
 EQ_RULE.iqc_nco = off
 EQ_RULE.iqc_wlc = off
