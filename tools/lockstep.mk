@@ -81,7 +81,7 @@ $(addprefix lockstep-seed,$(LOCKSTEP_SEEDS)): lockstep-seed%: $(call lockstep_ne
 lockstep: $(addprefix lockstep-seed,$(LOCKSTEP_SEEDS))
 	@cat $(addprefix $(LOCKSTEP_BUILD)/current/seed,$(addsuffix .result,$(LOCKSTEP_SEEDS))) \
 		> $(LOCKSTEP_BUILD)/current/summary.txt
-	@echo "lockstep: PASS against $(LOCKSTEP_BASE) in $(LOCKSTEP_SIM), $(words $(LOCKSTEP_SEEDS)) seeds of $(LOCKSTEP_CYCLES) clk cycles"
+	@echo "lockstep: PASS against $(LOCKSTEP_BASE), $(words $(LOCKSTEP_SEEDS)) seeds of $(LOCKSTEP_CYCLES) clk cycles"
 
 # Fault check: the current RTL with a fault patch applied must differ
 LOCKSTEP_FAULT_DIR = $(LOCKSTEP_BUILD)/fault_$(basename $(notdir $(LOCKSTEP_FAULT)))
