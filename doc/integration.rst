@@ -23,6 +23,41 @@ once the tuners' gain control has settled, after every power-up and after
 every APB reset, because ``ADAPT_EN`` is 0 after a reset of either domain as
 in 1.2.
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 at lower power, a drop-in for 2.0 at the same
+150 MHz. The outline, every pin (:doc:`pins`, unchanged), the function, the
+register map and the behaviour at every port in each cycle are those of
+2.0, and so is ``ID`` (0x49514302), so the chip's floorplan, timing and
+firmware take it unchanged. Firmware cannot tell 2.1 from 2.0 by ``ID``,
+since the register is part of the port behaviour that 2.1 keeps. The RTL
+gates the clock of registers whose data seldom changes and writes two wait
+lines in place, and the layout inside the outline is new.
+
+For the chip's power budget and grid, at 150 MHz:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 2.0
+     - 2.1
+   * - Workload power, typical corner (sign-off)
+     - 53.70 mW
+     - 46.11 mW
+   * - Energy per output sample at one sample a cycle
+     - 0.358 nJ
+     - 0.307 nJ
+   * - Vectorless estimate, slow corner (activity 0.2 on the inputs), for
+       the grid's electromigration
+     - 389 mW
+     - 345 mW
+
+The vectorless estimate is far above any workload and sets the grid's
+current limits. The Liberty views carry the new layout's clock-to-output
+and insertion delays at 150 MHz (Hand-off views).
+
 Placement and pins
 ------------------
 

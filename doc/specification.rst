@@ -642,9 +642,15 @@ slow corner, through one ``sg13g2_buf`` ahead of each clock pin (1.672 to
 spent by the hold repair, which padded the SRAMs' 0.33 to 0.40 ns hold at
 ``A_DIN`` on the part of the write path that the result shares with the
 incoming sample. So the registers that reach the write data through its last
-multiplexer alone (``u_window.w2_v``, ``w2_first`` and the ``leak_delay``
-line) take their clock about 0.40 ns later still, through short buffer
-chains on their leaf nets (up to 2.045 ns). The history SRAMs stay at the
+multiplexer alone take their clock about 0.40 ns later still, through short
+buffer chains on their leaf nets (up to 2.045 ns). In release 2.0 these were
+``u_window.w2_v``, ``w2_first`` and the whole ``leak_delay`` line (85
+registers). Since release 2.1 the clock tree stage finds them by structure,
+as the late registers in the fan-in of the correlation SRAMs' ``A_DIN``
+(``flow/write_path.tcl``): ``w2_v``, ``w2_first`` and the leak line's last
+stage, 52 registers, and no scan chain ends on one of them (DR30). The
+late clock serves the hold of ``w2_v`` into ``A_DIN`` more than its setup
+(run record *Write path and late clock of release 2.1*). The history SRAMs stay at the
 tree's own depth (1.550 and 1.590 ns), because their read already has the
 smaller slack, and an earlier clock would cost address hold. The clock tree
 stage adds these buffers after the tree is built and before the timing
@@ -1113,8 +1119,9 @@ into the correlation SRAMs stayed under +0.2 ns (+0.065 ns, against +0.324
 ns on their reads). The symbol memory inputs came to +0.203 ns, the window's
 CORDIC to +0.294 ns, and the tap loop to +0.452 ns. So the second step, the
 clock schedule of the correlation SRAMs, was taken (Clock tree), and no
-pipeline change was needed: ``rtl/`` is release 1.2's RTL, unit for unit,
-and the testbench of 1.2 passes on it unchanged. The equivalence checker
+pipeline change was needed: ``rtl/`` of release 2.0 is release 1.2's RTL,
+unit for unit, and the testbench of 1.2 passes on it unchanged. Release 2.1
+changes the RTL for power only (Power of release 2.1). The equivalence checker
 proves the placed netlist equal to that RTL in CI, and sign-off proves the
 final netlist equal to the synthesized one and to the RTL.
 
@@ -1144,6 +1151,235 @@ The ECO stage on the routed database repairs setup to a margin of 0.25 ns,
 because sign-off read the window's update 0.04 ns below the stage's own
 timing (``flow/settings.tcl``). On the layout of ``a6c62e3`` it took the
 worst path from +0.114 to +0.243 ns by its own timing in one round.
+
+Power of release 2.1
+--------------------
+
+Release 2.1 is release 2.0 at lower power. The next receiver keeps the
+thermal budget of the 137 MHz product while it runs the block at 150 MHz, so
+the workload power at the typical corner must come back to release 1.2's
+48.25 mW (2.0 has 53.70 mW by sign-off). The clock, outline, pins, function
+and port behaviour in each cycle stay those of 2.0. At one output sample a
+cycle the target is also an energy of 48.25 mW x 6.667 ns = 0.322 nJ per
+output sample (sign-off's ``workload_energy_nj`` divides the whole run,
+setup and idle cycles included, by the run's 30,000 samples, and reads
+higher).
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+``make power-breakdown`` runs the sign-off workload (``+test=workload
++period_ns=6.667``) on the final netlist in the simulator, takes the activity
+of every pin from it, and reads the power of each instance at the typical
+corner with the layout's extracted wires (nominal rules). It groups the
+power by class, by unit and by register, lists the registers on an ungated
+clock and the nets that switch the most, and fails when the activity is
+missing, of another design, of another clock, or leaves a pin unannotated.
+On 2.0's layout it reads 54.88 mW, 2.2% above sign-off's 53.70 mW. Internal
+power agrees to 0.02%, and the difference is in switching, where the
+breakdown's own extraction reads the wires a little heavier.
+
+.. list-table:: Release 2.0 by class (``make power-breakdown`` on the layout
+   of ``c4c64c2``)
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - mW
+   * - Registers, internal
+     - 6,076
+     - 23.35
+   * - Combinational logic
+     - 32,221
+     - 13.79
+   * - Clock tree (buffers and their nets, with the clock pins)
+     - 1,191
+     - 9.04
+   * - Other buffers and inverters
+     - 10,031
+     - 5.17
+   * - Registers, output switching
+     - 6,076
+     - 2.12
+   * - SRAMs
+     - 6
+     - 1.09
+   * - Clock gates
+     - 81
+     - 0.31
+
+By unit the correlator (11.90 mW), the corrector (11.16), the NCO (7.85),
+the window (6.24) and the derotator (6.14) lead, and the clock trunk above
+the units takes 3.61 mW. The largest single fact is the cost of a register
+on the free-running clock: ``u_window.leak_delay``, whose data never
+changes on the workload, costs 6.4 uW a bit in its own clock pin, and its
+leaf of the tree about 2 uW more, while a register behind a closed gate
+costs about 1 uW. Of 2,251 registers on the ungated ``clk`` (18.90 mW),
+about 1,000 held nearly constant data. So the changes below start there.
+
+Changes and their estimates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each change names the breakdown's line it comes from, and its saving was
+estimated before it was made, as bits x (uW a bit - 1) + bits x 2 uW of tree
+- 6 uW a new gate for a gate, and from the entries' write rate for a rebuilt
+wait. The measured figures compare the register groups of the two
+breakdowns (registers alone, their tree leaves not included).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Breakdown line (2.0)
+     - Estimate
+     - Measured (registers)
+   * - Clock gates on the window's item pipeline, search, restart and
+       leak delay lines, branch state
+     - ``u_window`` ungated, 514 registers, 3.09 mW
+     - 1.48 mW
+     - W1/W2 0.68 to 0.09, leak delay 0.23 to 0, unit's registers and
+       tree 4.58 to 1.16
+   * - Correlation SRAM capture registers loaded only after a read
+     - ``u_window.captured``, 192 bits, 1.09 mW
+     - 0.19 mW (taken with 1.1 uW a bit for the clock)
+     - 1.09 to 0.04
+   * - Correlator sample wait written in place (four entries in turn and
+       the sample register)
+     - ``u_gi_corr.waiting``, 215 bits, 1.73 mW
+     - 1.0 mW
+     - 1.73 to 0.91
+   * - Clock gates on the correlator's slot copies, positions, missing
+       counts, window values and answer error
+     - ``u_gi_corr`` ungated, 722 registers, 5.65 mW
+     - 0.64 + 1.19 mW
+     - missing 0.41 to 0.01, unit's registers 6.73 to 4.23 (with the wait)
+   * - Derotator result wait in one entry a branch
+     - ``u_derotator.g_wait``, 112 bits, 0.89 mW
+     - 0.66 mW (taken with a sample in every cycle)
+     - 0.89 to 0.50
+   * - Clock gates on the logger's record words and counters
+     - ``u_logger`` ungated, 113 registers, 0.83 mW
+     - 0.28 + 0.27 mW
+     - unit's registers 1.73 to 1.18
+   * - Gates on the crossing's read address, the DC step shift, the NCO's
+       tracker shift and the corrector's step size settings
+     - 10 to 20 bits each
+     - 0.26 mW together
+     - within 0.1 mW of the estimate by unit
+   * - Late clock only on the registers in the fan-in of the correlation
+       SRAMs' write data (52 registers where 85 took it)
+     - clock delay buffers, 77 cells
+     - 0.2 mW
+     - 68 delay buffers left (``clock_delay`` cells in the final DEF)
+
+Two estimates were wrong in opposite ways. The window's capture registers
+were taken to cost 1.1 uW a bit for their clock, where the breakdown shows
+5.7 uW a bit and almost all of it clock, so the saving came out five times
+the estimate. The derotator's was taken with a valid sample in every cycle,
+while the workload gives a branch's slot a sample about half the time, so
+the old stages were clocked less often than assumed and the saving came out
+at 60% of the estimate (DR33). Both are kept: each meets its reason.
+
+Two ideas were tried and dropped before any RTL change. Synthesis with its
+own clock gating and a power weight, with the workload's activity, found
+only 42 bits with an enable left to gate (the RTL already gates its banks)
+and left the design as it was, at 1,400 cells more. A clock tree built only
+from ``sg13g2_buf_2`` and ``sg13g2_buf_4`` read 0.96 mW less at the clock
+tree stage on 2.0's layout, but the insertion delay rose to 2.83 ns, above
+the 2.7 ns limit, and the stage's setup slack fell from +0.249 to +0.058 ns,
+so the tree keeps its own choice of buffers.
+
+Budget by unit
+~~~~~~~~~~~~~~
+
+The budget of each unit is its 2.0 figure less the estimates of its
+changes. The 2.1 column is the same breakdown on the layout of release 2.1
+(the run record *Power of release 2.1* names the run). The breakdown reads
+2.2% above sign-off on 2.0's layout, and sign-off's own figure for 2.1 is
+the one that the goal judges.
+
+.. list-table:: Workload power by unit, mW (``make power-breakdown``)
+   :header-rows: 1
+
+   * - Unit
+     - 2.0
+     - Estimated saving
+     - 2.1 budget
+     - 2.1
+   * - ``u_wlc``
+     - 11.16
+     - 0.15
+     - 11.01
+     - 11.12
+   * - ``u_gi_corr``
+     - 11.90
+     - 2.83
+     - 9.07
+     - 9.45
+   * - ``u_nco``
+     - 7.85
+     - 0.02
+     - 7.83
+     - 7.67
+   * - ``u_derotator``
+     - 6.13
+     - 0.66
+     - 5.47
+     - 5.65
+   * - ``u_window``
+     - 6.24
+     - 1.67
+     - 4.57
+     - 3.00
+   * - ``u_logger``
+     - 3.62
+     - 0.55
+     - 3.07
+     - 3.18
+   * - ``u_dc``
+     - 2.73
+     - 0.03
+     - 2.71
+     - 2.80
+   * - ``u_ingress``
+     - 1.02
+     - 0.00
+     - 1.02
+     - 0.97
+   * - ``u_cdc``
+     - 0.37
+     - 0.06
+     - 0.31
+     - 0.35
+   * - ``u_apb`` and reset synchronizers
+     - 0.25
+     - 0.00
+     - 0.25
+     - 0.24
+   * - clock trunk above the units
+     - 3.61
+     - 0.20
+     - 3.41
+     - 2.81
+   * - Total
+     - 54.87
+     - 6.17
+     - 48.71
+     - 47.25
+
+Sign-off reads 46.11 mW for release 2.1's layout (record run at
+``972db51``), under the goal of 48.25 mW, which is 0.307 nJ per output
+sample at one sample a cycle. The registers on the ungated ``clk`` fell from
+2,251 to 1,282 and the clock gates rose from 81 to 113.
+
+Only the testbench stands behind the two rebuilt waits, since their
+registers differ from 2.0. The locked bench passes unchanged on the RTL and
+the netlists, a lockstep run of the 2.0 RTL against the 2.1 RTL compares
+every output in every cycle (verification plan), and a slip planted in each
+wait (``waiting_turn``, ``derotator_wait_branch``) and release 1.2's mutant
+90 carried over to the new entries (``mutant_gi_waiting``) each fail the
+bench in sign-off's faults check. The gates keep every register's name,
+reset and value in every cycle.
 
 Budgets
 -------

@@ -561,6 +561,38 @@ in cycle 0 after both resets by ``first_cycle``. ``adapt_default`` adds the
 access after ``rst_n`` alone and the sample in cycle 0 after ``rst_n``
 alone.
 
+Lockstep against release 2.0
+----------------------------
+
+Release 2.1 changes registers for power: it gates many of them, rebuilds the
+correlator's sample wait and the derotator's result wait as storage written
+in place, and loads the window's capture registers only after a read. The
+locked testbench checks the specified behaviour, and ``make lockstep
+LOCKSTEP_BASE=c4c64c2`` checks that the ports did not change at all. It
+takes release 2.0's RTL out of git, gives its modules a ``base_`` prefix
+(``checks/prefix_modules.py``), and runs both designs side by side in
+``checks/lockstep.sv`` on the same random inputs: both clocks with a random
+phase, both resets long and short with pulses in test mode between edges,
+branch samples in regular, sparse and too fast runs, symbol answers that are
+correct, missing, unasked or random, tracker words, and APB traffic that
+sets up configurations in which windows complete, reads every register and
+the SRAM windows, and hits unmapped and read-only addresses. Every output is
+compared 10 ps before each rising edge of ``clk`` and ``pclk``, and the run
+stops at the first difference with the port, the edge and both values. A run
+in which ``fft_valid``, ``sym_req_valid`` or ``apb_rdata`` never toggles
+fails.
+
+Eight seeds of 500,000 ``clk`` cycles each pass on the 2.1 RTL (about 50 s
+with ``make -j3``). ``make lockstep-fault`` plants ``waiting_turn.patch``
+into a copy of the RTL and must see the lockstep stop, and it does (at
+``apb_rdata``, clock edge 1,264); ``derotator_wait_branch.patch`` stops it
+at edge 21 and ``mutant_gi_waiting.patch`` at edge 58,913. A two-state start
+needs the resets to fall once after time 0, because a register behind a
+closed gate sees no clock edge and takes its reset value only from the
+falling reset, so the harness starts with both resets low. The lockstep
+leaves scan shift out, and the windows that complete vary from none to 64 a
+seed.
+
 Runs at full size
 -----------------
 
@@ -784,6 +816,11 @@ reload, and the core answered it after its reset.
 Not covered
 -----------
 
+- The correlator's sample wait and the derotator's result wait of release
+  2.1 differ from 2.0's in their registers, so no equivalence proof links
+  them to 2.0. The testbench, the lockstep and three planted faults in
+  sign-off's faults check stand behind them (specification, Power of
+  release 2.1).
 - Scan shift. The testbench leaves the scan ports alone, and ``test_mode``
   is only used with the short reset pulses of ``apb_resets``,
   ``window_first`` and ``reset_sweep``. The chains are shifted by ``checks/scan_shift.sv`` on the
