@@ -296,11 +296,40 @@ beside this file.
      - 2,445,031 (die)
    * - :doc:`write_path_2_1`, late clock on the 52 registers that reach the
        SRAMs' write data, ``build/so_late``
-     - ``a4dba38``
+     - ``afc0383``
      - sign-off partial (slack, electrical, clocks pass)
      - +0.209 (func setup); write path +0.065 before the ECO stage
      - 0
      - +0.111
      - 0
      - 0 (router)
+     - 2,445,031 (die)
+   * - :doc:`power_2_1`, ``so_int1``: both waits in place, capture registers
+       after a read, first round of clock gates
+     - ``afc0383``
+     - sign-off partial (slack, electrical, clocks pass)
+     - +0.167 (func setup); breakdown 49.00 mW
+     - 0
+     - +0.086
+     - 0
+     - 0 (router)
+     - 2,445,031 (die)
+   * - :doc:`power_2_1`, ``so_int3``: every gate of the release
+     - ``a89bbef``
+     - sign-off partial (slack, electrical, clocks, power pass)
+     - +0.085 (func setup); power 46.11 mW
+     - 0
+     - +0.092
+     - 0
+     - 0 (router)
+     - 2,445,031 (die)
+   * - :doc:`release_2_1`, ``make signoff SIGNOFF_ARGS=--record``
+     - ``972db51``
+     - sign-off pass (29 passed, goals ``period_ns`` and ``power_mw``);
+       every own check passes
+     - +0.085 (func setup), +0.172 (shift setup)
+     - 0
+     - +0.107 (func hold), +0.092 (shift removal)
+     - 0
+     - 0
      - 2,445,031 (die)

@@ -86,7 +86,7 @@ stretch that every bit shares, close to the SRAM pins. On the worst path into
 Trial: a region for the update logic
 ------------------------------------
 
-Commit ``64ea2c3`` put the update logic and its non-read registers (1,320
+Commit ``9cd40fe`` put the update logic and its non-read registers (1,320
 cells, 15,539 um2) in an inclusive region, a 176 um square at the middle of
 the bounding box of the ``A_DIN`` pins (781.2, 782.5), ahead of the first
 global placement. The placer kept every cell of the group inside. The write
@@ -96,7 +96,7 @@ corners, now drove the 850 um into the region without a buffer (Q of
 ``captured[156]`` at 2.898 ns against 2.358 ns in 2.0), because setup repair
 stops at zero and did not see the path as critical at placement. Before the
 ECO stage the write read -0.175 ns and the whole block -0.322 ns. The ECO
-stage left the block at -0.037 ns. Commit ``a4dba38`` took the region out,
+stage left the block at -0.037 ns. Commit ``afc0383`` took the region out,
 and it was not run to sign-off.
 
 Late clock
@@ -124,7 +124,7 @@ chain ends, as it does the synchronizer first stages. Chain 4 ended on
 Results
 -------
 
-``so_late`` is the design of commit ``a4dba38``. ``so_late_d58`` is the same
+``so_late`` is the design of commit ``afc0383``. ``so_late_d58`` is the same
 commit with ``place_density`` set to 0.58 in ``flow/settings.tcl`` (not
 committed). A lower density spreads the cells, so the update logic, the
 buffers of its long nets and the hold cells land elsewhere. That is the kind
@@ -151,7 +151,7 @@ and port skew figures come from the release run of 2.0 (run record
      - +0.265, +0.106 (release run)
      - 77
      - 0.31 / 0.41 (release run)
-   * - region trial (commit ``64ea2c3``), not signed off
+   * - region trial (commit ``9cd40fe``), not signed off
      - region for the update logic, late clock on 52 registers
      - -0.175
      - +0.028
@@ -173,7 +173,7 @@ and port skew figures come from the release run of 2.0 (run record
      - 53
      - 0.073 / 0.378
 
-The layout of ``so_late``, built again from commit ``a4dba38`` (the same
+The layout of ``so_late``, built again from commit ``afc0383`` (the same
 ``eco.summary.txt``), passes ``make check-floorplan`` (``check_floorplan: all
 passed``), ``make check-place`` (0 failures in both modes) and ``make
 check-scan-shift`` (``scan_shift: all 8 chains shift``).
@@ -207,7 +207,7 @@ Hold padding of the write logic
 -------------------------------
 
 The hold cells in the write logic were measured on ``so_late`` and two more
-layouts of commit ``a4dba38`` at ``place_density`` 0.58 and 0.62. The 0.62
+layouts of commit ``afc0383`` at ``place_density`` 0.58 and 0.62. The 0.62
 layout packs the update logic tighter, the opposite way from 0.58. Hold is
 timed at the fast corner alone in functional mode, on the clock tree stage's
 database with its placement estimate and with a global route of the same
@@ -256,14 +256,14 @@ estimate is pessimistic for this hold at the fast corner.
 The sample's setup through the adder has room: from ``w2_v`` it reads +0.685
 ns on the routed ``so_late`` and +0.948 ns at the clock tree stage. The late
 clock therefore serves hold, not setup, and taking it away would cost about
-0.15 ns of fast-corner hold at every ``A_DIN``. Commit ``c7b182d`` gives
+0.15 ns of fast-corner hold at every ``A_DIN``. Commit ``06d8999`` gives
 ``w2_v`` and ``w2_first`` 0.75 ns instead of 0.40 ns (six buffers per leaf
 chain), and keeps 0.40 ns on the last ``leak_delay`` stage, whose setup
 into ``A_DIN`` reads +0.196 ns. The 0.35 ns more was sized to add about
 0.13 ns at the fast corner, over the 0.117 ns that the global route took.
 
-The layouts of commit ``a4dba38`` are ``so_late``, ``old_d58`` and
-``old_d62``, and those of commit ``c7b182d`` at the same three densities are
+The layouts of commit ``afc0383`` are ``so_late``, ``old_d58`` and
+``old_d62``, and those of commit ``06d8999`` at the same three densities are
 ``new_d60``, ``new_d58`` and ``new_d62``. The hold cells are counted on the
 stage's own database, which gives 119 after routing on ``so_late`` where the
 count from ``route.def`` above gave 132. The queries that count them were
@@ -353,7 +353,7 @@ logic for other paths, such as those into the later registers. The late
 chains nearly double, from 48 to 92 buffers, and they switch every cycle,
 which works against the power target of release 2.1.
 
-``new_d60`` was built again from commit ``c7b182d`` (the same
+``new_d60`` was built again from commit ``06d8999`` (the same
 ``eco.summary.txt``) and signed off into ``so_hold75``. It passes, and the
 shift-mode port skew grows with the later ``w2_v`` from 0.412 to 0.751 ns:
 
@@ -366,7 +366,7 @@ shift-mode port skew grows with the later ``w2_v`` from 0.412 to 0.751 ns:
    port_skew/func/slow_1p08V_125C/clk: 0.064595 ns (at most 0.5)
    port_skew/shift/slow_1p08V_125C/clk: 0.75074 ns (at most 1.2), u_window.w2_v[6]$_DFF_PP0_/CLK at 2.272, mean 1.521
 
-Commit ``3c847c9`` takes ``c7b182d`` back. Its layout, built again, gives
+Commit ``deeddbe`` takes ``06d8999`` back. Its layout, built again, gives
 the ``eco.summary.txt`` of ``so_late`` (setup +0.065 ns before the ECO stage
 and +0.202 ns after) and passes ``make check-floorplan`` (``check_floorplan:
 all passed``), ``make check-place`` (0 failures) and ``make
@@ -375,6 +375,47 @@ off again. ``eco_setup_margin`` stays
 at 0.25 ns, since the write still moves by up to 0.78 ns before the ECO
 stage with the later clock and by 0.07 ns without it, on too few layouts to
 trust either.
+
+Layouts of the power changes
+----------------------------
+
+The layouts of release 2.1's RTL changes use the late clock above and no
+region. The write-path slack comes from ``flow/write_path_report.tcl`` in
+openroad on each layout's ``route/route.def`` and ``eco/eco.def`` with the
+ECO stage's slow SPEF, and the sign-off figures from ``--only
+slack,electrical,clocks`` (and ``power``) into the folder named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - RTL and flow
+     - Write path before, after the ECO stage (ns)
+     - Block setup before, after the ECO stage (ns)
+     - Sign-off setup, hold (ns)
+   * - ``so_int1``
+     - ``afc0383``: wait storage, first round of gates
+     - +0.039, +0.212
+     - +0.038, +0.173
+     - +0.167, +0.086
+   * - ``wlen`` (not committed)
+     - the RTL of ``8026154``, with ``repair_design -max_wire_length 350``
+       at placement
+     - -0.098, +0.242
+     - -0.098, +0.217
+     - not run
+   * - ``so_int3``
+     - ``a89bbef``: every gate of the release
+     - -0.185, +0.177
+     - -0.187, +0.140
+     - +0.085, +0.092
+
+Across the job's layouts the write before the ECO stage lies between -0.185
+and +0.137 ns, a spread of 0.32 ns, so the aim of about 0.1 ns is not met.
+Buffering every net above 350 um at placement (``wlen``) took the write
+0.14 ns lower before the ECO stage, not higher, and was dropped. The ECO
+stage brings the write to +0.177 ns or more on every layout, and the
+release's worst setup after it lies elsewhere (the symbol memory inputs).
 
 Not run, and weaknesses
 -----------------------
@@ -385,7 +426,7 @@ Not run, and weaknesses
   needed. Repairing hold there on the extracted wires alone was not tried.
 - The sizing of the write's long nets on estimates (``sg13g2_inv_1`` on
   500 um nets) moved the write by 0.78 ns between the layouts of commit
-  ``c7b182d``. No change was made for it.
+  ``06d8999``. No change was made for it.
 - ``old_d58`` and ``old_d62`` and the ``new_*`` layouts were not signed off,
   except ``new_d60`` (``so_hold75``).
 
