@@ -1368,7 +1368,7 @@ the one that the goal judges.
      - 47.25
 
 Sign-off reads 46.11 mW for release 2.1's layout (record run at
-``972db51``), under the goal of 48.25 mW, which is 0.307 nJ per output
+``95a591c``), under the goal of 48.25 mW, which is 0.307 nJ per output
 sample at one sample a cycle. The registers on the ungated ``clk`` fell from
 2,251 to 1,282 and the clock gates rose from 81 to 113.
 

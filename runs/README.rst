@@ -315,7 +315,7 @@ beside this file.
      - 0 (router)
      - 2,445,031 (die)
    * - :doc:`power_2_1`, ``so_int3``: every gate of the release
-     - ``a89bbef``
+     - ``53395da``
      - sign-off partial (slack, electrical, clocks, power pass)
      - +0.085 (func setup); power 46.11 mW
      - 0
@@ -324,7 +324,7 @@ beside this file.
      - 0 (router)
      - 2,445,031 (die)
    * - :doc:`release_2_1`, ``make signoff SIGNOFF_ARGS=--record``
-     - ``972db51``
+     - ``95a591c``
      - sign-off pass (29 passed, goals ``period_ns`` and ``power_mw``);
        every own check passes
      - +0.085 (func setup), +0.172 (shift setup)

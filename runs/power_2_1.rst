@@ -28,7 +28,7 @@ each one fails the breakdown.
 
    * - Class
      - 2.0 (``c4c64c2``)
-     - 2.1 (``972db51``)
+     - 2.1 (``95a591c``)
    * - Registers, internal
      - 23.35
      - 17.43
@@ -106,20 +106,20 @@ Layouts
      - not run
      - +0.167, +0.086
    * - ``int2``
-     - ``8026154``: and the DC step shift
+     - ``5c733f2``: and the DC step shift
      - 41,372
      - 48.41
      - not run
      - not run
    * - ``so_int3``
-     - ``a89bbef``: and the corrector's settings, the second round in the
+     - ``53395da``: and the corrector's settings, the second round in the
        correlator and logger
      - 40,929
      - 47.25
      - 46.11
      - +0.085, +0.092
    * - record run, ``make signoff``
-     - ``972db51`` (the RTL of ``a89bbef``)
+     - ``95a591c`` (the RTL of ``53395da``)
      - 40,923
      - 47.25
      - 46.11

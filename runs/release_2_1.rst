@@ -10,7 +10,7 @@ equivalence of release 2.1*.
 Record run
 ----------
 
-``make signoff SIGNOFF_ARGS=--record`` at ``972db51`` removed ``build/flow``,
+``make signoff SIGNOFF_ARGS=--record`` at ``95a591c`` removed ``build/flow``,
 built the layout and views again, and ran sign-off and the own checks. The
 layout came out equal to the one of ``so_int3`` (same power, slack and
 breakdown to the last digit), since the RTL and scripts had not changed.
@@ -51,7 +51,7 @@ mode, at ``u_window.w2_first``.
 
    * - Figure
      - 2.0 (``a6c62e3``)
-     - 2.1 (``972db51``)
+     - 2.1 (``95a591c``)
    * - Workload power, typical corner
      - 53.70 mW
      - 46.11 mW

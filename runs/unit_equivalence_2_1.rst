@@ -3,7 +3,7 @@ Unit equivalence of release 2.1 against 2.0
 
 Each unit that release 2.1 changed was checked against the same unit at
 ``c4c64c2`` by the make target that runs all changed units (``tools/``) at
-commit ``12723b4``. iqc_cdc ran again at ``2869455``, where its control rule is
+commit ``35ab5fe``. iqc_cdc ran again at ``6517104``, where its control rule is
 named off; the job is the same.
 Every unit was synthesized alone at medium effort and checked with four
 threads and a budget of 1200 s. Wall times are those of the equivalence
@@ -42,7 +42,7 @@ Results
      - paired, off
      - equivalent
      - 0.4
-     - ``p2_shift`` gated on a change of its value (``8026154``)
+     - ``p2_shift`` gated on a change of its value (``5c733f2``)
    * - iqc_cdc
      - replace, off
      - equivalent
@@ -58,13 +58,13 @@ Results
      - paired, off
      - equivalent
      - 12.9
-     - the setting chain gated on a difference from its source (``bb19a4a``)
+     - the setting chain gated on a difference from its source (``06a51a5``)
    * - iqc_logger
      - paired, off
      - equivalent
      - 3.1
      - the write and read gates hold under the unit's own state
-       (``adc0a0a``, ``a89bbef``)
+       (``adc0a0a``, ``53395da``)
    * - iqc_window
      - replace, off
      - not equivalent
@@ -113,7 +113,7 @@ iqc_derotator
 
 iqc_gi_corr
    All 48 differing points are ``period_slot`` and ``guard_slot`` (the slot
-   gate of ``6f2f89e`` and ``6bbbdb6``, opened by ``cfg_restart``) and the
+   gate of ``6f2f89e`` and ``647c1c7``, opened by ``cfg_restart``) and the
    ``b_*``, ``missing_spoiled`` and ``complete`` registers after them. With
    ``cfg`` free, ``nlog2`` and ``guard`` change without ``cfg_restart``. In
    a second run, every ``cfg`` bit was held at its reset value as a diagnostic

@@ -256,14 +256,14 @@ estimate is pessimistic for this hold at the fast corner.
 The sample's setup through the adder has room: from ``w2_v`` it reads +0.685
 ns on the routed ``so_late`` and +0.948 ns at the clock tree stage. The late
 clock therefore serves hold, not setup, and taking it away would cost about
-0.15 ns of fast-corner hold at every ``A_DIN``. Commit ``06d8999`` gives
+0.15 ns of fast-corner hold at every ``A_DIN``. Commit ``169b64a`` gives
 ``w2_v`` and ``w2_first`` 0.75 ns instead of 0.40 ns (six buffers per leaf
 chain), and keeps 0.40 ns on the last ``leak_delay`` stage, whose setup
 into ``A_DIN`` reads +0.196 ns. The 0.35 ns more was sized to add about
 0.13 ns at the fast corner, over the 0.117 ns that the global route took.
 
 The layouts of commit ``afc0383`` are ``so_late``, ``old_d58`` and
-``old_d62``, and those of commit ``06d8999`` at the same three densities are
+``old_d62``, and those of commit ``169b64a`` at the same three densities are
 ``new_d60``, ``new_d58`` and ``new_d62``. The hold cells are counted on the
 stage's own database, which gives 119 after routing on ``so_late`` where the
 count from ``route.def`` above gave 132. The queries that count them were
@@ -353,7 +353,7 @@ logic for other paths, such as those into the later registers. The late
 chains nearly double, from 48 to 92 buffers, and they switch every cycle,
 which works against the power target of release 2.1.
 
-``new_d60`` was built again from commit ``06d8999`` (the same
+``new_d60`` was built again from commit ``169b64a`` (the same
 ``eco.summary.txt``) and signed off into ``so_hold75``. It passes, and the
 shift-mode port skew grows with the later ``w2_v`` from 0.412 to 0.751 ns:
 
@@ -366,7 +366,7 @@ shift-mode port skew grows with the later ``w2_v`` from 0.412 to 0.751 ns:
    port_skew/func/slow_1p08V_125C/clk: 0.064595 ns (at most 0.5)
    port_skew/shift/slow_1p08V_125C/clk: 0.75074 ns (at most 1.2), u_window.w2_v[6]$_DFF_PP0_/CLK at 2.272, mean 1.521
 
-Commit ``deeddbe`` takes ``06d8999`` back. Its layout, built again, gives
+Commit ``fe31475`` takes ``169b64a`` back. Its layout, built again, gives
 the ``eco.summary.txt`` of ``so_late`` (setup +0.065 ns before the ECO stage
 and +0.202 ns after) and passes ``make check-floorplan`` (``check_floorplan:
 all passed``), ``make check-place`` (0 failures) and ``make
@@ -399,13 +399,13 @@ slack,electrical,clocks`` (and ``power``) into the folder named.
      - +0.038, +0.173
      - +0.167, +0.086
    * - ``wlen`` (not committed)
-     - the RTL of ``8026154``, with ``repair_design -max_wire_length 350``
+     - the RTL of ``5c733f2``, with ``repair_design -max_wire_length 350``
        at placement
      - -0.098, +0.242
      - -0.098, +0.217
      - not run
    * - ``so_int3``
-     - ``a89bbef``: every gate of the release
+     - ``53395da``: every gate of the release
      - -0.185, +0.177
      - -0.187, +0.140
      - +0.085, +0.092
@@ -426,7 +426,7 @@ Not run, and weaknesses
   needed. Repairing hold there on the extracted wires alone was not tried.
 - The sizing of the write's long nets on estimates (``sg13g2_inv_1`` on
   500 um nets) moved the write by 0.78 ns between the layouts of commit
-  ``06d8999``. No change was made for it.
+  ``169b64a``. No change was made for it.
 - ``old_d58`` and ``old_d62`` and the ``new_*`` layouts were not signed off,
   except ``new_d60`` (``so_hold75``).
 
