@@ -1238,7 +1238,7 @@ breakdowns (registers alone, their tree leaves not included).
      - ``u_window`` ungated, 514 registers, 3.09 mW
      - 1.48 mW
      - W1/W2 0.68 to 0.09, leak delay 0.23 to 0, unit's registers and
-       tree 4.58 to 1.16
+       tree 4.58 to 1.35
    * - Correlation SRAM capture registers loaded only after a read
      - ``u_window.captured``, 192 bits, 1.09 mW
      - 0.19 mW (taken with 1.1 uW a bit for the clock)

@@ -126,8 +126,8 @@ Layouts
      - +0.085, +0.092
 
 The corrector's and the second round's gates took 1.16 mW off the
-breakdown between ``int2`` and ``so_int3``, close to their estimates (0.15
-and 1.46 mW). By unit, the window fell from 6.24 to 3.00 mW, the
+breakdown between ``int2`` and ``so_int3``, against estimates of 0.15 and
+1.46 mW. By unit, the window fell from 6.24 to 3.00 mW, the
 correlator from 11.90 to 9.45, the clock trunk above the units from 3.61 to
 2.81, the derotator from 6.14 to 5.65 and the logger from 3.62 to 3.18.
 
