@@ -333,3 +333,12 @@ beside this file.
      - 0
      - 0
      - 2,445,031 (die)
+   * - :doc:`release_2_1`, clean checkout, ``make signoff`` and ``--release``
+     - ``1fc995e`` (design of ``95a591c``)
+     - release pass (31 passed); every own check passes
+     - +0.085 (func setup), +0.172 (shift setup)
+     - 0
+     - +0.107 (func hold), +0.092 (shift removal)
+     - 0
+     - 0
+     - 2,445,031 (die)

@@ -77,5 +77,38 @@ mode, at ``u_window.w2_first``.
      - 0.019%
      - 0.026%
 
+Release run
+-----------
+
+A clean checkout of ``1fc995e`` (the design of ``95a591c``; the commits
+between change documents, records, the unit equivalence targets and the
+lockstep's summary line, none of which the layout or sign-off reads), with an
+empty build folder and the lock beside it, ran ``make signoff`` and then
+``signoff run signoff/iqc.toml --release -j 8``. The layout, the figures and
+the breakdown came out equal to the record run's.
+
+.. code-block:: text
+
+   make signoff:  SIGNOFF PASS iqc: 31 passed; not applicable: frozen, rebuilt, levels
+                  every own check passes (15), power_breakdown 47.248 mW
+   --release:     SIGNOFF PASS iqc: 31 passed; not applicable: frozen, rebuilt, levels
+                  release true, nothing unrun
+   figures: synth_cells=40923 cell_area_um2=8.1457e+05 wire_length_um=2.9373e+06
+     power_mw=46.105 period_ns=6.667 setup_slack_ns=0.08494 hold_slack_ns=0.092266
+
+CI (``make check``) in a fresh clone of ``1fc995e`` with an empty home folder
+passed its 8 steps in 1,093 s, with the release run on the same machine:
+
+.. code-block:: text
+
+   function     pass    623 s
+   lockstep     pass     70 s
+   flow         pass    269 s
+   place-check  pass     58 s
+   equivalence  pass     12 s
+   early        pass     50 s
+   floorplan    pass     10 s
+   scan-shift   pass      1 s
+
 Not run in this record: the kit's extra DRC rules and density (as in every
 release, over 10,000 cells), and a crosstalk analysis.
