@@ -726,92 +726,195 @@ Floorplan
 
 The main path runs from the decimator pins on the west edge to the FFT pins on
 the east edge along the middle of the die, and the corrector's reduction tree
-sits at its centre. The six SRAMs stand along the die's edges with their pin
-edges facing that tree, so the middle of the block is left to logic.
+sits at its centre. Release 3.0 is a derivative of release 2.1 for a chip
+floor with a lower, wider slot: the same function, clock, ports and port
+behaviour in an outline of aspect 1.4:1, width over height. Its floorplan is
+laid out from the data flow below. Release 2.1 keeps the square outline with
+an SRAM in each corner (run record *Release 2.1*).
 
 .. code-block:: text
 
-        +--------------+  sym_* pins   +--------------+
-        | corr SRAM 0  |               | corr SRAM 1  |   R0, pins south
-        +--------------+               +--------------+
-     dec_*                                              fft_*
-     pins     correlator under the north row            pins
-      +--+     ingress, DC,      derotator               +--+
-      |h |     corrector    -->  (east of centre)        |h |
-      |i |                                               |i |
-      |s |     APB, logger and NCO steering in the south |s |
-      |t |                                               |t |
-      +--+  40 um above the south row                    +--+
-        +--------------+   trk_*, apb_*  +--------------+
-        | corr SRAM 2  |   clocks, test  | corr SRAM 3  |  MX, pins north
-        +--------------+                 +--------------+
+      +------+  +--------------+ sym_* +--------------+  +------+
+      |      |  | corr SRAM 0  |  gap  | corr SRAM 1  |  |      |  R0, pins south
+      |      |  +--------------+       +--------------+  |      |
+      |      |    read registers, window update, read    |      |
+      |      |    registers  (channel, 160 um)           |      |
+      |      |  +--------------+       +--------------+  |      |
+      |      |  | corr SRAM 2  |  gap  | corr SRAM 3  |  |      |  MX, pins north
+      |      |  +--------------+       +--------------+  |      |
+   dec_*          correlator under the rows, peak search       fft_*
+   pins    ingress, DC,  corrector tree  derotator,  NCO       pins
+                         (centre)
+               logger                         logger
+   +--------------------+  trk_*, apb_*  +--------------------+
+   | history SRAM 0     |  clocks, test  | history SRAM 1     |  MX, pins north
+   +--------------------+                +--------------------+
 
-The core is sized from the synthesized cell area at the starting utilization
-of 46%. The floorplan script computes it from every synthesis
-(``build/flow/floorplan/floorplan_size.txt``) until the outline is frozen,
-and keeps the frozen outline since (``frozen_core`` in ``flow/settings.tcl``).
-Release 1.0 froze a core of 1611.36 x 1614.06 um from 723,913 um2 of cells.
-Release 1.1 recovered area in the RTL (run record *Area recovery for release
-1.1*) and froze the outline again from its own netlist:
+Outline of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+The core is sized from the 3.0 netlist at the starting utilization of 46%,
+for a die of aspect 1.395, the middle of the range 1.39 to 1.40 that the chip
+asks for. The floorplan script derives it (``derived_core`` in
+``flow/outline.tcl``): it solves for the height that gives the aspect with
+the die margins, rounds the rows and then the sites down, so that the start
+is never below 46%, and freezes the result in ``frozen_core`` with the
+netlist's areas in ``frozen_netlist`` (``flow/settings.tcl``). Every later
+floorplan checks that the frozen core is the one its netlist gives, and the
+floorplan check holds a later netlist to a start of 46.0% to 48.3% in that
+core (shown to one decimal) and fails on any other core.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Size
-   * - Standard cells after synthesis (39,774 cells)
-     - 623,780 um2
+   * - Standard cells after synthesis (40,929 cells)
+     - 636,707 um2
    * - SRAMs, 4 x 596.48 x 118.78 + 2 x 784.48 x 118.78
      - 469,761 um2
    * - Core at 46%
-     - (623,780 + 469,761) / 0.46 = 2,377,262 um2
-   * - Core, square, on the 0.48 um site and 3.78 um row grid
-     - 1542.24 x 1542.24 um (aspect 1.00)
-   * - Die, 10.08 um beside and 11.34 um above and below the core
-     - 1562.40 x 1564.92 um (2,445,031 um2, 8.4% below 1.0)
+     - (636,707 + 469,761) / 0.46 = 2,405,365 um2
+   * - Height for a die of aspect 1.395, with 10.08 um beside and 11.34 um
+       above and below the core
+     - 1,309.0 um, rounded down to 346 rows of 3.78 um: 1,307.88 um
+   * - Width, rounded down to the 0.48 um site
+     - 2,405,365 / 1,307.88 = 1,839.1 um, 3,831 sites: 1,838.88 um
+   * - Core, start
+     - 1,838.88 x 1,307.88 um = 2,405,034 um2, 46.01%
+   * - Die
+     - 1,859.04 x 1,330.56 um = 2,473,564 um2, aspect 1.3972
+       (release 2.1: 1,562.40 x 1,564.92 um, 2,445,031 um2)
 
-The spare cells for metal-only ECOs (about 1% of the instances, integration
-notes, Spare cells) come on top and raise the utilization by about a quarter
-of a point.
+The die is 1.2% larger than 2.1's because 2.1 kept the core that release 1.1
+froze from its smaller netlist (623,780 um2 of cells), where 3.0 sizes its
+own. The spare cells for metal-only ECOs (about 1% of the instances) come on
+top and raise the utilization by about a quarter of a point.
 
-The SRAM rows also set a floor on the core, which the 1.1 core is still
-above by 189 um in width and 320 um in height, so the smaller die keeps the
-1.0 arrangement of the macros, edges and pin layers.
-The width must hold two correlation SRAMs and a central gap of at least
-120 um for the north and south pins, so 2 x 596.48 + 160 = 1,353 um (the
-160 um gap takes the 125 south pins at two Metal4 tracks each, with the
-macro halos). The height must hold both rows, the 40 um lift of the history
-SRAMs, their 784.48 um length, the pin keep-outs and a stretch for the
-branch pins, so 2 x 118.78 + 40 + 784.48 + 2 x 20 + 120 = 1,222 um.
+SRAMs
+~~~~~
+
+Every signal pin of an SRAM lies on one long edge, on Metal2, and the SRAMs
+block Metal1 to Metal4, so signals cross an SRAM only on Metal5, across, and
+every upright wire between the two sides of an SRAM row goes round an SRAM
+or through the gap of its row.
+
+The window reads a correlation SRAM in its branch's slot, updates the word
+in three stages and writes it back two cycles later (Window accumulation).
+The write word is shared: one word, computed from the read register of the
+branch in turn, goes to the ``A_DIN`` pins of all four SRAMs, and only the
+SRAM of that branch is written. In release 2.1 the SRAMs stood in the four
+corners, so every bit ran from one corner to all four (the box round one
+bit's four pins was 946 x 1,305 um, half perimeter 2,251 um) and its slack
+before the ECO stage moved by 0.32 ns between layouts (run record *Write
+path and late clock of release 2.1*). Release 3.0 puts the four SRAMs
+face to face round one channel, so that the read registers, the update and
+the write word stay inside it.
 
 .. list-table::
    :header-rows: 1
 
    * - Macro
-     - Place and orientation
+     - Place and orientation (core at x = 10.08 to 1,848.96 um, y = 11.34 to
+       1,319.22 um)
+     - Reason
    * - Correlation SRAMs of branches 0 and 1
-     - north edge, R0 (pins facing south), flush with the core top and the
-       west and east core edges, so the north gap is 1542.24 - 2 x 596.48 =
-       349.3 um
+     - north row, R0 (pins facing south), flush with the core top, x =
+       263.04 and 999.52 um, a 140 um gap between them at the middle
+     - their pins face the channel. The gap takes the ``sym_*`` pins and
+       the correlator's wires to the channel
    * - Correlation SRAMs of branches 2 and 3
-     - south edge, MX (pins facing north), flush with the core bottom
-   * - History SRAM of branches 0 and 1
-     - west edge, R90 (pins facing east), its bottom 40 um above the south
-       row, so the pins of the south SRAM under that corner stay reachable
-   * - History SRAM of branches 2 and 3
-     - east edge, R270 (pins facing west), placed the same way
+     - MX (pins facing north), each under its partner, with 160 um between
+       the two rows' pin edges (the channel, y = 1,040.44 to 1,200.44 um)
+     - each faces its partner across the channel, so the window's read
+       registers, update logic and write word sit between four pin edges
+   * - History SRAMs of branches 0 and 1, and 2 and 3
+     - south-west and south-east corners, MX (pins facing north), flush
+       with the core bottom and side, so a 269.88 um gap stays between them
+     - the logger, the APB bus and the restore path live in the south, and
+       the west and east edges stay free for the branch pins from the
+       history SRAMs up to the channel
    * - Every SRAM
-     - 10 um halo, and a 20 um placement keep-out in front of its pin edge.
-       The registers that take ``A_DOUT`` are placed just outside the
-       keep-out under their pins, because the read access takes 5.3 ns of
-       the 6.667 ns period at the slow corner, 5.6 ns with the derate.
+     - 10 um halo, and a 20 um placement keep-out in front of its pin edge
+     - the registers that take ``A_DOUT`` stand just outside the keep-out
+       under their pins (four rows), because the read access takes 5.3 ns
+       of the 6.667 ns period at the slow corner, 5.6 ns with the derate
 
-Pins are placed by script. ``dec_*`` (100 pins) use the west edge on Metal3
-between the top of the west history SRAM plus 30 um and the north row, branch
-3 lowest and branch 0 highest, and ``fft_*`` (116 pins) the same stretch of
-the east edge. ``sym_*`` (100 pins) use the north gap on Metal4. The pilot
-tracker, APB, clocks, resets and test ports (125 pins) use the south gap on
-Metal4.
+The channel keeps 160 - 2 x (21 + 4 x 3.78) = 87.7 um in its middle for the
+update (1,516 cells, 27,731 um2 in 2.1) at 1,333 um of length. The correlator
+(19% of the cells) sits under the two rows and in the gaps, between the
+``sym_*`` pins and the main path that gives it its samples. The peak search
+and the angle CORDIC read the capture registers once a symbol and can sit
+under the rows. The ends of the rows leave 253 um of core on each side for
+upright wires and for the ingress and output logic beside the branch pins.
+
+APB reads of an SRAM cross the die once: the request leaves the crossing
+(``u_cdc``, beside the APB pins in the south) as held data under its
+handshake and takes a free cycle of the SRAM, and the response comes back
+the same way, so those wires have a full period on registers at both ends.
+
+Write word and read data
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A bit's four ``A_DIN`` pins stand at the same place along their SRAMs' edges
+(the rows are translated, not mirrored, along x), so the box round them is
+one SRAM width plus the row gap wide, 736.48 um, and the channel plus the
+pins' depth high, 160.26 um. Its half perimeter is 896.74 um for every bit.
+The bound is 900 um (``write_word_span_limit``), and the floorplan check
+measures it on the placed macros. Release 2.1 had 2,251 um.
+
+.. list-table:: Routed length, estimate for 3.0 against 2.1
+   :header-rows: 1
+
+   * - Nets
+     - 2.1, measured (release run, final layout)
+     - 3.0, estimate
+   * - Write word, from the update's last gate through buffers, inverters
+       and hold cells to the 192 ``A_DIN`` pins
+     - 168.0 mm on 589 nets, 3.5 mm a bit
+     - 48 x (736.5 + 2 x 160.3) = 50.7 mm, the rectilinear Steiner tree of
+       four corners, a trunk along the channel and one branch at each end
+   * - Read data, ``A_DOUT`` to the capture registers
+     - 5.1 mm on 192 nets
+     - 5.1 mm, the registers stand at their pins as in 2.1
+
+The write word then needs no write register per SRAM: with the update in the
+channel, no bit runs more than about 0.6 mm from its last gate, where 2.1's
+ran over 2.8 mm. The RTL of 3.0 is that of 2.1, so the locked testbench and
+the lockstep against 2.1 compare the same design, and the equivalence checker
+proves the placed netlist equal to that RTL as before.
+
+Pins
+~~~~
+
+Pins are placed by script, every bus in the order of release 2.1 along its
+edge. ``dec_*`` (100 pins) use the west edge on Metal3 between the top of the
+history SRAM plus 30 um (y = 160.12 um) and the lower row of correlation
+SRAMs minus 20 um (y = 901.66 um), branch 3 lowest and branch 0 highest,
+where the main path runs, and ``fft_*`` (116 pins) the same stretch of the
+east edge. ``sym_*`` (100 pins) use the gap of the north row on Metal4 (120 um
+inside the halos, two tracks a pin). The pilot tracker, APB, clocks, resets
+and test ports (125 pins) use the gap between the history SRAMs on Metal4
+(249.88 um inside the halos, four tracks a pin). ``doc/pins.rst`` lists the
+pins from the LEF.
+
+Grid and feed points
+~~~~~~~~~~~~~~~~~~~~
+
+The grid keeps the design of release 2.0 (Power grid, below) with two
+changes that the outline brings. Every SRAM now lies flat (R0 or MX), so the
+2.0 um Metal5 straps at 12 um cross the Metal4 supply pins of all six, and
+no TopMetal1 pattern has to be fitted to the supply bands of turned SRAMs.
+The TopMetal1 straps, which are the block's ``VDD`` and ``VSS`` pins, run
+the full height at a 9.0 um pitch from 4.0 um inside the core, 204 of each
+net (``VDD`` x = 14.08 to 1,841.08 um, ``VSS`` x = 18.58 to 1,845.58 um). The
+chip feeds them from its TopMetal2 straps across the block, 10 um wide at a
+100 um pitch, ``VDD`` centred 25 um and ``VSS`` 75 um above the die's bottom
+edge: 14 rows of ``VDD`` and 13 of ``VSS`` cross the 1,330.56 um height, so
+the feed points are 204 x 14 = 2,856 crossings on ``VDD`` and 204 x 13 =
+2,652 on ``VSS`` (2.1: 171 straps of each net, 2,736 and 2,565 crossings).
+``signoff/iqc.sources.toml`` lists them (``make power-sources`` from the
+final layout).
 
 Power grid
 ~~~~~~~~~~

@@ -63,43 +63,46 @@ set corr_height [um [$corr_master_db getHeight]]
 set history_length [um [$history_master_db getWidth]]
 set history_depth [um [$history_master_db getHeight]]
 
-# Core size: start utilization, then the room that the SRAM rows and pins need
-set site_width 0.48
-set row_height 3.78
-set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
-set min_width [expr {2 * $corr_width + $min_center_gap}]
-set min_height [expr {2 * $corr_height + $history_lift + $history_length + 2 * $pin_side_keepout + 120.0}]
-set core_width [expr {max(sqrt($core_area), $min_width)}]
-set core_height [expr {max($core_area / $core_width, $min_height)}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-if {[info exists frozen_core]} {
-    lassign $frozen_core core_width core_height
+# Core size: the frozen outline, which must be the one that the netlist that
+# froze it gives at the start utilization
+source [file join [file dirname [info script]] outline.tcl]
+lassign [derived_core $cell_area $macro_area] core_width core_height margin_x margin_y
+set derived [list $core_width $core_height]
+lassign $frozen_netlist frozen_cell_area frozen_macro_area
+lassign [derived_core $frozen_cell_area $frozen_macro_area] frozen_width frozen_height
+if {$frozen_width != [lindex $frozen_core 0] || $frozen_height != [lindex $frozen_core 1]} {
+    error "floorplan: frozen core $frozen_core is not the $frozen_width x $frozen_height of its netlist"
 }
-set aspect [expr {max($core_width, $core_height) / min($core_width, $core_height)}]
+lassign $frozen_core core_width core_height
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+set aspect [expr {$die_width / $die_height}]
 lassign $aspect_limits least_aspect most_aspect
-if {$aspect > $most_aspect} {
-    error "floorplan: aspect ratio [format %.2f $aspect] is over $most_aspect"
+if {$aspect < $least_aspect || $aspect > $most_aspect} {
+    error "floorplan: die aspect [format %.4f $aspect] is outside $aspect_limits"
+}
+if {$die_width * $die_height > $die_area_limit} {
+    error "floorplan: die of [format %.0f [expr {$die_width * $die_height}]] um2 is over $die_area_limit"
 }
 
-set margin_x [expr {round($core_margin / $site_width) * $site_width}]
-set margin_y [expr {round($core_margin / $row_height) * $row_height}]
 set core_lx $margin_x
 set core_ly $margin_y
 set core_ux [expr {$margin_x + $core_width}]
 set core_uy [expr {$margin_y + $core_height}]
 initialize_floorplan -site $site \
-    -die_area [list 0 0 [expr {$core_ux + $margin_x}] [expr {$core_uy + $margin_y}]] \
+    -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_lx $core_ly $core_ux $core_uy]
 
 set fp [open $out_dir/floorplan_size.txt w]
 puts $fp [format "cell_area_um2 %.1f" $cell_area]
 puts $fp [format "macro_area_um2 %.1f" $macro_area]
-puts $fp [format "core_area_from_utilization_um2 %.1f" $core_area]
+puts $fp [format "derived_core_um %.2f %.2f" {*}$derived]
 puts $fp [format "core_width_um %.2f" $core_width]
 puts $fp [format "core_height_um %.2f" $core_height]
-puts $fp [format "aspect_ratio %.3f" $aspect]
-puts $fp [format "start_utilization_pct %.1f" [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts $fp [format "die_width_um %.2f" $die_width]
+puts $fp [format "die_height_um %.2f" $die_height]
+puts $fp [format "die_aspect %.4f" $aspect]
+puts $fp [format "start_utilization_pct %.2f" [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 close $fp
 
 # Tracks: the cells' grid on Metal1 to Metal5
@@ -109,25 +112,31 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
-# Correlation SRAMs: branches 0 and 1 on the north edge with pins facing south,
-# branches 2 and 3 on the south edge mirrored so that their pins face north
+# Correlation SRAMs: two rows at the north edge that face each other across
+# the window's channel, branches 0 and 1 flush with the core top (R0, pins
+# south), branches 2 and 3 below the channel (MX, pins north). Each row is
+# centred on the core, so every bit of the write word reaches its four pins
+# within one SRAM width and gap across and the channel down.
 proc place_sram {inst x y orient} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     $inst setOrient $orient
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus FIRM
 }
+set site_width 0.48
+set row_west [expr {round((($core_lx + $core_ux) / 2 - $corr_width - $corr_row_gap / 2) / $site_width) * $site_width}]
+set row_east [expr {$row_west + $corr_width + $corr_row_gap}]
 set north_y [expr {$core_uy - $corr_height}]
-place_sram [lindex $corr_srams 0] $core_lx $north_y R0
-place_sram [lindex $corr_srams 1] [expr {$core_ux - $corr_width}] $north_y R0
-place_sram [lindex $corr_srams 2] $core_lx $core_ly MX
-place_sram [lindex $corr_srams 3] [expr {$core_ux - $corr_width}] $core_ly MX
+set channel_y [expr {$north_y - $corr_channel - $corr_height}]
+place_sram [lindex $corr_srams 0] $row_west $north_y R0
+place_sram [lindex $corr_srams 1] $row_east $north_y R0
+place_sram [lindex $corr_srams 2] $row_west $channel_y MX
+place_sram [lindex $corr_srams 3] $row_east $channel_y MX
 
-# History SRAMs: branches 0-1 west and 2-3 east, pins facing the core, low on
-# each edge but clear of the south row so that its pins stay reachable
-set history_y [expr {$core_ly + $corr_height + $history_lift}]
-place_sram [lindex $history_srams 0] $core_lx $history_y R90
-place_sram [lindex $history_srams 1] [expr {$core_ux - $history_depth}] $history_y R270
+# History SRAMs: south corners, pins facing north into the logger's area,
+# branches 0 and 1 west and 2 and 3 east; the south pins use the gap between
+place_sram [lindex $history_srams 0] $core_lx $core_ly MX
+place_sram [lindex $history_srams 1] [expr {$core_ux - $history_length}] $core_ly MX
 
 # Keep-outs: rows cut with a halo round every macro, and a deeper placement
 # blockage in front of the pin edge for the pins' escape routes

@@ -21,62 +21,19 @@ set rail_width 0.44
 set row_height 3.78
 set metal5_pitch [expr {14 * $row_height}]
 set metal5_offset [expr {3.5 * $row_height - $metal5_width / 2}]
-# TopMetal1 straps: a symmetric pattern whose VDD straps cross both the
-# periphery band (VDD!, the 38.8 um next to the pins) and the array band
-# (VDDARRAY!) of the turned history SRAMs at the west and east edges.
-# Every crossing with a rail of the strap's net is a via stack. At the
-# vectorless estimate a single flop draws up to 0.7 mA, more than the
-# 0.44 mA that a rail may carry, so the straps of one net stand 9 um apart
-# and the rails of the other net get stacks under them too (below). Each
-# stack holds two cuts a layer: a short stack blocks fewer Metal2 and Metal4
-# tracks. At 2.1 um a strap takes two TopVia1 cuts.
+# TopMetal1 straps: at the vectorless estimate a single flop draws up to
+# 0.7 mA, more than the 0.44 mA that a rail may carry, so the straps of one
+# net stand 9 um apart and the rails of the other net get stacks under them
+# too (below). Each stack holds two cuts a layer: a short stack blocks fewer
+# Metal2 and Metal4 tracks. At 2.1 um a strap takes two TopVia1 cuts. The
+# pattern is symmetric about the core's middle.
 set top1_width 2.1
 set top1_target_pitch 9.0
+set top1_offset 4.0
 set core_box [[ord::get_db_block] getCoreArea]
 set core_width [expr {([$core_box xMax] - [$core_box xMin]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-set side_depth [expr {[[[ord::get_db] findMaster $history_master] getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-set periphery_band 38.825
-set array_band [expr {$side_depth - 45.465}]
-set clearance 2.0
-# A strap lies in a band when its edges keep the clearance to the band's
-# edges. Bands count from the core's west edge, and the east SRAM mirrors
-# the west one.
-proc strap_in_band {lefts width low high} {
-    global clearance
-    foreach left $lefts {
-        if {$left >= $low + $clearance && $left + $width <= $high - $clearance} {
-            return 1
-        }
-    }
-    return 0
-}
-set periphery_low [expr {$side_depth - $periphery_band}]
-set best {}
-set fewest [expr {int($core_width / $top1_target_pitch / 1.5)}]
-set most [expr {int($core_width / $top1_target_pitch * 1.5) + 1}]
-for {set offset 4.0} {$offset <= $array_band - $top1_width - $clearance} {set offset [expr {$offset + 0.5}]} {
-    for {set count $fewest} {$count <= $most} {incr count} {
-        set pitch [expr {floor(($core_width - 2 * $offset - $top1_width) / $count * 100) / 100.0}]
-        set miss [expr {abs($pitch - $top1_target_pitch)}]
-        if {$best ne "" && $miss >= [lindex $best 0]} continue
-        set west {}
-        set east {}
-        for {set index 0} {$index <= $count} {incr index} {
-            set left [expr {$offset + $index * $pitch}]
-            lappend west $left
-            lappend east [expr {$core_width - $left - $top1_width}]
-        }
-        if {![strap_in_band $west $top1_width -$clearance $array_band]} continue
-        if {![strap_in_band $east $top1_width -$clearance $array_band]} continue
-        if {![strap_in_band $west $top1_width $periphery_low $side_depth]} continue
-        if {![strap_in_band $east $top1_width $periphery_low $side_depth]} continue
-        set best [list $miss $offset $pitch]
-    }
-}
-if {$best eq ""} {
-    error "pdn: no TopMetal1 pattern reaches both supply bands of the side SRAMs"
-}
-lassign $best - top1_offset top1_pitch
+set top1_count [expr {round(($core_width - 2 * $top1_offset - $top1_width) / $top1_target_pitch)}]
+set top1_pitch [expr {floor(($core_width - 2 * $top1_offset - $top1_width) / $top1_count * 100) / 100.0}]
 puts [format "pdn: TopMetal1 straps %.1f um wide at a pitch of %.3f um, offset %.1f um" $top1_width $top1_pitch $top1_offset]
 
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
@@ -89,23 +46,16 @@ set rail_cuts 2
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_cuts
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
-# North and south SRAM rows: their Metal4 supply pins run upright, so Metal5
-# straps cross them. The periphery pins (VDD!) cover only the 39 um next to the
-# signal pins, hence the tight pitch.
+# SRAMs: every one lies flat (R0 or MX), so its Metal4 supply pins run
+# upright and Metal5 straps cross them. The periphery pins (VDD!) cover only
+# the 39 um next to the signal pins, hence the tight pitch.
 set macro_width 2.0
 set macro_pitch 12.0
-define_pdn_grid -name sram_rows -voltage_domains CORE -macro -cells [list $corr_master] -orient {R0 MX} -halo {2 2 2 2} -grid_over_boundary
+define_pdn_grid -name sram_rows -voltage_domains CORE -macro -cells [list $corr_master $history_master] -orient {R0 MX} -halo {2 2 2 2} -grid_over_boundary
 add_pdn_stripe -grid sram_rows -layer Metal5 -width $macro_width -pitch $macro_pitch \
     -spacing [expr {$macro_pitch / 2 - $macro_width}] -offset 2.0
 add_pdn_connect -grid sram_rows -layers {Metal4 Metal5}
 add_pdn_connect -grid sram_rows -layers {Metal5 TopMetal1}
-
-# West and east SRAMs are turned, so their supply pins lie across and the
-# core's TopMetal1 straps reach them through stacked vias.
-define_pdn_grid -name sram_sides -voltage_domains CORE -macro -cells [list $history_master] -orient {R90 R270} -halo {2 2 2 2} -grid_over_boundary
-add_pdn_connect -grid sram_sides -layers {Metal4 TopMetal1}
-add_pdn_connect -grid sram_sides -layers {Metal5 TopMetal1}
-
 
 pdngen -skip_trim
 

@@ -44,11 +44,12 @@ proc box_um {inst} {
     return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
 }
 
-# West and east: branch pins above the history SRAMs, branch 0 at the top
+# West and east: branch pins between the history SRAMs and the lower row of
+# correlation SRAMs, where the main path runs, branch 0 at the top
 lassign [box_um [lindex $history_srams 0]] - - - history_top
-lassign [box_um [lindex $corr_srams 0]] - north_row_bottom
+lassign [box_um [lindex $corr_srams 2]] - channel_row_bottom
 set stretch_lo [expr {$history_top + $macro_halo + $pin_side_keepout}]
-set stretch_hi [expr {$north_row_bottom - $pin_side_keepout}]
+set stretch_hi [expr {$channel_row_bottom - $pin_side_keepout}]
 
 set west_pins {}
 set east_pins {}
@@ -63,15 +64,15 @@ foreach branch {3 2 1 0} {
 place_side $west_pins west $pin_layer_ew $stretch_lo $stretch_hi 0.42
 place_side $east_pins east $pin_layer_ew $stretch_lo $stretch_hi 0.42
 
-# North: symbol memory in the gap between the correlation SRAMs
+# North: symbol memory in the gap of the north row
 lassign [box_um [lindex $corr_srams 0]] - - gap_lo
 lassign [box_um [lindex $corr_srams 1]] gap_hi
 set north_pins [concat sym_req_valid [bits sym_req_branch*] [bits sym_req_data*] sym_valid [bits sym_data*]]
 place_side $north_pins north $pin_layer_ns [expr {$gap_lo + $macro_halo}] [expr {$gap_hi - $macro_halo}] 0.48
 
-# South: tracker, clocks, resets, test and APB in the gap of the south row
-lassign [box_um [lindex $corr_srams 2]] - - gap_lo
-lassign [box_um [lindex $corr_srams 3]] gap_hi
+# South: tracker, clocks, resets, test and APB between the history SRAMs
+lassign [box_um [lindex $history_srams 0]] - - gap_lo
+lassign [box_um [lindex $history_srams 1]] gap_hi
 set south_pins [concat trk_valid trk_good [bits trk_offset*] clk rst_n test_mode scan_en \
     [bits scan_in*] [bits scan_out*] pclk presetn apb_sel apb_enable apb_write [bits apb_addr*] \
     [bits apb_wdata*] [bits apb_rdata*] apb_ready apb_slverr]

@@ -28,22 +28,30 @@ set site CoreSite
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate4sd1_1 sg13g2_antennanp}
 
 # Floorplan
+# Release 3.0: the die's width over its height, from the LEF's SIZE
 set start_utilization 0.46
-# Core outline frozen with the RTL of release 1.1 at the 46% start (width
-# and height, um); release 1.0 had 1611.36 x 1614.06. Later netlists keep it,
-# so a change in area shows as a change in utilization.
-set frozen_core {1542.24 1542.24}
-# Cell and SRAM area (um2) of the netlist that froze it, and how far a later
-# netlist may fill it: release 2.0 allows 42,000 cells after synthesis
-# against the 40,000 of 1.1, 5% more
-set frozen_netlist {623780 469761}
-set frozen_growth 1.05
-set aspect_limits {1.0 1.4}
+set die_aspect 1.395
+set aspect_limits {1.39 1.40}
+set die_area_limit 2670375.0
 set core_margin 10.0
+# Core outline frozen with the 3.0 netlist at the 46% start (width and
+# height, um), with the cell and SRAM area (um2) of that netlist. A later
+# netlist keeps the core, and its start may rise to 48.3%, the growth to
+# 42,000 cells after synthesis.
+set frozen_core {1838.88 1307.88}
+set frozen_netlist {636707.4 469760.6}
+set utilization_limits {0.460 0.483}
 set corr_master RM_IHPSG13_1P_256x48_c2_bm_bist
 set history_master RM_IHPSG13_1P_256x64_c2_bm_bist
-set min_center_gap 160.0
-set history_lift 40.0
+# Correlation SRAMs in two rows facing each other across the window's
+# channel at the north edge: the gap between the SRAMs of one row, and the
+# distance between the pin edges of the two rows
+set corr_row_gap 140.0
+set corr_channel 160.0
+# Bound on the half perimeter of the box round the four A_DIN pins of one
+# write word bit: an SRAM width, the row gap and the channel with the pins'
+# depth come to 896.7 um
+set write_word_span_limit 900.0
 set macro_halo 10.0
 set pin_side_keepout 20.0
 
