@@ -1,7 +1,7 @@
 # Lockstep of a base release's RTL and the current RTL:
-# make -j3 lockstep LOCKSTEP_BASE=c4c64c2 (fault check: make lockstep-fault)
+# make -j3 lockstep LOCKSTEP_BASE=1d77fb6 (fault check: make lockstep-fault)
 
-LOCKSTEP_BASE ?= c4c64c2
+LOCKSTEP_BASE ?= 1d77fb6
 # poppy (four-state, compiles in a few seconds) or verilator (two-state, 35 s build)
 LOCKSTEP_SIM ?= poppy
 # About 20 s a seed; at N = 2048 each seed spans some 50 symbol periods of a
