@@ -11,7 +11,8 @@ DR31 in the review of release 2.0's speed grade (clock schedule, grid,
 views and budgets at 6.667 ns), and DR32 to DR35 in the review of release
 2.1's storage changes (the correlator's sample wait written in place, the
 derotator's result wait held in one entry a branch, the window's capture
-registers loaded only after a read). Each row below was
+registers loaded only after a read), and DR36 to DR48 in the review of
+release 3.0's floorplan plan, before its first layout. Each row below was
 shown with a failing case. The test or run named in the last column covers it, and a row whose
 test fails is marked open.
 
@@ -364,4 +365,119 @@ in :doc:`verification`. Runs named ``runs/NAME`` are layout runs recorded in
      - sign-off slack and clocks on the 2.1 layout,
        ``flow/write_path_report.tcl`` (run record *Write path and late
        clock of release 2.1*)
-
+   * - DR36
+     - The plan argues that a shorter write word gives a smaller spread of the
+       write slack between layouts but gives no timing figure. Scaling 2.1's
+       spread of 0.32 ns by the plan's lengths gives 0.097 to 0.127 ns,
+       at or above the 0.1 ns target, and the 900 um span bound is the
+       arrangement's own geometry, not derived from timing.
+     - high
+     - The span bound is stated as geometric. The write's slack and spread are
+       measured on five layouts that differ in placement settings only, and
+       the plan names the fallback (a copy of the update's last stage for
+       each column of two SRAMs, proved by the equivalence checker).
+     - ``runs/layouts_3_0``
+   * - DR37
+     - Rounding the rows down widens the core: for netlists whose exact
+       height lies 2.4 um or more above a row, the die aspect passes 1.40
+       (1.4013 at 3.0 um, 1.4029 at 3.78 um), and rounding up falls below
+       1.39.
+     - medium
+     - ``derived_core`` caps the width at the 1.40 aspect after rounding. The
+       floorplan stage stops and the floorplan check fails on a die outside
+       1.39 to 1.40 or over 2,670,375 um2.
+     - ``make check-floorplan-fault`` (square die, die of aspect 1.41)
+   * - DR38
+     - The plan keeps 2.1's clock schedule (SRAMs 0.13 ns and 52 write
+       registers 0.40 ns late), set for a 2.8 mm write. The read leaves only
+       0.85 ns after the SRAM's derated access, and a short write gets hold
+       cells on the shared word that feed its spread.
+     - medium
+     - The schedule is set again from the trial's read and write slacks and
+       the hold cells on ``A_DIN``, which the layout table reports.
+     - ``runs/floorplan_trial_3_0``, ``runs/layouts_3_0``
+   * - DR39
+     - The ``sym_*`` pins stand 418.9 um above the lower row's bottom, where
+       the correlator was planned, against a 2.0 ns budget that 2.0 met by
+       +0.203 ns and 1.2 missed by 0.418 ns.
+     - medium
+     - The plan expects the operand registers in the gaps or the channel, and
+       the ``sym_data`` slack is a figure of the first placement.
+     - ``runs/floorplan_trial_3_0``
+   * - DR40
+     - About 270 nets must cross the lower correlation row through its
+       120 um gap or round its ends, on Metal2 and Metal4 only, less the
+       grid's via stacks. The plan gave no track count.
+     - medium
+     - The plan gives the gap's capacity (about 430 tracks, the ends twice
+       that) and asks for no overflow at global routing of the first
+       placement before the plan stands.
+     - ``runs/floorplan_trial_3_0``
+   * - DR41
+     - The floorplan check covered the core, utilization and span but not
+       the pins' order along each edge, their stretches, the SRAMs'
+       orientations, keep-outs or the partners' equal x. 2.1's bus orders
+       were not recorded.
+     - medium
+     - The check holds every edge to the order of release 2.1 (read from 2.1's
+       layout by the same check), every branch pin to its stretch, each
+       correlation SRAM to its orientation and partner, the history SRAMs to
+       their corners, and every cell to the keep-outs.
+     - ``make check-floorplan``, ``make check-floorplan-fault``
+   * - DR42
+     - The 3.0 write-word length (50.7 mm) was an ideal Steiner tree set
+       against 2.1's measured route with buffers and hold cells, the reach of
+       about 0.6 mm assumed a central last gate, and the read data ignored
+       the 20 um keep-out (at least 4.05 mm, about 5.5 mm).
+     - low
+     - Estimates are scaled as 2.1's route was (55.3 mm), marked as estimates,
+       the last gate's place is stated, and the read data is 5.5 mm. The
+       routed figures of 3.0 replace them.
+     - ``runs/layouts_3_0``
+   * - DR43
+     - The channel's free middle was given as 87.7 um. On the row grid it is
+       23 rows, 86.94 um.
+     - low
+     - Corrected in the specification.
+     - this review
+   * - DR44
+     - The gap between the history SRAMs is 269.92 um (249.92 um inside the
+       halos), not 269.88 um, and the track pitch behind two and four tracks
+       a pin was not stated.
+     - low
+     - Corrected, with the 0.48 um Metal4 pitch.
+     - this review
+   * - DR45
+     - The plan's TopMetal1 straps started 4.0 um inside the core where the
+       grid it keeps has 4.5 um, and the Metal5 SRAM straps' ranges were not
+       given.
+     - low
+     - The straps keep 4.5 um (``VDD`` x = 14.58 um), and the specification gives
+       the SRAM straps' ranges. Every SRAM supply pin must hang on the grid
+       (``check_power_grid`` in the floorplan stage).
+     - floorplan stage, sign-off power checks
+   * - DR46
+     - Two sentences contradicted the coordinates: the ends of the rows
+       (y above 911.66 um) are not beside the branch pins (up to 901.66 um),
+       and the edges are free up to the lower row, not the channel.
+     - low
+     - Reworded.
+     - this review
+   * - DR47
+     - "Shown to one decimal" accepts 45.95% to 48.35%, and "the frozen core
+       is the one its netlist gives" read literally rejects any later
+       netlist.
+     - low
+     - The rule is the shown figure, on purpose, because clean builds of one
+       RTL differ by a few cells (0.005 point). The second rule now says that
+       ``frozen_core`` must equal the core of ``frozen_netlist``.
+     - ``make check-floorplan-fault`` (overfull and underfull netlists)
+   * - DR48
+     - The east SRAMs of the rows stood 0.33 site off the site grid (x =
+       999.52 um), so the documented place would not be the built one if
+       snapped.
+     - low
+     - Both rows sit on the site grid, the east SRAMs at x = 999.84 um (gap
+       140.32 um, span 897.06 um), and the check reads the placed
+       coordinates.
+     - ``make check-floorplan``

@@ -758,11 +758,16 @@ for a die of aspect 1.395, the middle of the range 1.39 to 1.40 that the chip
 asks for. The floorplan script derives it (``derived_core`` in
 ``flow/outline.tcl``): it solves for the height that gives the aspect with
 the die margins, rounds the rows and then the sites down, so that the start
-is never below 46%, and freezes the result in ``frozen_core`` with the
-netlist's areas in ``frozen_netlist`` (``flow/settings.tcl``). Every later
-floorplan checks that the frozen core is the one its netlist gives, and the
-floorplan check holds a later netlist to a start of 46.0% to 48.3% in that
-core (shown to one decimal) and fails on any other core.
+is never below 46%, and holds the width to a die aspect of 1.40 (rounding the
+rows down widens the core, and the cap costs at most 0.1 point of
+utilization). The result is frozen in ``frozen_core``, with the areas of the
+netlist that froze it in ``frozen_netlist`` (``flow/settings.tcl``). Every
+floorplan stops unless ``frozen_core`` equals the core that
+``frozen_netlist`` gives, and the floorplan check fails on any other core or
+die, and on a netlist whose start in the frozen core, shown to one decimal,
+lies outside 46.0% to 48.3%. The shown figure is the rule because clean
+builds of one RTL have given netlists a few cells apart (40,923 and 40,929
+cells for release 2.1), which is 0.005 point.
 
 .. list-table::
    :header-rows: 1
@@ -820,7 +825,8 @@ the write word stay inside it.
      - Reason
    * - Correlation SRAMs of branches 0 and 1
      - north row, R0 (pins facing south), flush with the core top, x =
-       263.04 and 999.52 um, a 140 um gap between them at the middle
+       263.04 and 999.84 um on the site grid, a 140.32 um gap between them
+       at the middle
      - their pins face the channel. The gap takes the ``sym_*`` pins and
        the correlator's wires to the channel
    * - Correlation SRAMs of branches 2 and 3
@@ -830,23 +836,36 @@ the write word stay inside it.
        registers, update logic and write word sit between four pin edges
    * - History SRAMs of branches 0 and 1, and 2 and 3
      - south-west and south-east corners, MX (pins facing north), flush
-       with the core bottom and side, so a 269.88 um gap stays between them
+       with the core bottom and side, so a 269.92 um gap stays between them
      - the logger, the APB bus and the restore path live in the south, and
-       the west and east edges stay free for the branch pins from the
-       history SRAMs up to the channel
+       the west and east edges stay free for the branch pins between the
+       history SRAMs and the lower row of correlation SRAMs
    * - Every SRAM
      - 10 um halo, and a 20 um placement keep-out in front of its pin edge
      - the registers that take ``A_DOUT`` stand just outside the keep-out
        under their pins (four rows), because the read access takes 5.3 ns
        of the 6.667 ns period at the slow corner, 5.6 ns with the derate
 
-The channel keeps 160 - 2 x (21 + 4 x 3.78) = 87.7 um in its middle for the
-update (1,516 cells, 27,731 um2 in 2.1) at 1,333 um of length. The correlator
-(19% of the cells) sits under the two rows and in the gaps, between the
-``sym_*`` pins and the main path that gives it its samples. The peak search
-and the angle CORDIC read the capture registers once a symbol and can sit
-under the rows. The ends of the rows leave 253 um of core on each side for
-upright wires and for the ingress and output logic beside the branch pins.
+On the row grid the channel holds 42 rows. The first full row lies 21.08 um
+under the north row's pin edge and 21.74 um over the lower row's, and four
+rows of capture registers stand next to each, so 23 rows (86.94 um) stay in
+the middle for the update (1,516 cells, 27,731 um2 in 2.1) along 1,333 um.
+The correlator (19% of the cells) sits under the lower row and in the gaps,
+between the ``sym_*`` pins and the main path that gives it its samples. The
+peak search and the angle CORDIC read the capture registers once a symbol and
+can sit in the channel or under the rows. The ends of the rows leave 253 um of
+core on each side (x = 10.08 to 263.04 um and 1,596.32 to 1,848.96 um, y
+above 911.66 um) for upright wires and logic.
+
+Upright wires between the channel and the middle cross the lower row only
+in its gap or round its ends. The gap is 120.32 um wide inside the halos, 250
+tracks on each of Metal2 and Metal4 at 0.48 um, less the via stacks of the
+grid (a 0.61 um pad every 4.5 um under each TopMetal1 strap, about a seventh
+of the tracks), so about 430 tracks, and each end is about twice that. The
+nets that want the gap are about 270 (the ``sym_*`` answers, the
+correlator's 48 window values, the capture registers to the peak search, the
+APB read word and address, control). Global routing of the first placement
+must show no overflow there before the plan stands.
 
 APB reads of an SRAM cross the die once: the request leaves the crossing
 (``u_cdc``, beside the APB pins in the south) as held data under its
@@ -858,10 +877,14 @@ Write word and read data
 
 A bit's four ``A_DIN`` pins stand at the same place along their SRAMs' edges
 (the rows are translated, not mirrored, along x), so the box round them is
-one SRAM width plus the row gap wide, 736.48 um, and the channel plus the
-pins' depth high, 160.26 um. Its half perimeter is 896.74 um for every bit.
+one SRAM width plus the row gap wide, 736.80 um, and the channel plus the
+pins' depth high, 160.26 um. Its half perimeter is 897.06 um for every bit.
 The bound is 900 um (``write_word_span_limit``), and the floorplan check
-measures it on the placed macros. Release 2.1 had 2,251 um.
+measures it on the placed macros. Release 2.1 had 2,251 um. The bound is
+geometric. It holds the arrangement, while the timing targets of the write
+(slack at least zero before the ECO stage on every layout, within 0.1 ns
+across five layouts) are measured on the layouts themselves (run record
+*Layouts of release 3.0*).
 
 .. list-table:: Routed length, estimate for 3.0 against 2.1
    :header-rows: 1
@@ -871,18 +894,39 @@ measures it on the placed macros. Release 2.1 had 2,251 um.
      - 3.0, estimate
    * - Write word, from the update's last gate through buffers, inverters
        and hold cells to the 192 ``A_DIN`` pins
-     - 168.0 mm on 589 nets, 3.5 mm a bit
-     - 48 x (736.5 + 2 x 160.3) = 50.7 mm, the rectilinear Steiner tree of
-       four corners, a trunk along the channel and one branch at each end
+     - 168.0 mm on 589 nets, 3.5 mm a bit, 1.09 times the Steiner tree of
+       its four pins (3,197 um)
+     - 1.09 x 48 x (736.8 + 2 x 160.3) = 55.3 mm (estimate), the
+       rectilinear Steiner tree of four corners (a trunk along the channel
+       and a branch at each end) scaled as 2.1's route was
    * - Read data, ``A_DOUT`` to the capture registers
      - 5.1 mm on 192 nets
-     - 5.1 mm, the registers stand at their pins as in 2.1
+     - 192 x 28.6 = 5.5 mm (estimate), the mean distance from a pin edge to
+       four rows of registers that start 21.1 um away
 
-The write word then needs no write register per SRAM: with the update in the
-channel, no bit runs more than about 0.6 mm from its last gate, where 2.1's
-ran over 2.8 mm. The RTL of 3.0 is that of 2.1, so the locked testbench and
-the lockstep against 2.1 compare the same design, and the equivalence checker
-proves the placed netlist equal to that RTL as before.
+With the last gate of the update in the middle of the channel, a bit runs at
+most half a trunk and a branch, about 0.55 mm, from it to its farthest pin,
+where 2.1's ran over 2.8 mm. The write word therefore needs no write
+register per SRAM. The RTL of 3.0 is that of 2.1, so the locked testbench
+and the lockstep against 2.1 compare the same design, and the equivalence
+checker proves the placed netlist equal to that RTL as before. Should the
+layouts miss the write targets, the fallback is a copy of the update's last
+stage for each column of two SRAMs in the netlist, proved equal to the RTL
+by the equivalence checker.
+
+The clock schedule of release 2.1 (correlation SRAMs 0.13 ns later, the 52
+registers that reach the write data 0.40 ns later) was set for the long
+write. Its SRAM delay takes the same time from the read, which ends 0.85 ns
+after the SRAM's 5.6 ns access at the slow corner with the derate. The
+schedule stays for the first placement, and the trial sets it again from
+that layout's read and write slacks and the hold cells on ``A_DIN``.
+
+The symbol-memory answers enter at the north gap and must reach the
+correlator's operand registers within their 2.0 ns budget (Speed grade of
+release 2.0). In 2.1 the pins stood 130 um above the correlator, under the
+north row. Here the lower row ends 418.9 um below the pins, so the
+operand registers are expected in the gaps or the channel, and the slack of
+``sym_data`` is a figure of the first placement.
 
 Pins
 ~~~~
@@ -892,11 +936,14 @@ edge. ``dec_*`` (100 pins) use the west edge on Metal3 between the top of the
 history SRAM plus 30 um (y = 160.12 um) and the lower row of correlation
 SRAMs minus 20 um (y = 901.66 um), branch 3 lowest and branch 0 highest,
 where the main path runs, and ``fft_*`` (116 pins) the same stretch of the
-east edge. ``sym_*`` (100 pins) use the gap of the north row on Metal4 (120 um
-inside the halos, two tracks a pin). The pilot tracker, APB, clocks, resets
-and test ports (125 pins) use the gap between the history SRAMs on Metal4
-(249.88 um inside the halos, four tracks a pin). ``doc/pins.rst`` lists the
-pins from the LEF.
+east edge, both at six Metal3 tracks (2.52 um). ``sym_*`` (100 pins) use the
+gap of the north row on Metal4 (120.32 um inside the halos, two tracks of
+0.48 um a pin). The pilot tracker, APB, clocks, resets and test ports (125
+pins) use the gap between the history SRAMs on Metal4 (249.92 um inside the
+halos, four tracks a pin), so ``clk`` and ``pclk`` move east from 2.1's x =
+700.8 and 758.4 um. The floorplan check holds every pin to its edge, layer
+and stretch and every edge to 2.1's order, which the same check reads from
+2.1's layout. ``doc/pins.rst`` lists the pins from the LEF.
 
 Grid and feed points
 ~~~~~~~~~~~~~~~~~~~~
@@ -906,8 +953,11 @@ changes that the outline brings. Every SRAM now lies flat (R0 or MX), so the
 2.0 um Metal5 straps at 12 um cross the Metal4 supply pins of all six, and
 no TopMetal1 pattern has to be fitted to the supply bands of turned SRAMs.
 The TopMetal1 straps, which are the block's ``VDD`` and ``VSS`` pins, run
-the full height at a 9.0 um pitch from 4.0 um inside the core, 204 of each
-net (``VDD`` x = 14.08 to 1,841.08 um, ``VSS`` x = 18.58 to 1,845.58 um). The
+the full height at a 9.0 um pitch from 4.5 um inside the core, as in 2.0,
+204 of each net (``VDD`` x = 14.58 to 1,841.58 um, ``VSS`` x = 19.08 to
+1,846.08 um). The SRAM straps cover each SRAM and its 2 um halo only, the
+correlation rows at y = 921.66 to 1,040.44 and 1,200.44 to 1,319.22 um and
+the history SRAMs at y = 11.34 to 130.12 um. The
 chip feeds them from its TopMetal2 straps across the block, 10 um wide at a
 100 um pitch, ``VDD`` centred 25 um and ``VSS`` 75 um above the die's bottom
 edge: 14 rows of ``VDD`` and 13 of ``VSS`` cross the 1,330.56 um height, so

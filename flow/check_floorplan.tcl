@@ -38,13 +38,52 @@ lassign [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]
 if {abs($start_utilization - 0.46) > 1e-6} {
     fail "start utilization is $start_utilization, not 0.46"
 }
+if {$aspect_limits ne {1.39 1.40} || $die_area_limit != 2670375.0 || $utilization_limits ne {0.460 0.483}} {
+    fail "outline limits {$aspect_limits} $die_area_limit {$utilization_limits} are not the targets"
+}
 if {![regexp {^Metal([1-5])-Metal([1-5])$} $signal_layers]} {
     fail "signal layers $signal_layers leave Metal1 to Metal5"
 } else {
     pass "signal layers $signal_layers"
 }
 
-# Core size against the start utilization
+# Outline: the die's aspect and area, the frozen core and this netlist's
+# start in it
+set die_width [expr {$die_ux - $die_lx}]
+set die_height [expr {$die_uy - $die_ly}]
+set aspect [expr {$die_width / $die_height}]
+lassign $aspect_limits least_aspect most_aspect
+if {$aspect < $least_aspect || $aspect > $most_aspect} {
+    fail [format "die %.2f x %.2f um has the aspect %.4f, outside %s (width over height)" \
+        $die_width $die_height $aspect $aspect_limits]
+} else {
+    pass [format "die %.2f x %.2f um, aspect %.4f" $die_width $die_height $aspect]
+}
+if {$die_width * $die_height > $die_area_limit} {
+    fail [format "die area %.0f um2 is over %.0f um2" [expr {$die_width * $die_height}] $die_area_limit]
+} else {
+    pass [format "die area %.0f um2 (at most %.0f)" [expr {$die_width * $die_height}] $die_area_limit]
+}
+
+source [file join [file dirname [info script]] outline.tcl]
+lassign $frozen_netlist frozen_cell_area frozen_macro_area
+lassign [derived_core $frozen_cell_area $frozen_macro_area] frozen_width frozen_height margin_x margin_y
+if {$frozen_width != [lindex $frozen_core 0] || $frozen_height != [lindex $frozen_core 1]} {
+    fail "frozen core $frozen_core is not the $frozen_width x $frozen_height that its netlist gives at a 46% start"
+} else {
+    pass "frozen core $frozen_core is the one its netlist gives at a 46% start"
+}
+set core_width [expr {$core_ux - $core_lx}]
+set core_height [expr {$core_uy - $core_ly}]
+if {abs($core_width - [lindex $frozen_core 0]) > 0.005 || abs($core_height - [lindex $frozen_core 1]) > 0.005
+    || abs($core_lx - $die_lx - $margin_x) > 0.005 || abs($core_ly - $die_ly - $margin_y) > 0.005
+    || abs($die_ux - $core_ux - $margin_x) > 0.005 || abs($die_uy - $core_uy - $margin_y) > 0.005} {
+    fail [format "core %.2f x %.2f um at (%.2f %.2f) in the die is not the frozen %s with margins %.2f, %.2f" \
+        $core_width $core_height $core_lx $core_ly $frozen_core $margin_x $margin_y]
+} else {
+    pass [format "core is the frozen %.2f x %.2f um" $core_width $core_height]
+}
+
 set sizes [dict create]
 set handle [open $::env(CHECK_SIZES)]
 foreach line [split [read $handle] "\n"] {
@@ -53,52 +92,15 @@ foreach line [split [read $handle] "\n"] {
     }
 }
 close $handle
-set core_area [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}]
-set needed [expr {([dict get $sizes cell_area_um2] + [dict get $sizes macro_area_um2]) / $start_utilization}]
-set start [expr {([dict get $sizes cell_area_um2] + [dict get $sizes macro_area_um2]) / $core_area}]
-if {![info exists frozen_core]} {
-    if {$core_area < 0.999 * $needed} {
-        fail [format "core %.0f um2 is under the %.0f um2 of a 46%% start" $core_area $needed]
-    } elseif {$core_area > 1.25 * $needed} {
-        fail [format "core %.0f um2 is over 1.25 times the %.0f um2 of a 46%% start" $core_area $needed]
-    } else {
-        pass [format "core %.0f um2 for %.0f um2 at a 46%% start" $core_area $needed]
-    }
+set start [expr {([dict get $sizes cell_area_um2] + [dict get $sizes macro_area_um2]) / ($core_width * $core_height)}]
+set shown [format %.1f [expr {100.0 * $start}]]
+lassign $utilization_limits least_start most_start
+if {$shown < 100.0 * $least_start - 1e-6 || $shown > 100.0 * $most_start + 1e-6} {
+    fail [format "this netlist starts at %.2f%% in the frozen core, outside %.1f%% to %.1f%%" \
+        [expr {100.0 * $start}] [expr {100.0 * $least_start}] [expr {100.0 * $most_start}]]
 } else {
-    # The frozen core was sized at a 46% start from the netlist that froze
-    # it. A later netlist fills it further, up to the growth in cells that
-    # the targets allow.
-    lassign $frozen_netlist frozen_cell_area frozen_macro_area
-    set frozen_needed [expr {($frozen_cell_area + $frozen_macro_area) / $start_utilization}]
-    if {$core_area < 0.999 * $frozen_needed} {
-        fail [format "frozen core %.0f um2 is under the %.0f um2 of a 46%% start of the netlist that froze it" \
-            $core_area $frozen_needed]
-    } else {
-        pass [format "frozen core %.0f um2 for %.0f um2 at a 46%% start of the netlist that froze it" \
-            $core_area $frozen_needed]
-    }
-    if {$start > $start_utilization * $frozen_growth} {
-        fail [format "this netlist starts at %.1f%% in the frozen core, over %.1f%%" \
-            [expr {100.0 * $start}] [expr {100.0 * $start_utilization * $frozen_growth}]]
-    } else {
-        pass [format "this netlist starts at %.1f%% in the frozen core (at most %.1f%%)" \
-            [expr {100.0 * $start}] [expr {100.0 * $start_utilization * $frozen_growth}]]
-    }
-}
-if {[info exists frozen_core]} {
-    lassign $frozen_core frozen_width frozen_height
-    if {abs($core_ux - $core_lx - $frozen_width) > 0.01 || abs($core_uy - $core_ly - $frozen_height) > 0.01} {
-        fail [format "core %.2f x %.2f um is not the frozen %.2f x %.2f um" \
-            [expr {$core_ux - $core_lx}] [expr {$core_uy - $core_ly}] $frozen_width $frozen_height]
-    } else {
-        pass [format "core is the frozen %.2f x %.2f um" $frozen_width $frozen_height]
-    }
-}
-set aspect [expr {max($core_ux - $core_lx, $core_uy - $core_ly) / min($core_ux - $core_lx, $core_uy - $core_ly)}]
-if {$aspect < 1.0 || $aspect > 1.4} {
-    fail [format "aspect ratio %.2f" $aspect]
-} else {
-    pass [format "aspect ratio %.2f" $aspect]
+    pass [format "this netlist starts at %.2f%% in the frozen core (%.1f%% to %.1f%%)" \
+        [expr {100.0 * $start}] [expr {100.0 * $least_start}] [expr {100.0 * $most_start}]]
 }
 
 # Macros: places and orientations
@@ -123,37 +125,81 @@ if {[llength $corr] != 4 || [llength $history] != 2} {
     fail "expected 4 correlation and 2 history SRAMs"
 }
 set near 0.01
-foreach index {0 1 2 3} edge {north north south south} orient {R0 R0 MX MX} {
+# Correlation SRAMs: the north row flush with the core top, the other row
+# under it across the channel, each SRAM facing its partner
+foreach index {0 1 2 3} orient {R0 R0 MX MX} {
     set inst [lindex $corr $index]
-    lassign [box_of $inst] lx ly ux uy
-    set flush [expr {$edge eq "north" ? abs($uy - $core_uy) < $near : abs($ly - $core_ly) < $near}]
-    if {[$inst getOrient] ne $orient || !$flush} {
-        fail "correlation SRAM $index is [$inst getOrient] at ($lx $ly), not $orient flush with the $edge edge"
+    if {[$inst getOrient] ne $orient} {
+        fail "correlation SRAM $index is [$inst getOrient], not $orient"
     } else {
-        pass "correlation SRAM $index $orient on the $edge edge"
+        pass "correlation SRAM $index $orient"
     }
 }
-foreach pair {{0 1} {2 3}} row {north south} {
+foreach index {0 1} {
+    lassign [box_of [lindex $corr $index]] lx ly ux uy
+    lassign [box_of [lindex $corr [expr {$index + 2}]]] plx ply pux puy
+    if {abs($uy - $core_uy) > $near} {
+        fail [format "correlation SRAM %d is %.2f um below the core top" $index [expr {$core_uy - $uy}]]
+    } elseif {abs($plx - $lx) > $near || abs($ly - $puy - $corr_channel) > $near} {
+        fail [format "correlation SRAM %d at (%.2f %.2f) does not face SRAM %d at (%.2f %.2f) across the %.0f um channel" \
+            [expr {$index + 2}] $plx $ply $index $lx $ly $corr_channel]
+    } else {
+        pass [format "correlation SRAMs %d and %d face each other across %.1f um" $index [expr {$index + 2}] [expr {$ly - $puy}]]
+    }
+}
+foreach pair {{0 1} {2 3}} row {north channel} {
     set gap [expr {[lindex [box_of [lindex $corr [lindex $pair 1]]] 0] - [lindex [box_of [lindex $corr [lindex $pair 0]]] 2]}]
     if {$gap < 120.0} {
-        fail [format "central gap of the %s row is %.1f um" $row $gap]
+        fail [format "gap of the %s row is %.1f um" $row $gap]
     } else {
-        pass [format "central gap of the %s row %.1f um" $row $gap]
+        pass [format "gap of the %s row %.1f um" $row $gap]
     }
 }
-set south_top [lindex [box_of [lindex $corr 2]] 3]
-foreach index {0 1} edge {west east} orient {R90 R270} {
+
+# Write word: the four A_DIN pins of every bit within the span bound
+set spans {}
+foreach inst $corr {
+    foreach iterm [$inst getITerms] {
+        if {![regexp {^A_DIN\[(\d+)\]$} [[$iterm getMTerm] getName] -> bit]} continue
+        set box [$iterm getBBox]
+        dict lappend spans $bit [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    }
+}
+set widest 0.0
+set widest_bit ""
+set over 0
+dict for {bit points} $spans {
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $points] != 4} {
+        fail "write word bit $bit has [llength $points] A_DIN pins"
+        incr over
+    }
+    if {$span > $widest} {
+        set widest $span
+        set widest_bit $bit
+    }
+    if {$span > $write_word_span_limit} {
+        incr over
+    }
+}
+if {[dict size $spans] != 48 || $over} {
+    fail [format "write word: %d of %d bits over %.0f um, widest %.1f um (bit %s)" \
+        $over [dict size $spans] $write_word_span_limit $widest $widest_bit]
+} else {
+    pass [format "write word: 48 bits within %.0f um, widest %.1f um (bit %s)" $write_word_span_limit $widest $widest_bit]
+}
+
+# History SRAMs: south corners, pins facing north
+foreach index {0 1} edge {west east} {
     set inst [lindex $history $index]
     lassign [box_of $inst] lx ly ux uy
-    set flush [expr {$edge eq "west" ? abs($lx - $core_lx) < $near : abs($ux - $core_ux) < $near}]
-    if {[$inst getOrient] ne $orient || !$flush} {
-        fail "history SRAM $index is [$inst getOrient] at ($lx $ly), not $orient flush with the $edge edge"
-    } elseif {$ly < $south_top + 40.0 - $near} {
-        fail [format "history SRAM %d starts %.1f um above the south row" $index [expr {$ly - $south_top}]]
-    } elseif {$uy > ($core_ly + $core_uy) / 2 + 0.5 * ($uy - $ly)} {
-        fail "history SRAM $index is not in the lower part of the $edge edge"
+    set flush [expr {abs($ly - $core_ly) < $near && ($edge eq "west" ? abs($lx - $core_lx) < $near : abs($ux - $core_ux) < $near)}]
+    if {[$inst getOrient] ne "MX" || !$flush} {
+        fail "history SRAM $index is [$inst getOrient] at ($lx $ly), not MX in the south-$edge corner"
     } else {
-        pass [format "history SRAM %d %s on the %s edge, %.1f um above the south row" $index $orient $edge [expr {$ly - $south_top}]]
+        pass "history SRAM $index MX in the south-$edge corner"
     }
 }
 
@@ -239,20 +285,73 @@ if {$wrong == 0 && $counts eq $expected_counts} {
     fail "pins $counts with $wrong misplaced, expected $expected_counts"
 }
 
-# Branch pins above the history SRAMs
+# Pin order along each edge, lowest coordinate first: the order of release
+# 2.1, branch 3 lowest on the west and east edges
+proc bus_bits {bus first count} {
+    set names {}
+    for {set bit $first} {$bit < $first + $count} {incr bit} {
+        lappend names "$bus\[$bit\]"
+    }
+    return $names
+}
+proc port_bits {pattern} {
+    set names {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[string match $pattern [$bterm getName]]} {
+            lappend names [$bterm getName]
+        }
+    }
+    return [lsort -dictionary $names]
+}
+set expected_order [dict create west {} east {} north {} south {}]
+foreach branch {3 2 1 0} {
+    dict lappend expected_order west "dec_valid\[$branch\]" {*}[bus_bits dec_i [expr {12 * $branch}] 12] \
+        {*}[bus_bits dec_q [expr {12 * $branch}] 12]
+    dict lappend expected_order east "fft_valid\[$branch\]" {*}[bus_bits fft_i [expr {14 * $branch}] 14] \
+        {*}[bus_bits fft_q [expr {14 * $branch}] 14]
+}
+dict set expected_order north [concat sym_req_valid [port_bits sym_req_branch*] [port_bits sym_req_data*] \
+    sym_valid [port_bits sym_data*]]
+dict set expected_order south [concat trk_valid trk_good [port_bits trk_offset*] clk rst_n test_mode scan_en \
+    [port_bits scan_in*] [port_bits scan_out*] pclk presetn apb_sel apb_enable apb_write [port_bits apb_addr*] \
+    [port_bits apb_wdata*] [port_bits apb_rdata*] apb_ready apb_slverr]
+set along [dict create west {} east {} north {} south {}]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND} || [llength [$bterm getBPins]] == 0} continue
+    set side [side_of [$bterm getName]]
+    set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set position [expr {$side in {west east} ? [$pin_box yMin] + [$pin_box yMax] : [$pin_box xMin] + [$pin_box xMax]}]
+    dict lappend along $side [list $position [$bterm getName]]
+}
+foreach side {west east north south} {
+    set found [lmap item [lsort -integer -index 0 [dict get $along $side]] {lindex $item 1}]
+    set expected [dict get $expected_order $side]
+    if {$found ne $expected} {
+        set index 0
+        while {[lindex $found $index] eq [lindex $expected $index]} {
+            incr index
+        }
+        fail "pin order on the $side edge: [lindex $found $index] at place [expr {$index + 1}], expected [lindex $expected $index]"
+    } else {
+        pass "pin order on the $side edge, [llength $found] pins"
+    }
+}
+
+# Branch pins between the history SRAMs and the channel's lower row
 set history_top [lindex [box_of [lindex $history 0]] 3]
-set low 0
+set row_bottom [lindex [box_of [lindex $corr 2]] 1]
+set outside 0
 foreach bterm [$block getBTerms] {
     if {[side_of [$bterm getName]] ni {west east}} continue
     set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-    if {[um [$pin_box yMin]] < $history_top} {
-        incr low
+    if {[um [$pin_box yMin]] < $history_top || [um [$pin_box yMax]] > $row_bottom} {
+        incr outside
     }
 }
-if {$low} {
-    fail "$low west or east pins lie below the top of the history SRAMs"
+if {$outside} {
+    fail "$outside west or east pins lie outside the stretch between the history SRAMs and the channel"
 } else {
-    pass "west and east pins above the history SRAMs"
+    pass "west and east pins between the history SRAMs and the channel"
 }
 
 # Grid and wires: nothing on TopMetal2, no signal wire above Metal5

@@ -115,8 +115,9 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 # Correlation SRAMs: two rows at the north edge that face each other across
 # the window's channel, branches 0 and 1 flush with the core top (R0, pins
 # south), branches 2 and 3 below the channel (MX, pins north). Each row is
-# centred on the core, so every bit of the write word reaches its four pins
-# within one SRAM width and gap across and the channel down.
+# centred on the core, its SRAMs on the site grid, so every bit of the write
+# word reaches its four pins within one SRAM width and gap across and the
+# channel down.
 proc place_sram {inst x y orient} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     $inst setOrient $orient
@@ -124,8 +125,8 @@ proc place_sram {inst x y orient} {
     $inst setPlacementStatus FIRM
 }
 set site_width 0.48
-set row_west [expr {round((($core_lx + $core_ux) / 2 - $corr_width - $corr_row_gap / 2) / $site_width) * $site_width}]
-set row_east [expr {$row_west + $corr_width + $corr_row_gap}]
+set row_west [expr {$core_lx + round((($core_lx + $core_ux) / 2 - $corr_width - $corr_row_gap / 2 - $core_lx) / $site_width) * $site_width}]
+set row_east [expr {$core_lx + ceil(($row_west + $corr_width + $corr_row_gap - $core_lx) / $site_width - 1e-6) * $site_width}]
 set north_y [expr {$core_uy - $corr_height}]
 set channel_y [expr {$north_y - $corr_channel - $corr_height}]
 place_sram [lindex $corr_srams 0] $row_west $north_y R0

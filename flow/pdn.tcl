@@ -29,7 +29,7 @@ set metal5_offset [expr {3.5 * $row_height - $metal5_width / 2}]
 # pattern is symmetric about the core's middle.
 set top1_width 2.1
 set top1_target_pitch 9.0
-set top1_offset 4.0
+set top1_offset 4.5
 set core_box [[ord::get_db_block] getCoreArea]
 set core_width [expr {([$core_box xMax] - [$core_box xMin]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 set top1_count [expr {round(($core_width - 2 * $top1_offset - $top1_width) / $top1_target_pitch)}]
