@@ -245,19 +245,43 @@ check-floorplan: place
 	    || (grep FAIL $(PLACE_DIR)/check_floorplan.log; exit 1)
 	grep "check_floorplan:" $(PLACE_DIR)/check_floorplan.log
 
-# The check must fail on a layout whose west history SRAM is turned the wrong
-# way, and on a netlist of 720,000 um2 of cells in the frozen core
+# The check must fail on a square die, on a die of aspect 1.41, on a
+# correlation SRAM moved back to a corner of the core, on a history SRAM
+# turned the wrong way, and on netlists that start outside 46.0% to 48.3% of
+# the frozen core. Each fault must fail at its own line.
+FLOORPLAN_FAULTS = $(PLACE_DIR)/faults
+CHECK_FLOORPLAN_RUN = $(PICTURE_TOOL) -no_init -exit -threads 1 flow/check_floorplan.tcl
 check-floorplan-fault: place
-	sed 's/^\(    - [^ ]* RM_IHPSG13_1P_256x64[^)]*)\) W ;/\1 E ;/' $(PLACE_DIR)/place.def > $(PLACE_DIR)/fault_orient.def
-	if CHECK_DEF=$(PLACE_DIR)/fault_orient.def CHECK_SIZES=$(FLOORPLAN_DIR)/floorplan_size.txt \
-	    $(PICTURE_TOOL) -no_init -exit -threads 1 flow/check_floorplan.tcl > $(PLACE_DIR)/check_fault.log 2>&1; \
-	    then echo "check_floorplan passed a turned SRAM"; exit 1; fi
-	grep FAIL $(PLACE_DIR)/check_fault.log
-	sed 's/^cell_area_um2 .*/cell_area_um2 720000.0/' $(FLOORPLAN_DIR)/floorplan_size.txt > $(PLACE_DIR)/fault_sizes.txt
-	if CHECK_DEF=$(PLACE_DIR)/place.def CHECK_SIZES=$(PLACE_DIR)/fault_sizes.txt \
-	    $(PICTURE_TOOL) -no_init -exit -threads 1 flow/check_floorplan.tcl > $(PLACE_DIR)/check_fault_sizes.log 2>&1; \
-	    then echo "check_floorplan passed a netlist that overfills the frozen core"; exit 1; fi
-	grep FAIL $(PLACE_DIR)/check_fault_sizes.log
+	mkdir -p $(FLOORPLAN_FAULTS)
+	awk '/^DIEAREA / {$$8 = $$7} {print}' $(PLACE_DIR)/place.def > $(FLOORPLAN_FAULTS)/square.def
+	awk '/^DIEAREA / {$$7 = sprintf("%d", $$8 * 1.41 + 0.5)} {print}' $(PLACE_DIR)/place.def > $(FLOORPLAN_FAULTS)/aspect_141.def
+	awk '/^DIEAREA / {die = $$7} \
+	    /^    - u_window\.g_ram\\\[3\\\]\.u_ram\.u_macro RM_IHPSG13_1P_256x48/ {$$7 = die - 10080 - 596480; $$8 = 11340} \
+	    {print}' $(PLACE_DIR)/place.def > $(FLOORPLAN_FAULTS)/corner_sram.def
+	awk '!done && /^    - u_logger\.g_ram.* RM_IHPSG13_1P_256x64.* FS ;$$/ {sub(/ FS ;$$/, " N ;"); done = 1} {print}' \
+	    $(PLACE_DIR)/place.def > $(FLOORPLAN_FAULTS)/turned_history.def
+	sed 's/^cell_area_um2 .*/cell_area_um2 720000.0/' $(FLOORPLAN_DIR)/floorplan_size.txt > $(FLOORPLAN_FAULTS)/overfull.txt
+	sed 's/^cell_area_um2 .*/cell_area_um2 600000.0/' $(FLOORPLAN_DIR)/floorplan_size.txt > $(FLOORPLAN_FAULTS)/underfull.txt
+	@status=0; \
+	for fault in square aspect_141 corner_sram turned_history overfull underfull; do \
+	    def=$(PLACE_DIR)/place.def; sizes=$(FLOORPLAN_DIR)/floorplan_size.txt; \
+	    case $$fault in \
+	        square) def=$(FLOORPLAN_FAULTS)/square.def; expect="FAIL die .* has the aspect 1.0000" ;; \
+	        aspect_141) def=$(FLOORPLAN_FAULTS)/aspect_141.def; expect="FAIL die .* has the aspect 1.4100" ;; \
+	        corner_sram) def=$(FLOORPLAN_FAULTS)/corner_sram.def; expect="FAIL write word: [1-9]" ;; \
+	        turned_history) def=$(FLOORPLAN_FAULTS)/turned_history.def; expect="FAIL history SRAM 0 is R0" ;; \
+	        overfull) sizes=$(FLOORPLAN_FAULTS)/overfull.txt; expect="FAIL this netlist starts at" ;; \
+	        underfull) sizes=$(FLOORPLAN_FAULTS)/underfull.txt; expect="FAIL this netlist starts at" ;; \
+	    esac; \
+	    if cmp -s $$def $(PLACE_DIR)/place.def && cmp -s $$sizes $(FLOORPLAN_DIR)/floorplan_size.txt; then \
+	        echo "check_floorplan fault $$fault: the fault was not planted"; status=1; continue; fi; \
+	    if CHECK_DEF=$$def CHECK_SIZES=$$sizes $(CHECK_FLOORPLAN_RUN) > $(FLOORPLAN_FAULTS)/$$fault.log 2>&1; \
+	    then echo "check_floorplan passed the fault $$fault"; status=1; \
+	    elif ! grep -q "$$expect" $(FLOORPLAN_FAULTS)/$$fault.log; \
+	    then echo "check_floorplan failed on the fault $$fault, but not at it:"; grep FAIL $(FLOORPLAN_FAULTS)/$$fault.log | head -5; status=1; \
+	    else echo "check_floorplan failed on the fault $$fault:"; grep FAIL $(FLOORPLAN_FAULTS)/$$fault.log | head -3; fi; \
+	done; \
+	exit $$status
 
 # Area by unit and kind: synthesis again with the units kept as modules, so
 # that every cell belongs to one unit, then the breakdown of that netlist
