@@ -1,6 +1,7 @@
-# Own checks: scan shift and four-state runs of the netlists in poppy, and the
-# checks of the placed layout in openroad. Each *-fault target plants a fault
-# in a copy of the input and must see its check fail.
+# Own checks: scan shift and four-state runs of the netlists in poppy, the
+# checks of the placed layout in openroad and the chip-level route of the
+# abstract in laypnr. Each *-fault target plants a fault in a copy of the input
+# and must see its check fail.
 
 FLOW_BUILD ?= build/flow
 CHECKS_BUILD ?= build/checks
@@ -29,7 +30,7 @@ CHECK_SIM = $(POPPY) sim --threads 2 --build-threads 2 -nospecify --timescale 1n
 SCAN_LENGTHS = $$(awk 'NR > 1 {printf "+chain%d_length=%d ", $$1, $$3}' $(SCAN_CHAINS))
 
 .PHONY: check-scan-shift check-scan-shift-fault check-four-state check-four-state-fault \
-	check-place check-place-faults check-insertion-delay
+	check-place check-place-faults check-insertion-delay chip-route chip-route-fault
 
 $(CHECKS_BUILD)/cells.v: $(CHECK_CELL_LIB)
 	mkdir -p $(CHECKS_BUILD)
@@ -123,3 +124,50 @@ check-insertion-delay:
 	done; \
 	if [ $$status -eq 0 ]; then echo "insertion_delay: PASS at both corners"; else echo "insertion_delay: FAIL"; fi; \
 	exit $$status
+
+# Chip-level route of the abstract in laypnr: a test top with the macro and a
+# pin for each of its signal pins, routed and checked by checks/chip_route.tcl.
+# CHIP_ROUTE_LEF may name any release's abstract.
+CHIP_ROUTE_LEF ?= $(VIEWS_DIR)/iqc.lef
+CHIP_ROUTE_BUILD ?= $(CHECKS_BUILD)/chip_route
+CHIP_ROUTE_TOOL ?= $(LAYOUT_TOOL)
+CHIP_ROUTE_FAULT_PIN ?= dec_i[0]
+CHIP_ROUTE_RUN = $(CHIP_ROUTE_TOOL) -no_init -exit -threads $(FLOW_THREADS) checks/chip_route.tcl
+CHIP_ROUTE_FAULTS = $(CHIP_ROUTE_BUILD)/faults
+
+chip-route:
+	@rm -rf $(CHIP_ROUTE_BUILD)/pass
+	@mkdir -p $(CHIP_ROUTE_BUILD)/pass
+	@CHIP_ROUTE_LEF=$(CHIP_ROUTE_LEF) CHIP_ROUTE_OUT=$(CHIP_ROUTE_BUILD)/pass \
+	    $(CHIP_ROUTE_RUN) > $(CHIP_ROUTE_BUILD)/pass/chip_route.log 2>&1; \
+	status=$$?; \
+	grep -E "^chip_route:|^Error|ERROR" $(CHIP_ROUTE_BUILD)/pass/chip_route.log; \
+	test $$status -eq 0 && grep -q "^chip_route: PASS" $(CHIP_ROUTE_BUILD)/pass/chip_route.log
+
+# Two faults, each of which must fail at the one net it was planted on: the
+# fault pin moved 10 um into a copy of the abstract under an obstruction, and
+# the first wire of its net cut back 2 um from the top pin in a copy of a clean
+# route's DEF, which is then checked without routing. laypnr routes the buried
+# pin over the obstruction and reports a short; openroad's detailed router
+# stops at it instead (CHIP_ROUTE_TOOL=openroad), naming the pin.
+chip-route-fault:
+	rm -rf $(CHIP_ROUTE_FAULTS)
+	mkdir -p $(CHIP_ROUTE_FAULTS)/buried_pin $(CHIP_ROUTE_FAULTS)/cut_wire
+	awk -v pin='$(CHIP_ROUTE_FAULT_PIN)' -f checks/bury_pin.awk $(CHIP_ROUTE_LEF) > $(CHIP_ROUTE_FAULTS)/buried_pin.lef
+	@if CHIP_ROUTE_LEF=$(CHIP_ROUTE_FAULTS)/buried_pin.lef CHIP_ROUTE_OUT=$(CHIP_ROUTE_FAULTS)/buried_pin \
+	    $(CHIP_ROUTE_RUN) > $(CHIP_ROUTE_FAULTS)/buried_pin/chip_route.log 2>&1; \
+	    then echo "chip_route passed the buried pin"; exit 1; fi
+	grep -E "^chip_route: (violation|open|FAIL)" $(CHIP_ROUTE_FAULTS)/buried_pin/chip_route.log
+	grep -Fx 'chip_route: failing nets: $(CHIP_ROUTE_FAULT_PIN)' $(CHIP_ROUTE_FAULTS)/buried_pin/chip_route.log \
+	    || grep -F '[ERROR DRT-0073] No access point for u_block/$(CHIP_ROUTE_FAULT_PIN) ' $(CHIP_ROUTE_FAULTS)/buried_pin/chip_route.log
+	CHIP_ROUTE_LEF=$(CHIP_ROUTE_LEF) CHIP_ROUTE_OUT=$(CHIP_ROUTE_FAULTS)/cut_wire \
+	    $(CHIP_ROUTE_RUN) > $(CHIP_ROUTE_FAULTS)/cut_wire/clean.log 2>&1
+	mv $(CHIP_ROUTE_FAULTS)/cut_wire/route.def $(CHIP_ROUTE_FAULTS)/cut_wire/clean.def
+	awk -v net='$(CHIP_ROUTE_FAULT_PIN)' -f checks/cut_wire.awk $(CHIP_ROUTE_FAULTS)/cut_wire/clean.def \
+	    > $(CHIP_ROUTE_FAULTS)/cut_wire/route.def
+	@if CHIP_ROUTE_LEF=$(CHIP_ROUTE_LEF) CHIP_ROUTE_OUT=$(CHIP_ROUTE_FAULTS)/cut_wire CHIP_ROUTE_CHECK_ONLY=1 \
+	    $(CHIP_ROUTE_RUN) > $(CHIP_ROUTE_FAULTS)/cut_wire/chip_route.log 2>&1; \
+	    then echo "chip_route passed the cut wire"; exit 1; fi
+	grep -E "^chip_route: (violation|open|FAIL)" $(CHIP_ROUTE_FAULTS)/cut_wire/chip_route.log
+	grep -Fx 'chip_route: failing nets: $(CHIP_ROUTE_FAULT_PIN)' $(CHIP_ROUTE_FAULTS)/cut_wire/chip_route.log
+	@echo "chip_route: both faults fail at $(CHIP_ROUTE_FAULT_PIN) alone"
