@@ -165,11 +165,13 @@ proc read_report {file} {
     foreach entry [lrange [split [string map [list "violation type:" \x01] $text] \x01] 1 end] {
         set type [string trim [lindex [split $entry \n] 0]]
         set nets [regexp -all -inline {net:\S+} $entry]
-        regexp {bbox = ([^\n]*)} $entry -> place
+        if {$type eq "" || ![regexp {bbox = ([^\n]*)} $entry -> place]} {
+            fail "cannot read the entry '[string trim $entry]' of $file"
+        }
         lappend entries [list $type [string map {net: {}} $nets] $place]
     }
-    if {[llength $entries] != [regexp -all {violation type:} $text]} {
-        fail "cannot read every entry of $file"
+    if {[llength $entries] == 0 && [string trim $text] ne ""} {
+        fail "cannot read $file"
     }
     return $entries
 }
