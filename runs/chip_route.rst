@@ -28,7 +28,7 @@ the run fail, and ``make chip-route`` passes only on exit 0 with a PASS line.
 Runs
 ----
 
-All runs are from commit ``aeec22f`` at four threads. The abstract of this
+All runs are from commit ``a050953`` at four threads. The abstract of this
 branch was built by ``make views FLOW_THREADS=4`` from the design of release
 2.1 (8 min 14 s) and is byte for byte the same as release 2.1's
 (``/var/cache/iqc/rel21_build/flow/views/iqc.lef``). Runs D and E repeat B and
@@ -47,27 +47,27 @@ C with openroad as the router (``CHIP_ROUTE_TOOL=openroad``,
      - ``build/flow/views/iqc.lef``
      - layout tool
      - PASS, 441 of 441 connected, 0 violations
-     - 0.16 s
+     - 0.23 s
    * - B, ``make chip-route CHIP_ROUTE_LEF=...``
      - release 2.1
      - layout tool
      - PASS, 441 of 441 connected, 0 violations
-     - 0.16 s
+     - 0.19 s
    * - C, ``make chip-route-fault CHIP_ROUTE_LEF=...``
      - release 2.1
      - layout tool
      - both faults fail at ``dec_i[0]`` alone
-     - 1.49 s
+     - 1.96 s
    * - D, as B
      - release 2.1
      - openroad
      - PASS, 441 of 441 connected, 0 violations
-     - 3.24 s
+     - 3.57 s
    * - E, as C
      - release 2.1
      - openroad
      - both faults fail at ``dec_i[0]``
-     - 5.05 s
+     - 5.63 s
 
 Run B (``build/checks/chip_route/pass/chip_route.log``):
 
