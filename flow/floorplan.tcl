@@ -144,8 +144,8 @@ place_sram [lindex $history_srams 1] [expr {$core_ux - $history_length}] $core_l
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 proc keep_out {lx ly ux uy} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    odb::dbBlockage_create [ord::get_db_block] \
-        [expr {round($lx * $dbu)}] [expr {round($ly * $dbu)}] [expr {round($ux * $dbu)}] [expr {round($uy * $dbu)}]
+    return [odb::dbBlockage_create [ord::get_db_block] \
+        [expr {round($lx * $dbu)}] [expr {round($ly * $dbu)}] [expr {round($ux * $dbu)}] [expr {round($uy * $dbu)}]]
 }
 foreach inst [concat $corr_srams $history_srams] {
     set box [$inst getBBox]
@@ -160,6 +160,17 @@ foreach inst [concat $corr_srams $history_srams] {
         R270 { keep_out [expr {$lx - $pin_side_keepout}] [expr {$ly - $macro_halo}] $lx [expr {$uy + $macro_halo}] }
     }
 }
+
+# Gap of the lower correlation row: the wires between the channel and the
+# middle cross the row only there or round its ends, so the placer may fill
+# it only partly. The north gap stays open for the correlator's operand logic
+# beside the symbol-memory pins.
+set gap_lx [um [[[lindex $corr_srams 2] getBBox] xMax]]
+set gap_ux [um [[[lindex $corr_srams 3] getBBox] xMin]]
+set gap_ly [expr {[um [[[lindex $corr_srams 2] getBBox] yMin]] - $pin_side_keepout}]
+set gap_uy [um [[[lindex $corr_srams 2] getBBox] yMax]]
+set gap_blockage [keep_out $gap_lx $gap_ly $gap_ux $gap_uy]
+$gap_blockage setMaxDensity [expr {100.0 * $corr_gap_density}]
 
 # Pins
 source [file join [file dirname [info script]] pins.tcl]

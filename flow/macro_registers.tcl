@@ -9,7 +9,8 @@ set core [$block getCoreArea]
 set site_width [expr {round(0.48 * $dbu)}]
 set row_height [expr {round(3.78 * $dbu)}]
 
-# The registers whose data pin an output net reaches, through buffers
+# The registers whose data pin an output net reaches, through buffers and
+# the inverter pairs that timing-driven placement may have put in between
 proc captured_by {net} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -20,6 +21,8 @@ proc captured_by {net} {
             lappend found $inst
         } elseif {[regexp {^sg13g2_buf_} $cell]} {
             lappend found {*}[captured_by [[$inst findITerm X] getNet]]
+        } elseif {[regexp {^sg13g2_inv_} $cell]} {
+            lappend found {*}[captured_by [[$inst findITerm Y] getNet]]
         }
     }
     return $found

@@ -167,7 +167,12 @@ proc add_bridged_stacks {net_name other_name bridge_width reach} {
         }
     }
 
-    set keep_outs [lmap blockage [$block getBlockages] {$blockage getBBox}]
+    set keep_outs {}
+    foreach blockage [$block getBlockages] {
+        if {[$blockage getMaxDensity] == 0} {
+            lappend keep_outs [$blockage getBBox]
+        }
+    }
     set metal5 [$tech findLayer Metal5]
     set half_width [expr {$bridge_width / 2}]
     set swire [odb::dbSWire_create $net ROUTED]

@@ -48,6 +48,9 @@ set history_master RM_IHPSG13_1P_256x64_c2_bm_bist
 # distance between the pin edges of the two rows
 set corr_row_gap 140.0
 set corr_channel 160.0
+# Most that the placer may fill of the rows' gaps, which carry the wires that
+# cross the rows
+set corr_gap_density 0.2
 # Bound on the half perimeter of the box round the four A_DIN pins of one
 # write word bit: an SRAM width, the row gap and the channel with the pins'
 # depth come to 896.7 um
@@ -91,6 +94,11 @@ set hot_stretch_ma 0.2
 
 # Placement
 set place_density 0.60
+# A layout of the same netlist and scripts at another density, for the
+# spread of the write path between layouts
+if {[info exists ::env(FLOW_PLACE_DENSITY)] && $::env(FLOW_PLACE_DENSITY) ne ""} {
+    set place_density $::env(FLOW_PLACE_DENSITY)
+}
 set hold_margin 0.1
 # ECO: sign-off read the window's SRAM write 0.04 ns below the ECO's own
 # timing at 6.667 ns (0.077 against 0.114 ns), and that path moves by up to
