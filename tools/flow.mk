@@ -6,6 +6,8 @@ FLOW_BUILD ?= build/flow
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 FLOW_SDC ?= constraints/iqc.sdc
 FLOW_THREADS ?= 4
+# Placement density of a layout variant; empty keeps the settings' value
+PLACE_DENSITY ?=
 PYTHON ?= python3
 
 SYNTH_TOOL = gatesyn
@@ -50,8 +52,8 @@ place: floorplan
 	$(STAGE) --stage place --dir $(PLACE_DIR) \
 	    --inputs $(FLOORPLAN_DIR)/floorplan.odb $(FLOW_SDC) $(LAYOUT_COMMON) $(PLACE_SCRIPTS) \
 	    --outputs $(PLACE_DIR)/place.odb $(PLACE_DIR)/place.def \
-	    --setting "threads=$(FLOW_THREADS)" --setting "tool=$$($(LAYOUT_TOOL) -version)" \
-	    --command "$(LAYOUT_HOOKS) FLOW_IN=$(FLOORPLAN_DIR) FLOW_OUT=$(PLACE_DIR) FLOW_SDC=$(FLOW_SDC) FLOW_STAGE=place \
+	    --setting "threads=$(FLOW_THREADS)" --setting "tool=$$($(LAYOUT_TOOL) -version)" --setting "density=$(PLACE_DENSITY)" \
+	    --command "$(LAYOUT_HOOKS) FLOW_IN=$(FLOORPLAN_DIR) FLOW_OUT=$(PLACE_DIR) FLOW_SDC=$(FLOW_SDC) FLOW_STAGE=place FLOW_PLACE_DENSITY=$(PLACE_DENSITY) \
 	     $(LAYOUT_TOOL) -threads $(FLOW_THREADS) -exit flow/place.tcl"
 	$(STAGE) --stage picture --dir $(PLACE_DIR) \
 	    --inputs $(PLACE_DIR)/place.def flow/image.tcl flow/settings.tcl \
