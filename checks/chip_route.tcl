@@ -136,20 +136,21 @@ puts [format "chip_route: macro %s %.2f x %.2f um at (%.2f, %.2f) in a die of %.
     [expr {double($origin_x) / $dbu}] [expr {double($origin_y) / $dbu}] \
     [expr {double($die_width) / $dbu}] [expr {double($die_height) / $dbu}] $edge_count]
 
-# Routing, with the flow's layers and grid
-# Global routing goes on past overflow, so that a pin that cannot be reached
-# shows up in the detailed route and its checks, with the net's name.
+# Routing on Metal1 to Metal5, the layers a chip has for signals under the
+# block's supply pins, on the flow's grid. Global routing goes on past
+# overflow, so that a pin that cannot be reached shows up in the detailed
+# route and its checks, with the net's name.
 if {!$check_only} {
     foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
         make_tracks $layer -x_offset 0 -x_pitch [expr {double($track_x) / $dbu}] \
             -y_offset 0 -y_pitch [expr {double($track_y) / $dbu}]
     }
-    set_routing_layers -signal $signal_layers
+    set_routing_layers -signal Metal1-Metal5
     file delete -force $drc_report $congestion_report
     if {[catch {global_route -allow_congestion -congestion_report_file $congestion_report} message]} {
         fail "global routing stopped: $message"
     }
-    if {[catch {detailed_route -output_drc $drc_report} message]} {
+    if {[catch {detailed_route -output_drc $drc_report -bottom_routing_layer Metal1 -top_routing_layer Metal5} message]} {
         fail "detailed routing stopped: $message"
     }
     write_def $route_def
