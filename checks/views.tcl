@@ -4,11 +4,11 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 set views $::env(CHECK_VIEWS)
 set corner $::env(CHECK_CORNER)
 # A fault run names other files in place of the views
-set lef_file $views/iqc.lef
+set lef_file $views/$view_cell.lef
 if {[info exists ::env(CHECK_LEF)]} {
     set lef_file $::env(CHECK_LEF)
 }
-set lib_file $views/iqc_$corner.lib
+set lib_file $views/${view_cell}_$corner.lib
 set model_figures $views/check_views_${corner}_model.txt
 if {[info exists ::env(CHECK_LIB)]} {
     set lib_file $::env(CHECK_LIB)
@@ -47,10 +47,10 @@ read_liberty $lib_file
 # Ports of the netlist, bit by bit
 set netlist_bits {}
 set declarations {}
-set in [open $views/iqc.v]
+set in [open $views/$view_cell.v]
 set text [read $in]
 close $in
-set header [string range $text [string first "module iqc" $text] [string first "endmodule" $text]]
+set header [string range $text [string first "module $view_cell " $text] [string first "endmodule" $text]]
 foreach {line dir msb lsb name} [regexp -all -inline -line {^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?(\S+)\s*;} $header] {
     if {$msb eq ""} {
         lappend netlist_bits $name
@@ -65,7 +65,12 @@ foreach {line dir msb lsb name} [regexp -all -inline -line {^\s*(input|output|in
 
 # Abstract: signal pins on the edge and layer that the floorplan gives each
 # interface, supplies on TopMetal1, Metal1 to Metal5 blocked over the block
-set master [[ord::get_db] findMaster iqc]
+set master [[ord::get_db] findMaster $view_cell]
+if {$master eq "NULL"} {
+    fail "no macro $view_cell in $lef_file"
+    puts "check_views: $corner FAIL ($failures)"
+    exit 1
+}
 set width [$master getWidth]
 set height [$master getHeight]
 proc side_of {name} {
@@ -147,7 +152,7 @@ puts $out "module views_top ([join $names {, }]);"
 foreach declaration $declarations {
     puts $out "  $declaration"
 }
-puts $out "  iqc u_iqc ([join [lmap name $names {format ".%s(%s)" $name $name}] {, }]);"
+puts $out "  $view_cell u_iqc ([join [lmap name $names {format ".%s(%s)" $name $name}] {, }]);"
 puts $out "endmodule"
 close $out
 read_verilog $wrapper

@@ -16,13 +16,13 @@ foreach lef $sram_lefs {
 foreach lib [dict get $corner_libs $corner] {
     read_liberty $lib
 }
-read_verilog $views/iqc.v
-link_design iqc
+read_verilog $views/$view_cell.v
+link_design $view_cell
 
 source [file join [file dirname [info script]] views_ports.tcl]
 # Read after the constraints, since a load set later is timed wrongly until
 # the parasitics are read again
-read_spef $views/iqc_$corner.spef
+read_spef $views/${view_cell}_$corner.spef
 
 set slacks [port_slacks]
 set out [open $figures w]

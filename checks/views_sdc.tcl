@@ -12,11 +12,11 @@ foreach lef $sram_lefs {
 foreach lib [dict get $corner_libs slow] {
     read_liberty $lib
 }
-read_verilog $views/iqc.v
-link_design iqc
+read_verilog $views/$view_cell.v
+link_design $view_cell
 
 # A fresh session for each mode, so that nothing of the other mode remains
-read_sdc $views/iqc_$mode.sdc
+read_sdc $views/${view_cell}_$mode.sdc
 set failures 0
 set periods [lmap clock [all_clocks] {format "%s %.2f" [get_name $clock] [get_property $clock period]}]
 puts "check_views: $mode constraints read, clocks [join $periods {, }] ns"
@@ -38,7 +38,7 @@ if {[string trim $setup_report] ne $expected} {
     puts "check_views: $mode check_setup clean[expr {$mode eq "func" ? " but for the resets' input delay" : ""}]"
 }
 
-read_spef $views/iqc_slow.spef
+read_spef $views/${view_cell}_slow.spef
 # One path a group comes back, so the least of them is the worst
 set setup [tcl::mathfunc::min {*}[lmap path [find_timing_paths -path_delay max] {get_property $path slack}]]
 set hold [tcl::mathfunc::min {*}[lmap path [find_timing_paths -path_delay min] {get_property $path slack}]]

@@ -6,7 +6,7 @@
 FLOW_BUILD ?= build/flow
 DOC_BUILD ?= build/docs
 PYTHON ?= python3
-DOC_LEF ?= $(FLOW_BUILD)/views/iqc.lef
+DOC_LEF ?= $(FLOW_BUILD)/views/$(VIEW_CELL).lef
 DOC_DEF ?= $(FLOW_BUILD)/final/final.def
 DOC_PLATFORM ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 DOC_CELL_LEFS = $(DOC_PLATFORM)/lef/sg13g2_stdcell.lef \

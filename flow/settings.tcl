@@ -122,11 +122,18 @@ set late_registers {u_window.w2_v\[* u_window.w2_first* u_window.leak_delay*}
 set late_register_delay 0.40
 set clock_delay_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 
-# Hand-off views: parasitics of the slow corner at max RC and of the fast
-# corner at min RC. The kit's max and min rule sets for magic lie about 11% in
-# capacitance and 17% in resistance from its nominal set, but that set reads
-# over twice the capacitance of the flow's own nominal rules on this layout,
-# so the flow's rules are scaled by the kit's spread instead.
+# Hand-off views
+# Release 2.1 stays in use beside this one with the same pins and another
+# outline, and its views name the cell iqc. These name it after the release,
+# so that a chip flow that reads both sets cannot take one for the other. The
+# RTL top, the final layout and the netlist that sign-off reads keep iqc.
+set view_cell iqc_3_0
+
+# Parasitics of the slow corner at max RC and of the fast corner at min RC.
+# The kit's max and min rule sets for magic lie about 11% in capacitance and
+# 17% in resistance from its nominal set, but that set reads over twice the
+# capacitance of the flow's own nominal rules on this layout, so the flow's
+# rules are scaled by the kit's spread instead.
 set view_rc_factors {
     slow {capacitance 1.11 resistance 1.17}
     fast {capacitance 0.89 resistance 0.83}

@@ -22,6 +22,36 @@ if {$part ne "layout"} {
 }
 read_def $::env(VIEWS_DEF)
 
+# The writers name the cell after the layout's top. The hand-off views carry
+# the view cell's name in its place, in the lines that name the cell itself.
+set design [[ord::get_db_block] getName]
+proc rename_line {line} {
+    global design view_cell
+    regsub "^(MACRO|END|  FOREIGN|current_design) ${design}( |\$)" $line "\\1 $view_cell\\2" line
+    regsub "^\\*DESIGN \"${design}\"\$" $line "*DESIGN \"$view_cell\"" line
+    return $line
+}
+
+# Copies a written view whose header names the cell once, with the view
+# cell's name in that line
+proc copy_renamed {from to} {
+    set in [open $from]
+    set out [open $to w]
+    set renamed 0
+    while {!$renamed && [gets $in line] >= 0} {
+        set text [rename_line $line]
+        set renamed [expr {$text ne $line}]
+        puts $out $text
+    }
+    fcopy $in $out
+    close $in
+    close $out
+    if {!$renamed} {
+        error "views: $from does not name the cell $::design"
+    }
+    file delete $from
+}
+
 source [file join [file dirname [info script]] rc_rules.tcl]
 
 # Abstract and parasitics
@@ -30,9 +60,10 @@ if {$part eq "layout"} {
     # TopMetal1 holds only the supply straps, which are pins. Over them an
     # obstruction would turn the top's vias onto the straps into shorts.
     set in [open $out_dir/abstract.lef]
-    set out [open $out_dir/iqc.lef w]
+    set out [open $out_dir/$view_cell.lef w]
     set in_obs 0
     set skip 0
+    set renamed 0
     foreach line [split [string trimright [read $in] \n] \n] {
         if {[regexp {^\s*OBS} $line]} {
             set in_obs 1
@@ -43,28 +74,35 @@ if {$part eq "layout"} {
             set skip 0
         }
         if {!$skip} {
-            puts $out $line
+            set text [rename_line $line]
+            incr renamed [expr {$text ne $line}]
+            puts $out $text
         }
     }
     close $in
     close $out
+    if {$renamed != 3} {
+        error "views: $renamed lines of the abstract renamed, expected MACRO, FOREIGN and END"
+    }
     foreach name {slow fast} {
         set rules $out_dir/rcx_$name.rules
         write_scaled_rules $rcx_rules $rules [dict get $view_rc_factors $name]
         extract_parasitics -ext_model_file $rules
-        write_spef $out_dir/iqc_$name.spef
+        write_spef $out_dir/written_$name.spef
+        copy_renamed $out_dir/written_$name.spef $out_dir/${view_cell}_$name.spef
     }
     exit
 }
 
 set ::clock_tree_built 1
-read_spef $out_dir/iqc_$corner.spef
+read_spef $out_dir/${view_cell}_$corner.spef
 
 # Constraints of one mode, as the integrator reads them
 if {$part in {func shift}} {
     set ::SIGNOFF_MODE $part
     read_sdc $::env(VIEWS_SDC)
-    write_sdc -no_timestamp $out_dir/iqc_$part.sdc
+    write_sdc -no_timestamp $out_dir/written_$part.sdc
+    copy_renamed $out_dir/written_$part.sdc $out_dir/${view_cell}_$part.sdc
     exit
 }
 
@@ -83,12 +121,12 @@ close $out
 set ::SIGNOFF_MODE func
 read_sdc $model_sdc
 # An output load set after the parasitics is timed wrongly until they are read again
-read_spef $out_dir/iqc_$corner.spef
+read_spef $out_dir/${view_cell}_$corner.spef
 report_checks -path_delay max -format end -group_path_count 1 > $out_dir/model_$corner.setup.rpt
 
 # The model writer puts the derates into the check arcs only, so the delay
 # arcs are scaled after it. A model that fails to scale is not left behind.
-file delete $out_dir/iqc_$corner.lib
-write_timing_model -library_name iqc_$corner -cell_name iqc $out_dir/model_$corner.lib
+file delete $out_dir/${view_cell}_$corner.lib
+write_timing_model -library_name ${view_cell}_$corner -cell_name $view_cell $out_dir/model_$corner.lib
 exec python3 [file join [file dirname [info script]] derate_model.py] --sdc $model_sdc \
-    $out_dir/model_$corner.lib $out_dir/iqc_$corner.lib >@ stdout 2>@ stderr
+    $out_dir/model_$corner.lib $out_dir/${view_cell}_$corner.lib >@ stdout 2>@ stderr
