@@ -117,7 +117,7 @@ check-insertion-delay:
 	@mkdir -p $(CHECKS_BUILD)
 	@status=0; \
 	for corner in slow fast; do \
-	    CHECK_DEF=$(FINAL_DIR)/final.def CHECK_CORNER=$$corner CHECK_SPEF=$(VIEWS_DIR)/iqc_$$corner.spef \
+	    CHECK_DEF=$(FINAL_DIR)/final.def CHECK_CORNER=$$corner CHECK_SPEF=$(VIEWS_DIR)/$(VIEW_CELL)_$$corner.spef \
 	        $(CHECK_TOOL) -no_init -exit -threads 1 checks/insertion_delay.tcl > $(CHECKS_BUILD)/insertion_delay_$$corner.log 2>&1 \
 	        || status=1; \
 	    grep -E "^insertion_delay:|Error" $(CHECKS_BUILD)/insertion_delay_$$corner.log; \

@@ -129,50 +129,57 @@ views: gds
 .PHONY: views-files
 views-files:
 	$(STAGE) --stage views_files --dir $(VIEWS_DIR) \
-	    --inputs $(FINAL_DIR)/final.gds $(FINAL_DIR)/final.v \
-	    --outputs $(VIEWS_DIR)/iqc.gds $(VIEWS_DIR)/iqc.v \
-	    --command "cp $(FINAL_DIR)/final.gds $(VIEWS_DIR)/iqc.gds && cp $(FINAL_DIR)/final.v $(VIEWS_DIR)/iqc.v"
+	    --inputs $(FINAL_DIR)/final.gds $(FINAL_DIR)/final.v flow/view_files.py \
+	    --outputs $(VIEWS_DIR)/$(VIEW_CELL).gds $(VIEWS_DIR)/$(VIEW_CELL).v \
+	    --command "$(PYTHON) flow/view_files.py --cell $(VIEW_CELL) $(FINAL_DIR)/final.gds $(FINAL_DIR)/final.v \
+	     $(VIEWS_DIR)/$(VIEW_CELL).gds $(VIEWS_DIR)/$(VIEW_CELL).v"
 	$(STAGE) --stage views_layout --dir $(VIEWS_DIR) \
 	    --inputs $(VIEWS_LAYOUT) $(VIEWS_SCRIPTS) $(VIEWS_RCX_RULES) \
-	    --outputs $(VIEWS_DIR)/iqc.lef $(VIEWS_DIR)/iqc_slow.spef $(VIEWS_DIR)/iqc_fast.spef $(VIEWS_SETTINGS) \
+	    --outputs $(VIEWS_DIR)/$(VIEW_CELL).lef $(VIEWS_DIR)/$(VIEW_CELL)_slow.spef $(VIEWS_DIR)/$(VIEW_CELL)_fast.spef $(VIEWS_SETTINGS) \
 	    --command "VIEWS_PART=layout $(VIEWS_RUN)"
 	for corner in slow fast; do \
 	    $(STAGE) --stage views_$$corner --dir $(VIEWS_DIR) \
-	        --inputs $(VIEWS_LAYOUT) $(VIEWS_SCRIPTS) $(VIEWS_DIR)/iqc_$$corner.spef $(FLOW_SDC) /opt/signoff/sdc.tcl \
-	        --outputs $(VIEWS_DIR)/iqc_$$corner.lib $(VIEWS_SETTINGS) \
+	        --inputs $(VIEWS_LAYOUT) $(VIEWS_SCRIPTS) $(VIEWS_DIR)/$(VIEW_CELL)_$$corner.spef $(FLOW_SDC) /opt/signoff/sdc.tcl \
+	        --outputs $(VIEWS_DIR)/$(VIEW_CELL)_$$corner.lib $(VIEWS_SETTINGS) \
 	        --command "VIEWS_PART=$$corner $(VIEWS_RUN)" || exit 1; \
 	done
 	for mode in func shift; do \
 	    $(STAGE) --stage views_$$mode --dir $(VIEWS_DIR) \
-	        --inputs $(VIEWS_LAYOUT) $(VIEWS_SCRIPTS) $(VIEWS_DIR)/iqc_slow.spef $(FLOW_SDC) /opt/signoff/sdc.tcl \
-	        --outputs $(VIEWS_DIR)/iqc_$$mode.sdc $(VIEWS_SETTINGS) \
+	        --inputs $(VIEWS_LAYOUT) $(VIEWS_SCRIPTS) $(VIEWS_DIR)/$(VIEW_CELL)_slow.spef $(FLOW_SDC) /opt/signoff/sdc.tcl \
+	        --outputs $(VIEWS_DIR)/$(VIEW_CELL)_$$mode.sdc $(VIEWS_SETTINGS) \
 	        --command "VIEWS_PART=$$mode $(VIEWS_RUN)" || exit 1; \
 	done
 	$(STAGE) --stage views_loop_slack --dir $(VIEWS_DIR) \
-	    --inputs $(VIEWS_REPORT_INPUTS) $(VIEWS_DIR)/iqc_slow.spef checks/loop_slack.tcl \
+	    --inputs $(VIEWS_REPORT_INPUTS) $(VIEWS_DIR)/$(VIEW_CELL)_slow.spef checks/loop_slack.tcl \
 	    --outputs $(VIEWS_DIR)/loop_slack.rpt $(VIEWS_REPORT_SETTINGS) \
 	    --command "rm -f $(VIEWS_DIR)/loop_slack.rpt; \
-	     CHECK_DEF=$(FINAL_DIR)/final.def CHECK_SPEF=$(VIEWS_DIR)/iqc_slow.spef CHECK_REPORT=$(VIEWS_DIR)/loop_slack.rpt \
+	     CHECK_DEF=$(FINAL_DIR)/final.def CHECK_SPEF=$(VIEWS_DIR)/$(VIEW_CELL)_slow.spef CHECK_REPORT=$(VIEWS_DIR)/loop_slack.rpt \
 	     $(VIEWS_REPORT_RUN) checks/loop_slack.tcl; tail -1 $(VIEWS_DIR)/loop_slack.rpt | grep -qE '^loop_slack: (PASS|FAIL)$$'"
 	for corner in slow fast; do \
 	    report=$(VIEWS_DIR)/insertion_delay_$$corner.rpt; \
 	    $(STAGE) --stage views_insertion_$$corner --dir $(VIEWS_DIR) \
-	        --inputs $(VIEWS_REPORT_INPUTS) $(VIEWS_DIR)/iqc_$$corner.spef checks/insertion_delay.tcl \
+	        --inputs $(VIEWS_REPORT_INPUTS) $(VIEWS_DIR)/$(VIEW_CELL)_$$corner.spef checks/insertion_delay.tcl \
 	        --outputs $$report $(VIEWS_REPORT_SETTINGS) \
 	        --command "rm -f $$report; \
-	         CHECK_DEF=$(FINAL_DIR)/final.def CHECK_CORNER=$$corner CHECK_SPEF=$(VIEWS_DIR)/iqc_$$corner.spef CHECK_REPORT=$$report \
+	         CHECK_DEF=$(FINAL_DIR)/final.def CHECK_CORNER=$$corner CHECK_SPEF=$(VIEWS_DIR)/$(VIEW_CELL)_$$corner.spef CHECK_REPORT=$$report \
 	         $(VIEWS_REPORT_RUN) checks/insertion_delay.tcl; tail -1 $$report | grep -qE '^insertion_delay: (PASS|FAIL) '" || exit 1; \
 	done
 	@tail -qn1 $(VIEWS_DIR)/loop_slack.rpt $(VIEWS_DIR)/insertion_delay_slow.rpt $(VIEWS_DIR)/insertion_delay_fast.rpt
 
-# Reads the views back. For each corner the netlist is timed with that
-# corner's parasitics, then the abstract, the model and the netlist's ports
-# are read together, the pins are held to the floorplan's edges and the
-# model's port slacks to the netlist's. Each mode's constraints are read on
-# their own. Every part runs, and the target fails if any part fails.
+# Reads the views back. First every view must carry the view cell's name, the
+# abstract the final die and the GDS and netlist the final layout's. For each
+# corner the netlist is then timed with that corner's parasitics, the
+# abstract, the model and the netlist's ports are read together, the pins are
+# held to the floorplan's edges and the model's port slacks to the netlist's.
+# Each mode's constraints are read on their own. Every part runs, and the
+# target fails if any part fails.
 CHECK_VIEWS_RUN = CHECK_VIEWS=$(VIEWS_DIR) $(REPORT_TOOL) -no_init -exit -threads 1
+CHECK_IDENTITY_RUN = $(PYTHON) checks/views_identity.py --cell $(VIEW_CELL) --views $(VIEWS_DIR) \
+    --def $(FINAL_DIR)/final.def --gds $(FINAL_DIR)/final.gds --netlist $(FINAL_DIR)/final.v
 check-views:
 	@status=0; \
+	$(CHECK_IDENTITY_RUN) > $(VIEWS_DIR)/check_views_identity.log 2>&1 || status=1; \
+	grep -E "^check_views|Error|Traceback" $(VIEWS_DIR)/check_views_identity.log; \
 	for corner in slow fast; do \
 	    rm -f $(VIEWS_DIR)/check_views_$${corner}_netlist.txt; \
 	    CHECK_CORNER=$$corner $(CHECK_VIEWS_RUN) checks/views_netlist.tcl > $(VIEWS_DIR)/check_views_$${corner}_netlist.log 2>&1 \
@@ -192,8 +199,11 @@ check-views:
 # The views check must fail on a slow model whose clock-to-output of fft_i[0]
 # is 0.2 ns shorter, on a fast model whose fft_q[0] is left as the writer gave
 # it, without the derate in its delay arcs, and on an abstract whose pin
-# dec_i[0] lies on the east edge. The script that scales the delay arcs must
-# fail on a table with one value missing.
+# dec_i[0] lies on the east edge. Its identity part must fail on an abstract
+# that still names the cell iqc, as release 2.1's does, on the final GDS
+# handed off without the new name, and on a GDS that has lost one shape of
+# its top cell. The script that scales the delay arcs must fail on a table
+# with one value missing.
 VIEWS_FAULTS = $(VIEWS_DIR)/faults
 check-views-fault:
 	mkdir -p $(VIEWS_FAULTS)
@@ -203,17 +213,24 @@ check-views-fault:
 	        while (match(line, /[0-9]+\.[0-9]+/)) {out = out substr(line, 1, RSTART - 1) (substr(line, RSTART, RLENGTH) - 0.2); line = substr(line, RSTART + RLENGTH)} \
 	        $$0 = out line} \
 	    table && /}/ {table = 0} \
-	    pin && /^    }$$/ {pin = 0} {print}' $(VIEWS_DIR)/iqc_slow.lib > $(VIEWS_FAULTS)/fast_output.lib
-	! cmp -s $(VIEWS_DIR)/iqc_slow.lib $(VIEWS_FAULTS)/fast_output.lib
+	    pin && /^    }$$/ {pin = 0} {print}' $(VIEWS_DIR)/$(VIEW_CELL)_slow.lib > $(VIEWS_FAULTS)/fast_output.lib
+	! cmp -s $(VIEWS_DIR)/$(VIEW_CELL)_slow.lib $(VIEWS_FAULTS)/fast_output.lib
 	awk 'FNR == NR {if ($$0 == "    pin(\"fft_q[0]\") {") keep = 1; if (keep) raw = raw $$0 "\n"; if (keep && $$0 == "    }") keep = 0; next} \
 	    $$0 == "    pin(\"fft_q[0]\") {" {skip = 1; printf "%s", raw} \
 	    !skip {print} \
-	    skip && $$0 == "    }" {skip = 0}' $(VIEWS_DIR)/model_fast.lib $(VIEWS_DIR)/iqc_fast.lib > $(VIEWS_FAULTS)/plain_output.lib
-	! cmp -s $(VIEWS_DIR)/iqc_fast.lib $(VIEWS_FAULTS)/plain_output.lib
+	    skip && $$0 == "    }" {skip = 0}' $(VIEWS_DIR)/model_fast.lib $(VIEWS_DIR)/$(VIEW_CELL)_fast.lib > $(VIEWS_FAULTS)/plain_output.lib
+	! cmp -s $(VIEWS_DIR)/$(VIEW_CELL)_fast.lib $(VIEWS_FAULTS)/plain_output.lib
 	awk '/^  SIZE / {width = $$2} /^  PIN dec_i\[0\]$$/ {pin = 1} \
 	    pin && /^ *RECT / {left = $$2; right = $$4; $$2 = width - right; $$4 = width - left} \
-	    /^  END dec_i\[0\]$$/ {pin = 0} {print}' $(VIEWS_DIR)/iqc.lef > $(VIEWS_FAULTS)/moved_pin.lef
-	! cmp -s $(VIEWS_DIR)/iqc.lef $(VIEWS_FAULTS)/moved_pin.lef
+	    /^  END dec_i\[0\]$$/ {pin = 0} {print}' $(VIEWS_DIR)/$(VIEW_CELL).lef > $(VIEWS_FAULTS)/moved_pin.lef
+	! cmp -s $(VIEWS_DIR)/$(VIEW_CELL).lef $(VIEWS_FAULTS)/moved_pin.lef
+	sed -e 's/^MACRO $(VIEW_CELL)$$/MACRO iqc/' -e 's/^  FOREIGN $(VIEW_CELL) /  FOREIGN iqc /' -e 's/^END $(VIEW_CELL)$$/END iqc/' \
+	    $(VIEWS_DIR)/$(VIEW_CELL).lef > $(VIEWS_FAULTS)/old_name.lef
+	! cmp -s $(VIEWS_DIR)/$(VIEW_CELL).lef $(VIEWS_FAULTS)/old_name.lef
+	$(PYTHON) -c 'import sys, klayout.db as kdb; layout = kdb.Layout(); layout.read(sys.argv[1]); top = layout.top_cell(); \
+	    shapes = next(top.shapes(layer) for layer in layout.layer_indexes() if not top.shapes(layer).is_empty()); \
+	    shapes.erase(next(shapes.each())); layout.write(sys.argv[2])' \
+	    $(VIEWS_DIR)/$(VIEW_CELL).gds $(VIEWS_FAULTS)/lost_shape.gds
 	awk '/timing_type : rising_edge/ {arc = 1} \
 	    arc && !done && /values\(/ {sub(/[-0-9.]+,/, ""); done = 1} {print}' $(VIEWS_DIR)/model_slow.lib > $(VIEWS_FAULTS)/short_table.lib
 	! cmp -s $(VIEWS_DIR)/model_slow.lib $(VIEWS_FAULTS)/short_table.lib
@@ -232,6 +249,18 @@ check-views-fault:
 	    elif ! grep -q "$$expect" $(VIEWS_FAULTS)/$$fault.log; \
 	    then echo "check_views failed on the fault $$fault, but not at it:"; tail -5 $(VIEWS_FAULTS)/$$fault.log; status=1; \
 	    else echo "check_views failed on the fault $$fault:"; grep "FAIL" $(VIEWS_FAULTS)/$$fault.log | head -4; fi; \
+	done; \
+	for fault in old_name unrenamed_gds lost_shape; do \
+	    case $$fault in \
+	        old_name) file="--lef $(VIEWS_FAULTS)/old_name.lef"; expect="FAIL lef MACRO \['iqc'\]" ;; \
+	        unrenamed_gds) file="--handoff-gds $(FINAL_DIR)/final.gds"; expect="FAIL gds .* has the top cells \['iqc'\]" ;; \
+	        lost_shape) file="--handoff-gds $(VIEWS_FAULTS)/lost_shape.gds"; expect="FAIL gds .* differs from" ;; \
+	    esac; \
+	    if $(CHECK_IDENTITY_RUN) $$file > $(VIEWS_FAULTS)/$$fault.log 2>&1; \
+	    then echo "check_views passed the fault $$fault"; status=1; \
+	    elif ! grep -q "$$expect" $(VIEWS_FAULTS)/$$fault.log; \
+	    then echo "check_views failed on the fault $$fault, but not at it:"; tail -5 $(VIEWS_FAULTS)/$$fault.log; status=1; \
+	    else echo "check_views failed on the fault $$fault:"; grep "FAIL" $(VIEWS_FAULTS)/$$fault.log | head -2; fi; \
 	done; \
 	if $(PYTHON) flow/derate_model.py --sdc $(VIEWS_DIR)/model_slow.sdc $(VIEWS_FAULTS)/short_table.lib \
 	    $(VIEWS_FAULTS)/short_table_scaled.lib > $(VIEWS_FAULTS)/short_table.log 2>&1; \

@@ -10,7 +10,7 @@ SIGNOFF_LOGS = $(SIGNOFF_BUILD)/logs
 SIGNOFF_SUMMARY = $(SIGNOFF_BUILD)/summary.txt
 SIGNOFF_FINAL ?= $(FINAL_DIR)
 SIGNOFF_VIEWS ?= $(VIEWS_DIR)
-SIGNOFF_LAYOUT = CHECK_DEF=$(SIGNOFF_FINAL)/final.def CHECK_SPEF=$(SIGNOFF_VIEWS)/iqc_slow.spef
+SIGNOFF_LAYOUT = CHECK_DEF=$(SIGNOFF_FINAL)/final.def CHECK_SPEF=$(SIGNOFF_VIEWS)/$(VIEW_CELL)_slow.spef
 
 SIGNOFF_RUN ?= signoff run
 SIGNOFF_JOBS ?= 8
@@ -59,8 +59,9 @@ signoff-checks:
 	    $(CHECK_TOOL) -no_init -exit -threads 1 checks/loop_slack.tcl; \
 	run insertion_delay "^insertion_delay: (PASS|FAIL)" $(MAKE) --no-print-directory check-insertion-delay \
 	    CHECKS_BUILD=$(SIGNOFF_CHECKS) FINAL_DIR=$(SIGNOFF_FINAL) VIEWS_DIR=$(SIGNOFF_VIEWS); \
-	run views "^check_views: (PASS|FAIL)$$" $(MAKE) --no-print-directory check-views VIEWS_DIR=$(SIGNOFF_VIEWS); \
-	run pin_table "^pin_table: (PASS|FAIL)" $(MAKE) --no-print-directory check-pin-table DOC_LEF=$(SIGNOFF_VIEWS)/iqc.lef; \
+	run views "^check_views: (PASS|FAIL)$$" $(MAKE) --no-print-directory check-views VIEWS_DIR=$(SIGNOFF_VIEWS) \
+	    FINAL_DIR=$(SIGNOFF_FINAL); \
+	run pin_table "^pin_table: (PASS|FAIL)" $(MAKE) --no-print-directory check-pin-table DOC_LEF=$(SIGNOFF_VIEWS)/$(VIEW_CELL).lef; \
 	run spare_table "^spare_table: (PASS|FAIL)" $(MAKE) --no-print-directory check-spare-table \
 	    DOC_DEF=$(SIGNOFF_FINAL)/final.def; \
 	run power_sources "^check_power_sources:" $(MAKE) --no-print-directory check-power-sources \
