@@ -1,7 +1,7 @@
 # Generated parts of the documents: the pin tables from the abstract, the spare
-# cell table and the floorplan picture from the final layout. They read
-# whatever the flow build holds and never start a flow stage, so run them after
-# make views.
+# cell table and the floorplan picture from the final layout, and the tables of
+# what changed in the views since a base release. They read whatever the flow
+# build holds and never start a flow stage, so run them after make views.
 
 FLOW_BUILD ?= build/flow
 DOC_BUILD ?= build/docs
@@ -16,7 +16,7 @@ PICTURE_WIDTH ?= 1600
 DOC_MARKS ?=
 
 .PHONY: pin-table check-pin-table check-pin-table-fault layout-picture \
-    spare-table check-spare-table check-spare-table-fault
+    spare-table check-spare-table check-spare-table-fault view-changes view-changes-fault
 
 pin-table:
 	$(PYTHON) flow/pin_table.py $(DOC_LEF) doc/pins.rst
@@ -56,3 +56,47 @@ layout-picture:
 	    -r flow/layout_picture.py > $(DOC_BUILD)/layout_picture.log 2>&1 \
 	    || (cat $(DOC_BUILD)/layout_picture.log; exit 1)
 	cat $(DOC_BUILD)/layout_picture.log
+
+# What changed in the hand-off views since a base release. BASE_VIEWS names
+# its views folder and BASE_DEF its final DEF. Its sign-off report.json, its
+# vectorless summary and its feed points are read where BASE_REPORT,
+# BASE_VECTORLESS and BASE_SOURCES name them, and the tables mark them as not
+# given otherwise. Those of the current build have defaults, which an empty
+# value leaves out, and a file that is named but missing stops the target.
+BASE_LABEL ?= base
+CURRENT_LABEL ?= current
+CURRENT_VIEWS ?= $(FLOW_BUILD)/views
+CURRENT_DEF ?= $(FLOW_BUILD)/final/final.def
+CURRENT_REPORT ?= build/signoff/iqc/report.json
+CURRENT_VECTORLESS ?= $(EM_VECTORLESS_DIR)/vectorless.summary.txt
+CURRENT_SOURCES ?= $(POWER_SOURCES)
+VIEW_CHANGES ?= doc/view_changes.rst
+VIEW_CHANGES_LIST ?= doc/view_changes_list.rst
+view_changes_args = --$(2)-views $($(1)_VIEWS) --$(2)-def $($(1)_DEF) --$(2)-label $($(1)_LABEL) \
+    $(if $($(1)_REPORT),--$(2)-report $($(1)_REPORT)) \
+    $(if $($(1)_VECTORLESS),--$(2)-vectorless $($(1)_VECTORLESS)) \
+    $(if $($(1)_SOURCES),--$(2)-sources $($(1)_SOURCES))
+
+view-changes:
+	@test -n "$(BASE_VIEWS)" -a -n "$(BASE_DEF)" || (echo "view-changes: BASE_VIEWS and BASE_DEF name no base release"; exit 1)
+	$(PYTHON) flow/view_changes.py $(call view_changes_args,BASE,base) $(call view_changes_args,CURRENT,current) \
+	    $(VIEW_CHANGES) $(VIEW_CHANGES_LIST)
+
+# The current views against themselves, with the slow model cut off halfway,
+# must stop the generator
+VIEW_CHANGES_FAULT = $(DOC_BUILD)/view_changes_fault
+view-changes-fault:
+	rm -rf $(VIEW_CHANGES_FAULT)
+	mkdir -p $(VIEW_CHANGES_FAULT)/views
+	for file in $(CURRENT_VIEWS)/*.lef $(CURRENT_VIEWS)/*.lib $(CURRENT_VIEWS)/*.rpt; do \
+	    ln -s $$(realpath $$file) $(VIEW_CHANGES_FAULT)/views/; \
+	done
+	rm $(VIEW_CHANGES_FAULT)/views/$(VIEW_CELL)_slow.lib
+	head -c $$(( $$(stat -c %s $(CURRENT_VIEWS)/$(VIEW_CELL)_slow.lib) / 2 )) $(CURRENT_VIEWS)/$(VIEW_CELL)_slow.lib \
+	    > $(VIEW_CHANGES_FAULT)/views/$(VIEW_CELL)_slow.lib
+	if $(PYTHON) flow/view_changes.py --base-views $(CURRENT_VIEWS) --base-def $(CURRENT_DEF) --base-label base \
+	    --current-views $(VIEW_CHANGES_FAULT)/views --current-def $(CURRENT_DEF) --current-label cut \
+	    $(VIEW_CHANGES_FAULT)/view_changes.rst $(VIEW_CHANGES_FAULT)/view_changes_list.rst \
+	    > $(VIEW_CHANGES_FAULT)/run.log 2>&1; \
+	    then echo "view_changes passed a truncated model"; exit 1; fi
+	grep "view_changes: FAIL .*unexpected end of file" $(VIEW_CHANGES_FAULT)/run.log
