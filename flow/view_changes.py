@@ -10,6 +10,7 @@ import sys
 import textwrap
 import tomllib
 from collections import defaultdict
+from functools import lru_cache
 
 from pin_table import place_signal, read_lef, split_name
 
@@ -29,6 +30,7 @@ def read_text(path):
         raise InputError(f"cannot read {path}: {error.strerror}")
 
 
+@lru_cache(maxsize=None)
 def digest(path):
     sha = hashlib.sha256()
     try:
@@ -296,7 +298,7 @@ def read_signoff_power(path, def_path):
     layouts = [value for key, value in report.get("inputs", {}).items() if key.endswith("final.def")]
     if def_path and layouts and layouts[0] != digest(def_path):
         raise InputError(f"{path} was made from another layout than {def_path}")
-    return power, report.get("verdict", "no verdict")
+    return power
 
 
 def read_vectorless_power(path):
@@ -307,7 +309,8 @@ def read_vectorless_power(path):
 
 
 # Upright or level straps of one supply pin on one layer: count, width,
-# pitch of the centres, and how far they reach
+# pitch of the centres, and how far they reach. The abstract also holds short
+# pieces at the ends of the straps, which are left out.
 def strap_summary(shapes):
     long_shapes = [shape for shape in shapes if max(shape[3] - shape[1], shape[4] - shape[2]) > 10000]
     upright = sum(1 for shape in long_shapes if shape[4] - shape[2] > shape[3] - shape[1])
@@ -338,6 +341,8 @@ def strap_summary(shapes):
 
 
 def source_summary(points):
+    if not points:
+        return "none"
     xs = sorted({x for _, x, _ in points})
     ys = sorted({y for _, _, y in points})
 
@@ -350,12 +355,20 @@ def source_summary(points):
             f"steps {spacing(xs)}), {len(ys)} y positions ({ys[0]:.3f} to {ys[-1]:.3f}, steps {spacing(ys)})")
 
 
+# The pin table's readers stop the program on a bad abstract
+def pin_table_call(function, *arguments):
+    try:
+        return function(*arguments)
+    except SystemExit as error:
+        raise InputError(str(error.code))
+
+
 class Release:
     def __init__(self, label, views, def_path, report, vectorless, sources):
         self.label = label
         self.lef, self.cell = find_views(views)
         self.inputs = [("abstract", self.lef)]
-        _, self.size, self.pins = read_lef(self.lef)
+        _, self.size, self.pins = pin_table_call(read_lef, self.lef)
         self.design, die = read_def_header(def_path)
         self.inputs.append(("final layout", def_path))
         if die != self.size:
@@ -365,7 +378,7 @@ class Release:
         self.insertion = {}
         for corner in CORNERS:
             path = os.path.join(views, f"{self.cell}_{corner}.lib")
-            library, cell, arcs = read_model(path)
+            _, cell, arcs = read_model(path)
             if cell != self.cell:
                 raise InputError(f"{path} models the cell {cell}, the abstract is {self.cell}")
             self.models[corner] = arcs
@@ -374,9 +387,8 @@ class Release:
             self.insertion[corner] = read_insertion(path, corner)
             self.inputs.append((f"{corner} insertion delay", path))
         self.power = None
-        self.verdict = None
         if report:
-            self.power, self.verdict = read_signoff_power(report, def_path)
+            self.power = read_signoff_power(report, def_path)
             self.inputs.append(("sign-off report", report))
         self.vectorless = None
         if vectorless:
@@ -392,7 +404,7 @@ class Release:
             if pin["use"] in ("POWER", "GROUND"):
                 self.supplies[name] = pin
             else:
-                edge, layer, position, _ = place_signal(pin, self.size)
+                edge, layer, position, _ = pin_table_call(place_signal, pin, self.size)
                 self.signals[name] = (edge, layer, position, pin["direction"].lower())
 
 
