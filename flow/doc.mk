@@ -72,7 +72,7 @@ CURRENT_VECTORLESS ?= $(EM_VECTORLESS_DIR)/vectorless.summary.txt
 CURRENT_SOURCES ?= $(POWER_SOURCES)
 VIEW_CHANGES ?= doc/view_changes.rst
 VIEW_CHANGES_LIST ?= doc/view_changes_list.rst
-view_changes_args = --$(2)-views $($(1)_VIEWS) --$(2)-def $($(1)_DEF) --$(2)-label $($(1)_LABEL) \
+view_changes_args = --$(2)-views $($(1)_VIEWS) --$(2)-def $($(1)_DEF) --$(2)-label '$($(1)_LABEL)' \
     $(if $($(1)_REPORT),--$(2)-report $($(1)_REPORT)) \
     $(if $($(1)_VECTORLESS),--$(2)-vectorless $($(1)_VECTORLESS)) \
     $(if $($(1)_SOURCES),--$(2)-sources $($(1)_SOURCES))

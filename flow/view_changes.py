@@ -289,15 +289,18 @@ def read_sources(path):
         raise InputError(f"{path}: no source points under [power] ({error})")
 
 
+# Sign-off's workload power, or None where that run left its power check out
+# (a run with --only)
 def read_signoff_power(path, def_path):
     try:
         report = json.loads(read_text(path))
-        power = float(report["figures"]["power_mw"])
-    except (json.JSONDecodeError, KeyError, TypeError, ValueError) as error:
-        raise InputError(f"{path}: no power_mw among the figures ({error})")
-    layouts = [value for key, value in report.get("inputs", {}).items() if key.endswith("final.def")]
-    if def_path and layouts and layouts[0] != digest(def_path):
-        raise InputError(f"{path} was made from another layout than {def_path}")
+        figures = report["figures"]
+        layouts = [value for key, value in report["inputs"].items() if key.endswith("final.def")]
+        power = None if "power" in report.get("not_run", []) else float(figures["power_mw"])
+    except (json.JSONDecodeError, KeyError, TypeError, ValueError, AttributeError) as error:
+        raise InputError(f"{path}: no power_mw among the figures of a run that checked power ({error})")
+    if len(layouts) != 1 or layouts[0] != digest(def_path):
+        raise InputError(f"{path} was not made from {def_path}")
     return power
 
 
@@ -387,8 +390,10 @@ class Release:
             self.insertion[corner] = read_insertion(path, corner)
             self.inputs.append((f"{corner} insertion delay", path))
         self.power = None
+        self.power_note = "not given"
         if report:
             self.power = read_signoff_power(report, def_path)
+            self.power_note = "not run by sign-off"
             self.inputs.append(("sign-off report", report))
         self.vectorless = None
         if vectorless:
@@ -678,11 +683,14 @@ def power_section(base, current):
         old = getattr(base, attribute)
         new = getattr(current, attribute)
         change = signed(new - old, 2) if old is not None and new is not None else ""
-        rows.append([name] + ["not given" if value is None else f"{value:.2f}" for value in (old, new)] + [change])
+        notes = [release.power_note if attribute == "power" else "not given" for release in (base, current)]
+        rows.append([name] + [note if value is None else f"{value:.2f}" for value, note in zip((old, new), notes)]
+                    + [change])
     text = ("Both figures are at the 150 MHz core clock. The workload figure is sign-off's power of the "
             "testbench's workload. The vectorless figure is the flow's estimate with an activity of 0.2 on the "
             "inputs at the slow corner, from its run of the grid's currents. A figure marked not given had no "
-            "input named for it.")
+            "input named for it, and one marked not run by sign-off comes from a sign-off run without its power "
+            "check.")
     return heading("Power", "-") + wrap(text) + [""] + list_table(
         "Power", ["", base.label, current.label, "Change"], rows)
 
