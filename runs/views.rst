@@ -449,3 +449,103 @@ Not checked
   ``make check-views``.
 - The fault runs and the sessions with and without the derates were not
   repeated on the layout of ``c14f521``.
+
+Release 3.0: the cell name of the views
+---------------------------------------
+
+Release 2.1 stays in use beside 3.0, with the same pins and another outline,
+and its views name the cell ``iqc``. When we read 2.1's abstract and a copy
+of it with another ``SIZE`` into openroad, both files were reported as read,
+and the first macro was kept without a warning. A chip that loads both sets
+could therefore place one release and time the other. The views of 3.0 are
+named ``iqc_3_0`` (``view_cell`` in ``flow/settings.tcl``), and the RTL top,
+the final layout and the synthesized netlist, which sign-off reads, keep
+``iqc``.
+
+The run used the final layout of release 2.1. The stages from synthesis to
+``final`` were copied from the release build of ``1d77fb6``, and the views
+and checks were run at ``ab2e02b``. ``make views`` reran floorplan to ECO,
+since ``flow/settings.tcl`` is an input of each, and they gave the same
+``eco.def`` (the GDS stage, keyed on its content, stayed up to date). Line
+by line, each view differs from release 2.1's only where it names the cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 2.1
+     - This run
+   * - Layout
+     - ``iqc.gds``, top cell ``iqc``
+     - ``iqc_3_0.gds``, top cell ``iqc_3_0``, otherwise equal to
+       ``final.gds`` (275 cells, 652,627 shapes)
+   * - Abstract
+     - ``iqc.lef``, ``MACRO iqc``, 1562.4 x 1564.92 um
+     - ``iqc_3_0.lef``, ``MACRO iqc_3_0``, ``SIZE`` equal to the final die
+   * - Timing models
+     - library ``iqc_slow`` and ``iqc_fast``, cell ``iqc``
+     - library ``iqc_3_0_slow`` and ``iqc_3_0_fast``, cell ``iqc_3_0``
+   * - Netlist
+     - ``module iqc``
+     - ``module iqc_3_0``, otherwise ``final.v``
+   * - Parasitics
+     - ``*DESIGN "iqc"``
+     - ``*DESIGN "iqc_3_0"``
+   * - Constraints
+     - ``current_design iqc``
+     - ``current_design iqc_3_0``
+
+``make check-views`` passed. Its new first part, ``checks/views_identity.py``,
+ended with ``check_views: identity PASS``, and the other parts gave the same
+figures as for 2.1 (``func slow corner worst setup slack 0.115 ns, hold
+0.376 ns``). The loop slack and insertion delay reports, which read the
+renamed parasitics with ``final.def``, equal those of release 2.1 but for
+the file name in their header. ``make check-views-fault`` failed at each of
+its seven faults, three of them new:
+
+.. code-block:: text
+
+   check_views: identity FAIL lef MACRO ['iqc'], FOREIGN ['iqc'], END ['iqc'] in build/flow/views/faults/old_name.lef, expected iqc_3_0
+   check_views: identity FAIL gds build/flow/final/final.gds has the top cells ['iqc'], expected iqc_3_0
+   check_views: identity FAIL gds build/flow/views/faults/lost_shape.gds differs from build/flow/final/final.gds in more than the top cell's name
+
+``make view-changes`` writes what a chip moving from one release to another
+must know. We tried it on release 2.0 against 2.1, from their release
+builds, with sign-off's report, the vectorless summary and the feed points
+of each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - 2.0 against 2.1
+   * - Outline, signal pins, supply straps, feed points
+     - unchanged, 441 signal pins in place
+   * - Latest ``clk`` insertion delay, slow and fast
+     - 2.045 to 2.198 ns, 0.847 to 0.945 ns
+   * - Latest ``pclk`` insertion delay, slow and fast
+     - 0.836 to 0.812 ns, 0.359 to 0.347 ns
+   * - Timing tables moved by more than 20 ps, slow and fast
+     - 2095 and 1524 of 2494
+   * - Workload and vectorless power
+     - 53.70 to 46.11 mW, 389.0 to 345.0 mW
+
+Most of the large changes sit at the far end of the tables, where the
+slews reach 2.5 ns (``dec_q[34]`` setup, fall: 0.436 to -0.553 ns). ``make
+view-changes-fault`` cut the slow model in half and stopped the generator
+with ``unexpected end of file``. A sign-off report of 2.0 given with 2.1's
+DEF stopped it too, because the report names the DEF it read by its digest.
+
+Sign-off reads the same files as before. ``signoff run signoff/iqc.toml
+--only slack,electrical -j 4 --out build/so_views`` on this build passed both
+parts, with setup slack 0.085 ns and hold slack 0.092 ns, the figures of
+release 2.1's sign-off report, which names the same ``final.def`` by its
+digest. ``make view-changes`` of release 2.1 against this build found no
+change: 0 of 2494 timing tables moved at either corner, and the outline,
+pins, straps, insertion delay and vectorless power (345.0 mW) are equal. The
+workload power of the build reads as not run by sign-off, because that run
+left power out.
+
+Not checked: a chip flow reading both sets of views, beyond the openroad
+trial above, and a top that reads the SPEF under ``read_spef -path``. The
+tables of 2.1 against 3.0 wait for 3.0's layout.
