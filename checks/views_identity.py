@@ -202,6 +202,8 @@ def main():
         check_gds(arguments.handoff_gds or f"{views}/{cell}.gds", arguments.gds, cell, design, fail)
     except IdentityError as error:
         fail(str(error))
+    except (ArithmeticError, IndexError, ValueError) as error:
+        fail(f"unreadable figure in a view or the final DEF: {error!r}")
 
     if failures:
         print(f"check_views: identity FAIL ({len(failures)})")
