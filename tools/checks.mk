@@ -128,7 +128,7 @@ check-insertion-delay:
 # Chip-level route of the abstract in laypnr: a test top with the macro and a
 # pin for each of its signal pins, routed and checked by checks/chip_route.tcl.
 # CHIP_ROUTE_LEF may name any release's abstract.
-CHIP_ROUTE_LEF ?= $(VIEWS_DIR)/iqc.lef
+CHIP_ROUTE_LEF ?= $(VIEWS_DIR)/$(VIEW_CELL).lef
 CHIP_ROUTE_BUILD ?= $(CHECKS_BUILD)/chip_route
 CHIP_ROUTE_TOOL ?= $(LAYOUT_TOOL)
 CHIP_ROUTE_FAULT_PIN ?= dec_i[0]
