@@ -61,6 +61,8 @@ signoff-checks:
 	    CHECKS_BUILD=$(SIGNOFF_CHECKS) FINAL_DIR=$(SIGNOFF_FINAL) VIEWS_DIR=$(SIGNOFF_VIEWS); \
 	run views "^check_views: (PASS|FAIL)$$" $(MAKE) --no-print-directory check-views VIEWS_DIR=$(SIGNOFF_VIEWS) \
 	    FINAL_DIR=$(SIGNOFF_FINAL); \
+	run chip_route "^chip_route: (PASS|FAIL)" $(MAKE) --no-print-directory chip-route \
+	    CHIP_ROUTE_LEF=$(SIGNOFF_VIEWS)/$(VIEW_CELL).lef CHIP_ROUTE_BUILD=$(SIGNOFF_CHECKS)/chip_route; \
 	run pin_table "^pin_table: (PASS|FAIL)" $(MAKE) --no-print-directory check-pin-table DOC_LEF=$(SIGNOFF_VIEWS)/$(VIEW_CELL).lef; \
 	run spare_table "^spare_table: (PASS|FAIL)" $(MAKE) --no-print-directory check-spare-table \
 	    DOC_DEF=$(SIGNOFF_FINAL)/final.def; \
