@@ -30,7 +30,7 @@ CHECK_SIM = $(POPPY) sim --threads 2 --build-threads 2 -nospecify --timescale 1n
 SCAN_LENGTHS = $$(awk 'NR > 1 {printf "+chain%d_length=%d ", $$1, $$3}' $(SCAN_CHAINS))
 
 .PHONY: check-scan-shift check-scan-shift-fault check-four-state check-four-state-fault \
-	check-place check-place-faults check-insertion-delay chip-route chip-route-fault
+	check-place check-place-faults check-insertion-delay chip-route chip-route-fault check-clock-balance check-clock-balance-fault
 
 $(CHECKS_BUILD)/cells.v: $(CHECK_CELL_LIB)
 	mkdir -p $(CHECKS_BUILD)
@@ -171,3 +171,33 @@ chip-route-fault:
 	grep -E "^chip_route: (violation|open|FAIL)" $(CHIP_ROUTE_FAULTS)/cut_wire/chip_route.log
 	grep -Fx 'chip_route: failing nets: $(CHIP_ROUTE_FAULT_PIN)' $(CHIP_ROUTE_FAULTS)/cut_wire/chip_route.log
 	@echo "chip_route: both faults fail at $(CHIP_ROUTE_FAULT_PIN) alone"
+
+# Clock arrival behind the clock gates against the free clock on the final
+# layout, at both corners with the views' parasitics
+check-clock-balance:
+	@mkdir -p $(CHECKS_BUILD)
+	@status=0; \
+	for corner in slow fast; do \
+	    CHECK_DEF=$(FINAL_DIR)/final.def CHECK_CORNER=$$corner CHECK_SPEF=$(VIEWS_DIR)/$(VIEW_CELL)_$$corner.spef \
+	        CHECK_REPORT=$(CHECKS_BUILD)/clock_balance_$$corner.rpt \
+	        $(CHECK_TOOL) -no_init -exit -threads 1 checks/clock_balance.tcl > $(CHECKS_BUILD)/clock_balance_$$corner.log 2>&1 \
+	        || status=1; \
+	    grep -E "^clock_balance:|Error" $(CHECKS_BUILD)/clock_balance_$$corner.log; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "clock_balance: PASS at both corners"; else echo "clock_balance: FAIL"; fi; \
+	exit $$status
+
+# The check must fail on a tree that laypnr builds from the placed design
+# without the clock gates' delay (about 0.7 ns between the two kinds)
+CLOCK_BALANCE_FAULTS = $(CHECKS_BUILD)/faults
+check-clock-balance-fault:
+	mkdir -p $(CLOCK_BALANCE_FAULTS)
+	FLOW_HOOKS=tools/layout_hooks.tcl FAULT_IN=$(PLACE_DIR)/place.odb FAULT_DEF=$(CLOCK_BALANCE_FAULTS)/no_gate_delay.def \
+	    laypnr -threads $(FLOW_THREADS) -exit tools/clock_balance_fault.tcl > $(CLOCK_BALANCE_FAULTS)/no_gate_delay_tree.log 2>&1 \
+	    || (tail -5 $(CLOCK_BALANCE_FAULTS)/no_gate_delay_tree.log; exit 1)
+	@if CHECK_DEF=$(CLOCK_BALANCE_FAULTS)/no_gate_delay.def CHECK_CORNER=slow \
+	    $(CHECK_TOOL) -no_init -exit -threads 1 checks/clock_balance.tcl > $(CLOCK_BALANCE_FAULTS)/no_gate_delay.log 2>&1; \
+	then echo "clock_balance passed the fault no_gate_delay"; exit 1; \
+	elif ! grep -q "^clock_balance: FAIL" $(CLOCK_BALANCE_FAULTS)/no_gate_delay.log; \
+	then echo "clock_balance failed on the fault no_gate_delay, but not at it:"; tail -5 $(CLOCK_BALANCE_FAULTS)/no_gate_delay.log; exit 1; \
+	else echo "clock_balance failed on the fault no_gate_delay:"; grep -E "gated minus free|FAIL" $(CLOCK_BALANCE_FAULTS)/no_gate_delay.log; fi

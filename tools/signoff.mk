@@ -59,6 +59,8 @@ signoff-checks:
 	    $(CHECK_TOOL) -no_init -exit -threads 1 checks/loop_slack.tcl; \
 	run insertion_delay "^insertion_delay: (PASS|FAIL)" $(MAKE) --no-print-directory check-insertion-delay \
 	    CHECKS_BUILD=$(SIGNOFF_CHECKS) FINAL_DIR=$(SIGNOFF_FINAL) VIEWS_DIR=$(SIGNOFF_VIEWS); \
+	run clock_balance "^clock_balance: (PASS|FAIL)" $(MAKE) --no-print-directory check-clock-balance \
+	    CHECKS_BUILD=$(SIGNOFF_CHECKS) FINAL_DIR=$(SIGNOFF_FINAL) VIEWS_DIR=$(SIGNOFF_VIEWS); \
 	run views "^check_views: (PASS|FAIL)$$" $(MAKE) --no-print-directory check-views VIEWS_DIR=$(SIGNOFF_VIEWS) \
 	    FINAL_DIR=$(SIGNOFF_FINAL); \
 	run chip_route "^chip_route: (PASS|FAIL)" $(MAKE) --no-print-directory chip-route \
