@@ -342,3 +342,13 @@ beside this file.
      - 0
      - 0
      - 2,445,031 (die)
+   * - :doc:`clock_gates_3_0`, 2.1's layout rebuilt, ``build/so_base``;
+       gated ``clk`` registers +0.014 ns after the free ones
+     - ``9ef2fa0`` (design of ``95a591c``)
+     - sign-off partial (slack, electrical, clocks pass)
+     - +0.085 (func setup), +0.171 (shift setup)
+     - 0
+     - +0.107 (func hold), +0.092 (shift removal)
+     - 0
+     - 0
+     - 2,445,031 (die)
