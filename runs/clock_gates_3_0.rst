@@ -82,7 +82,10 @@ one to three buffers below its gate, so both kinds of register end 7 to 9
 cells from the port. Behind the gates ``clk`` arrives 0.014 ns later than on
 the free clock at the slow corner and 0.004 ns later at the fast one.
 ``pclk``, with three gates and 498 of its 624 registers behind them, shows
-0.010 and 0.017 ns.
+0.010 and 0.017 ns. With sign-off's own SPEF (``build/so_base/parasitics``)
+in place of the views' the check reads +0.014 and +0.003 ns for ``clk``, and
+its mean over all ``clk`` registers, 1.690 ns slow and 0.751 ns fast, is the
+mean that sign-off's clocks check reports for the port budgets.
 
 The tree stage's own layout, with placement estimates, gives -0.015 ns for
 ``clk``. OpenROAD's placement estimate reads the clock about 0.23 ns later
@@ -191,8 +194,7 @@ registers and so port registers in that mode.
 Not checked
 -----------
 
-The check was not run at the typical corner, nor with sign-off's own SPEF,
-and its limit of 0.05 ns is set from the spread of 2.1's tree rather than
+The check was not run at the typical corner, and its limit of 0.05 ns is set from the spread of 2.1's tree rather than
 from a path that needs it. The tree without the gates' delay was judged only
 with placement estimates. It was not routed or signed off. No full sign-off
 was run. The 3.0 floorplan was not available, so the check has only seen
