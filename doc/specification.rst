@@ -721,6 +721,42 @@ The parasitics are those of the hand-off views, at max RC for the slow corner
 and at min RC for the fast one. The spread is the latest pin less the
 earliest.
 
+Gated and free branches
+^^^^^^^^^^^^^^^^^^^^^^^
+
+In release 2.1, 4,176 of the 5,458 ``clk`` registers sit behind one of 110
+clock gates, and the rest take the free clock. The tree builder counts a
+gate as one level of the tree and reaches it early, so a gated register
+ends 7 to 9 cells from the pin, like a free one (8 or 9). On 2.1's final
+layout with the views' parasitics, the gated registers take ``clk`` 0.014 ns
+after the free ones at the slow corner (means 1.696 and 1.682 ns) and
+0.004 ns after at the fast one. For ``pclk`` the figures are 0.010 and
+0.017 ns. The gates' own delay is 0.171 ns on average at the slow corner.
+``checks/clock_balance.tcl``, which ``make signoff`` runs at both corners, requires the two means of each clock
+to lie within 0.05 ns of each other, and lists the registers that capture
+each input bus against the clock's mean. The check does not depend on the
+floorplan, because it finds gates, registers and ports by query. A tree
+balanced to the gates' inputs instead, with the gates' delay left out, puts
+the gated registers 0.70 ns after the free ones, and the check fails on it
+(``make check-clock-balance-fault``).
+
+An input port loses more setup slack than its registers' place in the tree
+suggests, whether they are gated or not. The input delay counts from a
+reference register near the mean at its late arrival (+5%), setup takes the
+capture register at its early arrival (-5%), and the timer gives no
+reconvergence credit between the two. Each input therefore loses about a
+tenth of the insertion delay, 0.17 ns at the slow corner in 2.1, while the
+tree's own offset at the ``sym_data`` registers is about 0.02 ns. The port
+budgets in the integration notes already count from the mean arrival, so
+this loss is part of the block's own margin. A later clock on the capture
+registers would win it back at the cost of their hold, about 0.044 ns at
+the fast corner for each 0.1 ns at the slow one, and on the ``sym_data``
+inputs that hold is already the functional mode's worst in 2.1 (+0.107 ns at
+the fast corner). The tree therefore gives them no later clock. The
+figures are those of the run record *Clock gates and the free clock, before
+release 3.0*, and the hold cost is estimated from the ratio of the mean
+arrivals at the two corners.
+
 Floorplan
 ---------
 

@@ -100,3 +100,14 @@ view-changes-fault:
 	    > $(VIEW_CHANGES_FAULT)/run.log 2>&1; \
 	    then echo "view_changes passed a truncated model"; exit 1; fi
 	grep "view_changes: FAIL .*unexpected end of file" $(VIEW_CHANGES_FAULT)/run.log
+
+# Routed length of the window's write word and read data on a layout (the
+# final one by default), and the widest span of a write word bit
+WORD_DEF ?= $(DOC_DEF)
+.PHONY: write-word-length
+write-word-length:
+	@mkdir -p $(DOC_BUILD)
+	@WORD_DEF=$(WORD_DEF) WORD_OUT=$(DOC_BUILD)/write_word_nets.txt \
+	    openroad -no_init -exit -threads 1 flow/write_word_nets.tcl > $(DOC_BUILD)/write_word_nets.log 2>&1 \
+	    || (tail -5 $(DOC_BUILD)/write_word_nets.log; exit 1)
+	@$(PYTHON) flow/def_wire_length.py $(WORD_DEF) $(DOC_BUILD)/write_word_nets.txt
