@@ -17,3 +17,4 @@ include flow/power.mk
 include flow/grade.mk
 include tools/power.mk
 include tools/lockstep.mk
+include flow/layouts.mk

@@ -56,5 +56,22 @@ foreach sram [get_cells -hierarchical -filter "ref_name == $corr_master" *] {
     }
 }
 puts $fp [format "write_path_slack_ns %.3f" $worst]
+
+# Hold cells that repair put on the write logic
+set pins {}
+foreach sram [get_cells -hierarchical -filter "ref_name == $corr_master" *] {
+    foreach pin [get_pins -of_objects $sram -filter "direction == input"] {
+        if {[string match */A_DIN* [get_full_name $pin]]} {
+            lappend pins $pin
+        }
+    }
+}
+set hold_cells 0
+foreach cell [get_fanin -to $pins -flat -only_cells] {
+    if {[string match hold* [get_full_name $cell]]} {
+        incr hold_cells
+    }
+}
+puts $fp "write_path_hold_cells $hold_cells"
 close $fp
 puts [format "write_path: worst slack %.3f ns" $worst]
