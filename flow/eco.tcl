@@ -63,6 +63,8 @@ proc misses {} {
 }
 
 extract route
+source [file join [file dirname [info script]] setup_ends.tcl]
+write_setup_ends $out_dir/eco.ends_before.tsv
 set before [misses]
 set before_setup [sta::worst_slack -max]
 set before_hold [sta::worst_slack -min]
@@ -93,6 +95,7 @@ write_verilog $out_dir/eco.v
 if {$changed} {
     extract eco
 }
+write_setup_ends $out_dir/eco.ends.tsv
 set fp [open $out_dir/eco.summary.txt w]
 puts $fp "eco_round $changed"
 puts $fp [format "setup_wns_before_ns %.3f" $before_setup]

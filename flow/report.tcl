@@ -11,6 +11,8 @@ set rpt $out_dir/$stage
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $rpt.setup.rpt
 report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 3 > $rpt.hold.rpt
 report_checks -path_delay max -format end -group_path_count 200 > $rpt.setup_ends.rpt
+source [file join [file dirname [info script]] setup_ends.tcl]
+write_setup_ends $rpt.ends.tsv
 
 set fp [open $rpt.summary.txt w]
 puts $fp [format "setup_wns_ns %.3f" [sta::worst_slack -max]]

@@ -19,7 +19,13 @@ set_global_routing_layer_adjustment Metal3-Metal4 $route_adjustment_middle
 file delete -force $out_dir/route.congestion.rpt $out_dir/route.congestion_after_repair.rpt
 global_route -congestion_report_file $out_dir/route.congestion.rpt
 estimate_parasitics -global_routing
+source [file join [file dirname [info script]] setup_ends.tcl]
+write_setup_ends $out_dir/route.ends_global_first.tsv
 repair_timing -setup -hold -hold_margin $hold_margin
+# Slacks as the repair leaves them, without a new estimate: the repair after
+# detailed routing keeps the estimates of the nets it does not extract, and a
+# new estimate here changed its result
+write_setup_ends $out_dir/route.ends_global.tsv
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $out_dir/route.congestion_after_repair.rpt
@@ -43,6 +49,7 @@ write_verilog $out_dir/route.v
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $out_dir/route.spef
 read_spef $out_dir/route.spef
+write_setup_ends $out_dir/route.ends.tsv
 set fp [open $out_dir/route.summary.txt w]
 puts $fp [format "setup_wns_ns %.3f" [sta::worst_slack -max]]
 puts $fp [format "setup_tns_ns %.3f" [sta::total_negative_slack -max]]
