@@ -27,9 +27,9 @@ FINAL_DIR = $(FLOW_BUILD)/final
 LAYOUT_COMMON = flow/settings.tcl flow/load.tcl tools/layout_hooks.tcl
 LAYOUT_HOOKS = FLOW_HOOKS=tools/layout_hooks.tcl
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/pins.tcl flow/scan_insert.tcl flow/pdn.tcl
-PLACE_SCRIPTS = flow/place.tcl flow/write_path.tcl flow/macro_registers.tcl flow/scan_stitch.tcl flow/spares.tcl flow/report.tcl flow/ir_estimate.tcl flow/congestion.tcl
-CTS_SCRIPTS = flow/cts.tcl flow/write_path.tcl flow/report.tcl flow/ir_estimate.tcl
-ROUTE_SCRIPTS = flow/route.tcl flow/clock_report.tcl
+PLACE_SCRIPTS = flow/place.tcl flow/write_path.tcl flow/macro_registers.tcl flow/scan_stitch.tcl flow/spares.tcl flow/report.tcl flow/setup_ends.tcl flow/ir_estimate.tcl flow/congestion.tcl
+CTS_SCRIPTS = flow/cts.tcl flow/write_path.tcl flow/report.tcl flow/setup_ends.tcl flow/ir_estimate.tcl
+ROUTE_SCRIPTS = flow/route.tcl flow/clock_report.tcl flow/setup_ends.tcl
 
 .PHONY: synth floorplan place cts route eco gds views check-views check-views-fault check-floorplan check-floorplan-fault
 
@@ -87,7 +87,7 @@ GDS_CELLS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
 # miss, and leaves the layout unchanged when nothing misses
 eco: route
 	$(STAGE) --stage eco --dir $(ECO_DIR) \
-	    --inputs $(ROUTE_DIR)/route.odb $(FLOW_SDC) $(LAYOUT_COMMON) flow/eco.tcl flow/rc_rules.tcl /opt/signoff/sdc.tcl \
+	    --inputs $(ROUTE_DIR)/route.odb $(FLOW_SDC) $(LAYOUT_COMMON) flow/eco.tcl flow/rc_rules.tcl flow/setup_ends.tcl /opt/signoff/sdc.tcl \
 	    --outputs $(ECO_DIR)/eco.odb $(ECO_DIR)/eco.def $(ECO_DIR)/eco.v \
 	    --setting "threads=$(FLOW_THREADS)" --setting "tool=$$($(LAYOUT_TOOL) -version)" \
 	    --command "$(LAYOUT_HOOKS) FLOW_IN=$(ROUTE_DIR) FLOW_OUT=$(ECO_DIR) FLOW_SDC=$(FLOW_SDC) \
