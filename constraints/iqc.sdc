@@ -24,11 +24,15 @@ if {$mode eq "shift"} {
 create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 0.22 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
+# Clock edges stay under 0.25 ns. A register's clock-to-output then lies
+# within 0.06 ns of its value at a 0.1 ns edge.
+set_max_transition -clock_path 0.25 [get_clocks clk]
 
 # Bus clock
 create_clock -name pclk -period $bus_period [get_ports pclk]
 set_clock_uncertainty -setup 0.6 [get_clocks pclk]
 set_clock_uncertainty -hold 0.05 [get_clocks pclk]
+set_max_transition -clock_path 0.25 [get_clocks pclk]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
@@ -50,6 +54,10 @@ if {$mode eq "func"} {
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
+# Data edges stay under 0.5 ns. Slower edges lengthen setup and the next
+# gate's delay, and the paths that had them lost the most slack between the
+# estimates and sign-off.
+set_max_transition 0.5 [current_design]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
