@@ -174,7 +174,7 @@ dict for {name libs} $corner_libs {
 set_mode impl
 estimate_parasitics -placement
 
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -setup -hold -setup_margin $place_setup_margin -hold_margin $hold_margin
 detailed_placement
 
 # Removal of the reset pins in shift mode

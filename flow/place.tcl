@@ -33,7 +33,7 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.0
+repair_timing -setup -setup_margin $place_setup_margin
 detailed_placement
 check_placement
 foreach flop $pinned {

@@ -21,7 +21,7 @@ global_route -congestion_report_file $out_dir/route.congestion.rpt
 estimate_parasitics -global_routing
 source [file join [file dirname [info script]] setup_ends.tcl]
 write_setup_ends $out_dir/route.ends_global_first.tsv
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -setup -hold -setup_margin $global_setup_margin -hold_margin $hold_margin
 # Slacks as the repair leaves them, without a new estimate: the repair after
 # detailed routing keeps the estimates of the nets it does not extract, and a
 # new estimate here changed its result

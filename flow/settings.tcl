@@ -100,10 +100,20 @@ if {[info exists ::env(FLOW_PLACE_DENSITY)] && $::env(FLOW_PLACE_DENSITY) ne ""}
     set place_density $::env(FLOW_PLACE_DENSITY)
 }
 set hold_margin 0.1
+# Setup slack that the repairs on placement estimates leave, at placement and
+# after the tree. The tree stage's worst endpoints lose up to 0.09 ns to the
+# estimate on global routes.
+set place_setup_margin 0.10
 # ECO: sign-off read the window's SRAM write 0.04 ns below the ECO's own
 # timing at 6.667 ns (0.077 against 0.114 ns), and that path moves by up to
 # 0.4 ns between layouts, so the ECO repairs setup to a wider margin
 set eco_setup_margin 0.25
+
+# Global routing
+# Setup slack that the repair on global routes leaves. Nine in ten of its
+# worst endpoints lose up to 0.15 ns from there to the routed layout at
+# maximum RC, which the ECO stage reads first.
+set global_setup_margin 0.15
 
 # Clock tree
 # Later clocks (ns at the slow corner) and the buffers that may give them. The
