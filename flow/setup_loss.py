@@ -120,6 +120,7 @@ def main():
         fail("give --signoff or --against")
 
     reference = read_stage(args.against) if args.against else read_signoff(args.signoff)
+    label = args.against.split("/")[-1] if args.against else "sign-off"
     stages = []
     for item in args.stages:
         if "=" not in item:
@@ -129,11 +130,11 @@ def main():
 
     # Loss = slack at the stage less slack at sign-off, on the same endpoint
     ends = worst(reference, args.worst)
-    print(f"sign-off: {len(reference)} endpoints, worst {min(reference.values()):.3f} ns, "
+    print(f"{label}: {len(reference)} endpoints, worst {min(reference.values()):.3f} ns, "
           f"{len(ends)} worst down to {reference[ends[-1]]:.3f} ns")
     print()
     rows = [loss_row(name, ends, stage, reference, args.least_share) for name, stage in stages]
-    print_table(f"Loss to sign-off (ns) on sign-off's {len(ends)} worst endpoints", rows)
+    print_table(f"Loss to {label} (ns) on its {len(ends)} worst endpoints", rows)
 
     # The same, with the endpoints split by the slowest transition on their path
     if args.paths:
@@ -144,14 +145,14 @@ def main():
             if not band:
                 continue
             rows = [loss_row(name, band, stage, reference, args.least_share) for name, stage in stages]
-            print_table(f"Loss to sign-off (ns) on the {len(band)} of them with the slowest transition "
+            print_table(f"Loss to {label} (ns) on the {len(band)} of them with the slowest transition "
                         f"over {low:g} and up to {high:g} ns", rows)
 
     rows = []
     for name, stage in stages:
         own = [end for end in worst(stage, args.worst) if end in reference]
         rows.append(loss_row(name, own, stage, reference, args.least_share))
-    print_table(f"Loss to sign-off (ns) on each stage's {args.worst} worst endpoints", rows)
+    print_table(f"Loss to {label} (ns) on each stage's {args.worst} worst endpoints", rows)
 
     # Loss from each stage to the next one named
     rows = []
