@@ -7,6 +7,7 @@ set cts_options {-max_skew 0.15}
 
 # Repair on extracted wires, rerouting what it changes
 proc after_detailed_route {} {
-    global hold_margin rcx_rules
-    repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rcx_rules]
+    global hold_margin routed_setup_margin rcx_rules
+    repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $hold_margin \
+        -extract_args [list -ext_model_file $rcx_rules]
 }
