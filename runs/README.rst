@@ -352,3 +352,13 @@ beside this file.
      - 0
      - 0
      - 2,445,031 (die)
+   * - :doc:`guard_bands_3_0`, ``so_final``: transition limits and repair
+       margins on the RTL of release 2.1
+     - ``00a9b1e``
+     - sign-off partial (slack, electrical, placement, clocks pass)
+     - +0.162 (func setup), +0.069 before the ECO; breakdown 46.83 mW
+     - 0
+     - +0.124 (func hold), +0.097 (worst)
+     - 0
+     - 0 (router)
+     - 852,367 (cells)
