@@ -803,33 +803,36 @@ floorplan stops unless ``frozen_core`` equals the core that
 die, and on a netlist whose start in the frozen core, shown to one decimal,
 lies outside 46.0% to 48.3%. The shown figure is the rule because clean
 builds of one RTL have given netlists a few cells apart (40,923 and 40,929
-cells for release 2.1), which is 0.005 point.
+cells for release 2.1), which is 0.005 point. The outline was derived from
+the plan's netlist of 40,929 cells (core 1,838.88 x 1,307.88 um) and frozen
+again from the netlist with the transition limits of the guard bands
+(Guard bands), which is the 3.0 netlist.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Size
-   * - Standard cells after synthesis (40,929 cells)
-     - 636,707 um2
+   * - Standard cells after synthesis (41,576 cells)
+     - 643,370 um2
    * - SRAMs, 4 x 596.48 x 118.78 + 2 x 784.48 x 118.78
      - 469,761 um2
    * - Core at 46%
-     - (636,707 + 469,761) / 0.46 = 2,405,365 um2
+     - (643,370 + 469,761) / 0.46 = 2,419,849 um2
    * - Height for a die of aspect 1.395, with 10.08 um beside and 11.34 um
        above and below the core
-     - 1,309.0 um, rounded down to 346 rows of 3.78 um: 1,307.88 um
+     - 1,313.0 um, rounded down to 347 rows of 3.78 um: 1,311.66 um
    * - Width, rounded down to the 0.48 um site
-     - 2,405,365 / 1,307.88 = 1,839.1 um, 3,831 sites: 1,838.88 um
+     - 2,419,849 / 1,311.66 = 1,844.9 um, 3,843 sites: 1,844.64 um
    * - Core, start
-     - 1,838.88 x 1,307.88 um = 2,405,034 um2, 46.01%
+     - 1,844.64 x 1,311.66 um = 2,419,560 um2, 46.01%
    * - Die
-     - 1,859.04 x 1,330.56 um = 2,473,564 um2, aspect 1.3972
+     - 1,864.80 x 1,334.34 um = 2,488,277 um2, aspect 1.3975
        (release 2.1: 1,562.40 x 1,564.92 um, 2,445,031 um2)
 
-The die is 1.2% larger than 2.1's because 2.1 kept the core that release 1.1
+The die is 1.8% larger than 2.1's because 2.1 kept the core that release 1.1
 froze from its smaller netlist (623,780 um2 of cells), where 3.0 sizes its
-own. The spare cells for metal-only ECOs (about 1% of the instances) come on
+own, and the transition limits add 647 cells. The spare cells for metal-only ECOs (about 1% of the instances) come on
 top and raise the utilization by about a quarter of a point.
 
 SRAMs
@@ -856,23 +859,23 @@ the write word stay inside it.
    :header-rows: 1
 
    * - Macro
-     - Place and orientation (core at x = 10.08 to 1,848.96 um, y = 11.34 to
-       1,319.22 um)
+     - Place and orientation (core at x = 10.08 to 1,854.72 um, y = 11.34 to
+       1,323.00 um)
      - Reason
    * - Correlation SRAMs of branches 0 and 1
      - north row, R0 (pins facing south), flush with the core top, x =
-       263.04 and 999.84 um on the site grid, a 140.32 um gap between them
-       at the middle
+       265.92 and 1,002.72 um on the site grid, a 140.32 um gap between
+       them at the middle
      - their pins face the channel. The gap takes the ``sym_*`` pins and
        the correlator's wires to the channel
    * - Correlation SRAMs of branches 2 and 3
      - MX (pins facing north), each under its partner, with 160 um between
-       the two rows' pin edges (the channel, y = 1,040.44 to 1,200.44 um)
+       the two rows' pin edges (the channel, y = 1,044.22 to 1,204.22 um)
      - each faces its partner across the channel, so the window's read
        registers, update logic and write word sit between four pin edges
    * - History SRAMs of branches 0 and 1, and 2 and 3
      - south-west and south-east corners, MX (pins facing north), flush
-       with the core bottom and side, so a 269.92 um gap stays between them
+       with the core bottom and side, so a 275.68 um gap stays between them
      - the logger, the APB bus and the restore path live in the south, and
        the west and east edges stay free for the branch pins between the
        history SRAMs and the lower row of correlation SRAMs
@@ -883,15 +886,16 @@ the write word stay inside it.
        of the 6.667 ns period at the slow corner, 5.6 ns with the derate
 
 On the row grid the channel holds 42 rows. The first full row lies 21.08 um
-under the north row's pin edge and 21.74 um over the lower row's, and four
-rows of capture registers stand next to each, so 23 rows (86.94 um) stay in
-the middle for the update (1,516 cells, 27,731 um2 in 2.1) along 1,333 um.
+under the north row's pin edge and 21.74 um over the lower row's (at the
+plan's outline, which the frozen one shifts by whole rows), and four rows of
+capture registers stand next to each, so 23 rows (86.94 um) stay in the
+middle for the update (1,516 cells, 27,731 um2 in 2.1) along 1,333 um.
 The correlator (19% of the cells) sits under the lower row and in the gaps,
 between the ``sym_*`` pins and the main path that gives it its samples. The
 peak search and the angle CORDIC read the capture registers once a symbol and
-can sit in the channel or under the rows. The ends of the rows leave 253 um of
-core on each side (x = 10.08 to 263.04 um and 1,596.32 to 1,848.96 um, y
-above 911.66 um) for upright wires and logic.
+can sit in the channel or under the rows. The ends of the rows leave 256 um of
+core on each side (x = 10.08 to 265.92 um and 1,599.20 to 1,854.72 um, y
+above 915.44 um) for upright wires and logic.
 
 Upright wires between the channel and the middle cross the lower row only
 in its gap or round its ends. The gap is 120.32 um wide inside the halos, 250
@@ -960,7 +964,7 @@ that layout's read and write slacks and the hold cells on ``A_DIN``.
 The symbol-memory answers enter at the north gap and must reach the
 correlator's operand registers within their 2.0 ns budget (Speed grade of
 release 2.0). In 2.1 the pins stood 130 um above the correlator, under the
-north row. Here the lower row ends 418.9 um below the pins, so the
+north row. Here the lower row ends 408.9 um below the pins, so the
 operand registers are expected in the gaps or the channel, and the slack of
 ``sym_data`` is a figure of the first placement.
 
@@ -970,12 +974,12 @@ Pins
 Pins are placed by script, every bus in the order of release 2.1 along its
 edge. ``dec_*`` (100 pins) use the west edge on Metal3 between the top of the
 history SRAM plus 30 um (y = 160.12 um) and the lower row of correlation
-SRAMs minus 20 um (y = 901.66 um), branch 3 lowest and branch 0 highest,
+SRAMs minus 20 um (y = 905.44 um), branch 3 lowest and branch 0 highest,
 where the main path runs, and ``fft_*`` (116 pins) the same stretch of the
 east edge, both at six Metal3 tracks (2.52 um). ``sym_*`` (100 pins) use the
 gap of the north row on Metal4 (120.32 um inside the halos, two tracks of
 0.48 um a pin). The pilot tracker, APB, clocks, resets and test ports (125
-pins) use the gap between the history SRAMs on Metal4 (249.92 um inside the
+pins) use the gap between the history SRAMs on Metal4 (255.68 um inside the
 halos, four tracks a pin), so ``clk`` and ``pclk`` move east from 2.1's x =
 700.8 and 758.4 um. The floorplan check holds every pin to its edge, layer
 and stretch and every edge to 2.1's order, which the same check reads from
@@ -989,16 +993,16 @@ changes that the outline brings. Every SRAM now lies flat (R0 or MX), so the
 2.0 um Metal5 straps at 12 um cross the Metal4 supply pins of all six, and
 no TopMetal1 pattern has to be fitted to the supply bands of turned SRAMs.
 The TopMetal1 straps, which are the block's ``VDD`` and ``VSS`` pins, run
-the full height at a 9.0 um pitch from 4.5 um inside the core, as in 2.0,
-204 of each net (``VDD`` x = 14.58 to 1,841.58 um, ``VSS`` x = 19.08 to
-1,846.08 um). The SRAM straps cover each SRAM and its 2 um halo only, the
-correlation rows at y = 921.66 to 1,040.44 and 1,200.44 to 1,319.22 um and
-the history SRAMs at y = 11.34 to 130.12 um. The
+the full height at a 8.98 um pitch (the 9.0 um target fitted to the core)
+from 4.5 um inside the core, as in 2.0, 205 of each net (``VDD`` x = 14.58
+to 1,846.50 um, ``VSS`` x = 19.07 to 1,850.99 um). The SRAM straps cover each
+SRAM and its 2 um halo only, the correlation rows at y = 925.44 to 1,044.22
+and 1,204.22 to 1,323.00 um and the history SRAMs at y = 11.34 to 130.12 um. The
 chip feeds them from its TopMetal2 straps across the block, 10 um wide at a
 100 um pitch, ``VDD`` centred 25 um and ``VSS`` 75 um above the die's bottom
-edge: 14 rows of ``VDD`` and 13 of ``VSS`` cross the 1,330.56 um height, so
-the feed points are 204 x 14 = 2,856 crossings on ``VDD`` and 204 x 13 =
-2,652 on ``VSS`` (2.1: 171 straps of each net, 2,736 and 2,565 crossings).
+edge: 14 rows of ``VDD`` and 13 of ``VSS`` cross the 1,334.34 um height, so
+the feed points are 205 x 14 = 2,870 crossings on ``VDD`` and 205 x 13 =
+2,665 on ``VSS`` (2.1: 171 straps of each net, 2,736 and 2,565 crossings).
 ``signoff/iqc.sources.toml`` lists them (``make power-sources`` from the
 final layout).
 
@@ -1193,6 +1197,133 @@ first 2.0 layout, on release 1.1's grid design, put 13 rail segments over
 the limit at 150 MHz (up to 0.535 mA). Release 1.2 held 0.425 mA at 137 MHz only after its
 metal-only grid change, release 1.1 had one segment over the limit, and 1.0
 had 83, up to 2.0 mA/um.
+
+Guard bands
+-----------
+
+Until detailed routing the flow repairs setup on estimated wires, and after
+it on an extraction at nominal RC, while the ECO stage and the slow views
+read maximum RC and sign-off reads its own extraction. Slack is lost between
+each repair and sign-off, and most of it on paths with slow edges, where a
+weak cell drives a long net. Two guard bands cover the loss: a limit on
+every edge, which sign-off's electrical check also holds the layout to, and
+a setup margin for each repair that works on wires other than those that
+sign-off reads. Hold repair keeps its margin of 0.1 ns.
+
+The figures below were measured endpoint by endpoint on layouts of release
+2.1's design, in the square die with the SRAMs in the corners (run record
+*Guard bands for release 3.0*). None of them depends on coordinates, but
+the losses grow with wire length, so they are to be measured again on the
+layouts of release 3.0 and the margins set from those.
+
+Transition limits
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit
+     - Value
+     - Constraint
+   * - Data edges, every pin
+     - 0.5 ns
+     - ``set_max_transition 0.5 [current_design]``
+   * - Clock edges, ``clk`` and ``pclk`` trees
+     - 0.25 ns
+     - ``set_max_transition -clock_path 0.25``
+
+The library allows 2.5 ns. At the slow corner a register's setup and a
+gate's delay grow with the edge at their input:
+
+.. list-table:: Setup and delay against the input edge, slow corner (ns)
+   :header-rows: 1
+
+   * - Input edge
+     - 0.1
+     - 0.5
+     - 1.0
+     - 1.11
+   * - ``sg13g2_sdfrbpq_1`` setup of ``D``
+     - 0.330
+     - 0.467
+     - 0.552
+     - 0.570
+   * - ``sg13g2_nand2_1`` delay into 20 fF
+     - 0.217
+     - 0.374
+     - 0.503
+     - 0.529
+
+Release 2.1's worst sign-off path ran through an ``sg13g2_nor4_1`` with a
+1.11 ns edge and reached ``u_cdc.response[10]`` with a 0.68 ns edge and 0.52
+ns of setup. The stronger reason is the estimate. A weak
+driver's delay is mostly its load, so an error in the estimated wire comes
+out almost whole in its delay. On 2.1's 300 worst sign-off endpoints, those
+whose path kept every edge under 0.5 ns lost a median of 0.012 ns between
+the repair on global routes and sign-off, and those with a slower edge 0.16
+to 0.30 ns. The limit of 0.5 ns also lies below the 0.595 ns that the SRAMs'
+Liberty sets on their inputs, and near the constraint tables' second
+characterized edge (0.516 ns).
+
+For the clock, the register's clock-to-output is 0.365 ns at a 0.1 ns clock
+edge and 0.423 ns at 0.25 ns. Release 2.1's trees stay within 0.216 ns. The
+limit of 0.25 ns holds such a tree and keeps the clock-to-output within 0.06
+ns of its value at a sharp edge, also on the longer trunks of a new outline.
+
+Repair margins
+~~~~~~~~~~~~~~
+
+Each margin covers the loss from the repair's own reading to the next
+reading that counts, taken on that stage's 300 worst endpoints, the ones
+that its repair leaves closest to its aim. The loss is the stage's slack less
+the later slack on the same endpoint.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repair
+     - Reads
+     - Setting
+     - Margin
+     - Loss covered, as measured
+   * - placement, and behind the clock tree
+     - placement estimate
+     - ``place_setup_margin``
+     - 0.10 ns
+     - to the global routes' estimate, 0.093 ns at most
+   * - global routes
+     - global-route estimate
+     - ``global_setup_margin``
+     - 0.15 ns
+     - to maximum RC before the ECO, 0.110 to 0.153 ns for nine endpoints
+       in ten
+   * - after detailed routing
+     - extraction, nominal RC
+     - ``routed_setup_margin``
+     - 0.25 ns
+     - to maximum RC before the ECO, 0.212 to 0.237 ns for 19 endpoints in
+       20
+   * - ECO stage
+     - extraction, maximum RC
+     - ``eco_setup_margin``
+     - 0.25 ns
+     - to sign-off, 0.032 ns at most
+
+As an example, a path that the repair on global routes leaves at exactly
+0.15 ns reaches the start of the ECO stage with about 0 to 0.04 ns in nine
+cases of ten. The tenth case is mostly the SRAM write data, whose wires cross the
+die. The repair after detailed routing then brings it back, so that the
+layout meets setup at maximum RC before the ECO stage. The ECO stage repairs
+to 0.25 ns, and with at most 0.032 ns lost from there, sign-off reads +0.15
+ns or more wherever the ECO reaches its aim. On 2.1's design the ECO stage
+ends at +0.167 ns, held by the SRAM read into ``u_window.captured[56]``, and
+sign-off reads +0.162 ns.
+
+To measure the losses on a new layout, the flow writes every endpoint's setup
+slack at each reading (``*.ends*.tsv`` beside each stage's outputs), and
+``flow/setup_loss.py`` compares them with sign-off's slacks or, with
+``--against``, with the table of another stage. Each margin is then set to
+the loss named in its row, rounded up to 0.05 ns.
 
 Speed grade of release 2.0
 --------------------------

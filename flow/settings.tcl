@@ -38,8 +38,8 @@ set core_margin 10.0
 # height, um), with the cell and SRAM area (um2) of that netlist. A later
 # netlist keeps the core, and its start may rise to 48.3%, the growth to
 # 42,000 cells after synthesis.
-set frozen_core {1838.88 1307.88}
-set frozen_netlist {636707.4 469760.6}
+set frozen_core {1844.64 1311.66}
+set frozen_netlist {643369.9 469760.6}
 set utilization_limits {0.460 0.483}
 set corr_master RM_IHPSG13_1P_256x48_c2_bm_bist
 set history_master RM_IHPSG13_1P_256x64_c2_bm_bist
@@ -122,15 +122,16 @@ set global_setup_margin 0.15
 set routed_setup_margin 0.25
 
 # Clock tree
-# Later clocks (ns at the slow corner) and the buffers that may give them. The
-# correlation SRAMs take their clock later, because their write data leaves
-# the read-modify-write late in the period while their read data reaches its
-# register early. The incoming sample, the first-window flag and the leak
-# setting reach the same write data through its last multiplexer alone, and
-# their paths through the adder have time to spare, so their clock comes
-# later still. The SRAMs' hold is then met without delay cells on the part of
-# the write path that the late data shares.
-set sram_clock_delay [dict create $corr_master 0.13]
+# Later clocks (ns at the slow corner) and the buffers that may give them.
+# The correlation SRAMs take the tree's own clock: with the write word's pins
+# within 0.9 mm, the write had 0.22 ns more setup than the read at the first
+# tree of release 3.0 (+0.387 against +0.168 ns), and a later SRAM clock
+# takes from the read what it gives the write. The incoming sample, the
+# first-window flag and the leak setting reach the write data through its
+# last multiplexer alone, and their paths through the adder have time to
+# spare, so their clock comes later. The SRAMs' hold is then met without
+# delay cells on the part of the write path that the late data shares.
+set sram_clock_delay [dict create]
 # Of these patterns only the registers that reach the write data are delayed
 # (flow/write_path.tcl), which leaves the leak setting's delay line with its
 # last stage alone.
