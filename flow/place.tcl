@@ -26,6 +26,18 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 # A buffer at every port, the scan ports included now that they are wired
 buffer_ports
 
+# Port buffers stay. Setup repair with a margin above zero took the buffers
+# off five symbol-memory inputs, and sign-off wants one between every port
+# and the logic.
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && [string match sg13g2_buf_* [[[lindex $iterms 0] getInst] getMaster] getName]]} {
+        [[lindex $iterms 0] getInst] setDoNotTouch 1
+    }
+}
+
 # Placement again with the chains, then repair on estimated wires
 global_placement -timing_driven -density $place_density -incremental
 source [file join [file dirname [info script]] spares.tcl]
