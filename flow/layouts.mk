@@ -5,17 +5,20 @@
 
 LAYOUT_DENSITIES ?= 0.56 0.58 0.60 0.62 0.64
 LAYOUTS_BUILD ?= build/layouts
+LAYOUT_BASE ?= $(FLOW_BUILD)
 LAYOUT_JOBS ?= 4
 LAYOUT_NAMES = $(foreach density,$(LAYOUT_DENSITIES),d$(subst .,,$(density)))
 
-.PHONY: layouts layout-table $(addprefix layout-,$(LAYOUT_NAMES))
+.PHONY: layouts layout-base layout-table $(addprefix layout-,$(LAYOUT_NAMES))
 
 layouts: $(addprefix layout-,$(LAYOUT_NAMES))
 
-$(addprefix layout-,$(LAYOUT_NAMES)): layout-%:
-	$(MAKE) --no-print-directory floorplan
+layout-base:
+	$(MAKE) --no-print-directory floorplan FLOW_BUILD=$(LAYOUT_BASE)
+
+$(addprefix layout-,$(LAYOUT_NAMES)): layout-%: layout-base
 	@dir=$(LAYOUTS_BUILD)/$*; density=0.$$(echo $* | sed 's/^d0*//'); \
-	mkdir -p $$dir && rm -rf $$dir/synth $$dir/floorplan && cp -a $(SYNTH_DIR) $(FLOORPLAN_DIR) $$dir/ && \
+	mkdir -p $$dir && rm -rf $$dir/synth $$dir/floorplan && cp -a $(LAYOUT_BASE)/synth $(LAYOUT_BASE)/floorplan $$dir/ && \
 	$(MAKE) --no-print-directory gds FLOW_BUILD=$$dir PLACE_DENSITY=$$density > $$dir/flow.log 2>&1 || \
 	    (tail -5 $$dir/flow.log; exit 1)
 	@dir=$(LAYOUTS_BUILD)/$*; \
