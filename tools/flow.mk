@@ -14,7 +14,7 @@ SYNTH_TOOL = gatesyn
 LAYOUT_TOOL = laypnr
 PICTURE_TOOL = openroad
 REPORT_TOOL = openroad
-STAGE = $(PYTHON) tools/run_stage.py
+STAGE = $(PYTHON) tools/run_stage.py --root $(FLOW_BUILD)
 
 SYNTH_DIR = $(FLOW_BUILD)/synth
 FLOORPLAN_DIR = $(FLOW_BUILD)/floorplan

@@ -9,13 +9,17 @@ import sys
 import time
 
 
-def digest(paths, command, settings):
+def digest(paths, command, settings, root):
+    # The build folder's own name is left out, so that a stage copied into
+    # another build folder with its inputs stays up to date there
+    def placed(text):
+        return text.replace(root, "<build>") if root else text
     sha = hashlib.sha256()
-    sha.update(command.encode())
+    sha.update(placed(command).encode())
     for item in settings:
         sha.update(b"\0setting\0" + item.encode())
     for path in sorted(set(paths)):
-        sha.update(b"\0file\0" + path.encode() + b"\0")
+        sha.update(b"\0file\0" + placed(path).encode() + b"\0")
         with open(path, "rb") as handle:
             for block in iter(lambda: handle.read(1 << 20), b""):
                 sha.update(block)
@@ -30,6 +34,7 @@ def main():
     parser.add_argument("--outputs", nargs="*", default=[])
     parser.add_argument("--setting", action="append", default=[])
     parser.add_argument("--command", required=True)
+    parser.add_argument("--root", default="", help="build folder, left out of the key")
     args = parser.parse_args()
 
     missing = [path for path in args.inputs if not os.path.isfile(path)]
@@ -37,7 +42,7 @@ def main():
         sys.exit(f"{args.stage}: missing inputs: {' '.join(missing)}")
     os.makedirs(args.dir, exist_ok=True)
     stamp = os.path.join(args.dir, f"{args.stage}.inputs.sha256")
-    key = digest(args.inputs, args.command, args.setting)
+    key = digest(args.inputs, args.command, args.setting, args.root.rstrip("/"))
     done = all(os.path.isfile(path) for path in args.outputs)
     if done and os.path.isfile(stamp) and open(stamp).read().strip() == key:
         print(f"{args.stage}: up to date")
