@@ -463,13 +463,27 @@ stage's 300 worst endpoints, the 95th percentile is 0.137 ns in
 ``so_limits0`` and 0.063 ns in ``so_guard1``. The routed margin is what
 brings the ECO stage's start above zero.
 
+The layout of ``so_final`` passes ``make check-floorplan`` (``check_floorplan:
+all passed``), ``make check-place`` (0 failures in both modes) and ``make
+check-scan-shift`` (``scan_shift: all 8 chains shift``). Its netlist passes
+``make eqcheck`` (equivalent, 46 s), and sign-off's early run on
+``place/place.def`` passes its constrained, exceptions and sdc checks, so the
+new limits in the SDC meet sign-off's rules for constraints. ``make
+check-spare-table`` failed against the table of 2.1 (390 spare cells in 39
+groups against 350 in 35, since the spares follow the cell count), and
+``doc/spares.rst`` was generated again from this layout.
+
 What was not checked
 --------------------
 
 - Sign-off ran only its slack, electrical, placement and clocks checks. DRC,
-  LVS, antennas, routing, equivalence, gate-level simulation, IR drop and
-  sign-off's own power check were not run on any trial. The power figure is
-  the project's breakdown, whose workload run passed its bench.
+  LVS, antennas, routing, its equivalence of the final netlist, gate-level
+  simulation, IR drop and its own power check were not run on any trial. The
+  power figure is the project's breakdown, whose workload run on the final
+  netlist passed its bench.
+- ``runs/signoff.csv`` and the README still hold the figures of release 2.1,
+  so sign-off's record check would fail on this layout until a recorded run
+  of release 3.0 replaces them.
 - Each setting was built once. The spread between layouts was not measured
   beyond the one perturbed run above.
 - The margins were measured on 2.1's square floorplan with the SRAMs in the
