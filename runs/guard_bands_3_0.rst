@@ -94,8 +94,9 @@ setup and delay against input edge from Liberty.
 
 A first version of ``route.ends_global.tsv`` took a new estimate after the
 global-route repair. That changed the result of the repair after detailed
-routing, which keeps the estimates of the nets it does not extract again:
-before the ECO stage read -0.255 ns instead of -0.187 ns. The table now
+routing, which keeps the estimates of the nets it does not extract again,
+and the layout read -0.255 ns before the ECO stage instead of -0.187 ns. The
+table now
 reads the slack as the repair leaves it. The difference is a fair measure of
 how far one layout moves under a small change.
 
@@ -266,9 +267,10 @@ From a 0.1 ns edge to 0.5 ns the scan flop's setup grows by 0.14 ns and a
 gate's delay by 0.16 ns, and to 1.11 ns by another 0.10 and 0.16 ns. The
 setup tables are characterized at 0.019, 0.516, 1.263 and 2.507 ns, so below
 0.5 ns a check stays inside the first interval. The SRAMs' Liberty already
-limits their clock, address, data and enable inputs to 0.595 ns. The measured loss decides it: paths with
-every edge under 0.5 ns lost a median of 0.012 ns from the global-route repair
-to sign-off, the others 0.16 to 0.30 ns. The data limit is therefore 0.5 ns
+limits their clock, address, data and enable inputs to 0.595 ns. The measured
+loss settles it. Paths with every edge under 0.5 ns lost a median of 0.012 ns
+from the global-route repair to sign-off, the others 0.16 to 0.30 ns. The
+data limit is therefore 0.5 ns
 (``set_max_transition 0.5 [current_design]``). An ``sg13g2_nor4_1`` gives an
 edge of 0.6 ns into 20 fF whatever its input, so at this limit it drives only
 short nets and repair sizes or buffers the rest.
@@ -324,10 +326,10 @@ the one behind the tree, which both run on placement estimates.
 
 ``global_setup_margin`` is 0.15 ns, which covers nine in ten of the
 global-route stage's worst endpoints up to the maximum-RC reading that opens
-the ECO stage (0.110 to 0.153 ns). The rest are the SRAM write data
-(``A_DIN``), whose paths run from corner to corner of the die (run record
-*Write path and late clock of release 2.1*). A margin on every path would
-not buy them back cheaply.
+the ECO stage (0.110 to 0.153 ns). Of the 30 largest losses in each layout,
+29, 24 and 12 are on the SRAM write data (``A_DIN``), whose paths run from
+corner to corner of the die (run record *Write path and late clock of release
+2.1*). A margin on every path would not buy them back cheaply.
 
 With these two margins the design still started the ECO stage at -0.149 ns
 (``so_guard1``), because the last repair before it, on the routed layout,
@@ -449,12 +451,12 @@ to GDS about 7 minutes. Sign-off of ``so_final``:
    figures: die_area_um2=2.445e+06 core_area_um2=2.3785e+06 cell_area_um2=8.5237e+05 period_ns=6.667 setup_slack_ns=0.16153 hold_slack_ns=0.097443
 
 Most of the added area comes from the data limit, and most of that from the
-timing-driven global placement, which now sizes and buffers for it: its
-added area is 10.7% against 6.0% in 2.1 (``GPL-1013``). The two repair
-margins cost 433 cells and 0.6% of cell area, and the routed margin 4 cells.
-Power fell by 0.42 mW, mostly in the clock tree (7.222 to 5.669 mW), while
-the other buffers and inverters rose from 5.394 to 7.797 mW. We did not look
-further into the clock tree's share.
+timing-driven global placement, which now sizes and buffers for it. The area
+it adds is 10.7% of the cells' area, against 6.0% in 2.1 (``place.log``). The
+two repair margins cost 433 cells and 0.6% of cell area, and the routed
+margin 4 cells. Workload power fell by 0.42 mW. The clock tree's share fell
+from 7.222 to 5.669 mW and that of the other buffers and inverters rose from
+5.394 to 7.797 mW. We did not look further into the clock tree's share.
 
 On this floorplan the two repair margins move sign-off by less than one
 layout moves under a small change (0.07 ns before the ECO). What they do
@@ -481,9 +483,10 @@ What was not checked
   simulation, IR drop and its own power check were not run on any trial. The
   power figure is the project's breakdown, whose workload run on the final
   netlist passed its bench.
-- ``runs/signoff.csv`` and the README still hold the figures of release 2.1,
-  so sign-off's record check would fail on this layout until a recorded run
-  of release 3.0 replaces them.
+- ``runs/signoff.csv`` and the README still hold the figures of release 2.1.
+  Sign-off's record check, which compares a run's main figures with
+  ``runs/signoff.csv``, was not run and will not match this layout until a
+  recorded run of release 3.0 replaces them.
 - Each setting was built once. The spread between layouts was not measured
   beyond the one perturbed run above.
 - The margins were measured on 2.1's square floorplan with the SRAMs in the
