@@ -335,8 +335,8 @@ With these two margins the design still started the ECO stage at -0.149 ns
 (``so_guard1``), because the last repair before it, on the routed layout,
 extracts at nominal RC and stopped at zero. ``routed_setup_margin`` is 0.25
 ns, above the 95th percentile of the loss from nominal to maximum RC on the
-routed layout once the transition limits are in (0.212 and 0.237 ns). It
-goes to ``repair_routed_timing`` through the layout hooks.
+routed layout once the transition limits are in (0.212 and 0.237 ns). The
+layout hooks in ``tools/`` pass it to that repair.
 
 The ECO margin stays at 0.25 ns. After the ECO the worst endpoints lose at
 most 0.085 ns to sign-off, and 0.032 ns with the limits. The ECO stage ends at
@@ -467,10 +467,11 @@ brings the ECO stage's start above zero.
 
 The layout of ``so_final`` passes ``make check-floorplan`` (``check_floorplan:
 all passed``), ``make check-place`` (0 failures in both modes) and ``make
-check-scan-shift`` (``scan_shift: all 8 chains shift``). Its netlist passes
-``make eqcheck`` (equivalent, 46 s), and sign-off's early run on
-``place/place.def`` passes its constrained, exceptions and sdc checks, so the
-new limits in the SDC meet sign-off's rules for constraints. ``make
+check-scan-shift`` (``scan_shift: all 8 chains shift``). The equivalence
+checker proves its netlist equal to the RTL in 46 s (``tools/equivalence.mk``),
+and sign-off's early run on ``place/place.def`` passes its constrained,
+exceptions and sdc checks, so the new limits in the SDC meet sign-off's rules
+for constraints. ``make
 check-spare-table`` failed against the table of 2.1 (390 spare cells in 39
 groups against 350 in 35, since the spares follow the cell count), and
 ``doc/spares.rst`` was generated again from this layout.
