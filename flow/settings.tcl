@@ -102,8 +102,8 @@ if {[info exists ::env(FLOW_PLACE_DENSITY)] && $::env(FLOW_PLACE_DENSITY) ne ""}
 }
 set hold_margin 0.1
 # Setup slack that the repairs on placement estimates leave, at placement and
-# after the tree. The tree stage's worst endpoints lose up to 0.09 ns to the
-# estimate on global routes.
+# after the tree. Nineteen in twenty of the tree stage's worst endpoints lose
+# up to 0.10 ns to the estimate on global routes.
 set place_setup_margin 0.10
 # ECO: sign-off read the window's SRAM write 0.04 ns below the ECO's own
 # timing at 6.667 ns (0.077 against 0.114 ns), and that path moves by up to
@@ -119,7 +119,7 @@ set global_setup_margin 0.15
 # Detailed routing
 # Setup slack that the repair on extracted wires leaves after detailed
 # routing. It extracts at nominal RC, and at the ECO stage's maximum RC
-# nineteen in twenty of its worst endpoints read up to 0.24 ns less.
+# nineteen in twenty of its worst endpoints read up to 0.25 ns less.
 set routed_setup_margin 0.25
 
 # Clock tree
