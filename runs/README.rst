@@ -362,3 +362,13 @@ beside this file.
      - 0
      - 0 (router)
      - 852,367 (cells)
+   * - :doc:`guard_bands_3_0`, ``so_guard2_d58``: as ``so_final``, placed at
+       a density of 0.58 (not committed)
+     - ``00a9b1e``
+     - sign-off partial (slack, electrical, placement, clocks pass)
+     - +0.084 (func setup, SRAM read), +0.007 before the ECO
+     - 0
+     - +0.123 (func hold), +0.102 (worst)
+     - 0
+     - 0 (router)
+     - 845,285 (cells)

@@ -44,6 +44,10 @@ sign-off workload on the final netlist at the typical corner.
    * - ``so_final``
      - ``00a9b1e``
      - ``so_guard2`` again from a new synthesis, at the commit itself
+   * - ``so_guard2_d58``
+     - ``00a9b1e``, ``place_density`` 0.58 (not committed)
+     - as ``so_guard2``, placed at a density of 0.58 instead of 0.60, so
+       that the cells land elsewhere
 
 The three trials ran on the working tree before the comments in the SDC and
 the settings had their final wording, with the same values and commands.
@@ -293,7 +297,7 @@ Repair margins
 The margins cover the loss from the stage where a repair runs to the point
 where the next repair or check reads the path. The table gives it on each
 stage's own 300 worst endpoints, which are the ones its repair left closest
-to its aim, in three layouts of the same design.
+to its aim, in four layouts of the same design.
 
 .. list-table:: Loss to the next reading on each stage's 300 worst endpoints,
    90% / 95% / largest (ns)
@@ -303,39 +307,46 @@ to its aim, in three layouts of the same design.
      - ``base21``
      - ``so_limits0``
      - ``so_guard1``
+     - ``so_guard2_d58``
    * - clock tree, to global routes before repair
      - 0.068 / 0.074 / 0.081
      - 0.071 / 0.075 / 0.093
      - 0.057 / 0.061 / 0.072
+     - 0.095 / 0.099 / 0.109
    * - global routes after repair, to before ECO (maximum RC)
      - 0.125 / 0.341 / 0.537
      - 0.153 / 0.283 / 0.523
      - 0.110 / 0.161 / 0.472
+     - 0.144 / 0.213 / 0.345
    * - routed (nominal RC), to before ECO (maximum RC)
      - 0.270 / 0.291 / 0.404
      - 0.185 / 0.237 / 0.281
      - 0.155 / 0.212 / 0.254
+     - 0.225 / 0.252 / 0.311
    * - after ECO, to sign-off
      - 0.017 / 0.023 / 0.085
      - 0.015 / 0.018 / 0.021
      - 0.026 / 0.026 / 0.032
+     - 0.018 / 0.019 / 0.021
 
-``place_setup_margin`` is 0.10 ns, above the largest loss from the tree stage
-to the global routes (0.093 ns). It is used by the repair at placement and by
-the one behind the tree, which both run on placement estimates.
+``place_setup_margin`` is 0.10 ns, above the 95th percentile of the loss from
+the tree stage to the global routes in all four layouts (0.061 to 0.099 ns).
+The largest single loss was 0.109 ns. The margin is used by the repair at
+placement and by the one behind the tree, which both run on placement
+estimates.
 
 ``global_setup_margin`` is 0.15 ns, which covers nine in ten of the
 global-route stage's worst endpoints up to the maximum-RC reading that opens
 the ECO stage (0.110 to 0.153 ns). Of the 30 largest losses in each layout,
-29, 24 and 12 are on the SRAM write data (``A_DIN``), whose paths run from
-corner to corner of the die (run record *Write path and late clock of release
-2.1*). A margin on every path would not buy them back cheaply.
+29, 24, 12 and 21 are on the SRAM write data (``A_DIN``), whose paths run
+from corner to corner of the die (run record *Write path and late clock of
+release 2.1*). A margin on every path would not buy them back cheaply.
 
 With these two margins the design still started the ECO stage at -0.149 ns
 (``so_guard1``), because the last repair before it, on the routed layout,
 extracts at nominal RC and stopped at zero. ``routed_setup_margin`` is 0.25
 ns, above the 95th percentile of the loss from nominal to maximum RC on the
-routed layout once the transition limits are in (0.212 and 0.237 ns). The
+routed layout once the transition limits are in (0.212 to 0.252 ns). The
 layout hooks in ``tools/`` pass it to that repair.
 
 The ECO margin stays at 0.25 ns. After the ECO the worst endpoints lose at
@@ -358,8 +369,10 @@ Results
      - ``so_limits0``
      - ``so_guard1``
      - ``so_guard2``, ``so_final``
+     - ``so_guard2_d58``
    * - Cells after synthesis
      - 40,929
+     - 41,576
      - 41,576
      - 41,576
      - 41,576
@@ -368,76 +381,91 @@ Results
      - +0.165
      - +0.234
      - +0.234
+     - +0.199
    * - Setup behind the tree
      - +0.026
      - +0.120
      - +0.122
      - +0.122
+     - +0.058
    * - Setup on global routes, after repair
      - +0.174
      - +0.155
      - +0.160
      - +0.160
+     - +0.064
    * - Setup routed, nominal RC
      - +0.093
      - +0.069
      - +0.088
      - +0.178
+     - +0.114
    * - Setup before ECO, maximum RC
      - -0.187
      - -0.112
      - -0.149
      - +0.069
+     - +0.007
    * - Setup after ECO, maximum RC
      - +0.140
      - +0.147
      - +0.167
      - +0.167
+     - +0.100
    * - Sign-off setup, functional mode
      - +0.085
      - +0.170
      - +0.162
      - +0.162
+     - +0.084
    * - Sign-off hold, functional mode (fast corner)
      - +0.107
      - +0.126
      - +0.124
      - +0.124
+     - +0.123
    * - Sign-off hold, worst of both modes
      - +0.092
      - +0.103
      - +0.097
      - +0.097
+     - +0.102
    * - Placed cells at sign-off
      - 50,297
      - 54,062
      - 54,495
      - 54,499
+     - 54,402
    * - Cell area at sign-off (um2)
      - 814,566
      - 847,405 (+4.0%)
      - 852,255 (+4.6%)
      - 852,367 (+4.6%)
+     - 845,285 (+3.8%)
    * - Slowest data edge at sign-off
      - 1.575
      - under 0.5 (electrical check)
      - under 0.5 (electrical check)
      - 0.427
+     - under 0.5 (electrical check)
    * - Slowest clock edge at sign-off
      - 0.216
      - under 0.25 (electrical check)
      - under 0.25 (electrical check)
      - 0.238
+     - under 0.25 (electrical check)
    * - Workload power (mW)
      - 47.248 (release build)
      - not run
      - not run
      - 46.828
+     - not run
    * - Layout stages, placement to ECO (s)
      - 99
      - 112
      - 102
      - 94
+     - 124
 
 Synthesis took 280 to 292 s against 233 s for 2.1, and the whole flow
 to GDS about 7 minutes. Sign-off of ``so_final``:
@@ -465,6 +493,18 @@ stage's 300 worst endpoints, the 95th percentile is 0.137 ns in
 ``so_limits0`` and 0.063 ns in ``so_guard1``. The routed margin is what
 brings the ECO stage's start above zero.
 
+The second layout of the final settings, ``so_guard2_d58``, also starts the
+ECO stage above zero (+0.007 ns), but sign-off reads +0.084 ns, below the
+target of +0.15 ns. Its worst paths are SRAM reads from
+``u_window.g_ram[1]`` into ``u_window.captured[50]``, ``[71]`` and ``[85]``
+(+0.084, +0.090 and +0.094 ns at sign-off). They read +0.058 ns behind the
+tree already, below the placement margin, and no later repair improved them,
+since their slack is set by the SRAM's clock to ``A_DOUT`` and by the clocks
+of the SRAM and of its capture registers. The guard bands do not reach this
+path. In the two layouts of the final settings it lies between +0.084 and
++0.162 ns at sign-off, so the target of +0.15 ns rests on the clock schedule
+around the correlation SRAMs, not on the margins.
+
 The layout of ``so_final`` passes ``make check-floorplan`` (``check_floorplan:
 all passed``), ``make check-place`` (0 failures in both modes) and ``make
 check-scan-shift`` (``scan_shift: all 8 chains shift``). The equivalence
@@ -488,8 +528,9 @@ What was not checked
   Sign-off's record check, which compares a run's main figures with
   ``runs/signoff.csv``, was not run and will not match this layout until a
   recorded run of release 3.0 replaces them.
-- Each setting was built once. The spread between layouts was not measured
-  beyond the one perturbed run above.
+- The final settings were built at two densities, the others once. The
+  spread between layouts was not measured beyond these and the one
+  perturbed run above.
 - The margins were measured on 2.1's square floorplan with the SRAMs in the
   corners. The losses depend on wire lengths, so they must be measured
   again on the layouts of release 3.0 with ``flow/setup_loss.py`` and the
