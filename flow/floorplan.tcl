@@ -171,9 +171,6 @@ set gap_ly [expr {[um [[[lindex $corr_srams 2] getBBox] yMin]] - $pin_side_keepo
 set gap_uy [um [[[lindex $corr_srams 2] getBBox] yMax]]
 set gap_blockage [keep_out $gap_lx $gap_ly $gap_ux $gap_uy]
 $gap_blockage setMaxDensity [expr {100.0 * $corr_gap_density}]
-# The channel over that gap, where its wires fan out
-set mouth_blockage [keep_out $gap_lx $gap_uy $gap_ux [expr {$gap_uy + $corr_channel / 2}]]
-$mouth_blockage setMaxDensity [expr {100.0 * $corr_mouth_density}]
 
 # Pins
 source [file join [file dirname [info script]] pins.tcl]

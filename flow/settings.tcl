@@ -51,7 +51,6 @@ set corr_channel 160.0
 # Most that the placer may fill of the rows' gaps, which carry the wires that
 # cross the rows
 set corr_gap_density 0.2
-set corr_mouth_density 0.4
 # Bound on the half perimeter of the box round the four A_DIN pins of one
 # write word bit: an SRAM width, the row gap and the channel with the pins'
 # depth come to 896.7 um
