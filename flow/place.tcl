@@ -33,7 +33,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
     set iterms [$net getITerms]
-    if {[llength $iterms] == 1 && [string match sg13g2_buf_* [[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    if {[llength $iterms] == 1 && [string match sg13g2_buf_* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
         [[lindex $iterms 0] getInst] setDoNotTouch 1
     }
 }
