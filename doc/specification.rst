@@ -634,11 +634,14 @@ although the ungated registers themselves lie within the spread given below.
 The clock schedule follows the window's read-modify-write of the four
 correlation SRAMs (run record *Clock schedule of release 2.0*). At 6.667 ns
 the write (``u_window.captured`` through the update ``word + rnd(v - word,
-k)`` to ``A_DIN``) had +0.065 ns on the first layout, and the read of the
-same macros into ``u_window.captured`` +0.32 ns. The correlation SRAMs
-therefore take their clock about 0.13 ns after the ungated registers at the
-slow corner, through one ``sg13g2_buf`` ahead of each clock pin (1.672 to
-1.726 ns on the routed layout, against a register mean of 1.615 ns). A later SRAM clock alone was
+k)`` to ``A_DIN``) had +0.065 ns on the first 2.0 layout, and the read of the
+same macros into ``u_window.captured`` +0.32 ns. In releases 2.0 and 2.1 the
+correlation SRAMs therefore took their clock about 0.13 ns after the ungated
+registers at the slow corner, through one ``sg13g2_buf`` ahead of each clock
+pin. In release 3.0 the write word's pins lie within 0.9 mm, and at the first
+3.0 tree the write had +0.387 ns against the read's +0.168 ns, so the SRAMs
+take the tree's own clock again (run record *Floorplan trial of release
+3.0*). A later SRAM clock alone was
 spent by the hold repair, which padded the SRAMs' 0.33 to 0.40 ns hold at
 ``A_DIN`` on the part of the write path that the result shares with the
 incoming sample. So the registers that reach the write data through its last
@@ -959,7 +962,8 @@ registers that reach the write data 0.40 ns later) was set for the long
 write. Its SRAM delay takes the same time from the read, which ends 0.85 ns
 after the SRAM's 5.6 ns access at the slow corner with the derate. The
 schedule stays for the first placement, and the trial sets it again from
-that layout's read and write slacks and the hold cells on ``A_DIN``.
+that layout's read and write slacks and the hold cells on ``A_DIN``. It did: the correlation SRAMs take the tree's own clock, and the 52
+registers keep theirs 0.40 ns later (Clock tree).
 
 The symbol-memory answers enter at the north gap and must reach the
 correlator's operand registers within their 2.0 ns budget (Speed grade of

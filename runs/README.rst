@@ -372,3 +372,24 @@ beside this file.
      - 0
      - 0 (router)
      - 845,285 (cells)
+   * - :doc:`floorplan_trial_3_0`, trial 1: the plan with the lower gap at
+       20%, plan netlist (40,929 cells)
+     - ``20b95ac``
+     - sign-off partial (slack, electrical, clocks pass)
+     - +0.132 (func setup), -0.249 before the ECO
+     - 0
+     - +0.093
+     - 64 edges over the adjusted capacity, none short of tracks
+     - 0 (router)
+     - 2,473,564 (die)
+   * - :doc:`floorplan_trial_3_0`, trial 2: outline frozen from the 3.0
+       netlist (41,576 cells), SRAMs on the tree's clock, guard bands
+     - ``7525e81``
+     - sign-off partial (slack and clocks pass, electrical fails on five
+       unbuffered ``sym_data`` ports)
+     - +0.247 (func setup), +0.053 before the ECO
+     - 0
+     - +0.106
+     - 204 edges over the adjusted capacity, none short of tracks
+     - 0 (router)
+     - 2,488,277 (die)

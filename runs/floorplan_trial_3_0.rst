@@ -1,0 +1,239 @@
+Floorplan trial of release 3.0
+==============================
+
+The plan of release 3.0 (specification, Outline of release 3.0) was judged
+at placement, at the clock tree and at global routing before any layout was
+taken to sign-off. Each placement was timed by ``flow/trial_paths.tcl`` on
+the placement estimate at the slow corner in functional mode: the worst path
+of the block, of the window's write into the correlation SRAMs (``A_DIN``),
+of their read (``A_DOUT`` to the capture registers), of the symbol-memory
+inputs and of the tap loop. Global routing of the placed layout is the place
+stage's own (``place.congestion.rpt``, ``GRT-9010``). Trials a to e ran on
+the plan's netlist (40,929 cells), at ``FLOW_THREADS=4``, with release 2.1's
+placement timed the same way for comparison.
+
+Placement
+---------
+
+.. list-table:: Worst setup slack at placement, placement estimate (ns)
+   :header-rows: 1
+
+   * - Trial
+     - What differs
+     - Write
+     - Read
+     - Symbol inputs
+     - Tap loop
+     - Global route, edges over capacity
+   * - release 2.1
+     - square die, SRAMs in the corners
+     - +0.084
+     - +0.361
+     - +0.021
+     - +0.684
+     - 2
+   * - a
+     - the plan as written (commit ``a5d293d``)
+     - +0.366
+     - +0.171
+     - +0.197
+     - +0.356
+     - 143
+   * - b
+     - a, both row gaps and the channel between them filled to 40% at most,
+       all read registers pinned
+     - +0.377
+     - +0.436
+     - -0.065
+     - +0.315
+     - 22
+   * - c
+     - only the lower row's gap filled to 40% at most
+     - +0.468
+     - +0.377
+     - +0.063
+     - +0.526
+     - 33
+   * - d
+     - c at 20% (commit ``20b95ac``)
+     - +0.396
+     - +0.419
+     - +0.060
+     - +0.064
+     - 25
+   * - e
+     - d, and the update logic (1,325 cells) held in the channel by a region
+     - -0.461
+     - -0.144
+     - -0.607
+     - +0.344
+     - 1,860
+
+In trial a the placer filled the lower row's gap with cells, while every wire
+between the channel and the middle of the die crosses the row there or round
+its ends. Global routing then overflowed 143 gcell edges round that gap
+(tightest 101% at (907, 965) um), with ``u_window.captured`` among the nets
+of every congested edge. The read had only +0.171 ns because four read
+registers of one SRAM were not pinned at their pins: timing-driven placement
+had put an inverter pair on their ``A_DOUT`` nets, which the pinning's search
+did not follow, and one of them sat under its SRAM at (512, 907) um behind a
+chain of three cells (release 2.1 missed seven of one SRAM the same way).
+From trial b on the search follows inverters and all 192 are pinned.
+
+A partial blockage over both gaps (b) cleared most of the congestion but
+took the correlator's operand logic away from the ``sym_*`` pins in the north
+gap, and the symbol inputs fell to -0.065 ns. Over the lower gap alone (c,
+d) the inputs keep +0.06 ns, about 2.1's figure, and 20% leaves 25 edges over
+the adjusted capacity, none short of tracks (the tightest at 101%, in the
+middle of the die). Trial d is the plan's first revision.
+
+The update logic did not land in the channel. In trial d it sits under the
+lower row at the mouth of its gap, around (830 to 1,070, 830 to 905) um, and
+a bit runs from its read register in the channel down through the gap and
+back up to the SRAMs. Trial e held the update in the channel with a region.
+The placer then kept every other cell out of the channel and the gaps, and
+every group lost (write -0.461 ns, symbol inputs -0.607 ns, 1,860 edges over
+capacity), as the region of release 2.1 had (run record *Write path and
+late clock of release 2.1*). The region was dropped.
+
+Clock tree and routing
+----------------------
+
+Trial d was taken through the clock tree, routing and the ECO stage (trial
+1, the flow of commit ``20b95ac``) and signed off for slack, electrical and
+clocks (``build/so_trial1``):
+
+.. list-table:: Trial 1, worst setup slack by group (ns)
+   :header-rows: 1
+
+   * - Point
+     - Block
+     - Write
+     - Read
+     - Symbol inputs
+     - Tap loop
+   * - clock tree, placement estimate
+     - +0.168
+     - +0.387
+     - +0.168
+     - +0.225
+     - +0.254
+   * - routed, maximum RC, before the ECO stage
+     - -0.249
+     - -0.097
+     - +0.265
+     - +0.172
+     - -0.249
+   * - after the ECO stage
+     - +0.119
+     - (not timed)
+     - (not timed)
+     - (not timed)
+     - (not timed)
+   * - sign-off
+     - +0.132
+     - +0.155
+     - above +0.2
+     - above +0.2
+     - above +0.2
+
+The global route of the route stage had 64 gcell edges over the adjusted
+capacity (81 tracks), none short of tracks, and detailed routing ended with
+no violation. Hold at sign-off was +0.093 ns, the port skew of ``clk``
+0.056 ns in functional mode and 0.401 ns in shift mode (``u_window.w2_v[17]``,
+on the late clock). The write word routed 64.8 mm on 315 nets (2.1: 168.0
+mm on 589), with 102 hold cells on the write logic before the ECO stage
+(``make write-word-length``, ``flow/write_path_report.tcl``). Sign-off's
+worst paths were the APB read response (``u_window.corr_read_ack`` and
+``u_cdc.held_index`` into ``u_cdc.response``, +0.132 ns), as in 2.1.
+
+Between the tree and the routed layout the write lost 0.48 ns and the tap
+loop 0.50 ns, and the block started the ECO stage at -0.249 ns, so the trial
+missed the target of zero before the ECO stage. The guard bands (transition
+limits and repair margins, specification section Guard bands) cover that
+loss, and they came in next.
+
+Trial 2: the plan with its revisions
+-------------------------------------
+
+Trial 2 is the flow of commit ``7525e81``: the outline frozen from the
+netlist with the transition limits (41,576 cells), the lower gap at 20%, the
+correlation SRAMs on the tree's own clock, and the guard bands. It was taken
+to the GDS and signed off for slack, electrical and clocks
+(``build/so_trial2``).
+
+.. list-table:: Trial 2, worst setup slack (ns)
+   :header-rows: 1
+
+   * - Point
+     - Block
+     - Write
+     - Read
+     - Symbol inputs
+     - Tap loop
+   * - placement (stage summary)
+     - +0.364
+     -
+     -
+     -
+     -
+   * - clock tree (stage summary)
+     - +0.361
+     -
+     -
+     -
+     -
+   * - routed, maximum RC, before the ECO stage
+     - +0.053
+     - +0.053
+     - +0.295
+     - +0.185
+     - +0.408
+   * - after the ECO stage
+     - +0.194 (``u_gi_corr.b_add_q[19]``)
+     -
+     -
+     -
+     -
+   * - sign-off
+     - +0.247
+     -
+     -
+     -
+     -
+
+Hold at sign-off was +0.106 ns, the port skew of ``clk`` 0.095 ns in
+functional mode and 0.412 ns in shift mode. Sign-off's electrical check
+failed on one item: five ``sym_data`` inputs met logic with no buffer
+between, because setup repair with a margin above zero had taken their port
+buffers off at placement. The port buffers are now kept from repair
+(commits ``d4c72af`` and ``be5b559``). The global route had 204 gcell edges over the adjusted
+capacity (273 tracks), none short of tracks, crowded round the channel's
+mouth over the lower gap (x 800 to 1,000 um, y 1,000 to 1,100 um), and
+detailed routing ended with no violation. The write word routed 79.6 mm on
+312 nets.
+
+A partial blockage of 40% over that mouth was tried at placement (commit
+``55e7075``). It moved the crowding east of the blockage and doubled it (433
+edges over the adjusted capacity against 250 at placement, tightest 116% at
+(1,008, 1,080) um), and was taken out again (``716844d``).
+
+Revisions
+---------
+
+1. The lower row's gap is filled to 20% at most (trial d), for the global
+   route round it.
+2. Every read register is pinned at its pin, through inverter pairs too.
+3. The correlation SRAMs take the tree's own clock. At the tree of trial 1
+   the write had +0.387 ns and the read +0.168 ns, and the 0.13 ns later
+   clock of release 2.1 took from the read what it gave the write. The
+   registers that reach the write data through its last multiplexer keep
+   their 0.40 ns later clock for the SRAMs' hold.
+4. The transition limits and repair margins of the guard bands, and the
+   outline frozen again from the netlist that the limits give (41,576
+   cells).
+5. The port buffers are kept from repair.
+
+The trials of the dropped ideas (both gaps and the channel partly blocked,
+the update held in the channel, the channel's mouth partly blocked) are
+recorded above and were not judged against the targets.
