@@ -9,6 +9,7 @@ read_db $::env(FLOW_IN)/place.odb
 set ::env(SIGNOFF_MODE) impl
 set_mode impl
 read_sdc $::env(FLOW_SDC)
+set_max_transition $repair_max_transition [current_design]
 source $rc_script
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
@@ -28,6 +29,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 # Port delays now count from the registers' mean clock arrival
 read_sdc $::env(FLOW_SDC)
+set_max_transition $repair_max_transition [current_design]
 estimate_parasitics -placement
 
 # Later clocks around the correlation SRAMs
@@ -167,6 +169,7 @@ close $fp
 # stay, so the stage's reports below time both modes.
 set ::env(SIGNOFF_MODE) shift
 read_sdc -mode shift $::env(FLOW_SDC)
+set_max_transition $repair_max_transition [current_design]
 set ::env(SIGNOFF_MODE) impl
 dict for {name libs} $corner_libs {
     define_scene shift_$name -mode shift -liberty $libs

@@ -8,6 +8,7 @@ read_db $::env(FLOW_IN)/route.odb
 set ::env(SIGNOFF_MODE) impl
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+set_max_transition $repair_max_transition [current_design]
 source $rc_script
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_trunk_layers

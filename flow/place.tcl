@@ -8,6 +8,7 @@ set out_dir $::env(FLOW_OUT)
 read_db $::env(FLOW_IN)/floorplan.odb
 set ::env(SIGNOFF_MODE) impl
 read_sdc $::env(FLOW_SDC)
+set_max_transition $repair_max_transition [current_design]
 source $rc_script
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $signal_layers

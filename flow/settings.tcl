@@ -100,6 +100,10 @@ if {[info exists ::env(FLOW_PLACE_DENSITY)] && $::env(FLOW_PLACE_DENSITY) ne ""}
     set place_density $::env(FLOW_PLACE_DENSITY)
 }
 set hold_margin 0.1
+# Data edges that the layout's repairs aim at, under the constraints' 0.5 ns:
+# sign-off's extraction read 0.500 ns on one pin that the ECO stage's own
+# read below the limit (layout d060 of release 3.0)
+set repair_max_transition 0.45
 # Setup slack that the repairs on placement estimates leave, at placement and
 # after the tree. Nineteen in twenty of the tree stage's worst endpoints lose
 # up to 0.10 ns to the estimate on global routes.
