@@ -15,6 +15,40 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 
 source [file join [file dirname [info script]] write_path.tcl]
 
+# Window update under the lower row's gap
+# Left free, the placer put the update logic under the lower correlation
+# row near its gap in one layout and hundreds of um away in another, and the
+# write's slack moved with it. A region just under the gap, where the read
+# words come down and the write word goes up, holds it in one place.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set lower_row [lrange [lsort -integer -index 1 [lmap sram [get_cells -hierarchical -filter "ref_name == $corr_master" *] {
+    set box [[sta::sta_to_db_inst $sram] getBBox]
+    list [$box xMin] [$box yMin] [$box xMax]
+}]] 0 1]
+set gap_lx [tcl::mathfunc::min [lindex $lower_row 0 2] [lindex $lower_row 1 2]]
+set gap_ux [tcl::mathfunc::max [lindex $lower_row 0 0] [lindex $lower_row 1 0]]
+set row_bottom [lindex $lower_row 0 1]
+set update_cells [write_path_cells]
+set update_area 0.0
+foreach cell $update_cells {
+    set master [[sta::sta_to_db_inst $cell] getMaster]
+    set update_area [expr {$update_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+}
+set region_width [expr {$gap_ux - $gap_lx + 2 * round($update_region_reach * $dbu)}]
+set region_height [expr {round($update_area / $update_region_density / ($region_width / double($dbu)) * $dbu)}]
+set region_top [expr {$row_bottom - round($macro_halo * $dbu)}]
+set region_left [expr {$gap_lx - round($update_region_reach * $dbu)}]
+set region [odb::dbRegion_create $block window_update]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region $region_left [expr {$region_top - $region_height}] [expr {$region_left + $region_width}] $region_top
+set group [odb::dbGroup_create $region window_update]
+foreach cell $update_cells {
+    $group addInst [sta::sta_to_db_inst $cell]
+}
+puts [format "place: %d update cells, %.0f um2, in %.1f x %.1f um under the lower gap" [llength $update_cells] \
+    $update_area [expr {$region_width / double($dbu)}] [expr {$region_height / double($dbu)}]]
+
 # Registers on the late clock do not end a scan chain
 set late_ends [lmap cell [late_clock_registers] {[sta::sta_to_db_inst $cell] getName}]
 

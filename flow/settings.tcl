@@ -94,6 +94,10 @@ set hot_stretch_ma 0.2
 
 # Placement
 set place_density 0.60
+# Region of the window's update under the lower row's gap: how far it
+# reaches beside the gap, and how full the update cells leave it
+set update_region_reach 70.0
+set update_region_density 0.5
 # A layout of the same netlist and scripts at another density, for the
 # spread of the write path between layouts
 if {[info exists ::env(FLOW_PLACE_DENSITY)] && $::env(FLOW_PLACE_DENSITY) ne ""} {
