@@ -855,8 +855,14 @@ corners, so every bit ran from one corner to all four (the box round one
 bit's four pins was 946 x 1,305 um, half perimeter 2,251 um) and its slack
 before the ECO stage moved by 0.32 ns between layouts (run record *Write
 path and late clock of release 2.1*). Release 3.0 puts the four SRAMs
-face to face round one channel, so that the read registers, the update and
-the write word stay inside it.
+face to face round one channel, so that the read registers and the write
+word stay inside it. The update logic (about 1,340 cells) is held in a
+region of 280 x 114 um right under the lower row's gap, where the read words
+come down and the write word goes up (``update_region_reach``,
+``update_region_density``). Left free, the placer put it somewhere else
+under the lower row in each layout, and a region inside the channel kept
+every other cell out of the channel (run record *Floorplan trial of release
+3.0*).
 
 .. list-table::
    :header-rows: 1
@@ -947,9 +953,10 @@ across five layouts) are measured on the layouts themselves (run record
      - 192 x 28.6 = 5.5 mm (estimate), the mean distance from a pin edge to
        four rows of registers that start 21.1 um away
 
-With the last gate of the update in the middle of the channel, a bit runs at
-most half a trunk and a branch, about 0.55 mm, from it to its farthest pin,
-where 2.1's ran over 2.8 mm. The write word therefore needs no write
+With the last gate of the update in the middle of the channel, a bit would
+run at most half a trunk and a branch, about 0.55 mm, from it to its
+farthest pin, where 2.1's ran over 2.8 mm. Under the gap it runs about 0.15
+mm further, up through the gap. The write word therefore needs no write
 register per SRAM. The RTL of 3.0 is that of 2.1, so the locked testbench
 and the lockstep against 2.1 compare the same design, and the equivalence
 checker proves the placed netlist equal to that RTL as before. Should the

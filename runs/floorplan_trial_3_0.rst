@@ -218,6 +218,84 @@ A partial blockage of 40% over that mouth was tried at placement (commit
 edges over the adjusted capacity against 250 at placement, tightest 116% at
 (1,008, 1,080) um), and was taken out again (``716844d``).
 
+
+Five layouts, and the update region
+-----------------------------------
+
+The plan as revised up to the port buffers (commit ``be5b559``) was taken to
+five full layouts that differ in placement density only
+(``make -j3 layouts``, ``flow/layout_table.py``):
+
+.. list-table:: Five layouts of the plan without the update region (flow of
+   commit ``be5b559``, ``make -j3 layouts``)
+   :header-rows: 1
+
+   * - Layout
+     - Density
+     - Block setup before / after ECO (ns)
+     - Write before / after ECO (ns)
+     - Hold cells on the write logic, before / after ECO
+     - Global route edges over capacity
+     - Sign-off setup, hold (ns)
+     - Sign-off checks failed
+   * - d056
+     - 0.56
+     - +0.257 / +0.257
+     - +0.424 / +0.426
+     - 93 / 108
+     - 33
+     - +0.243, +0.124
+     - none
+   * - d058
+     - 0.58
+     - +0.095 / +0.170
+     - +0.109 / +0.267
+     - 31 / 39
+     - 68
+     - +0.231, +0.103
+     - none
+   * - d060
+     - 0.60
+     - +0.096 / +0.193
+     - +0.096 / +0.204
+     - 4 / 11
+     - 127
+     - +0.154, +0.123
+     - electrical
+   * - d062
+     - 0.62
+     - -0.029 / +0.228
+     - -0.029 / +0.256
+     - 111 / 111
+     - 55
+     - +0.279, +0.119
+     - none
+   * - d064
+     - 0.64
+     - -0.423 / -0.416
+     - -0.422 / -0.415
+     - 130 / 136
+     - 562
+     - -0.359, +0.108
+     - electrical, slack
+
+The write before the ECO stage ranged from -0.422 to +0.424 ns, a spread of
+0.846 ns, and at density 0.64 the block missed sign-off by 0.359 ns on the
+write (``u_window.captured[64]`` to ``g_ram[2]`` ``A_DIN[22]``) with five
+data edges over 0.5 ns. The update logic had landed in a different place
+under the lower row in each layout. At density 0.60 sign-off read one pin at
+0.500 ns against the 0.5 ns limit, where the ECO stage's own extraction read
+it below.
+
+Two changes followed. The repairs now aim at 0.45 ns data edges
+(``repair_max_transition``, commit ``6c59a94``), and the update logic (1,341
+cells, 15,934 um2) is held in a region of 280 x 114 um at half density right
+under the lower row's gap (commit ``34d2643``). At densities 0.58 and 0.60
+the write before the ECO stage then read +0.087 and +0.101 ns, and the
+global route at placement had 48 gcell edges over the adjusted capacity
+where it had 250. The final five layouts are in the run record *Layouts of
+release 3.0*.
+
 Revisions
 ---------
 
@@ -233,7 +311,10 @@ Revisions
    outline frozen again from the netlist that the limits give (41,576
    cells).
 5. The port buffers are kept from repair.
+6. The repairs aim at 0.45 ns data edges.
+7. The window's update logic is held in a region under the lower row's gap.
 
 The trials of the dropped ideas (both gaps and the channel partly blocked,
-the update held in the channel, the channel's mouth partly blocked) are
+the update held in the channel, the channel's mouth partly blocked) and the
+first five layouts are
 recorded above and were not judged against the targets.
