@@ -58,6 +58,95 @@ The vectorless estimate is far above any workload and sets the grid's
 current limits. The Liberty views carry the new layout's clock-to-output
 and insertion delays at 150 MHz (Hand-off views).
 
+Release 3.0
+-----------
+
+Release 3.0 is a derivative of release 2.1 for a chip with a lower, wider
+slot: the same function, register map, ``ID`` (0x49514302), clocks and
+behaviour at every port in each cycle, in an outline of 1864.80 x 1334.34 um
+(aspect 1.3975, width over height). The pins keep their edges and the order
+of every bus along its edge, but every pin has a new position
+(:doc:`pins`). Release 2.1 stays the drop-in for 2.0 with the square outline
+and is rebuilt from its own commit (README).
+
+Cell name of the views
+~~~~~~~~~~~~~~~~~~~~~~
+
+Releases 2.1 and 3.0 stay in use side by side. They have the same ports and
+the same behaviour at them, but 2.1 is square (1562.40 x 1564.92 um) and 3.0
+is wider than it is tall, with other pin positions. If both sets of views
+named the cell ``iqc``, a chip flow that reads both would hold two macros of
+one name. We tried this in OpenROAD with the abstract of 2.1 and a copy of it
+with another ``SIZE``. Both files were reported as read, and the first macro
+was kept without a warning. A chip could be placed against one outline and
+timed with the other release's model without anyone noticing.
+
+We therefore give the hand-off views of 3.0 the cell name ``iqc_3_0``, while
+those of 2.1 keep ``iqc``. A netlist that instantiates ``iqc_3_0`` cannot
+bind to the views of 2.1, and a library set that holds both shows two cells.
+The name is set once, as ``view_cell`` in ``flow/settings.tcl``, and every
+hand-off file carries it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Where the name stands
+   * - Layout
+     - ``iqc_3_0.gds``
+     - top cell
+   * - Abstract
+     - ``iqc_3_0.lef``
+     - ``MACRO``, ``FOREIGN`` and ``END``
+   * - Timing models
+     - ``iqc_3_0_slow.lib``, ``iqc_3_0_fast.lib``
+     - cell, and the libraries ``iqc_3_0_slow`` and ``iqc_3_0_fast``
+   * - Netlist
+     - ``iqc_3_0.v``
+     - module
+   * - Parasitics
+     - ``iqc_3_0_slow.spef``, ``iqc_3_0_fast.spef``
+     - ``*DESIGN``
+   * - Constraints
+     - ``iqc_3_0_func.sdc``, ``iqc_3_0_shift.sdc``
+     - ``current_design``
+
+Only the name is new. The RTL top module, the final layout (``final.def``,
+``final.gds``) and the synthesized netlist, which sign-off reads, are still
+named ``iqc``. The hand-off GDS is the final GDS with its top cell renamed,
+and the hand-off netlist is the final netlist with its module renamed. Names
+inside the block (instances, nets in the SPEF) are unchanged. ``make
+check-views`` holds every view to this. It compares the hand-off GDS with the
+final one cell by cell and shape by shape, and the abstract's ``SIZE`` with
+the final die, and it fails on an abstract that still names the cell ``iqc``.
+
+To move a chip from 2.1 to 3.0, the block's instance takes the cell
+``iqc_3_0`` and the chip loads the 3.0 set. The port connections stay as
+they are. The outline, the pin positions, the supply straps, the insertion
+delay, the port timing and the power do change, and ``make view-changes``
+writes them as tables against the views of 2.1.
+
+Chip-level route of the abstract
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make chip-route`` places the abstract in a test top 150 um larger on every
+side, gives each signal pin a top-level pin on the same edge at the same
+coordinate, and routes every net on Metal1 to Metal5 with the block's
+obstructions in place (``checks/chip_route.tcl``). It passes only when every
+net joins its two pins and the router reports no violation, and ``make
+chip-route-fault`` shows it failing on an abstract with one pin buried under
+an obstruction and on a route with one wire cut. Every pin lies under the
+abstract's Metal1 to Metal5 obstruction and is reached on its own layer
+through its outer 0.20 um edge, not from above, so the chip's router must
+enter each pin from outside the block on the pin's layer (run record
+*Chip-level route of the abstract*).
+
+Changes from release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. include:: view_changes.rst
+
 Placement and pins
 ------------------
 
@@ -72,14 +161,15 @@ from ``build/flow/final/final.def`` by ``make layout-picture``.
 .. image:: layout.png
    :width: 480
 
-The branch pins take the stretch of the west and east edges above the history
-SRAMs, one branch after the other with branch 0 highest, so the four streams
+The branch pins take the stretch of the west and east edges between the
+history SRAMs and the lower row of correlation SRAMs, one branch after the
+other with branch 0 highest, so the four streams
 can be routed to the decimators and the FFT buffers without crossing. Signals
 use Metal1 to Metal5 inside the block, and the abstract blocks these layers
 over the whole outline. TopMetal1 carries only the supply pins, which are
 described under Power.
 
-The tables below are written from the abstract ``build/flow/views/iqc.lef``
+The tables below are written from the abstract ``build/flow/views/iqc_3_0.lef``
 by ``flow/pin_table.py`` (``make pin-table``). ``make check-pin-table`` fails
 when they no longer match the abstract, so run both after ``make views``.
 
@@ -127,7 +217,7 @@ the insertion delay reports that ``make views`` writes
 SPEF of its corner. The mean is the figure to balance against, because the
 port budgets count from it.
 
-The timing models ``iqc_slow.lib`` (1.08 V, 125 C) and ``iqc_fast.lib``
+The timing models ``iqc_3_0_slow.lib`` (1.08 V, 125 C) and ``iqc_3_0_fast.lib``
 (1.32 V, -40 C) describe the block at ``clk`` 6.667 ns and ``pclk`` 20 ns
 with propagated clocks, so every arc counts from the block's clock pin and
 includes its insertion delay. Every arc carries the block's own 5% on-chip
@@ -486,25 +576,25 @@ from one part of the views target, and ``make check-views`` reads them back.
    * - File
      - Content
      - Part of ``make views``
-   * - ``iqc.gds``
+   * - ``iqc_3_0.gds``
      - the layout, with fill cells
      - copy of ``final.gds`` from ``make gds``
-   * - ``iqc.lef``
+   * - ``iqc_3_0.lef``
      - the abstract: pins on their layers, Metal1 to Metal5 blocked over
        the block, ``VDD`` and ``VSS`` as TopMetal1 pins
      - layout
-   * - ``iqc.v``
+   * - ``iqc_3_0.v``
      - the final netlist, with the scan chains
      - copy of ``final.v`` from ``make gds``
-   * - ``iqc_slow.spef``, ``iqc_fast.spef``
+   * - ``iqc_3_0_slow.spef``, ``iqc_3_0_fast.spef``
      - parasitics at the maximum and minimum RC corners
      - layout
-   * - ``iqc_slow.lib``, ``iqc_fast.lib``
+   * - ``iqc_3_0_slow.lib``, ``iqc_3_0_fast.lib``
      - timing models at 1.08 V, 125 C and 1.32 V, -40 C, each written with
        only its own corner loaded, the delay arcs scaled by the 5% derate
        (``flow/derate_model.py``)
      - slow, fast
-   * - ``iqc_func.sdc``, ``iqc_shift.sdc``
+   * - ``iqc_3_0_func.sdc``, ``iqc_3_0_shift.sdc``
      - the constraints of each mode, as the block is timed
      - func, shift
    * - ``loop_slack.rpt``

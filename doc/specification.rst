@@ -674,7 +674,7 @@ that reach clock pins use Metal2 to Metal5 with the default rule. The nets of
 levels 1 to 7 average 0.2 to 1.4 mm, and a neighbour that switches against
 one of them moves the clock of every register below it. On the 1.0 layout,
 under the rule, coupling made up 29% of their capacitance on ``clk`` and 30%
-on ``pclk`` in the views' slow SPEF (``iqc_slow.spef``). With every coupling
+on ``pclk`` in the views' slow SPEF (``iqc_slow.spef``, as release 1.0 named it). With every coupling
 capacitance of a copy of that SPEF doubled, as if all neighbours switched
 against the clock, ``checks/insertion_delay.tcl`` put the latest ``clk`` pin
 at the slow corner at 1.81 ns, against 1.60 ns without. That estimate was not
