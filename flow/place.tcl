@@ -63,13 +63,14 @@ buffer_ports
 
 # Port buffers stay. Setup repair with a margin above zero took the buffers
 # off five symbol-memory inputs, and sign-off wants one between every port
-# and the logic.
+# and the logic. The net between port and buffer is kept, so that repair may
+# still size the buffer, which an output port's slew needed.
 foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
     set iterms [$net getITerms]
     if {[llength $iterms] == 1 && [string match sg13g2_buf_* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
-        [[lindex $iterms 0] getInst] setDoNotTouch 1
+        $net setDoNotTouch 1
     }
 }
 
