@@ -561,10 +561,17 @@ in cycle 0 after both resets by ``first_cycle``. ``adapt_default`` adds the
 access after ``rst_n`` alone and the sample in cycle 0 after ``rst_n``
 alone.
 
-Lockstep against release 2.0
+Lockstep against release 2.1
 ----------------------------
 
-Release 2.1 changes registers for power: it gates many of them, rebuilds the
+Release 3.0 keeps the RTL of release 2.1 and changes the layout only, so
+``make lockstep`` now runs against release 2.1's RTL (``LOCKSTEP_BASE`` is
+``1d77fb6``, the tip of release 2.1). Eight seeds of 500,000 ``clk`` cycles
+each pass, and the planted faults below still stop it, since they are
+planted into a copy of the current RTL. The run against release 2.0
+(``LOCKSTEP_BASE=c4c64c2``) is the one that release 2.1 was judged by.
+
+Release 2.1 changed registers for power: it gates many of them, rebuilds the
 correlator's sample wait and the derotator's result wait as storage written
 in place, and loads the window's capture registers only after a read. The
 locked testbench checks the specified behaviour, and ``make lockstep
