@@ -344,7 +344,7 @@ beside this file.
      - 2,445,031 (die)
    * - :doc:`clock_gates_3_0`, 2.1's layout rebuilt, ``build/so_base``;
        gated ``clk`` registers +0.014 ns after the free ones
-     - ``9ef2fa0`` (design of ``95a591c``)
+     - ``4838ede`` (design of ``95a591c``)
      - sign-off partial (slack, electrical, clocks pass)
      - +0.085 (func setup), +0.171 (shift setup)
      - 0
@@ -354,7 +354,7 @@ beside this file.
      - 2,445,031 (die)
    * - :doc:`guard_bands_3_0`, ``so_final``: transition limits and repair
        margins on the RTL of release 2.1
-     - ``00a9b1e``
+     - ``f6a203d``
      - sign-off partial (slack, electrical, placement, clocks pass)
      - +0.162 (func setup), +0.069 before the ECO; breakdown 46.83 mW
      - 0
@@ -364,7 +364,7 @@ beside this file.
      - 852,367 (cells)
    * - :doc:`guard_bands_3_0`, ``so_guard2_d58``: as ``so_final``, placed at
        a density of 0.58 (not committed)
-     - ``00a9b1e``
+     - ``f6a203d``
      - sign-off partial (slack, electrical, placement, clocks pass)
      - +0.084 (func setup, SRAM read), +0.007 before the ECO
      - 0
@@ -384,7 +384,7 @@ beside this file.
      - 2,473,564 (die)
    * - :doc:`floorplan_trial_3_0`, trial 2: outline frozen from the 3.0
        netlist (41,576 cells), SRAMs on the tree's clock, guard bands
-     - ``7525e81``
+     - ``385e1cd``
      - sign-off partial (slack and clocks pass, electrical fails on five
        unbuffered ``sym_data`` ports)
      - +0.247 (func setup), +0.053 before the ECO

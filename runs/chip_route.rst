@@ -28,7 +28,7 @@ the run fail, and ``make chip-route`` passes only on exit 0 with a PASS line.
 Runs
 ----
 
-All runs are from commit ``a050953`` at four threads. The abstract of this
+All runs are from commit ``d0ef0d4`` at four threads. The abstract of this
 branch was built by ``make views FLOW_THREADS=4`` from the design of release
 2.1 (8 min 14 s) and is byte for byte the same as release 2.1's
 (``/var/cache/iqc/rel21_build/flow/views/iqc.lef``). Runs D and E repeat B and

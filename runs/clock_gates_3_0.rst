@@ -17,9 +17,9 @@ Runs
 ----
 
 All runs start from release 2.1's synthesis, floorplan and placement stages
-(the design of ``95a591c``), copied into ``build/flow`` of this branch.
+(the design of ``95a591c``), copied into a build folder of its own.
 
-* ``build/flow``: ``make gds views FLOW_THREADS=4`` at ``9ef2fa0``. The
+* ``build/flow``: ``make gds views FLOW_THREADS=4`` at ``4838ede``. The
   clock tree, routing, ECO and final DEF files are byte for byte those of
   release 2.1's build, and so are the views' SPEF files.
 * ``build/checks``: ``make check-clock-balance`` on that layout, with the
@@ -148,15 +148,15 @@ data path, whose last four cells (``sg13g2_a22oi_1``, ``sg13g2_nand4_1``,
 Before and after
 ----------------
 
-Before is release 2.1's record run (:doc:`release_2_1`). After is this
-branch at ``9ef2fa0``, whose layout is the same.
+Before is release 2.1's record run (:doc:`release_2_1`). After is the
+layout rebuilt at ``4838ede``, which is the same.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 2.1
-     - This branch
+     - Rebuilt at ``4838ede``
      - Run
    * - ``clk`` gated minus free, slow and fast
      - not measured

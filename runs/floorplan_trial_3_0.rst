@@ -156,7 +156,7 @@ loss, and they came in next.
 Trial 2: the plan with its revisions
 -------------------------------------
 
-Trial 2 is the flow of commit ``7525e81``: the outline frozen from the
+Trial 2 is the flow of commit ``385e1cd``: the outline frozen from the
 netlist with the transition limits (41,576 cells), the lower gap at 20%, the
 correlation SRAMs on the tree's own clock, and the guard bands. It was taken
 to the GDS and signed off for slack, electrical and clocks
@@ -207,27 +207,27 @@ functional mode and 0.412 ns in shift mode. Sign-off's electrical check
 failed on one item: five ``sym_data`` inputs met logic with no buffer
 between, because setup repair with a margin above zero had taken their port
 buffers off at placement. The port buffers are now kept from repair
-(commits ``d4c72af`` and ``be5b559``). The global route had 204 gcell edges over the adjusted
+(commits ``9a45c5a`` and ``743c2b2``). The global route had 204 gcell edges over the adjusted
 capacity (273 tracks), none short of tracks, crowded round the channel's
 mouth over the lower gap (x 800 to 1,000 um, y 1,000 to 1,100 um), and
 detailed routing ended with no violation. The write word routed 79.6 mm on
 312 nets.
 
 A partial blockage of 40% over that mouth was tried at placement (commit
-``55e7075``). It moved the crowding east of the blockage and doubled it (433
+``49c6e2d``). It moved the crowding east of the blockage and doubled it (433
 edges over the adjusted capacity against 250 at placement, tightest 116% at
-(1,008, 1,080) um), and was taken out again (``716844d``).
+(1,008, 1,080) um), and was taken out again (``fabf17d``).
 
 
 Five layouts, and the update region
 -----------------------------------
 
-The plan as revised up to the port buffers (commit ``be5b559``) was taken to
+The plan as revised up to the port buffers (commit ``743c2b2``) was taken to
 five full layouts that differ in placement density only
 (``make -j3 layouts``, ``flow/layout_table.py``):
 
 .. list-table:: Five layouts of the plan without the update region (flow of
-   commit ``be5b559``, ``make -j3 layouts``)
+   commit ``743c2b2``, ``make -j3 layouts``)
    :header-rows: 1
 
    * - Layout
@@ -288,9 +288,9 @@ under the lower row in each layout. At density 0.60 sign-off read one pin at
 it below.
 
 Two changes followed. The repairs now aim at 0.45 ns data edges
-(``repair_max_transition``, commit ``6c59a94``), and the update logic (1,341
+(``repair_max_transition``, commit ``7665654``), and the update logic (1,341
 cells, 15,934 um2) is held in a region of 280 x 114 um at half density right
-under the lower row's gap (commit ``34d2643``). At densities 0.58 and 0.60
+under the lower row's gap (commit ``68c9935``). At densities 0.58 and 0.60
 the write before the ECO stage then read +0.087 and +0.101 ns, and the
 global route at placement had 48 gcell edges over the adjusted capacity
 where it had 250. The final five layouts are in the run record *Layouts of

@@ -29,23 +29,23 @@ sign-off workload on the final netlist at the typical corner.
      - Commit
      - What differs from release 2.1
    * - ``base21``
-     - ``522572c``
+     - ``019a885``
      - nothing but the endpoint tables. The final DEF is byte for byte that
        of 2.1, so 2.1's release sign-off is the sign-off of this run.
    * - ``so_limits0``
-     - ``12614ab``
+     - ``b087fd3``
      - transition limits
    * - ``so_guard1``
-     - ``25ef826``
+     - ``e3d7299``
      - transition limits, placement and global-route margins
    * - ``so_guard2``
-     - ``00a9b1e``
+     - ``f6a203d``
      - as ``so_guard1``, and the margin of the repair after detailed routing
    * - ``so_final``
-     - ``00a9b1e``
+     - ``f6a203d``
      - ``so_guard2`` again from a new synthesis, at the commit itself
    * - ``so_guard2_d58``
-     - ``00a9b1e``, ``place_density`` 0.58 (not committed)
+     - ``f6a203d``, ``place_density`` 0.58 (not committed)
      - as ``so_guard2``, placed at a density of 0.58 instead of 0.60, so
        that the cells land elsewhere
 

@@ -464,7 +464,7 @@ the final layout and the synthesized netlist, which sign-off reads, keep
 
 The run used the final layout of release 2.1. The stages from synthesis to
 ``final`` were copied from the release build of ``1d77fb6``, and the views
-and checks were run at ``ab2e02b``. ``make views`` reran floorplan to ECO,
+and checks were run at ``6cdca16``. ``make views`` reran floorplan to ECO,
 since ``flow/settings.tcl`` is an input of each, and they gave the same
 ``eco.def`` (the GDS stage, keyed on its content, stayed up to date). Line
 by line, each view differs from release 2.1's only where it names the cell.
