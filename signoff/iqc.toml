@@ -2,8 +2,8 @@ include = ["signoff/iqc.limits.toml", "signoff/iqc.sources.toml"]
 design = "design.json"
 patience = 2
 
-# Release 2.0: the block at 150 MHz on its own layout, which the flow builds
-# in build/flow
+# Release 3.0: the block of release 2.1 in an outline of aspect 1.4:1, on
+# the layout that the flow builds in build/flow
 [files]
 synth = "build/flow/synth/iqc.v"
 def = "build/flow/final/final.def"
