@@ -8,15 +8,17 @@ flow's platform copy) and the abstract named by ``CHIP_ROUTE_LEF``, takes the
 macro name from the abstract's ``MACRO`` line, and builds a test top with the
 macro fixed at R0 and 150 um of space on every side. The margin is rounded up
 to the track grid (150.24 um in x, 150.36 um in y), so the block's pins lie on
-the top's Metal2 to Metal5 tracks. Each of the 441 signal pins gets a top pin
+the top's Metal1 to Metal5 tracks. Each of the 441 signal pins gets a top pin
 of the same size on the die edge that it faces, at the same coordinate along
 that edge and on the same layer, and a net to the macro pin. ``VDD`` and
 ``VSS`` are left out. The top has no rows, since the router does not need
 them.
 
-The nets are routed by ``global_route`` and ``detailed_route`` on the flow's
-signal layers, Metal2 to Metal5, the same layers as ``flow/route.tcl`` uses,
-with the abstract's obstructions in place. The check then decodes every
+The nets are routed by ``global_route`` and ``detailed_route`` on Metal1 to
+Metal5, the layers that a chip has for signals under the block's supply
+pins, with the abstract's obstructions in place. The first runs below used
+the flow's own signal layers (Metal2 to Metal5), and commit ``edc8fdd``
+moved the check to Metal1 to Metal5. The check then decodes every
 net's routed wire into its segments, vias and patches. A net counts as
 connected when a chain of these shapes, each overlapping or sharing an edge
 with the next on a common layer, joins the top pin to the macro pin. The
@@ -28,12 +30,25 @@ the run fail, and ``make chip-route`` passes only on exit 0 with a PASS line.
 Runs
 ----
 
-All runs are from commit ``d0ef0d4`` at four threads. The abstract of this
-branch was built by ``make views FLOW_THREADS=4`` from the design of release
-2.1 (8 min 14 s) and is byte for byte the same as release 2.1's
-(``/var/cache/iqc/rel21_build/flow/views/iqc.lef``). Runs D and E repeat B and
-C with openroad as the router (``CHIP_ROUTE_TOOL=openroad``,
-``CHIP_ROUTE_BUILD=build/checks/chip_route_openroad``).
+Release 3.0's abstract (``build/flow/views/iqc_3_0.lef``, the views of
+commit ``ed6d492`` built with ``make views FLOW_THREADS=4``) passes, and
+both faults fail at their pin alone, at commit ``25724da``:
+
+.. code-block:: text
+
+   chip_route: macro iqc_3_0 1864.80 x 1334.34 um at (150.24, 150.36) in a die of 2165.28 x 1635.06 um, pins south 125 west 100 east 116 north 100
+   chip_route: PASS nets 441, connected 441, opens 0, violations 0, global route overflows 0
+   chip_route: violation Short, nets dec_i[0], at (150.2400, 750.0200) - (160.9600, 750.2200) on Layer Metal3
+   chip_route: FAIL nets 441, connected 441, opens 0, violations 1, global route overflows 2
+   chip_route: open dec_i[0], its wire does not join top pin and macro pin
+   chip_route: FAIL nets 441, connected 440, opens 1, violations 0, global route overflows 0
+   chip_route: both faults fail at dec_i[0] alone
+
+Release 2.1's abstract passes on Metal1 to Metal5 too (``make chip-route
+CHIP_ROUTE_LEF=...`` at ``edc8fdd``). The runs that first tried the check,
+on 2.1's abstract and on Metal2 to Metal5, are these (commit ``d0ef0d4``, four
+threads; runs D and E repeat B and C with openroad as the router,
+``CHIP_ROUTE_TOOL=openroad``):
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +59,7 @@ C with openroad as the router (``CHIP_ROUTE_TOOL=openroad``,
      - Result
      - Wall time
    * - A, ``make chip-route``
-     - ``build/flow/views/iqc.lef``
+     - a rebuild of release 2.1's views, byte for byte 2.1's abstract
      - layout tool
      - PASS, 441 of 441 connected, 0 violations
      - 0.23 s
@@ -85,7 +100,7 @@ runs are in ``build/checks/chip_route_trials/``.
 How the pins are reached
 ------------------------
 
-Every pin of the release 2.1 abstract can be reached, but only in one way.
+Every pin of the abstracts of 2.1 and 3.0 can be reached, but only in one way.
 The abstract blocks Metal1 to Metal5 over the whole outline, and each signal
 pin (0.20 um wide and 0.72 um deep, on Metal3 at the west and east edges and
 Metal4 at the south and north edges) lies completely under that obstruction.
