@@ -1024,12 +1024,12 @@ Each supply net has Metal1 rails along the rows, Metal5 straps across and
 TopMetal1 straps upright. The TopMetal1 straps are the block's ``VDD`` and
 ``VSS`` pins and run the full height of the die. The chip joins them with its
 TopMetal2 straps across the block (:doc:`integration`, Power), and every drop
-figure below is fed at those crossings. Over the north and south SRAM rows,
-2.0 um Metal5 straps meet the SRAMs' Metal4 supply pins (``VDD!``,
-``VDDARRAY!``, ``VSS!``). The west and east SRAMs are reached by the
-TopMetal1 straps through stacked vias, and the strap pattern is chosen so that
-a ``VDD`` strap crosses both the periphery band (``VDD!``) and the array band
-(``VDDARRAY!``). Positions are centres in die coordinates.
+figure below is fed at those crossings. Over every SRAM, 2.0 um Metal5 straps
+meet the SRAMs' Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``).
+Until release 2.1 the history SRAMs stood turned at the west and east edges,
+where the TopMetal1 straps reached them through stacked vias. Positions are
+centres in die coordinates, for the layout of release 2.0 unless noted (the
+3.0 grid is given under Grid and feed points).
 
 .. list-table::
    :header-rows: 1
