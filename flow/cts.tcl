@@ -19,6 +19,27 @@ set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 clock_tree_synthesis -sink_clustering_size 8 -apply_ndr none {*}$cts_options
 set ::clock_tree_built 1
 
+# One buffer at each clock port
+# The tree builder may hang several buffers and gates on a port's net. Their
+# pins then set the edge at the port, which the hand-off model turns into
+# slower clock arcs than the netlist has (pclk of release 3.0: 20 to 30 ps on
+# every bus output), so a port that drives more than one cell gets a buffer.
+foreach port {clk pclk} {
+    set net [[ord::get_db_block] findNet $port]
+    if {[llength [$net getITerms]] > 1} {
+        set loads [llength [$net getITerms]]
+        insert_buffer -buffer_cell $clock_port_buffer -net $port -buffer_name ${port}_port -net_name ${port}_port
+        set buffer [[lindex [$net getITerms] 0] getInst]
+        foreach iterm [$buffer getITerms] {
+            if {[$iterm isOutputSignal]} {
+                [$iterm getNet] setSigType CLOCK
+            }
+        }
+        puts "cts: $port drives [$buffer getName] alone, which drives its $loads cells"
+    }
+}
+detailed_placement
+
 # Spare flops are kept from repair only now, since the tree builder stops at a
 # sink that may not change
 foreach inst [[ord::get_db_block] getInsts] {

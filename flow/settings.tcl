@@ -146,6 +146,7 @@ set sram_clock_delay [dict create]
 set late_registers {u_window.w2_v\[* u_window.w2_first* u_window.leak_delay*}
 set late_register_delay 0.40
 set clock_delay_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set clock_port_buffer sg13g2_buf_8
 
 # Hand-off views
 # Release 2.1 stays in use beside this one with the same pins and another
