@@ -313,6 +313,12 @@ Revisions
 5. The port buffers are kept from repair.
 6. The repairs aim at 0.45 ns data edges.
 7. The window's update logic is held in a region under the lower row's gap.
+8. Each clock port drives one buffer. The first release build's views check
+   failed: the tree builder had hung two buffers and two clock gates on the
+   ``pclk`` port's net, and the model, written without the ports' driving
+   cell, came out 20 to 30 ps later than the netlist on every bus output.
+   With one ``sg13g2_buf_8`` at the port they agree within 3 ps
+   (commit ``b5373c8``).
 
 The trials of the dropped ideas (both gaps and the channel partly blocked,
 the update held in the channel, the channel's mouth partly blocked) and the
