@@ -1342,13 +1342,13 @@ Release 3.0's layouts
 On the five layouts of release 3.0 that differ in placement density only
 (run record *Layouts of release 3.0*) the margins held. Every layout started
 the ECO stage with the block at +0.060 ns or more, and the write into the
-correlation SRAMs at +0.060 to +0.130 ns. The ECO margin is set from these
+correlation SRAMs at +0.060 to +0.135 ns. The ECO margin is set from these
 layouts. Sign-off must read +0.15 ns. From the ECO stage's figure to
-sign-off the passing layouts lost at most 0.015 ns, and 2.1's design with
+sign-off the passing layouts lost at most 0.037 ns, and 2.1's design with
 the same guard bands at most 0.032 ns. The ECO stage fell short of its aim
-by up to 0.021 ns here, and by 0.083 ns on 2.1's design. The margin is
-therefore at least 0.15 + 0.032 + 0.021 = 0.203 ns, and it stays at 0.25 ns,
-the next step of 0.05 ns, which also covers the larger shortfall.
+by up to 0.035 ns here, and by 0.083 ns on 2.1's design. The margin is
+therefore at least 0.15 + 0.037 + 0.035 = 0.222 ns, and it stays at 0.25 ns,
+the next step of 0.05 ns.
 ``repair_max_transition`` (0.45 ns) is the edge that the repairs aim at,
 below the constraints' 0.5 ns, because sign-off's extraction read one pin at
 0.500 ns on a layout whose ECO stage had read it below the limit.

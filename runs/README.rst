@@ -394,7 +394,7 @@ beside this file.
      - 0 (router)
      - 2,488,277 (die)
    * - :doc:`layouts_3_0`, d056: density 0.56
-     - ``ed6d492``
+     - ``b5373c8``
      - sign-off partial (slack, electrical pass)
      - +0.232 (func setup), +0.060 before the ECO
      - 0
@@ -403,34 +403,34 @@ beside this file.
      - 0 (router)
      - 2,488,277 (die)
    * - :doc:`layouts_3_0`, d058: density 0.58
-     - ``ed6d492``
+     - ``b5373c8``
      - sign-off partial (slack, electrical pass)
-     - +0.266 (func setup), +0.128 before the ECO
+     - +0.178 (func setup), +0.099 before the ECO
      - 0
-     - +0.119
-     - 109 edges over the adjusted capacity, none short of tracks
+     - +0.129
+     - 113 edges over the adjusted capacity, none short of tracks
      - 0 (router)
      - 2,488,277 (die)
    * - :doc:`layouts_3_0`, d060: density 0.60
-     - ``ed6d492``
+     - ``b5373c8``
      - sign-off partial (slack, electrical pass)
-     - +0.257 (func setup), +0.103 before the ECO
+     - +0.293 (func setup), +0.134 before the ECO
      - 0
-     - +0.088
-     - 97 edges over the adjusted capacity, none short of tracks
+     - +0.116
+     - 102 edges over the adjusted capacity, none short of tracks
      - 0 (router)
      - 2,488,277 (die)
    * - :doc:`layouts_3_0`, d062: density 0.62
-     - ``ed6d492``
+     - ``b5373c8``
      - sign-off partial (slack, electrical pass)
-     - +0.273 (func setup), +0.087 before the ECO
+     - +0.248 (func setup), +0.121 before the ECO
      - 0
-     - +0.112
-     - 165 edges over the adjusted capacity, none short of tracks
+     - +0.089
+     - 249 edges over the adjusted capacity, none short of tracks
      - 0 (router)
      - 2,488,277 (die)
    * - :doc:`layouts_3_0`, d064: density 0.64
-     - ``ed6d492``
+     - ``b5373c8``
      - sign-off partial (slack and electrical fail after the ECO stage)
      - -0.621 (shift recovery), -0.007 (func setup), +0.093 before the ECO
      - 0
