@@ -145,7 +145,14 @@ enter each pin from outside the block on the pin's layer (run record
 Changes from release 2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. include:: view_changes.rst
+:doc:`view_changes` sets the hand-off views of 3.0 against those of 2.1 in
+tables: the outline, the pins of each edge with their first and last
+positions and pitch, the supply pins and the grid's feed points, the
+insertion delay of both clocks at both corners (earliest, mean and latest),
+the port arcs that moved by more than 20 ps, and the workload and vectorless
+power at 150 MHz. :doc:`view_changes_list` lists every pin's position in both
+and every arc that moved. Both are written by ``make view-changes`` from the
+views of the two release builds.
 
 Placement and pins
 ------------------
@@ -189,7 +196,8 @@ same clock. The insertion delay from the pin to any register or SRAM clock
 pin of the block is at most 2.7 ns at the slow corner. The table gives the
 largest delay of the routed block at both corners, for that balancing.
 
-.. list-table:: Clock insertion delay, final layout of commit ``a6c62e3``
+.. list-table:: Clock insertion delay of release 3.0, final layout of the
+   release build (``db424f5``)
    :header-rows: 1
 
    * - Clock
@@ -197,18 +205,19 @@ largest delay of the routed block at both corners, for that balancing.
      - Slow (1.08 V, 125 C), earliest / mean / latest
      - Fast (1.32 V, -40 C), earliest / mean / latest
    * - ``clk``
-     - 5,458, the six SRAMs among them
-     - 1.530 / 1.615 / 2.045 ns
-     - 0.635 / 0.687 / 0.847 ns
+     - 5,468, the six SRAMs among them
+     - 1.471 / 1.607 / 2.134 ns
+     - 0.602 / 0.665 / 0.864 ns
    * - ``pclk``
-     - 624
-     - 0.792 / 0.818 / 0.836 ns
-     - 0.321 / 0.344 / 0.359 ns
+     - 625
+     - 0.909 / 0.940 / 0.971 ns
+     - 0.359 / 0.404 / 0.424 ns
 
 The latest ``clk`` pins are the window registers that the block's clock
 schedule delays on purpose (specification, Clock tree). The mean, which the
-chip balances against, is 0.02 ns below release 1.2's 1.635 ns at the slow
-corner, so a chip tree balanced for 1.2 stays within 0.1 ns.
+chip balances against, is 0.17 ns below release 2.1's 1.781 ns at the slow
+corner, and ``pclk``'s mean is 0.14 ns above 2.1's 0.796 ns, because its port
+now drives one buffer. :doc:`view_changes` gives both releases side by side.
 
 The figures are the late arrival of the rising edge with the 5% derate, from
 the insertion delay reports that ``make views`` writes
@@ -402,8 +411,9 @@ Power
 
 The block has one supply, ``VDD`` and ``VSS`` at 1.2 V. Its pins are the
 TopMetal1 straps of its own grid, 2.1 um wide and running the full height of
-the die: 171 ``VDD`` straps centred at x = 14.58 + 9 k um and 171 ``VSS``
-straps at x = 19.08 + 9 k um, for k = 0 to 170.
+the die. In release 3.0 there are 205 ``VDD`` straps centred at x = 14.58 +
+8.98 k um and 205 ``VSS`` straps at x = 19.07 + 8.98 k um, for k = 0 to 204
+(release 2.1: 171 of each at a 9 um pitch).
 
 The chip feeds these straps from TopMetal2 straps that run across the block.
 The block's IR figure assumes the grid below, and sign-off feeds each net only
@@ -435,8 +445,9 @@ are strap centres above the die's bottom edge.
      - TopVia2, 5 cuts, where it crosses a ``VSS`` TopMetal1 strap
      - ``VSS``
 
-This gives 16 ``VDD`` and 15 ``VSS`` straps over the block, with 2,736 and
-2,565 crossings. The straps keep to TM2.a and TM2.bR of the SG13G2 Layout Rules
+Over release 3.0's 1,334.34 um height this gives 14 ``VDD`` and 13 ``VSS``
+straps, with 2,870 and 2,665 crossings (2.1: 16 and 15 straps, 2,736 and
+2,565 crossings). The straps keep to TM2.a and TM2.bR of the SG13G2 Layout Rules
 (section 5.25, TopMetal2), since straps wider than 5 um need 5 um between
 them and the two nets are 40 um apart. One column of five TopVia2 cuts fits
 in each crossing (section 5.24, TopVia2: 0.9 um cuts, 1.06 um apart, 0.5 um
@@ -444,10 +455,11 @@ enclosure on both metals, 1.9 um of the 2.1 um strap). The straps cover 20% of T
 so the chip's fill must bring the layer up to its minimum density of 25%
 (TM2.c).
 
-Fed at these crossings, sign-off measures a static drop of 0.31 mV (0.026%)
-on ``VDD`` and 0.34 mV (0.028%) on ``VSS`` at the workload's 48.3 mW at the
-typical corner, against the block's budget of 3% on each rail (``make
-signoff`` at ``cad047c``). The run
+Fed at these crossings, sign-off measures a static drop of 0.24 mV (0.020%)
+on the worse rail of release 3.0 at the workload's 46.3 mW at the typical
+corner, against the block's budget of 3% on each rail (``make signoff`` from
+a clean checkout of ``db424f5``); release 1.1 read 0.34 mV (0.028%) at 48.3
+mW (``cad047c``). The run
 record *IR drop at the chip grid's crossings* in ``runs/`` gives the runs.
 ``make power-sources`` writes the feed points from the final layout, and
 ``make check-power-sources`` fails when the committed list no longer matches
