@@ -438,3 +438,13 @@ beside this file.
      - 78 edges over the adjusted capacity, none short of tracks
      - 0 (router)
      - 2,488,277 (die)
+   * - :doc:`release_3_0`, clean checkout, ``make signoff SIGNOFF_ARGS=--record``
+       and ``--release``
+     - ``db424f5`` (record), ``33c706b`` (release)
+     - release pass (31 passed); every own check passes
+     - +0.293 (func setup), +0.922 (shift setup), +0.134 before the ECO
+     - 0
+     - +0.116 (hold), +0.128 (removal)
+     - 102 edges over the adjusted capacity, none short of tracks
+     - 0
+     - 2,488,277 (die)
