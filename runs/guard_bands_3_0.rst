@@ -524,15 +524,15 @@ What was not checked
   simulation, IR drop and its own power check were not run on any trial. The
   power figure is the project's breakdown, whose workload run on the final
   netlist passed its bench.
-- ``runs/signoff.csv`` and the README still hold the figures of release 2.1.
-  Sign-off's record check, which compares a run's main figures with
-  ``runs/signoff.csv``, was not run and will not match this layout until a
-  recorded run of release 3.0 replaces them.
+- Sign-off's record check was not run on these trials, whose layouts are
+  of 2.1's design. Release 3.0's recorded run is in the run record *Release
+  3.0*.
 - The final settings were built at two densities, the others once. The
   spread between layouts was not measured beyond these and the one
   perturbed run above.
 - The margins were measured on 2.1's square floorplan with the SRAMs in the
-  corners. The losses depend on wire lengths, so they must be measured
+  corners, and held on the five layouts of release 3.0 (run record *Layouts
+  of release 3.0*). The losses depend on wire lengths, so they must be measured
   again on the layouts of release 3.0 with ``flow/setup_loss.py`` and the
   stage tables, and the margins set from those.
 - The hand-off views and their checks were not rebuilt.
