@@ -468,9 +468,10 @@ in :doc:`verification`. Runs named ``runs/NAME`` are layout runs recorded in
        is the one its netlist gives" read literally rejects any later
        netlist.
      - low
-     - The rule is the shown figure, on purpose, because clean builds of one
-       RTL differ by a few cells (0.005 point). The second rule now says that
-       ``frozen_core`` must equal the core of ``frozen_netlist``.
+     - The rule is the shown figure, on purpose, because the frozen start is
+       only 0.01 point above 46%, so a later netlist a few cells smaller
+       still passes. The second rule now says that ``frozen_core`` must equal
+       the core of ``frozen_netlist``.
      - ``make check-floorplan-fault`` (overfull and underfull netlists)
    * - DR48
      - The east SRAMs of the rows stood 0.33 site off the site grid (x =

@@ -804,9 +804,11 @@ netlist that froze it in ``frozen_netlist`` (``flow/settings.tcl``). Every
 floorplan stops unless ``frozen_core`` equals the core that
 ``frozen_netlist`` gives, and the floorplan check fails on any other core or
 die, and on a netlist whose start in the frozen core, shown to one decimal,
-lies outside 46.0% to 48.3%. The shown figure is the rule because clean
-builds of one RTL have given netlists a few cells apart (40,923 and 40,929
-cells for release 2.1), which is 0.005 point. The outline was derived from
+lies outside 46.0% to 48.3%. The shown figure is the rule because the
+frozen start is only 0.01 point above 46% (about 20 cells), so that a later
+netlist a few cells smaller than the one that froze the core still passes.
+Synthesis reports 41,576 cells for this netlist and sign-off counts 41,570,
+because sign-off leaves six cells out of its count. The outline was derived from
 the plan's netlist of 40,929 cells (core 1,838.88 x 1,307.88 um) and frozen
 again from the netlist with the transition limits of the guard bands
 (Guard bands), which is the 3.0 netlist.
