@@ -80,7 +80,9 @@ if {[tcl::mathop::+ {*}$before] > 0} {
     repair_design
     repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $hold_margin
     detailed_placement
-    global_route -end_incremental
+    # The router writes its report only where there is congestion
+    file delete -force $out_dir/eco.congestion.rpt
+    global_route -end_incremental -congestion_report_file $out_dir/eco.congestion.rpt
     detailed_route -output_drc $out_dir/eco.drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect

@@ -18,7 +18,7 @@ set_global_routing_layer_adjustment Metal3-Metal4 $route_adjustment_middle
 # Global routing and repair on its wires
 # The router writes its reports only where there is congestion
 file delete -force $out_dir/route.congestion.rpt $out_dir/route.congestion_after_repair.rpt
-global_route -congestion_report_file $out_dir/route.congestion.rpt
+global_route -congestion_report_file $out_dir/route.congestion.rpt -verbose
 estimate_parasitics -global_routing
 source [file join [file dirname [info script]] setup_ends.tcl]
 write_setup_ends $out_dir/route.ends_global_first.tsv
