@@ -201,3 +201,27 @@ check-clock-balance-fault:
 	elif ! grep -q "^clock_balance: FAIL" $(CLOCK_BALANCE_FAULTS)/no_gate_delay.log; \
 	then echo "clock_balance failed on the fault no_gate_delay, but not at it:"; tail -5 $(CLOCK_BALANCE_FAULTS)/no_gate_delay.log; exit 1; \
 	else echo "clock_balance failed on the fault no_gate_delay:"; grep -E "gated minus free|FAIL" $(CLOCK_BALANCE_FAULTS)/no_gate_delay.log; fi
+
+# Global-route overflow: every global route and every reroute of the layout
+# stages, read from the stage logs. The fault run reads the routing lines of
+# release 3.0's stage logs, which must fail.
+ROUTE_OVERFLOW = $(PYTHON) tools/route_overflow.py
+ROUTE_OVERFLOW_PLACE = --stage place=$(FLOW_BUILD)/place/place.log:table --report $(FLOW_BUILD)/place/place.congestion.rpt
+ROUTE_OVERFLOW_ROUTE = --stage route=$(FLOW_BUILD)/route/route.log:table --report $(FLOW_BUILD)/route/route.congestion.rpt \
+	--report $(FLOW_BUILD)/route/route.congestion_after_repair.rpt \
+	--stage eco=$(FLOW_BUILD)/eco/eco.log:optional --eco-summary $(FLOW_BUILD)/eco/eco.summary.txt \
+	--report $(FLOW_BUILD)/eco/eco.congestion.rpt
+
+.PHONY: check-route-overflow check-route-overflow-place check-route-overflow-fault
+
+check-route-overflow:
+	$(ROUTE_OVERFLOW) $(ROUTE_OVERFLOW_PLACE) $(ROUTE_OVERFLOW_ROUTE)
+
+check-route-overflow-place:
+	$(ROUTE_OVERFLOW) $(ROUTE_OVERFLOW_PLACE)
+
+check-route-overflow-fault:
+	@if $(ROUTE_OVERFLOW) --stage place=tools/logs/route_overflow_3_0_place.log:table \
+	    --stage route=tools/logs/route_overflow_3_0_route.log; \
+	then echo "route_overflow passed the logs of release 3.0"; exit 1; \
+	else echo "route_overflow failed on the logs of release 3.0, as it must"; fi

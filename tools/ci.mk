@@ -39,6 +39,7 @@ ci-flow:
 
 ci-place-check:
 	$(MAKE) --no-print-directory check-place FLOW_BUILD=$(CI_FLOW) CHECKS_BUILD=$(CI_BUILD)/checks
+	$(MAKE) --no-print-directory check-route-overflow-place FLOW_BUILD=$(CI_FLOW)
 
 ci-equivalence:
 	$(MAKE) --no-print-directory eqcheck FLOW_BUILD=$(CI_FLOW) EQ_BUILD=$(CI_BUILD)/eqcheck

@@ -51,6 +51,7 @@ signoff-checks:
 	        | tee -a $(SIGNOFF_SUMMARY); \
 	}; \
 	run check_floorplan "^check_floorplan:|FAIL" $(MAKE) --no-print-directory check-floorplan; \
+	run route_overflow "^route_overflow: (PASS|FAIL)" $(MAKE) --no-print-directory check-route-overflow; \
 	run scan_shift "^scan_shift:" $(MAKE) --no-print-directory check-scan-shift CHECKS_BUILD=$(SIGNOFF_CHECKS) \
 	    SCAN_NETLIST=$(SIGNOFF_FINAL)/final.v SCAN_CHAINS=$(PLACE_DIR)/scan_chains.txt; \
 	run four_state "^four_state" $(MAKE) --no-print-directory check-four-state CHECKS_BUILD=$(SIGNOFF_CHECKS) \
