@@ -14,6 +14,7 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 set_global_routing_layer_adjustment Metal3-Metal4 $route_adjustment_middle
+set_global_routing_layer_adjustment Metal5 $route_adjustment_top
 
 # Misses on the extracted layout, each corner at the RC corner that sign-off
 # and the views time it with: maximum RC at the slow corner, minimum at the

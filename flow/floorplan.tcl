@@ -115,9 +115,9 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 # Correlation SRAMs: two rows at the north edge that face each other across
 # the window's channel, branches 0 and 1 flush with the core top (R0, pins
 # south), branches 2 and 3 below the channel (MX, pins north). Each row is
-# centred on the core, its SRAMs on the site grid, so every bit of the write
-# word reaches its four pins within one SRAM width and gap across and the
-# channel down.
+# centred on the core, its SRAMs on the site grid and the edges of its gap
+# on the gcell grid, so every bit of the write word reaches its four pins
+# within one SRAM width and gap across and the channel down.
 proc place_sram {inst x y orient} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     $inst setOrient $orient
@@ -125,8 +125,9 @@ proc place_sram {inst x y orient} {
     $inst setPlacementStatus FIRM
 }
 set site_width 0.48
-set row_west [expr {$core_lx + round((($core_lx + $core_ux) / 2 - $corr_width - $corr_row_gap / 2 - $core_lx) / $site_width) * $site_width}]
-set row_east [expr {$core_lx + ceil(($row_west + $corr_width + $corr_row_gap - $core_lx) / $site_width - 1e-6) * $site_width}]
+set gap_west [expr {round((($core_lx + $core_ux) / 2 - $corr_row_gap / 2) / $route_gcell) * $route_gcell}]
+set row_west [expr {$core_lx + floor(($gap_west - $corr_width - $core_lx) / $site_width + 1e-6) * $site_width}]
+set row_east [expr {$gap_west + round($corr_row_gap / $route_gcell) * $route_gcell}]
 set north_y [expr {$core_uy - $corr_height}]
 set channel_y [expr {$north_y - $corr_channel - $corr_height}]
 place_sram [lindex $corr_srams 0] $row_west $north_y R0
@@ -162,15 +163,25 @@ foreach inst [concat $corr_srams $history_srams] {
 }
 
 # Gap of the lower correlation row: the wires between the channel and the
-# middle cross the row only there or round its ends, so the placer may fill
-# it only partly. The north gap stays open for the correlator's operand logic
-# beside the symbol-memory pins.
+# middle cross the row only there or round its ends, so it holds no cells.
+# Its rows go too, and with them their rails and via stacks, so that the
+# upright wires get every track of Metal2 and Metal4. The north gap stays
+# open for the correlator's operand logic beside the symbol-memory pins.
 set gap_lx [um [[[lindex $corr_srams 2] getBBox] xMax]]
 set gap_ux [um [[[lindex $corr_srams 3] getBBox] xMin]]
 set gap_ly [expr {[um [[[lindex $corr_srams 2] getBBox] yMin]] - $pin_side_keepout}]
 set gap_uy [um [[[lindex $corr_srams 2] getBBox] yMax]]
 set gap_blockage [keep_out $gap_lx $gap_ly $gap_ux $gap_uy]
 $gap_blockage setMaxDensity [expr {100.0 * $corr_gap_density}]
+set gap_rows 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= round(($gap_lx - $macro_halo) * $dbu) && [$box xMax] <= round(($gap_ux + $macro_halo) * $dbu)} {
+        odb::dbRow_destroy $row
+        incr gap_rows
+    }
+}
+puts "floorplan: $gap_rows rows taken out of the lower row's gap"
 
 # Pins
 source [file join [file dirname [info script]] pins.tcl]

@@ -19,7 +19,9 @@ source [file join [file dirname [info script]] write_path.tcl]
 # Left free, the placer put the update logic under the lower correlation
 # row near its gap in one layout and hundreds of um away in another, and the
 # write's slack moved with it. A region just under the gap, where the read
-# words come down and the write word goes up, holds it in one place.
+# words come down and the write word goes up, holds it in one place. The
+# other users of the read registers (peak search, APB read word) join it, so
+# that the read words end there instead of running on under the rows.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set lower_row [lrange [lsort -integer -index 1 [lmap sram [get_cells -hierarchical -filter "ref_name == $corr_master" *] {
@@ -30,6 +32,18 @@ set gap_lx [tcl::mathfunc::min [lindex $lower_row 0 2] [lindex $lower_row 1 2]]
 set gap_ux [tcl::mathfunc::max [lindex $lower_row 0 0] [lindex $lower_row 1 0]]
 set row_bottom [lindex $lower_row 0 1]
 set update_cells [write_path_cells]
+set known [dict create]
+foreach cell $update_cells {
+    dict set known [get_full_name $cell] 1
+}
+set capture_outputs [get_pins -of_objects [get_cells -hierarchical u_window.captured*] -filter "direction == output"]
+foreach cell [get_fanout -from $capture_outputs -flat -only_cells] {
+    set name [get_full_name $cell]
+    if {[dict exists $known $name] || [string match u_window.captured* $name]} continue
+    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
+    dict set known $name 1
+    lappend update_cells $cell
+}
 set update_area 0.0
 foreach cell $update_cells {
     set master [[sta::sta_to_db_inst $cell] getMaster]

@@ -14,6 +14,7 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 set_global_routing_layer_adjustment Metal3-Metal4 $route_adjustment_middle
+set_global_routing_layer_adjustment Metal5 $route_adjustment_top
 
 # Global routing and repair on its wires
 # The router writes its reports only where there is congestion

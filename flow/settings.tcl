@@ -45,16 +45,20 @@ set corr_master RM_IHPSG13_1P_256x48_c2_bm_bist
 set history_master RM_IHPSG13_1P_256x64_c2_bm_bist
 # Correlation SRAMs in two rows facing each other across the window's
 # channel at the north edge: the gap between the SRAMs of one row, and the
-# distance between the pin edges of the two rows
-set corr_row_gap 140.0
-set corr_channel 160.0
-# Most that the placer may fill of the rows' gaps, which carry the wires that
-# cross the rows
-set corr_gap_density 0.2
+# distance between the pin edges of the two rows. The gap's edges stand on
+# the global router's gcell grid (7.2 um from the die's origin), and the
+# lower row's pin edge 0.42 um under a gcell boundary, so that the gcells at
+# the gap's corners and the channel's lowest gcell row keep all their tracks.
+set corr_row_gap 259.2
+set route_gcell 7.2
+set corr_channel 160.64
+# Most that the placer may fill of the lower row's gap, which carries the
+# wires that cross the row. None: the gap has no rows either.
+set corr_gap_density 0.0
 # Bound on the half perimeter of the box round the four A_DIN pins of one
 # write word bit: an SRAM width, the row gap and the channel with the pins'
-# depth come to 896.7 um
-set write_word_span_limit 900.0
+# depth come to 1,016.7 um
+set write_word_span_limit 1020.0
 set macro_halo 10.0
 set pin_side_keepout 20.0
 
@@ -65,6 +69,9 @@ set route_adjustment 0.3
 # the first global routes overflowed single gcell edges by one track at 0.3,
 # while detailed routing finished clean
 set route_adjustment_middle 0.2
+# Metal5 has no cell pins and is reached only by vias from Metal4, so
+# detailed routing needs less of it kept free
+set route_adjustment_top 0.15
 set pin_layer_ew Metal3
 set pin_layer_ns Metal4
 # Clock nets that reach no register or SRAM clock pin: Metal3 to Metal5 at
@@ -94,10 +101,11 @@ set hot_stretch_ma 0.2
 
 # Placement
 set place_density 0.60
-# Region of the window's update under the lower row's gap: how far it
-# reaches beside the gap, and how full the update cells leave it
+# Region of the window's update and the users of the read registers under
+# the lower row's gap: how far it reaches beside the gap, and how full these
+# cells leave it
 set update_region_reach 70.0
-set update_region_density 0.5
+set update_region_density 0.35
 # A layout of the same netlist and scripts at another density, for the
 # spread of the write path between layouts
 if {[info exists ::env(FLOW_PLACE_DENSITY)] && $::env(FLOW_PLACE_DENSITY) ne ""} {
