@@ -176,7 +176,8 @@ $gap_blockage setMaxDensity [expr {100.0 * $corr_gap_density}]
 set gap_rows 0
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box xMin] >= round(($gap_lx - $macro_halo) * $dbu) && [$box xMax] <= round(($gap_ux + $macro_halo) * $dbu)} {
+    if {[$box xMin] >= round(($gap_lx - $macro_halo) * $dbu) && [$box xMax] <= round(($gap_ux + $macro_halo) * $dbu)
+        && [$box yMin] >= round(($gap_ly - $macro_halo) * $dbu) && [$box yMax] <= round(($gap_uy + $macro_halo) * $dbu)} {
         odb::dbRow_destroy $row
         incr gap_rows
     }
