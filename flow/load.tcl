@@ -24,7 +24,6 @@ dict for {name libs} $corner_libs {
 
 # Options and steps of one tool, where the flow's tool file gives them
 set cts_options {}
-proc after_detailed_route {} {}
 if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
     source $::env(FLOW_HOOKS)
 }

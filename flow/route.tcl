@@ -1,5 +1,6 @@
 # Routing: global routing with repair on its wires, antennas, detailed
-# routing, repair on extracted parasitics and filler cells
+# routing and filler cells. The repair on extracted parasitics is the ECO
+# stage's.
 
 source [file join [file dirname [info script]] load.tcl]
 set out_dir $::env(FLOW_OUT)
@@ -34,9 +35,8 @@ global_route -end_incremental -congestion_report_file $out_dir/route.congestion_
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 detailed_placement
 
-# Detailed routing, then the tool's repair on extracted wires, if any
+# Detailed routing
 detailed_route -output_drc $out_dir/route.drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5
-after_detailed_route
 
 # Filler cells only, since decap cells break Metal1 spacing next to wires
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -131,12 +131,6 @@ set eco_setup_margin 0.25
 # maximum RC, which the ECO stage reads first.
 set global_setup_margin 0.15
 
-# Detailed routing
-# Setup slack that the repair on extracted wires leaves after detailed
-# routing. It extracts at nominal RC, and at the ECO stage's maximum RC
-# nineteen in twenty of its worst endpoints read up to 0.25 ns less.
-set routed_setup_margin 0.25
-
 # Clock tree
 # Later clocks (ns at the slow corner) and the buffers that may give them.
 # The correlation SRAMs take the tree's own clock: with the write word's pins
