@@ -4,10 +4,3 @@
 # The tree builder spends skew on setup unless bounded; 0.15 ns keeps the
 # registers at the ports near the mean arrival
 set cts_options {-max_skew 0.15}
-
-# Repair on extracted wires, rerouting what it changes
-proc after_detailed_route {} {
-    global hold_margin routed_setup_margin rcx_rules
-    repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $hold_margin \
-        -extract_args [list -ext_model_file $rcx_rules]
-}
