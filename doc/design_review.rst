@@ -409,10 +409,14 @@ in :doc:`verification`. Runs named ``runs/NAME`` are layout runs recorded in
        120 um gap or round its ends, on Metal2 and Metal4 only, less the
        grid's via stacks. The plan gave no track count.
      - medium
-     - The plan gives the gap's capacity (about 430 tracks, the ends twice
-       that) and asks for no overflow at global routing of the first
-       placement before the plan stands.
-     - ``runs/floorplan_trial_3_0``
+     - The plan gave the gap's capacity and asked for no overflow at global
+       routing. The layouts showed about 430 crossing nets and edges over
+       the adjusted capacity round a 140 um gap, so the gap is now 259.36 um
+       wide, on the gcell grid, without cells or rows, and the read words'
+       users sit with the update under it. The overflow check reads every
+       global route of the layout.
+     - ``runs/floorplan_trial_3_0``, ``runs/overflow_3_0``,
+       ``make check-route-overflow``
    * - DR41
      - The floorplan check covered the core, utilization and span but not
        the pins' order along each edge, their stretches, the SRAMs'
@@ -478,7 +482,7 @@ in :doc:`verification`. Runs named ``runs/NAME`` are layout runs recorded in
        999.52 um), so the documented place would not be the built one if
        snapped.
      - low
-     - Both rows sit on the site grid, the east SRAMs at x = 999.84 um (gap
-       140.32 um, span 897.06 um), and the check reads the placed
+     - Both rows sit on the site grid, the east SRAMs at x = 1,058.40 um
+       (gap 259.36 um, span 1,016.74 um), and the check reads the placed
        coordinates.
      - ``make check-floorplan``

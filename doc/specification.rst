@@ -777,7 +777,7 @@ an SRAM in each corner (run record *Release 2.1*).
       |      |  | corr SRAM 0  |  gap  | corr SRAM 1  |  |      |  R0, pins south
       |      |  +--------------+       +--------------+  |      |
       |      |    read registers, window update, read    |      |
-      |      |    registers  (channel, 160 um)           |      |
+      |      |    registers  (channel, 161 um)           |      |
       |      |  +--------------+       +--------------+  |      |
       |      |  | corr SRAM 2  |  gap  | corr SRAM 3  |  |      |  MX, pins north
       |      |  +--------------+       +--------------+  |      |
@@ -858,13 +858,14 @@ bit's four pins was 946 x 1,305 um, half perimeter 2,251 um) and its slack
 before the ECO stage moved by 0.32 ns between layouts (run record *Write
 path and late clock of release 2.1*). Release 3.0 puts the four SRAMs
 face to face round one channel, so that the read registers and the write
-word stay inside it. The update logic (about 1,340 cells) is held in a
-region of 280 x 114 um right under the lower row's gap, where the read words
-come down and the write word goes up (``update_region_reach``,
-``update_region_density``). Left free, the placer put it somewhere else
-under the lower row in each layout, and a region inside the channel kept
-every other cell out of the channel (run record *Floorplan trial of release
-3.0*).
+word stay inside it. The update logic and the other users of the read
+registers (the peak search and the APB read word, 2,402 cells and 33,815
+um2 on the 3.0 netlist) are held in a region of 399 x 242 um right under the
+lower row's gap, filled to 35%, where the read words come down and the
+write word goes up (``update_region_reach``, ``update_region_density``).
+Left free, the placer put the update somewhere else under the lower row in
+each layout, and a region inside the channel kept every other cell out of
+the channel (run record *Floorplan trial of release 3.0*).
 
 .. list-table::
    :header-rows: 1
@@ -875,13 +876,15 @@ every other cell out of the channel (run record *Floorplan trial of release
      - Reason
    * - Correlation SRAMs of branches 0 and 1
      - north row, R0 (pins facing south), flush with the core top, x =
-       265.92 and 1,002.72 um on the site grid, a 140.32 um gap between
-       them at the middle
+       202.56 and 1,058.40 um on the site grid, a 259.36 um gap between
+       them at the middle, its edges on the 7.2 um gcell grid of global
+       routing
      - their pins face the channel. The gap takes the ``sym_*`` pins and
        the correlator's wires to the channel
    * - Correlation SRAMs of branches 2 and 3
-     - MX (pins facing north), each under its partner, with 160 um between
-       the two rows' pin edges (the channel, y = 1,044.22 to 1,204.22 um)
+     - MX (pins facing north), each under its partner, with 160.64 um
+       between the two rows' pin edges (the channel, y = 1,043.58 to
+       1,204.22 um). The gap holds no cells and no rows
      - each faces its partner across the channel, so the window's read
        registers, update logic and write word sit between four pin edges
    * - History SRAMs of branches 0 and 1, and 2 and 3
@@ -896,27 +899,29 @@ every other cell out of the channel (run record *Floorplan trial of release
        under their pins (four rows), because the read access takes 5.3 ns
        of the 6.667 ns period at the slow corner, 5.6 ns with the derate
 
-On the row grid the channel holds 42 rows. The first full row lies 21.08 um
-under the north row's pin edge and 21.74 um over the lower row's (at the
-plan's outline, which the frozen one shifts by whole rows), and four rows of
-capture registers stand next to each, so 23 rows (86.94 um) stay in the
-middle for the update (1,516 cells, 27,731 um2 in 2.1) along 1,333 um.
-The correlator (19% of the cells) sits under the lower row and in the gaps,
-between the ``sym_*`` pins and the main path that gives it its samples. The
-peak search and the angle CORDIC read the capture registers once a symbol and
-can sit in the channel or under the rows. The ends of the rows leave 256 um of
-core on each side (x = 10.08 to 265.92 um and 1,599.20 to 1,854.72 um, y
-above 915.44 um) for upright wires and logic.
+On the row grid the channel holds 42 rows, and four rows of capture
+registers stand next to each pin edge. The correlator (19% of the cells)
+sits under the lower row and in the north gap, between the ``sym_*`` pins
+and the main path that gives it its samples. The angle CORDIC reads the
+capture registers once a symbol and can sit in the channel or under the
+rows. The ends of the rows leave 192.48 um of core on the west side (x =
+10.08 to 202.56 um) and 199.84 um on the east side (x = 1,654.88 to
+1,854.72 um), above y = 914.80 um, for upright wires and logic.
 
 Upright wires between the channel and the middle cross the lower row only
-in its gap or round its ends. The gap is 120.32 um wide inside the halos, 250
-tracks on each of Metal2 and Metal4 at 0.48 um, less the via stacks of the
-grid (a 0.61 um pad every 4.5 um under each TopMetal1 strap, about a seventh
-of the tracks), so about 430 tracks, and each end is about twice that. The
-nets that want the gap are about 270 (the ``sym_*`` answers, the
-correlator's 48 window values, the capture registers to the peak search, the
-APB read word and address, control). Global routing of the first placement
-must show no overflow there before the plan stands.
+in its gap or round its ends, on Metal2 and Metal4. On the 3.0 netlist about
+430 nets cross it: the 192 read words on their way to the update, the write
+word, the ``sym_*`` answers and the correlator's operands, the APB read word
+and control. The gap is therefore 259.36 um wide (239.36 um inside the
+halos, 498 tracks on each layer at 0.48 um, about 750 after the global
+router's adjustments of 30% on Metal2 and 20% on Metal4). It holds no cells
+and no rows, so no rails or via stacks take its tracks. Its edges stand on
+the router's gcell grid, and the lower row's pin edge 0.42 um under a gcell
+boundary, so that the gcells at the gap's corners, where the wires turn
+into the channel and under the row, keep all their tracks. With a gap of 140
+um and the gap filled to 20%, global routing of the 3.0 netlist left 43 to
+102 gcell edges over the adjusted capacity there (run record *Global-route
+overflow of release 3.0*).
 
 APB reads of an SRAM cross the die once: the request leaves the crossing
 (``u_cdc``, beside the APB pins in the south) as held data under its
@@ -928,9 +933,9 @@ Write word and read data
 
 A bit's four ``A_DIN`` pins stand at the same place along their SRAMs' edges
 (the rows are translated, not mirrored, along x), so the box round them is
-one SRAM width plus the row gap wide, 736.80 um, and the channel plus the
-pins' depth high, 160.26 um. Its half perimeter is 897.06 um for every bit.
-The bound is 900 um (``write_word_span_limit``), and the floorplan check
+one SRAM width plus the row gap wide, 855.84 um, and the channel plus the
+pins' depth high, 160.90 um. Its half perimeter is 1,016.74 um for every
+bit. The bound is 1,020 um (``write_word_span_limit``), and the floorplan check
 measures it on the placed macros. Release 2.1 had 2,251 um. The bound is
 geometric. It holds the arrangement, while the timing targets of the write
 (slack at least zero before the ECO stage on every layout, within 0.1 ns
@@ -947,7 +952,7 @@ across five layouts) are measured on the layouts themselves (run record
        and hold cells to the 192 ``A_DIN`` pins
      - 168.0 mm on 589 nets, 3.5 mm a bit, 1.09 times the Steiner tree of
        its four pins (3,197 um)
-     - 1.09 x 48 x (736.8 + 2 x 160.3) = 55.3 mm (estimate), the
+     - 1.09 x 48 x (855.8 + 2 x 160.9) = 61.6 mm (estimate), the
        rectilinear Steiner tree of four corners (a trunk along the channel
        and a branch at each end) scaled as 2.1's route was
    * - Read data, ``A_DOUT`` to the capture registers
@@ -977,7 +982,7 @@ registers keep theirs 0.40 ns later (Clock tree).
 The symbol-memory answers enter at the north gap and must reach the
 correlator's operand registers within their 2.0 ns budget (Speed grade of
 release 2.0). In 2.1 the pins stood 130 um above the correlator, under the
-north row. Here the lower row ends 408.9 um below the pins, so the
+north row. Here the lower row ends 409.5 um below the pins, so the
 operand registers are expected in the gaps or the channel, and the slack of
 ``sym_data`` is a figure of the first placement.
 
@@ -987,10 +992,10 @@ Pins
 Pins are placed by script, every bus in the order of release 2.1 along its
 edge. ``dec_*`` (100 pins) use the west edge on Metal3 between the top of the
 history SRAM plus 30 um (y = 160.12 um) and the lower row of correlation
-SRAMs minus 20 um (y = 905.44 um), branch 3 lowest and branch 0 highest,
+SRAMs minus 20 um (y = 904.80 um), branch 3 lowest and branch 0 highest,
 where the main path runs, and ``fft_*`` (116 pins) the same stretch of the
 east edge, both at six Metal3 tracks (2.52 um). ``sym_*`` (100 pins) use the
-gap of the north row on Metal4 (120.32 um inside the halos, two tracks of
+gap of the north row on Metal4 (239.36 um inside the halos, two tracks of
 0.48 um a pin). The pilot tracker, APB, clocks, resets and test ports (125
 pins) use the gap between the history SRAMs on Metal4 (255.68 um inside the
 halos, four tracks a pin), so ``clk`` and ``pclk`` move east from 2.1's x =
@@ -1009,7 +1014,7 @@ The TopMetal1 straps, which are the block's ``VDD`` and ``VSS`` pins, run
 the full height at a 8.98 um pitch (the 9.0 um target fitted to the core)
 from 4.5 um inside the core, as in 2.0, 205 of each net (``VDD`` x = 14.58
 to 1,846.50 um, ``VSS`` x = 19.07 to 1,850.99 um). The SRAM straps cover each
-SRAM and its 2 um halo only, the correlation rows at y = 925.44 to 1,044.22
+SRAM and its 2 um halo only, the correlation rows at y = 924.80 to 1,043.58
 and 1,204.22 to 1,323.00 um and the history SRAMs at y = 11.34 to 130.12 um. The
 chip feeds them from its TopMetal2 straps across the block, 10 um wide at a
 100 um pitch, ``VDD`` centred 25 um and ``VSS`` 75 um above the die's bottom
@@ -1017,7 +1022,8 @@ edge: 14 rows of ``VDD`` and 13 of ``VSS`` cross the 1,334.34 um height, so
 the feed points are 205 x 14 = 2,870 crossings on ``VDD`` and 205 x 13 =
 2,665 on ``VSS`` (2.1: 171 straps of each net, 2,736 and 2,565 crossings).
 ``signoff/iqc.sources.toml`` lists them (``make power-sources`` from the
-final layout).
+final layout). The lower row's gap has no rows, so no rails or stacks, and
+the TopMetal1 straps pass over it without a connection there.
 
 Power grid
 ~~~~~~~~~~
@@ -1310,12 +1316,6 @@ the later slack on the same endpoint.
      - 0.15 ns
      - to maximum RC before the ECO, 0.110 to 0.153 ns for nine endpoints
        in ten
-   * - after detailed routing
-     - extraction, nominal RC
-     - ``routed_setup_margin``
-     - 0.25 ns
-     - to maximum RC before the ECO, 0.212 to 0.237 ns for 19 endpoints in
-       20
    * - ECO stage
      - extraction, maximum RC
      - ``eco_setup_margin``
@@ -1325,10 +1325,13 @@ the later slack on the same endpoint.
 As an example, a path that the repair on global routes leaves at exactly
 0.15 ns reaches the start of the ECO stage with about 0 to 0.04 ns in nine
 cases of ten. The tenth case is mostly the SRAM write data, whose wires cross the
-die. The repair after detailed routing then brings it back, so that the
-layout meets setup at maximum RC before the ECO stage. The ECO stage repairs
-to 0.25 ns, and with at most 0.032 ns lost from there, sign-off reads +0.15
-ns or more wherever the ECO reaches its aim. On 2.1's design the ECO stage
+die. The ECO stage, which reads the routed layout at maximum RC, repairs to
+0.25 ns, and with at most 0.032 ns lost from there, sign-off reads +0.15 ns
+or more wherever the ECO reaches its aim. There is no repair between
+detailed routing and the ECO stage, because the reroutes of such a repair
+left gcell edges over the adjusted capacity at the gap's corners, where the
+ECO's incremental global route leaves none (run record *Global-route
+overflow of release 3.0*). On 2.1's design the ECO stage
 ends at +0.167 ns, held by the SRAM read into ``u_window.captured[56]``, and
 sign-off reads +0.162 ns.
 
