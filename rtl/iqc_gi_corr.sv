@@ -115,51 +115,44 @@ module iqc_gi_corr
     end
   end
 
-  // Clear position (W - G) mod L, reduced by repeated subtraction after a
-  // restart. No window can be eligible in the first symbol, so clears that
-  // fall in the few cycles of the reduction are not needed. W is read from
-  // cfg in the restart cycle itself. W changes only together with a
-  // restart, so a change one cycle later is followed by another restart
-  // that loads W again.
-  logic        reducing;
-  logic [16:0] window_rest;
+  // Clear position (W - G) mod L, and whether there is a window at all. Both
+  // are set in the cycle after a restart, when the slot copies hold the new
+  // L and G. A WINDOW at L or above gives no window and no clear, so it is
+  // flagged, not reduced. W is read from cfg in that cycle. W changes only
+  // together with a restart, so a change one cycle later is followed by
+  // another restart that loads W again.
+  localparam logic [16:0] DEFAULT_PERIOD = (17'd1 << CFG_DEFAULT.nlog2) + 17'(CFG_DEFAULT.guard);
+  localparam logic [16:0] DEFAULT_CLEAR = (CFG_DEFAULT.window >= 17'(CFG_DEFAULT.guard))
+                                        ? CFG_DEFAULT.window - 17'(CFG_DEFAULT.guard)
+                                        : CFG_DEFAULT.window - 17'(CFG_DEFAULT.guard) + DEFAULT_PERIOD;
+
+  logic        windowless;
   logic [16:0] clear_position;
-  logic        rest_below_period;
-  logic [16:0] rest_less_period;
-  logic        rest_below_guard;
-  logic [16:0] rest_less_guard;
-  logic        rest_enable;
-  logic        rest_clk;
+  logic        window_below_period;
+  logic        window_below_guard;
+  logic [16:0] window_less_guard;
+  logic        place_clk;
 
-  assign {rest_below_period, rest_less_period} = {1'b0, window_rest} - {1'b0, period_slot};
-  assign {rest_below_guard, rest_less_guard} = {1'b0, window_rest} - {2'b0, guard_slot};
-  assign rest_enable = restart_slot | reducing;
+  assign window_below_period = cfg.window < period_slot;
+  assign {window_below_guard, window_less_guard} = {1'b0, cfg.window} - {2'b0, guard_slot};
 
-  iqc_clock_gate u_rest_gate (
+  iqc_clock_gate u_place_gate (
     .clk         (clk),
-    .enable      (rest_enable),
+    .enable      (restart_slot),
     .test_enable (scan_en),
-    .gated_clk   (rest_clk)
+    .gated_clk   (place_clk)
   );
 
-  always_ff @(posedge rest_clk or negedge rst_n) begin
+  always_ff @(posedge place_clk or negedge rst_n) begin
     if (!rst_n) begin
-      reducing <= 1'b1;
-      window_rest <= CFG_DEFAULT.window;
-      clear_position <= '0;
-    end else if (restart_slot) begin
-      reducing <= 1'b1;
-      window_rest <= cfg.window;
-    end else if (reducing) begin
-      if (!rest_below_period) begin
-        window_rest <= rest_less_period;
+      windowless <= CFG_DEFAULT.window >= DEFAULT_PERIOD;
+      clear_position <= DEFAULT_CLEAR;
+    end else begin
+      windowless <= ~window_below_period;
+      if (!window_below_guard) begin
+        clear_position <= window_less_guard;
       end else begin
-        reducing <= 1'b0;
-        if (!rest_below_guard) begin
-          clear_position <= rest_less_guard;
-        end else begin
-          clear_position <= rest_less_guard + period_slot;
-        end
+        clear_position <= window_less_guard + period_slot;
       end
     end
   end
@@ -182,7 +175,7 @@ module iqc_gi_corr
   assign gap_sample = current.in_gap;
   assign position_next = current.position + 17'd1;
   assign symbol_next = current.symbol + 8'd1;
-  assign clear = ~gap_sample & ~reducing & (current.position == clear_position);
+  assign clear = ~gap_sample & ~windowless & (current.position == clear_position);
   assign hold_now = hold[x_branch];
 
   always_comb begin
