@@ -169,6 +169,7 @@ module iqc_logger
   logic [15:0]               amplitude_new;
   logic [13:0]               samples_new;
   logic [13:0]               arming;
+  logic                      armed_here;
   logic                      armed_new;
   logic                      fade_start;
   logic                      fade_end;
@@ -180,8 +181,12 @@ module iqc_logger
   assign amplitude_new = y_amplitude;
   assign samples_new = samples[y_branch][13] ? samples[y_branch] : samples[y_branch] + 14'd1;
   assign arming = 14'd1 << (amp_shift_y + 4'd2);
+  // The sample with index 2**(AMP_SHIFT + 2) is the first one armed, so the
+  // fade decision counts the samples before it. The status bit counts this
+  // one too and so tells whether the next sample is armed.
+  assign armed_here = samples[y_branch] >= arming;
   assign armed_new = samples_new >= arming;
-  assign fade_start = fade_en_y & armed_new & ~fade[y_branch] & (amplitude_new < fade_low_y);
+  assign fade_start = fade_en_y & armed_here & ~fade[y_branch] & (amplitude_new < fade_low_y);
   assign fade_end = fade[y_branch] & (amplitude_new >= fade_high_y);
   assign fade_new = fade_start | (fade[y_branch] & ~fade_end);
   assign last_held = ~fade[y_branch] & (tail[y_branch] == 4'd1) & ~fade_start;
