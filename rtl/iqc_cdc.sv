@@ -51,6 +51,7 @@ module iqc_cdc
 
   // Each reset seen in the other domain, and the handshake resets
   logic core_rst_pclk_n;
+  logic core_alive_rst_n;
   logic apb_rst_clk_n;
   logic handshake_pclk_rst_n;
   logic handshake_clk_rst_n;
@@ -78,10 +79,15 @@ module iqc_cdc
   assign handshake_pclk_rst_n = apb_rst_n;
   assign handshake_clk_rst_n = rst_n & apb_rst_clk_n;
 
-  // Core reset as a level of the APB side, for the access in flight
+  // Core reset as a level of the APB side, for the access in flight. The
+  // synchronizer is cleared only while both sides are in reset. An APB reset
+  // alone must not hide a running core from the bus side after its release,
+  // and a core reset alone reaches core_alive through the two flops.
+  assign core_alive_rst_n = apb_rst_n | core_rst_pclk_n;
+
   iqc_sync u_core_alive (
     .clk   (pclk),
-    .rst_n (apb_rst_n),
+    .rst_n (core_alive_rst_n),
     .d     (core_rst_pclk_n),
     .q     (core_alive)
   );
