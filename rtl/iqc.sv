@@ -257,6 +257,7 @@ module iqc
 
   // Oscillators and phase CORDIC
   logic [BRANCHES-1:0][23:0] est;
+  logic [BRANCHES-1:0][23:0] est_used;
   logic [15:0]               rot_c;
   logic [15:0]               rot_s;
   logic [23:0]               x_est;
@@ -273,7 +274,7 @@ module iqc
     .trk_offset (trk_offset),
     .p1_valid   (p1_valid),
     .p1_branch  (p1_branch),
-    .est        (est),
+    .est        (est_used),
     .rot_c      (rot_c),
     .rot_s      (rot_s),
     .x_est      (x_est),
@@ -350,6 +351,8 @@ module iqc
     .scan_en           (scan_en),
     .cfg               (cfg),
     .cfg_restart       (cfg_restart),
+    .p1_valid          (p1_valid),
+    .p1_branch         (p1_branch),
     .x_valid           (x_valid),
     .x_branch          (x_branch),
     .hold              (hold),
@@ -366,6 +369,7 @@ module iqc
     .corr_read_memory  (corr_read_memory),
     .corr_read_address (corr_read_address),
     .est               (est),
+    .est_used          (est_used),
     .first_window      (first_window),
     .peak_position     (peak_position),
     .peak_angle        (peak_angle),

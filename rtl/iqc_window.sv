@@ -5,7 +5,8 @@
 // complete window one shared engine searches the 256 words in the cycles the
 // window leaves free and one shared vectoring CORDIC takes the angle of the
 // peak. The angle moves the branch's frequency estimate from the 1,024th
-// sample after the window, unless the branch was held or the timing changed.
+// sample after the window, unless the branch was held or the timing changed
+// before that sample's slot.
 module iqc_window
   import iqc_pkg::*;
 (
@@ -16,6 +17,8 @@ module iqc_window
   input  iqc_cfg_t                  cfg,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic                      cfg_restart,
+  input  logic                      p1_valid,
+  input  logic [1:0]                p1_branch,
   input  logic                      x_valid,
   input  logic [1:0]                x_branch,
   input  logic [BRANCHES-1:0]       hold,
@@ -32,6 +35,7 @@ module iqc_window
   input  logic [1:0]                corr_read_memory,
   input  logic [7:0]                corr_read_address,
   output logic [BRANCHES-1:0][23:0] est,
+  output logic [BRANCHES-1:0][23:0] est_used,
   output logic [BRANCHES-1:0]       first_window,
   output logic [BRANCHES-1:0][7:0]  peak_position,
   output logic [BRANCHES-1:0][15:0] peak_angle,
@@ -567,9 +571,7 @@ module iqc_window
   assign restart_recent = cfg_restart | (since_restart <= 4'(CORR_LATENCY - 1));
 
   // Count to the 1,023rd sample after the window. Its cycles c + 2 and c + 3
-  // work out the new estimate, which is written at the end of c + 3, when
-  // the hold of the next sample is known, and so is in force from that
-  // sample's slot.
+  // work out the new estimate, which then waits for the next sample's slot.
   logic [BRANCHES-1:0]       counting;
   logic [BRANCHES-1:0][9:0]  counted;
   logic [BRANCHES-1:0]       dropped;
@@ -711,13 +713,13 @@ module iqc_window
       f2_branch <= '0;
       f2_step <= '0;
     end else begin
-      f2_valid <= f1_valid & ~cfg_restart & cfg.freq_en;
+      f2_valid <= f1_valid & ~cfg_restart;
       f2_branch <= f1_branch;
       f2_step <= step;
     end
   end
 
-  // c + 3: est = sat_24(est + step), unless the next sample is held
+  // c + 3: sat_24(est + step), dropped if the next sample is held
   logic signed [24:0] moved;
   logic [23:0]        est_next;
   logic               apply;
@@ -735,15 +737,79 @@ module iqc_window
     end
   end
 
+  // The new estimate waits in update_est for the 1,024th sample, which may
+  // come long after the 1,023rd. It is in force from that sample's slot
+  // cycle, for its phase step and its record, and is written to est at the
+  // end of that cycle. A restart in any cycle up to that slot, or FREQ_EN
+  // clear in the slot cycle, drops it. The hold of that sample is already
+  // known in c + 3 and cannot change before its slot. EST and FREQ keep the
+  // old estimate while the update waits.
+  logic [BRANCHES-1:0]       update_pending;
+  logic [BRANCHES-1:0][23:0] update_est;
+  logic [BRANCHES-1:0]       update_now;
+  logic                      pending_enable;
+  logic                      pending_clk;
+
+  for (genvar b = 0; b < BRANCHES; b++) begin : g_update
+    logic apply_here;
+    logic update_clk;
+
+    assign apply_here = apply & (f2_branch == 2'(b));
+    assign update_now[b] = p1_valid & update_pending[b] & ~cfg_restart & cfg.freq_en;
+    assign est_used[b] = update_now[b] ? update_est[b] : est[b];
+
+    iqc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (apply_here),
+      .test_enable (scan_en),
+      .gated_clk   (update_clk)
+    );
+
+    always_ff @(posedge update_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        update_est[b] <= '0;
+      end else begin
+        update_est[b] <= est_next;
+      end
+    end
+  end
+
+  // The slot counter is the P1 branch, so the pending update of the slot's
+  // branch ends in every cycle with a sample.
+  assign pending_enable = apply | cfg_restart | (p1_valid & (update_pending != '0));
+
+  iqc_clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (pending_enable),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_pending <= '0;
+    end else begin
+      for (int b = 0; b < BRANCHES; b++) begin
+        if (cfg_restart) begin
+          update_pending[b] <= 1'b0;
+        end else if (apply && f2_branch == 2'(b)) begin
+          update_pending[b] <= 1'b1;
+        end else if (p1_valid && p1_branch == 2'(b)) begin
+          update_pending[b] <= 1'b0;
+        end
+      end
+    end
+  end
+
   for (genvar b = 0; b < BRANCHES; b++) begin : g_estimate
     logic restore_here;
-    logic apply_here;
+    logic commit_here;
     logic estimate_enable;
     logic estimate_clk;
 
     assign restore_here = restore_valid & (restore_branch == 2'(b));
-    assign apply_here = apply & (f2_branch == 2'(b));
-    assign estimate_enable = restore_here | apply_here;
+    assign commit_here = update_now[b] & (p1_branch == 2'(b));
+    assign estimate_enable = restore_here | commit_here;
 
     iqc_clock_gate u_gate (
       .clk         (clk),
@@ -758,7 +824,7 @@ module iqc_window
       end else if (restore_here) begin
         est[b] <= restore_est;
       end else begin
-        est[b] <= est_next;
+        est[b] <= update_est[b];
       end
     end
   end
