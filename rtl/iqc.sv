@@ -116,7 +116,6 @@ module iqc
     .rst_n             (core_rst_n),
     .pclk              (pclk),
     .apb_rst_n         (apb_rst_n),
-    .test_mode         (test_mode),
     .scan_en           (scan_en),
     .committed         (committed),
     .sram_select       (sram_select),

@@ -5,9 +5,10 @@
 // request, and the core side acts on it when the synchronized request
 // arrives: it captures the configuration, samples a status word or reads an
 // SRAM word, holds the answer and raises the acknowledge. Either reset clears
-// both ends of the handshake, and the APB side then sends the whole committed
-// configuration again before it serves an access. The core side serves
-// nothing after its reset until that reload has come.
+// its own end of the handshake at once and the other end through a
+// synchronizer, as a synchronous clear. The APB side then sends the whole
+// committed configuration again before it serves an access, and the core side
+// serves nothing after either reset until that reload has come.
 module iqc_cdc
   import iqc_pkg::*;
 (
@@ -15,7 +16,6 @@ module iqc_cdc
   input  logic        rst_n,
   input  logic        pclk,
   input  logic        apb_rst_n,
-  input  logic        test_mode,
   input  logic        scan_en,
   // APB side
   input  iqc_cfg_t    committed,
@@ -49,12 +49,10 @@ module iqc_cdc
   localparam logic [1:0] KIND_STATUS = 2'd1;
   localparam logic [1:0] KIND_SRAM = 2'd2;
 
-  // Each reset seen in the other domain, and the handshake resets
+  // Each reset seen in the other domain
   logic core_rst_pclk_n;
   logic core_alive_rst_n;
-  logic apb_rst_clk_n;
-  logic handshake_pclk_rst_n;
-  logic handshake_clk_rst_n;
+  logic apb_alive;
 
   // No scan bypass here: the output only feeds core_alive, and a core reset
   // pulse between two bus clock edges must still be seen there in test mode.
@@ -65,24 +63,13 @@ module iqc_cdc
     .rst_n_out (core_rst_pclk_n)
   );
 
-  iqc_reset_sync u_apb_reset_clk (
-    .clk       (clk),
-    .rst_n_in  (apb_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (apb_rst_clk_n)
-  );
-
   // The core reset reaches the APB side of the handshake only through
   // core_alive, as a synchronous clear. An asynchronous clear there could
   // change access_done while the bus side samples it, and the response and
-  // the register update could then disagree.
-  assign handshake_pclk_rst_n = apb_rst_n;
-  assign handshake_clk_rst_n = rst_n & apb_rst_clk_n;
-
-  // Core reset as a level of the APB side, for the access in flight. The
-  // synchronizer is cleared only while both sides are in reset. An APB reset
-  // alone must not hide a running core from the bus side after its release,
-  // and a core reset alone reaches core_alive through the two flops.
+  // the register update could then disagree. The core_alive synchronizer
+  // is cleared only while both sides are in reset. An APB reset alone must
+  // not hide a running core from the bus side after its release, and a core
+  // reset alone reaches core_alive through the two flops.
   assign core_alive_rst_n = apb_rst_n | core_rst_pclk_n;
 
   iqc_sync u_core_alive (
@@ -90,6 +77,18 @@ module iqc_cdc
     .rst_n (core_alive_rst_n),
     .d     (core_rst_pclk_n),
     .q     (core_alive)
+  );
+
+  // The APB reset reaches the core side of the handshake the same way,
+  // through apb_alive as a synchronous clear. An asynchronous clear there
+  // could meet the capture of a configuration word or the issue of an SRAM
+  // read, and leave the configuration half updated or a read pipeline
+  // waiting for an acknowledge that never comes.
+  iqc_sync u_apb_alive (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (apb_rst_n),
+    .q     (apb_alive)
   );
 
   // Request and acknowledge synchronizers
@@ -100,14 +99,14 @@ module iqc_cdc
 
   iqc_sync u_request_sync (
     .clk   (clk),
-    .rst_n (handshake_clk_rst_n),
+    .rst_n (rst_n),
     .d     (request),
     .q     (request_clk)
   );
 
   iqc_sync u_acknowledge_sync (
     .clk   (pclk),
-    .rst_n (handshake_pclk_rst_n),
+    .rst_n (apb_rst_n),
     .d     (acknowledge),
     .q     (acknowledge_pclk)
   );
@@ -131,8 +130,8 @@ module iqc_cdc
   assign start_reload = reload_pending;
   assign start = core_alive & (send_state == SEND_IDLE) & ~acknowledge_pclk & (reload_pending | access_valid);
 
-  always_ff @(posedge pclk or negedge handshake_pclk_rst_n) begin
-    if (!handshake_pclk_rst_n) begin
+  always_ff @(posedge pclk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
       send_state <= SEND_IDLE;
       reload_pending <= 1'b1;
       serving_access <= 1'b0;
@@ -220,10 +219,15 @@ module iqc_cdc
   logic [63:0]  read_word;
   logic [31:0]  status_word;
 
-  // A request still up from before the core's reset is left unanswered, so
-  // that the core never carries out an access that the bus side ends with an
-  // error. The APB side drops it when it sees the reset and reloads first.
-  assign serve = request_clk & (held_reload | reloaded);
+  // A request still up from before a reset of either side is left
+  // unanswered, so that the core never carries out an access that the bus
+  // side ends with an error. The APB side drops it when it sees the reset
+  // and reloads first. The core side serves nothing while apb_alive is low.
+  // Outside test mode the synchronized APB reset stays low for more than a
+  // pclk period, three clk cycles, so the request synchronizer has seen the
+  // dropped request fall before the clear ends. The reload's request rises
+  // a pclk period after the release and reaches this side after apb_alive.
+  assign serve = request_clk & apb_alive & (held_reload | reloaded);
   assign capture = (serve_state == SERVE_IDLE) & serve & (held_kind == KIND_CONFIG);
   assign sample_status = (serve_state == SERVE_IDLE) & serve & (held_kind == KIND_STATUS);
   assign read_done = (serve_state == SERVE_READ) & (held_select[10] ? hist_answered : corr_read_ack);
@@ -244,8 +248,8 @@ module iqc_cdc
     .gated_clk   (read_clk)
   );
 
-  always_ff @(posedge read_clk or negedge handshake_clk_rst_n) begin
-    if (!handshake_clk_rst_n) begin
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
       corr_read_memory <= '0;
       hist_read_address <= '0;
     end else begin
@@ -254,8 +258,17 @@ module iqc_cdc
     end
   end
 
-  always_ff @(posedge clk or negedge handshake_clk_rst_n) begin
-    if (!handshake_clk_rst_n) begin
+  // An APB reset drops the access at this end too. A read that the window or
+  // the logger has already issued still ends there, within three cycles,
+  // and its acknowledge is not looked at.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      serve_state <= SERVE_IDLE;
+      acknowledge <= 1'b0;
+      corr_read_req <= 1'b0;
+      hist_read_req <= 1'b0;
+      hist_answered <= 1'b0;
+    end else if (!apb_alive) begin
       serve_state <= SERVE_IDLE;
       acknowledge <= 1'b0;
       corr_read_req <= 1'b0;
@@ -338,8 +351,10 @@ module iqc_cdc
     end
   end
 
-  always_ff @(posedge clk or negedge handshake_clk_rst_n) begin
-    if (!handshake_clk_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reloaded <= 1'b0;
+    end else if (!apb_alive) begin
       reloaded <= 1'b0;
     end else if (capture & held_reload) begin
       reloaded <= 1'b1;
