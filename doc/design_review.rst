@@ -68,9 +68,10 @@ in :doc:`verification`. Runs named ``runs/NAME`` are layout runs recorded in
        reset, and after an odd number reloaded. An APB read in flight during
        ``rst_n`` completed with a stale value or ran after the reset.
      - high
-     - Each domain's reset is synchronized into the other and the handshake
-       is reset as a unit. An access in flight ends with ``apb_slverr``, and
-       the core asks for the whole configuration after its reset.
+     - Each domain's reset is synchronized into the other, and either reset
+       clears both ends of the handshake. An access in flight ends with
+       ``apb_slverr``, and the core asks for the whole configuration after
+       its reset.
      - ``+test=apb_resets``, ``+test=core_reset``
    * - DR5
      - After ``rst_n`` the power estimate is zero, so a fade is flagged at
@@ -164,11 +165,14 @@ in :doc:`verification`. Runs named ``runs/NAME`` are layout runs recorded in
      - ``+test=fade``
    * - DR17
      - ``presetn`` asserted just before the core captures a configuration
-       word changes some source bits at once, so the core can take a mix of
-       old and reset bits.
+       word changes some source bits, or the core's capture enable, at once,
+       so the core can take a mix of old and new bits.
      - medium
      - The crossing data is held in ``pclk`` registers without reset, loaded
-       only while the handshake is idle.
+       only while the handshake is idle. The APB reset reaches the core side
+       of the handshake only through the synchronized ``apb_alive``, as a
+       synchronous clear, so no ``clk`` register is cleared by ``presetn``
+       and the capture changes only on ``clk`` edges.
      - ``+test=apb_resets``, and the crossing check of sign-off
    * - DR18
      - A write of ``GUARD`` that ended with ``apb_slverr`` because of a core

@@ -236,11 +236,14 @@ APB reset (``presetn`` alone)
   Every ``pclk`` register returns to its reset value, so the committed
   configuration takes the defaults. While ``presetn`` is low ``apb_ready``
   is low and no transfer is accepted. An access in flight when ``presetn``
-  falls is abandoned and never carried out. After the release the APB side
-  sends the whole (default) configuration to the core, so the core's copy
-  again equals what APB reads return. Accesses that need the core wait until
-  that transfer is done. The core keeps running throughout, and its status
-  is kept.
+  falls is abandoned. It does not end, and no APB register takes its value.
+  The core sees the reset one to three ``clk`` cycles after ``presetn``
+  falls and may capture an abandoned configuration write until then. After
+  the release the APB side sends the whole (default) configuration to the
+  core, so the core's copy again equals what APB reads return. Accesses that
+  need the core wait until that transfer is done and then end with OKAY,
+  from the first ``pclk`` cycle after the release on. The core keeps running
+  throughout, and its status is kept.
 
 Both resets
   Both sides start from their reset values, and the core runs on the
@@ -436,6 +439,10 @@ Where requests meet
    * - Restore against a tap update
      - The branch is held from the fade on, so no tap update is in flight.
        The restored state is in force from the first sample after the hold.
+   * - APB read of ``EST`` or ``FREQ`` while a frequency update waits for
+       the 1,024th sample
+     - The old estimate, however long the branch pauses. The new one is
+       read from the cycle after that sample's slot cycle.
    * - Tracker word during a fade
      - Integrated as usual, since the tracker is common to the branches. The
        held branch's ``f`` follows it, while its ``est`` stays frozen.

@@ -308,12 +308,15 @@ angle units):
 
 The difference is wrapped to half a turn before it is scaled, so an offset
 near half a carrier spacing moves ``est`` smoothly across it, and ``est`` may
-go beyond half a spacing. The new ``est`` is in force from the 1,024th valid
-sample of the branch after the window's last position, gap samples
-included, so that sample already uses it. The update is dropped
-if the branch is held at that sample or was held since the window ended, or
-if a timing change or core reset came in between. The search and the CORDIC
-take at most 1,100 cycles, and 1,024 samples take at least 4,096.
+go beyond half a spacing. The new ``est`` is in force from the slot cycle of
+the 1,024th valid sample of the branch after the window's last position, gap
+samples included, so that sample already uses it for its phase step and its
+history record. The branch may pause for any time before that sample. The
+update is dropped if the branch is held at that sample or was held since the
+window ended, if a timing change is in force by that slot cycle or a core
+reset came before it, or if ``FREQ_EN`` is clear in that slot cycle. The
+search and the CORDIC take at most 1,100 cycles, and 1,024 samples take at
+least 4,096.
 
 Fade detection
 --------------
@@ -330,7 +333,9 @@ estimate has settled before it can flag a fade. With ``FADE_EN`` set and the
 detector armed, a sample that leaves ``amp < FADE_LOW`` starts a fade, and in
 a fade a sample that leaves ``amp >= FADE_HIGH`` ends it. The fade state
 decided at sample ``n`` is in force from sample ``n + 1``. The detector is
-armed from the sample with index ``2**(AMP_SHIFT + 2)`` (counting from 0). A
+armed from the sample with index ``2**(AMP_SHIFT + 2)`` (counting from 0).
+``STATUS`` bit 2 counts the same samples, so it reads 1 once sample
+``2**(AMP_SHIFT + 2) - 1`` has passed, when the next sample is armed. A
 fade may start again during the 8 samples of the restore hold. The branch then
 stays held, the pending restore is dropped, and only the restore at the end of
 the later fade is carried out, from the same write pointer, since nothing was
@@ -508,15 +513,23 @@ ends without error. Status and SRAM reads go the other way on the same
 handshake. The held vector is loaded only while the handshake is idle and has
 no reset, so an APB reset cannot change it while the core captures it. Each
 domain has a reset synchronizer with asynchronous assertion and synchronized
-release, and each domain's reset is synchronized into the other. An APB reset
-clears both ends of the handshake at once. A core reset clears the core end at
-once and the bus end one or two ``pclk`` cycles later, synchronously, through
-the synchronized ``core_alive``, so that the bus side always decides an
-access's response and register update from registers that change only on its
-own clock edge. Until the bus end has reloaded the configuration, the core end
-answers no request (DR19). The APB outputs come from ``pclk`` registers, and
-the address is decoded in the setup phase. :doc:`interface` gives the
-resulting rules.
+release. Either reset clears its own end of the handshake at once and the
+other end one or two cycles of the other clock later, synchronously, through
+a two-flop synchronizer: a core reset reaches the bus end as ``core_alive``,
+and an APB reset reaches the core end as ``apb_alive``. So each end decides
+from registers that change only on its own clock edge. On the bus side an
+access's response and its register update always agree (DR19). On the core
+side no asynchronous clear can meet the capture of a configuration word or
+the issue of an SRAM read, so the configuration is never half updated and no
+read pipeline waits for an acknowledge that never comes (DR17). The
+``core_alive`` synchronizer is cleared only while both sides are in reset,
+so after an APB reset alone the bus side sees the running core from its first
+cycle. The synchronized APB reset stays low for more than one ``pclk``
+period (three ``clk`` cycles), so the core end has seen a dropped request
+fall before its clear ends and never takes it for a new one. Until the bus end has
+reloaded the configuration, the core end answers no request (DR19). The APB
+outputs come from ``pclk`` registers, and the address is decoded in the
+setup phase. :doc:`interface` gives the resulting rules.
 
 Scan uses eight chains, each clocked by one domain. In ``shift`` mode
 ``test_mode`` bypasses both reset synchronizers and ``scan_en`` opens every

@@ -122,8 +122,13 @@ reason = "APB reset pin, asserted asynchronously and released through two flops"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_apb_reset.second", "u_core_reset.second"]
-reason = "each domain's synchronized reset enters the other domain through a reset synchronizer of its own"
+from = ["u_core_reset.second"]
+reason = "the synchronized core reset enters the pclk domain through a reset synchronizer of its own, u_cdc.u_core_reset_pclk, which reaches the bus side of the handshake only through the core_alive synchronizer, as a synchronous clear"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_reset.second"]
+reason = "the synchronized APB reset enters the clk domain as data through two flops, u_cdc.u_apb_alive, which clear the core side of the handshake synchronously; no clk register takes it as an asynchronous reset"
 
 # The slave takes an access in its first selected cycle, which the protocol
 # makes the setup phase, so the enable adds nothing it needs
