@@ -425,6 +425,8 @@ module iqc_tb;
   real gen_gain [4];
   int gen_pos [4];
   int gen_count [4];
+  // the generator stops by itself once a branch has sent this many (-1: never)
+  int gen_stop [4];
   int gen_cycle [4];
   // gain steps at exact sample counts, for fades of a few samples
   int gen_step_sample [4][$];
@@ -505,7 +507,7 @@ module iqc_tb;
 
   function automatic void gen_drive(int cycle);
     for (int b = 0; b < 4; b++) begin
-      if (gen_on[b] && (cycle % 4) == gen_phase_arrival[b]) begin
+      if (gen_on[b] && (cycle % 4) == gen_phase_arrival[b] && gen_count[b] != gen_stop[b]) begin
         logic [11:0] value_i;
         logic [11:0] value_q;
         gen_sample(b, value_i, value_q);
@@ -955,6 +957,7 @@ module iqc_tb;
     gen_pos[b] = 0;
     gen_turn[b] = 0.0;
     gen_count[b] = 0;
+    gen_stop[b] = -1;
     gen_step_sample[b].delete();
     gen_step_gain[b].delete();
     power_sum[b] = 0.0;
@@ -1173,6 +1176,7 @@ module iqc_tb;
     apb_expect(12'h108, 0, "no missing answer");
     apb_expect(12'h050, 0, "no unasked answer");
     restart_between_samples();
+    window_beyond_period();
   endtask
 
   // frequency loop: 0.2, 0.49 then 0.51, -0.35 with tracker words, 0.2 with noise
@@ -1247,6 +1251,7 @@ module iqc_tb;
                        status, symbols));
       end
     end
+    update_dropped_by_timing_change();
   endtask
 
   // fades of exact length on the generated branches
@@ -1373,6 +1378,7 @@ module iqc_tb;
 
   task automatic run_fade();
     real offsets [4] = '{0.15, -0.22, 0.33, 0.06};
+    int amp_shifts [3] = '{0, 4, 11};
     logic [31:0] data;
     int frozen;
     int est_before [$];
@@ -1435,6 +1441,9 @@ module iqc_tb;
     apb_read(12'h180, data);
     overlap_restore(6, data[21:16] + 1, "RESTORE_DIST beyond the records");
     fade_setting_capture();
+    foreach (amp_shifts[i]) begin
+      fade_arming(amp_shifts[i]);
+    end
   endtask
 
   task automatic run_window_first();
@@ -1715,6 +1724,8 @@ module iqc_tb;
     wait_cycles(4);
     apb_expect(12'h04C, 32'd250, "TRK_INT with TRK_EN clear");
     apb_expect(12'h110, 32'd250, "FREQ0 with the tracker integral");
+    core_access_after_apb_reset();
+    apb_reset_in_handshake();
 
     // With test_mode the reset pin reaches every register at once, so a
     // pulse between two clock edges removes a request whose answer is due.
@@ -2332,6 +2343,307 @@ module iqc_tb;
     fade_write_at_slots(32'(1000 | 2000 << 16), 3000, 1'b1, "FADE_HIGH from 4000 to 2000");
   endtask
 
+  // ------------------------------------------------------------------
+  // WINDOW at L or above (guard_change)
+  // Such a window position is never reached, so there is no clear and no
+  // window: first-window mode stays, and PEAK and EST keep their reset
+  // value of zero. Taken modulo L, WINDOW = L would end a window at sample
+  // 2 L + 255 after the restart and 131,071 one at L + 382, so each check
+  // comes after that window and its search.
+  task automatic window_beyond_period();
+    int windows [2] = '{2112, 131071};
+    int samples [2] = '{4800, 2800};
+    logic [31:0] data;
+    logic [31:0] trk;
+    int start;
+    source = 0;
+    for (int b = 0; b < 4; b++) gen_on[b] = 1'b0;
+    core_reset_pulse(4);
+    apb_write_ok(12'h008, CTRL_DEFAULT);
+    apb_write_ok(12'h010, 32'd64);
+    for (int b = 0; b < 4; b++) begin
+      apb_write_ok(12'h030 + 4 * b, 32'(300 * (b + 1)));
+    end
+    memory_g = 64;
+    gen_g = 64;
+    for (int b = 0; b < 4; b++) begin
+      gen_setup(b, 300.0, 0.05 * (b + 1), 0.0, 0.0, 0.0, 5.0);
+    end
+
+    for (int i = 0; i < 2; i++) begin
+      string what;
+      what = $sformatf("WINDOW %0d at or above L = 2112", windows[i]);
+      apb_write_ok(12'h014, windows[i]);
+      if (i == 0) gen_start(4'hF);
+      start = gen_count[0];
+      gen_wait(0, start + samples[i]);
+      apb_read(12'h04C, trk);
+      for (int b = 0; b < 4; b++) begin
+        apb_read(12'h100 + 12'h080 * b, data);
+        if (!data[3]) fail($sformatf("%s: branch %0d status %08h, expected first-window mode kept, as no window is run",
+                                     what, b, data));
+        apb_read(12'h11C + 12'h080 * b, data);
+        if (data !== 32'h0) fail($sformatf("%s: branch %0d PEAK %08h, expected 0 with no window", what, b, data));
+        apb_read(12'h10C + 12'h080 * b, data);
+        if (data !== 32'h0) fail($sformatf("%s: branch %0d EST %08h, expected 0 with no window", what, b, data));
+        apb_read(12'h110 + 12'h080 * b, data);
+        if (data[23:0] !== 24'(300 * (b + 1) + trk)) begin
+          fail($sformatf("%s: branch %0d FREQ %06h, expected BASE_FREQ + TRK_INT %06h", what, b, data[23:0],
+                         24'(300 * (b + 1) + trk)));
+        end
+      end
+    end
+    for (int b = 0; b < 4; b++) gen_on[b] = 1'b0;
+    source = 0;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Timing change just before the 1,024th sample (freq_loop)
+  // With GUARD 41 and WINDOW 40 the clear falls on the last sample of the
+  // first symbol, so the first window is eligible, and its last position is
+  // sample L + 295 = 2384. Branches 0 and 2 then send the 1,023 samples
+  // that follow it and stop, branches 1 and 3 stop one sample earlier. A
+  // WINDOW write in the pause is a timing change, which drops the pending
+  // update of every branch, so est stays 0 when the samples resume.
+  task automatic update_dropped_by_timing_change();
+    real offsets [4] = '{0.2, 0.4, 0.6, 0.8};
+    int last_position;
+    int update [4];
+    logic [31:0] data;
+    logic [31:0] trk;
+    last_position = 2048 + 41 + 40 + 255;
+    source = 0;
+    for (int b = 0; b < 4; b++) gen_on[b] = 1'b0;
+    core_reset_pulse(4);
+    apb_write_ok(12'h008, CTRL_DEFAULT);
+    apb_write_ok(12'h00C, 32'd11);
+    apb_write_ok(12'h010, 32'd41);
+    apb_write_ok(12'h014, 32'd40);
+    apb_write_ok(12'h020, 32'h0208_0C0A);
+    memory_n = 2048;
+    memory_g = 41;
+    gen_n = 2048;
+    gen_g = 41;
+    for (int b = 0; b < 4; b++) begin
+      gen_setup(b, 800.0, offsets[b], 0.0, 0.0, 0.0, 5.0);
+      gen_stop[b] = last_position + (b % 2 == 0 ? 1024 : 1023);
+    end
+    gen_start(4'hF);
+    for (int b = 0; b < 4; b++) gen_wait(b, gen_stop[b]);
+    wait_cycles(20);
+
+    // the window is complete and searched, and its update is pending
+    for (int b = 0; b < 4; b++) begin
+      int angle;
+      apb_read(12'h100 + 12'h080 * b, data);
+      if (data[3] || data[1:0] != 2'b00) begin
+        fail($sformatf("branch %0d status %08h after its first window, expected a complete window and no hold", b,
+                       data));
+      end
+      apb_read(12'h11C + 12'h080 * b, data);
+      angle = $signed(data[31:16]);
+      update[b] = angle >= 0 ? (angle + 4) >>> 3 : -((4 - angle) >>> 3);
+      if (update[b] == 0) fail($sformatf("branch %0d PEAK %08h gives no update to drop", b, data));
+      apb_expect(12'h10C + 12'h080 * b, 32'h0,
+                 $sformatf("EST of branch %0d after %0d samples of the window's 1,024", b, gen_count[b] - 1 - last_position));
+    end
+
+    apb_write_ok(12'h014, 32'd39);
+    for (int b = 0; b < 4; b++) begin
+      apb_read(12'h100 + 12'h080 * b, data);
+      if (!data[3]) fail($sformatf("branch %0d status %08h, expected first-window mode after the WINDOW write", b, data));
+    end
+
+    // the 1,024th sample and 15 more
+    for (int b = 0; b < 4; b++) gen_stop[b] = gen_count[b] + 16;
+    for (int b = 0; b < 4; b++) gen_wait(b, gen_stop[b]);
+    wait_cycles(20);
+    apb_read(12'h04C, trk);
+    for (int b = 0; b < 4; b++) begin
+      logic [31:0] base;
+      apb_read(12'h10C + 12'h080 * b, data);
+      if (data !== 32'h0) begin
+        fail($sformatf("branch %0d EST %08h after a timing change before its 1,024th sample (stopped after %0d), %s",
+                       b, data, gen_stop[b] - 17 - last_position, "expected the update to be dropped and est 0"));
+      end
+      apb_read(12'h030 + 4 * b, base);
+      apb_read(12'h110 + 12'h080 * b, data);
+      if (data[23:0] !== 24'(base + trk)) begin
+        fail($sformatf("branch %0d FREQ %06h after a dropped update, expected BASE_FREQ + TRK_INT %06h", b,
+                       data[23:0], 24'(base + trk)));
+      end
+    end
+    $display("freq_loop: updates %0d %0d %0d %0d dropped by a WINDOW write after 1,023, 1,022, 1,023 and 1,022 samples",
+             update[0], update[1], update[2], update[3]);
+    for (int b = 0; b < 4; b++) gen_on[b] = 1'b0;
+    source = 0;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Arming of the fade detector (fade)
+  // With FADE_LOW at 65,535 every armed sample starts a fade. Sample
+  // 2**(AMP_SHIFT + 2), counted from 0, is the first armed one, and the
+  // fade that it starts holds the branch from the next sample on, so that
+  // sample still adapts the taps and the one after it does not.
+  task automatic fade_arming(int shift);
+    logic [3:0][63:0] taps_armed;
+    logic [3:0][63:0] taps_started;
+    logic [3:0][63:0] taps_held;
+    int arming;
+    source = 0;
+    for (int b = 0; b < 4; b++) gen_on[b] = 1'b0;
+    apb_write_ok(12'h008, 32'h7F);
+    apb_write_ok(12'h024, 32'(4 | shift << 8 | 4 << 16));
+    apb_write_ok(12'h028, 32'hFFFF_FFFF);
+    core_reset_pulse(4);
+    arming = 1 << (shift + 2);
+
+    fade_arming_samples(0, arming - 1, 1'b0);
+    fade_arming_status(3'b000, shift, arming - 1);
+    fade_arming_samples(arming - 1, 1, 1'b1);
+    fade_arming_status(3'b100, shift, arming);
+    adapt_read_taps(taps_armed);
+    fade_arming_samples(arming, 1, 1'b1);
+    fade_arming_status(3'b111, shift, arming + 1);
+    adapt_read_taps(taps_started);
+    fade_arming_samples(arming + 1, 1, 1'b1);
+    adapt_read_taps(taps_held);
+    for (int b = 0; b < 4; b++) begin
+      if (taps_started[b] === taps_armed[b]) begin
+        fail($sformatf("AMP_SHIFT %0d: branch %0d kept taps and moment %016h in sample %0d, %s", shift, b,
+                       taps_armed[b], arming, "which starts the fade and is not held yet"));
+      end
+      if (taps_held[b] !== taps_started[b]) begin
+        fail($sformatf("AMP_SHIFT %0d: branch %0d taps and moment moved from %016h to %016h in sample %0d, %s", shift,
+                       b, taps_started[b], taps_held[b], arming + 1, "held by the fade of the sample before"));
+      end
+    end
+  endtask
+
+  // Samples first to first + count - 1 of every branch, then a pause. After
+  // thousands of samples the DC estimate has taken most of the small ones,
+  // which then leave the taps where they are, so the samples around the
+  // arming stand far from it and move w I by 300 or more.
+  task automatic fade_arming_samples(int first, int count, bit big_step);
+    int slot;
+    slot = slot_at(cycle_now() + 8, 0);
+    for (int n = 0; n < count; n++) begin
+      for (int b = 0; b < 4; b++) begin
+        if (big_step) begin
+          plan_sample(slot + 4 * n + b, 12'(1500 + 16 * b), 12'(-300));
+        end else begin
+          plan_sample(slot + 4 * n + b, 12'(200 + 37 * ((first + n) % 11)), 12'(-150 - 23 * ((first + n + b) % 7)));
+        end
+      end
+    end
+    wait_cycle(slot + 4 * count + 20);
+  endtask
+
+  task automatic fade_arming_status(logic [2:0] expected, int shift, int samples);
+    logic [31:0] data;
+    for (int b = 0; b < 4; b++) begin
+      apb_read(12'h100 + 12'h080 * b, data);
+      if (data[2:0] !== expected) begin
+        fail($sformatf("AMP_SHIFT %0d: branch %0d status %08h after %0d samples, expected armed %b, fade %b, held %b %s %0d",
+                       shift, b, data, samples, expected[2], expected[1], expected[0],
+                       "with the detector armed from sample", 1 << (shift + 2)));
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Core accesses right after an APB reset (apb_resets)
+  // The core keeps running through presetn, so an access that needs it
+  // waits for the reload of the defaults and ends with OKAY, also when its
+  // setup phase is in the first, second or third bus cycle after the
+  // release. The idle core's words are read first.
+  task automatic core_access_after_apb_reset();
+    logic [11:0] addresses [5] = '{12'h100, 12'h184, 12'h21C, 12'h04C, 12'h03C};
+    string names [5] = '{"STATUS0 read", "OVERRUNS1 read", "PEAK2 read", "TRK_INT read", "BASE_FREQ3 write"};
+    logic [31:0] expected [4];
+    logic [31:0] est;
+    logic [31:0] trk;
+    logic [31:0] data;
+    bit error;
+    for (int k = 0; k < 4; k++) apb_read(addresses[k], expected[k]);
+    apb_read(12'h28C, est);
+    trk = expected[3];
+    if (trk == 32'h0) fail("TRK_INT zero before the accesses after presetn");
+
+    for (int delay = 0; delay < 3; delay++) begin
+      for (int k = 0; k < 5; k++) begin
+        string what;
+        string release_edge;
+        int low;
+        bit late;
+        logic [31:0] base;
+        low = 1 + (3 * delay + k) % 5;
+        late = k % 2 == 1;
+        base = 32'h0000_1230 + 32'(16 * delay);
+        release_edge = "on a falling edge";
+        if (late) release_edge = "1 ns after a rising edge";
+        what = $sformatf("%s with its setup phase in bus cycle %0d after presetn (low %0d cycles, released %s)",
+                         names[k], delay + 1, low, release_edge);
+        @(negedge pclk);
+        presetn = 1'b0;
+        repeat (low) @(negedge pclk);
+        if (late) begin
+          @(posedge pclk);
+          #1.0;
+          presetn = 1'b1;
+          @(negedge pclk);
+        end else begin
+          presetn = 1'b1;
+        end
+        repeat (delay) @(negedge pclk);
+        apb_transfer(k == 4, addresses[k], base, data, error, 1'b1);
+        if (error) begin
+          fail($sformatf("%s ended with slverr, but the core runs and the access must wait for the reload", what));
+        end else if (k < 4 && data !== expected[k]) begin
+          fail($sformatf("%s gave %08h, expected the core's word %08h", what, data, expected[k]));
+        end
+        if (k == 4) begin
+          apb_expect(12'h03C, base, what);
+          apb_expect(12'h290, 32'(sext(32'(24'(base + est + trk)), 24)), {what, ", FREQ3"});
+        end
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // presetn while the core end of the handshake serves an access (apb_resets)
+  // A status read and a correlation SRAM read are cut by presetn 2 to 17
+  // clk cycles after their setup phase, 2 ns after a clk edge. The
+  // handshake check bound into the crossing sees whether the core end
+  // changes between clk edges, and the next access must end.
+  task automatic apb_reset_in_handshake();
+    logic [31:0] data;
+    bit error;
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int delay = 2; delay < 18; delay++) begin
+        string what;
+        string name;
+        name = "TRK_INT read";
+        if (kind == 1) name = "SRAM_LO read";
+        what = $sformatf("%s cut by presetn %0d clk cycles after its setup phase", name, delay);
+        fork
+          apb_transfer(1'b0, kind ? 12'h044 : 12'h04C, 32'h0, data, error);
+          begin
+            @(posedge apb_sel);
+            repeat (delay) @(posedge clk);
+            #2.0;
+            presetn = 1'b0;
+            repeat (2) @(negedge pclk);
+            presetn = 1'b1;
+          end
+        join
+        apb_expect(12'h04C, 32'd250, {"TRK_INT after a ", what});
+        apb_transfer(1'b0, 12'h044, 32'h0, data, error);
+        if (error) fail({"SRAM_LO after a ", what, " ended with slverr"});
+      end
+    end
+  endtask
+
   `include "iqc_sizes.svh"
 
   // ------------------------------------------------------------------
@@ -2342,6 +2654,7 @@ module iqc_tb;
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     for (int b = 0; b < 4; b++) begin
       gen_on[b] = 1'b0;
+      gen_stop[b] = -1;
       overruns_seen[b] = 0;
       samples_out[b] = 0;
       accepted[b] = 0;
@@ -2399,3 +2712,112 @@ module iqc_tb;
   end
 
 endmodule
+
+// Core end of the APB handshake, bound into the crossing
+//
+// These registers feed clk registers that only rst_n resets, so they may
+// change only at a rising clk edge or while rst_n is low. A change between
+// clk edges, as an asynchronous clear from presetn gives, could be seen by
+// two of those registers at different times. The check fails the run
+// through the testbench's own failure path. The flat netlists hold no
+// iqc_cdc, so there the bind makes no instance.
+module iqc_tb_handshake_check #(
+  parameter int CFG_BITS = 1
+) (
+  input logic                clk,
+  input logic                rst_n,
+  input logic                apb_rst_n,
+  input logic [1:0]          serve_state,
+  input logic                acknowledge,
+  input logic                request_first,
+  input logic                request_clk,
+  input logic                corr_read_req,
+  input logic                hist_read_req,
+  input logic                hist_answered,
+  input logic [1:0]          corr_read_memory,
+  input logic [7:0]          read_address,
+  input logic                reloaded,
+  input logic                capture,
+  input logic                cfg_restart,
+  input logic                cfg_captured,
+  input logic [CFG_BITS-1:0] cfg
+);
+
+  localparam int STATE_BITS = CFG_BITS + 22;
+
+  realtime clk_edge = -1.0;
+  bit reset_seen = 1'b0;
+  logic [STATE_BITS-1:0] state;
+  logic [STATE_BITS-1:0] last_state;
+
+  assign state = {serve_state, acknowledge, request_first, request_clk, corr_read_req, hist_read_req, hist_answered,
+                  corr_read_memory, read_address, reloaded, capture, cfg_restart, cfg_captured, cfg};
+
+  always @(posedge clk) begin
+    clk_edge = $realtime;
+  end
+
+  always @(negedge rst_n) begin
+    reset_seen = 1'b1;
+  end
+
+  // names of the fields of state that differ, from the top
+  function automatic string changed_names(logic [STATE_BITS-1:0] difference);
+    string names [14] = '{"serve_state", "acknowledge", "request (first flop)", "request", "corr_read_req",
+                          "hist_read_req", "hist_answered", "corr_read_memory", "read address", "reloaded", "capture",
+                          "cfg_restart", "cfg_captured", "cfg"};
+    int widths [14] = '{2, 1, 1, 1, 1, 1, 1, 2, 8, 1, 1, 1, 1, CFG_BITS};
+    string result;
+    int top;
+    result = "";
+    top = STATE_BITS - 1;
+    for (int i = 0; i < 14; i++) begin
+      logic [STATE_BITS-1:0] field;
+      field = difference >> (top - widths[i] + 1);
+      field &= ({STATE_BITS{1'b1}} >> (STATE_BITS - widths[i]));
+      if (field != '0) result = result == "" ? names[i] : {result, ", ", names[i]};
+      top -= widths[i];
+    end
+    return result;
+  endfunction
+
+  // Nothing is judged before the first core reset has acted.
+  always @(state) begin
+    if (reset_seen && rst_n === 1'b1 && $realtime != clk_edge) begin
+      iqc_tb.fail($sformatf("core end of the APB handshake changed between clk edges, %0.3f ns after one: %s",
+                            $realtime - clk_edge, changed_names(last_state ^ state)));
+    end
+    last_state = state;
+  end
+
+  // what the core end was doing when presetn fell
+  always @(negedge apb_rst_n) begin
+    if (reset_seen && rst_n === 1'b1) begin
+      $display("handshake check: presetn falls %0.3f ns after a clk edge, serve state %0d, acknowledge %b, %s %b",
+               $realtime - clk_edge, serve_state, acknowledge, "reloaded", reloaded);
+    end
+  end
+
+endmodule
+
+bind iqc_cdc iqc_tb_handshake_check #(
+  .CFG_BITS($bits(cfg))
+) u_handshake_check (
+  .clk              (clk),
+  .rst_n            (rst_n),
+  .apb_rst_n        (apb_rst_n),
+  .serve_state      (serve_state),
+  .acknowledge      (acknowledge),
+  .request_first    (u_request_sync.first),
+  .request_clk      (request_clk),
+  .corr_read_req    (corr_read_req),
+  .hist_read_req    (hist_read_req),
+  .hist_answered    (hist_answered),
+  .corr_read_memory (corr_read_memory),
+  .read_address     (hist_read_address),
+  .reloaded         (reloaded),
+  .capture          (capture),
+  .cfg_restart      (cfg_restart),
+  .cfg_captured     (cfg_captured),
+  .cfg              (cfg)
+);
