@@ -19,24 +19,29 @@ set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 clock_tree_synthesis -sink_clustering_size 8 -apply_ndr none {*}$cts_options
 set ::clock_tree_built 1
 
-# One buffer at each clock port
-# The tree builder may hang several buffers and gates on a port's net. Their
-# pins then set the edge at the port, which the hand-off model turns into
-# slower clock arcs than the netlist has (pclk of release 3.0: 20 to 30 ps on
-# every bus output), so a port that drives more than one cell gets a buffer.
+# One buffer at each clock port, at the pin
+# The tree builder may hang several buffers and gates on a port's net, or
+# put the tree's root hundreds of um from the pin. The pins then set the edge
+# at the port, which the hand-off model turns into other clock arcs than the
+# netlist has (pclk of release 3.0: 20 to 30 ps on every bus output), so
+# every clock port drives one buffer next to its pin.
+set core [[ord::get_db_block] getCoreArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 foreach port {clk pclk} {
     set net [[ord::get_db_block] findNet $port]
-    if {[llength [$net getITerms]] > 1} {
-        set loads [llength [$net getITerms]]
-        insert_buffer -buffer_cell $clock_port_buffer -net $port -buffer_name ${port}_port -net_name ${port}_port
-        set buffer [[lindex [$net getITerms] 0] getInst]
-        foreach iterm [$buffer getITerms] {
-            if {[$iterm isOutputSignal]} {
-                [$iterm getNet] setSigType CLOCK
-            }
+    set loads [llength [$net getITerms]]
+    set pin [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
+    insert_buffer -buffer_cell $clock_port_buffer -net $port -location [list $x $y] \
+        -buffer_name ${port}_port -net_name ${port}_port
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm isOutputSignal]} {
+            [$iterm getNet] setSigType CLOCK
         }
-        puts "cts: $port drives [$buffer getName] alone, which drives its $loads cells"
     }
+    puts "cts: $port drives [$buffer getName] alone, which drives its $loads cells"
 }
 detailed_placement
 
