@@ -79,8 +79,8 @@ routes, and its reroutes after detailed routing.
    * - the same without the Metal5 adjustment
      - 0 / 3 to 21
 
-The netlist with the five mends of the RTL (commit ``eca79f2`` on that
-branch, 654,416 um2 of cells, 46.46% at the start) gave on the same flow no
+The netlist with the five mends of the RTL (commits ``c19fbf8`` to
+``822aa97``, 654,416 um2 of cells, 46.46% at the start) gave on the same flow no
 edge over capacity at the trial route and at the routing stage's global
 routes, but five after the repair on extracted wires that followed
 detailed routing. That repair changed four nets and rerouted them in three
