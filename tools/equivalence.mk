@@ -65,9 +65,9 @@ EQ_UNIT_RUN = tools/eqcheck/unit.sh
 # and the rule would otherwise stop at every reader of a gate enable.
 #
 # replace where registers cannot pair by name. In iqc_nco synthesis drops
-# two constant register bits that the reference keeps, and in iqc_cdc the
-# handshake clear is rst_n AND a synchronizer, which the paired claim
-# refuses; both hold at c4c64c2 against itself too. iqc_gi_corr and
+# two constant register bits that the reference keeps, and in iqc_cdc of
+# releases 2.0 to 3.0 the handshake clear was rst_n AND a synchronizer, which
+# the paired claim refuses; both hold at c4c64c2 against itself too. iqc_gi_corr and
 # iqc_derotator have rebuilt wait storage, and iqc_window new capture
 # registers.
 EQ_UNITS_CHANGED = iqc_dc iqc_cdc iqc_nco iqc_wlc iqc_logger iqc_window iqc_derotator iqc_gi_corr

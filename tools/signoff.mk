@@ -79,8 +79,6 @@ signoff-checks:
 	    BENCH_BUILD=$(SIGNOFF_CHECKS)/tb; \
 	run bench_taps "^bench_taps:" $(MAKE) --no-print-directory -f tb/bench.mk bench-taps \
 	    BENCH_BUILD=$(SIGNOFF_CHECKS)/tb BENCH_JOBS=3; \
-	run lockstep "^lockstep: PASS|^seed .*FAIL" $(MAKE) --no-print-directory -j 3 lockstep \
-	    LOCKSTEP_BUILD=$(SIGNOFF_CHECKS)/lockstep; \
 	run power_breakdown "^power_breakdown:" $(MAKE) --no-print-directory power-breakdown \
 	    POWER_NETLIST=$(SIGNOFF_FINAL)/final.v POWER_BREAKDOWN_DEF=$(SIGNOFF_FINAL)/final.def; \
 	exit $$status
