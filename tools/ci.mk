@@ -5,7 +5,7 @@ CI_BUILD = build/ci
 CI_FLOW = $(CI_BUILD)/flow
 CI_CONFIG ?= signoff/iqc.toml
 CI_JOBS ?= 4
-CI_STEPS = function flow place-check equivalence early floorplan scan-shift
+CI_STEPS = function handshake flow place-check equivalence early floorplan scan-shift
 
 .PHONY: check $(addprefix ci-,$(CI_STEPS))
 
@@ -30,6 +30,9 @@ check:
 
 ci-function:
 	signoff run $(CI_CONFIG) -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/function
+
+ci-handshake:
+	$(MAKE) --no-print-directory -f tools/sim.mk sim-handshake BENCH_BUILD=$(CI_BUILD)/handshake
 
 ci-flow:
 	$(MAKE) --no-print-directory synth floorplan place FLOW_BUILD=$(CI_FLOW)
