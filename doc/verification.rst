@@ -65,6 +65,8 @@ clock. It contains these parts:
   every sample.
 - A restore spacing check that runs in every cycle of every run (see Restore
   spacing below).
+- A handshake check bound into the crossing, compiled with the testbench
+  outside sign-off's bench (see Handshake check below).
 
 Cases from the model
 ~~~~~~~~~~~~~~~~~~~~
@@ -171,6 +173,45 @@ In release 1.0 the mutant check left a survivor in the logger's read grant
 (``read_wanted`` stuck at 1), which could not differ from the design at the
 ports once DR20 was fixed. Release 1.1 removed ``read_wanted``, because
 ``reads_left`` is never non-zero without it.
+
+Handshake check
+~~~~~~~~~~~~~~~
+
+An APB reset must leave no core register half-updated. The registers of the
+crossing's core end (``serve_state``, ``acknowledge``, both flops of the
+request synchronizer, ``corr_read_req``, ``hist_read_req``,
+``hist_answered``, the read memory and address, ``reloaded``, ``capture``,
+``cfg_restart``, ``cfg_captured`` and the core's ``cfg``) feed ``clk``
+registers that only ``rst_n`` resets. If one of them changed between two
+``clk`` edges, for example by an asynchronous clear from ``presetn``, two
+registers that sample it at the next edge could resolve differently, and a
+read pipeline could wait for ever or a configuration word be half taken. A
+zero-delay simulation cannot show that split, so we check the structure that
+rules it out.
+
+``iqc_tb_handshake_check`` in ``checks/handshake_check.sv`` is bound into
+``iqc_cdc``. It notes the time of every rising ``clk`` edge and fails the run
+through the testbench's ``fail()`` when any of these signals changes at
+another time while ``rst_n`` is high, naming the signals that changed. For
+each fall of ``presetn`` it prints the state of the core end. Sign-off's
+design check counts a bind as reaching inside the design, so the file is not
+part of the testbench's file list. ``make -f tools/sim.mk sim-handshake``
+compiles it with the testbench in the four-state simulator and runs
+``apb_resets`` and ``adapt_default``, and ``make check`` runs it as its
+``handshake`` step. The target fails unless both runs pass and the printed
+falls include one with the core end busy and one with it idle after a
+reload, so a bind that has lost its target fails too (the simulator only
+warns of it).
+
+``apb_resets`` drops ``presetn`` between ``clk`` edges with the core end
+idle and ``reloaded`` set, and while it serves a write, a status read and a
+correlation SRAM read (2 to 17 ``clk`` cycles after the setup phase, 2 ns
+after a ``clk`` edge). After each cut read, a ``TRK_INT`` read and an
+``SRAM_LO`` read must end with OKAY, which the testbench checks in every
+simulator. On the release 3.0 RTL the check fails 51 times in
+``apb_resets`` (first "core end of the APB handshake changed between clk
+edges, 3.774 ns after one: reloaded"), and the falls reach serve states 0,
+1 and 2.
 
 Fade settings in traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -373,7 +414,10 @@ Runs
        window, peak, angle and magnitude for the new length, no missing
        answers. After the ``WINDOW`` change, first-window mode, and the next
        sample of each branch at position 0, so it logs a record (``wp`` and
-       ``valid`` one up). This catches mutant 20.
+       ``valid`` one up). This catches mutant 20. Then, after a core reset,
+       ``WINDOW`` at L (2112) and at 131,071 with four generated branches:
+       first-window mode kept, ``PEAK`` and ``EST`` zero and ``FREQ`` equal
+       to ``BASE_FREQ`` plus ``TRK_INT`` after 4,800 and 2,800 samples.
      - DR2
    * - ``freq_loop``
      - Generated, four branches for 80 symbols: 0.2 spacing, 0.49 then 0.51
@@ -383,7 +427,14 @@ Runs
        between the two offsets after the change, ``TRK_INT`` within 4,096.
        At the end, 32 valid records and no hold on every branch. Prints the
        estimates and ``TRK_INT`` at each check and the largest error. The
-       long run ``freq_loop_300`` is the same with ``+symbols=300``.
+       long run ``freq_loop_300`` is the same with ``+symbols=300``. Then,
+       after a core reset, ``NLOG2`` 11, ``GUARD`` 41, ``WINDOW`` 40 and
+       ``FREQ_SHIFT`` 0: the first window ends at sample 2,384, branches 0
+       and 2 stop 1,023 samples after it and branches 1 and 3 after 1,022,
+       and a ``WINDOW`` write in the pause is a timing change. ``EST`` reads
+       0 in the pause and after the 1,024th sample, and ``FREQ`` equals
+       ``BASE_FREQ`` plus ``TRK_INT``, while the angle in ``PEAK`` would give
+       a non-zero update.
      - DR3, DR13
    * - ``apb_resets``
      - Case ``first_cycle`` (samples from cycle 0 on the default
@@ -400,7 +451,15 @@ Runs
        request waits for its withheld answer: ``MISSING`` and ``ANSWER_ERR``
        stay zero. The same with the pulse, and then with a reset of one
        cycle, in each of the seven cycles from the request to the end of its
-       wait. This catches mutant 90.
+       wait. This catches mutant 90. With the core running, ``presetn`` low
+       for 1 to 5 bus cycles, then a read of ``STATUS0``, ``OVERRUNS1``,
+       ``PEAK2`` or ``TRK_INT`` or a write of ``BASE_FREQ3`` with its setup
+       phase in the first, second or third bus cycle after the release:
+       every access waits for the reload and ends with OKAY, a read returns
+       the core's word and the write is in force in ``BASE_FREQ3`` and
+       ``FREQ3``. ``presetn`` falling between ``clk`` edges while the core
+       end is idle or serves a status or SRAM read, after which the next
+       accesses end with OKAY (see Handshake check).
      - DR4, DR17, DR18
    * - ``fade``
      - Case ``fade`` with random history contents at start (three fades on
@@ -424,7 +483,12 @@ Runs
        fade, ``wp``, ``valid`` and the restored taps, moments, DC and
        estimate of both branches against the record words. A deciding
        sample starts (``FADE_LOW`` raised) or ends (``FADE_HIGH`` lowered) a
-       fade exactly when its slot is the capture cycle or later.
+       fade exactly when its slot is the capture cycle or later. Last,
+       with ``FADE`` 0xFFFFFFFF and ``AMP_SHIFT`` 0, 4 and 11, each after a
+       core reset: ``STATUS`` bits 2 to 0 are 000 after ``2**(AMP_SHIFT +
+       2) - 1`` samples, 100 after one more and 111 after the next. The
+       sample that starts the fade still adapts the taps and moments, and
+       the next one does not.
      - DR5, DR6, DR16
    * - ``window_first``
      - Case ``window_first``: windows of another signal, a core reset, then a
@@ -564,12 +628,19 @@ alone.
 Lockstep against release 2.1
 ----------------------------
 
-Release 3.0 keeps the RTL of release 2.1 and changes the layout only, so
-``make lockstep`` now runs against release 2.1's RTL (``LOCKSTEP_BASE`` is
-``1d77fb6``, the tip of release 2.1). Eight seeds of 500,000 ``clk`` cycles
-each pass, and the planted faults below still stop it, since they are
-planted into a copy of the current RTL. The run against release 2.0
-(``LOCKSTEP_BASE=c4c64c2``) is the one that release 2.1 was judged by.
+``make lockstep`` runs the current RTL against release 2.1's
+(``LOCKSTEP_BASE`` is ``1d77fb6``, the tip of release 2.1). The RTL of
+release 3.0's first layout was 2.1's, and eight seeds of 500,000 ``clk``
+cycles passed on it. The current RTL differs from 2.1's by five specified
+changes of behaviour (the fade detector's arming index, a ``WINDOW`` at L or
+above, accesses in the first bus cycles after an APB reset, the frequency
+update's deadline and the APB reset's clear of the crossing's core end), and
+every seed meets one of them: seeds 1, 4 and 7 diverge at the arming index,
+seed 5 at ``WINDOW`` at or above L, and seeds 2, 3, 6 and 8 after an APB
+reset. The lockstep is therefore no longer part of CI or ``make signoff``.
+The testbench checks each of the five behaviours against the specification
+(Runs, above). The run against release 2.0 (``LOCKSTEP_BASE=c4c64c2``) is the
+one that release 2.1 was judged by.
 
 Release 2.1 changed registers for power: it gates many of them, rebuilds the
 correlator's sample wait and the derotator's result wait as storage written
@@ -832,8 +903,19 @@ Not covered
   is only used with the short reset pulses of ``apb_resets``,
   ``window_first`` and ``reset_sweep``. The chains are shifted by ``checks/scan_shift.sv`` on the
   placed and final netlists.
-- A ``WINDOW`` at ``L`` or above and ``CORR_EN`` cleared in traffic. The model
-  follows the specification for both, but no case drives them.
+- ``CORR_EN`` cleared in traffic. The model follows the specification, but
+  no case drives it.
+- ``FREQ_EN`` cleared while a frequency update waits for its 1,024th sample,
+  and a timing change in force in that sample's own slot cycle. Sign-off's
+  mutant 92 (``cfg.freq_en`` stuck at 1 in the update's commit) survives
+  for this reason.
+- The outputs of ``guard_change`` with ``WINDOW`` at L or above and of the
+  dropped update in ``freq_loop`` are checked through ``EST`` and ``FREQ``,
+  not sample by sample against the model.
+- The resolution of a ``clk`` register that samples the handshake while
+  ``presetn`` falls. The handshake check covers only the structure (changes
+  at ``clk`` edges alone), and the crossing itself is left to the sign-off
+  crossing check.
 - The exact crossing behaviour of ``presetn`` against a capture of the
   configuration. The run checks that both sides return to the defaults and
   that an abandoned write is never carried out, and the crossing itself is
