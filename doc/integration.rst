@@ -62,12 +62,33 @@ Release 3.0
 -----------
 
 Release 3.0 is a derivative of release 2.1 for a chip with a lower, wider
-slot: the same function, register map, ``ID`` (0x49514302), clocks and
-behaviour at every port in each cycle, in an outline of 1864.80 x 1334.34 um
-(aspect 1.3975, width over height). The pins keep their edges and the order
-of every bus along its edge, but every pin has a new position
-(:doc:`pins`). Release 2.1 stays the drop-in for 2.0 with the square outline
-and is rebuilt from its own commit (README).
+slot: the same function, register map, ``ID`` (0x49514302) and clocks, in an
+outline of 1864.80 x 1334.34 um (aspect 1.3975, width over height). The pins
+keep their edges and the order of every bus along its edge, but every pin
+has a new position (:doc:`pins`). Release 2.1 stays the drop-in for 2.0 with
+the square outline and is rebuilt from its own commit (README).
+
+Release 3.0 follows the specification and interface in five cases where 2.1
+and the first 3.0 layout did not, and there its ports behave otherwise:
+
+- A ``WINDOW`` at L or above runs no window and no clear, so ``PEAK`` and
+  ``EST`` stay as they are.
+- The fade detector is armed from the sample with index
+  ``2**(AMP_SHIFT + 2)``, one sample later than before.
+- An access that needs the core, with its setup phase in the first three bus
+  cycles after an APB reset, waits for the reload and ends with OKAY instead
+  of ``apb_slverr``.
+- A timing change before the 1,024th sample after a window drops the
+  pending frequency update, as the specification says.
+- An APB reset reaches the core's end of the handshake through a
+  synchronizer, so it cannot leave a configuration word half taken or an
+  SRAM read waiting.
+
+Firmware that relied on none of the old behaviour needs no change. ``ID``
+is unchanged, so firmware cannot tell this layout from the first 3.0 layout
+or from 2.1. Its views keep the cell name ``iqc_3_0``, the outline, the pins
+and the supply straps of the first 3.0 layout, and replace its views. The
+insertion delay and the port timing moved (Clocks, below).
 
 Cell name of the views
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -125,7 +146,8 @@ To move a chip from 2.1 to 3.0, the block's instance takes the cell
 ``iqc_3_0`` and the chip loads the 3.0 set. The port connections stay as
 they are. The outline, the pin positions, the supply straps, the insertion
 delay, the port timing and the power do change, and ``make view-changes``
-writes them as tables against the views of 2.1.
+writes them as tables against the views of 2.1. The five cases above
+change behaviour at the ports.
 
 Chip-level route of the abstract
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -197,7 +219,7 @@ pin of the block is at most 2.7 ns at the slow corner. The table gives the
 largest delay of the routed block at both corners, for that balancing.
 
 .. list-table:: Clock insertion delay of release 3.0, final layout of the
-   release build (``db424f5``)
+   record build (``f69247f``)
    :header-rows: 1
 
    * - Clock
@@ -205,19 +227,22 @@ largest delay of the routed block at both corners, for that balancing.
      - Slow (1.08 V, 125 C), earliest / mean / latest
      - Fast (1.32 V, -40 C), earliest / mean / latest
    * - ``clk``
-     - 5,468, the six SRAMs among them
-     - 1.471 / 1.607 / 2.134 ns
-     - 0.602 / 0.665 / 0.864 ns
+     - 5,552, the six SRAMs among them
+     - 2.018 / 2.142 / 2.599 ns
+     - 0.825 / 0.875 / 1.059 ns
    * - ``pclk``
-     - 625
-     - 0.909 / 0.940 / 0.971 ns
-     - 0.359 / 0.404 / 0.424 ns
+     - 624
+     - 1.040 / 1.102 / 1.134 ns
+     - 0.429 / 0.466 / 0.486 ns
 
 The latest ``clk`` pins are the window registers that the block's clock
 schedule delays on purpose (specification, Clock tree). The mean, which the
-chip balances against, is 0.17 ns below release 2.1's 1.781 ns at the slow
-corner, and ``pclk``'s mean is 0.14 ns above 2.1's 0.796 ns, because its port
-now drives one buffer. :doc:`view_changes` gives both releases side by side.
+chip balances against, is 0.36 ns above release 2.1's 1.781 ns at the slow
+corner and 0.54 ns above the first 3.0 layout's 1.607 ns. The tree that the
+tree builder gives this layout is longer (its latest pin read 2.355 ns at the
+tree stage before the port buffers, 2.450 ns with them), and the cause has
+not been traced. ``pclk``'s mean is 0.31 ns above 2.1's 0.796 ns.
+The latest ``clk`` pin stays 0.10 ns inside the 2.7 ns limit. :doc:`view_changes` gives both releases side by side.
 
 The figures are the late arrival of the rising edge with the 5% derate, from
 the insertion delay reports that ``make views`` writes

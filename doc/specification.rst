@@ -824,7 +824,8 @@ Synthesis reports 41,576 cells for this netlist and sign-off counts 41,570,
 because sign-off leaves six cells out of its count. The outline was derived from
 the plan's netlist of 40,929 cells (core 1,838.88 x 1,307.88 um) and frozen
 again from the netlist with the transition limits of the guard bands
-(Guard bands), which is the 3.0 netlist.
+(Guard bands), which is the 3.0 netlist. The netlist with the five mends of
+the RTL (654,416 um2 of cells) keeps that core and starts at 46.46%.
 
 .. list-table::
    :header-rows: 1
