@@ -448,3 +448,21 @@ beside this file.
      - 102 edges over the adjusted capacity, none short of tracks
      - 0
      - 2,488,277 (die)
+   * - :doc:`overflow_3_0`, trials on the 3.0 and the mended netlists
+     - ``2edd999`` to ``dac43d7``
+     - routing and ECO stages, sign-off slack and electrical
+     - +0.276 (func setup, sign-off slack check, last trial)
+     - 0
+     - +0.105
+     - 43 / 102 at release 3.0's flow; 0 at every route after the fix
+     - 0 (router)
+     - 2,488,277 (die)
+   * - :doc:`mends_3_0`, clean checkout, ``make signoff SIGNOFF_ARGS=--record``
+     - ``f69247f`` (record and release)
+     - release pass (31 passed); own checks that ended pass
+     - +0.356 (func setup), +0.702 (shift setup), +0.324 at the ECO start
+     - 0
+     - +0.088 (hold)
+     - 0 edges over the adjusted capacity at every route
+     - 0
+     - 2,488,277 (die)

@@ -113,10 +113,14 @@ written:
    power_em_vectorless pass  check_power_em: PASS (385 mW, Metal1 margin 1.3)
    bench_long       pass  bench_long: PASS, 3 runs
 
-``bench_taps`` and ``power_breakdown`` had not ended, and ``signoff run
-signoff/iqc.toml --release`` at ``f69247f`` on the same build had passed 27
-checks with gatesim and mutants still running. Neither result is claimed
-here. The first record attempt, at ``609cd15``, failed sign-off's design
+``bench_taps`` and ``power_breakdown`` had not ended when this record was
+written, and their results are not claimed. ``signoff run signoff/iqc.toml
+--release -j 8`` at ``f69247f`` on the same build:
+
+.. code-block:: text
+
+   SIGNOFF PASS iqc: 31 passed; not applicable: frozen, rebuilt, levels
+   note: the kit's extra rules were not run: this is a release of over 10,000 cells The first record attempt, at ``609cd15``, failed sign-off's design
 check (the bound handshake check then sat inside the bench) and was
 stopped.
 
