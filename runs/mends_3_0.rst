@@ -67,7 +67,10 @@ Other results on the mended RTL, before the layout:
 - Sign-off's function checks: coverage 98.72% of lines and 97.87% of
   branches, mutants 93.3% overall and 80% in control logic (bars 85% and
   70%). Mutant 92, ``cfg.freq_en`` stuck at 1 in the update's commit,
-  survives: no run clears ``FREQ_EN`` while an update waits.
+  survives: no run clears ``FREQ_EN`` while an update waits. The release
+  run's draw also leaves mutant 90 (the ``WIN_SCALE`` compare in the
+  correlator's ``request_enable`` stuck at 0) beside those in
+  ``tb/pending`` (24, 29, 102, 108).
 - The lockstep against release 2.1 diverges on all eight seeds, each at one
   of the five changed behaviours (verification plan, Lockstep against
   release 2.1), so CI and ``make signoff`` no longer run it.
