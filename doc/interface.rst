@@ -191,7 +191,7 @@ in the order they came.
 
 For every sample that enters the pipeline the block presents
 ``sym_req_valid`` for one cycle with ``sym_req_branch`` and ``sym_req_data``,
-which otherwise hold their last value. The symbol memory must answer with
+which otherwise hold their last value (zero after a core reset). The symbol memory must answer with
 ``sym_valid`` exactly four cycles after the request, with the three samples of
 that branch. An answer with no request four cycles before is ignored and
 counted in ``ANSWER_ERR``. A request with no answer counts as a missing
@@ -250,7 +250,8 @@ Both resets
   defaults from cycle 0.
 
 The access in the first cycle after a reset ends is served: a sample in cycle
-0, and an APB setup phase in the first ``pclk`` cycle after the release.
+0, and an APB setup phase in the first ``pclk`` cycle after the release
+(with one wait state more, see APB).
 
 APB
 ---
@@ -263,10 +264,14 @@ data, only in the cycle that ends the access, and are zero otherwise.
 ``apb_slverr`` goes with zero read data and no side effect.
 
 Local accesses (``ID``, ``PARAM``, reads of the configuration registers, and
-``SRAM_SEL``) end in the first access cycle, with no wait state. Accesses that
-need the core (writes of the configuration, and reads of core status and
-SRAMs) cross to ``clk`` and back and take about 8 ``clk`` and 4 ``pclk``
-cycles.
+``SRAM_SEL``) end in the first access cycle, with no wait state, and so does
+an access that ends with ``apb_slverr`` because of its address, its
+alignment, a read-only register or a value out of range. Accesses that need
+the core (writes of the configuration, and reads of core status and SRAMs)
+cross to ``clk`` and back and take about 8 ``clk`` and 4 ``pclk`` cycles. An
+access whose setup phase is in the first ``pclk`` cycle after the release of
+``presetn`` takes one wait state more, because the APB side is still in its
+synchronized reset at the end of that cycle.
 
 A configuration write sends the whole configuration vector with the written
 field changed. The APB register takes the new value only when the core has
@@ -404,7 +409,7 @@ core reset.
      - ``MOM``\ bk
      - RO
      - [13:0] I and [29:16] Q of ``mom[k]``, each sign-extended in its
-       half-word
+       half-word (zero for ``k >= TAPS``)
 
 An address is "local" when the APB side answers it alone. The other readable
 addresses are sampled by the core in the cycle in which it sees the request.

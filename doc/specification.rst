@@ -246,8 +246,9 @@ the branch, or gap samples anywhere from its clear to its last position. An
 eligible window with ``CORR_EN`` set updates the correlation SRAM of its
 branch until it is spoiled. A spoiled window writes nothing from the spoiling
 sample on and is not searched. With ``WINDOW`` at ``L`` or above there is no
-window and no clear. With ``CORR_EN`` clear no window is written, so
-first-window mode stays.
+window and no clear. ``CORR_EN`` is taken for each sample: a position with
+``CORR_EN`` clear is not written, and its window is not complete, so it is
+not searched and first-window mode stays.
 
 Window accumulation
 ~~~~~~~~~~~~~~~~~~~
@@ -315,8 +316,9 @@ history record. The branch may pause for any time before that sample. The
 update is dropped if the branch is held at that sample or was held since the
 window ended, if a timing change is in force by that slot cycle or a core
 reset came before it, or if ``FREQ_EN`` is clear in that slot cycle. The
-search and the CORDIC take at most 1,100 cycles, and 1,024 samples take at
-least 4,096.
+step takes the ``FREQ_SHIFT`` in force in the cycle after the 1,023rd
+sample's slot cycle. The search and the CORDIC take at most 1,100 cycles,
+and 1,024 samples take at least 4,096.
 
 Fade detection
 --------------
@@ -327,19 +329,19 @@ Each branch keeps an amplitude estimate ``amp`` (16 bits, reset 0):
 
    amp = amp + rnd((|xi| + |xq|) * 8 - amp, AMP_SHIFT)
 
-updated on every valid sample. The detector is armed once ``2**(AMP_SHIFT +
-2)`` valid samples of the branch have passed since the core reset, so the
-estimate has settled before it can flag a fade. With ``FADE_EN`` set and the
-detector armed, a sample that leaves ``amp < FADE_LOW`` starts a fade, and in
-a fade a sample that leaves ``amp >= FADE_HIGH`` ends it. The fade state
-decided at sample ``n`` is in force from sample ``n + 1``. The detector is
-armed from the sample with index ``2**(AMP_SHIFT + 2)`` (counting from 0).
-``STATUS`` bit 2 counts the same samples, so it reads 1 once sample
-``2**(AMP_SHIFT + 2) - 1`` has passed, when the next sample is armed. A
-fade may start again during the 8 samples of the restore hold. The branch then
-stays held, the pending restore is dropped, and only the restore at the end of
-the later fade is carried out, from the same write pointer, since nothing was
-logged in between.
+updated on every valid sample. The detector is armed from the branch's
+valid sample with index ``2**(AMP_SHIFT + 2)``, counting from 0 at the core
+reset, so the estimate has settled before it can flag a fade. The count is
+compared with the ``AMP_SHIFT`` in force, so raising ``AMP_SHIFT`` disarms
+the detector until the count reaches the new bound. ``STATUS`` bit 2 reads 1
+once sample ``2**(AMP_SHIFT + 2) - 1`` has passed. With ``FADE_EN`` set and
+the detector armed, a sample that leaves ``amp < FADE_LOW`` starts a fade. In
+a fade, a sample that leaves ``amp >= FADE_HIGH`` ends it, whatever
+``FADE_EN`` and the arming. The fade state decided at sample ``n`` is in
+force from sample ``n + 1``. A fade may start again during the 8 samples of
+the restore hold. The branch then stays held, the pending restore is dropped,
+and only the restore at the end of the later fade is carried out, from the
+same write pointer, since nothing was logged in between.
 
 A branch is held while it is in a fade and for the 8 samples after the sample
 that ended it. A held branch does not adapt its DC estimate, taps or moment
