@@ -905,6 +905,12 @@ Not covered
   placed and final netlists.
 - ``CORR_EN`` cleared in traffic. The model follows the specification, but
   no case drives it.
+- ``FADE_EN`` cleared or ``AMP_SHIFT`` raised during a fade. The model ends a
+  fade at ``FADE_HIGH`` whatever ``FADE_EN`` and the arming, as the
+  specification says, but no case or run drives either change.
+- ``FREQ_SHIFT`` changed while a frequency update waits. The model takes
+  the field at the 1,023rd sample after the window, as the specification
+  says, but no case changes it in that time.
 - ``FREQ_EN`` cleared while a frequency update waits for its 1,024th sample,
   and a timing change in force in that sample's own slot cycle. Sign-off's
   mutant 92 (``cfg.freq_en`` stuck at 1 in the update's commit) survives

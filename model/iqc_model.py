@@ -281,9 +281,14 @@ class Block:
             state.held_since_window = True
 
         # frequency update from the last search
+        # the step takes FREQ_SHIFT at the 1,023rd sample after the window,
+        # and FREQ_EN at the 1,024th decides whether it is kept
         if state.pending is not None:
             state.pending[0] -= 1
-            if state.pending[0] == 0:
+            if state.pending[0] == 1:
+                diff, u = state.pending[1]
+                state.pending[1] = sat(state.est + rnd(diff, u + cfg.freq_shift), 24)
+            elif state.pending[0] == 0:
                 if not state.held_since_window and cfg.freq_en:
                     state.est = state.pending[1]
                 state.pending = None
@@ -354,16 +359,18 @@ class Block:
         state.samples += 1
         if state.tail > 0:
             state.tail -= 1
-        if cfg.fade_en and armed:
-            # a fade in the restore hold drops the pending restore
-            if not state.fade and state.amp < cfg.fade_low:
-                state.fade = True
-                state.tail = 0
-                state.restore = None
-            elif state.fade and state.amp >= cfg.fade_high:
+        # a fade starts only with FADE_EN set and the detector armed, and
+        # ends at FADE_HIGH whatever FADE_EN and the arming
+        if state.fade:
+            if state.amp >= cfg.fade_high:
                 state.fade = False
                 state.tail = 8
                 self.start_restore(b)
+        elif cfg.fade_en and armed and state.amp < cfg.fade_low:
+            # a fade in the restore hold drops the pending restore
+            state.fade = True
+            state.tail = 0
+            state.restore = None
 
         return out, x
 
@@ -479,8 +486,7 @@ class Block:
         state.peak_angle = theta
         u = cfg.nlog2 - 8
         diff = wrap(theta - (state.est << u), 16)
-        new_est = sat(state.est + rnd(diff, u + cfg.freq_shift), 24)
-        state.pending = [1024, new_est]
+        state.pending = [1024, (diff, u)]
         state.held_since_window = False
 
     # registers as APB reads them
