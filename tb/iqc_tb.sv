@@ -2399,26 +2399,28 @@ module iqc_tb;
 
   // ------------------------------------------------------------------
   // Timing change just before the 1,024th sample (freq_loop)
-  // With GUARD 41 and WINDOW 40 the clear falls on the last sample of the
-  // first symbol, so the first window is eligible, and its last position is
-  // sample L + 295 = 2384. Branches 0 and 2 then send the 1,023 samples
-  // that follow it and stop, branches 1 and 3 stop one sample earlier. A
-  // WINDOW write in the pause is a timing change, which drops the pending
-  // update of every branch, so est stays 0 when the samples resume.
+  // With GUARD 41 and WINDOW 1900 the first eligible window is that of the
+  // second symbol, and its last position is sample L + 1900 + 255 = 4244.
+  // FREQ_EN is clear until 1,028 samples after it, so that window gives no
+  // update. The next window ends at sample 6333. Branches 0 and 2 then send
+  // the 1,023 samples that follow it and stop, branches 1 and 3 stop one
+  // sample earlier. A WINDOW write in the pause is a timing change, which
+  // drops the pending update of every branch, so est stays 0 when the
+  // samples resume.
   task automatic update_dropped_by_timing_change();
     real offsets [4] = '{0.2, 0.4, 0.6, 0.8};
     int last_position;
     int update [4];
     logic [31:0] data;
     logic [31:0] trk;
-    last_position = 2048 + 41 + 40 + 255;
+    last_position = 2048 + 41 + 1900 + 255;
     source = 0;
     for (int b = 0; b < 4; b++) gen_on[b] = 1'b0;
     core_reset_pulse(4);
-    apb_write_ok(12'h008, CTRL_DEFAULT);
+    apb_write_ok(12'h008, CTRL_DEFAULT & ~32'h08);
     apb_write_ok(12'h00C, 32'd11);
     apb_write_ok(12'h010, 32'd41);
-    apb_write_ok(12'h014, 32'd40);
+    apb_write_ok(12'h014, 32'd1900);
     apb_write_ok(12'h020, 32'h0208_0C0A);
     memory_n = 2048;
     memory_g = 41;
@@ -2426,18 +2428,29 @@ module iqc_tb;
     gen_g = 41;
     for (int b = 0; b < 4; b++) begin
       gen_setup(b, 800.0, offsets[b], 0.0, 0.0, 0.0, 5.0);
-      gen_stop[b] = last_position + (b % 2 == 0 ? 1024 : 1023);
+      gen_stop[b] = last_position + 1 + 1028;
     end
     gen_start(4'hF);
     for (int b = 0; b < 4; b++) gen_wait(b, gen_stop[b]);
     wait_cycles(20);
+    for (int b = 0; b < 4; b++) begin
+      apb_read(12'h11C + 12'h080 * b, data);
+      if (data[31:16] == 16'h0) fail($sformatf("branch %0d PEAK %08h, expected a searched window", b, data));
+      apb_expect(12'h10C + 12'h080 * b, 32'h0,
+                 $sformatf("EST of branch %0d, 1,028 samples after a window with FREQ_EN clear", b));
+    end
+    apb_write_ok(12'h008, CTRL_DEFAULT);
+    last_position += 2048 + 41;
+    for (int b = 0; b < 4; b++) gen_stop[b] = last_position + (b % 2 == 0 ? 1024 : 1023);
+    for (int b = 0; b < 4; b++) gen_wait(b, gen_stop[b]);
+    wait_cycles(20);
 
-    // the window is complete and searched, and its update is pending
+    // the next window is complete and searched, and its update is pending
     for (int b = 0; b < 4; b++) begin
       int angle;
       apb_read(12'h100 + 12'h080 * b, data);
       if (data[3] || data[1:0] != 2'b00) begin
-        fail($sformatf("branch %0d status %08h after its first window, expected a complete window and no hold", b,
+        fail($sformatf("branch %0d status %08h after two windows, expected complete windows and no hold", b,
                        data));
       end
       apb_read(12'h11C + 12'h080 * b, data);
@@ -2448,7 +2461,7 @@ module iqc_tb;
                  $sformatf("EST of branch %0d after %0d samples of the window's 1,024", b, gen_count[b] - 1 - last_position));
     end
 
-    apb_write_ok(12'h014, 32'd39);
+    apb_write_ok(12'h014, 32'd1899);
     for (int b = 0; b < 4; b++) begin
       apb_read(12'h100 + 12'h080 * b, data);
       if (!data[3]) fail($sformatf("branch %0d status %08h, expected first-window mode after the WINDOW write", b, data));
@@ -2473,8 +2486,9 @@ module iqc_tb;
                        data[23:0], 24'(base + trk)));
       end
     end
-    $display("freq_loop: updates %0d %0d %0d %0d dropped by a WINDOW write after 1,023, 1,022, 1,023 and 1,022 samples",
-             update[0], update[1], update[2], update[3]);
+    $display("freq_loop: updates %0d %0d %0d %0d (targets %0d %0d %0d %0d) dropped by a WINDOW write %s",
+             update[0], update[1], update[2], update[3], expected_angle(offsets[0]) / 8, expected_angle(offsets[1]) / 8,
+             expected_angle(offsets[2]) / 8, expected_angle(offsets[3]) / 8, "after 1,023, 1,022, 1,023 and 1,022 samples");
     for (int b = 0; b < 4; b++) gen_on[b] = 1'b0;
     source = 0;
   endtask
