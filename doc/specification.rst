@@ -893,8 +893,8 @@ the channel (run record *Floorplan trial of release 3.0*).
    * - Correlation SRAMs of branches 0 and 1
      - north row, R0 (pins facing south), flush with the core top, x =
        202.56 and 1,058.40 um on the site grid, a 259.36 um gap between
-       them at the middle, its edges on the 7.2 um gcell grid of global
-       routing
+       them at the middle, its east edge on the 7.2 um gcell grid of global
+       routing and its west edge 0.16 um west of it
      - their pins face the channel. The gap takes the ``sym_*`` pins and
        the correlator's wires to the channel
    * - Correlation SRAMs of branches 2 and 3
@@ -931,10 +931,13 @@ word, the ``sym_*`` answers and the correlator's operands, the APB read word
 and control. The gap is therefore 259.36 um wide (239.36 um inside the
 halos, 498 tracks on each layer at 0.48 um, about 750 after the global
 router's adjustments of 30% on Metal2 and 20% on Metal4). It holds no cells
-and no rows, so no rails or via stacks take its tracks. Its edges stand on
-the router's gcell grid, and the lower row's pin edge 0.42 um under a gcell
-boundary, so that the gcells at the gap's corners, where the wires turn
-into the channel and under the row, keep all their tracks. With a gap of 140
+and no rows, so no rails or via stacks take its tracks. Its east edge
+stands on the router's gcell grid, and the lower row's pin edge 0.42 um
+under a gcell boundary, so that the gcells at the gap's corners, where the
+wires turn into the channel and under the row, keep all their tracks. The
+west edge lies 0.16 um west of a gcell boundary, because the SRAM of branch
+2 stands on the site grid and its width (596.48 um) is not a whole number of
+sites. With a gap of 140
 um and the gap filled to 20%, global routing of the 3.0 netlist left 43 to
 102 gcell edges over the adjusted capacity there (run record *Global-route
 overflow of release 3.0*).

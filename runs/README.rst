@@ -466,3 +466,13 @@ beside this file.
      - 0 edges over the adjusted capacity at every route
      - 0
      - 2,488,277 (die)
+   * - :doc:`clock_trunk_3_0`, four trials of the clock trunk on the
+       placement of ``f69247f``
+     - ``f69247f`` with uncommitted trial changes
+     - hand-off views (insertion delay), overflow check
+     - +0.250 to +0.258 after the ECO stage
+     - 0
+     - +0.112 to +0.139
+     - 1 or 2 edges over the adjusted capacity in every trial, so none taken
+     - not run
+     - 2,488,277 (die)

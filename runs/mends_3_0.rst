@@ -123,9 +123,10 @@ written, and their results are not claimed. ``signoff run signoff/iqc.toml
 .. code-block:: text
 
    SIGNOFF PASS iqc: 31 passed; not applicable: frozen, rebuilt, levels
-   note: the kit's extra rules were not run: this is a release of over 10,000 cells The first record attempt, at ``609cd15``, failed sign-off's design
-check (the bound handshake check then sat inside the bench) and was
-stopped.
+   note: the kit's extra rules were not run: this is a release of over 10,000 cells
+
+The first record attempt, at ``609cd15``, failed sign-off's design check
+(the bound handshake check then sat inside the bench) and was stopped.
 
 CI (``make check``) in a fresh clone with an empty home folder at
 ``6864571``: 8 passed, 0 failed, 1,931 s (function 1,419 s, handshake 6 s).
@@ -157,3 +158,79 @@ CI (``make check``) in a fresh clone with an empty home folder at
    * - Workload power
      - 46.33 mW
      - 47.00 mW
+
+Power against the first 3.0 layout
+-----------------------------------
+
+``make power-breakdown`` on the same build (clean checkout at ``f69247f``,
+4 threads) passes and puts the workload at 48.233 mW at the typical corner,
+against 47.561 mW on the first 3.0 layout (run record *Release 3.0*). The
+difference, +0.672 mW, matches sign-off's +0.67 mW (47.00 against
+46.33 mW).
+
+.. code-block:: text
+
+   power_breakdown: PASS, 48.233 mW, build/flow/power/breakdown/breakdown.txt
+   Registers on clk: 5546, of which 1284 ungated (12.147 mW) and 4262 behind 115 clock gates
+
+.. list-table:: Breakdown by class and unit (mW)
+   :header-rows: 1
+
+   * - Part
+     - First layout (``db424f5``)
+     - This layout (``f69247f``)
+     - Change
+   * - Other buffers and inverters
+     - 9.105
+     - 9.498
+     - +0.393
+   * - Combinational
+     - 12.898
+     - 13.063
+     - +0.165
+   * - Registers, output switching and internal
+     - 18.690
+     - 18.777
+     - +0.087
+   * - Clock tree and clock gates
+     - 5.769
+     - 5.795
+     - +0.026
+   * - ``u_gi_corr``
+     - 9.818
+     - 10.288
+     - +0.470
+   * - ``u_logger``
+     - 2.929
+     - 3.143
+     - +0.214
+   * - ``u_dc``
+     - 2.926
+     - 3.058
+     - +0.132
+   * - ``u_wlc``
+     - 11.321
+     - 11.435
+     - +0.114
+   * - ``u_nco``
+     - 7.861
+     - 7.953
+     - +0.092
+   * - ``u_derotator``, ``u_window``, ``u_ingress``, ``u_apb``, ``u_cdc``,
+       resets
+     - 10.288
+     - 10.245
+     - -0.043
+   * - Clock tree root (``top``)
+     - 2.418
+     - 2.110
+     - -0.308
+
+Most of the rise sits in buffers and inverters (+0.39 mW) and in the
+correlator (+0.47 mW) and the logger (+0.21 mW), two of the units whose RTL
+the mends changed (the window, also changed, draws 0.03 mW less). The
+breakdown of the first layout was kept by unit and class
+only, so the rise of each unit cannot be split here between its RTL and
+the new placement around the lower gap. The clock tree as a whole draws
+about the same, with less in its root and more in the units' branches.
+
