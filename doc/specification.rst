@@ -588,21 +588,25 @@ against the 40 ns period and has far more slack.
 Clock tree
 ~~~~~~~~~~
 
-Both clock pins are on the south edge on Metal4, ``clk`` at x = 700.8 um and
-``pclk`` at x = 758.4 um. The trees use only the ``sg13g2_buf`` family, so
-that every path from a pin to its registers is built of alike cells, and no
-buffer drives more than eight clock pins, the library's fanout limit. The
-tree builder bounds the skew at 0.15 ns. The figures below are those of the
-2.0 layout as ``make signoff`` built it at commit ``a6c62e3``, taken from
-``route.clock.rpt`` of ``make route``, ``cts.sram_clock.txt`` of ``make
-cts`` and the insertion delay reports of ``make views``. A level is counted
-in cells from the pin, clock gates included.
+Both clock pins are on the south edge on Metal4, ``clk`` at x = 855.84 um
+and ``pclk`` at x = 894.24 um. The trees use only the ``sg13g2_buf``
+family, so that every path from a pin to its registers is built of alike
+cells, and no buffer drives more than eight clock pins, the library's
+fanout limit. The tree builder bounds the skew at 0.15 ns. The figures
+below are those of the release layout (record ``f69247f``), taken from
+``route.clock.rpt`` of ``make route`` and the insertion delay reports of
+``make views``. A level is counted in cells from the pin, clock gates
+included.
 
-The ``clk`` tree starts with a ``sg13g2_buf_8`` next to the pin. Its output
-is the trunk, 882 um of wire north to a ``sg13g2_buf_16``, which drives the
-four buffers of level 3. From there the levels spread over the die down to
-the leaf buffers of levels 7 and 8. Levels 9 to 11 are the clock delays of
-the correlation SRAMs and the window's late registers, described below.
+Each clock port drives one ``sg13g2_buf_8`` next to its pin (level 1). On
+``clk`` that buffer drives the tree's root, a ``sg13g2_buf_4`` 39 um away,
+and the root and one more ``sg13g2_buf_4`` carry the trunk over 796 and
+886 um of wire to the two ``sg13g2_buf_16`` of level 4. The two trunk
+stages take 0.69 ns at the slow corner, which every ``clk`` pin sees (run
+record *Clock trunk of the mended 3.0 layout*). From level 4 the levels
+spread over the die down to the leaf buffers of levels 8 and 9. Levels 10
+to 13 are the clock delays of the window's late registers, described
+below.
 
 .. list-table:: ``clk`` tree by level
    :header-rows: 1
@@ -611,40 +615,41 @@ the correlation SRAMs and the window's late registers, described below.
      - Cells
      - Nets they drive, mean and longest wire
    * - 1
-     - 1 ``sg13g2_buf_8`` (root)
-     - 1, 882 um
-   * - 2
-     - 1 ``sg13g2_buf_16``
-     - 1, 1,533 um
-   * - 3
-     - 3 ``sg13g2_buf_16``, 1 ``sg13g2_buf_2``
-     - 4, 955 um, 1,487 um
+     - 1 ``sg13g2_buf_8`` (port buffer)
+     - 1, 39 um
+   * - 2 and 3
+     - 2 ``sg13g2_buf_4`` (root and trunk)
+     - 2, 796 um and 886 um
    * - 4
-     - 12 buffers (7 ``sg13g2_buf_16``), 2 clock gates
-     - 14, 350 um, 1,244 um
+     - 2 ``sg13g2_buf_16``
+     - 2, 1,742 um, 1,780 um
    * - 5
-     - 27 buffers (21 ``sg13g2_buf_8``), 21 clock gates
-     - 48, 211 um, 796 um
+     - 8 buffers (6 ``sg13g2_buf_16``)
+     - 8, 621 um, 942 um
    * - 6
-     - 70 buffers (61 ``sg13g2_buf_8``), 55 clock gates
-     - 125, 190 um, 773 um
+     - 16 buffers (10 ``sg13g2_buf_16``), 24 clock gates
+     - 40, 227 um, 1,453 um
    * - 7
-     - 431 buffers (305 ``sg13g2_buf_4``, 109 ``sg13g2_buf_8``)
-     - 431, 144 um, 701 um
+     - 37 buffers (28 ``sg13g2_buf_8``), 83 clock gates
+     - 120, 155 um, 1,011 um
    * - 8
-     - 493 buffers (275 ``sg13g2_buf_8``, 129 ``sg13g2_buf_4``)
-     - 493, 114 um, 408 um
-   * - 9 to 11
-     - 52 buffers of the SRAM and late-register delays
-     - 52, 7 to 44 um
+     - 213 buffers (88 ``sg13g2_buf_8``, 55 ``sg13g2_buf_2``), 6 clock gates
+     - 219, 252 um, 1,078 um
+   * - 9
+     - 761 buffers (530 ``sg13g2_buf_2``, 132 ``sg13g2_buf_4``), 2 clock
+       gates
+     - 763, 112 um, 571 um
+   * - 10 to 13
+     - 32 buffers of the late-register delays
+     - 32, up to 175 um
 
-In all, 1,091 buffers and 78 clock gates reach 5,458 clock pins: 2,299 from
-level 7, 3,072 from level 8 and 87 from levels 9 to 11. Release 1.1 had 996
-buffers and 78 gates for 5,456 pins, all but 72 of them at level 8. Each
-clock gate is placed among its registers and followed by two or three levels
-of buffers. The builder balances a gated branch by reaching its gate early,
-so the stage's skew report (``cts.skew.rpt``) shows that difference as skew,
-although the ungated registers themselves lie within the spread given below.
+In all, 1,072 buffers and 115 clock gates reach 5,552 clock pins: 323 from
+level 8, 5,169 from level 9 and 60 from levels 10 to 13. Each clock gate is
+placed among its registers and followed by two or three levels of buffers.
+The builder balances a gated branch by reaching its gate early, so the
+stage's skew report (``cts.skew.rpt``) shows that difference as skew,
+although the ungated registers themselves lie within the spread given
+below.
 
 The clock schedule follows the window's read-modify-write of the four
 correlation SRAMs (run record *Clock schedule of release 2.0*). At 6.667 ns
@@ -676,17 +681,17 @@ repair, keeps them from repair, and takes only cells that leave no slower
 clock edge than the tree's own. This replaces the plan's SRAM clock taken
 earlier than the registers, which none of the paths asked for.
 
-The ``pclk`` tree is smaller. The pin's own net (282 um) drives a
-``sg13g2_buf_4`` root and two clock gates, the held configuration vector's and
-the APB configuration bank's. Three more levels, 100 buffers in all with the
-root, reach the 624 clock pins from level 4.
+The ``pclk`` tree is smaller. The port buffer drives the root, a
+``sg13g2_buf_16`` 601 um away beside the APB logic, and four more levels,
+105 buffers in all with the port buffer, and three clock gates reach the 624
+clock pins from levels 5 and 6.
 
 The trunk and every other clock net that reaches no register or SRAM clock
-pin (347 nets of ``clk``, 23 of ``pclk``, 79 mm of wire) is routed on Metal3
+pin (374 nets of ``clk``, 27 of ``pclk``, 95 mm of wire) is routed on Metal3
 to Metal5 under the non-default rule ``clock_trunk``, which doubles the
 spacing there (0.42 um) and so keeps the next track free on each side. Nets
 that reach clock pins use Metal2 to Metal5 with the default rule. The nets of
-levels 1 to 7 average 0.2 to 1.4 mm, and a neighbour that switches against
+levels 2 to 8 average 0.15 to 1.7 mm, and a neighbour that switches against
 one of them moves the clock of every register below it. On the 1.0 layout,
 under the rule, coupling made up 29% of their capacitance on ``clk`` and 30%
 on ``pclk`` in the views' slow SPEF (``iqc_slow.spef``, as release 1.0 named it). With every coupling
@@ -712,44 +717,44 @@ tree routing rule* compares the tree with and without the rule.
      - Spread
    * - ``clk``
      - slow (1.08 V, 125 C)
-     - 1.530 ns
-     - 1.615 ns
-     - 2.045 ns
-     - 0.515 ns
+     - 2.018 ns
+     - 2.142 ns
+     - 2.599 ns
+     - 0.581 ns
    * - ``clk``
      - fast (1.32 V, -40 C)
-     - 0.635 ns
-     - 0.687 ns
-     - 0.847 ns
-     - 0.212 ns
+     - 0.825 ns
+     - 0.875 ns
+     - 1.059 ns
+     - 0.234 ns
    * - ``pclk``
      - slow
-     - 0.792 ns
-     - 0.818 ns
-     - 0.836 ns
-     - 0.044 ns
+     - 1.040 ns
+     - 1.102 ns
+     - 1.134 ns
+     - 0.094 ns
    * - ``pclk``
      - fast
-     - 0.321 ns
-     - 0.344 ns
-     - 0.359 ns
-     - 0.038 ns
+     - 0.429 ns
+     - 0.466 ns
+     - 0.486 ns
+     - 0.057 ns
 
 The parasitics are those of the hand-off views, at max RC for the slow corner
 and at min RC for the fast one. The spread is the latest pin less the
-earliest.
+earliest, and the latest ``clk`` pins are the window's late registers.
 
 Gated and free branches
 ^^^^^^^^^^^^^^^^^^^^^^^
 
-In release 2.1, 4,176 of the 5,458 ``clk`` registers sit behind one of 110
-clock gates, and the rest take the free clock. The tree builder counts a
-gate as one level of the tree and reaches it early, so a gated register
-ends 7 to 9 cells from the pin, like a free one (8 or 9). On 2.1's final
-layout with the views' parasitics, the gated registers take ``clk`` 0.014 ns
-after the free ones at the slow corner (means 1.696 and 1.682 ns) and
-0.004 ns after at the fast one. For ``pclk`` the figures are 0.010 and
-0.017 ns. The gates' own delay is 0.171 ns on average at the slow corner.
+In the release layout, 4,211 of the 5,546 ``clk`` registers sit behind one
+of 115 clock gates, 52 are the window's late registers, and the rest take
+the free clock. The tree builder counts a gate as one level of the tree and
+reaches it early, so a gated register ends about as many cells from the pin
+as a free one. With the views' parasitics, the gated registers take ``clk``
+0.049 ns after the free ones at the slow corner (means 2.048 and 1.999 ns)
+and 0.017 ns after at the fast one. For ``pclk`` the figures are 0.027 and
+0.035 ns. The gates' own delay is 0.177 ns on average at the slow corner.
 ``checks/clock_balance.tcl``, which ``make signoff`` runs at both corners, requires the two means of each clock
 to lie within 0.05 ns of each other, and lists the registers that capture
 each input bus against the clock's mean. The check does not depend on the
