@@ -116,9 +116,17 @@ written:
    power_em_vectorless pass  check_power_em: PASS (385 mW, Metal1 margin 1.3)
    bench_long       pass  bench_long: PASS, 3 runs
 
-``bench_taps`` and ``power_breakdown`` had not ended when this record was
-written, and their results are not claimed. ``signoff run signoff/iqc.toml
---release -j 8`` at ``f69247f`` on the same build:
+``bench_taps`` and ``power_breakdown`` had not ended when the release run
+was made. Both were run later on the same build (clean checkout at
+``f69247f``) and pass:
+
+.. code-block:: text
+
+   bench_taps: PASS, 2 runs
+   power_breakdown: PASS, 48.233 mW, build/flow/power/breakdown/breakdown.txt
+
+``signoff run signoff/iqc.toml --release -j 8`` at ``f69247f`` on the same
+build:
 
 .. code-block:: text
 
