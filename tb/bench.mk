@@ -26,8 +26,10 @@ BENCH_MODELS = \
 	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
 	$(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-BENCH_SOURCES = $(shell cat tb/files.f)
+# BENCH_RTL_DIR=DIR builds the bench on a copy of rtl/, such as one with a
+# fault from tests/faults/ planted in it
 BENCH_RTL_DIR = rtl
+BENCH_SOURCES = $(patsubst rtl/%,$(BENCH_RTL_DIR)/%,$(shell cat tb/files.f))
 BENCH_BINARY = $(BENCH_BUILD)/verilator/Viqc_tb
 
 .PHONY: bench bench-long bench-build bench-cases $(addprefix bench-,$(BENCH_TESTS) $(BENCH_LONG_TESTS))

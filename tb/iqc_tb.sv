@@ -572,6 +572,10 @@ module iqc_tb;
         if (fft_i !== '0 || fft_q !== '0) begin
           fail("fft data not zero in reset");
         end
+        if (sym_req_branch !== '0 || sym_req_data !== '0) begin
+          fail($sformatf("sym_req_branch %0d and sym_req_data %06h in reset, expected zero", sym_req_branch,
+                         sym_req_data));
+        end
       end
       in_reset_before = 1'b1;
       memory_step();
@@ -740,6 +744,29 @@ module iqc_tb;
     end
     if (data !== expected) begin
       fail($sformatf("%s: read %03h gave %08h, expected %08h", what, address, data, expected));
+    end
+  endtask
+
+  task automatic apb_expect_waits(input logic [11:0] address, input logic [31:0] expected, input int waits,
+                                  input string what, input bit now = 1'b0);
+    apb_expect(address, expected, what, now);
+    if (apb_waits != waits) begin
+      fail($sformatf("%s: read of %03h ended after %0d wait states, expected %0d", what, address, apb_waits, waits));
+    end
+  endtask
+
+  // Refused for its address, alignment, a read-only register or its value,
+  // in the first access cycle
+  task automatic apb_refused(input bit write, input logic [11:0] address, input logic [31:0] data,
+                             input string what);
+    logic [31:0] read_data;
+    bit error;
+    apb_transfer(write, address, data, read_data, error);
+    if (!error) begin
+      fail($sformatf("%s: access to %03h with %08h was accepted", what, address, data));
+    end else if (apb_waits != 0) begin
+      fail($sformatf("%s: access to %03h ended with slverr after %0d wait states, expected none", what, address,
+                     apb_waits));
     end
   endtask
 
@@ -1177,6 +1204,7 @@ module iqc_tb;
     apb_expect(12'h050, 0, "no unasked answer");
     restart_between_samples();
     window_beyond_period();
+    win_scale_between_windows();
   endtask
 
   // frequency loop: 0.2, 0.49 then 0.51, -0.35 with tracker words, 0.2 with noise
@@ -1207,6 +1235,9 @@ module iqc_tb;
       trk_pending_good = 1'b1;
       trk_pending_offset = 20'(est_target(offsets[2]) - $signed(data[23:0]));
       trk_pending = 1'b1;
+      if (symbol == 1) corr_en_in_window(1);
+      if (symbol == 4) freq_shift_in_wait(3, 0);
+      if (symbol == 5) win_scale_in_pause(5, 200, 6);
       if (symbol >= 30 && (symbol % 5 == 0 || symbol == symbols)) begin
         for (int b = 0; b < 4; b++) begin
           int est;
@@ -1443,6 +1474,7 @@ module iqc_tb;
     fade_setting_capture();
     foreach (amp_shifts[i]) begin
       fade_arming(amp_shifts[i]);
+      if (amp_shifts[i] == 0) fade_end_rules();
     end
   endtask
 
@@ -1528,10 +1560,10 @@ module iqc_tb;
     repeat (3) @(negedge pclk);
     play_case("first_cycle", 1'b1);
 
-    // local registers
-    apb_expect(12'h000, HARDWARE_ID, "ID");
-    apb_expect(12'h004, 32'd1, "PARAM");
-    apb_expect(12'h008, CTRL_DEFAULT, "CTRL default");
+    // local registers, with no wait state
+    apb_expect_waits(12'h000, HARDWARE_ID, 0, "ID");
+    apb_expect_waits(12'h004, 32'd1, 0, "PARAM");
+    apb_expect_waits(12'h008, CTRL_DEFAULT, 0, "CTRL default");
     apb_expect(12'h00C, 32'd14, "NLOG2 default");
     apb_expect(12'h010, 32'd4096, "GUARD default");
     apb_expect(12'h020, 32'h2308_0C0A, "LOOP default");
@@ -1539,25 +1571,22 @@ module iqc_tb;
     apb_expect(12'h028, 32'h0080_0040, "FADE default");
 
     // ranges, alignment, read-only and unmapped addresses
-    apb_write_error(12'h00C, 32'd10);
-    apb_write_error(12'h00C, 32'd17);
-    apb_write_error(12'h010, 32'd0);
-    apb_write_error(12'h010, 32'd16385);
-    apb_write_error(12'h024, 32'h0004_0C04);
-    apb_write_error(12'h024, 32'h0000_0604);
-    apb_write_error(12'h00E, 32'd12);
-    apb_write_error(12'h000, 32'd1);
-    apb_write_error(12'h044, 32'd1);
-    apb_write_error(12'h110, 32'd1);
-    apb_write_error(12'h02C, 32'd1);
-    apb_write_error(12'h040, 32'h0000_0600);
-    apb_write_error(12'h040, 32'h0000_0700);
-    apb_transfer(1'b0, 12'h02C, 0, data, error);
-    if (!error) fail("read of an unmapped address accepted");
-    apb_transfer(1'b0, 12'h7FC, 0, data, error);
-    if (!error) fail("read of an unmapped address accepted");
-    apb_transfer(1'b0, 12'h102, 0, data, error);
-    if (!error) fail("misaligned read accepted");
+    apb_refused(1'b1, 12'h00C, 32'd10, "NLOG2 below its range");
+    apb_refused(1'b1, 12'h00C, 32'd17, "NLOG2 above its range");
+    apb_refused(1'b1, 12'h010, 32'd0, "GUARD 0");
+    apb_refused(1'b1, 12'h010, 32'd16385, "GUARD above its range");
+    apb_refused(1'b1, 12'h024, 32'h0004_0C04, "AMP_SHIFT 12");
+    apb_refused(1'b1, 12'h024, 32'h0000_0604, "RESTORE_DIST 0");
+    apb_refused(1'b1, 12'h00E, 32'd12, "misaligned write");
+    apb_refused(1'b1, 12'h000, 32'd1, "write of ID");
+    apb_refused(1'b1, 12'h044, 32'd1, "write of SRAM_LO");
+    apb_refused(1'b1, 12'h110, 32'd1, "write of FREQ0");
+    apb_refused(1'b1, 12'h02C, 32'd1, "write of an unmapped address");
+    apb_refused(1'b1, 12'h040, 32'h0000_0600, "SRAM_SEL memory 6");
+    apb_refused(1'b1, 12'h040, 32'h0000_0700, "SRAM_SEL memory 7");
+    apb_refused(1'b0, 12'h02C, 0, "read of an unmapped address");
+    apb_refused(1'b0, 12'h7FC, 0, "read of an unmapped address");
+    apb_refused(1'b0, 12'h102, 0, "misaligned read");
     apb_expect(12'h00C, 32'd14, "NLOG2 after refused writes");
     apb_expect(12'h010, 32'd4096, "GUARD after refused writes");
     apb_expect(12'h024, 32'h0004_0604, "TRACK after refused writes");
@@ -1686,6 +1715,21 @@ module iqc_tb;
       apb_expect(12'h190, 32'h0, "FREQ1 after an APB reset");
       apb_expect(12'h030, 32'h0, "BASE_FREQ0 after an APB reset");
       apb_expect(12'h00C, 32'd14, "NLOG2 after an APB reset");
+    end
+
+    // ID with its setup phase in the first, second and third bus cycle
+    // after presetn, counted as in core_access_after_apb_reset: one wait
+    // state in the first, none later
+    for (int delay = 0; delay < 3; delay++) begin
+      @(negedge pclk);
+      presetn = 1'b0;
+      repeat (2) @(negedge pclk);
+      presetn = 1'b1;
+      repeat (delay) @(negedge pclk);
+      apb_expect_waits(12'h000, HARDWARE_ID, delay == 0 ? 1 : 0,
+                       $sformatf("ID with its setup phase in bus cycle %0d after presetn", delay + 1), 1'b1);
+      $display("apb_resets: ID with its setup phase in bus cycle %0d after presetn, %0d wait states", delay + 1,
+               apb_waits);
     end
 
     // both resets, then a configuration write in the first bus cycle after the releases
@@ -1944,6 +1988,19 @@ module iqc_tb;
     $display("adapt_default %s: taps %016h %016h %016h %016h", what, taps[0], taps[1], taps[2], taps[3]);
   endtask
 
+  // With TAPS 1, w[k] and mom[k] read zero for k = 1 and 2 while w[0] and
+  // mom[0] have adapted
+  task automatic adapt_expect_one_tap(logic [3:0][63:0] taps, string what);
+    for (int b = 0; b < 4; b++) begin
+      if (taps[b][63:36] === 28'h0) fail($sformatf("%s: branch %0d mom[0] zero, expected it to adapt", what, b));
+      for (int k = 1; k < 3; k++) begin
+        apb_expect(12'h120 + 12'h080 * b + 8 * k, 32'h0, $sformatf("%s: TAP_I%0d%0d", what, b, k));
+        apb_expect(12'h124 + 12'h080 * b + 8 * k, 32'h0, $sformatf("%s: TAP_Q%0d%0d", what, b, k));
+        apb_expect(12'h140 + 12'h080 * b + 4 * k, 32'h0, $sformatf("%s: MOM%0d%0d", what, b, k));
+      end
+    end
+  endtask
+
   // The sample of cycle 0 on branch 0, and its output. The count of outputs
   // is taken while the core is in reset.
   task automatic adapt_first_sample(int outputs, string what);
@@ -1991,6 +2048,7 @@ module iqc_tb;
     adapt_expect_moving(taps, "ADAPT_EN set");
     gen_wait(0, 2000);
     adapt_expect_moving(taps, "ADAPT_EN set 500 samples later");
+    adapt_expect_one_tap(taps, "ADAPT_EN set 500 samples later");
 
     // presetn alone in traffic: the reload of the defaults stops the
     // adaptation, and the core keeps its taps
@@ -2566,6 +2624,67 @@ module iqc_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Fade end with FADE_EN clear and with the detector disarmed (fade)
+  // Follows fade_arming(0), which leaves every branch in a fade after 6
+  // samples. The amplitude of a sample of (v, 0) is about 8 v. First FADE_EN
+  // is cleared in the fade and a sample reaches FADE_HIGH. Then a fade
+  // starts, AMP_SHIFT goes from 0 to 3, which moves the arming from sample 4
+  // to sample 32, and a sample reaches FADE_HIGH while the detector is
+  // disarmed. The low samples that follow must not start a fade until the
+  // count reaches 32.
+  task automatic fade_end_rules();
+    apb_write_ok(12'h008, 32'h3F);
+    apb_write_ok(12'h028, 32'(1000 | 2000 << 16));
+    fade_status(3'b111, "FADE_EN cleared in a fade, no sample yet");
+    fade_samples(1, 1000);
+    fade_status(3'b101, "FADE_EN clear, a sample at FADE_HIGH in a fade");
+    fade_samples(7, 1000);
+    fade_status(3'b101, "FADE_EN clear, 7 samples after the fade end");
+    fade_samples(1, 1000);
+    fade_status(3'b100, "FADE_EN clear, 8 samples after the fade end");
+
+    apb_write_ok(12'h008, 32'h7F);
+    apb_write_ok(12'h028, 32'(1000 | 1000 << 16));
+    fade_samples(1, 10);
+    fade_status(3'b111, "sample 15 below FADE_LOW with AMP_SHIFT 0");
+    apb_write_ok(12'h024, 32'(4 | 3 << 8 | 4 << 16));
+    fade_status(3'b011, "AMP_SHIFT raised from 0 to 3 after 16 samples");
+    fade_samples(1, 2000);
+    fade_status(3'b001, "AMP_SHIFT 3, a sample at FADE_HIGH with the detector disarmed");
+    fade_samples(8, 10);
+    fade_status(3'b000, "AMP_SHIFT 3, 25 samples, the last ones below FADE_LOW");
+    fade_samples(6, 10);
+    fade_status(3'b000, "AMP_SHIFT 3, 31 samples below FADE_LOW");
+    fade_samples(1, 10);
+    fade_status(3'b100, "AMP_SHIFT 3, 32 samples");
+    fade_samples(1, 10);
+    fade_status(3'b111, "AMP_SHIFT 3, sample 32 below FADE_LOW");
+  endtask
+
+  // count samples of (value, 0) on every branch, then a pause
+  task automatic fade_samples(int count, int value);
+    int slot;
+    slot = slot_at(cycle_now() + 8, 0);
+    for (int n = 0; n < count; n++) begin
+      for (int b = 0; b < 4; b++) begin
+        plan_sample(slot + 4 * n + b, 12'(value), 12'h0);
+      end
+    end
+    wait_cycle(slot + 4 * count + 20);
+  endtask
+
+  task automatic fade_status(logic [2:0] expected, string what);
+    logic [31:0] data;
+    for (int b = 0; b < 4; b++) begin
+      apb_read(12'h100 + 12'h080 * b, data);
+      if (data[2:0] !== expected) begin
+        fail($sformatf("%s: branch %0d status %08h, expected armed %b, fade %b, held %b", what, b, data,
+                       expected[2], expected[1], expected[0]));
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------------
   // Core accesses right after an APB reset (apb_resets)
   // The core keeps running through presetn, so an access that needs it
   // waits for the reload of the defaults and ends with OKAY, also when its
@@ -2660,6 +2779,192 @@ module iqc_tb;
   endtask
 
   `include "iqc_sizes.svh"
+
+  // ------------------------------------------------------------------
+  // Changes in traffic of freq_loop. Its windows run from sample 2112 s +
+  // 1900 to 2112 s + 2155 of every branch, and the first eligible one is
+  // that of symbol 1. The samples in the symbol memory are numbered as the
+  // generator numbers them.
+  localparam int LOOP_PERIOD = 2112;
+  localparam int LOOP_WINDOW = 1900;
+  localparam logic [31:0] LOOP_DEFAULT = 32'h2308_0C0A;
+
+  // CORR_EN cleared at position 128 of the first eligible window and set
+  // again after its end. The window is incomplete, so there is no search
+  // and first-window mode stays.
+  task automatic corr_en_in_window(int symbol);
+    int first;
+    logic [31:0] data;
+    first = symbol * LOOP_PERIOD + LOOP_WINDOW;
+    gen_wait(0, first + 128);
+    apb_write_ok(12'h008, 32'h7B);
+    if (gen_count[0] >= first + 255) fail("CORR_EN cleared after the end of the window");
+    gen_wait(0, first + 256 + 400);
+    for (int b = 0; b < 4; b++) begin
+      apb_read(12'h100 + 12'h080 * b, data);
+      if (!data[3]) begin
+        fail($sformatf("CORR_EN cleared inside the window: branch %0d status %08h, expected first-window mode", b,
+                       data));
+      end
+      apb_expect(12'h11C + 12'h080 * b, 32'h0, $sformatf("CORR_EN cleared inside the window: PEAK of branch %0d", b));
+    end
+    apb_write_ok(12'h008, 32'h7F);
+  endtask
+
+  // FREQ_SHIFT changed after the search of a window and long before its
+  // 1,023rd sample. The update must take the new value.
+  task automatic freq_shift_in_wait(int symbol, int shift);
+    int last;
+    int est_old [4];
+    int expected [4];
+    int theta;
+    logic [31:0] data;
+    last = symbol * LOOP_PERIOD + LOOP_WINDOW + 255;
+    for (int b = 0; b < 4; b++) gen_wait(b, last + 1 + 600);
+    sizes_n = 2048;
+    for (int b = 0; b < 4; b++) begin
+      int unchanged;
+      apb_read(12'h100 + 12'h080 * b, data);
+      if (data[3] || data[1:0] != 2'b00) begin
+        fail($sformatf("FREQ_SHIFT in a wait: branch %0d status %08h, expected complete windows and no hold", b,
+                       data));
+      end
+      apb_read(12'h11C + 12'h080 * b, data);
+      theta = $signed(data[31:16]);
+      apb_read(12'h10C + 12'h080 * b, data);
+      est_old[b] = $signed(data[23:0]);
+      sizes_freq_shift = shift;
+      expected[b] = sizes_next_est(est_old[b], theta);
+      sizes_freq_shift = LOOP_DEFAULT[30:28];
+      unchanged = sizes_next_est(est_old[b], theta);
+      if (unchanged == expected[b]) begin
+        fail($sformatf("FREQ_SHIFT in a wait: branch %0d gives %0d with either shift", b, unchanged));
+      end
+    end
+    apb_write_ok(12'h020, 32'(LOOP_DEFAULT & ~(32'h7 << 28) | shift << 28));
+    for (int b = 0; b < 4; b++) begin
+      if (gen_count[b] > last + 1000) fail($sformatf("FREQ_SHIFT written after sample %0d of branch %0d", gen_count[b], b));
+    end
+    for (int b = 0; b < 4; b++) gen_wait(b, last + 1 + 1024 + 4);
+    wait_cycles(20);
+    for (int b = 0; b < 4; b++) begin
+      apb_read(12'h10C + 12'h080 * b, data);
+      if ($signed(data[23:0]) != expected[b]) begin
+        fail($sformatf("FREQ_SHIFT %0d to %0d after the search: branch %0d EST %0d after the 1,024th sample, %s %0d, %s %0d",
+                       LOOP_DEFAULT[30:28], shift, b, $signed(data[23:0]), "before", est_old[b],
+                       "expected with the new shift", expected[b]));
+      end
+    end
+    apb_write_ok(12'h020, LOOP_DEFAULT);
+  endtask
+
+  // WIN_SCALE changed in a pause at window position p. Branch 0 sends its
+  // sample at p before the change, and branches 1 to 3 theirs after it, so
+  // their requests carry the window position of the one before. Each word
+  // must be scaled with the WIN_SCALE of its sample's slot cycle.
+  task automatic win_scale_in_pause(int symbol, int position, int scale);
+    int index;
+    logic [47:0] old_words [4];
+    logic [63:0] word;
+    logic [31:0] data;
+    bit average [4];
+    index = symbol * LOOP_PERIOD + LOOP_WINDOW + position;
+    for (int b = 0; b < 4; b++) gen_stop[b] = index;
+    for (int b = 0; b < 4; b++) gen_wait(b, index);
+    wait_cycles(20);
+    for (int b = 0; b < 4; b++) begin
+      apb_read(12'h100 + 12'h080 * b, data);
+      average[b] = !data[3];
+      sram_read(b, position, word);
+      old_words[b] = word[47:0];
+    end
+    gen_stop[0] = index + 1;
+    gen_wait(0, index + 1);
+    wait_cycles(20);
+    apb_write_ok(12'h020, 32'(LOOP_DEFAULT & ~(32'h1F << 16) | scale << 16));
+    for (int b = 1; b < 4; b++) gen_stop[b] = index + 1;
+    for (int b = 1; b < 4; b++) gen_wait(b, index + 1);
+    wait_cycles(20);
+
+    sizes_n = 2048;
+    sizes_g = 64;
+    sizes_win_leak = LOOP_DEFAULT[26:24];
+    for (int b = 0; b < 4; b++) begin
+      logic [47:0] expected;
+      sizes_win_scale = b == 0 ? LOOP_DEFAULT[20:16] : scale;
+      expected = sizes_expected_word(b, index, old_words[b], average[b]);
+      sram_read(b, position, word);
+      if (word[47:0] !== expected) begin
+        fail($sformatf("WIN_SCALE from %0d to %0d in a pause: branch %0d word %0d is %012h, expected %012h with WIN_SCALE %0d",
+                       LOOP_DEFAULT[20:16], scale, b, position, word[47:0], expected, sizes_win_scale));
+      end
+    end
+    for (int b = 0; b < 4; b++) gen_stop[b] = -1;
+  endtask
+
+  // ------------------------------------------------------------------
+  // WIN_SCALE changed between two windows (guard_change)
+  // With GUARD 1 the clear is the sample just before window position 0.
+  // Four branches run in step from a timing change, and WIN_SCALE goes
+  // from 8 to 6 after the search of the first eligible window (symbol 1).
+  // Words 0 and 1 of the next window must average values scaled with the
+  // new WIN_SCALE.
+  task automatic win_scale_between_windows();
+    int period;
+    int first;
+    int base [4];
+    logic [47:0] old_words [4][2];
+    logic [63:0] word;
+    logic [31:0] data;
+    source = 0;
+    for (int b = 0; b < 4; b++) gen_on[b] = 1'b0;
+    core_reset_pulse(4);
+    apb_write_ok(12'h008, 32'h7F);
+    apb_write_ok(12'h010, 32'd1);
+    apb_write_ok(12'h014, LOOP_WINDOW);
+    apb_write_ok(12'h020, LOOP_DEFAULT);
+    memory_g = 1;
+    gen_g = 1;
+    period = 2048 + 1;
+    for (int b = 0; b < 4; b++) begin
+      gen_setup(b, 800.0, 0.1 * (b + 1), 0.0, 0.0, 0.0, 5.0);
+      base[b] = memory_count[b];
+    end
+    gen_start(4'hF);
+
+    first = 2 * period + LOOP_WINDOW;
+    for (int b = 0; b < 4; b++) gen_wait(b, period + LOOP_WINDOW + 256 + 400);
+    for (int b = 0; b < 4; b++) begin
+      apb_read(12'h100 + 12'h080 * b, data);
+      if (data[3]) fail($sformatf("GUARD 1: branch %0d status %08h, expected a complete window", b, data));
+      for (int position = 0; position < 2; position++) begin
+        sram_read(b, position, word);
+        old_words[b][position] = word[47:0];
+      end
+    end
+    apb_write_ok(12'h020, 32'(LOOP_DEFAULT & ~(32'h1F << 16) | 6 << 16));
+    if (gen_count[0] > first - 100) fail($sformatf("WIN_SCALE written at sample %0d, too close to the window", gen_count[0]));
+    for (int b = 0; b < 4; b++) gen_wait(b, first + 2);
+    wait_cycles(20);
+
+    sizes_n = 2048;
+    sizes_g = 1;
+    sizes_win_scale = 6;
+    sizes_win_leak = LOOP_DEFAULT[26:24];
+    for (int b = 0; b < 4; b++) begin
+      for (int position = 0; position < 2; position++) begin
+        logic [47:0] expected;
+        expected = sizes_expected_word(b, base[b] + first + position, old_words[b][position], 1'b1);
+        sram_read(b, position, word);
+        if (word[47:0] !== expected) begin
+          fail($sformatf("WIN_SCALE from 8 to 6 between windows, GUARD 1: branch %0d word %0d is %012h, %s %012h, before %012h",
+                         b, position, word[47:0], "expected", expected, old_words[b][position]));
+        end
+      end
+    end
+    for (int b = 0; b < 4; b++) gen_on[b] = 1'b0;
+    source = 0;
+  endtask
 
   // ------------------------------------------------------------------
   initial begin
