@@ -61,8 +61,8 @@ clock. It contains these parts:
   request (slot + 2) and of its output (slot + 9). It checks ``fft_valid`` and
   ``sym_req_valid`` in every cycle, the branch of every request, that
   ``fft_i``, ``fft_q``, ``sym_req_branch`` and ``sym_req_data`` hold between
-  pulses, that the FFT data are zero in reset, and it measures the latency of
-  every sample.
+  pulses, that the FFT data and the request's branch and data are zero in
+  reset, and it measures the latency of every sample.
 - A restore spacing check that runs in every cycle of every run (see Restore
   spacing below).
 - A handshake check bound into the crossing, compiled with the testbench
@@ -281,6 +281,30 @@ since 2047 still saturates to itself.
    * - 107, ``u_window.r1_valid`` never reset
      - ``window_first``, core reset in an SRAM read
      - survives, no output differs
+   * - 90 of the release 3.0 draw, the ``WIN_SCALE`` compare in
+       ``u_gi_corr.request_enable`` stuck at 0
+     - ``guard_change``, ``WIN_SCALE`` changed between two windows with
+       ``GUARD`` 1
+     - caught: word 0 of the next window is scaled with the old
+       ``WIN_SCALE``
+   * - 92 of the release 3.0 draw, ``cfg.freq_en`` stuck at 1 in
+       ``u_window.update_now``
+     - ``freq_loop``, a searched window with ``FREQ_EN`` clear
+     - caught: ``EST`` moves 1,028 samples after the window
+
+The release 3.0 draw numbers its mutants afresh, so its 90 is not the 90 of
+the 1.1 draw above. Its mutant 90 lets the correlator's request registers
+take a new ``WIN_SCALE`` only when the window position changes. The position
+stays the same between two windows, and with ``GUARD`` 2 or more the add
+phase moves it again before the window starts. With ``GUARD`` 1 the clear
+is the sample just before window position 0, so that position is the first
+request whose scale differs. ``guard_change`` therefore changes
+``WIN_SCALE`` from 8 to 6 between two windows at ``GUARD`` 1 and checks
+words 0 and 1 of the next window bit for bit. A change inside a window, with
+the four branches at one position, shows the mutant only when the core
+captures it between two of those branches' slots. The ``WIN_SCALE`` change
+of ``freq_loop`` comes in a pause, in which the registers follow the
+position of each slot's branch, and does not catch it.
 
 Mutant 103 takes away the drop of a branch's history reads at its fade end
 (DR20). In the double fades a word of branch 1's dropped restore then still
@@ -314,14 +338,17 @@ ignored.
 Each of these mutants, the two one-cycle slips of the logger's configuration
 copies and a window whose read wait is never reset are kept as patches of
 ``rtl/`` in ``tests/faults/``, whose first lines name the fault and the run
-that fails, if any. A patch is tried in a scratch copy of the repository:
+that fails, if any. A patch is tried on a copy of ``rtl/`` in the build
+folder, which ``BENCH_RTL_DIR`` gives to the bench:
 
 .. code-block:: text
 
-   patch -p1 < tests/faults/mutant_gi_stale.patch
-   make -f tb/bench.mk bench BENCH_RTL_DIR=rtl
+   mkdir -p build/fault && cp -r rtl build/fault/
+   patch -p1 -d build/fault < tests/faults/mutant_gi_stale.patch
+   make -f tb/bench.mk bench BENCH_RTL_DIR=build/fault/rtl BENCH_BUILD=build/fault
+   make -f tools/sim.mk sim-guard_change BENCH_RTL_DIR=build/fault/rtl BENCH_BUILD=build/fault
 
-.. list-table:: Each patch in a scratch copy, ``make -f tb/bench.mk bench BENCH_RTL_DIR=rtl``
+.. list-table:: Each patch on a copy of ``rtl/``, ``make -f tb/bench.mk bench``
    :header-rows: 1
    :widths: 24 14 62
 
@@ -359,6 +386,69 @@ mutant check with this testbench, run on the 1.1 RTL put in the place of the
 same mutants and catches 28 of 30 and 18 of 20 in control logic (93% and 90%).
 Mutant 20 is caught by ``guard_change`` and 90 by ``apb_resets``, and 23, 30,
 103 and 107 survive.
+
+The two mutants of the release 3.0 draw and a planted fault for each rule
+check of the runs table below are kept in the same way. The mutants were
+run in Verilator with ``make -f tb/bench.mk bench-RUN``, the other faults in
+the four-state simulator with ``make -f tools/sim.mk sim-RUN``, both with
+``BENCH_RTL_DIR`` on a patched copy. The first message that belongs to the
+fault is given. In ``fade`` it comes after the failure that the correct RTL
+shows as well (Misses, below).
+
+.. list-table:: Faults of the release 3.0 mutants and of the rule checks
+   :header-rows: 1
+   :widths: 24 14 62
+
+   * - Patch
+     - Run that fails
+     - First message
+   * - ``mutant_request_scale``
+     - ``guard_change`` (``freq_loop`` passes)
+     - WIN_SCALE from 8 to 6 between windows, GUARD 1: branch 0 word 0 is
+       ffffe0ffffdc, expected ffffc3ffffe0, before ffffe6ffffd6
+   * - ``mutant_update_freq_en``
+     - ``freq_loop``
+     - EST of branch 0, 1,028 samples after a window with FREQ_EN clear:
+       read 10c gave 00000668, expected 00000000
+   * - ``corr_en_ignored``
+     - ``freq_loop``
+     - CORR_EN cleared inside the window: branch 0 status 00030304,
+       expected first-window mode
+   * - ``freq_shift_at_search``
+     - ``freq_loop``
+     - FREQ_SHIFT 2 to 0 after the search: branch 0 EST 716 after the
+       1,024th sample, before 409, expected with the new shift 1636
+   * - ``fade_end_enable``
+     - ``fade``
+     - FADE_EN clear, a sample at FADE_HIGH in a fade: branch 0 status
+       0001010f, expected armed 1, fade 0, held 1
+   * - ``fade_end_armed``
+     - ``fade``
+     - AMP_SHIFT 3, a sample at FADE_HIGH with the detector disarmed:
+       branch 0 status 0001010b, expected armed 0, fade 0, held 1
+   * - ``fade_arming_kept``
+     - ``fade``
+     - AMP_SHIFT 3, a sample at FADE_HIGH with the detector disarmed:
+       branch 0 status 0001010d, expected armed 0, fade 0, held 1
+   * - ``apb_access_phase``
+     - ``apb_resets``
+     - ID: read of 000 ended after 1 wait states, expected 0 (then every
+       refused access, such as "NLOG2 below its range: access to 00c ended
+       with slverr after 1 wait states, expected none")
+   * - ``apb_reset_late``
+     - ``apb_resets``
+     - ID with its setup phase in bus cycle 3 after presetn: read of 000
+       ended after 1 wait states, expected 0 (3 and 2 wait states in bus
+       cycles 1 and 2)
+   * - ``request_reset_kept``
+     - ``core_reset``
+     - sym_req_branch 0 and sym_req_data 35a341 in reset, expected zero
+       (the four-state simulator also shows them unknown in the first
+       reset)
+   * - ``mom_index``
+     - ``adapt_default``
+     - ADAPT_EN set 500 samples later: MOM01: read 144 gave 001a0035,
+       expected 00000000
 
 Runs
 ----
@@ -418,23 +508,40 @@ Runs
        ``WINDOW`` at L (2112) and at 131,071 with four generated branches:
        first-window mode kept, ``PEAK`` and ``EST`` zero and ``FREQ`` equal
        to ``BASE_FREQ`` plus ``TRK_INT`` after 4,800 and 2,800 samples.
+       Last, after a core reset, ``GUARD`` 1 with four generated branches in
+       step, and ``WIN_SCALE`` from 8 to 6 between the windows of symbols 1
+       and 2: words 0 and 1 of the second window bit for bit, averaged from
+       the words before and the sum of ``t_add`` over the samples in the
+       symbol memory. This catches mutant 90 of the release 3.0 draw.
      - DR2
    * - ``freq_loop``
      - Generated, four branches for 80 symbols: 0.2 spacing, 0.49 then 0.51
        spacing, -0.35 spacing with tracker words from the residual, and 0.2
-       spacing with noise and image.
+       spacing with noise and image. Three changes in traffic: ``CORR_EN``
+       cleared at position 128 of the first eligible window (symbol 1) and
+       set after it, ``FREQ_SHIFT`` from 2 to 0 600 samples after the window
+       of symbol 3 and back after its update, and ``WIN_SCALE`` from 8 to 6
+       in a pause at position 200 of the window of symbol 5, after branch
+       0's sample there and before those of the other branches.
      - Estimates within 3 LSB (24 with noise) from symbol 30, branch 1 only
        between the two offsets after the change, ``TRK_INT`` within 4,096.
        At the end, 32 valid records and no hold on every branch. Prints the
-       estimates and ``TRK_INT`` at each check and the largest error. The
-       long run ``freq_loop_300`` is the same with ``+symbols=300``. Then,
-       after a core reset, ``NLOG2`` 11, ``GUARD`` 41, ``WINDOW`` 40 and
-       ``FREQ_SHIFT`` 0: the first window ends at sample 2,384, branches 0
-       and 2 stop 1,023 samples after it and branches 1 and 3 after 1,022,
-       and a ``WINDOW`` write in the pause is a timing change. ``EST`` reads
-       0 in the pause and after the 1,024th sample, and ``FREQ`` equals
-       ``BASE_FREQ`` plus ``TRK_INT``, while the angle in ``PEAK`` would give
-       a non-zero update.
+       estimates and ``TRK_INT`` at each check and the largest error. After
+       the ``CORR_EN`` window, ``PEAK`` 0 and first-window mode on every
+       branch. ``EST`` after the 1,024th sample equal to the update with the
+       new ``FREQ_SHIFT`` from the angle in ``PEAK``. Word 200 of every
+       branch bit for bit, branch 0's with the old ``WIN_SCALE`` and the
+       others with the new one. The long run ``freq_loop_300`` is the same
+       with ``+symbols=300``. Then, after a core reset, ``NLOG2`` 11,
+       ``GUARD`` 41, ``WINDOW`` 1900, ``FREQ_SHIFT`` 0 and ``FREQ_EN``
+       clear: ``EST`` stays 0 1,028 samples after the first searched window
+       (its last position is sample 4,244), which catches mutant 92 of the
+       release 3.0 draw. With ``FREQ_EN`` set again, branches 0
+       and 2 stop 1,023 samples after the next window and branches 1 and 3
+       after 1,022, and a ``WINDOW`` write in the pause is a timing change.
+       ``EST`` reads 0 in the pause and after the 1,024th sample, and
+       ``FREQ`` equals ``BASE_FREQ`` plus ``TRK_INT``, while the angle in
+       ``PEAK`` would give a non-zero update.
      - DR3, DR13
    * - ``apb_resets``
      - Case ``first_cycle`` (samples from cycle 0 on the default
@@ -442,7 +549,11 @@ Runs
        of either side.
      - In ``first_cycle``, taps and moments at zero. ``ID`` (0x49514302),
        ``PARAM``, defaults (``CTRL`` 0x7D), range, alignment, read-only and
-       unmapped errors, reserved bits, sign extension. Accesses during and
+       unmapped errors, reserved bits, sign extension. The local reads and
+       every refused access end with no wait state. An ``ID`` read with its
+       setup phase in the first bus cycle after ``presetn`` takes one wait
+       state, and in the second and third none (the first two fail, see
+       Misses). Accesses during and
        right after a core reset, ``rst_n`` 0 to 3 cycles after a write or
        read starts, ``presetn`` 0 to 3 cycles after a write starts, the first
        access after each release, tracker words with and without
@@ -475,6 +586,11 @@ Runs
        ``AMP_SHIFT = 0``, two writes of ``FADE`` that the core captures two
        cycles and one cycle after, in, and one cycle before the slots of four
        deciding samples, one of each branch (see Fade settings in traffic).
+       After the arming with ``AMP_SHIFT`` 0, every branch in a fade:
+       ``FADE_EN`` cleared and a sample at ``FADE_HIGH``, then ``FADE_EN``
+       set, a new fade, ``AMP_SHIFT`` raised to 3 after 16 samples, a
+       sample at ``FADE_HIGH`` while the detector is disarmed, and low
+       samples up to and past sample 32.
      - Bit-exact outputs and history words, ``wp`` and ``valid``, and on
        branch 2 the restored taps, DC and estimate through the outputs after
        each hold. In the generated part: branch 1 held, its estimate frozen
@@ -488,7 +604,11 @@ Runs
        core reset: ``STATUS`` bits 2 to 0 are 000 after ``2**(AMP_SHIFT +
        2) - 1`` samples, 100 after one more and 111 after the next. The
        sample that starts the fade still adapts the taps and moments, and
-       the next one does not.
+       the next one does not. After the last two steps, ``STATUS`` bits 2
+       to 0 at each step: both fades end, the branch leaves the hold 8
+       samples after the end, bit 2 reads 0 from the ``AMP_SHIFT`` write
+       until sample 31 has passed (fails right after the write, see
+       Misses), and no fade starts before sample 32.
      - DR5, DR6, DR16
    * - ``window_first``
      - Case ``window_first``: windows of another signal, a core reset, then a
@@ -541,12 +661,16 @@ Runs
        under traffic until ``ADAPT_EN`` is set and move after it. After
        ``presetn`` they keep the values of the first read, which waits for the
        reload of the defaults, for 500 samples. After ``rst_n`` they adapt
-       from zero with no new write.
+       from zero with no new write. ``TAP_I``, ``TAP_Q`` and ``MOM`` of k = 1
+       and 2 read zero on every branch while ``w[0]`` and ``mom[0]`` have
+       adapted.
      - DR25
    * - (all)
      - The slot checker, the APB monitor and the restore spacing check run
        in every run.
      - Outputs in every cycle, protocol in every bus cycle, restore spacing.
+       ``sym_req_branch`` and ``sym_req_data`` zero in every cycle of a
+       core reset, so they read zero until the first request.
      -
 
 The fade run adds ``+verilator+rand+reset+2`` in Verilator, so the history
@@ -804,44 +928,50 @@ Runs in Verilator 5.046 on this machine, one after the other.
      - Time (s)
    * - ``workload``
      - pass
-     - 1.2
+     - 1.3
    * - ``dc_offset``
      - pass
-     - 6.0
+     - 12.6
    * - ``missing_answer``
      - pass
-     - 1.6
+     - 1.7
    * - ``core_reset``
      - pass
-     - 0.9
+     - 2.8
    * - ``guard_change``
      - pass
-     - 2.5
+     - 7.3
    * - ``freq_loop``
      - pass
-     - 8.7
+     - 25.6
    * - ``apb_resets``
-     - pass
-     - 0.2
+     - fail (Misses)
+     - 0.6
    * - ``fade``
-     - pass
-     - 6.2
+     - fail (Misses)
+     - 16.0
    * - ``window_first``
      - pass
-     - 9.0
+     - 23.8
    * - ``frame_gap``
      - pass
-     - 1.5
+     - 4.0
    * - ``reset_sweep``
      - pass
-     - 3.2
+     - 86.5
    * - ``adapt_default``
      - pass
-     - 0.4
+     - 0.5
 
-The times are those of ``make -f tb/bench.mk bench BENCH_BUILD=build/tb12``
-on the release 1.2 RTL, 41.5 s for the twelve runs one after the other.
-Sign-off's bench check ran the same twelve runs with ``-j 4`` and recorded
+The times are those of ``make -f tb/bench.mk bench`` on the current RTL,
+183 s for the twelve runs one after the other, on a machine shared with
+other jobs. Repeated runs of one binary there vary by a factor of up to
+two (``freq_loop`` from 13.7 to 25.6 s), so a change of a few seconds in
+one run cannot be told from the load. The additions to ``guard_change``,
+``freq_loop``, ``fade``, ``apb_resets`` and ``adapt_default`` simulate
+about 0.2 ms in all, most of it the ``GUARD`` 1 part of ``guard_change``.
+On the release 1.2 RTL (41.5 s for the twelve runs),
+sign-off's bench check ran the same twelve runs with ``-j 4`` and recorded
 37.5 s of simulation against its budget of 40 s (``signoff run
 signoff/iqc.toml --only design,bench -j 4 --out build/so_bench``), so the
 bench has little room left for more runs.
@@ -852,7 +982,12 @@ and ``core_reset`` pass on the 1.2 RTL, in 1.2 to 2.5 s each. The other runs
 last ran there on release 1.1, with the same results as in Verilator, in 0.6
 to 19 seconds a run. The long runs pass on the 1.2 RTL, ``freq_loop_300`` in
 44.9 s, ``largest`` in 37.7 s and ``broadcast`` in 33.7 s (``make -f
-tb/bench.mk bench-long BENCH_BUILD=build/tb12``, beside other runs).
+tb/bench.mk bench-long BENCH_BUILD=build/tb12``, beside other runs). On
+the current RTL ``guard_change``, ``freq_loop`` and ``adapt_default`` pass
+in the four-state simulator with one thread (12.9, 48.0 and 3.0 s with the
+build), and ``fade`` (29.6 s) and ``apb_resets`` (3.1 s) fail with the
+messages that Verilator gives (Misses, below). ``freq_loop_300`` passes on
+the current RTL in Verilator (71.2 s beside a build).
 
 The runs added to ``guard_change``, ``apb_resets``, ``fade`` and
 ``window_first`` in release 1.2 simulate less than 0.1 ms in all. We ran the
@@ -891,6 +1026,34 @@ expected 00000003"). The 1 ns pulse cleared the bus side of the handshake but
 never reached ``core_alive``, so the bus side sent the read again after the
 reload, and the core answered it after its reset.
 
+Misses
+~~~~~~
+
+Two runs fail on the current RTL, each on a rule that the documents state.
+The checks stay as they are until the RTL or the documents change.
+
+- ``fade``: raising ``AMP_SHIFT`` does not clear ``STATUS`` bit 2 until the
+  branch's next sample. After 16 samples with ``AMP_SHIFT`` 0, a write of
+  ``AMP_SHIFT`` 3 leaves the bit at 1, while the bound of 32 samples is not
+  reached ("AMP_SHIFT raised from 0 to 3 after 16 samples: branch 0 status
+  0001010f, expected armed 0, fade 1, held 1", the same on every branch).
+  From the next sample on the bit reads 0, the detector starts no fade
+  until sample 32, and a fade ends at ``FADE_HIGH`` while it is disarmed,
+  as the specification says.
+- ``apb_resets``: an ``ID`` read takes 2 wait states with its setup phase
+  in the first bus cycle after ``presetn`` and 1 in the second, as this
+  bench counts them ("ID with its setup phase in bus cycle 1 after
+  presetn: read of 000 ended after 2 wait states, expected 1", "ID with its
+  setup phase in bus cycle 2 after presetn: read of 000 ended after 1 wait
+  states, expected 0"), and none from the third on. The bench counts as
+  the first the bus cycle that ends at the first rising edge of ``pclk``
+  after the release, with ``apb_sel`` raised at the falling edge at which
+  ``presetn`` rises. The interface's sentence (one wait state more,
+  because the APB side is still in its synchronized reset at the end of
+  that cycle) fits the RTL if its first cycle is the one after that. The
+  interface should say which cycle it means and what an access in the
+  cycle of the release takes.
+
 Not covered
 -----------
 
@@ -903,18 +1066,15 @@ Not covered
   is only used with the short reset pulses of ``apb_resets``,
   ``window_first`` and ``reset_sweep``. The chains are shifted by ``checks/scan_shift.sv`` on the
   placed and final netlists.
-- ``CORR_EN`` cleared in traffic. The model follows the specification, but
-  no case drives it.
-- ``FADE_EN`` cleared or ``AMP_SHIFT`` raised during a fade. The model ends a
-  fade at ``FADE_HIGH`` whatever ``FADE_EN`` and the arming, as the
-  specification says, but no case or run drives either change.
-- ``FREQ_SHIFT`` changed while a frequency update waits. The model takes
-  the field at the 1,023rd sample after the window, as the specification
-  says, but no case changes it in that time.
-- ``FREQ_EN`` cleared while a frequency update waits for its 1,024th sample,
-  and a timing change in force in that sample's own slot cycle. Sign-off's
-  mutant 92 (``cfg.freq_en`` stuck at 1 in the update's commit) survives
-  for this reason.
+- ``FREQ_EN`` or a timing change taking effect in the exact slot cycle of
+  the 1,024th sample. ``freq_loop`` keeps ``FREQ_EN`` clear through the
+  whole wait and makes its timing change in a pause before that sample, so
+  the cycle boundary itself is not checked.
+- ``FREQ_SHIFT`` changed near the 1,023rd sample. ``freq_loop`` changes it
+  600 samples after the window, so the cycle in which the step takes it is
+  not checked to the cycle.
+- ``CORR_EN`` set again inside a window, and cleared in any window but the
+  first eligible one. ``freq_loop`` clears it once, in first-window mode.
 - The outputs of ``guard_change`` with ``WINDOW`` at L or above and of the
   dropped update in ``freq_loop`` are checked through ``EST`` and ``FREQ``,
   not sample by sample against the model.
