@@ -250,8 +250,8 @@ Both resets
   defaults from cycle 0.
 
 The access in the first cycle after a reset ends is served: a sample in cycle
-0, and an APB setup phase in the first ``pclk`` cycle after the release
-(with one wait state more, see APB).
+0, and an APB setup phase in the ``pclk`` cycle in which ``presetn`` rises
+(with wait states, see APB).
 
 APB
 ---
@@ -268,10 +268,13 @@ Local accesses (``ID``, ``PARAM``, reads of the configuration registers, and
 an access that ends with ``apb_slverr`` because of its address, its
 alignment, a read-only register or a value out of range. Accesses that need
 the core (writes of the configuration, and reads of core status and SRAMs)
-cross to ``clk`` and back and take about 8 ``clk`` and 4 ``pclk`` cycles. An
-access whose setup phase is in the first ``pclk`` cycle after the release of
-``presetn`` takes one wait state more, because the APB side is still in its
-synchronized reset at the end of that cycle.
+cross to ``clk`` and back and take about 8 ``clk`` and 4 ``pclk`` cycles.
+The APB side leaves its synchronized reset at the second rising ``pclk``
+edge after ``presetn`` rises. So a local or refused access whose setup
+phase is in the cycle in which ``presetn`` rises (the cycle that ends with
+the first rising edge after the release) takes two wait states, and one
+whose setup phase is in the next cycle takes one. Accesses that need the
+core wait for the reload after the APB reset (see Reset and start-up).
 
 A configuration write sends the whole configuration vector with the written
 field changed. The APB register takes the new value only when the core has

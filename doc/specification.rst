@@ -333,8 +333,10 @@ updated on every valid sample. The detector is armed from the branch's
 valid sample with index ``2**(AMP_SHIFT + 2)``, counting from 0 at the core
 reset, so the estimate has settled before it can flag a fade. The count is
 compared with the ``AMP_SHIFT`` in force, so raising ``AMP_SHIFT`` disarms
-the detector until the count reaches the new bound. ``STATUS`` bit 2 reads 1
-once sample ``2**(AMP_SHIFT + 2) - 1`` has passed. With ``FADE_EN`` set and
+the detector until the count reaches the new bound. ``STATUS`` bit 2 is
+written with each sample of the branch. It reads 1 once sample
+``2**(AMP_SHIFT + 2) - 1`` has passed, and after a change of ``AMP_SHIFT``
+it keeps its value until the branch's next sample. With ``FADE_EN`` set and
 the detector armed, a sample that leaves ``amp < FADE_LOW`` starts a fade. In
 a fade, a sample that leaves ``amp >= FADE_HIGH`` ends it, whatever
 ``FADE_EN`` and the arming. The fade state decided at sample ``n`` is in
