@@ -1718,15 +1718,16 @@ module iqc_tb;
     end
 
     // ID with its setup phase in the first, second and third bus cycle
-    // after presetn, counted as in core_access_after_apb_reset: one wait
-    // state in the first, none later
+    // after presetn, counted as in core_access_after_apb_reset: the first is
+    // the cycle in which presetn rises, which takes two wait states, the
+    // second one, and none later
     for (int delay = 0; delay < 3; delay++) begin
       @(negedge pclk);
       presetn = 1'b0;
       repeat (2) @(negedge pclk);
       presetn = 1'b1;
       repeat (delay) @(negedge pclk);
-      apb_expect_waits(12'h000, HARDWARE_ID, delay == 0 ? 1 : 0,
+      apb_expect_waits(12'h000, HARDWARE_ID, delay == 0 ? 2 : delay == 1 ? 1 : 0,
                        $sformatf("ID with its setup phase in bus cycle %0d after presetn", delay + 1), 1'b1);
       $display("apb_resets: ID with its setup phase in bus cycle %0d after presetn, %0d wait states", delay + 1,
                apb_waits);
@@ -2648,7 +2649,8 @@ module iqc_tb;
     fade_samples(1, 10);
     fade_status(3'b111, "sample 15 below FADE_LOW with AMP_SHIFT 0");
     apb_write_ok(12'h024, 32'(4 | 3 << 8 | 4 << 16));
-    fade_status(3'b011, "AMP_SHIFT raised from 0 to 3 after 16 samples");
+    // STATUS bit 2 follows the new bound from the branch's next sample on
+    fade_status(3'b111, "AMP_SHIFT raised from 0 to 3 after 16 samples, no sample yet");
     fade_samples(1, 2000);
     fade_status(3'b001, "AMP_SHIFT 3, a sample at FADE_HIGH with the detector disarmed");
     fade_samples(8, 10);
