@@ -178,3 +178,16 @@ fails = "bench"
 name = "derotator_wait_branch"
 patch = "tests/faults/derotator_wait_branch.patch"
 fails = "bench"
+
+# Mutants of release 3.0 that no run caught at first: the correlator's
+# request scale held while the window position stays, and FREQ_EN tied to 1
+# in the frequency update's commit
+[[fault]]
+name = "mutant_request_scale"
+patch = "tests/faults/mutant_request_scale.patch"
+fails = "bench"
+
+[[fault]]
+name = "mutant_update_freq_en"
+patch = "tests/faults/mutant_update_freq_en.patch"
+fails = "bench"
