@@ -927,44 +927,44 @@ Runs in Verilator 5.046 on this machine, one after the other.
      - Time (s)
    * - ``workload``
      - pass
-     - 1.3
+     - 1.5
    * - ``dc_offset``
      - pass
-     - 12.6
+     - 15.9
    * - ``missing_answer``
      - pass
-     - 1.7
+     - 2.7
    * - ``core_reset``
      - pass
-     - 2.8
+     - 2.7
    * - ``guard_change``
      - pass
-     - 7.3
+     - 7.6
    * - ``freq_loop``
      - pass
-     - 25.6
+     - 21.4
    * - ``apb_resets``
-     - fail (Misses)
-     - 0.6
-   * - ``fade``
-     - fail (Misses)
-     - 16.0
-   * - ``window_first``
-     - pass
-     - 23.8
-   * - ``frame_gap``
-     - pass
-     - 4.0
-   * - ``reset_sweep``
-     - pass
-     - 86.5
-   * - ``adapt_default``
      - pass
      - 0.5
+   * - ``fade``
+     - pass
+     - 13.6
+   * - ``window_first``
+     - pass
+     - 19.3
+   * - ``frame_gap``
+     - pass
+     - 3.4
+   * - ``reset_sweep``
+     - pass
+     - 98.3
+   * - ``adapt_default``
+     - pass
+     - 0.4
 
-The times are those of ``make -f tb/bench.mk bench`` on the current RTL,
-183 s for the twelve runs one after the other, on a machine shared with
-other jobs. Repeated runs of one binary there vary by a factor of up to
+The times are those of ``make -f tb/bench.mk bench`` on the current RTL and
+testbench (commit ``f78ed73``), 187 s for the twelve runs one after the
+other, on a machine shared with other jobs. Repeated runs of one binary there vary by a factor of up to
 two (``freq_loop`` from 13.7 to 25.6 s), so a change of a few seconds in
 one run cannot be told from the load. The additions to ``guard_change``,
 ``freq_loop``, ``fade``, ``apb_resets`` and ``adapt_default`` simulate
@@ -984,8 +984,8 @@ to 19 seconds a run. The long runs pass on the 1.2 RTL, ``freq_loop_300`` in
 tb/bench.mk bench-long BENCH_BUILD=build/tb12``, beside other runs). On
 the current RTL ``guard_change``, ``freq_loop`` and ``adapt_default`` pass
 in the four-state simulator with one thread (12.9, 48.0 and 3.0 s with the
-build), and ``fade`` (29.6 s) and ``apb_resets`` (3.1 s) fail with the
-messages that Verilator gives (Misses, below). ``freq_loop_300`` passes on
+build), and so do ``apb_resets`` (2.2 s) and ``fade`` (34.3 s) at commit
+``f78ed73``. ``freq_loop_300`` passes on
 the current RTL in Verilator (71.2 s beside a build).
 
 The runs added to ``guard_change``, ``apb_resets``, ``fade`` and
