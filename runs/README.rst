@@ -466,6 +466,17 @@ beside this file.
      - 0 edges over the adjusted capacity at every route
      - 0
      - 2,488,277 (die)
+   * - :doc:`checks_3_0`, checks of the stated outcomes on the build of
+       ``f69247f``, ``make signoff-report SIGNOFF_ARGS=--record`` and
+       ``--release``
+     - ``fae73bd`` (record), ``1c184be`` (release)
+     - release pass (31 passed); 17 own checks pass
+     - +0.356 (func setup), as ``f69247f``
+     - 0
+     - +0.088 (hold)
+     - 0 edges over the adjusted capacity at every route
+     - 0
+     - 2,488,277 (die)
    * - :doc:`clock_trunk_3_0`, four trials of the clock trunk on the
        placement of ``f69247f``
      - ``f69247f`` with uncommitted trial changes
