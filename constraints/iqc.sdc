@@ -127,7 +127,8 @@ if {$mode eq "impl"} {
 # handshake with two-flop synchronizers, so each path only needs a bound of one
 # core period.
 set_max_delay 6.667 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-# The held words change only while the handshake is idle, so no hold check.
+# The held words change only while the handshake is idle and the bus side is
+# out of reset, so no hold check.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # Status and read data come back the same way, held still under the handshake.
 set_max_delay 6.667 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]

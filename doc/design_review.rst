@@ -169,7 +169,8 @@ in :doc:`verification`. Runs named ``runs/NAME`` are layout runs recorded in
        so the core can take a mix of old and new bits.
      - medium
      - The crossing data is held in ``pclk`` registers without reset, loaded
-       only while the handshake is idle. The APB reset reaches the core side
+       only while the handshake is idle and the synchronized APB reset is
+       released. The APB reset reaches the core side
        of the handshake only through the synchronized ``apb_alive``, as a
        synchronous clear, so no ``clk`` register is cleared by ``presetn``
        and the capture changes only on ``clk`` edges.

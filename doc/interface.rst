@@ -238,7 +238,9 @@ APB reset (``presetn`` alone)
   is low and no transfer is accepted. An access in flight when ``presetn``
   falls is abandoned. It does not end, and no APB register takes its value.
   The core sees the reset one to three ``clk`` cycles after ``presetn``
-  falls and may capture an abandoned configuration write until then. After
+  falls and may capture an abandoned configuration write until then. It
+  takes such a write whole or not at all, and the defaults only from the
+  reload after the release. After
   the release the APB side sends the whole (default) configuration to the
   core, so the core's copy again equals what APB reads return. Accesses that
   need the core wait until that transfer is done and then end with OKAY,

@@ -514,8 +514,9 @@ request and acknowledge, with two-flop synchronizers on the request and the
 acknowledge. For a write the held vector is the committed configuration with
 the new word in place, and the APB register bank copies it when the access
 ends without error. Status and SRAM reads go the other way on the same
-handshake. The held vector is loaded only while the handshake is idle and has
-no reset, so an APB reset cannot change it while the core captures it. Each
+handshake. The held vector has no reset and is loaded only while the handshake
+is idle and the bus side is out of reset, so an APB reset cannot change it
+while the core captures it. Each
 domain has a reset synchronizer with asynchronous assertion and synchronized
 release. Either reset clears its own end of the handshake at once and the
 other end one or two cycles of the other clock later, synchronously, through

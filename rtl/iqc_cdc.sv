@@ -127,8 +127,13 @@ module iqc_cdc
   // The response of the core is stable while the acknowledge is high
   logic [31:0] response;
 
+  // In an APB reset the send state's reset values (idle, reload pending)
+  // would open the held vector's gate at every pclk edge, while the core
+  // end may still capture the abandoned write. apb_rst_n keeps the gate
+  // shut until the release.
   assign start_reload = reload_pending;
-  assign start = core_alive & (send_state == SEND_IDLE) & ~acknowledge_pclk & (reload_pending | access_valid);
+  assign start = apb_rst_n & core_alive & (send_state == SEND_IDLE) & ~acknowledge_pclk
+               & (reload_pending | access_valid);
 
   always_ff @(posedge pclk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
@@ -176,7 +181,8 @@ module iqc_cdc
   end
 
   // Held vector. It has no reset, so that an APB reset cannot change it
-  // under a capture, and it is loaded only while the handshake is idle.
+  // under a capture, and it is loaded only while the handshake is idle and
+  // the bus side is out of reset.
   logic        held_reload;
   logic [1:0]  held_kind;
   logic [9:0]  held_index;

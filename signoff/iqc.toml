@@ -101,7 +101,7 @@ reason = "request and acknowledge of the four-phase handshake, each through two 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cdc.held_cfg", "u_cdc.held_index", "u_cdc.held_kind", "u_cdc.held_reload", "u_cdc.held_select"]
-reason = "held still in pclk flops from before the request rises until the acknowledge falls; the core captures them on the synchronized request"
+reason = "held still in pclk flops from before the request rises until the acknowledge falls, and through an APB reset; the core captures them on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
