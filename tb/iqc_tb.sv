@@ -309,7 +309,8 @@ module iqc_tb;
   endfunction
 
   // ------------------------------------------------------------------
-  // traffic sources: none, case files, or the signal generator
+  // traffic sources: none, case files, the signal generator, or one steady
+  // sample a branch
   int source = 0;
   bit reset_noise = 1'b0;
 
@@ -606,6 +607,8 @@ module iqc_tb;
         file_drive(cycle);
       end else if (source == 2) begin
         gen_drive(cycle);
+      end else if (source == 3) begin
+        steady_drive(cycle);
       end
       if (trk_pending) begin
         trk_valid = 1'b1;
@@ -1791,6 +1794,7 @@ module iqc_tb;
     test_mode = 1'b0;
     drop_branch = -1;
     reset_in_wait();
+    held_vector_in_apb_reset();
   endtask
 
   // ------------------------------------------------------------------
@@ -2778,6 +2782,202 @@ module iqc_tb;
         if (error) fail({"SRAM_LO after a ", what, " ended with slverr"});
       end
     end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Configuration write cut by presetn (apb_resets)
+  // Every branch gets one steady sample and a frequency word of a whole
+  // number of quarter turns, with DC removal, adaptation and fades off. The
+  // derotator's quadrant step only swaps and negates C and S, so each output
+  // of a branch is then the one before it turned by exactly that many quarter
+  // turns. A BASE_FREQ2 write is cut by presetn, and until the reload after
+  // the release can reach an output, branches 0, 1 and 3 must keep their
+  // turn, and branch 2 its old turn or, from one output on, the new one.
+  logic [11:0] steady_i [4] = '{12'd600, 12'd510, 12'd420, 12'd330};
+  logic [11:0] steady_q [4] = '{-12'sd420, -12'sd290, -12'sd160, -12'sd30};
+
+  function automatic void steady_drive(int cycle);
+    for (int b = 0; b < 4; b++) begin
+      if (cycle % 4 == b) begin
+        dec_valid[b] = 1'b1;
+        dec_i[12*b +: 12] = steady_i[b];
+        dec_q[12*b +: 12] = steady_q[b];
+      end
+    end
+  endfunction
+
+  bit turn_check = 1'b0;
+  int turn_old [4];
+  int turn_new;
+  int turn_branch;
+  bit turn_taken;
+  bit turn_seen [4];
+  bit turn_failed [4];
+  logic [27:0] turn_last [4];
+  int turn_pairs;
+  int turn_pairs_in_reset;
+  string turn_what;
+  real presetn_fall;
+
+  // Quarter turns from one output to the next, -1 if none fits. A phase step
+  // of one quarter turn takes (I, Q) to (Q, -I).
+  function automatic int quarter_turns(logic [27:0] previous, logic [27:0] current);
+    int value_i;
+    int value_q;
+    int turned_i;
+    value_i = $signed(previous[13:0]);
+    value_q = $signed(previous[27:14]);
+    for (int k = 0; k < 4; k++) begin
+      if ($signed(current[13:0]) == value_i && $signed(current[27:14]) == value_q) return k;
+      turned_i = value_q;
+      value_q = -value_i;
+      value_i = turned_i;
+    end
+    return -1;
+  endfunction
+
+  always @(negedge clk) begin
+    if (turn_check && rst_n) begin
+      for (int b = 0; b < 4; b++) begin
+        if (fft_valid[b] === 1'b1) begin
+          logic [27:0] output_now;
+          int turns;
+          int expected;
+          output_now = {fft_q[14*b +: 14], fft_i[14*b +: 14]};
+          if (turn_seen[b] && !turn_failed[b]) begin
+            turns = quarter_turns(turn_last[b], output_now);
+            if (b == turn_branch && !turn_taken && turns == turn_new) turn_taken = 1'b1;
+            expected = b == turn_branch && turn_taken ? turn_new : turn_old[b];
+            turn_pairs++;
+            if (!presetn) turn_pairs_in_reset++;
+            if (turns != expected) begin
+              turn_failed[b] = 1'b1;
+              fail($sformatf("%s, %0.1f ns after presetn fell: branch %0d output (%0d, %0d) after (%0d, %0d) is %s, %s",
+                             turn_what, $realtime - presetn_fall, b, $signed(output_now[13:0]),
+                             $signed(output_now[27:14]), $signed(turn_last[b][13:0]), $signed(turn_last[b][27:14]),
+                             turns < 0 ? "no quarter turn" : $sformatf("%0d quarter turns", turns),
+                             b == turn_branch ? $sformatf("expected %0d (old) or %0d (new)", turn_old[b], turn_new)
+                                              : $sformatf("expected %0d", expected)));
+            end
+          end
+          turn_last[b] = output_now;
+          turn_seen[b] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // BASE_FREQ that makes f a number of quarter turns
+  function automatic logic [31:0] quarter_base(int turns, logic [31:0] est, logic [31:0] trk);
+    return 32'(24'((turns << 22) - est - trk));
+  endfunction
+
+  task automatic held_vector_in_apb_reset();
+    real offsets [6] = '{21.0, 32.5, 37.5, 43.0, 49.5, 55.0};
+    int old_turns [4] = '{1, 2, 3, 1};
+    logic [31:0] est [4];
+    logic [31:0] trk;
+    logic [31:0] data;
+    real first_rise;
+    int period_ps;
+    int window_ps;
+    int taken;
+    int kept;
+    bit error;
+    turn_branch = 2;
+    turn_new = 1;
+    turn_old = old_turns;
+    taken = 0;
+    kept = 0;
+
+    // The crossing of a configuration write starts at the second rising
+    // pclk edge after its setup phase, and the core captures it at the third
+    // clk edge after that one. The capture comes after the next pclk edge,
+    // where an APB reset could reload the held vector, only if the start
+    // edge follows a clk edge by less than three clk periods minus 20 ns.
+    // Each write starts at that phase, which is 4 ps wide at 6.668 ns.
+    @(posedge clk);
+    first_rise = $realtime;
+    @(posedge clk);
+    period_ps = $rtoi(($realtime - first_rise) * 1000.0 + 0.5);
+    window_ps = 3 * period_ps - 20000;
+    if (window_ps <= 1) begin
+      $display("apb_resets: clk period %0d ps, no phase lets the capture follow the next pclk edge", period_ps);
+    end
+
+    apb_write_ok(12'h008, 32'h0);
+    source = 3;
+    wait_cycles(400);
+
+    for (int step = 0; step < $size(offsets); step++) begin
+      int low;
+      int phase;
+      low = 2 + step % 3;
+      turn_what = $sformatf("BASE_FREQ2 write cut by presetn %0.1f ns after its setup phase", offsets[step]);
+
+      // quarter turns on every branch, DC removal, adaptation and fades off
+      apb_write_ok(12'h008, 32'h0);
+      apb_read(12'h04C, trk);
+      for (int b = 0; b < 4; b++) begin
+        apb_read(12'h10C + 12'h080 * b, est[b]);
+        apb_write_ok(12'h030 + 4 * b, quarter_base(old_turns[b], est[b], trk));
+      end
+      for (int b = 0; b < 4; b++) begin
+        apb_expect(12'h110 + 12'h080 * b, 32'($signed(24'(old_turns[b] << 22))), {turn_what, ": FREQ before the write"});
+      end
+      turn_taken = 1'b0;
+      turn_pairs = 0;
+      turn_pairs_in_reset = 0;
+      for (int b = 0; b < 4; b++) begin
+        turn_seen[b] = 1'b0;
+        turn_failed[b] = 1'b0;
+      end
+      turn_check = 1'b1;
+
+      for (int count = 0; window_ps > 1 && count < 2 * period_ps / window_ps + 4; count++) begin
+        @(negedge pclk);
+        phase = ($rtoi(($realtime - clk_rise) * 1000.0 + 0.5) + 30000) % period_ps;
+        if (phase > 0 && phase < window_ps) break;
+      end
+      if (window_ps <= 1) @(negedge pclk);
+
+      fork
+        apb_transfer(1'b1, 12'h038, quarter_base(turn_new, est[turn_branch], trk), data, error, 1'b1);
+        begin
+          #(offsets[step]);
+          presetn = 1'b0;
+          presetn_fall = $realtime;
+          repeat (low) @(negedge pclk);
+          presetn = 1'b1;
+          // The reload's request rises at the third pclk edge after the
+          // release at the earliest, and its capture reaches an output 15 clk
+          // cycles after that edge at the earliest.
+          repeat (3) @(posedge pclk);
+          wait_cycles(10);
+          turn_check = 1'b0;
+        end
+      join
+      if (!apb_abandoned) fail({turn_what, ": the write was not abandoned"});
+      if (turn_pairs_in_reset == 0) fail({turn_what, ": no output checked while presetn was low"});
+      if (turn_taken) begin
+        taken++;
+      end else begin
+        kept++;
+      end
+      $display("apb_resets: %s, low %0d bus cycles: branch 2 %s, %0d output pairs checked, %0d of them in reset",
+               turn_what, low, turn_taken ? "took the write" : "kept its value", turn_pairs, turn_pairs_in_reset);
+
+      // the reload after the release brings the defaults
+      apb_expect(12'h038, 32'h0, {turn_what, ": BASE_FREQ2 after the release"});
+      for (int b = 0; b < 4; b++) begin
+        apb_expect(12'h110 + 12'h080 * b, 32'($signed(24'(est[b] + trk))), {turn_what, ": FREQ after the release"});
+      end
+    end
+    source = 0;
+    wait_cycles(20);
+    $display("apb_resets: %0d writes cut by presetn, branch 2 took %0d and kept its value in %0d", taken + kept, taken,
+             kept);
+    if (window_ps > 1 && (taken == 0 || kept == 0)) fail("writes cut by presetn show one outcome only");
   endtask
 
   `include "iqc_sizes.svh"
