@@ -191,3 +191,10 @@ fails = "bench"
 name = "mutant_update_freq_en"
 patch = "tests/faults/mutant_update_freq_en.patch"
 fails = "bench"
+
+# The held vector's gate opened by the reset values of the send state during
+# an APB reset, as in the first layouts of release 3.0
+[[fault]]
+name = "held_gate_in_reset"
+patch = "tests/faults/held_gate_in_reset.patch"
+fails = "bench"
