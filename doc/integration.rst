@@ -219,7 +219,7 @@ pin of the block is at most 2.7 ns at the slow corner. The table gives the
 largest delay of the routed block at both corners, for that balancing.
 
 .. list-table:: Clock insertion delay of release 3.0, final layout of the
-   record build (``f69247f``)
+   layout of ``ef29e01``
    :header-rows: 1
 
    * - Clock
@@ -227,22 +227,22 @@ largest delay of the routed block at both corners, for that balancing.
      - Slow (1.08 V, 125 C), earliest / mean / latest
      - Fast (1.32 V, -40 C), earliest / mean / latest
    * - ``clk``
-     - 5,552, the six SRAMs among them
-     - 2.018 / 2.142 / 2.599 ns
-     - 0.825 / 0.875 / 1.059 ns
+     - 5,551, the six SRAMs among them
+     - 1.763 / 1.903 / 2.316 ns
+     - 0.718 / 0.795 / 0.988 ns
    * - ``pclk``
-     - 624
-     - 1.040 / 1.102 / 1.134 ns
-     - 0.429 / 0.466 / 0.486 ns
+     - 625
+     - 0.898 / 0.932 / 0.956 ns
+     - 0.362 / 0.392 / 0.405 ns
 
 The latest ``clk`` pins are the window registers that the block's clock
 schedule delays on purpose (specification, Clock tree). The mean, which the
-chip balances against, is 0.36 ns above release 2.1's 1.781 ns at the slow
-corner and 0.54 ns above the first 3.0 layout's 1.607 ns. The tree that the
-tree builder gives this layout is longer (its latest pin read 2.355 ns at the
-tree stage before the port buffers, 2.450 ns with them), and the cause has
-not been traced. ``pclk``'s mean is 0.31 ns above 2.1's 0.796 ns.
-The latest ``clk`` pin stays 0.10 ns inside the 2.7 ns limit. :doc:`view_changes` gives both releases side by side.
+chip balances against, is 0.12 ns above release 2.1's 1.781 ns at the slow
+corner and 0.30 ns above the first 3.0 layout's 1.607 ns. Most of it is the
+trunk from the south pin to the middle of the wide die, two stages that take
+0.56 ns. ``pclk``'s mean is 0.14 ns above 2.1's 0.796 ns. The latest
+``clk`` pin is 0.38 ns inside the 2.7 ns limit. :doc:`view_changes` gives
+both releases side by side.
 
 The figures are the late arrival of the rising edge with the 5% derate, from
 the insertion delay reports that ``make views`` writes

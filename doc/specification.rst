@@ -596,20 +596,19 @@ and ``pclk`` at x = 894.24 um. The trees use only the ``sg13g2_buf``
 family, so that every path from a pin to its registers is built of alike
 cells, and no buffer drives more than eight clock pins, the library's
 fanout limit. The tree builder bounds the skew at 0.15 ns. The figures
-below are those of the release layout (record ``f69247f``), taken from
+below are those of the release layout (layout of ``ef29e01``), taken from
 ``route.clock.rpt`` of ``make route`` and the insertion delay reports of
 ``make views``. A level is counted in cells from the pin, clock gates
 included.
 
 Each clock port drives one ``sg13g2_buf_8`` next to its pin (level 1). On
-``clk`` that buffer drives the tree's root, a ``sg13g2_buf_4`` 39 um away,
-and the root and one more ``sg13g2_buf_4`` carry the trunk over 796 and
-886 um of wire to the two ``sg13g2_buf_16`` of level 4. The two trunk
-stages take 0.69 ns at the slow corner, which every ``clk`` pin sees (run
-record *Clock trunk of the mended 3.0 layout*). From level 4 the levels
-spread over the die down to the leaf buffers of levels 8 and 9. Levels 10
-to 13 are the clock delays of the window's late registers, described
-below.
+``clk`` that buffer drives the tree's root, a ``sg13g2_buf_8`` 131 um away,
+and the root and one more ``sg13g2_buf_8`` carry the trunk over 1,002 and
+1,577 um of wire to the three buffers of level 4. The two trunk stages take
+0.56 ns at the slow corner, which every ``clk`` pin sees. From level 4 the
+levels spread over the die down to the leaf buffers of levels 8 and 9.
+Levels 10 to 13 hold the clock delays of the window's late registers,
+described below, and the buffers under the five clock gates of level 9.
 
 .. list-table:: ``clk`` tree by level
    :header-rows: 1
@@ -619,35 +618,36 @@ below.
      - Nets they drive, mean and longest wire
    * - 1
      - 1 ``sg13g2_buf_8`` (port buffer)
-     - 1, 39 um
+     - 1, 131 um
    * - 2 and 3
-     - 2 ``sg13g2_buf_4`` (root and trunk)
-     - 2, 796 um and 886 um
+     - 2 ``sg13g2_buf_8`` (root and trunk)
+     - 2, 1,002 um and 1,577 um
    * - 4
-     - 2 ``sg13g2_buf_16``
-     - 2, 1,742 um, 1,780 um
+     - 3 buffers (2 ``sg13g2_buf_16``)
+     - 3, 829 um, 1,226 um
    * - 5
-     - 8 buffers (6 ``sg13g2_buf_16``)
-     - 8, 621 um, 942 um
+     - 9 buffers (5 ``sg13g2_buf_16``), 1 clock gate
+     - 10, 504 um, 949 um
    * - 6
-     - 16 buffers (10 ``sg13g2_buf_16``), 24 clock gates
-     - 40, 227 um, 1,453 um
+     - 17 buffers (10 ``sg13g2_buf_16``), 29 clock gates
+     - 46, 220 um, 1,746 um
    * - 7
-     - 37 buffers (28 ``sg13g2_buf_8``), 83 clock gates
-     - 120, 155 um, 1,011 um
+     - 54 buffers (41 ``sg13g2_buf_8``), 77 clock gates
+     - 131, 212 um, 1,489 um
    * - 8
-     - 213 buffers (88 ``sg13g2_buf_8``, 55 ``sg13g2_buf_2``), 6 clock gates
-     - 219, 252 um, 1,078 um
-   * - 9
-     - 761 buffers (530 ``sg13g2_buf_2``, 132 ``sg13g2_buf_4``), 2 clock
+     - 302 buffers (107 ``sg13g2_buf_8``, 108 ``sg13g2_buf_2``), 3 clock
        gates
-     - 763, 112 um, 571 um
+     - 305, 211 um, 654 um
+   * - 9
+     - 636 buffers (446 ``sg13g2_buf_2``, 114 ``sg13g2_buf_4``), 5 clock
+       gates
+     - 641, 122 um, 468 um
    * - 10 to 13
-     - 32 buffers of the late-register delays
-     - 32, up to 175 um
+     - 41 buffers
+     - 41, up to 139 um
 
-In all, 1,072 buffers and 115 clock gates reach 5,552 clock pins: 323 from
-level 8, 5,169 from level 9 and 60 from levels 10 to 13. Each clock gate is
+In all, 1,065 buffers and 115 clock gates reach 5,551 clock pins: 1,135
+from level 8, 4,299 from level 9 and 117 from levels 10 to 13. Each clock gate is
 placed among its registers and followed by two or three levels of buffers.
 The builder balances a gated branch by reaching its gate early, so the
 stage's skew report (``cts.skew.rpt``) shows that difference as skew,
@@ -677,7 +677,7 @@ as the late registers in the fan-in of the correlation SRAMs' ``A_DIN``
 stage, 52 registers, and no scan chain ends on one of them (DR30). The
 late clock serves the hold of ``w2_v`` into ``A_DIN`` more than its setup
 (run record *Write path and late clock of release 2.1*). The history SRAMs stay at the
-tree's own depth (1.550 and 1.590 ns), because their read already has the
+tree's own depth (1.795 and 1.763 ns), because their read already has the
 smaller slack, and an earlier clock would cost address hold. The clock tree
 stage adds these buffers after the tree is built and before the timing
 repair, keeps them from repair, and takes only cells that leave no slower
@@ -685,12 +685,12 @@ clock edge than the tree's own. This replaces the plan's SRAM clock taken
 earlier than the registers, which none of the paths asked for.
 
 The ``pclk`` tree is smaller. The port buffer drives the root, a
-``sg13g2_buf_16`` 601 um away beside the APB logic, and four more levels,
-105 buffers in all with the port buffer, and three clock gates reach the 624
-clock pins from levels 5 and 6.
+``sg13g2_buf_4`` 700 um away beside the APB logic, and three more levels,
+100 buffers in all with the port buffer, and three clock gates reach the 625
+clock pins from levels 4 and 5.
 
 The trunk and every other clock net that reaches no register or SRAM clock
-pin (374 nets of ``clk``, 27 of ``pclk``, 95 mm of wire) is routed on Metal3
+pin (373 nets of ``clk``, 22 of ``pclk``, 95 mm of wire) is routed on Metal3
 to Metal5 under the non-default rule ``clock_trunk``, which doubles the
 spacing there (0.42 um) and so keeps the next track free on each side. Nets
 that reach clock pins use Metal2 to Metal5 with the default rule. The nets of
@@ -720,28 +720,28 @@ tree routing rule* compares the tree with and without the rule.
      - Spread
    * - ``clk``
      - slow (1.08 V, 125 C)
-     - 2.018 ns
-     - 2.142 ns
-     - 2.599 ns
-     - 0.581 ns
+     - 1.763 ns
+     - 1.903 ns
+     - 2.316 ns
+     - 0.553 ns
    * - ``clk``
      - fast (1.32 V, -40 C)
-     - 0.825 ns
-     - 0.875 ns
-     - 1.059 ns
-     - 0.234 ns
+     - 0.718 ns
+     - 0.795 ns
+     - 0.988 ns
+     - 0.270 ns
    * - ``pclk``
      - slow
-     - 1.040 ns
-     - 1.102 ns
-     - 1.134 ns
-     - 0.094 ns
+     - 0.898 ns
+     - 0.932 ns
+     - 0.956 ns
+     - 0.058 ns
    * - ``pclk``
      - fast
-     - 0.429 ns
-     - 0.466 ns
-     - 0.486 ns
-     - 0.057 ns
+     - 0.362 ns
+     - 0.392 ns
+     - 0.405 ns
+     - 0.043 ns
 
 The parasitics are those of the hand-off views, at max RC for the slow corner
 and at min RC for the fast one. The spread is the latest pin less the
@@ -750,14 +750,14 @@ earliest, and the latest ``clk`` pins are the window's late registers.
 Gated and free branches
 ^^^^^^^^^^^^^^^^^^^^^^^
 
-In the release layout, 4,211 of the 5,546 ``clk`` registers sit behind one
+In the release layout, 4,211 of the 5,545 ``clk`` registers sit behind one
 of 115 clock gates, 52 are the window's late registers, and the rest take
 the free clock. The tree builder counts a gate as one level of the tree and
 reaches it early, so a gated register ends about as many cells from the pin
 as a free one. With the views' parasitics, the gated registers take ``clk``
-0.049 ns after the free ones at the slow corner (means 2.048 and 1.999 ns)
-and 0.017 ns after at the fast one. For ``pclk`` the figures are 0.027 and
-0.035 ns. The gates' own delay is 0.177 ns on average at the slow corner.
+0.047 ns after the free ones at the slow corner (means 1.820 and 1.773 ns)
+and 0.022 ns after at the fast one. For ``pclk`` the figures are 0.014 and
+0.027 ns. The gates' own delay is 0.177 ns on average at the slow corner.
 ``checks/clock_balance.tcl``, which ``make signoff`` runs at both corners, requires the two means of each clock
 to lie within 0.05 ns of each other, and lists the registers that capture
 each input bus against the clock's mean. The check does not depend on the
