@@ -487,3 +487,14 @@ beside this file.
      - 1 or 2 edges over the adjusted capacity in every trial, so none taken
      - not run
      - 2,488,277 (die)
+   * - :doc:`held_vector_3_0`, clean checkout of ``ef29e01`` from an empty
+       build, ``signoff run --record`` and ``make signoff-checks``
+     - ``e62b134`` (record, committed in ``09afa36``)
+     - sign-off pass (30 passed); every own check passes; release run not
+       made
+     - +0.291 (func setup), +0.344 at the ECO start
+     - 0
+     - +0.120 (hold)
+     - 0 edges over the adjusted capacity at every route
+     - 0
+     - 2,488,277 (die)
