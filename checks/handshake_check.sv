@@ -1,17 +1,21 @@
-// Core end of the APB handshake, bound into the crossing
+// Core end of the APB handshake and the held vector, bound into the crossing
 //
 // These registers feed clk registers that only rst_n resets, so they may
 // change only at a rising clk edge or while rst_n is low. A change between
 // clk edges, as an asynchronous clear from presetn gives, could be seen by
-// two of those registers at different times. The check is compiled with
-// tb/iqc_tb.sv and fails the run through the testbench's fail(). It stays
-// out of the testbench's own file list because sign-off's bench must not
-// reach inside the design.
+// two of those registers at different times. The held vector, which the
+// core captures, may be loaded only at a pclk edge with the bus side out of
+// reset and with neither the synchronized request nor the acknowledge up,
+// so that nothing changes it while the core may still take it. The check is
+// compiled with tb/iqc_tb.sv and fails the run through the testbench's
+// fail(). It stays out of the testbench's own file list because sign-off's
+// bench must not reach inside the design.
 module iqc_tb_handshake_check #(
   parameter int CFG_BITS = 1
 ) (
   input logic                clk,
   input logic                rst_n,
+  input logic                pclk,
   input logic                apb_rst_n,
   input logic [1:0]          serve_state,
   input logic                acknowledge,
@@ -26,7 +30,12 @@ module iqc_tb_handshake_check #(
   input logic                capture,
   input logic                cfg_restart,
   input logic                cfg_captured,
-  input logic [CFG_BITS-1:0] cfg
+  input logic [CFG_BITS-1:0] cfg,
+  input logic                held_reload,
+  input logic [1:0]          held_kind,
+  input logic [9:0]          held_index,
+  input logic [10:0]         held_select,
+  input logic [CFG_BITS-1:0] held_cfg
 );
 
   localparam int STATE_BITS = CFG_BITS + 22;
@@ -79,9 +88,50 @@ module iqc_tb_handshake_check #(
   // what the core end was doing when presetn fell
   always @(negedge apb_rst_n) begin
     if (reset_seen && rst_n === 1'b1) begin
-      $display("handshake check: presetn falls %0.3f ns after a clk edge, serve state %0d, acknowledge %b, %s %b",
-               $realtime - clk_edge, serve_state, acknowledge, "reloaded", reloaded);
+      $display("handshake check: presetn falls %0.3f ns after a clk edge, serve state %0d, acknowledge %b, %s %b, %s",
+               $realtime - clk_edge, serve_state, acknowledge, "reloaded", reloaded,
+               $sformatf("request flops %b%b, held kind %0d, held reload %b", request_first, request_clk, held_kind,
+                         held_reload));
     end
+  end
+
+  // Held vector. The state of the bus side and of the handshake is taken
+  // at each pclk edge before the edge's own updates, which is what the
+  // held vector's clock gate sees.
+  localparam int HELD_BITS = CFG_BITS + 24;
+
+  logic [HELD_BITS-1:0] held;
+  logic [HELD_BITS-1:0] last_held;
+  logic edge_reset;
+  logic edge_request;
+  logic edge_acknowledge;
+
+  assign held = {held_reload, held_kind, held_index, held_select, held_cfg};
+
+  always @(posedge pclk) begin
+    edge_reset = apb_rst_n;
+    edge_request = request_clk;
+    edge_acknowledge = acknowledge;
+  end
+
+  // names of the held fields that differ
+  function automatic string held_names(logic [HELD_BITS-1:0] difference);
+    string result;
+    result = "";
+    if (difference[HELD_BITS-1]) result = "held_reload";
+    if (difference[HELD_BITS-2 -: 2] != '0) result = {result, result == "" ? "" : ", ", "held_kind"};
+    if (difference[HELD_BITS-4 -: 10] != '0) result = {result, result == "" ? "" : ", ", "held_index"};
+    if (difference[HELD_BITS-14 -: 11] != '0) result = {result, result == "" ? "" : ", ", "held_select"};
+    if (difference[CFG_BITS-1:0] != '0) result = {result, result == "" ? "" : ", ", "held_cfg"};
+    return result;
+  endfunction
+
+  always @(held) begin
+    if (reset_seen && (edge_reset !== 1'b1 || edge_request !== 1'b0 || edge_acknowledge !== 1'b0)) begin
+      iqc_tb.fail($sformatf("held vector loaded with apb_rst_n %b, request %b and acknowledge %b at the pclk edge: %s",
+                            edge_reset, edge_request, edge_acknowledge, held_names(last_held ^ held)));
+    end
+    last_held = held;
   end
 
 endmodule
@@ -91,6 +141,7 @@ bind iqc_cdc iqc_tb_handshake_check #(
 ) u_handshake_check (
   .clk              (clk),
   .rst_n            (rst_n),
+  .pclk             (pclk),
   .apb_rst_n        (apb_rst_n),
   .serve_state      (serve_state),
   .acknowledge      (acknowledge),
@@ -105,5 +156,10 @@ bind iqc_cdc iqc_tb_handshake_check #(
   .capture          (capture),
   .cfg_restart      (cfg_restart),
   .cfg_captured     (cfg_captured),
-  .cfg              (cfg)
+  .cfg              (cfg),
+  .held_reload      (held_reload),
+  .held_kind        (held_kind),
+  .held_index       (held_index),
+  .held_select      (held_select),
+  .held_cfg         (held_cfg)
 );
