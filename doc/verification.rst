@@ -213,6 +213,70 @@ simulator. On the release 3.0 RTL the check fails 51 times in
 edges, 3.774 ns after one: reloaded"), and the falls reach serve states 0,
 1 and 2.
 
+The check also watches the held vector (``held_reload``, ``held_kind``,
+``held_index``, ``held_select`` and ``held_cfg``), which the core captures
+and which has no reset. It takes ``apb_rst_n``, the synchronized request and
+the acknowledge at every rising ``pclk`` edge, before the edge's own
+updates, and fails the run when the vector changes after an edge at which
+the bus side was in reset or either signal was high. Each printed fall of
+``presetn`` also gives both request flops and the held kind, so the log
+shows the falls that meet a configuration write in flight (six in
+``apb_resets``, with the request in the first flop or in both). On the RTL
+at commit ``f6aaf13`` the check fails 58 times in ``apb_resets`` (first
+"held vector loaded with apb_rst_n 0, request 0 and acknowledge 0 at the
+pclk edge: held_reload, held_index, held_select, held_cfg"), and it fails
+the same way with ``tests/faults/held_gate_in_reset.patch``. Only the
+``apb_rst_n`` term was seen to fail. No fault at hand loads the vector while
+the request or the acknowledge is up.
+
+Configuration write cut by presetn
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core may capture a configuration write that ``presetn`` abandons, in
+the one to three ``clk`` cycles after the fall, and it takes the whole
+vector or none of it (:doc:`interface`, Reset and start-up). Up to commit
+``f6aaf13`` the send state's reset values opened the held vector's clock
+gate at every ``pclk`` edge of an APB reset. The vector then took the
+defaults, and a core that captured after the first such edge ran on them
+while ``presetn`` was still low.
+
+At 6.668 ns this happens only in a narrow band of clock phases. The
+crossing of a write starts at the second rising ``pclk`` edge after its
+setup phase, and the core captures it at the third ``clk`` edge after that.
+The capture comes after the next ``pclk`` edge only when the start edge
+follows a ``clk`` edge by less than 3 x 6.668 - 20 = 0.004 ns. The bus clock
+moves 4 ps against the core clock every bus cycle, so one bus cycle in
+1,667 (33 us) has that phase, and the run waits for it before each write.
+
+The outputs are judged without the model. Each branch gets one steady sample
+every four cycles, ``CTRL`` is 0 (no DC removal, adaptation or fades), and
+``BASE_FREQ`` is set from ``EST`` and ``TRK_INT`` so that ``f`` is a whole
+number of quarter turns (1, 2, 3 and 1 on branches 0 to 3, read back in
+``FREQ``). A step of a quarter turn moves the derotator's quadrant by one
+and leaves the residual angle as it was, so each output is the one before
+it with I and Q swapped and one of them negated, exactly. The write sets
+``BASE_FREQ2`` to one quarter turn, and ``presetn`` falls 21.0, 32.5, 37.5,
+43.0, 49.5 and 55.0 ns after the setup phase, for 2, 3 or 4 bus cycles.
+Until the reload after the release can reach an output, branches 0, 1 and 3
+must keep their turn, and branch 2 its old turn or, from one output on, the
+new one. The reload's request rises at the third rising ``pclk`` edge after
+the release at the earliest, and its capture reaches an output 15 ``clk``
+cycles after that edge at the earliest, so the outputs are checked up to 10
+cycles after it. Once the reload is done, ``BASE_FREQ2`` must read 0 and
+each ``FREQ`` must read ``EST`` plus ``TRK_INT``, and the six writes must
+show both outcomes.
+
+With ``apb_rst_n`` in the enable of the gate, branch 2 keeps its value when
+``presetn`` falls 21.0 and 32.5 ns after the setup phase, before the request
+reaches the first synchronizer flop, and takes the write at the four later
+placements. On the RTL at commit ``f6aaf13`` and with
+``tests/faults/held_gate_in_reset.patch``, the run fails at 37.5, 43.0 and
+49.5 ns on every branch, 12 errors in all, first "BASE_FREQ2 write cut by
+presetn 37.5 ns after its setup phase, 102.5 ns after presetn fell: branch 3
+output (56, 622) after (56, 622) is 0 quarter turns, expected 1". The
+four-state simulator gives the same 12 errors, and at 7.3 ns the run fails
+too (first at 37.5 ns, on branch 2).
+
 Fade settings in traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -448,6 +512,16 @@ fault is given.
      - ``adapt_default``
      - ADAPT_EN set 500 samples later: MOM01: read 144 gave 001a0035,
        expected 00000000
+   * - ``held_gate_in_reset``
+     - ``apb_resets``
+     - BASE_FREQ2 write cut by presetn 37.5 ns after its setup phase, 102.5
+       ns after presetn fell: branch 3 output (56, 622) after (56, 622) is 0
+       quarter turns, expected 1
+
+``held_gate_in_reset`` is written against the crossing with ``apb_rst_n`` in
+the enable of the held vector's gate, and it was tried on such a copy in
+Verilator and in ``make -f tools/sim.mk sim-handshake``, where the handshake
+check fails with it too (see Handshake check).
 
 Runs
 ----
@@ -569,7 +643,12 @@ Runs
        the core's word and the write is in force in ``BASE_FREQ3`` and
        ``FREQ3``. ``presetn`` falling between ``clk`` edges while the core
        end is idle or serves a status or SRAM read, after which the next
-       accesses end with OKAY (see Handshake check).
+       accesses end with OKAY (see Handshake check). A ``BASE_FREQ2`` write
+       cut by ``presetn`` at six placements, each at the clock phase at
+       which the core captures after the next ``pclk`` edge: every branch's
+       outputs keep their quarter-turn steps until the reload, branch 2's
+       old or new ones, and the defaults are read back after it (see
+       Configuration write cut by presetn).
      - DR4, DR17, DR18
    * - ``fade``
      - Case ``fade`` with random history contents at start (three fades on
@@ -975,6 +1054,14 @@ sign-off's bench check ran the same twelve runs with ``-j 4`` and recorded
 signoff/iqc.toml --only design,bench -j 4 --out build/so_bench``), so the
 bench has little room left for more runs.
 
+The write cut by ``presetn`` adds 174 us of simulated time to ``apb_resets``
+(from 109 to 283 us), most of it the wait for the clock phase before each
+write. On the crossing with ``apb_rst_n`` in the enable of the held
+vector's gate, the lowest CPU time of three runs of ``apb_resets`` was 0.32 s
+without it and 0.81 s with it, and the twelve runs of ``make -f tb/bench.mk
+bench`` pass in 121.5 s together (``apb_resets`` 0.8 s, ``reset_sweep``
+66.8 s), on a machine shared with other jobs.
+
 In the four-state simulator (``make -f tools/sim.mk sim-NAME
 BENCH_BUILD=build/sim12``) ``adapt_default``, ``apb_resets``, ``workload``
 and ``core_reset`` pass on the 1.2 RTL, in 1.2 to 2.5 s each. The other runs
@@ -1075,9 +1162,10 @@ Not covered
   at ``clk`` edges alone), and the crossing itself is left to the sign-off
   crossing check.
 - The exact crossing behaviour of ``presetn`` against a capture of the
-  configuration. The run checks that both sides return to the defaults and
-  that an abandoned write is never carried out, and the crossing itself is
-  left to the sign-off crossing check.
+  configuration. ``apb_resets`` checks the outputs at the one clock phase
+  at which the capture follows the first ``pclk`` edge of the reset, and
+  the handshake check checks when the held vector is loaded. The timing of
+  the crossing itself is left to the sign-off crossing check.
 - A ``rst_n`` edge inside the setup window of a ``pclk`` register. The
   simulation has no such window, and where ``rst_n`` falls on a clock edge
   the simulator takes one order. ``reset_sweep`` checks which register
