@@ -88,5 +88,11 @@ Not run
 -------
 
 The release run (``signoff run --release``) and CI in a fresh clone were
-not run on this record. A structural handshake check of the held vector
-was written beside the testbench but not integrated or run in CI.
+not run on this record. The handshake check's held-vector rule
+(``6c91799``: no load while ``apb_rst_n`` is low or the core end sees a
+request or acknowledge) failed on the RTL before the mend with 58 loads
+("held vector loaded with apb_rst_n 0, request 0 and acknowledge 0 at the
+pclk edge") and passes after it in ``make -f tools/sim.mk sim-handshake``,
+but was added after the record and has not run in CI. Only its reset
+condition has been seen to fail. The port-level check exposes the fault
+only in a 4 ps band of clock phase at 6.668 ns.
