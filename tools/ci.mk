@@ -5,7 +5,7 @@ CI_BUILD = build/ci
 CI_FLOW = $(CI_BUILD)/flow
 CI_CONFIG ?= signoff/iqc.toml
 CI_JOBS ?= 4
-CI_STEPS = function handshake flow place-check equivalence early floorplan scan-shift
+CI_STEPS = function handshake taps flow place-check equivalence early floorplan scan-shift
 
 .PHONY: check $(addprefix ci-,$(CI_STEPS))
 
@@ -33,6 +33,10 @@ ci-function:
 
 ci-handshake:
 	$(MAKE) --no-print-directory -f tools/sim.mk sim-handshake BENCH_BUILD=$(CI_BUILD)/handshake
+
+# Both tap counts build side by side, and -k lets each report its result
+ci-taps:
+	$(MAKE) --no-print-directory -k -j 2 -f tb/bench.mk bench-taps BENCH_BUILD=$(CI_BUILD)/taps BENCH_JOBS=$(CI_JOBS)
 
 ci-flow:
 	$(MAKE) --no-print-directory synth floorplan place FLOW_BUILD=$(CI_FLOW)
