@@ -65,9 +65,10 @@ bench-long: $(addprefix bench-,$(BENCH_LONG_TESTS))
 bench-cases:
 	$(PYTHON) model/make_cases.py
 
-# Runs at two and three image taps, outside CI and sign-off. Each builds the
-# bench on its own copy of the bench's RTL with another TAPS default, and
-# writes its case from the model at that tap count into its build folder.
+# Runs at two and three image taps, in CI and make signoff, outside sign-off's
+# bench. Each builds the bench on its own copy of the bench's RTL with another
+# TAPS default, and writes its case from the model at that tap count into its
+# build folder.
 TAPS_COUNTS = 2 3
 TAPS_RTL = $(filter-out tb/%,$(BENCH_SOURCES))
 TAPS_COPIES = $(foreach count,$(TAPS_COUNTS),$(BENCH_BUILD)/taps$(count)/rtl/iqc.sv)
