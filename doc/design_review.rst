@@ -239,8 +239,9 @@ in :doc:`verification`. Runs named ``runs/NAME`` are layout runs recorded in
      - low (one tap is built)
      - The plan's limits are sized for up to three taps.
      - ``make -f tb/bench.mk bench-taps`` runs case ``image_taps`` bit-exact
-       at two and three taps, outside CI and sign-off (simulation of the
-       RTL; no synthesis at two or three taps is checked)
+       at two and three taps in CI and ``make signoff``, not in sign-off
+       (simulation of the RTL; no synthesis at two or three taps is
+       checked)
    * - DR25
      - Release 1.2 resets ``ADAPT_EN`` to 0. The generated cases assumed
        adaptation on from reset, and on the 1.2 RTL seven of the eleven runs

@@ -966,9 +966,12 @@ Two and three taps
 ------------------
 
 The block is built with one image tap, so the runs above never reach the tap
-history or the larger product tree of the corrector (DR24). ``make -f
-tb/bench.mk bench-taps`` (or ``bench-taps2`` and ``bench-taps3``) covers
-them, outside CI and sign-off. For each tap count it copies the bench's RTL
+history or the larger product tree of the corrector (DR24), and a fault in
+them cannot change an output of the block as built. ``make -f tb/bench.mk
+bench-taps`` (or ``bench-taps2`` and ``bench-taps3``) covers them. CI runs
+it as step ``taps`` of ``make check``, with both tap counts side by side,
+and ``make signoff`` runs it among the own checks. Sign-off's bench and its
+faults check build the block at one tap. For each tap count it copies the bench's RTL
 into the build folder with the default of ``TAPS`` changed, builds the
 testbench on the copy, and has ``model/make_cases.py --taps N --out FOLDER``
 write case ``image_taps`` there (3 MB, not kept in the repository), which
@@ -979,12 +982,11 @@ restores a record of all taps, and a core reset starts a second segment. The
 generator writes no case unless leaving out any one tap's product changes y
 in more than half of each branch's samples (96% to 100% at three taps) and
 the outputs differ from those at one tap fewer (69,264 of 69,974 at three
-taps, ``build/tb/taps3/cases.log``). Both runs pass in 1.6 to 3.2 s on the
-1.2 copy (``build/tb/taps2`` and ``taps3``) and on the 1.1 RTL
-(``BENCH_RTL_DIR=rtl BENCH_BUILD=build/tb11``), and the target takes 4.6 to
-4.8 minutes from a clean build folder, most of it in the two builds.
+taps, ``build/tb/taps3/cases.log``). At ``e107b0f`` the runs pass in 2.4 s
+(two taps) and 2.1 s (three taps), and the step takes 481 s in CI,
+nearly all of it in the two builds (CI at ``2379195``).
 
-The check was seen to fail twice. The three-tap build fails against the case
+The check was seen to fail three times. The three-tap build fails against the case
 written for two taps from the first sample whose taps have moved (285,221
 errors). ``TAPS_FAULT=tests/faults/taps_plan_height.patch`` brings back the
 fault of DR24 in the copies, a plan sized for the 13 rows of one tap.
@@ -992,6 +994,12 @@ Verilator builds it with no warning beyond those of the correct RTL, the case
 at one tap still passes, and the runs at two and three taps fail from the
 first sample (``case cycle 13 branch 0: fft valid 1 I -3938 Q 3034, expected
 valid 1 I -1800 Q 1552`` at three taps, ``BENCH_BUILD=build/taps_fault``).
+``TAPS_FAULT=tests/faults/taps_y_history.patch`` leaves the I part of each
+branch's y history undriven, so every tap after the first steps against a
+moment formed from a wrong ``y[n-k]``. The line is built only at more than
+one tap. Both runs fail from case cycle 21 (``case cycle 21 branch 0: fft
+valid 1 I -1966 Q 405, expected valid 1 I -1964 Q 405`` at two and at three
+taps, ``BENCH_BUILD=build/taps_fault``).
 
 Results
 -------
