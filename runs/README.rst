@@ -498,3 +498,13 @@ beside this file.
      - 0 edges over the adjusted capacity at every route
      - 0
      - 2,488,277 (die)
+   * - :doc:`taps_in_ci`, ``make check`` in a fresh clone with the taps
+       step, and the taps runs on the y history fault
+     - ``2379195``
+     - CI pass (9 steps); both taps runs fail on the fault; no layout
+     - not run (layout of ``ef29e01`` unchanged)
+     -
+     -
+     - 0 edges at the placement stage's trial route (CI)
+     -
+     -
