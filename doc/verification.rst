@@ -971,9 +971,9 @@ them cannot change an output of the block as built. ``make -f tb/bench.mk
 bench-taps`` (or ``bench-taps2`` and ``bench-taps3``) covers them. CI runs
 it as step ``taps`` of ``make check``, with both tap counts side by side,
 and ``make signoff`` runs it among the own checks. Sign-off's bench and its
-faults check build the block at one tap. For each tap count it copies the bench's RTL
-into the build folder with the default of ``TAPS`` changed, builds the
-testbench on the copy, and has ``model/make_cases.py --taps N --out FOLDER``
+faults check build the block at one tap. For each tap count the target
+copies the bench's RTL into the build folder with the default of ``TAPS``
+changed, builds the testbench on the copy, and has ``model/make_cases.py --taps N --out FOLDER``
 write case ``image_taps`` there (3 MB, not kept in the repository), which
 ``+test=taps +cases=FOLDER`` plays. The case writes ``CTRL`` with
 ``ADAPT_EN`` set and gives each branch images of its sample and of the two
@@ -983,11 +983,11 @@ generator writes no case unless leaving out any one tap's product changes y
 in more than half of each branch's samples (96% to 100% at three taps) and
 the outputs differ from those at one tap fewer (69,264 of 69,974 at three
 taps, ``build/tb/taps3/cases.log``). At ``e107b0f`` the runs pass in 2.4 s
-(two taps) and 2.1 s (three taps), and the step takes 481 s in CI,
-nearly all of it in the two builds (CI at ``2379195``).
+(two taps) and 2.1 s (three taps), and the step takes 481 s in CI, nearly
+all of it in the two builds (CI at ``2379195``).
 
-The check was seen to fail three times. The three-tap build fails against the case
-written for two taps from the first sample whose taps have moved (285,221
+The check was seen to fail three times. The three-tap build fails against
+the case written for two taps from the first sample whose taps have moved (285,221
 errors). ``TAPS_FAULT=tests/faults/taps_plan_height.patch`` brings back the
 fault of DR24 in the copies, a plan sized for the 13 rows of one tap.
 Verilator builds it with no warning beyond those of the correct RTL, the case
